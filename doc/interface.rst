@@ -1,0 +1,334 @@
+Zealandia-DVU interface
+=======================
+
+Zealandia-DVU takes CXL.cache snoops on doorbell lines from the coherence agent
+and hands the transmit scheduler a fair stream of pending queue IDs. For every
+queue it grants it first sends the agent a refetch that re-arms the doorbell
+line. This page specifies what is seen at the ports and registers of the top
+(``dvu``) and of the slice (``dvu_slice``). It is written so that a testbench
+and a reference model can be built from it alone.
+
+All times are in cycles of ``clk`` (952 ps) unless ``pclk`` is named. A
+transfer on a valid/ready interface happens at a rising edge of its clock at
+which both valid and ready are high. A source never drops valid, or changes the
+payload, before its transfer. Line addresses are byte address bits 45:6.
+
+Mapping
+-------
+
+The doorbell window is 131,072 lines aligned to its size. Its base
+``BASE.base`` gives line address bits 39:17.
+
+============== =========================== =======================================
+Item           Derived from                Meaning
+============== =========================== =======================================
+queue          ``snoop_addr[16:0]``        transmit queue, 0 to 131,071
+slice          ``queue[1:0]``              slice that holds the queue
+local          ``queue[16:2]``             index inside the slice, 0 to 32,767
+word           ``local[14:6]``             pending word in the slice, 0 to 511
+bank           ``word[1:0]``               pending bank, 0 to 3
+row            ``word[8:2]``               row inside the bank, 0 to 127
+bit            ``local[5:0]``              bit inside the pending word
+group          ``queue[16:9]``             group of 512 queues, 0 to 255
+watch row      ``local[14:7]``             row of the slice's watch bitmap
+watch bit      ``local[6:0]``              bit inside that row
+============== =========================== =======================================
+
+A snoop is *in the window* when ``snoop_addr[39:17] == BASE.base``. The refetch
+address of queue ``q`` is ``{BASE.base, q}``. The group table gives each group a
+tenant. The tenant table gives each tenant its first and last group; in every
+slice the tenant's range is then exactly the words ``2*first`` to
+``2*last + 1``, so no pending word is shared between tenants.
+
+Top ports
+---------
+
+Every top port is registered next to its pin, and no output depends
+combinationally on an input.
+
+=================== ===== ===== ======= ================================================
+Port                Dir   Width Clock   Description
+=================== ===== ===== ======= ================================================
+``clk``             in    1             core clock, 1.05 GHz
+``rst_n``           in    1     async   core reset, low active
+``snoop_valid``     in    1     clk     snoop from the coherence agent
+``snoop_ready``     out   1     clk     snoop accepted at this edge when valid
+``snoop_addr``      in    40    clk     line address of the snooped line
+``refetch_valid``   out   1     clk     refetch to the coherence agent
+``refetch_ready``   in    1     clk     agent takes the refetch
+``refetch_addr``    out   40    clk     line address to re-arm
+``grant_valid``     out   1     clk     grant to the transmit scheduler
+``grant_ready``     in    1     clk     scheduler takes the grant
+``grant_queue``     out   17    clk     granted queue
+``grant_tenant``    out   8     clk     tenant of the granted queue
+``pclk``            in    1             APB clock, 200 MHz, asynchronous to ``clk``
+``presetn``         in    1     async   APB reset, low active
+``apb_psel``        in    1     pclk    APB3 select
+``apb_penable``     in    1     pclk    APB3 enable
+``apb_pwrite``      in    1     pclk    APB3 write
+``apb_paddr``       in    16    pclk    APB3 byte address; bits 1:0 are ignored
+``apb_pwdata``      in    32    pclk    APB3 write data
+``apb_prdata``      out   32    pclk    APB3 read data, valid with ``apb_pready``
+``apb_pready``      out   1     pclk    APB3 ready
+``apb_pslverr``     out   1     pclk    APB3 error, valid with ``apb_pready``
+``test_mode``       in    1     static  1 in scan shift and capture, else 0
+``scan_en``         in    1     clk     scan shift enable
+``scan_in``         in    46    clk     scan chain inputs
+``scan_out``        out   46    clk     scan chain outputs
+=================== ===== ===== ======= ================================================
+
+In functional use ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
+ignored.
+
+Snoop input
+-----------
+
+``snoop_ready`` comes from a flop. A snoop taken at the port goes through these
+checks in order, and the first that fails drops it and increments its counter:
+
+1. outside the window: ``DROP_WINDOW``;
+2. its group's ``valid`` bit is 0: ``DROP_GROUP``;
+3. its watch bit in the slice is 0: ``DROP_WATCH[slice]``.
+
+A snoop that passes all three marks its queue pending. Marking a queue that is
+already pending has no further effect, so any number of snoops to one queue
+before its grant give one grant. A snoop that is taken after a queue's grant has
+been offered makes the queue pending again.
+
+``snoop_ready`` is low while ``CTRL.enable`` is 0, during initialization after
+``rst_n``, during BIST, during the copy phase of resync, and while the unit is
+in reset. It can also drop for internal back pressure.
+
+Grant and refetch outputs
+-------------------------
+
+Every queue taken from the pending bitmap gives one refetch and then one grant,
+with the same queue. The refetch is offered first. The grant of that queue is
+offered only after the agent has accepted the refetch, and grants leave in the
+order of their refetches. With ``refetch_ready`` held low no grant is offered
+once the refetches accepted before have been granted.
+
+The agent asserts ``refetch_ready`` only when it has ordered the line fetch
+ahead of any later access to the line. The scheduler reads the doorbell only
+after the grant, so its read is ordered behind the refetch, and a store that
+lands after that read causes a snoop again.
+
+``grant_tenant`` is the tenant of the queue's group at the time of the snoop.
+Back pressure on ``grant_ready`` or ``refetch_ready`` stalls the scans in
+flight and never loses a queue.
+
+Scheduling
+----------
+
+Tenants are served by deficit round robin. A tenant is eligible when its
+``enable`` bit is 1, its quantum is not 0 and it has at least one pending queue
+in its range. In each round an eligible tenant gets up to ``quantum`` grants,
+then the next eligible tenant in round-robin order is served. The deficit that a
+tenant leaves unspent while it is still pending carries into its next visit.
+When only one tenant is eligible it is served back to back.
+
+Inside one slice the queues of a tenant are served round robin by local index.
+Each tenant has one cursor per slice, which holds the next local index to try.
+A scan starts at the cursor's word and searches upward through the tenant's
+range, wrapping from ``2*last + 1`` to ``2*first``. In the cursor's own word it
+takes the first pending bit at or above the cursor's bit, otherwise the lowest
+pending bit; in other words it takes the lowest pending bit. After a queue at
+word ``w`` and bit ``b`` is taken, the cursor moves to bit ``b + 1`` of word
+``w`` if the word still holds a pending bit above ``b``, and otherwise to bit 0
+of the next word of the range, with wrap-around. A cursor outside the
+tenant's range is treated as ``2*first``, bit 0.
+
+A queue in a tenant's group that lies outside its range (possible only when
+software programs the two tables inconsistently) stays pending and is never
+granted.
+
+Sustained rates, with ``grant_ready`` and ``refetch_ready`` high:
+
+========================================================== =====================
+Workload                                                   Grants per 1,000 cycles
+========================================================== =====================
+256 tenants, one active queue each, quantum 4              at least 980
+one tenant alone, all 4,096 queues of its 8 groups active  at least 980
+256 tenants backlogged, quanta 1 to 16                     at least 980
+========================================================== =====================
+
+In the mixed run each tenant's share of grants over the window is within 10%
+of its quantum's share. The one physical bound is the pending word: a tenant
+whose pending queues all lie in one word of one slice gets one grant per scan
+loop (about 10 cycles).
+
+APB
+---
+
+The slave is APB3 on ``pclk``. Every access has at least one wait state.
+Configuration lives in the core domain, so each access crosses to ``clk`` and
+back. An access ends with ``apb_pslverr`` high for an unmapped address, a write
+to a read-only register, or when the core is in reset; a write that ends with
+an error changes nothing. Table and watch accesses wait (``apb_pready`` low)
+while the core initializes after reset, during BIST and during resync.
+
+Registers
+~~~~~~~~~
+
+========== ================ ====== =================================================
+Offset     Name             Access Fields
+========== ================ ====== =================================================
+0x0000     ``ID``           RO     0x44560001
+0x0004     ``CTRL``         RW     bit 0 ``enable``; bit 1 ``resync`` (write 1 to
+                                   start, reads 1 until done); bit 2 ``bist`` (write
+                                   1 to start, reads 1 until done)
+0x0008     ``STATUS``       RO     bit 0 ``init_done``; bit 1 ``idle``; bit 2
+                                   ``resync_busy``; bit 3 ``bist_busy``; bit 4
+                                   ``bist_pass`` (all 22 done and none failed)
+0x000C     ``BASE``         RW     bits 22:0 ``base`` (line address bits 39:17)
+0x0010     ``DROP_WINDOW``  RO     snoops outside the window
+0x0014     ``DROP_GROUP``   RO     snoops to an invalid group
+0x0018     ``GRANT_COUNT``  RO     grants transferred
+0x001C     ``REFETCH_COUNT``RO     refetches transferred
+0x0020 +4s ``DROP_WATCH``   RO     unwatched snoops in slice ``s`` (0 to 3)
+0x0030     ``BIST_DONE``    RO     bits 21:0, one for each macro
+0x0034     ``BIST_FAIL``    RO     bits 21:0, one for each macro
+0x1000 +4g ``GROUP[g]``     RW     bits 7:0 ``tenant``; bit 8 ``valid``; bits 31:9
+                                   stored and read back only
+0x2000 +8t ``TENANT_LO[t]`` RW     bits 7:0 ``first`` group; bits 15:8 ``last``
+                                   group; bits 20:16 ``quantum``; bit 31
+                                   ``enable``; bits 30:21 stored only
+0x2004 +8t ``TENANT_HI[t]`` RW     stored and read back only
+0x4000 +   ``WATCH[s][r][k]`` RW   watch bits ``32k`` to ``32k + 31`` of row ``r``
+0x1000s +                          of slice ``s``
+16r + 4k
+========== ================ ====== =================================================
+
+Counters are 32 bits, start at 0 after ``rst_n`` and wrap. Every other offset
+is unmapped. ``CTRL.enable`` is 0 after reset. Writing ``CTRL`` with bit 1 or
+bit 2 set while that operation runs has no further effect. BIST starts only
+while ``enable`` is 0 and the unit is idle; a start otherwise is ignored and
+``CTRL.bist`` reads 0.
+
+The watch bit of queue ``q`` is bit ``local[4:0]`` of ``WATCH[q[1:0]][local[14:7]][local[6:5]]``.
+
+Macro numbering for ``BIST_DONE`` and ``BIST_FAIL``: bit 0 is the group table,
+bit 1 the tenant table, and for slice ``s`` bit ``2 + 5s`` is the watch bitmap
+and bits ``3 + 5s`` to ``6 + 5s`` are pending banks 0 to 3.
+
+Initialization, resync and BIST
+-------------------------------
+
+After ``rst_n`` each slice clears its pending banks and watch bitmap, and the
+top clears both tables. This takes 260 cycles at most. ``STATUS.init_done``
+then reads 1, waiting table accesses proceed, and ``snoop_ready`` can rise
+once ``CTRL.enable`` is set.
+
+Resync copies each slice's watch bitmap into its pending bitmap (pending becomes
+pending OR watch) and then marks every (enabled tenant, slice) pair as
+pending, so that every watched queue in a tenant's range is granted exactly
+once and its line re-armed. Snoops wait during the copy. ``CTRL.resync``
+reads 1 until the copy is done in every slice.
+
+BIST runs a March C- test on all 22 macros at once and ends within 20,000
+cycles. It holds every functional port idle, and ends with the same clear as a
+reset, so tables, watch and pending bitmaps are 0 afterwards.
+``BIST_DONE`` and ``BIST_FAIL`` keep their values until the next BIST or
+``rst_n``.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and synchronized inside by two stages; all
+other flops use synchronous reset. Edge 1 below is the first rising edge of the
+named clock after the reset pin falls.
+
+=========== ====================================================================
+Reset       Effect
+=========== ====================================================================
+``rst_n``   Resets every core and slice flop, clears all tables and bitmaps as
+            above and loses every pending doorbell; their lines stay invalid, so
+            software rewrites the tables and watch bitmaps and starts resync.
+            ``snoop_ready``, ``refetch_valid`` and ``grant_valid`` are low from
+            edge 2 of ``clk``, so at most two transfers take place at each port
+            after the pin falls, at edges 1 and 2. An APB access that starts
+            from ``pclk`` edge 4 on, or one that is waiting, ends with
+            ``apb_pslverr``. Counters and ``BASE`` are cleared.
+``presetn`` Resets only the APB slave. ``apb_pready`` is low from ``pclk``
+            edge 2 until the reset ends and any core access that was in flight
+            has finished, and that access's answer is never given to a later
+            access. Core state, scheduling and the other ports are unaffected.
+=========== ====================================================================
+
+No port accepts a transfer while the logic behind it is in reset. After a reset
+ends, a transfer presented in the first cycle completes normally once the port
+is ready: a snoop waits for ``snoop_ready``, and an APB access waits for
+``apb_pready``.
+
+Where requests meet
+-------------------
+
+================================================ =================================================
+Case                                             Outcome
+================================================ =================================================
+A snoop and a scan on one pending word           The scan's write-back merges the set; the queue
+                                                 stays pending and is granted in a later scan.
+A snoop for a queue in the word a scan has read  Same; the set waits for the write-back and is
+                                                 merged into it. No doorbell is lost.
+Two scans of one tenant in one slice             They take different words; no queue is granted
+                                                 twice. Order between them is free.
+A pend event and a result for one (tenant,       The result's clear is applied before the set,
+slice) in one cycle                              so the pair stays pending.
+Two snoops to one queue                          One grant.
+APB access during BIST or resync                 Table and watch accesses wait; registers answer.
+APB ``CTRL`` write during resync or BIST         ``enable`` is written; a second start is ignored.
+Table write while the unit is enabled            Takes effect for later snoops and visits; order
+                                                 against traffic in flight is free.
+================================================ =================================================
+
+Slice ports
+-----------
+
+The slice (``dvu_slice``) holds 32,768 queues. It does not know its own
+number; the top adds ``queue[1:0]``. Every slice port is registered at the
+slice edge, and the top registers its side too, so a crossing costs one cycle.
+
+==================== ===== ===== ===================================================
+Port                 Dir   Width Description
+==================== ===== ===== ===================================================
+``clk``              in    1     core clock
+``reset_n``          in    1     synchronous reset from the top, low active
+``test_mode``        in    1     scan test
+``snp_valid``        in    1     snoop for a watched candidate
+``snp_local``        in    15    local index
+``snp_tenant``       in    8     tenant of the queue's group
+``snp_credit``       out   1     one snoop entry freed (the top holds 8 credits)
+``snp_dropped``      out   1     one snoop dropped as unwatched
+``pend_valid``       out   1     a set made a (tenant, slice) pending
+``pend_tenant``      out   8     its tenant
+``req_valid``        in    1     scan request; the top holds ``ENGINES`` credits
+``req_tenant``       in    8     tenant to scan
+``req_first``        in    8     first group of the tenant
+``req_last``         in    8     last group of the tenant
+``res_valid``        out   1     scan result; frees one engine credit
+``res_tenant``       out   8     tenant of the scan
+``res_found``        out   1     a queue was taken
+``res_local``        out   15    local index of the queue taken
+``res_more``         out   1     the tenant still has pending queues here
+``cfg_valid``        in    1     watch access, one at a time
+``cfg_write``        in    1     write
+``cfg_row``          in    8     watch row
+``cfg_word``         in    2     32-bit word of the row
+``cfg_wdata``        in    32    write data
+``cfg_done``         out   1     access done
+``cfg_rdata``        out   32    read data with ``cfg_done``
+``cfg_resync``       in    1     start the copy of watch into pending
+``cfg_resync_done``  out   1     copy done
+``cfg_init_done``    out   1     clear after reset or BIST done
+``bist_start``       in    1     start BIST
+``bist_done``        out   5     watch, then banks 0 to 3
+``bist_fail``        out   5     same order
+``scan_en``          in    1     scan shift enable
+``scan_in``          in    10    scan chain inputs
+``scan_out``         out   10    scan chain outputs
+==================== ===== ===== ===================================================
+
+A result with ``res_more`` clear tells the top that
+the tenant has no pending queue left in this slice, counting words that other
+scans hold as pending. A pend event for a set that the scan did not see leaves
+the slice in the same cycle as the result or later.

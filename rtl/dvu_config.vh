@@ -1,0 +1,2 @@
+// Scan engines per slice, set from the trial synthesis
+`define DVU_ENGINES 4

@@ -1,0 +1,24 @@
+# Zealandia-DVU slice (dvu_slice), hardened once and placed four times.
+# Targets at SS 0.63 V 100 C with 5% OCV; hold also at FF.
+kind = "block"
+kit = "asap7"
+cells = 124000                   # ceiling: twice the planned 62,000 cells of one slice
+
+[limits]
+ir_drop_pct = 1.0                # the slice's share of the 3% static drop; the top has 2.0
+
+[routing]
+top_layer = "M6"                 # partitions route on M1 to M6
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 0.952                # 1.05 GHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift", "capture"]
+period_ns = 10.0                 # scan shift at 100 MHz; capture at the same clock
+uncertainty_ns = [0.008, 0.030]
