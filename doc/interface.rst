@@ -113,7 +113,8 @@ ahead of any later access to the line. The scheduler reads the doorbell only
 after the grant, so its read is ordered behind the refetch, and a store that
 lands after that read causes a snoop again.
 
-``grant_tenant`` is the tenant of the queue's group at the time of the snoop.
+``grant_tenant`` is the tenant whose scan took the queue. With consistent
+tables that is the tenant of the queue's group.
 Back pressure on ``grant_ready`` or ``refetch_ready`` stalls the scans in
 flight and never loses a queue.
 
@@ -132,7 +133,7 @@ Each tenant has one cursor per slice, which holds the next local index to try.
 A scan starts at the cursor's word and searches upward through the tenant's
 range, wrapping from ``2*last + 1`` to ``2*first``. In the cursor's own word it
 takes the first pending bit at or above the cursor's bit, otherwise the lowest
-pending bit; in other words it takes the lowest pending bit. After a queue at
+pending bit. After a queue at
 word ``w`` and bit ``b`` is taken, the cursor moves to bit ``b + 1`` of word
 ``w`` if the word still holds a pending bit above ``b``, and otherwise to bit 0
 of the next word of the range, with wrap-around. A cursor outside the
@@ -200,7 +201,8 @@ Offset     Name             Access Fields
 ========== ================ ====== =================================================
 
 Counters are 32 bits, start at 0 after ``rst_n`` and wrap. Every other offset
-is unmapped. ``CTRL.enable`` is 0 after reset. Writing ``CTRL`` with bit 1 or
+is unmapped. ``CTRL.enable`` is 0 after reset. It gates only the snoop input: queues
+that are already pending are still scanned and granted while it is 0. Writing ``CTRL`` with bit 1 or
 bit 2 set while that operation runs has no further effect. BIST starts only
 while ``enable`` is 0 and the unit is idle; a start otherwise is ignored and
 ``CTRL.bist`` reads 0.
@@ -215,7 +217,8 @@ Initialization, resync and BIST
 -------------------------------
 
 After ``rst_n`` each slice clears its pending banks and watch bitmap, and the
-top clears both tables. This takes 260 cycles at most. ``STATUS.init_done``
+top clears both tables. This ends within 300 cycles of the internal reset's
+release (about 260 are needed). ``STATUS.init_done``
 then reads 1, waiting table accesses proceed, and ``snoop_ready`` can rise
 once ``CTRL.enable`` is set.
 

@@ -22,6 +22,7 @@ module dvu_bist_march #(
 
     localparam [ADDR_BITS-1:0] LAST_ADDR = {ADDR_BITS{1'b1}};
 
+    reg                 running;
     reg                 background;
     reg [2:0]           element;
     reg                 second_op;
@@ -51,14 +52,14 @@ module dvu_bist_march #(
     // Sequencing
     always @(posedge clk) begin
         if (!reset_n) begin
-            active <= 1'b0;
+            running <= 1'b0;
             background <= 1'b0;
             element <= 3'd0;
             second_op <= 1'b0;
             addr <= {ADDR_BITS{1'b0}};
-        end else if (!active) begin
+        end else if (!running) begin
             if (start) begin
-                active <= 1'b1;
+                running <= 1'b1;
                 background <= 1'b0;
                 element <= 3'd0;
                 second_op <= 1'b0;
@@ -70,7 +71,7 @@ module dvu_bist_march #(
                 element <= 3'd0;
                 addr <= {ADDR_BITS{1'b0}};
                 if (background) begin
-                    active <= 1'b0;
+                    running <= 1'b0;
                 end
                 background <= ~background;
             end else begin
@@ -85,12 +86,14 @@ module dvu_bist_march #(
         end
     end
 
-    // Macro pins, with the read flag and expected word of the same access
+    // Macro pins, with the read flag and expected word of the same access. The
+    // select (active) is registered with the pins so that it covers the last read.
     reg                 pin_read;
     reg [DATA_BITS-1:0] pin_expect;
 
     always @(posedge clk) begin
         if (!reset_n) begin
+            active <= 1'b0;
             mem_ce <= 1'b0;
             mem_we <= 1'b0;
             mem_addr <= {ADDR_BITS{1'b0}};
@@ -98,11 +101,12 @@ module dvu_bist_march #(
             pin_read <= 1'b0;
             pin_expect <= {DATA_BITS{1'b0}};
         end else begin
-            mem_ce <= active;
-            mem_we <= active && !read_now;
+            active <= running;
+            mem_ce <= running;
+            mem_we <= running && !read_now;
             mem_addr <= addr;
             mem_wd <= write_value ? ~pattern : pattern;
-            pin_read <= active && read_now;
+            pin_read <= running && read_now;
             pin_expect <= read_value ? ~pattern : pattern;
         end
     end
@@ -118,7 +122,7 @@ module dvu_bist_march #(
         end else begin
             check <= pin_read;
             expected <= pin_expect;
-            finish <= {finish[0], active && element_end && (element == 3'd5) && background};
+            finish <= {finish[0], running && element_end && (element == 3'd5) && background};
         end
     end
 
@@ -127,7 +131,7 @@ module dvu_bist_march #(
         if (!reset_n) begin
             done <= 1'b0;
             fail <= 1'b0;
-        end else if (start && !active) begin
+        end else if (start && !running) begin
             done <= 1'b0;
             fail <= 1'b0;
         end else begin
