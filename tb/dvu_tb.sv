@@ -1,0 +1,1297 @@
+// Self-checking top-level testbench of dvu; the run is picked by +test=NAME
+`timescale 1ns/1ps
+
+module dvu_tb;
+
+    localparam int QUEUES = 131072;
+    localparam logic [22:0] WINDOW_BASE = 23'h51a3c;
+    localparam logic [31:0] ID_VALUE = 32'h4456_0001;
+
+    // Register offsets
+    localparam logic [15:0] REG_ID = 16'h0000;
+    localparam logic [15:0] REG_CTRL = 16'h0004;
+    localparam logic [15:0] REG_STATUS = 16'h0008;
+    localparam logic [15:0] REG_BASE = 16'h000c;
+    localparam logic [15:0] REG_DROP_WINDOW = 16'h0010;
+    localparam logic [15:0] REG_DROP_GROUP = 16'h0014;
+    localparam logic [15:0] REG_GRANT_COUNT = 16'h0018;
+    localparam logic [15:0] REG_REFETCH_COUNT = 16'h001c;
+    localparam logic [15:0] REG_DROP_WATCH = 16'h0020;
+    localparam logic [15:0] REG_BIST_DONE = 16'h0030;
+    localparam logic [15:0] REG_BIST_FAIL = 16'h0034;
+
+    localparam logic [31:0] CTRL_ENABLE = 32'h1;
+    localparam logic [31:0] CTRL_RESYNC = 32'h2;
+    localparam logic [31:0] CTRL_BIST = 32'h4;
+
+    localparam logic [31:0] STATUS_INIT_DONE = 32'h01;
+    localparam logic [31:0] STATUS_IDLE = 32'h02;
+    localparam logic [31:0] STATUS_RESYNC_BUSY = 32'h04;
+    localparam logic [31:0] STATUS_BIST_BUSY = 32'h08;
+    localparam logic [31:0] STATUS_BIST_PASS = 32'h10;
+
+    localparam logic [21:0] ALL_MACROS = 22'h3f_ffff;
+
+    // Clocks
+    real period_ns = 0.952;
+    logic clk = 1'b0;
+    logic pclk = 1'b0;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    // pclk starts at an odd phase so that its edges drift against clk
+    initial begin
+        #1.37;
+        forever #2.5 pclk = ~pclk;
+    end
+
+    // Ports
+    logic        rst_n = 1'b0;
+    logic        presetn = 1'b0;
+    logic        snoop_valid = 1'b0;
+    wire         snoop_ready;
+    logic [39:0] snoop_addr = '0;
+    wire         refetch_valid;
+    logic        refetch_ready = 1'b0;
+    wire  [39:0] refetch_addr;
+    wire         grant_valid;
+    logic        grant_ready = 1'b0;
+    wire  [16:0] grant_queue;
+    wire  [7:0]  grant_tenant;
+    logic        apb_psel = 1'b0;
+    logic        apb_penable = 1'b0;
+    logic        apb_pwrite = 1'b0;
+    logic [15:0] apb_paddr = '0;
+    logic [31:0] apb_pwdata = '0;
+    wire  [31:0] apb_prdata;
+    wire         apb_pready;
+    wire         apb_pslverr;
+    wire  [45:0] scan_out;
+
+    dvu dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .snoop_valid   (snoop_valid),
+        .snoop_ready   (snoop_ready),
+        .snoop_addr    (snoop_addr),
+        .refetch_valid (refetch_valid),
+        .refetch_ready (refetch_ready),
+        .refetch_addr  (refetch_addr),
+        .grant_valid   (grant_valid),
+        .grant_ready   (grant_ready),
+        .grant_queue   (grant_queue),
+        .grant_tenant  (grant_tenant),
+        .pclk          (pclk),
+        .presetn       (presetn),
+        .apb_psel      (apb_psel),
+        .apb_penable   (apb_penable),
+        .apb_pwrite    (apb_pwrite),
+        .apb_paddr     (apb_paddr),
+        .apb_pwdata    (apb_pwdata),
+        .apb_prdata    (apb_prdata),
+        .apb_pready    (apb_pready),
+        .apb_pslverr   (apb_pslverr),
+        .test_mode     (1'b0),
+        .scan_en       (1'b0),
+        .scan_in       (46'd0),
+        .scan_out      (scan_out)
+    );
+
+    dvu_ref u_ref (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .snoop_valid   (snoop_valid),
+        .snoop_ready   (snoop_ready),
+        .snoop_addr    (snoop_addr),
+        .refetch_valid (refetch_valid),
+        .refetch_ready (refetch_ready),
+        .refetch_addr  (refetch_addr),
+        .grant_valid   (grant_valid),
+        .grant_ready   (grant_ready),
+        .grant_queue   (grant_queue),
+        .grant_tenant  (grant_tenant),
+        .pclk          (pclk),
+        .presetn       (presetn),
+        .apb_psel      (apb_psel),
+        .apb_penable   (apb_penable),
+        .apb_pwrite    (apb_pwrite),
+        .apb_paddr     (apb_paddr),
+        .apb_pwdata    (apb_pwdata),
+        .apb_prdata    (apb_prdata),
+        .apb_pready    (apb_pready),
+        .apb_pslverr   (apb_pslverr)
+    );
+
+    function automatic void fail(string text);
+        u_ref.fail(text);
+    endfunction
+
+    // Run control
+    string       test_name = "";
+    longint      cycle = 0;
+    longint      watchdog_cycles = 40000;
+    logic [22:0] base_value = WINDOW_BASE;
+
+    // Port monitors
+    bit          snoop_taken = 1'b0;
+    bit          resnoop = 1'b0;
+    bit          active [QUEUES];
+    bit          window_open = 1'b0;
+    int unsigned window_grants = 0;
+    int unsigned tenant_grants [256];
+    int unsigned queue_grants [QUEUES];
+    int unsigned queue_refetches [QUEUES];
+    int unsigned grants_total = 0;
+    int unsigned refetches_total = 0;
+    int          grant_log [$];
+    logic [39:0] snoop_fifo [$];
+
+    always @(posedge clk) begin
+        cycle++;
+        if (cycle > watchdog_cycles) begin
+            fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, cycle));
+            $display("BENCH FAIL");
+            $finish;
+        end
+
+        if (snoop_valid && snoop_ready) snoop_taken = 1'b1;
+
+        if (refetch_valid && refetch_ready) begin
+            refetches_total++;
+            queue_refetches[refetch_addr[16:0]]++;
+            if (resnoop && rst_n && active[refetch_addr[16:0]]) begin
+                snoop_fifo.push_back({base_value, refetch_addr[16:0]});
+            end
+        end
+
+        if (grant_valid && grant_ready) begin
+            grants_total++;
+            queue_grants[grant_queue]++;
+            grant_log.push_back(grant_queue);
+            if (window_open) begin
+                window_grants++;
+                tenant_grants[grant_tenant]++;
+            end
+        end
+    end
+
+    // Port trace between two times in ns, for +trace=FROM:TO
+    real trace_from = -1.0;
+    real trace_to = -1.0;
+
+    initial begin
+        string window;
+        if ($value$plusargs("trace=%s", window)) begin
+            int colon;
+            colon = 0;
+            for (int i = 0; i < window.len(); i++) if (window[i] == ":") colon = i;
+            trace_from = window.substr(0, colon - 1).atoreal();
+            trace_to = window.substr(colon + 1, window.len() - 1).atoreal();
+        end
+    end
+
+    always @(posedge pclk) begin
+        if ($realtime >= trace_from && $realtime <= trace_to) begin
+            $display("%0.3f pclk rst_n=%b presetn=%b psel=%b penable=%b pwrite=%b paddr=%h pwdata=%h prdata=%h pready=%b pslverr=%b",
+                     $realtime, rst_n, presetn, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata,
+                     apb_prdata, apb_pready, apb_pslverr);
+        end
+    end
+
+    always @(posedge clk) begin
+        if ($realtime >= trace_from && $realtime <= trace_to) begin
+            $display("%0.3f clk rst_n=%b snoop %b%b %h refetch %b%b %h grant %b%b %0d/%0d",
+                     $realtime, rst_n, snoop_valid, snoop_ready, snoop_addr, refetch_valid, refetch_ready,
+                     refetch_addr, grant_valid, grant_ready, grant_queue, grant_tenant);
+        end
+    end
+
+    // Snoop source: one address from snoop_fifo at a time, held until taken
+    int snoop_rate = 100;
+
+    initial begin
+        forever begin
+            @(posedge clk);
+            #0.1;
+            if (snoop_taken || !snoop_valid) begin
+                snoop_taken = 1'b0;
+                if (snoop_fifo.size() != 0 && $urandom_range(99) < snoop_rate) begin
+                    snoop_addr = snoop_fifo.pop_front();
+                    snoop_valid = 1'b1;
+                end else begin
+                    snoop_valid = 1'b0;
+                end
+            end
+        end
+    end
+
+    // Back pressure from the agent and the scheduler
+    int refetch_ready_rate = 100;
+    int grant_ready_rate = 100;
+
+    initial begin
+        forever begin
+            @(posedge clk);
+            #0.1;
+            refetch_ready = $urandom_range(99) < refetch_ready_rate;
+            grant_ready = $urandom_range(99) < grant_ready_rate;
+        end
+    end
+
+    // Extra snoops to a few words that scans hold
+    bit hammer_on = 1'b0;
+    int hammer_period = 8;
+    int hammer_queues [$];
+
+    initial begin
+        forever begin
+            repeat (hammer_period) @(posedge clk);
+            #0.2;
+            if (hammer_on && hammer_queues.size() != 0 && snoop_fifo.size() < 64) begin
+                snoop_fifo.push_back({base_value, hammer_queues[$urandom_range(hammer_queues.size() - 1)][16:0]});
+            end
+        end
+    end
+
+    function automatic logic [39:0] line_of(int queue);
+        return {base_value, queue[16:0]};
+    endfunction
+
+    // APB master. Inputs are driven 0.1 ns after a pclk edge and the slave's
+    // outputs are read there too, so each decision is made for the next edge.
+    realtime apb_phase = -1.0;
+    bit      apb_abort = 1'b0;
+
+    task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error);
+        if ($realtime != apb_phase) begin
+            @(posedge pclk);
+            #0.1;
+        end
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = addr;
+        apb_pwdata = wdata;
+        @(posedge pclk);
+        #0.1;
+        apb_penable = 1'b1;
+        while (!apb_pready && !apb_abort) begin
+            @(posedge pclk);
+            #0.1;
+        end
+        rdata = apb_prdata;
+        error = apb_pslverr || apb_abort;
+        if (!apb_abort) begin
+            @(posedge pclk);
+            #0.1;
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_phase = $realtime;
+    endtask
+
+    task automatic apb_write(input logic [15:0] addr, input logic [31:0] data);
+        logic [31:0] unused;
+        bit error;
+        apb_access(1'b1, addr, data, unused, error);
+        if (error) fail($sformatf("APB write at %h ended with apb_pslverr", addr));
+    endtask
+
+    task automatic apb_read(input logic [15:0] addr, output logic [31:0] data);
+        bit error;
+        apb_access(1'b0, addr, 32'd0, data, error);
+        if (error) fail($sformatf("APB read at %h ended with apb_pslverr", addr));
+    endtask
+
+    task automatic apb_expect_error(input bit write, input logic [15:0] addr);
+        logic [31:0] data;
+        bit error;
+        apb_access(write, addr, 32'hdead_beef, data, error);
+        if (!error) fail($sformatf("APB %s at %h ended without apb_pslverr", u_ref.direction(write), addr));
+    endtask
+
+    task automatic apb_check(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] expected);
+        logic [31:0] data;
+        apb_read(addr, data);
+        if ((data & mask) != (expected & mask)) begin
+            fail($sformatf("register %h reads %h, expected %h under mask %h", addr, data, expected, mask));
+        end
+    endtask
+
+    // Tables
+    function automatic logic [15:0] group_addr(int group);
+        return 16'h1000 + 16'(group * 4);
+    endfunction
+
+    function automatic logic [15:0] tenant_addr(int tenant);
+        return 16'h2000 + 16'(tenant * 8);
+    endfunction
+
+    function automatic logic [15:0] watch_addr(int index);
+        return 16'h4000 + 16'(index * 4);
+    endfunction
+
+    function automatic int watch_index(int queue);
+        int local_index;
+        local_index = queue >> 2;
+        return (queue & 3) * 1024 + ((local_index >> 7) & 255) * 4 + ((local_index >> 5) & 3);
+    endfunction
+
+    task automatic set_group(int group, int tenant, bit valid);
+        apb_write(group_addr(group), {23'd0, valid, tenant[7:0]});
+    endtask
+
+    function automatic logic [31:0] tenant_word(int first, int last, int quantum, bit enable);
+        return {enable, 10'd0, quantum[4:0], last[7:0], first[7:0]};
+    endfunction
+
+    task automatic set_tenant(int tenant, int first, int last, int quantum, bit enable);
+        apb_write(tenant_addr(tenant), tenant_word(first, last, quantum, enable));
+    endtask
+
+    // Watch words are planned here and written once each
+    logic [31:0] watch_plan [4096];
+    bit          watch_dirty [4096];
+
+    function automatic void watch_add(int queue, bit on);
+        int index;
+        index = watch_index(queue);
+        watch_plan[index][(queue >> 2) & 31] = on;
+        watch_dirty[index] = 1'b1;
+    endfunction
+
+    task automatic watch_flush();
+        for (int i = 0; i < 4096; i++) begin
+            if (watch_dirty[i]) begin
+                apb_write(watch_addr(i), watch_plan[i]);
+                watch_dirty[i] = 1'b0;
+            end
+        end
+    endtask
+
+    function automatic void forget_tables();
+        for (int i = 0; i < 4096; i++) begin
+            watch_plan[i] = '0;
+            watch_dirty[i] = 1'b0;
+        end
+    endfunction
+
+    // Resets and waits
+    task automatic wait_clk(int count);
+        repeat (count) @(posedge clk);
+        #0.1;
+    endtask
+
+    task automatic wait_init();
+        logic [31:0] status;
+        int polls;
+        polls = 0;
+        do begin
+            apb_read(REG_STATUS, status);
+            polls++;
+        end while (!status[0] && polls < 200);
+        if (!status[0]) fail("STATUS.init_done never rose after reset");
+    endtask
+
+    task automatic power_on();
+        forget_tables();
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        repeat (6) @(posedge pclk);
+        #1.3;
+        presetn = 1'b1;
+        #0.45;
+        rst_n = 1'b1;
+        wait_init();
+    endtask
+
+    task automatic core_reset_pulse(int cycles);
+        @(posedge clk);
+        #0.31;
+        rst_n = 1'b0;
+        repeat (cycles) @(posedge clk);
+        #0.27;
+        rst_n = 1'b1;
+        forget_tables();
+    endtask
+
+    task automatic enable_unit();
+        apb_write(REG_CTRL, CTRL_ENABLE);
+    endtask
+
+    // Quiet points
+    task automatic wait_snoops_sent(int limit);
+        int waited;
+        waited = 0;
+        while ((snoop_fifo.size() != 0 || snoop_valid) && waited < limit) begin
+            wait_clk(1);
+            waited++;
+        end
+        if (snoop_fifo.size() != 0 || snoop_valid) fail("snoops still waiting at the port");
+    endtask
+
+    task automatic drain(int limit);
+        int waited;
+        bit empty;
+        resnoop = 1'b0;
+        hammer_on = 1'b0;
+        refetch_ready_rate = 100;
+        grant_ready_rate = 100;
+        wait_snoops_sent(limit);
+        waited = 0;
+        empty = 1'b0;
+        while (!empty && waited < limit) begin
+            wait_clk(50);
+            waited += 50;
+            empty = u_ref.outstanding_count() == 0 && u_ref.must_grant_count() == 0;
+        end
+
+        // Late duplicates show up as refetches of queues that are not pending
+        wait_clk(100);
+        if (!empty) begin
+            if (u_ref.outstanding_count() != 0) begin
+                fail($sformatf("%0d refetched queues still wait for their grant", u_ref.outstanding_count()));
+            end
+            u_ref.report_must_grant();
+        end
+    endtask
+
+    task automatic check_counters();
+        logic [31:0] data;
+        for (int i = 0; i < 8; i++) begin
+            apb_read(REG_DROP_WINDOW + 16'(i * 4), data);
+            if (data != u_ref.counter(i)) begin
+                fail($sformatf("counter at %h reads %0d, expected %0d", REG_DROP_WINDOW + 16'(i * 4), data, u_ref.counter(i)));
+            end
+        end
+    endtask
+
+    function automatic void clear_grant_records();
+        for (int q = 0; q < QUEUES; q++) begin
+            queue_grants[q] = 0;
+            queue_refetches[q] = 0;
+        end
+        grant_log.delete();
+        grants_total = 0;
+        refetches_total = 0;
+    endfunction
+
+    task automatic finish_run();
+        if (u_ref.errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d errors", u_ref.errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    // Throughput window
+    task automatic measure(int warmup, int length, string label);
+        int unsigned figure;
+        wait_clk(warmup);
+        for (int t = 0; t < 256; t++) tenant_grants[t] = 0;
+        window_grants = 0;
+        window_open = 1'b1;
+        wait_clk(length);
+        window_open = 1'b0;
+        figure = (window_grants * 1000) / length;
+        $display("%s: %0d grants in %0d cycles", label, window_grants, length);
+        $display("FIGURE grants_per_kcycle %0d", figure);
+    endtask
+
+    // Run: 256 tenants with one active queue each
+    task automatic run_tenants();
+        watchdog_cycles = 40000;
+        power_on();
+        apb_write(REG_BASE, {9'd0, base_value});
+        for (int t = 0; t < 256; t++) begin
+            int queue;
+            queue = t * 512 + ((t * 37) % 128) * 4 + (t % 4);
+            set_group(t, t, 1'b1);
+            set_tenant(t, t, t, 4, 1'b1);
+            watch_add(queue, 1'b1);
+            active[queue] = 1'b1;
+        end
+        watch_flush();
+        enable_unit();
+
+        resnoop = 1'b1;
+        for (int q = 0; q < QUEUES; q++) begin
+            if (active[q]) snoop_fifo.push_back(line_of(q));
+        end
+        measure(600, 2000, "tenants");
+
+        drain(3000);
+        check_counters();
+        finish_run();
+    endtask
+
+    // Run: one tenant alone with 4,096 queues in eight groups
+    task automatic run_alone();
+        int tenant;
+        int first;
+        tenant = 9;
+        first = 16;
+        watchdog_cycles = 40000;
+        power_on();
+        apb_write(REG_BASE, {9'd0, base_value});
+        for (int g = first; g < first + 8; g++) set_group(g, tenant, 1'b1);
+        set_tenant(tenant, first, first + 7, 16, 1'b0);
+        for (int q = first * 512; q < (first + 8) * 512; q++) begin
+            watch_add(q, 1'b1);
+            active[q] = 1'b1;
+        end
+        watch_flush();
+        enable_unit();
+
+        // Ring every queue while the tenant is off, spread over words, then let it go
+        for (int bit_index = 0; bit_index < 64; bit_index++) begin
+            for (int word = 0; word < 16; word++) begin
+                for (int slice = 0; slice < 4; slice++) begin
+                    snoop_fifo.push_back(line_of(first * 512 + ((word * 64 + bit_index) << 2) + slice));
+                end
+            end
+        end
+        wait_snoops_sent(6000);
+        wait_clk(50);
+        resnoop = 1'b1;
+        set_tenant(tenant, first, first + 7, 16, 1'b1);
+
+        // Snoops on two words of slice 0 that the scans keep taking
+        for (int b = 0; b < 64; b += 9) begin
+            hammer_queues.push_back(first * 512 + (b << 2));
+            hammer_queues.push_back(first * 512 + ((64 + b) << 2));
+        end
+        hammer_period = 16;
+        hammer_on = 1'b1;
+        measure(300, 2000, "alone");
+
+        drain(8000);
+        check_counters();
+        finish_run();
+    endtask
+
+    // Run: all tenants backlogged with quanta 1 to 16, fairness over whole rounds
+    function automatic int workload_quantum(int tenant);
+        return tenant < 16 ? tenant + 1 : 1;
+    endfunction
+
+    task automatic run_workload();
+        int quantum_sum;
+        int worst_tenant;
+        real worst;
+        watchdog_cycles = 60000;
+        power_on();
+        apb_write(REG_BASE, {9'd0, base_value});
+        quantum_sum = 0;
+        for (int t = 0; t < 256; t++) begin
+            set_group(t, t, 1'b1);
+            set_tenant(t, t, t, workload_quantum(t), 1'b1);
+            quantum_sum += workload_quantum(t);
+            if (t < 16) begin
+                // Heavy tenants: eight queues in each word of every slice
+                for (int slice = 0; slice < 4; slice++) begin
+                    for (int word = 0; word < 2; word++) begin
+                        for (int b = 0; b < 8; b++) begin
+                            int queue;
+                            queue = t * 512 + ((word * 64 + b * 3) << 2) + slice;
+                            watch_add(queue, 1'b1);
+                            active[queue] = 1'b1;
+                        end
+                    end
+                end
+            end else begin
+                for (int b = 0; b < 4; b++) begin
+                    int queue;
+                    queue = t * 512 + ((b * 5) << 2) + (t % 4);
+                    watch_add(queue, 1'b1);
+                    active[queue] = 1'b1;
+                end
+            end
+        end
+        watch_flush();
+        enable_unit();
+
+        resnoop = 1'b1;
+        for (int q = 0; q < QUEUES; q++) begin
+            if (active[q]) snoop_fifo.push_back(line_of(q));
+        end
+        measure(2000, 5000, "workload");
+
+        // Fairness
+        worst = 0.0;
+        worst_tenant = 0;
+        for (int t = 0; t < 256; t++) begin
+            real share;
+            real expected;
+            real deviation;
+            share = real'(tenant_grants[t]) / real'(window_grants);
+            expected = real'(workload_quantum(t)) / real'(quantum_sum);
+            deviation = (share - expected) / expected;
+            if (deviation < 0.0) deviation = -deviation;
+            if (deviation > worst) begin
+                worst = deviation;
+                worst_tenant = t;
+            end
+            if (deviation > 0.10) begin
+                fail($sformatf("tenant %0d (quantum %0d) got %0d of %0d grants, %0.1f%% off its share",
+                               t, workload_quantum(t), tenant_grants[t], window_grants, deviation * 100.0));
+            end
+        end
+        $display("workload: largest share deviation %0.1f%% (tenant %0d)", worst * 100.0, worst_tenant);
+        for (int t = 0; t < 256; t += 16) begin
+            $display("workload: grants of tenants %0d to %0d: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", t, t + 15,
+                     tenant_grants[t], tenant_grants[t + 1], tenant_grants[t + 2], tenant_grants[t + 3],
+                     tenant_grants[t + 4], tenant_grants[t + 5], tenant_grants[t + 6], tenant_grants[t + 7],
+                     tenant_grants[t + 8], tenant_grants[t + 9], tenant_grants[t + 10], tenant_grants[t + 11],
+                     tenant_grants[t + 12], tenant_grants[t + 13], tenant_grants[t + 14], tenant_grants[t + 15]);
+        end
+
+        drain(4000);
+        check_counters();
+        finish_run();
+    endtask
+
+    // Traffic used by the reset runs: eight tenants, 32 queues in each group and slice
+    task automatic program_traffic_tables();
+        apb_write(REG_BASE, {9'd0, base_value});
+        for (int t = 0; t < 8; t++) begin
+            set_group(t, t, 1'b1);
+            set_tenant(t, t, t, 4, 1'b1);
+            for (int slice = 0; slice < 4; slice++) begin
+                for (int b = 0; b < 32; b++) begin
+                    int queue;
+                    queue = t * 512 + (((t % 2) * 64 + b) << 2) + slice;
+                    watch_add(queue, 1'b1);
+                    active[queue] = 1'b1;
+                end
+            end
+        end
+        watch_flush();
+    endtask
+
+    task automatic start_traffic();
+        resnoop = 1'b1;
+        for (int q = 0; q < 8 * 512; q++) begin
+            if (active[q]) snoop_fifo.push_back(line_of(q));
+        end
+    endtask
+
+    // Run: rst_n alone in mid-traffic with snoop_valid held high
+    task automatic run_reset_core();
+        logic [31:0] data;
+        bit error;
+        watchdog_cycles = 30000;
+        power_on();
+        program_traffic_tables();
+        enable_unit();
+        start_traffic();
+        hammer_queues.push_back(5);
+        hammer_queues.push_back(9);
+        hammer_queues.push_back(1027);
+        hammer_period = 1;
+        hammer_on = 1'b1;
+        wait_clk(400);
+        if (!snoop_valid) fail("the snoop source ran dry before the reset");
+
+        // Core reset alone; the held snoop stays presented throughout
+        resnoop = 1'b0;
+        hammer_on = 1'b0;
+        snoop_fifo.delete();
+        repeat (4) snoop_fifo.push_back(line_of(5));
+        fork
+            core_reset_pulse(120);
+        join_none
+        repeat (7) @(posedge pclk);
+        #0.1;
+        apb_phase = $realtime;
+        apb_access(1'b0, REG_BASE, 32'd0, data, error);
+        if (!error) fail("APB read during rst_n ended without apb_pslverr");
+        apb_access(1'b1, group_addr(3), 32'h1ff, data, error);
+        if (!error) fail("APB write during rst_n ended without apb_pslverr");
+        wait (rst_n === 1'b1);
+        $display("reset_core: transfers after rst_n fell: %0d snoops, %0d refetches, %0d grants",
+                 u_ref.snoops_in_reset, u_ref.refetches_in_reset, u_ref.grants_in_reset);
+        if (!snoop_valid) fail("snoop_valid was not held through the reset");
+
+        // An APB access in the first pclk cycle after the reset ends
+        @(posedge pclk);
+        #0.1;
+        apb_phase = $realtime;
+        apb_write(REG_BASE, {9'd0, base_value});
+        apb_check(REG_BASE, 32'h007f_ffff, {9'd0, base_value});
+        apb_check(REG_GRANT_COUNT, 32'hffff_ffff, 32'd0);
+        apb_check(REG_CTRL, 32'h7, 32'd0);
+
+        // The held snoop completes once the tables are back and the unit is enabled
+        wait_init();
+        program_traffic_tables();
+        enable_unit();
+        drain(3000);
+        check_counters();
+        finish_run();
+    endtask
+
+    // Run: presetn alone while a table access waits, then with core traffic
+    task automatic run_reset_apb();
+        logic [31:0] data;
+        bit error;
+        int unsigned grants_before;
+        watchdog_cycles = 30000;
+        power_on();
+
+        // A table write waits for the clear after a short rst_n while presetn pulses.
+        // The BASE write is repeated if the first-cycle one failed, so that the
+        // read after presetn still has a value of its own to return.
+        core_reset_pulse(20);
+        @(posedge pclk);
+        #0.1;
+        apb_phase = $realtime;
+        apb_access(1'b1, REG_BASE, {9'd0, base_value}, data, error);
+        if (error) begin
+            fail("APB write in the first pclk cycle after a 20-cycle rst_n ended with apb_pslverr");
+            apb_write(REG_BASE, {9'd0, base_value});
+        end
+        fork
+            begin
+                repeat (8) @(posedge pclk);
+                #0.7;
+                presetn = 1'b0;
+                apb_abort = 1'b1;
+                repeat (3) @(posedge pclk);
+                #1.1;
+                presetn = 1'b1;
+            end
+        join_none
+        apb_access(1'b1, group_addr(5), 32'h0000_0107, data, error);
+        if (!apb_abort) fail("the table write was not waiting when presetn fell");
+        wait (presetn === 1'b1);
+        apb_abort = 1'b0;
+
+        // Read and write in the first pclk cycle after presetn
+        @(posedge pclk);
+        #0.1;
+        apb_phase = $realtime;
+        apb_check(REG_BASE, 32'h007f_ffff, {9'd0, base_value});
+        apb_write(tenant_addr(9), 32'h8004_0905);
+        apb_check(tenant_addr(9), 32'hffff_ffff, 32'h8004_0905);
+        apb_check(group_addr(5), 32'hffff_ffff, 32'h0000_0107);
+        apb_check(REG_ID, 32'hffff_ffff, ID_VALUE);
+
+        // Core traffic goes on through a second presetn pulse
+        wait_init();
+        program_traffic_tables();
+        enable_unit();
+        start_traffic();
+        wait_clk(300);
+        grants_before = grants_total;
+        fork
+            begin
+                repeat (2) @(posedge pclk);
+                #0.9;
+                presetn = 1'b0;
+                apb_abort = 1'b1;
+                repeat (4) @(posedge pclk);
+                #1.6;
+                presetn = 1'b1;
+            end
+        join_none
+        apb_access(1'b0, REG_GRANT_COUNT, 32'd0, data, error);
+        wait (presetn === 1'b1);
+        apb_abort = 1'b0;
+        @(posedge pclk);
+        #0.1;
+        apb_phase = $realtime;
+        apb_write(tenant_addr(200), 32'h0000_0000);
+        apb_check(tenant_addr(200), 32'hffff_ffff, 32'h0000_0000);
+        apb_write(tenant_addr(200) + 16'd4, 32'h1234_5678);
+        apb_check(tenant_addr(200) + 16'd4, 32'hffff_ffff, 32'h1234_5678);
+        if (grants_total - grants_before < 20) begin
+            fail($sformatf("only %0d grants during the presetn pulse", grants_total - grants_before));
+        end
+
+        drain(3000);
+        check_counters();
+        finish_run();
+    endtask
+
+    // Run: rst_n in mid-traffic, new tables, then resync with no snoops
+    task automatic run_resync();
+        logic [31:0] data;
+        int expected [$];
+        int waited;
+        int granted;
+        watchdog_cycles = 30000;
+        power_on();
+        program_traffic_tables();
+        enable_unit();
+        start_traffic();
+        wait_clk(500);
+
+        // No snoop may wait at the port through the reset, or it would add a grant of its own
+        resnoop = 1'b0;
+        snoop_fifo.delete();
+        wait_snoops_sent(200);
+        core_reset_pulse(30);
+        for (int q = 0; q < QUEUES; q++) active[q] = 1'b0;
+        wait_init();
+        clear_grant_records();
+
+        // Tenants 0 to 5 on, 6 off, 7 with quantum 0; group 9 is valid but in no range
+        apb_write(REG_BASE, {9'd0, base_value});
+        for (int t = 0; t < 8; t++) begin
+            set_group(t, t, 1'b1);
+            set_tenant(t, t, t, (t == 7) ? 0 : 3, t != 6);
+        end
+        set_group(9, 6, 1'b1);
+        for (int t = 0; t < 10; t++) begin
+            for (int i = 0; i < 7; i++) begin
+                int queue;
+                queue = t * 512 + (((i * 73 + t * 11) % 128) << 2) + ((i + t) % 4);
+                if (t == 8) continue;
+                watch_add(queue, 1'b1);
+                if (t < 6) expected.push_back(queue);
+            end
+        end
+        watch_add(4, 1'b1);
+        watch_add(6, 1'b1);
+        watch_add(2047, 1'b1);
+        expected.push_back(4);
+        expected.push_back(6);
+        expected.push_back(2047);
+        watch_flush();
+
+        apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RESYNC);
+        waited = 0;
+        do begin
+            apb_read(REG_CTRL, data);
+            waited++;
+        end while (data[1] && waited < 400);
+        if (data[1]) fail("CTRL.resync still reads 1");
+
+        waited = 0;
+        granted = 0;
+        while (granted < expected.size() && waited < 3000) begin
+            wait_clk(20);
+            waited += 20;
+            granted = 0;
+            foreach (expected[i]) if (queue_grants[expected[i]] != 0) granted++;
+        end
+        wait_clk(300);
+
+        foreach (expected[i]) begin
+            if (queue_grants[expected[i]] != 1 || queue_refetches[expected[i]] != 1) begin
+                fail($sformatf("queue %0d: %0d grants and %0d refetches after resync, expected one each",
+                               expected[i], queue_grants[expected[i]], queue_refetches[expected[i]]));
+            end
+        end
+        if (grants_total != refetches_total) fail("grant and refetch totals differ after resync");
+        if (grant_log.size() != expected.size()) begin
+            fail($sformatf("%0d grants after resync, expected %0d", grant_log.size(), expected.size()));
+        end
+        $display("resync: %0d grants for %0d watched queues in enabled ranges", grant_log.size(), expected.size());
+
+        drain(2000);
+        check_counters();
+        finish_run();
+    endtask
+
+    // Run: BIST of all macros, with or without a planted fault
+    task automatic run_bist();
+        string       fault_type;
+        logic [21:0] expected_fail;
+        logic [31:0] data;
+        bit          faulty;
+        longint      started;
+        longint      took;
+        int          polls;
+        watchdog_cycles = 40000;
+        faulty = $value$plusargs("sram_fault=%s", fault_type);
+        expected_fail = '0;
+        if (faulty) begin
+            case (fault_type)
+                "fakeram7_256x32": expected_fail = 22'h00_0001;
+                "fakeram_256x64": expected_fail = 22'h00_0002;
+                "fakeram_256x128": expected_fail = 22'h02_1084;
+                "fakeram7_128x64": expected_fail = 22'h3d_ef78;
+                default: fail($sformatf("unknown macro type %s in +sram_fault", fault_type));
+            endcase
+        end
+        power_on();
+
+        // Leave data in every kind of memory: tables, watch and queues that a disabled tenant keeps pending
+        program_traffic_tables();
+        set_tenant(2, 2, 2, 4, 1'b0);
+        enable_unit();
+        for (int q = 2 * 512; q < 3 * 512; q++) begin
+            if (active[q]) snoop_fifo.push_back(line_of(q));
+        end
+        wait_snoops_sent(2000);
+        wait_clk(50);
+        apb_write(REG_CTRL, 32'd0);
+        polls = 0;
+        do begin
+            apb_read(REG_STATUS, data);
+            polls++;
+        end while (!data[1] && polls < 100);
+        if (!data[1]) fail("STATUS.idle never rose with the unit disabled");
+
+        // BIST
+        apb_write(REG_CTRL, CTRL_BIST);
+        started = cycle;
+        apb_read(REG_CTRL, data);
+        if (!data[2]) fail("CTRL.bist does not read 1 after the start");
+        u_ref.bist_clear();
+        forget_tables();
+        apb_read(REG_STATUS, data);
+        if (!data[3] && cycle - started < 5000) fail("STATUS.bist_busy is 0 while BIST runs");
+
+        // A table read waits for the end and sees the clear
+        if (!faulty) apb_check(group_addr(1), 32'hffff_ffff, 32'd0);
+        polls = 0;
+        do begin
+            apb_read(REG_CTRL, data);
+            polls++;
+        end while (data[2] && polls < 2000);
+        took = cycle - started;
+        $display("bist: done after about %0d cycles", took);
+        if (data[2]) fail("CTRL.bist still reads 1");
+        if (took > 20000) fail($sformatf("BIST took %0d cycles, the limit is 20,000", took));
+
+        // Results
+        apb_check(REG_BIST_DONE, 32'h003f_ffff, {10'd0, ALL_MACROS});
+        apb_check(REG_BIST_FAIL, 32'h003f_ffff, {10'd0, expected_fail});
+        apb_check(REG_STATUS, STATUS_BIST_BUSY | STATUS_BIST_PASS | STATUS_INIT_DONE,
+                  (faulty ? 32'd0 : STATUS_BIST_PASS) | STATUS_INIT_DONE);
+        if (!faulty) check_bist_clear();
+        finish_run();
+    endtask
+
+    task automatic check_bist_clear();
+
+        // Tables and bitmaps are clear
+        for (int i = 0; i < 8; i++) begin
+            apb_check(group_addr(i), 32'hffff_ffff, 32'd0);
+            apb_check(tenant_addr(i), 32'hffff_ffff, 32'd0);
+        end
+        for (int i = 0; i < 4096; i += 97) apb_check(watch_addr(i), 32'hffff_ffff, 32'd0);
+        apb_check(watch_addr(watch_index(2 * 512 + 64 * 4 + 1)), 32'hffff_ffff, 32'd0);
+
+        // Old pending bits would come out as grants of queues nobody rang
+        for (int q = 0; q < QUEUES; q++) active[q] = 1'b0;
+        program_traffic_tables();
+        enable_unit();
+        for (int slice = 0; slice < 4; slice++) snoop_fifo.push_back(line_of(2 * 512 + 3 * 4 + slice));
+        drain(2000);
+        check_counters();
+    endtask
+
+    // Run: registers, reset values, tables, watch, error responses and counters
+    task automatic run_apb();
+        logic [31:0] data;
+        logic [15:0] unmapped [$];
+        int queues [$];
+        watchdog_cycles = 30000;
+        power_on();
+
+        // Reset values
+        apb_check(REG_ID, 32'hffff_ffff, ID_VALUE);
+        apb_check(REG_CTRL, 32'h7, 32'd0);
+        apb_check(REG_STATUS, 32'h1f, STATUS_INIT_DONE | STATUS_IDLE);
+        apb_check(REG_BASE, 32'h007f_ffff, 32'd0);
+        for (int i = 0; i < 8; i++) apb_check(REG_DROP_WINDOW + 16'(i * 4), 32'hffff_ffff, 32'd0);
+        apb_check(REG_BIST_DONE, 32'h003f_ffff, 32'd0);
+        apb_check(REG_BIST_FAIL, 32'h003f_ffff, 32'd0);
+        apb_check(group_addr(0), 32'hffff_ffff, 32'd0);
+        apb_check(group_addr(255), 32'hffff_ffff, 32'd0);
+        apb_check(tenant_addr(0), 32'hffff_ffff, 32'd0);
+        apb_check(tenant_addr(255) + 16'd4, 32'hffff_ffff, 32'd0);
+        apb_check(watch_addr(0), 32'hffff_ffff, 32'd0);
+        apb_check(watch_addr(4095), 32'hffff_ffff, 32'd0);
+
+        // Read and write back, with the low address bits ignored
+        apb_write(REG_BASE, 32'hffff_ffff);
+        apb_check(REG_BASE, 32'h007f_ffff, 32'h007f_ffff);
+        apb_write(REG_BASE | 16'h2, {9'd0, base_value});
+        apb_check(REG_BASE | 16'h1, 32'h007f_ffff, {9'd0, base_value});
+        apb_write(REG_CTRL, CTRL_ENABLE);
+        apb_check(REG_CTRL, 32'h7, CTRL_ENABLE);
+        apb_write(REG_CTRL, 32'd0);
+        apb_check(REG_CTRL, 32'h7, 32'd0);
+        apb_write(group_addr(0), 32'ha5a5_5a5a);
+        apb_write(group_addr(255), 32'h5a5a_a5a5);
+        apb_write(group_addr(77) | 16'h3, 32'hffff_ffff);
+        apb_write(tenant_addr(0), 32'hdead_beef);
+        apb_write(tenant_addr(0) + 16'd4, 32'h0123_4567);
+        apb_write(tenant_addr(255), 32'h7fe0_0000);
+        apb_write(tenant_addr(255) + 16'd4, 32'hfedc_ba98);
+        for (int i = 0; i < 4095; i += 273) apb_write(watch_addr(i), 32'h1 << (i % 32) | 32'(i));
+        apb_write(watch_addr(4095), 32'h8000_0001);
+        apb_check(group_addr(0), 32'hffff_ffff, 32'ha5a5_5a5a);
+        apb_check(group_addr(255), 32'hffff_ffff, 32'h5a5a_a5a5);
+        apb_check(group_addr(77), 32'hffff_ffff, 32'hffff_ffff);
+        apb_check(group_addr(78), 32'hffff_ffff, 32'd0);
+        apb_check(tenant_addr(0), 32'hffff_ffff, 32'hdead_beef);
+        apb_check(tenant_addr(0) + 16'd4, 32'hffff_ffff, 32'h0123_4567);
+        apb_check(tenant_addr(255), 32'hffff_ffff, 32'h7fe0_0000);
+        apb_check(tenant_addr(255) + 16'd4, 32'hffff_ffff, 32'hfedc_ba98);
+        for (int i = 0; i < 4095; i += 273) apb_check(watch_addr(i), 32'hffff_ffff, 32'h1 << (i % 32) | 32'(i));
+        apb_check(watch_addr(4095), 32'hffff_ffff, 32'h8000_0001);
+        apb_check(watch_addr(4094), 32'hffff_ffff, 32'd0);
+
+        // Read-only registers answer an error and keep their value
+        apb_expect_error(1'b1, REG_ID);
+        apb_expect_error(1'b1, REG_STATUS);
+        for (int i = 0; i < 8; i++) apb_expect_error(1'b1, REG_DROP_WINDOW + 16'(i * 4));
+        apb_expect_error(1'b1, REG_BIST_DONE);
+        apb_expect_error(1'b1, REG_BIST_FAIL);
+        apb_check(REG_ID, 32'hffff_ffff, ID_VALUE);
+        apb_check(REG_DROP_GROUP, 32'hffff_ffff, 32'd0);
+        apb_check(REG_BIST_FAIL, 32'h003f_ffff, 32'd0);
+
+        // Unmapped offsets
+        unmapped = '{16'h0038, 16'h003c, 16'h0100, 16'h0ffc, 16'h1400, 16'h1ffc,
+                     16'h2800, 16'h3ffc, 16'h8000, 16'h9004, 16'hc000, 16'hfffc};
+        foreach (unmapped[i]) begin
+            apb_expect_error(1'b0, unmapped[i]);
+            apb_expect_error(1'b1, unmapped[i]);
+        end
+
+        // A BIST start while enabled is ignored
+        apb_write(REG_CTRL, CTRL_ENABLE | CTRL_BIST);
+        apb_check(REG_CTRL, 32'h7, CTRL_ENABLE);
+        apb_check(REG_STATUS, STATUS_BIST_BUSY, 32'd0);
+
+        // Counters: tenant 1 owns groups 1 and 2, group 3 is invalid
+        set_group(1, 1, 1'b1);
+        set_group(2, 1, 1'b1);
+        set_group(0, 0, 1'b0);
+        set_tenant(1, 1, 2, 2, 1'b1);
+        queues = '{512, 513, 514, 515, 700, 1023, 1024 + 66, 1535};
+        foreach (queues[i]) watch_add(queues[i], 1'b1);
+        watch_flush();
+        foreach (queues[i]) snoop_fifo.push_back(line_of(queues[i]));
+        snoop_fifo.push_back({base_value + 23'd1, 17'd512});
+        snoop_fifo.push_back({base_value - 23'd1, 17'd513});
+        snoop_fifo.push_back({~base_value, 17'd514});
+        snoop_fifo.push_back(line_of(3 * 512 + 4));
+        snoop_fifo.push_back(line_of(100 * 512 + 9));
+        snoop_fifo.push_back(line_of(0));
+        for (int slice = 0; slice < 4; slice++) begin
+            for (int i = 0; i <= slice; i++) snoop_fifo.push_back(line_of(512 + 8 * 4 + i * 16 + slice));
+        end
+        foreach (queues[i]) snoop_fifo.push_back(line_of(queues[i]));
+        drain(2000);
+        check_counters();
+        apb_check(REG_DROP_WINDOW, 32'hffff_ffff, 32'd3);
+        apb_check(REG_DROP_GROUP, 32'hffff_ffff, 32'd3);
+        for (int slice = 0; slice < 4; slice++) begin
+            apb_check(REG_DROP_WATCH + 16'(slice * 4), 32'hffff_ffff, 32'(slice + 1));
+        end
+        apb_read(REG_GRANT_COUNT, data);
+        if (data < 8 || data > 16) fail($sformatf("GRANT_COUNT reads %0d after 8 queues rang twice", data));
+        finish_run();
+    endtask
+
+    // Run: directed ring orders inside one tenant
+    task automatic wait_granted(int queue, int count, int limit, string label);
+        int waited;
+        waited = 0;
+        while (queue_grants[queue] < count && waited < limit) begin
+            wait_clk(1);
+            waited++;
+        end
+        if (queue_grants[queue] < count) begin
+            fail($sformatf("%s: queue %0d granted %0d times, expected %0d", label, queue, queue_grants[queue], count));
+        end
+    endtask
+
+    task automatic run_ring();
+        int position_b;
+        int seen_a;
+        int offered;
+        watchdog_cycles = 20000;
+        power_on();
+        apb_write(REG_BASE, {9'd0, base_value});
+
+        // Tenant 3 owns group 0; group 1 also names tenant 3 but lies outside its range
+        set_group(0, 3, 1'b1);
+        set_group(1, 3, 1'b1);
+        set_tenant(3, 0, 0, 4, 1'b1);
+        watch_add(8, 1'b1);
+        watch_add(280, 1'b1);
+        watch_add(20, 1'b1);
+        watch_add(256, 1'b1);
+        watch_add(508, 1'b1);
+        watch_add(24, 1'b1);
+        watch_add(600, 1'b1);
+        watch_flush();
+        enable_unit();
+
+        // DR-1: 8 and 280 ring and are granted, then 8 rings again
+        snoop_fifo.push_back(line_of(8));
+        snoop_fifo.push_back(line_of(280));
+        wait_granted(8, 1, 300, "first ring");
+        wait_granted(280, 1, 300, "first ring");
+        wait_clk(20);
+        snoop_fifo.push_back(line_of(8));
+        wait_granted(8, 2, 300, "second ring of queue 8");
+
+        // Put the cursor back in word 0: take the top bit of word 1
+        snoop_fifo.push_back(line_of(508));
+        wait_granted(508, 1, 300, "top of word 1");
+        wait_clk(20);
+
+        // Busy A (word 0 bit 5) rings again after every refetch while B (word 1 bit 0) waits
+        grant_log.delete();
+        active[20] = 1'b1;
+        resnoop = 1'b1;
+        snoop_fifo.push_back(line_of(256));
+        snoop_fifo.push_back(line_of(20));
+        wait_granted(256, 1, 400, "waiting queue B");
+        wait_granted(20, 3, 400, "busy queue A");
+        resnoop = 1'b0;
+        position_b = -1;
+        seen_a = 0;
+        foreach (grant_log[i]) begin
+            if (grant_log[i] == 256 && position_b < 0) position_b = i;
+            if (grant_log[i] == 20 && position_b < 0) seen_a++;
+        end
+        if (seen_a > 1) fail($sformatf("queue A was granted %0d times before waiting queue B", seen_a));
+        wait_clk(50);
+
+        // With refetch_ready low no grant is offered
+        refetch_ready_rate = 0;
+        wait_clk(5);
+        snoop_fifo.push_back(line_of(8));
+        snoop_fifo.push_back(line_of(280));
+        snoop_fifo.push_back(line_of(256));
+        snoop_fifo.push_back(line_of(24));
+        offered = 0;
+        for (int i = 0; i < 300; i++) begin
+            wait_clk(1);
+            if (grant_valid) offered++;
+        end
+        if (offered != 0) fail($sformatf("grant_valid high for %0d cycles with refetch_ready held low", offered));
+
+        // Queue 600 is in tenant 3's group but outside its range, so it must stay put
+        snoop_fifo.push_back(line_of(600));
+        refetch_ready_rate = 100;
+        drain(2000);
+        wait_clk(200);
+        if (queue_grants[600] != 0) fail("queue 600, outside its tenant's range, was granted");
+        check_counters();
+        finish_run();
+    endtask
+
+    // Run: random traffic, back pressure and table changes at quiet points
+    task automatic random_tables(int phase);
+        for (int t = 0; t < 16; t++) begin
+            int quantum;
+            bit enable;
+            quantum = $urandom_range(16, 1);
+            enable = (phase == 0) || ($urandom_range(9) != 0);
+            set_tenant(t, 2 * t, 2 * t + 1, quantum, enable);
+        end
+        for (int i = 0; i < 48; i++) begin
+            int queue;
+            queue = $urandom_range(32 * 512 - 1);
+            watch_add(queue, $urandom_range(3) != 0);
+        end
+        watch_flush();
+    endtask
+
+    task automatic run_random();
+        int hot [$];
+        int watched [$];
+        watchdog_cycles = 60000;
+        power_on();
+        apb_write(REG_BASE, {9'd0, base_value});
+        for (int g = 0; g < 32; g++) set_group(g, g / 2, 1'b1);
+        for (int t = 0; t < 16; t++) begin
+            for (int slice = 0; slice < 4; slice++) begin
+                int queue;
+                queue = t * 1024 + ($urandom_range(1) * 512) + ($urandom_range(3) * 128) + slice;
+                for (int b = 0; b < 32; b += 1 + $urandom_range(3)) watch_add(queue + 4 * b, 1'b1);
+            end
+        end
+
+        // Hot words 0 and 1 of tenant 0 in slice 0
+        for (int q = 0; q < 512; q += 12) begin
+            watch_add(q, 1'b1);
+            hot.push_back(q);
+        end
+        hammer_queues = hot;
+        random_tables(0);
+        enable_unit();
+
+        for (int phase = 0; phase < 3; phase++) begin
+            refetch_ready_rate = 40 + $urandom_range(60);
+            grant_ready_rate = 40 + $urandom_range(60);
+            snoop_rate = 50 + $urandom_range(50);
+            hammer_period = 4;
+            hammer_on = 1'b1;
+            watched.delete();
+            for (int q = 0; q < 32 * 512; q++) begin
+                if (watch_plan[watch_index(q)][(q >> 2) & 31]) watched.push_back(q);
+            end
+            for (int i = 0; i < 700; i++) begin
+                int kind;
+                int queue;
+                kind = $urandom_range(99);
+                queue = $urandom_range(32 * 512 - 1);
+                if (kind < 5) begin
+                    snoop_fifo.push_back({base_value ^ (23'd1 << $urandom_range(22)), queue[16:0]});
+                end else if (kind < 10) begin
+                    snoop_fifo.push_back(line_of($urandom_range(QUEUES - 1, 32 * 512)));
+                end else if (kind < 25) begin
+                    snoop_fifo.push_back(line_of(queue));
+                end else begin
+                    snoop_fifo.push_back(line_of(watched[$urandom_range(watched.size() - 1)]));
+                end
+                while (snoop_fifo.size() > 8) begin
+                    wait_clk(1);
+                    if ($urandom_range(99) < 2) begin
+                        refetch_ready_rate = $urandom_range(100, 10);
+                        grant_ready_rate = $urandom_range(100, 10);
+                    end
+                end
+            end
+            drain(4000);
+            $display("random: phase %0d drained at cycle %0d, %0d grants so far", phase, cycle, grants_total);
+            check_counters();
+            if (phase < 2) random_tables(phase + 1);
+        end
+        $display("random: %0d grants, %0d hot queues", grants_total, hot.size());
+        finish_run();
+    endtask
+
+    // Run selection
+    initial begin
+        for (int q = 0; q < QUEUES; q++) active[q] = 1'b0;
+        if (!$value$plusargs("test=%s", test_name)) test_name = "";
+        $display("run %s", test_name);
+        case (test_name)
+            "tenants": run_tenants();
+            "alone": run_alone();
+            "workload": run_workload();
+            "reset_core": run_reset_core();
+            "reset_apb": run_reset_apb();
+            "resync": run_resync();
+            "bist": run_bist();
+            "apb": run_apb();
+            "ring": run_ring();
+            "random": run_random();
+            default: begin
+                fail($sformatf("unknown run +test=%s", test_name));
+                finish_run();
+            end
+        endcase
+    end
+
+endmodule
