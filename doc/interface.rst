@@ -92,8 +92,10 @@ checks in order, and the first that fails drops it and increments its counter:
 
 A snoop that passes all three marks its queue pending. Marking a queue that is
 already pending has no further effect, so any number of snoops to one queue
-before its grant give one grant. A snoop that is taken after a queue's grant has
-been offered makes the queue pending again.
+before it is taken by a scan give one grant. A scan takes a queue when it reads
+the queue's pending word, well before the grant. A snoop that arrives after
+that makes the queue pending again, so it can give one more grant, which finds
+nothing new in the doorbell if the store was already seen.
 
 ``snoop_ready`` is low while ``CTRL.enable`` is 0, during initialization after
 ``rst_n``, during BIST, during the copy phase of resync, and while the unit is
@@ -112,6 +114,11 @@ The agent asserts ``refetch_ready`` only when it has ordered the line fetch
 ahead of any later access to the line. The scheduler reads the doorbell only
 after the grant, so its read is ordered behind the refetch, and a store that
 lands after that read causes a snoop again.
+
+A refetch may find its line already re-armed (after resync, say), and a grant
+may find nothing new in the doorbell. A snoop that waits at the port through a
+core reset gives one grant more than the resync's. The agent and the scheduler
+must accept both.
 
 ``grant_tenant`` is the tenant whose scan took the queue. With consistent
 tables that is the tenant of the queue's group.
@@ -137,7 +144,10 @@ pending bit. After a queue at
 word ``w`` and bit ``b`` is taken, the cursor moves to bit ``b + 1`` of word
 ``w`` if the word still holds a pending bit above ``b``, and otherwise to bit 0
 of the next word of the range, with wrap-around. A cursor outside the
-tenant's range is treated as ``2*first``, bit 0.
+tenant's range is treated as ``2*first``, bit 0. When several scans of one
+tenant run in one slice at once, a scan moves the cursor only if the cursor
+still holds the value that the scan read, so a later scan's move is never
+overwritten by an earlier one (an overwrite can starve a queue).
 
 A queue in a tenant's group that lies outside its range (possible only when
 software programs the two tables inconsistently) stays pending and is never
@@ -238,7 +248,9 @@ Resets
 ------
 
 Each reset is asynchronous at its pin and synchronized inside by two stages; all
-other flops use synchronous reset. Edge 1 below is the first rising edge of the
+other flops use synchronous reset. ``rst_n`` must stay low for at least 10 ns
+(two ``pclk`` periods), so that the APB side sees every core reset, and
+``presetn`` for at least two ``pclk`` periods. Edge 1 below is the first rising edge of the
 named clock after the reset pin falls.
 
 =========== ====================================================================
@@ -251,7 +263,9 @@ Reset       Effect
             edge 2 of ``clk``, so at most two transfers take place at each port
             after the pin falls, at edges 1 and 2. An APB access that starts
             from ``pclk`` edge 4 on, or one that is waiting, ends with
-            ``apb_pslverr``. Counters and ``BASE`` are cleared.
+            ``apb_pslverr``. An access that starts after the pin rises waits
+            until the core has left reset and then completes. Counters and
+            ``BASE`` are cleared.
 ``presetn`` Resets only the APB slave. ``apb_pready`` is low from ``pclk``
             edge 2 until the reset ends and any core access that was in flight
             has finished, and that access's answer is never given to a later
@@ -331,7 +345,11 @@ Port                 Dir   Width Description
 ``scan_out``         out   10    scan chain outputs
 ==================== ===== ===== ===================================================
 
-A result with ``res_more`` clear tells the top that
+Results leave one a cycle, and a scan that finds no word waits for its turn
+like the others. A result with ``res_more`` clear tells the top that
 the tenant has no pending queue left in this slice, counting words that other
-scans hold as pending. A pend event for a set that the scan did not see leaves
+scans hold as pending. ``res_more`` is taken one cycle before the result
+register is loaded, and a pend event leaves the slice one cycle after its
+set's summary bit is visible, so a set that ``res_more`` did not count always
+reaches the top in the result's cycle or later. A pend event for a set that the scan did not see leaves
 the slice in the same cycle as the result or later.

@@ -1,0 +1,125 @@
+Zealandia-DVU review findings
+=============================
+
+DR-1 to DR-8 are the findings of Zealandia-DVU design review, and DR-9 to
+DR-11 were found in a second review. Queue numbers follow the mapping of
+Zealandia-DVU interface. Each fix is written into the specification or the
+interface. None of the runs named below had been made when this table was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - Tenant 3 owns group 0. Queues 8 (word 0) and 280 (word 1) ring and are
+       granted, and the cursor stops at local 70. Queue 8 rings again. The
+       scan finds word 1 empty, wraps to word 0 and finds no bit above the
+       cursor, so it returns empty with ``more`` set, loop after loop.
+     - serious
+     - The bit pick wraps like the word search, so a scan that selects a word
+       always returns a queue.
+     - Bench run ``test=ring``. The slice assertion that no scan returns
+       empty while its range holds an unreserved nonempty word.
+   * - DR-2
+     - 64 or more tenants with one pending queue each, quantum 4, 4 engines.
+       With four open visits only four scans are ever in flight, which gives
+       0.4 grants a cycle.
+     - serious
+     - Up to 16 open visits. A visit with nothing eligible does not block the
+       others, and unspent deficit stays with a pending tenant.
+     - Bench runs ``test=tenants`` and ``test=workload``, held by the minimum
+       of 980 grants per 1,000 cycles.
+   * - DR-3
+     - One tenant alone with queues in all four slices. With one scan in flight
+       per (tenant, slice), four scans run per 10-cycle loop, so the tenant
+       gets 0.4 grants a cycle whatever ``ENGINES`` is.
+     - serious
+     - Several scans of one pair run at once on different words, kept apart
+       by the reserved-word mask and the check against the word reserved in
+       the cycle before.
+     - Bench runs ``test=alone`` and ``test=workload``. The slice assertion
+       that no two scans hold one word.
+   * - DR-4
+     - Word 10 holds only bit 40. A set read for bit 11 takes the free slot
+       between an engine's read and its write-back. The write-back of zero
+       clears the summary bit while bit 11 sits in the bank, and queue 2604
+       is never granted.
+     - serious
+     - An engine's read reserves its row until its write-back. Set reads of
+       that row wait and are merged into the write-back. A summary bit is
+       cleared only by a write-back whose merged data is zero.
+     - The slice assertion that each summary bit matches its word, counting
+       writes in flight. Bench runs ``test=random`` and ``test=alone``,
+       which keep hitting words under scan.
+   * - DR-5
+     - ``rst_n`` in mid-traffic while queue 4100 (tenant 5, slice 0) is
+       pending. Resync copies the watch row into pending, but no pend event
+       names tenant 5, so the DRR does not scan the pair and the queue is not
+       granted or refetched.
+     - serious
+     - When every slice reports its copy done, the top sets the pending bit of
+       every (enabled tenant, slice) pair. Pairs with nothing return empty.
+     - Bench run ``test=resync``.
+   * - DR-6
+     - ``presetn`` pulses while a table write waits for initialization. The
+       next access, a read of ``BASE``, completes with the write's answer
+       without being performed.
+     - serious
+     - A busy level returns through a ``pclk`` synchronizer. After
+       ``presetn`` the slave holds ``apb_pready`` low until busy reads low.
+     - Bench run ``test=reset_apb``.
+   * - DR-7
+     - The clock trunk was drawn east over slice 0 on M7. On this kit M7 runs
+       north and south, the slices own M1 to M6 and M8 and M9 are for power,
+       so no layer can take it and the router leaves it open or detours.
+     - serious
+     - The trunk runs north on M7 along slice 0's west edge, then east on M6
+       through the west channel with repeaters to the spine centre. ``rst_n``
+       moves to the south edge.
+     - The top's floorplan stage, which routes the trunk globally with its
+       layers and rule. The project's floorplan check, which holds each trunk
+       segment to its layer's direction. CI fails on an unrouted net.
+   * - DR-8
+     - ``snoop_ready`` is a flop that still holds 1 in the cycle the internal
+       reset asserts, so a snoop is taken while the skid buffer resets and is
+       dropped.
+     - minor
+     - ``snoop_ready`` takes its next value from the first reset
+       synchronizer stage. The interface gives the edge after which each port
+       is closed.
+     - Bench run ``test=reset_core``.
+   * - DR-9
+     - A grant overtakes its refetch. The scheduler reads the doorbell of
+       queue 4100, then a store lands before the refetch re-arms the line.
+       The line is still invalid, so the store causes no snoop and is lost.
+     - serious
+     - The grant is offered only after the agent has accepted the refetch, and
+       the scheduler's doorbell read is ordered behind that refetch
+       (Zealandia-DVU interface, Grant and refetch outputs).
+     - Bench run ``test=ring`` with ``refetch_ready`` held low, in which no
+       grant may be offered. The doorbell protocol model, which must find the
+       lost store when a grant may pass its refetch.
+   * - DR-10
+     - Queue 20 (word 0) of tenant 3 rings every round. With the cursor on
+       the granted bit, each scan starts at word 0 and returns bit 5 again,
+       so queue 280 in word 1 waits forever.
+     - serious
+     - The cursor holds the next index to try. It moves to bit 0 of the next
+       word when no set bit is left above the one taken.
+     - Bench run ``test=ring``. The slice pipeline model's bound on the time
+       from pending to grant.
+   * - DR-11
+     - 256 tenants with one pending queue each. A visit sends more scans for
+       its one pair while the first is in flight, the extra scans find the
+       word reserved and return empty, and throughput falls to a quarter.
+     - serious
+     - A pair with a scan in flight gets another only when no open visit has
+       an eligible pair without one.
+     - Bench run ``test=tenants``, held by the minimum of 980 grants per
+       1,000 cycles.
