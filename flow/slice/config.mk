@@ -1,0 +1,38 @@
+# dvu_slice flow settings, by stage
+
+export DESIGN_NAME = dvu_slice
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Floorplan
+export CORE_UTILIZATION = 64
+export TOP_SPINE_WIDTH = 40.014
+export TOP_CHANNEL_WIDTH = 11.88
+export PLACE_SITE = asap7sc7p5t
+export MACRO_PLACE_HALO = 2.16 1.08
+export MACRO_CHANNEL = 6.48
+export TAPCELL_DISTANCE = 25
+export IO_PLACER_H = M4
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+export SCAN_CHAINS = 10
+export SCAN_CHAIN_LIMIT = 1500
+export SCAN_LEAF_SIZE = 32
+export SCAN_NO_CHAIN_END = *stage1*
+# Scan enable root, chain and leaf buffers
+export SCAN_BUFFERS = BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+
+# Placement and repair
+# Clock inverters are left to the clock tree
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* CKINVDC*
+export PLACE_DENSITY = 0.70
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
