@@ -3,12 +3,44 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 8
 STAGE := scripts/run_stage
+FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all
+.PHONY: all place early function check ci model
+
 all: place
 
--include tools/synth.mk
--include tools/pnr_slice.mk
--include tools/pnr_top.mk
--include tb/bench.mk
--include model/model.mk
+# Tool steps (synthesis, placement, equivalence), see tools/README.rst
+include tools/synth.mk
+include tools/pnr_slice.mk
+include tools/pnr_top.mk
+
+# Open-tool steps
+include flow/checks.mk
+include tb/bench.mk
+include model/model.mk
+
+# Both levels through placement, the slice's views first
+place: synth
+	$(MAKE) --no-print-directory abstract-slice
+	$(MAKE) --no-print-directory place-top
+
+# Sign-off of the function: lock, design and bench at each level
+function:
+	signoff run signoff/dvu_slice.toml --only lock,design,bench
+	signoff run signoff/dvu.toml --only lock,design,bench
+
+# Constraints and taps on the placed databases
+early: place
+	signoff run signoff/dvu_slice.toml --early $(BUILD)/pnr/dvu_slice/placed.def
+	signoff run signoff/dvu.toml --early $(BUILD)/pnr/dvu/placed.def
+
+# The project's own checks of the placed design and of the checks themselves
+check: place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory slice-scan-selftest
+	$(MAKE) --no-print-directory synth-check-selftest
+	$(MAKE) --no-print-directory -C tests/formal proof
+
+# What CI runs on every landing
+ci: function place early equivalence check

@@ -1,0 +1,3 @@
+# Zealandia-DVU slice, memory BIST mode, timed as functional with the controllers running
+set dvu_mode bist
+source [file join [file dirname [info script]] dvu_slice_common.tcl]

@@ -1,0 +1,109 @@
+{
+  "top": "dvu",
+  "files": [
+    "rtl/common/dvu_bist_march.v",
+    "rtl/common/dvu_clock_gate.v",
+    "rtl/common/dvu_reset_sync.v",
+    "rtl/common/dvu_sram_128x64.v",
+    "rtl/common/dvu_sram_256x128.v",
+    "rtl/common/dvu_sram_256x32.v",
+    "rtl/common/dvu_sram_256x64.v",
+    "rtl/common/dvu_sync.v",
+    "rtl/slice/dvu_bank.v",
+    "rtl/slice/dvu_cursor.v",
+    "rtl/slice/dvu_fifo.v",
+    "rtl/slice/dvu_find_first.v",
+    "rtl/slice/dvu_scan_engine.v",
+    "rtl/slice/dvu_slice.v",
+    "rtl/slice/dvu_slice_cfg.v",
+    "rtl/slice/dvu_slice_ingress.v",
+    "rtl/slice/dvu_summary.v",
+    "rtl/top/dvu.v",
+    "rtl/top/dvu_apb.v",
+    "rtl/top/dvu_drr.v",
+    "rtl/top/dvu_egress.v",
+    "rtl/top/dvu_ingress.v",
+    "rtl/top/dvu_out_stage.v",
+    "rtl/top/dvu_queue.v",
+    "rtl/top/dvu_regs.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dvu_tb",
+    "files": [
+      "tb/macros/fakeram7_128x64.v",
+      "tb/macros/fakeram7_256x32.v",
+      "tb/macros/fakeram_256x128.v",
+      "tb/macros/fakeram_256x64.v",
+      "tb/dvu_ref.sv",
+      "tb/dvu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=tenants",
+      "+test=alone",
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=resync",
+      "+test=bist",
+      "+test=bist +sram_fault=fakeram7_128x64",
+      "+test=apb",
+      "+test=ring",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/dvu_ref.sv",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "dvu_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/dvu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_grants_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
