@@ -79,7 +79,8 @@
       "+test=bist +sram_fault=fakeram7_128x64",
       "+test=apb",
       "+test=ring",
-      "+test=random"
+      "+test=random",
+      "+test=cases"
     ]
   },
   "spec": "doc/spec.rst",

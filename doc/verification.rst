@@ -29,7 +29,10 @@ drivers are:
   accepted (this keeps a workload backlogged);
 * random back pressure on ``refetch_ready`` and ``grant_ready``, set as a
   percentage per run;
-* a hammer that adds snoops to a few chosen queues every few cycles;
+* a hammer that adds snoops to a few chosen queues every few cycles, and a
+  timed ring that presents a snoop a given number of cycles from now (the
+  counterexample replays use it, and one queue can be set to re-ring at the
+  head of the line so that it is pending again before the next scan);
 * an APB3 master with back-to-back accesses, which can be cut off by
   ``presetn``.
 
@@ -106,8 +109,7 @@ Runs
 ----
 
 The runs below are the bench's plusargs entries, in the order the sign-off
-bench runs them. One slot of the twelve is kept free for later counterexample
-tests.
+bench runs them. All twelve slots are in use.
 
 ============== ======================================= ============================================ ===========
 Run            Plusargs                                What it checks                               Covers
@@ -116,20 +118,25 @@ tenants        ``+test=tenants``                       256 tenants, one group an
                                                        each (spread over the slices), quantum 4.
                                                        Each queue rings again after its refetch.
                                                        Prints ``FIGURE grants_per_kcycle`` over a
-                                                       2,000-cycle window after 600 cycles.
+                                                       2,000-cycle window after 600 cycles and
+                                                       fails below 980.
 alone          ``+test=alone``                         Tenant 9 alone with groups 16 to 23, all     DR-3, DR-4
                                                        4,096 queues watched and rung while the
                                                        tenant is off, then enabled and kept
                                                        pending. Two words of slice 0 are hammered
                                                        with extra snoops. Prints the figure over
-                                                       2,000 cycles.
+                                                       2,000 cycles and fails below 980.
 workload       ``+test=workload``                      All 256 tenants backlogged. Tenants 0 to 15  fairness,
                                                        have quanta 1 to 16 and 64 queues over both  power
                                                        words of every slice, the other 240 have
-                                                       quantum 1 and four queues in one word.
-                                                       Prints the figure over 5,000 cycles and
-                                                       checks each tenant's share against its
-                                                       quantum share (within 10%).
+                                                       quantum 1 and four queues in one word. A
+                                                       resync rings every queue at once and each
+                                                       queue rings again after its refetch. Over
+                                                       16 rounds (6,016 grants) after 1,500 cycles
+                                                       it prints the figure, checks it against
+                                                       980, checks each tenant's share against
+                                                       its quantum share (within 10%), and checks
+                                                       that no tenant ran short of rung queues.
 reset_core     ``+test=reset_core``                    ``rst_n`` alone for 120 cycles in mid        DR-8, first
                                                        traffic with ``snoop_valid`` held high:      cycle after
                                                        transfers only at edges 1 and 2, APB         ``rst_n``
@@ -173,14 +180,12 @@ apb            ``+test=apb``                           Reset values, read and wr
                                                        ignored, and all eight counters after known
                                                        drops and grants.
 ring           ``+test=ring``                          DR-1's ring order (tenant 3 owns group 0,    DR-1, round
-                                                       queues 8 and 280, then 8 again). A busy      robin,
-                                                       queue A (word 0, bit 5) rings after every    refetch
-                                                       refetch while B (word 1, bit 0) waits: B     before
-                                                       must come before A's second grant.           grant,
-                                                       ``refetch_ready`` held low for 300 cycles:   range
-                                                       no grant is offered. Queue 600 lies in a
-                                                       group of tenant 3 outside its range and
-                                                       must never be granted.
+                                                       queues 8 and 280, then 8 again).             robin,
+                                                       ``refetch_ready`` held low for 300 cycles:   cursor rule,
+                                                       no grant is offered. Queue 600 lies in a     refetch
+                                                       group of tenant 3 outside its range and      before
+                                                       must never be granted. Then the cursor       grant,
+                                                       check below.                                 range
 random         ``+test=random``                        16 tenants over 32 groups, three phases of   all checks,
                                                        random snoops (in and out of the window,     DR-4
                                                        invalid groups, unwatched and watched
@@ -189,6 +194,9 @@ random         ``+test=random``                        16 tenants over 32 groups
                                                        tenant 0 in slice 0. Between phases the
                                                        bench drains, compares the counters and
                                                        changes quanta, enables and watch bits.
+cases          ``+test=cases``                         The three protocol-model counterexamples     models'
+                                                       replayed at the ports, described below.      counter-
+                                                                                                    examples
 ============== ======================================= ============================================ ===========
 
 DR-4 (a snoop that lands on a word while a scan holds it) has no port of its
@@ -199,15 +207,122 @@ the drain as a queue that is still owed a grant.
 
 DR-7 is a layout finding and is not covered by the bench.
 
+Workload fairness
+~~~~~~~~~~~~~~~~~
+
 The quanta of the workload run are chosen so that a round is short. With
 quanta 1 to 16 spread evenly a round is 2,176 grants, and a quantum-1 tenant
 needs ten rounds before its share can be judged to 10%. Here a round is 376
-grants, and the 5,000-cycle window holds about 13 of them.
+grants (16 tenants with quanta 1 to 16 and 240 with quantum 1).
+
+The window is counted in grants, not cycles: it opens 1,500 cycles after the
+resync and closes at the 6,016th grant, which is exactly 16 rounds. With every
+tenant backlogged each round gives each tenant its quantum, so a window of
+whole rounds holds exactly 16 quanta per tenant whatever its phase. Grants of
+several open visits interleave at the ends, which can move a quantum-1
+tenant by one grant at each end (6.25%). The figure is the window's grants
+per 1,000 of its cycles.
+
+An earlier version of this run rang the 1,984 active queues through the snoop
+port at one a cycle, the same rate as the grants. The tenants then ran dry and
+the shares followed the order of the snoops rather than the quanta. The run
+now programs the watch bitmaps and starts resync, which makes every watched
+queue pending at once, so the snoop port only carries the re-rings.
+
+To show that the stimulus is really backlogged, the bench counts for each
+tenant the queues that have rung and are not yet refetched. A visit has at
+most about its quantum of these in flight, so the count must stay above the
+quantum through the window, or the run fails. A tenant with four queues and
+quantum 1 must keep at least two rung, and the heavy tenants 17 and more.
+
+Cursor rule in the ring run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Busy queue A (word 0, bit 5) rings again at the head of the snoop line right
+after every refetch, so it is pending whenever tenant 3 is scanned. Queue D
+(word 0, bit 40) and queue B (word 1, bit 0) ring once, after A's first
+grant. The cursor is first set to word 0, bit 0 by taking the top bit of
+word 1 (queue 508). By the cursor rule the grants are A, D, B or A, B, A, D,
+so both D and B must come before A's third grant, each within 600 cycles.
+
+Two scans of one tenant in one slice may run at once, and a second scan that
+finds word 0 reserved takes word 1 whatever the cursor says. To take that
+path away, tenant 3 drops to quantum 1 and 24 other tenants (100 to 123, 16
+queues each in slices 1 to 3) are kept backlogged by a resync and re-rings.
+Tenant 3 then gets one scan per round of about 25, which is longer than the
+scan loop. A design that always takes the lowest set bit never reaches D, and
+one whose cursor stays in its word never reaches B.
+
+Counterexample replays
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cases run replays the protocol models' counterexamples one after the
+other on one set of tables, with ``BASE`` at 0 as in the doorbell case.
+
+* Grant before refetch (doorbell protocol model). Queue 0 is armed by a
+  resync, then rung with ``refetch_ready`` low and ``grant_ready`` high. The
+  refetch of queue 0 (address 0) must be offered, and ``grant_valid`` must
+  stay low from the snoop until ``refetch_ready`` rises 200 cycles after the
+  refetch appeared. Then the grant must follow within 100 cycles, for two
+  refetches and two grants of queue 0 in all (the resync's and this one).
+* Cursor overwrite (slice pipeline model). Tenant 0 owns group 0 with quantum
+  16, so two scans of it run in slice 0 at once. Local 0 (queue 0) rings at
+  the model's cycles and again at the head of the line after every refetch,
+  locals 64 and 65 (queues 256 and 260) ring on the model's repeating pattern,
+  and local 1 (queue 4) rings once at cycle 26. The pattern runs for 400
+  cycles, ten times with local 1 shifted by 0 to 9 cycles. Local 1 must be
+  granted each time, and no wait from its ring to its grant may exceed 120
+  cycles (twelve scan loops). The model bound of 65 cycles is at the model's
+  size and does not carry over to the ports.
+* Empty scan beside a stalled scan (slice pipeline model). Tenant 0 (group 0,
+  quantum 2) rings locals 0 and 1 of slice 0 on consecutive cycles, so its
+  second scan finds word 0 reserved and comes back empty, and tenant 1 (group
+  2) rings locals 256 and 257, which sit in bank 0 with word 0. The scans
+  start when the design chooses, so the gap between the two pairs is swept
+  from 0 to 19 cycles. Each time all four queues must be granted within 300
+  cycles. A lost result shows as a queue never granted, and a lost engine
+  credit, repeated over the sweep, as a run that stops granting.
+
+The top ports cannot show whether two results really met in the slice, so the
+last replay checks only the outcome. It is a sweep over the likely timing, not
+a proof that the collision was reached.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
 
 The bench's own checks were each seen to fail on a behavioural stand-in of
 the unit with a planted fault (a queue left pending after its scan, a dropped
 set, ``snoop_ready`` taken from the second reset stage, swapped grant payloads
 and a read-only write without an error).
+
+The checks added with the backlogged workload, the cursor check and the
+replays were run on a second behavioural stand-in of ``dvu`` at its ports.
+It has a DRR with open visits, four engines per slice, a cursor per tenant
+and slice and a scan loop of nine cycles, and it is not part of the
+repository. In its first version a scan read the cursor as it was issued.
+That version passes the workload, ring and cases runs without a fault (1000
+grants per 1,000 cycles, largest share deviation 0.0%). For the cursor
+replay the cursor read was moved two cycles after the issue, as in the grant
+loop. The second version passes the ring and cases runs without a fault, and
+reaches 979 grants per 1,000 cycles in the workload run, so that run fails
+on the figure alone. The workload faults below were planted in the first
+version, the others in the second.
+
+=============================================== ======== ==================================================
+Planted fault                                   Run      Check that failed
+=============================================== ======== ==================================================
+every tenant served with quantum 4              workload share within 10% (tenant 15 off by 90.6%)
+snoop input ready one cycle in four             workload rung queues above the quantum (tenant 15
+                                                         fell to 0), grants per 1,000 cycles (321)
+always the lowest set bit of a word             ring     D before A's third grant (A 24 times first)
+cursor kept in its word after the last bit      ring     B before A's third grant (A 25 times first)
+grant queued with its refetch, not after it     cases    ``grant_valid`` low until the refetch transfers,
+                                                         and the model's grant after its refetch
+cursor written back without the compare         cases    none: local 1 waited at most 39 cycles (29
+                                                         without the fault), within the bound
+found result lost beside an empty one           cases    queue 0 of the first replay never refetched,
+                                                         while the empty-scan sweep itself passed
+=============================================== ======== ==================================================
 
 Reading of the interface
 ------------------------
@@ -223,14 +338,15 @@ follows.
   that start earlier may end either way.
 * The unused bits of ``BASE`` (31:23), ``CTRL`` (31:3) and ``STATUS`` (31:5)
   are not checked.
-* Whether ``CTRL.enable`` at 0 stops the scheduling of queues that are already
-  pending is not stated. The bench only requires grants while it is 1.
+* ``CTRL.enable`` at 0 gates only the snoop input, so the model expects a
+  pending queue to be granted whatever ``CTRL.enable`` reads.
 * The clear at the end of BIST covers tables and bitmaps. Counters and
   ``BASE`` are not checked after BIST.
-* No minimum width is given for ``rst_n``. The bench uses pulses of 20, 30 and
-  120 ``clk`` cycles.
-* The cursor value after reset is not stated. The ring run first takes the top
-  queue of word 1, which puts the cursor at word 0, bit 0 by the cursor rule.
+* The bench's ``rst_n`` pulses of 20, 30 and 120 ``clk`` cycles all meet
+  the 10 ns minimum.
+* The cursor value after reset is not stated. The ring run takes the top
+  queue of word 1 before the cursor check, which puts the cursor at word 0,
+  bit 0 by the cursor rule.
 
 Run times
 ---------
@@ -241,39 +357,58 @@ RTL as it stood then. The build takes about 2.5 minutes and is not counted.
 ============== ========= ===========
 Run            Time (ms) Result
 ============== ========= ===========
-tenants        3,355     pass
-alone          1,507     pass
-workload       3,352     fail
-reset_core     439       pass
-reset_apb      347       fail
-resync         584       pass
-bist           915       pass
-bist_fault     574       pass
-apb            433       pass
-ring           135       pass
-random         1,311     pass
-total          12,952
+tenants        3,260     pass
+alone          1,286     pass
+workload       4,132     fail
+reset_core     589       pass
+reset_apb      505       pass
+resync         648       pass
+bist           1,301     pass
+bist_fault     765       pass
+apb            589       pass
+ring           1,216     pass
+random         1,313     pass
+cases          649       pass
+total          16,253
 ============== ========= ===========
 
 The same run printed ``FIGURE grants_per_kcycle`` 1000 for tenants, 1000 for
-alone and 995 for workload.
+alone and 927 for workload. In the cases run the longest wait of local 1 in
+the cursor replay was 48 cycles.
 
 Known misses
 ------------
 
-These runs fail on the RTL and stay in the bench as they are.
+This run fails on the RTL and stays in the bench as it is.
 
 workload
-  The quanta are not honoured. In the 5,000-cycle window of the run above,
-  tenants 0 to 15 received between 97 and 192 grants each, nearly the same
-  whatever their quantum (tenant 0 with quantum 1 received 97, tenant 13 with
-  quantum 14 received 192), while the quantum-1 tenants 16 to 255 received 8
-  to 12. A variant of this run in which every tenant had four queues in one
-  word (not kept as a run) gave each tenant 17 to 20 grants whatever its
-  quantum.
+  With every tenant backlogged the unit reaches 927 grants per 1,000 cycles
+  (6,016 grants in 6,484 cycles), short of 980. ``grant_valid`` was low in
+  468 cycles of the window with ``grant_ready`` held high, and the snoop
+  input never held a re-ring back, so the gaps come from inside the unit.
+  The quanta are honoured in the main: tenants 0 to 15 received exactly 17
+  times their quantum (17 to 272 grants). The quantum-1 tenants received 14
+  to 17 grants against 16 expected, and tenants 25 and 26, with 14 each, are
+  12.5% under their share. Every tenant kept at least its quantum plus two
+  queues rung through the window, so no tenant ran dry.
 
-reset_apb
-  An APB write that starts in the first ``pclk`` cycle after a 20-cycle
-  ``rst_n`` pulse ends with ``apb_pslverr`` (the access ending at 333.87 ns).
-  After the 120-cycle pulse of the reset_core run the same access completes
-  normally. The rest of the run, including the ``presetn`` checks, passes.
+  A variant of this run with a window of 48 rounds (18,048 grants), not kept
+  as a run, gave on the same RTL 963 grants per 1,000 cycles and a largest share deviation
+  of 4.2%. The heavy tenants got about 4% more than their share and the
+  quantum-1 tenants about 2% less. The bench keeps the 16-round window, in
+  which one partial round moves a quantum-1 share by at most 6.25%.
+
+Two replays were not seen to fail on the fault they target, and are listed
+here as weaknesses of the bench.
+
+cursor overwrite replay
+  With the cursor written back without the compare, the stand-in still
+  granted local 1 every time. Its scans finish in issue order, so the stale
+  write-back rarely lands between a fresh move and the next cursor read. The
+  replay is therefore not shown to catch the overwrite at the ports.
+
+empty scan replay
+  The lost result was caught in the same run, by the grant-before-refetch
+  replay, but the 20-step sweep alone did not lose a queue on the stand-in.
+  The ports cannot show which gap makes the two results meet in the RTL.
+

@@ -19,7 +19,8 @@ BENCH_RUNS := \
     bist_fault:+test=bist,+sram_fault=fakeram7_128x64 \
     apb:+test=apb \
     ring:+test=ring \
-    random:+test=random
+    random:+test=random \
+    cases:+test=cases
 
 $(BENCH_BIN): $(BENCH_SOURCES) rtl/dvu_config.vh tb/bench.mk
 	mkdir -p $(BENCH_DIR)

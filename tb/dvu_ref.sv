@@ -109,7 +109,7 @@ module dvu_ref (
         int tenant;
         group = (queue >> 9) & 255;
         tenant = ring_tenant[queue];
-        return enable_state == 1 && group_table[group][8] && int'(group_table[group][7:0]) == tenant
+        return group_table[group][8] && int'(group_table[group][7:0]) == tenant
             && tenant_covers(tenant, queue);
     endfunction
 

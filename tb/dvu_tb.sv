@@ -32,6 +32,12 @@ module dvu_tb;
 
     localparam logic [21:0] ALL_MACROS = 22'h3f_ffff;
 
+    // Sustained rate of every throughput run
+    localparam int MIN_GRANTS_PER_KCYCLE = 980;
+
+    // Longest wait, from ring to grant, of the starved queue in the cursor case
+    localparam int CURSOR_BOUND = 120;
+
     // Clocks
     real period_ns = 0.952;
     logic clk = 1'b0;
@@ -141,7 +147,17 @@ module dvu_tb;
     bit          active [QUEUES];
     bit          window_open = 1'b0;
     int unsigned window_grants = 0;
+    int unsigned window_limit = 0;
+    longint      window_end = 0;
     int unsigned tenant_grants [256];
+    int          front_queue = -1;
+    int unsigned window_snoop_stalls = 0;
+    int unsigned window_grant_gaps = 0;
+
+    // Rung and not yet refetched, per tenant, for queues marked active
+    int          group_owner [256];
+    int          tenant_rung [256];
+    int          tenant_lowest [256];
     int unsigned queue_grants [QUEUES];
     int unsigned queue_refetches [QUEUES];
     int unsigned grants_total = 0;
@@ -157,13 +173,18 @@ module dvu_tb;
             $finish;
         end
 
-        if (snoop_valid && snoop_ready) snoop_taken = 1'b1;
+        if (snoop_valid && snoop_ready) begin
+            snoop_taken = 1'b1;
+            if (active[snoop_addr[16:0]]) tenant_rung[group_owner[snoop_addr[16:9]]]++;
+        end
 
         if (refetch_valid && refetch_ready) begin
             refetches_total++;
             queue_refetches[refetch_addr[16:0]]++;
+            if (active[refetch_addr[16:0]]) tenant_rung[group_owner[refetch_addr[16:9]]]--;
             if (resnoop && rst_n && active[refetch_addr[16:0]]) begin
-                snoop_fifo.push_back({base_value, refetch_addr[16:0]});
+                if (refetch_addr[16:0] == front_queue) snoop_fifo.push_front({base_value, refetch_addr[16:0]});
+                else snoop_fifo.push_back({base_value, refetch_addr[16:0]});
             end
         end
 
@@ -174,6 +195,18 @@ module dvu_tb;
             if (window_open) begin
                 window_grants++;
                 tenant_grants[grant_tenant]++;
+                if (window_grants == window_limit) begin
+                    window_open = 1'b0;
+                    window_end = cycle;
+                end
+            end
+        end
+
+        if (window_open) begin
+            if (snoop_valid && !snoop_ready) window_snoop_stalls++;
+            if (!grant_valid) window_grant_gaps++;
+            for (int t = 0; t < 256; t++) begin
+                if (tenant_rung[t] < tenant_lowest[t]) tenant_lowest[t] = tenant_rung[t];
             end
         end
     end
@@ -342,6 +375,7 @@ module dvu_tb;
     endfunction
 
     task automatic set_group(int group, int tenant, bit valid);
+        group_owner[group] = tenant;
         apb_write(group_addr(group), {23'd0, valid, tenant[7:0]});
     endtask
 
@@ -502,6 +536,34 @@ module dvu_tb;
         figure = (window_grants * 1000) / length;
         $display("%s: %0d grants in %0d cycles", label, window_grants, length);
         $display("FIGURE grants_per_kcycle %0d", figure);
+        if (figure < MIN_GRANTS_PER_KCYCLE) fail($sformatf("%s: %0d grants per 1,000 cycles, at least %0d required", label, figure, MIN_GRANTS_PER_KCYCLE));
+    endtask
+
+    // Throughput and shares over a fixed number of grants, which for the
+    // workload is a whole number of rounds
+    task automatic measure_grants(int warmup, int grants, string label);
+        int unsigned figure;
+        longint started;
+        wait_clk(warmup);
+        for (int t = 0; t < 256; t++) tenant_grants[t] = 0;
+        window_grants = 0;
+        window_snoop_stalls = 0;
+        window_grant_gaps = 0;
+        window_limit = grants;
+        started = cycle;
+        window_open = 1'b1;
+        while (window_open && cycle - started < 2 * grants) wait_clk(1);
+        if (window_open) begin
+            window_open = 1'b0;
+            window_end = cycle;
+            fail($sformatf("%s: only %0d of %0d grants in %0d cycles", label, window_grants, grants, cycle - started));
+        end
+        window_limit = 0;
+        figure = (window_grants * 1000) / int'(window_end - started);
+        $display("%s: %0d grants in %0d cycles, grant_valid low in %0d, snoop waiting on snoop_ready in %0d",
+                 label, window_grants, window_end - started, window_grant_gaps, window_snoop_stalls);
+        $display("FIGURE grants_per_kcycle %0d", figure);
+        if (figure < MIN_GRANTS_PER_KCYCLE) fail($sformatf("%s: %0d grants per 1,000 cycles, at least %0d required", label, figure, MIN_GRANTS_PER_KCYCLE));
     endtask
 
     // Run: 256 tenants with one active queue each
@@ -584,8 +646,10 @@ module dvu_tb;
     task automatic run_workload();
         int quantum_sum;
         int worst_tenant;
+        int thin_tenant;
+        int thinnest;
         real worst;
-        watchdog_cycles = 60000;
+        watchdog_cycles = 70000;
         power_on();
         apb_write(REG_BASE, {9'd0, base_value});
         quantum_sum = 0;
@@ -602,6 +666,7 @@ module dvu_tb;
                             queue = t * 512 + ((word * 64 + b * 3) << 2) + slice;
                             watch_add(queue, 1'b1);
                             active[queue] = 1'b1;
+                            tenant_rung[t]++;
                         end
                     end
                 end
@@ -611,17 +676,18 @@ module dvu_tb;
                     queue = t * 512 + ((b * 5) << 2) + (t % 4);
                     watch_add(queue, 1'b1);
                     active[queue] = 1'b1;
+                    tenant_rung[t]++;
                 end
             end
         end
         watch_flush();
-        enable_unit();
 
+        // Resync rings every watched queue in one go, so no tenant waits behind
+        // the snoop port. Each queue then rings again after its own refetch.
         resnoop = 1'b1;
-        for (int q = 0; q < QUEUES; q++) begin
-            if (active[q]) snoop_fifo.push_back(line_of(q));
-        end
-        measure(2000, 5000, "workload");
+        apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RESYNC);
+        for (int t = 0; t < 256; t++) tenant_lowest[t] = tenant_rung[t];
+        measure_grants(1500, 16 * quantum_sum, "workload");
 
         // Fairness
         worst = 0.0;
@@ -651,6 +717,23 @@ module dvu_tb;
                      tenant_grants[t + 8], tenant_grants[t + 9], tenant_grants[t + 10], tenant_grants[t + 11],
                      tenant_grants[t + 12], tenant_grants[t + 13], tenant_grants[t + 14], tenant_grants[t + 15]);
         end
+
+        // The shares only mean something if no tenant ran dry. A visit takes at
+        // most about its quantum in flight, so more rung queues than that must wait.
+        thinnest = 1 << 30;
+        thin_tenant = 0;
+        for (int t = 0; t < 256; t++) begin
+            if (tenant_lowest[t] - workload_quantum(t) < thinnest) begin
+                thinnest = tenant_lowest[t] - workload_quantum(t);
+                thin_tenant = t;
+            end
+            if (tenant_lowest[t] <= workload_quantum(t)) begin
+                fail($sformatf("tenant %0d (quantum %0d) fell to %0d rung queues in the window, so it was not backlogged",
+                               t, workload_quantum(t), tenant_lowest[t]));
+            end
+        end
+        $display("workload: fewest rung queues above the quantum %0d (tenant %0d, %0d rung)",
+                 thinnest, thin_tenant, tenant_lowest[thin_tenant]);
 
         drain(4000);
         check_counters();
@@ -1112,8 +1195,6 @@ module dvu_tb;
     endtask
 
     task automatic run_ring();
-        int position_b;
-        int seen_a;
         int offered;
         watchdog_cycles = 20000;
         power_on();
@@ -1142,29 +1223,6 @@ module dvu_tb;
         snoop_fifo.push_back(line_of(8));
         wait_granted(8, 2, 300, "second ring of queue 8");
 
-        // Put the cursor back in word 0: take the top bit of word 1
-        snoop_fifo.push_back(line_of(508));
-        wait_granted(508, 1, 300, "top of word 1");
-        wait_clk(20);
-
-        // Busy A (word 0 bit 5) rings again after every refetch while B (word 1 bit 0) waits
-        grant_log.delete();
-        active[20] = 1'b1;
-        resnoop = 1'b1;
-        snoop_fifo.push_back(line_of(256));
-        snoop_fifo.push_back(line_of(20));
-        wait_granted(256, 1, 400, "waiting queue B");
-        wait_granted(20, 3, 400, "busy queue A");
-        resnoop = 1'b0;
-        position_b = -1;
-        seen_a = 0;
-        foreach (grant_log[i]) begin
-            if (grant_log[i] == 256 && position_b < 0) position_b = i;
-            if (grant_log[i] == 20 && position_b < 0) seen_a++;
-        end
-        if (seen_a > 1) fail($sformatf("queue A was granted %0d times before waiting queue B", seen_a));
-        wait_clk(50);
-
         // With refetch_ready low no grant is offered
         refetch_ready_rate = 0;
         wait_clk(5);
@@ -1186,7 +1244,96 @@ module dvu_tb;
         wait_clk(200);
         if (queue_grants[600] != 0) fail("queue 600, outside its tenant's range, was granted");
         check_counters();
+
+        ring_cursor();
         finish_run();
+    endtask
+
+    // Busy queue A (word 0 bit 5) rings again right after each refetch while D
+    // (word 0 bit 40) and B (word 1 bit 0) wait. Tenant 3 drops to quantum 1
+    // and 24 other tenants stay backlogged, so it has one scan at a time and no
+    // second scan can reach B around a cursor that stays in word 0.
+    task automatic ring_cursor();
+        int queue_a;
+        int queue_d;
+        int queue_b;
+        int target_a;
+        int target_d;
+        int target_b;
+        int before_d;
+        int before_b;
+        bit seen_d;
+        bit seen_b;
+        queue_a = 20;
+        queue_d = 160;
+        queue_b = 256;
+
+        // Background tenants 100 to 123 in slices 1 to 3, kept pending by resync and re-rings
+        watch_add(8, 1'b0);
+        watch_add(280, 1'b0);
+        watch_add(20, 1'b0);
+        watch_add(256, 1'b0);
+        watch_add(508, 1'b0);
+        watch_add(24, 1'b0);
+        for (int t = 100; t < 124; t++) begin
+            set_group(t, t, 1'b1);
+            set_tenant(t, t, t, 1, 1'b1);
+            for (int i = 0; i < 16; i++) begin
+                int queue;
+                queue = t * 512 + ((((i % 2) * 64) + i) << 2) + 1 + (i % 3);
+                watch_add(queue, 1'b1);
+                active[queue] = 1'b1;
+            end
+        end
+        watch_flush();
+        set_tenant(3, 0, 0, 1, 1'b1);
+        resnoop = 1'b1;
+        apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RESYNC);
+        watch_add(508, 1'b1);
+        watch_add(queue_a, 1'b1);
+        watch_add(queue_d, 1'b1);
+        watch_add(queue_b, 1'b1);
+        watch_flush();
+        wait_clk(200);
+
+        // Cursor to word 0, bit 0: take the top bit of word 1
+        snoop_fifo.push_front(line_of(508));
+        wait_granted(508, queue_grants[508] + 1, 400, "top of word 1 under load");
+        wait_clk(20);
+
+        target_a = queue_grants[queue_a] + 3;
+        target_d = queue_grants[queue_d] + 1;
+        target_b = queue_grants[queue_b] + 1;
+        grant_log.delete();
+        front_queue = queue_a;
+        active[queue_a] = 1'b1;
+        snoop_fifo.push_front(line_of(queue_a));
+        wait_granted(queue_a, target_a - 2, 400, "busy queue A");
+        snoop_fifo.push_front(line_of(queue_d));
+        snoop_fifo.push_front(line_of(queue_b));
+        wait_granted(queue_d, target_d, 600, "waiting queue D beside busy A");
+        wait_granted(queue_b, target_b, 600, "waiting queue B in the next word");
+        wait_granted(queue_a, target_a, 600, "busy queue A");
+
+        // Cursor rule: A, D, B or A, B, A, D with one scan at a time
+        before_d = 0;
+        before_b = 0;
+        seen_d = 1'b0;
+        seen_b = 1'b0;
+        foreach (grant_log[i]) begin
+            if (grant_log[i] == queue_d) seen_d = 1'b1;
+            if (grant_log[i] == queue_b) seen_b = 1'b1;
+            if (grant_log[i] == queue_a && !seen_d) before_d++;
+            if (grant_log[i] == queue_a && !seen_b) before_b++;
+        end
+        $display("ring: busy A granted %0d times before D and %0d times before B", before_d, before_b);
+        if (before_d > 2) fail($sformatf("busy queue A was granted %0d times before D above it in word 0", before_d));
+        if (before_b > 2) fail($sformatf("busy queue A was granted %0d times before B in the next word", before_b));
+
+        front_queue = -1;
+        active[queue_a] = 1'b0;
+        drain(3000);
+        check_counters();
     endtask
 
     // Run: random traffic, back pressure and table changes at quiet points
@@ -1271,6 +1418,158 @@ module dvu_tb;
         finish_run();
     endtask
 
+    // Run: the protocol models' counterexamples replayed at the ports
+    task automatic ring_after(int queue, int cycles);
+        fork
+            begin
+                repeat (cycles) @(posedge clk);
+                #0.05;
+                snoop_fifo.push_back(line_of(queue));
+            end
+        join_none
+    endtask
+
+    task automatic case_grant_before_refetch();
+        int offered;
+        logic [31:0] data;
+        int waited;
+
+        // Queue 0 of tenant 0 at BASE 0, armed by a resync
+        base_value = 23'd0;
+        apb_write(REG_BASE, 32'd0);
+        set_group(0, 0, 1'b1);
+        set_tenant(0, 0, 0, 1, 1'b1);
+        watch_add(0, 1'b1);
+        watch_flush();
+        apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RESYNC);
+        waited = 0;
+        do begin
+            apb_read(REG_CTRL, data);
+            waited++;
+        end while (data[1] && waited < 400);
+        wait_granted(0, 1, 400, "resync of queue 0");
+        wait_clk(20);
+
+        // Steps 1 to 6: the store rings with refetch_ready low
+        refetch_ready_rate = 0;
+        wait_clk(2);
+        snoop_fifo.push_back(line_of(0));
+        offered = 0;
+        waited = 0;
+        while (!refetch_valid && waited < 200) begin
+            wait_clk(1);
+            if (grant_valid) offered++;
+            waited++;
+        end
+        if (!refetch_valid) fail("grant before refetch: no refetch offered for the snoop of queue 0");
+        else if (refetch_addr != 40'd0) fail($sformatf("grant before refetch: refetch_addr %h, expected 0", refetch_addr));
+        for (int i = 0; i < 200; i++) begin
+            wait_clk(1);
+            if (grant_valid) offered++;
+        end
+        if (offered != 0) fail($sformatf("grant before refetch: grant_valid high for %0d cycles before the refetch transferred", offered));
+
+        // Step 7: the refetch transfers, then the grant
+        refetch_ready_rate = 100;
+        wait_granted(0, 2, 100, "grant before refetch");
+        wait_clk(50);
+        if (queue_refetches[0] != 2 || queue_grants[0] != 2) begin
+            fail($sformatf("grant before refetch: queue 0 has %0d refetches and %0d grants, expected 2 and 2",
+                           queue_refetches[0], queue_grants[0]));
+        end
+        $display("cases: grant before refetch done at cycle %0d", cycle);
+    endtask
+
+    // Two scans of tenant 0 share slice 0's cursor. Local 0 (queue 0) rings
+    // right after every refetch and locals 64 and 65 keep word 1 busy, so only
+    // the cursor rule lets local 1 (queue 4) through.
+    task automatic case_cursor_overwrite();
+        int longest;
+        longest = 0;
+        set_tenant(0, 0, 0, 16, 1'b1);
+        watch_add(4, 1'b1);
+        watch_add(256, 1'b1);
+        watch_add(260, 1'b1);
+        watch_flush();
+        for (int shift = 0; shift < 10; shift++) begin
+            int target;
+            longint rung;
+            int waited;
+            front_queue = 0;
+            active[0] = 1'b1;
+            resnoop = 1'b1;
+            ring_after(0, 0);
+            ring_after(256, 1);
+            ring_after(260, 9);
+            ring_after(0, 20);
+            ring_after(256, 21);
+            ring_after(260, 34);
+            ring_after(0, 39);
+            for (int c = 36; c < 400; c++) begin
+                if ((c - 46) % 10 == 0) ring_after(0, c);
+                if ((c - 44) % 18 == 0) ring_after(256, c);
+                if ((c - 54) % 16 == 0) ring_after(260, c);
+            end
+            target = queue_grants[4] + 1;
+            wait_clk(26 + shift);
+            snoop_fifo.push_front(line_of(4));
+            rung = cycle;
+            waited = 0;
+            while (queue_grants[4] < target && waited < 370 - shift) begin
+                wait_clk(1);
+                waited++;
+            end
+            if (queue_grants[4] < target) begin
+                fail($sformatf("cursor overwrite: local 1 not granted within %0d cycles of its ring (shift %0d)", waited, shift));
+            end else if (cycle - rung > longest) begin
+                longest = cycle - rung;
+            end
+            wait_clk(400 - 26 - shift - waited);
+            resnoop = 1'b0;
+            front_queue = -1;
+            active[0] = 1'b0;
+            wait_clk(100);
+        end
+        $display("cases: cursor overwrite, longest wait of local 1 %0d cycles", longest);
+        if (longest > CURSOR_BOUND) fail($sformatf("cursor overwrite: local 1 waited %0d cycles, the bound is %0d", longest, CURSOR_BOUND));
+    endtask
+
+    // An empty scan of tenant 0 may finish beside a found one that a set of
+    // tenant 1 held up in bank 0. The gap between the two pairs of rings is
+    // swept, since the scans start when the design chooses.
+    task automatic case_empty_scan();
+        set_tenant(0, 0, 0, 2, 1'b1);
+        set_group(2, 1, 1'b1);
+        set_tenant(1, 2, 2, 1, 1'b1);
+        watch_add(1024, 1'b1);
+        watch_add(1028, 1'b1);
+        watch_flush();
+        for (int gap = 0; gap < 20; gap++) begin
+            int target [4];
+            int queues [4];
+            queues = '{0, 4, 1024, 1028};
+            foreach (queues[i]) target[i] = queue_grants[queues[i]] + 1;
+            ring_after(0, 1);
+            ring_after(4, 2);
+            ring_after(1024, 1 + gap);
+            ring_after(1028, 2 + gap);
+            foreach (queues[i]) wait_granted(queues[i], target[i], 300, $sformatf("empty scan, gap %0d", gap));
+            wait_clk(10);
+        end
+        $display("cases: empty scan sweep done at cycle %0d", cycle);
+    endtask
+
+    task automatic run_cases();
+        watchdog_cycles = 40000;
+        power_on();
+        case_grant_before_refetch();
+        case_cursor_overwrite();
+        case_empty_scan();
+        drain(2000);
+        check_counters();
+        finish_run();
+    endtask
+
     // Run selection
     initial begin
         for (int q = 0; q < QUEUES; q++) active[q] = 1'b0;
@@ -1287,6 +1586,7 @@ module dvu_tb;
             "apb": run_apb();
             "ring": run_ring();
             "random": run_random();
+            "cases": run_cases();
             default: begin
                 fail($sformatf("unknown run +test=%s", test_name));
                 finish_run();
