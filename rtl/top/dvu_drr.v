@@ -419,34 +419,14 @@ module dvu_drr #(
         end
     end
 
-    // Tenants with a visit open or on its way to a slot; the one just picked is
-    // still in the search register, so it is added here.
-    reg  [255:0] open_visit;
-    reg  [255:0] open_now;
-    reg  [255:0] closed_candidate;
-    reg  [15:0]  group_any;
-    reg  [15:0]  group_multi;
-    reg          several;
-    wire [8:0]   closed_after;
-    wire [8:0]   closed_any;
-    wire [8:0]   next_closed;
-    wire [8:0]   next_any;
+    reg [SLOTS-1:0] close;
 
-    always @(posedge clk) begin
-        if (!reset_n || clear) begin
-            open_visit <= 256'd0;
-        end else begin
-            for (t = 0; t < 256; t = t + 1) begin
-                open_visit[t] <= (search_valid && (search_tenant == t[7:0])) || (read_valid && (read_tenant == t[7:0])) || (fill_valid && (fill_tenant == t[7:0])) || slot_holds[t];
-            end
-        end
-    end
+    // Tenants pending in more than one place, by groups of sixteen
+    reg [15:0] group_any;
+    reg [15:0] group_multi;
+    reg        several;
 
     always @(*) begin
-        for (t = 0; t < 256; t = t + 1) begin
-            open_now[t] = open_visit[t] || (search_valid && (search_tenant == t[7:0]));
-            closed_candidate[t] = open_candidate[t] && !open_now[t];
-        end
         for (t = 0; t < 16; t = t + 1) begin
             group_any[t] = open_candidate[16*t +: 16] != 16'd0;
             group_multi[t] = (open_candidate[16*t +: 16] & (open_candidate[16*t +: 16] - 16'd1)) != 16'd0;
@@ -454,21 +434,27 @@ module dvu_drr #(
         several = (group_multi != 16'd0) || ((group_any & (group_any - 16'd1)) != 16'd0);
     end
 
-    // Round robin: the next pending tenant in order is opened when it has no open
-    // visit. When it has one, we wait for it to close, so that a tenant never gets a
-    // second quantum in a round; only a tenant that is alone is reopened behind
-    // its current visit.
-    assign closed_after = first_set_256(closed_candidate & after_pointer);
-    assign closed_any = first_set_256(closed_candidate);
-    assign next_closed = closed_after[8] ? closed_after : closed_any;
     assign pick_after = first_set_256(open_candidate & after_pointer);
     assign pick_any = first_set_256(open_candidate);
-    assign next_any = pick_after[8] ? pick_after : pick_any;
-    assign pick = (next_closed[8] && (next_closed[7:0] == next_any[7:0])) ? next_closed : (next_any[8] && !several) ? next_any : 9'd0;
+    assign pick = pick_after[8] ? pick_after : pick_any;
+
+    // A picked tenant whose visit is still open waits in the search register
+    // until that visit closes, so that no tenant gets a second quantum in one
+    // round. Only a tenant that is alone is reopened behind its open visit.
+    reg search_open;
+
+    always @(*) begin
+        search_open = (read_valid && (read_tenant == search_tenant)) || (fill_valid && (fill_tenant == search_tenant));
+        for (v = 0; v < SLOTS; v = v + 1) begin
+            if (slot_valid[v] && !close[v] && (slot_tenant[v] == search_tenant)) begin
+                search_open = 1'b1;
+            end
+        end
+    end
 
     // A slot is reserved when the table read is issued, so a read never lacks a slot
     assign slots_used = slots_count + {4'd0, read_valid} + {4'd0, fill_valid};
-    assign read_go = search_valid && !table_busy && !hold && (slots_used < 5'd16);
+    assign read_go = search_valid && !table_busy && !hold && (slots_used < 5'd16) && !(search_open && several);
     assign search_load = !search_valid || read_go;
     assign table_read = read_go;
     assign table_addr = search_tenant;
@@ -542,21 +528,25 @@ module dvu_drr #(
         end
     end
 
-    // Close: deficit spent, or nothing pending
-    reg [SLOTS-1:0] close;
-    reg [255:0]     slot_holds;
+    // Close: nothing pending, or the deficit spent with no scan of the tenant still
+    // out. A visit waits for its scans so that the refund of an empty one lands in
+    // it, since a refund that found no open visit would be lost to the tenant. It
+    // need not wait while another visit of the tenant with deficit left is open,
+    // because that one takes the refund.
+    reg [SLOTS-1:0] scan_out;
+    reg [SLOTS-1:0] other_live;
 
     always @(*) begin
         for (v = 0; v < SLOTS; v = v + 1) begin
-            close[v] = slot_valid[v] && (!deficit_positive[v] || (slot_pend[v] == 4'b0000));
+            other_live[v] = (same_tenant[v] & slot_valid & deficit_positive & ~({{(SLOTS-1){1'b0}}, 1'b1} << v)) != {SLOTS{1'b0}};
+            scan_out[v] = ((busy_seen[4*v +: 4] != 4'b0000) || last_winner[v]) && !other_live[v];
         end
-        for (t = 0; t < 256; t = t + 1) begin
-            slot_holds[t] = 1'b0;
-            for (v = 0; v < SLOTS; v = v + 1) begin
-                if (slot_valid[v] && !close[v] && (slot_tenant[v] == t[7:0])) begin
-                    slot_holds[t] = 1'b1;
-                end
-            end
+    end
+
+
+    always @(*) begin
+        for (v = 0; v < SLOTS; v = v + 1) begin
+            close[v] = slot_valid[v] && ((slot_pend[v] == 4'b0000) || (!deficit_positive[v] && !scan_out[v] && (refund_count[v] == 3'd0)));
         end
     end
 
