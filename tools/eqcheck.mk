@@ -16,9 +16,15 @@ EQ_EMPTY :=
 EQ_SPACE := $(EQ_EMPTY) $(EQ_EMPTY)
 EQ_LIB_LIST := $(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(EQ_LIBS)))
 
-# The flow's last netlist once it exists, else the synthesized one
-EQ_SLICE_NETLIST ?= $(firstword $(wildcard $(BUILD)/pnr/dvu_slice/placed.v) $(BUILD)/syn/dvu_slice/dvu_slice.v)
-EQ_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/pnr/dvu/placed.v) $(BUILD)/syn/dvu/dvu.v)
+# The proof runs in two steps: the synthesized netlist against the RTL, with the
+# synthesis hints, and the flow's last netlist against the synthesized one, register
+# by register. Against the RTL directly the placed slice stayed undecided after 13
+# minutes, because scan and repair leave the hints behind; the two steps take about
+# a minute.
+EQ_SLICE_NETLIST ?= $(BUILD)/syn/dvu_slice/dvu_slice.v
+EQ_TOP_NETLIST ?= $(BUILD)/syn/dvu/dvu.v
+EQ_SLICE_LAST ?= $(BUILD)/pnr/dvu_slice/placed.v
+EQ_TOP_LAST ?= $(BUILD)/pnr/dvu/placed.v
 
 EQ_SLICE_RTL := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v))
 
@@ -43,11 +49,31 @@ cd $(EQ_DIR)/$(1) && { eqcheck --config job.yaml > run.log 2>&1 || { tail -20 ru
 grep 'Verdict' run.log
 endef
 
-.PHONY: equivalence eqcheck eqcheck-slice eqcheck-top
+# The last netlist against the synthesized one, scan outputs off both and scan_en held
+define eq_layout_command
+rm -rf $(EQ_DIR)/$(1)_layout/in $(EQ_DIR)/$(1)_layout/out && mkdir -p $(EQ_DIR)/$(1)_layout/in $(EQ_DIR)/$(1)_layout/out && \
+echo 'eqcheck $(1): $(3) against $(2)' && \
+tools/eqcheck_drop_port.py $(2) $(1) scan_out $(EQ_DIR)/$(1)_layout/in/synth.v && \
+tools/eqcheck_drop_port.py $(3) $(1) scan_out $(EQ_DIR)/$(1)_layout/in/last.v && \
+cp $(EQ_DIR)/$(1)/in/ref.v.boxes $(EQ_DIR)/$(1)_layout/in/boxes.v && \
+sed 's|@LIBRARIES@|$(EQ_LIB_LIST)|; s|@TOP@|$(1)|; s|@CLOCKS@|$(4)|' tools/eqcheck_layout.yaml > $(EQ_DIR)/$(1)_layout/job.yaml && \
+cd $(EQ_DIR)/$(1)_layout && { eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }; } && \
+grep 'Verdict' run.log
+endef
+
+.PHONY: equivalence eqcheck eqcheck-slice eqcheck-top eqcheck-slice-layout eqcheck-top-layout
 
 equivalence: eqcheck
 
-eqcheck: eqcheck-slice eqcheck-top
+eqcheck: eqcheck-slice eqcheck-top eqcheck-slice-layout eqcheck-top-layout
+
+eqcheck-slice-layout: eqcheck-slice
+	@$(STAGE) $(EQ_DIR)/dvu_slice_layout/stamp "$(call eq_layout_command,dvu_slice,$(EQ_SLICE_NETLIST),$(EQ_SLICE_LAST),clk)" \
+	    $(EQ_SLICE_NETLIST) $(EQ_SLICE_LAST) $(EQ_DIR)/dvu_slice/stamp tools/eqcheck_layout.yaml tools/eqcheck_drop_port.py
+
+eqcheck-top-layout: eqcheck-top
+	@$(STAGE) $(EQ_DIR)/dvu_layout/stamp "$(call eq_layout_command,dvu,$(EQ_TOP_NETLIST),$(EQ_TOP_LAST),clk$(EQ_COMMA) pclk)" \
+	    $(EQ_TOP_NETLIST) $(EQ_TOP_LAST) $(EQ_DIR)/dvu/stamp tools/eqcheck_layout.yaml tools/eqcheck_drop_port.py
 
 eqcheck-slice:
 	@$(STAGE) $(EQ_DIR)/dvu_slice/stamp "$(call eq_command,dvu_slice,$(EQ_SLICE_NETLIST),,$(EQ_SLICE_RTL))" \
