@@ -29,6 +29,7 @@ R6   second netlist                    +42.6    0      -9.2    65.6%  160.7x112.
 R7   clock inverters kept off data     +48.0    0      -8.5    65.6%  160.7x112.3  -9.5/-9.5    63,838   31 s
 R8   third netlist                     +42.9    0      -8.1    65.2%  162.4x112.3  -8.3/-15.7   64,570   37 s
 R9   fourth netlist                    +56.5    0      -5.4    64.8%  164.2x112.3  +17.5/0      62,525   32 s
+R10  netlist of synthesis run S3       +49.0    0      -5.4    65.4%  162.4x112.3  n/m          62,724   40 s
 ==== ================================= ======== ====== ======= ====== ============ ============ ======== ========
 
 WNS and TNS are after placement repair, from ``reports/3_3_placed.*``.
@@ -159,6 +160,20 @@ reads of the summary are the paths to watch after the clock tree.
 
 R9 has 62,525 standard cells (88.2% RVT, 8.8% LVT, 3.0% SLVT) and
 1,409 buffers. The utilization over the core, with macros and taps, is 65%.
+
+R10: the netlist of synthesis run S3
+------------------------------------
+
+R10 is R9's flow on the netlist that the current RTL synthesizes to (run S3 of
+``runs/synthesis.rst``), and it is the run that CI rebuilds. The outline came
+back to 162.43 um, since the cells' area fell. The worst path runs from a bank
+macro's read data through the bit pick into an engine::
+
+    worst slack max 48.96
+    worst slack min -5.35
+    Design area 11566 um^2 65% utilization.
+    ok   utilization 63.0% (8717 um2 of cells in 13844 um2 of rows), band 60 to 68%
+    ok   scan: 10 chains expected, lengths 972, 972, 972, 972, 972, 972, 971, 971, 971, 971
 
 Scan
 ----

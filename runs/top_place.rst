@@ -18,6 +18,7 @@ Run  Stage reached        WNS (ps) TNS    Hold    Overflow Utilization  Cell are
 2    placement            +51.1    0      +1.1    117% max 63.4%        5,380 um2   367 x 237    17 s
 3    placement            +68.9    0      -6.3    121% max 63.0%        5,518 um2   365 x 237    18 s
 4    placement            +71.5    0      -6.4    123% max 63.0%        5,511 um2   365 x 237    18 s
+5    placement            +72.1    0      +0.4    not run  63.3%        5,631 um2   369 x 237    54 s
 ==== ==================== ======== ====== ======= ======== ============ =========== ============ ========
 
 The utilization is the check's own figure (cells and taps over the rows outside
@@ -108,6 +109,26 @@ The worst hold paths run from ``scan_in[26]`` and ``scan_in[27]`` straight to
 slice 2's ``scan_in`` pins (-6.4 ps and -5.9 ps). Nothing registers these
 ports at the top, and the input delay's minimum is 0. Hold is repaired after
 the clock tree, so this stays open here.
+
+Run 5: the APB clock gets a chain of its own
+--------------------------------------------
+
+The stitch of run 4 ordered every scan flop of the top by place alone, so the
+145 flops of the APB slave on ``pclk`` shared chains with ``clk`` flops, and a
+chain must hold flops of one clock. The stitch now traces each flop's clock
+pin back to its port and gives the ``pclk`` flops the last chain. This run
+also takes the netlist of the round robin's refund fix and the APB slave's
+reset fix::
+
+    scan stitch: chain 0 has 1284 flops, first u_egress.result_local\[41\]$_SDFF_PP0_, ...
+    scan stitch: chain 5 has 145 flops, first u_apb.apb_prdata\[25\]$_SDFFE_PP0P_, ...
+    worst slack max 72.07
+    worst slack min 0.36
+    ok   die 368.77 x 236.52 um, aspect 1.56:1
+    ok   scan: 6 chains expected, lengths 1284, 1284, 1284, 1284, 1283, 145
+
+The die grew to 368.77 um because the slice abstract is 162.43 um wide again
+(slice run R10). This is the run whose placed DEF and netlist CI rebuilds.
 
 What was not checked
 --------------------

@@ -62,7 +62,36 @@ proc dvu_band_order {flops} {
 
 # Stitches every scan flop into chain_count chains balanced to one flop, in bands from south
 # to north, and buffers scan_en as root, one buffer a chain and one a leaf group.
-proc dvu_scan_stitch {chain_count max_length no_end_patterns leaf_size buffer_masters} {
+# The clock port that reaches a flop's clock pin, through buffers, inverters and clock gates
+proc dvu_clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set next "NULL"
+        foreach pin {CLK A} {
+            set input [$driver findITerm $pin]
+            if {$input ne "NULL"} {
+                set next [$input getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    error "scan stitch: no clock port reaches [$inst getName]"
+}
+
+proc dvu_scan_stitch {chain_count max_length no_end_patterns leaf_size buffer_masters {clock_chains {}}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     lassign $buffer_masters root_name chain_name leaf_name
@@ -80,23 +109,50 @@ proc dvu_scan_stitch {chain_count max_length no_end_patterns leaf_size buffer_ma
             lappend flops [list $inst {*}[dvu_centre $inst]]
         }
     }
-    set flop_count [llength $flops]
-    if {$flop_count == 0} {
+    if {[llength $flops] == 0} {
         error "scan stitch: no scan flops"
     }
-    set longest [expr {($flop_count + $chain_count - 1) / $chain_count}]
-    if {$longest > $max_length} {
-        error "scan stitch: $flop_count flops need chains of $longest, over $max_length"
+
+    # A chain holds flops of one clock. Each {port count} pair of clock_chains takes the
+    # flops clocked from that port into the last chains; the main clock fills the rest.
+    set groups {}
+    set main_chains $chain_count
+    foreach {port count} $clock_chains {
+        dict set groups $port {}
+        incr main_chains -$count
+    }
+    set main {}
+    foreach flop $flops {
+        set port [dvu_clock_port [lindex $flop 0]]
+        if {[dict exists $groups $port]} {
+            dict lappend groups $port $flop
+        } else {
+            lappend main $flop
+        }
     }
 
-    # Bands of equal count from south to north
-    set by_y [lsort -integer -index 2 $flops]
+    # Bands of equal count from south to north, in each clock's own chains
+    set parts [list $main $main_chains]
+    foreach {port count} $clock_chains {
+        lappend parts [dict get $groups $port] $count
+    }
     set chains {}
-    set start 0
-    for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set size [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
-        lappend chains [dvu_band_order [lrange $by_y $start [expr {$start + $size - 1}]]]
-        incr start $size
+    foreach {members count} $parts {
+        set flop_count [llength $members]
+        if {$flop_count == 0} {
+            error "scan stitch: a clock group of $count chains has no flops"
+        }
+        set longest [expr {($flop_count + $count - 1) / $count}]
+        if {$longest > $max_length} {
+            error "scan stitch: $flop_count flops need chains of $longest, over $max_length"
+        }
+        set by_y [lsort -integer -index 2 $members]
+        set start 0
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set size [expr {$flop_count / $count + ($chain < $flop_count % $count ? 1 : 0)}]
+            lappend chains [dvu_band_order [lrange $by_y $start [expr {$start + $size - 1}]]]
+            incr start $size
+        }
     }
 
     # Scan enable root 4 um inside the core's east edge, level with the scan_en pin

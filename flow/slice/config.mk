@@ -25,6 +25,8 @@ export MAX_ROUTING_LAYER = M6
 # Scan
 export SCAN_CHAINS = 10
 export SCAN_CHAIN_LIMIT = 1500
+# Chains of their own for flops of a second clock: port and chain count
+export SCAN_CLOCK_CHAINS = 
 export SCAN_LEAF_SIZE = 32
 export SCAN_NO_CHAIN_END = *stage1*
 # Scan enable root, chain and leaf buffers

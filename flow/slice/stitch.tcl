@@ -10,7 +10,7 @@ dvu_load_stage $::env(RESULTS_DIR)/2_floorplan.odb SS
 global_placement -density $::env(PLACE_DENSITY)
 
 dvu_scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_LIMIT) $::env(SCAN_NO_CHAIN_END) \
-    $::env(SCAN_LEAF_SIZE) $::env(SCAN_BUFFERS)
+    $::env(SCAN_LEAF_SIZE) $::env(SCAN_BUFFERS) $::env(SCAN_CLOCK_CHAINS)
 
 # The new buffers join the supply rails by the floorplan's global connection rules
 global_connect

@@ -46,6 +46,8 @@ export BUMP_PITCH = 50
 # Scan
 export SCAN_CHAINS = 6
 export SCAN_CHAIN_LIMIT = 1500
+# Chains of their own for flops of a second clock: port and chain count
+export SCAN_CLOCK_CHAINS = pclk 1
 export SCAN_LEAF_SIZE = 32
 export SCAN_NO_CHAIN_END = *stage1*
 export SCAN_BUFFERS = BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R

@@ -15,7 +15,7 @@ global_placement -density $density -skip_io
 
 source flow/common/scan_stitch.tcl
 dvu_scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_LIMIT) $::env(SCAN_NO_CHAIN_END) \
-    $::env(SCAN_LEAF_SIZE) $::env(SCAN_BUFFERS)
+    $::env(SCAN_LEAF_SIZE) $::env(SCAN_BUFFERS) $::env(SCAN_CLOCK_CHAINS)
 
 # The shared stitch puts the enable root by the east edge, where the slice has its ports.
 # The top's scan_en pin is on the south edge, so the root moves next to it.
