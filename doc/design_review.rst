@@ -4,8 +4,9 @@ Zealandia-DVU review findings
 DR-1 to DR-8 are the findings of Zealandia-DVU design review, and DR-9 to
 DR-11 were found in a second review. Queue numbers follow the mapping of
 Zealandia-DVU interface. Each fix is written into the specification or the
-interface. None of the runs named below had been made when this table was
-written.
+interface. All twelve bench runs named below pass on the current RTL in the
+latest bench run, and the floorplan check passes on the top placement of the
+S4 netlist.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +23,9 @@ written.
        scan finds word 1 empty, wraps to word 0 and finds no bit above the
        cursor, so it returns empty with ``more`` set, loop after loop.
      - serious
-     - The bit pick wraps like the word search, so a scan that selects a word
-       always returns a queue.
+     - In the cursor's own word the scan takes the first set bit at or above
+       the cursor's bit, and otherwise the lowest set bit, so a scan that
+       selects a word always returns a queue.
      - Bench run ``test=ring``. The slice assertion that no scan returns
        empty while its range holds an unreserved nonempty word.
    * - DR-2
@@ -32,9 +34,12 @@ written.
        0.4 grants a cycle.
      - serious
      - Up to 16 open visits. A visit with nothing eligible does not block the
-       others, and unspent deficit stays with a pending tenant.
+       others, and unspent deficit stays with a pending tenant. A picked
+       tenant whose visit is still open waits until it closes, and a visit
+       with its deficit spent stays open while the tenant has a scan out, so
+       that refunds keep the quanta exact.
      - Bench runs ``test=tenants`` and ``test=workload``, held by the minimum
-       of 980 grants per 1,000 cycles.
+       of 980 grants per 1,000 cycles. The latest run gives 1,000 and 992.
    * - DR-3
      - One tenant alone with queues in all four slices. With one scan in flight
        per (tenant, slice), four scans run per 10-cycle loop, so the tenant

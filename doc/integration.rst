@@ -7,9 +7,10 @@ placed copies of the hardened slice ``dvu_slice``. The NIC top instantiates
 them. Ports and registers are defined in Zealandia-DVU interface, and sizes
 and budgets in Zealandia-DVU specification.
 
-This first version is written before synthesis and routing. No view exists
-yet, and the figures below are estimates from the specification. The views
-come later, with the runs that make them.
+Both levels are placed but not yet routed. The die and pins below are those
+of the top placement of the S4 netlist. The views are still to come, and the
+clock and power figures are estimates until the clock tree, routing and the
+workload's power run have been made.
 
 Views
 -----
@@ -35,24 +36,26 @@ Physical
 --------
 
 ============================ ===============================================
-Item                         Value (estimate)
+Item                         Value
 ============================ ===============================================
-Die                          378.70 x 236.52 um
-Layers used                  M1 to M7 for signals and clock, M1 to M9 for
+Die                          368.77 x 236.52 um (1.56:1, 0.0872 mm2)
+Layers used                  M2 to M7 for signals and clock, M1 to M9 for
                              power
 Routing over the block       none, on any layer
 Macros inside                22 SRAMs (2 at the top, 5 in each slice)
+Standard cells, synthesized  267,231 (4 x 58,476 in the slices and 33,327
+                             at the top)
 ============================ ===============================================
 
 ==================================== ============ ===========================
 Pins                                 Edge         Position
 ==================================== ============ ===========================
 ``snoop_*``, ``refetch_*``           west         mouth of the west channel,
-                                                  y = 112.3 to 124.2 um
+                                                  y = 112.32 to 124.20 um
 ``grant_*``                          east         mouth of the east channel,
                                                   same height
 ``clk``                              south        x = 2.5 um, on M7
-``rst_n``, ``pclk``, ``presetn``,    south        x = 169.3 to 209.4 um
+``rst_n``, ``pclk``, ``presetn``,    south        x = 162.4 to 206.3 um
 ``apb_*``, ``test_mode``,
 ``scan_en``, ``scan_in``,
 ``scan_out``
@@ -65,7 +68,7 @@ A budget is the part of the cycle that the NIC top may use outside the
 block. An input may arrive that long after the clock edge, and an output is
 valid that long before the next edge. Budgets count from the mean clock
 arrival at the block's port registers, with a BUFx2 driving each input and 4
-fF on each output. Every port is registered next to its pin.
+fF on each output. Every functional port is registered next to its pin.
 
 ============================ ============ =================
 Interface                    Clock        Budget, both ways
@@ -73,23 +76,26 @@ Interface                    Clock        Budget, both ways
 Snoop (agent)                ``clk``      350 ps
 Refetch (agent)              ``clk``      400 ps
 Grant (transmit scheduler)   ``clk``      500 ps
+Scan ports (tester)          ``clk``      a quarter of the period
 APB3                         ``pclk``     2.0 ns
 ============================ ============ =================
 
 The minimum delays are 0 ps. An input must therefore not change before the
 clock edge at the block's registers, and an output may change right after it.
+In the top placement of the S4 netlist every ``clk`` path meets 952 ps at SS
+with 73 ps to spare, before the clock tree.
 
 Clock
 -----
 
 ``clk`` is 1.05 GHz (952 ps) and enters at the southwest corner. Inside the
-block it runs to a root at the die centre and on to the slices. The estimated
-insertion from the pin to the registers and SRAM clock pins is about 555 ps,
-within a limit of 650 ps, and the skew at most 120 ps. The NIC top should
-balance its launching and capturing registers to the block's mean
-arrival, which the Liberty views will give once the block is routed. ``pclk``
-is 200 MHz and asynchronous to ``clk``. In ``shift`` and ``capture`` both pins
-take the tester's 10 ns clock.
+block it runs to a root at the spine centre and on to the slices. The
+estimated insertion from the pin to the registers and SRAM clock pins is about
+555 ps, within a limit of 650 ps, and the skew at most 120 ps. The NIC top
+should balance its launching and capturing registers to the block's mean
+arrival, which the Liberty views will give once the block has its clock tree.
+``pclk`` is 200 MHz and asynchronous to ``clk``. In ``shift`` and ``capture``
+both pins take the tester's 10 ns clock.
 
 Power
 -----
@@ -97,11 +103,11 @@ Power
 The supplies are ``VDD`` and ``VSS``, 0.70 V typical. The block's grid ends
 in M9 straps and is fed at modelled bump sites on a 50 um pitch for each rail.
 VDD sites are at (25 + 50i, 25 + 50j) um and VSS sites at (50 + 50i,
-50 + 50j) um from the southwest corner, 40 and 28 sites on this die. The NIC
+50 + 50j) um from the southwest corner, 35 and 28 sites on this die. The NIC
 top must place bumps on these sites, or give a grid that is at least as
 stiff.
 
-The block's power is about 224 mW (2.5 W/mm2), of which 100 mW is in the
+The block's power is about 218 mW (2.5 W/mm2), of which 100 mW is in the
 SRAMs. These are estimates until the workload run on the final netlist gives
 a figure. The block uses 3% of the supply as static drop inside it (1.0% in
 each slice and 2.0% in the top's grid), counted from the bumps. The drop in
@@ -112,16 +118,16 @@ Reset and bring-up
 
 ``rst_n`` and ``presetn`` are asynchronous and low active. Each is
 synchronized inside by two stages of its clock, and all internal resets
-are synchronous. The clocks must therefore run during reset, and each reset
-pin must stay low across at least two rising edges of its clock. What each
-reset does at the ports is in Zealandia-DVU interface, Resets. ``presetn``
-alone leaves the core running.
+are synchronous. The clocks must therefore run during reset. ``rst_n`` must
+stay low for at least 10 ns, so that the APB side sees it, and ``presetn``
+for at least two ``pclk`` periods. What each reset does at the ports is in
+Zealandia-DVU interface, Resets. ``presetn`` alone leaves the core running.
 
-After ``rst_n`` the unit clears its tables and bitmaps, which takes about 262
-``clk`` cycles from the pin. Table and watch accesses wait until then, so
-software can start at once. A core reset loses every pending doorbell, and
-those lines stay invalid, so software must program the unit again and run a
-resync:
+After ``rst_n`` the unit clears its tables and bitmaps, which ends within 300
+``clk`` cycles of the internal reset's release (about 262 cycles from the pin
+rising). Table and watch accesses wait until then, so software can start at
+once. A core reset loses every pending doorbell, and those lines stay
+invalid, so software must program the unit again and run a resync:
 
 1. Write ``BASE`` with line address bits 39:17 of the doorbell window.
 2. Write ``GROUP[g]`` with the tenant and ``valid`` for each group in use.
@@ -148,18 +154,19 @@ capture and 0 otherwise. ``scan_en`` is 1 during shift. In test mode the reset
 synchronizers are bypassed, so ``rst_n`` and ``presetn`` reach the flops
 directly from the tester.
 
-========================= ================= ================ =================
-Chains                    Domain            Count            Length (estimate)
-========================= ================= ================ =================
-``scan_in[4:0]``          top, ``clk``      5                about 1,376
-``scan_in[5]``            top, ``pclk``     1                about 120
-``scan_in[10s+15:10s+6]`` slice s, ``clk``  10 a slice, 40   about 1,371
-========================= ================= ================ =================
+========================= ================= ================ ==================
+Chains                    Clock             Count            Length
+========================= ================= ================ ==================
+``scan_in[4:0]``          top, ``clk``      5                1,283 or 1,284
+``scan_in[5]``            top, ``pclk``     1                145
+``scan_in[10s+15:10s+6]`` slice s, ``clk``  10 a slice, 40   971 or 972
+========================= ================= ================ ==================
 
 Each ``scan_out[k]`` ends the chain that starts at ``scan_in[k]``. The kit's
-scan flop has only an inverted output, so data may come out inverted. The test
-description of every chain, with its length, order and inversions, is written
-when the chains are stitched.
+scan flop has only an inverted output, so a chain with an odd number of
+flops inverts (slice chains 6 to 9 do). Every chain holds flops of one clock.
+The test description of every chain, with its length, order and inversions,
+is delivered with the routed block.
 
 Memory BIST
 -----------
@@ -168,7 +175,8 @@ Each SRAM has a March C- controller beside it. To run BIST:
 
 1. Clear ``CTRL.enable`` and wait for ``STATUS.idle``.
 2. Write ``CTRL.bist``.
-3. Poll until ``CTRL.bist`` reads 0, about 5,390 cycles (5.1 us).
+3. Poll until ``CTRL.bist`` reads 0, about 5,431 cycles (5.2 us) in the
+   latest bench run.
 4. Read ``STATUS.bist_pass``, and ``BIST_DONE`` and ``BIST_FAIL`` for each
    macro (Zealandia-DVU interface, Registers).
 
@@ -179,7 +187,8 @@ bring-up above.
 Not yet delivered
 -----------------
 
-This version describes the hand-off only. The RTL, the bench, the
-views, the SDC files, the chain descriptions and all measured figures are
-still to come. Until then the sizes, budgets and powers here are estimates
-from the specification.
+The RTL, the testbench and the SDC files of all four modes exist, and both
+levels are placed. The clock trees, routing, GDS, views, chain
+descriptions, IR drop and power figures, and the full sign-off are still to
+come. Until then the clock, power and timing figures here are estimates or
+placement results with ideal clocks.

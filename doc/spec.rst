@@ -11,7 +11,7 @@ which re-arms it. Stores that land between the snoop and the refetch cause no
 new snoop, so they fold into the grant that is already on its way.
 
 The unit is built as two levels. The top (``dvu``) holds the snoop ingress,
-the scheduler, the egress FIFOs and configuration. The slice (``dvu_slice``)
+the scheduler, the egress queues and configuration. The slice (``dvu_slice``)
 holds the watch and pending bitmaps and the scan engines for 32,768 queues. It
 is hardened once and placed four times. Behaviour at the ports and registers
 is defined in Zealandia-DVU interface and is not repeated here. Review
@@ -31,7 +31,7 @@ Snoop path
 The snoop port registers sit at the west channel mouth. One more register
 stage carries the snoop through the channel to ``dvu_ingress`` in the spine.
 The ingress checks the window, reads the group table and drops or counts the
-snoop. A snoop that passes goes into the FIFO of its slice and leaves it while
+snoop. A snoop that passes goes into the queue of its slice and leaves it while
 the top holds one of that slice's 8 snoop credits. In the slice,
 ``dvu_slice_ingress`` reads the watch row and drops unwatched snoops.
 Watched ones go to the set buffer of their bank. ``dvu_bank`` merges the set
@@ -52,10 +52,11 @@ Egress
 ~~~~~~
 
 ``dvu_egress`` registers each slice's result, adds ``queue[1:0]`` and writes
-the queue into a refetch FIFO and a grant FIFO. The refetch leaves first, west
-through the channel to the refetch port. A grant is offered only after the
-agent has accepted its refetch, and grants leave in refetch order (DR-9). The
-grant crosses the east channel to the grant port.
+a found queue into the egress queue of that slice. One entry a cycle is picked
+round robin into the refetch port, west through the channel. When the agent
+takes the refetch, the queue enters the grant FIFO, so a grant is offered only
+after the agent has accepted its refetch and grants leave in refetch order
+(DR-9). The grant crosses the east channel to the grant port.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -74,17 +75,18 @@ Levels and units
 Unit                    Level    Job
 ======================= ======== =====================================================
 ``dvu_ingress``         top      snoop register and skid buffer, window check, group
-                                 table read, one FIFO per slice
+                                 table read, one queue per slice
 ``dvu_drr``             top      pending vector (256 x 4), deficits, up to 16 open
-                                 visits, tenant table, engine credits
-``dvu_egress``          top      result registers, refetch and grant FIFOs
+                                 visits, tenant table, engine and egress credits
+``dvu_egress``          top      result registers, slice queues, refetch and grant
+                                 ports
 ``dvu_apb``             top      APB3 slave on ``pclk`` and the crossing
 ``dvu_regs``            top      registers, counters, table and watch access, resync
                                  and BIST control
 ``dvu_slice_ingress``   slice    watch read, unwatched drop
 ``dvu_bank``            slice    read-modify-write of one pending bank, set buffer,
                                  row reservation, forwarding
-``dvu_summary``         slice    512-bit nonempty vector
+``dvu_summary``         slice    512-bit nonempty vector and reserved-word mask
 ``dvu_cursor``          slice    one 15-bit cursor per tenant
 ``dvu_scan_engine``     slice    ``ENGINES`` copies, one scan each per loop
 ``dvu_slice_cfg``       slice    watch access, clear after reset or BIST, resync copy
@@ -92,8 +94,8 @@ Unit                    Level    Job
 ======================= ======== =====================================================
 
 The SRAMs, clock gates and synchronizers sit behind the wrappers in
-``rtl/common``. ``ENGINES`` is set in ``rtl/dvu_config.vh`` (planned 4,
-accepted 1 to 5).
+``rtl/common``. ``ENGINES`` is set in ``rtl/dvu_config.vh`` to 4, and the RTL
+accepts 1 to 5.
 
 Scheduling in the DRR
 ~~~~~~~~~~~~~~~~~~~~~
@@ -102,15 +104,27 @@ The DRR keeps up to 16 tenant visits open in round-robin order, which is more
 than the loop is long. It opens at most one visit a cycle, because opening
 reads the tenant table for the range and quantum. It sends at most one scan a
 cycle, from the oldest open visit that has an eligible slice. A pair is
-eligible when it is pending and its slice has a free engine credit. A pair
-that already has a scan in flight gets another only when no open visit has an
-eligible pair without one (DR-11). A visit with nothing eligible does not
-block the others.
+eligible when it is pending and its slice has a free engine credit and a free
+egress credit. A pair that already has a scan in flight gets another only when
+no open visit has an eligible pair without one (DR-11). A visit with nothing
+eligible does not block the others.
 
-A scan charges one unit of deficit and an empty result refunds it. A visit
-closes when its tenant's deficit is spent or the tenant has no pending slice.
-Unspent deficit stays with the tenant while it is pending. When one tenant is
-the only one pending, the pointer reopens it behind its current visit.
+A scan charges one unit of deficit and an empty result refunds it to an open
+visit of its tenant. A visit closes when its tenant has no pending slice, or
+when its deficit is spent and no scan of the tenant is still out. Unspent
+deficit stays with the tenant while it is pending.
+
+Two rules keep the quanta exact:
+
+* A tenant picked by the pointer while its visit is still open waits until
+  that visit closes, so no tenant gets two quanta in one round. Only a tenant
+  that is alone is reopened behind its open visit, and it is then served back
+  to back.
+* A visit whose deficit is spent stays open while the tenant has a scan out
+  and no other visit of the tenant has deficit left. The refund of an empty
+  result then lands in it. Without this rule a refund that finds no open
+  visit is lost, and after a resync every light tenant lost a turn for each
+  empty pair.
 
 A result with ``more`` clear clears the pair's pending bit. If a pend event
 for the same pair arrives in the same cycle, the clear is applied first, so
@@ -124,8 +138,14 @@ cursor's word upward through the tenant's range, with wrap-around. It reserves
 that word in the slice's 512-bit reserved-word mask. The selection stage also
 compares against the word reserved in the cycle before, which the search has
 not seen yet. No two scans ever hold one word, so no queue is granted twice.
-The bit pick and cursor rules are those of Zealandia-DVU interface,
-Scheduling (DR-1, DR-10).
+
+In the cursor's own word the scan takes the first set bit at or above the
+cursor's bit, and otherwise the lowest set bit (DR-1). In any other word it
+takes the lowest set bit. The cursor then moves to the bit after the one
+taken if the word still holds a set bit above it, and otherwise to bit 0 of
+the next word of the range (DR-10). For example, with the cursor at word 0,
+bit 6 and bits 5 and 40 set, the scan takes bit 40 and the cursor moves to
+word 1, bit 0. The rules are those of Zealandia-DVU interface, Scheduling.
 
 A bank makes one macro access a cycle. Write-backs go first, then engine
 reads, then set reads. An engine's read reserves its row until the write-back.
@@ -159,11 +179,16 @@ placed R0 or MY and are never rotated.
 
 The Liberty views are typical only (0.70 V, 25 C). They give 218 ps from clock
 to read data and 50 ps of setup and hold on each input, for all four types.
-We carry them at SS with a 10% derate (240 ps and 55 ps), so the macro
-timing figures here are estimates. The bank read cycle then leaves 952 - 30 -
-240 - 45 = 637 ps for the wire from the macro pins and the bit search, where
-45 ps is the scan flop's setup at SS. Each macro input also needs 55 ps of hold,
-so we leave room beside the pins for the delay cells that hold repair adds.
+At SS we derate the macros' cell delays by 10% (240 ps to read data) and leave
+their setup and hold checks at 50 ps, because an early derate on the checks
+would lower the hold requirement and flatter hold. The macro timing
+figures here are estimates until the views are replaced. The bank read cycle
+leaves 952 - 30 - 240 - 45 = 637 ps for the wire from the macro pins and the
+bit search, where 45 ps is the scan flop's setup at SS. In the slice placed
+from the S3 netlist the read data leaves the bank macro after 239.8 ps, and
+the worst path from it into an engine meets the clock with 49 ps to spare.
+Each macro input also needs 50 ps of hold, so we leave room beside the pins for
+the delay cells that hold repair adds.
 
 The grant loop
 --------------
@@ -184,7 +209,7 @@ Cycle Level   Work
 6     slice   read data, bit search
 7     slice   write-back, cursor update, result register
 8     top     result register at the top edge
-9     top     FIFO writes, pending update, engine credit returned
+9     top     queue writes, pending update, engine credit returned
 ===== ======= ==============================================================
 
 An engine is busy for one loop of L = 10 cycles a scan, so the four slices
@@ -209,12 +234,26 @@ workload minimum of 980 grants per 1,000 cycles (Zealandia-DVU interface,
 Scheduling) allows for those and for the start of the run. A pair whose
 pending queues all lie in one word gets one scan per loop.
 
-The egress FIFOs must not throttle this rate. At one grant a cycle about 10
-scans are in flight. A grant also waits about 4 cycles for its refetch's
-acceptance to come back from the west port. The DRR stops when scans in flight
-plus FIFO entries reach the depth, so each FIFO needs at least 10 + 4 = 14
-entries. We use 24, which also rides out short stalls of ``grant_ready``
-without stopping the DRR.
+The egress must not throttle this rate. At one grant a cycle about 10 scans
+are in flight, about 2.5 per slice, and a grant waits about 4 cycles for its
+refetch's acceptance to come back from the west port. Each slice has an
+8-entry queue behind its result register, and the DRR holds 8 egress credits
+per slice, taken at issue and returned when the entry leaves. The refetch
+pick stops while 8 entries are owed to the 8-entry grant FIFO. Eight entries
+per slice cover the 2.5 scans in flight and the 4-cycle wait with room for
+short stalls of ``grant_ready``.
+
+The latest bench run on the RTL at ``ENGINES`` = 4 gives these rates, with
+``grant_ready`` and ``refetch_ready`` high:
+
+============ ======================== =========================================
+Bench run    Grants per 1,000 cycles  Note
+============ ======================== =========================================
+tenants      1,000                    2,000 grants in a 2,000-cycle window
+alone        1,000                    2,000 grants in a 2,000-cycle window
+workload     992                      6,016 grants (16 rounds) in 6,063
+                                      cycles, every share exact to its quantum
+============ ======================== =========================================
 
 Targets
 -------
@@ -232,6 +271,7 @@ Scan shift and capture         10 ns
 Clock uncertainty              30 ps setup, 8 ps hold
 Clock insertion, flat          at most 650 ps
 Clock skew, flat               at most 120 ps
+Size                           about 280,000 cells and 22 SRAMs
 Partition utilization          64%
 Die                            about 1.5:1
 Channels                       at most 12 um
@@ -241,6 +281,47 @@ Scan chain length              at most 1,500 flops
 BIST run                       at most 20,000 cycles
 Grant loop                     at most 12 cycles without contention
 ============================== ====================================
+
+Size
+----
+
+The requirements estimate about 62,000 cells a slice and 280,000 in all. The
+number of scan engines is the one free parameter, so we synthesized the slice
+at every ``ENGINES`` value (runs F1 to F5 of Trial synthesis) and took the
+value whose count comes nearest. The totals use the S4 top (33,327 cells).
+Counts are standard cells without SRAMs, as synthesized, before scan and
+placement.
+
+======= ============ ============================== ============
+ENGINES Slice cells  Total, 4 x slice + top         Registers
+======= ============ ============================== ============
+1       39,765       4 x 39,765 + 33,327 = 192,387  8,816
+2       46,222       4 x 46,222 + 33,327 = 218,215  9,116
+3       53,252       4 x 53,252 + 33,327 = 246,335  9,416
+4       58,476       4 x 58,476 + 33,327 = 267,231  9,716
+5       65,973       4 x 65,973 + 33,327 = 297,219  10,016
+======= ============ ============================== ============
+
+``ENGINES`` = 4 is 6% under the 62,000 per slice and 5% under 280,000 in all.
+Five engines would be 6% over per slice and 6% over in all, and four already
+give one scan a cycle (see The grant loop). We keep 4, which is also the
+value the loop was planned with.
+
+The planned size is therefore the measured one. Run S4 of Trial synthesis,
+with the slice as in S3, gives:
+
+============ ============== ============ ==================== =================
+Level        Planned, first Measured     Planned from now on  Sign-off ceiling
+============ ============== ============ ==================== =================
+Slice        62,000         58,476       about 58,500         124,000
+Top          30,000         33,327       about 33,300         60,000
+Whole        280,000        267,231      about 267,000
+============ ============== ============ ==================== =================
+
+The mission's figure of about 280,000 cells stays as it is. Both levels sit
+well under their sign-off ceilings. The slice has 9,716 registers and the top
+6,565 (6,564 flops and the table clock gate). The top's DRR was reworked
+between S3 and S4, which took the top from 39,327 cells to 33,327.
 
 Floorplan
 ---------
@@ -260,14 +341,12 @@ Floorplan
 Cell area
 ~~~~~~~~~
 
-We size from synthesized cell counts with scan flops in place. Until the
-trial synthesis gives counts we use the requirements' estimates of 62,000
-cells a slice and 30,000 at the top. About 22% of the cells are flops (see Test), all mux-D scan
-flops after the swap. From the kit's LEF, SDFHx1 is 0.3645 um2, and the mean
-of 21 common gates (INVx1, INVx2, BUFx2, BUFx4, NAND2xp5, NOR2xp33, NAND3xp33,
-NOR3xp33, AOI21xp5, OAI21xp5, AOI22xp5, OAI22xp5, AND2x2, OR2x2, AO21x1,
-AO22x1, XOR2xp5, XNOR2xp5, MAJIxp5, AOI211xp5, OAI211xp5) is 0.0854 um2. The
-average cell is then 0.22 x 0.3645 + 0.78 x 0.0854 = 0.147 um2.
+Both floorplans size from the synthesized netlist, with every flop counted at
+the area of the mux-D scan flop that replaces it after the floorplan. That
+gives 8,359.3 um2 for the slice's 58,476 cells (0.143 um2 a cell, 16.6% of
+them flops) and 5,063 um2 for the top's 33,327 cells (0.152 um2 a cell,
+19.7% flops). The first estimate, made before synthesis, assumed 22% flops
+and 0.147 um2 a cell.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -275,48 +354,70 @@ Slice outline
 The slice's height moves in steps of 8.64 um, the smallest step that keeps
 the rows (0.27 um) and the M4 and M6 tracks (0.048 and 0.064 um) in place
 when a copy is mirrored. Its width moves in steps of 1.728 um for the site and
-the vertical tracks. With slices W by H, a 40.014 um spine (40 um on the site
-grid) and an 11.88 um channel (44 rows, the most within 12 um), the die is
-2W + 40.014 by 2H + 11.88. Setting W = A / H and the die to 1.5:1 gives
-3H\ :sup:`2` - 22.19H - 2A = 0. We take the height step nearest its root and
-the width from the area. Utilization counts cells, taps and macros over the
-core. With N = 62,000 cells:
+the vertical tracks. The core sits 0.864 um inside the die at the sides and
+1.08 um at the top and bottom.
+
+With slices W by H, a spine of 40.014 um and an 11.88 um channel (44 rows, the
+most within 12 um), the die is 2W + 40.014 by 2H + 11.88. Setting W = A / H
+and the die to 1.5:1 gives 3H\ :sup:`2` - 22.19H - 2A = 0, where A is the core
+area. The floorplan script takes the height step nearest the root and the
+width from the area. The 40.014 um spine is the planning value. The top then
+sets its own spine from its cells (see Spine and die), and the die follows.
+
+The figures below are those the floorplan script printed for the slice
+placement of the S3 netlist. Utilization counts cells, taps and macros over
+the core.
 
 ============================= ========================================= ===========
 Quantity                      Arithmetic                                Result
 ============================= ========================================= ===========
-Cell area                     N x 0.147                                 9,102 um2
-Macro area                    16.72 x 84.0 + 4 x 16.72 x 21.6           2,849 um2
-Taps                          416 rows x (2 + W / 25) x 0.0292          106 um2
-Core area A                   (9,102 + 2,849 + 106) / 0.64              18,839 um2
-Height for 1.5:1              root of the equation above                115.83 um
-Height H                      13 steps of 8.64 um                       112.32 um
-Width W                       A / 112.32 = 167.72, up to 98 x 1.728     169.344 um
-Utilization                   12,057 / (169.344 x 112.32)               63.4%
+Cell area                     58,476 cells, flops as scan flops         8,359.3 um2
+Macro area                    16.72 x 84.0 + 4 x 16.72 x 21.6           2,849.1 um2
+Taps                          two end caps and one tap per 25 um a row  99.0 um2
+Core area A                   (8,359.3 + 2,849.1 + 99.0) / 0.64         17,667.8 um2
+Height for 1.5:1              root of the equation above                112.29 um
+Die height H                  13 steps of 8.64 um                       112.32 um
+Core width                    A / 110.16 = 160.38, plus margins,        160.704 um
+                              rounded up to 94 steps of 1.728 um
+Die width W                   160.704 + 2 x 0.864                       162.432 um
+Utilization                   11,307.4 / (160.704 x 110.16)             63.9%
 ============================= ========================================= ===========
 
-When the counts change, only N moves, and the rest of the table follows from
-it. Note that the height step is coarse. At this count the next step (120.96
-um) would give a die of 1.40:1 against the 1.60:1 below, so either is about as
-far from 1.5:1.
+After placement the floorplan check reads 63.0% (8,717 um2 of cells and taps
+in 13,844 um2 of rows outside the blocked areas), and the placer's own figure
+after repair is 65%. Both lie inside the check's band of 60 to 68%.
+
+Note that the width follows the netlist in steps of 1.728 um. Earlier slice
+netlists came out between 160.704 and 164.160 um wide, the latter for R9 of
+Slice placement runs (8,416.5 um2 of cells, A = 17,758 um2).
 
 Spine and die
 ~~~~~~~~~~~~~
 
-The top's 30,000 cells take 30,000 x 0.147 = 4,404 um2, and its two macros
-351 + 702 = 1,053 um2. At 64% that needs 8,527 um2, which over the die's
-height is a spine 36.1 um wide. We take 40.014 um (58% full), because the
-centre of the spine also carries the wiring to all four slices' ports and the
-clock taps.
+The top's floorplan script sets the spine from the top's own cells at 64%. It
+adds 12% for the growth from the scan netlist to the placed design, which is
+what the first top placement measured, and the macros' keep-out. The channel
+mouths (12 um of each channel next to the slices' outer edge) hold rows that
+count towards the total.
 
-============== ======================================== =====================
-Item           Arithmetic                               Result
-============== ======================================== =====================
-Die width      2 x 169.344 + 40.014                     378.70 um
-Die height     2 x 112.32 + 11.88                       236.52 um
-Aspect         378.70 / 236.52                          1.60
-Die area       378.70 x 236.52                          0.0896 mm2
-============== ======================================== =====================
+============== ============================================== =====================
+Item           Arithmetic                                     Result
+============== ============================================== =====================
+Placed cells   5,063 x 1.12                                   5,670 um2
+Rows needed    5,670 / 0.64                                   8,859 um2
+Macro keep-out (16.72 + 2.16) x 43.08 + (8.36 + 2.16) x 43.08 1,267 um2
+Mouth rows     2 x 12 x (11.88 - 1.08)                        259 um2
+Die height     2 x 112.32 + 11.88                             236.52 um
+Spine          (8,859 + 1,267 - 259) / 236.52 + 2.16 = 43.88, 43.902 um
+               rounded up to the 0.054 um site
+Die width      2 x 162.432 + 43.902                           368.766 um
+Aspect         368.766 / 236.52                               1.56
+Die area       368.766 x 236.52                               0.0872 mm2
+============== ============================================== =====================
+
+In the top placement of the S4 netlist the floorplan check reads 63.3% for the
+top's own rows (5,631 um2 of cells in 8,892 um2 of rows). Both channels are
+11.88 um and the spine 43.90 um.
 
 The slices abut the die edges. Coordinates below are in um from the die's
 southwest corner.
@@ -326,42 +427,54 @@ Slice    Orientation   Lower-left corner      Outer edge
 ======== ============= ====================== ===============================
 0        R0            (0, 0)                 west
 1        MX            (0, 124.20)            west
-2        MY            (209.358, 0)           east
-3        R180          (209.358, 124.20)      east
+2        MY            (206.334, 0)           east
+3        R180          (206.334, 124.20)      east
 ======== ============= ====================== ===============================
 
-The spine runs from x = 169.344 to 209.358 over the full height. The west
+The spine runs from x = 162.432 to 206.334 over the full height. The west
 channel lies between slices 0 and 1 (y = 112.32 to 124.20) and carries the
 snoop and refetch buses, and the east channel lies between slices 2 and 3 at
 the same height and carries the grant bus. Only the port registers at the
-channel mouths, the trunk repeaters and repair buffers belong in the channels,
-so global placement is kept out of them. The two table macros stand at the
-north end of the spine, clear of the slices' ports. The tenant table is placed
-MY against the spine's west side and the group table R0 against its east
-side, so both pin edges face the lane between them.
+channel mouths, the trunk repeaters and repair buffers belong in the channels.
+A soft blockage keeps global placement out of them and lets legalization use
+their rows, which also hold the fixed taps.
+
+The slices' ports cover nearly the whole of their spine edges (3 to 105 um
+from the slice's south corner), so a table macro against either spine edge
+would block about 40 um of ports. Both table macros therefore stand R0 in the
+middle of the spine's north end, with their pins facing west and a lane of
+about 13.6 um on each side of the tenant table:
+
+============= ======== ===================== ========================
+Macro         Orient   x (um)                y (um)
+============= ======== ===================== ========================
+Tenant table  R0       176.02 to 192.74      194.50 to 236.50
+Group table   R0       180.20 to 188.56      151.44 to 193.44
+============= ======== ===================== ========================
 
 Inside the slice
 ~~~~~~~~~~~~~~~~
 
 In the slice's R0 view the outer edge is west, the spine-facing edge is east,
-and the channel-facing edge is north.
+and the channel-facing edge is north. Positions are from the slice placement
+of the S3 netlist.
 
 ============= ======== ===================== ======================== ==========
 Macro         Orient   x (um)                y (um)                   Pins face
 ============= ======== ===================== ======================== ==========
-Watch bitmap  MY       about 0.9 to 17.6     centred, about 14 to 98  east
-Bank 0 to 3   MY       about 24.2 to 40.9    a centred column of      east
-                                             92.88 um, 2.16 um gaps
+Watch bitmap  MY       0.864 to 17.584       15.12 to 99.12           east
+Bank 0 to 3   MY       24.192 to 40.912      10.80 to 103.68, a       east
+                                             column with 2.16 um gaps
 ============= ======== ===================== ======================== ==========
 
 The watch macro stands at the outer edge of the core and the four banks in a
 column beside it, all with their pins facing the logic. Note that the watch's
-pins face the back of the bank column. Its 266 data, address and control pins
-leave on M4 into the 6.48 um channel between the two macro columns and cross
-the banks on M5 and M6. Nothing is placed in that channel. Its rows are
-removed as well as blocked, so that no tap or end cap lands in rows that
-short. The bank controllers sit beside the banks, the engines and summary in
-the middle, and the port registers along the east edge.
+pins face the back of the bank column. Its pins leave on M4 into the 6.6 um
+channel between the two macro columns and cross the banks on M5 and M6.
+Nothing is placed in that channel. Its rows are removed as well as blocked,
+so that no tap or end cap lands in rows that short. The bank controllers sit
+beside the banks, the engines and summary in the middle, and the 173 port
+registers in a 2.16 um strip along the east edge.
 
 Pins
 ~~~~
@@ -384,12 +497,10 @@ Slice ``clk``                   east (R0)      M4       1       middle,
 =============================== ============== ======== ======= ==============
 
 The slice's pins sit on every eighth M4 track (0.384 um) with 40 tracks
-between groups. The loop and snoop groups take about 41 um on the channel
-side of the clock pin and the rest about 53 um on the other side, inside the
-56.16 um that each half of the edge offers. After mirroring, the loop pins of
-all four slices lie near the die centre. Every top port is registered next to
-its pin, so the snoop and refetch registers stand in the west channel mouth
-and the grant registers in the east one.
+between groups. After mirroring, the loop pins of all four slices lie near the
+die centre. Every top port is registered next to its pin, so the snoop and
+refetch registers stand in the west channel mouth and the grant registers in
+the east one.
 
 Clocking
 --------
@@ -400,24 +511,26 @@ only, so no layer above slice 0 can take the trunk east (DR-7). The trunk
 therefore runs north on M7 along slice 0's west edge to the mouth of the west
 channel, then east on M6 along the channel's centre line to the spine centre,
 which is the root. Taps run up and down the spine on M7, and at each row of
-slices one tap buffer drives the two slice clock pins 20 um to either side.
+slices one tap buffer drives the two slice clock pins about 22 um to either
+side.
 
-=============== ====== =========================== ===================== ========
-Segment         Layer  From                        To                    Length
-=============== ====== =========================== ===================== ========
-Trunk, north    M7     pin (2.5, 0)                (2.5, 118.26)         118 um
-Trunk, east     M6     (2.5, 118.26)               root (189.35, 118.26) 187 um
-Tap, vertical   M7     root                        y = 56.16 or 180.36   62 um
-Tap, across     M6     spine centre line           slice clock pins      20 um
-=============== ====== =========================== ===================== ========
+=============== ====== =========================== ======================= ========
+Segment         Layer  From                        To                      Length
+=============== ====== =========================== ======================= ========
+Trunk, north    M7     pin (2.5, 0)                (2.5, 118.26)           118 um
+Trunk, east     M6     (2.5, 118.26)               root (184.38, 118.26)   182 um
+Tap, vertical   M7     root                        y = 56.16 or 180.36     62 um
+Tap, across     M6     spine centre line           slice clock pins        22 um
+=============== ====== =========================== ======================= ========
 
 The trunk and taps have a non-default rule of double width and double spacing,
 and repair leaves them alone. No top row lies under slice 0, so the pin's
 driver (BUFx2) drives the whole M7 run, about 20 fF. From the kit's SS
 Liberty that stage takes about 100 ps, and it is the slowest one. The channel
-has four BUFx16f repeaters at even steps of about 47 um, the last being the
-root. A BUFx16f with 20 to 40 ps input slew takes 28 to 38 ps into 12 to 23
-fF, and 47 um of double-width M6 adds under 3 ps, so we count 35 ps a stage.
+has four BUFx16f buffers, the first at the channel mouth and the last the
+root, three steps of about 61 um apart. A BUFx16f with 20 to 40 ps input slew
+takes 28 to 38 ps into 12 to 23 fF, and 61 um of double-width M6 adds a few
+picoseconds, so we count 35 ps a stage.
 
 Each slice's tree is built to a fixed insertion of 280 ps from its clock pin
 to every flop and macro clock pin. We fix it, rather than minimize it, so that
@@ -425,14 +538,14 @@ the top can be balanced before the slice is final. The macro clock pins hang
 on the register tree and count in the slice's skew. The top balances its own
 sinks to the slices' mean arrival. Those are the spine's flops and two macros,
 which hang on one buffer beside the root, and the port registers at both
-channel mouths.
+channel mouths. No clock tree has been built yet, so the insertion figures
+below are estimates.
 
 =================================== ======= ============= ============
 Insertion                           Stages  Estimate (ps) Budget (ps)
 =================================== ======= ============= ============
 Pin's driver into the M7 run        1       100
-Channel repeaters, the last the     4       140
-root
+Channel buffers, the last the root  4       140
 Tap buffer to the slice pins        1       35
 Top, pin to slice pin               6       275           300
 Slice, clock pin to sinks                   280           300
@@ -442,8 +555,8 @@ Top's sinks                                 555 +/- 40
 =================================== ======= ============= ============
 
 The top's share has only 25 ps in hand, most of it lost if the pin's stage
-is slower than estimated. The first thing to measure at the floorplan is that
-stage.
+is slower than estimated. The first thing to measure after the clock tree is
+that stage.
 
 ================================================= ============
 Skew                                              Budget (ps)
@@ -465,12 +578,13 @@ Power grid
 ======= ==================================================================
 Level   Grid
 ======= ==================================================================
-Slice   M1 and M2 rails, M5 straps north and south, M6 straps east and
-        west. The M6 straps are the slice's supply pins. M5 straps join
-        the macros' M4 supply stripes where they cross.
+Slice   M1 and M2 rails, M5 straps north and south at 5.4 um, M6 straps
+        east and west at 10.8 um. The M6 straps are the slice's supply
+        pins. M5 straps join the macros' M4 supply stripes where they
+        cross.
 Top     The same rails and M5 and M6 straps in the spine and channels.
         M7 straps over the whole die, joined to the slices' M6 pins.
-        M8 and M9 straps for power only, fed at the bump sites.
+        M8 and M9 straps for power only, through the bump sites.
 ======= ==================================================================
 
 We size the grid for 2.5 W/mm2 over the die (Zealandia-DVU architecture,
@@ -480,11 +594,11 @@ Risks). The SRAM powers are those of the requirements, 4 mW for each 128x64,
 ========================== ================================== =========
 Power                      Arithmetic                         mW
 ========================== ================================== =========
-Die                        0.0896 mm2 x 2.5 W/mm2             224
+Die                        0.0872 mm2 x 2.5 W/mm2             218
 All SRAMs                  16 x 4 + 4 x 7 + 4 + 4             100
-One slice                  0.01902 mm2 x 2.5 W/mm2            47.6
+One slice                  0.01824 mm2 x 2.5 W/mm2            45.6
 SRAMs in one slice         4 x 4 + 7                          23
-Top's logic and macros     224 - 4 x 47.6                     34
+Top's logic and macros     218 - 4 x 45.6                     36
 ========================== ================================== =========
 
 The banks draw 16 mW over 1,445 um2, about 11 W/mm2, which is four times the
@@ -499,15 +613,15 @@ whole die.
 ========== ======== ======= =============== ================================
 Level      Share    mV      Current (mA)    Path
 ========== ======== ======= =============== ================================
-Slice      1.0%     7.0     68              M6 pins down to the rails
-Top        2.0%     14.0    320             bumps down to the slice pins and
+Slice      1.0%     7.0     65              M6 pins down to the rails
+Top        2.0%     14.0    312             bumps down to the slice pins and
                                             the spine's rails
 ========== ======== ======= =============== ================================
 
 Bumps are modelled on a 50 um pitch for each rail, with VSS offset by 25 um in
 both directions. VDD sites are at (25 + 50i, 25 + 50j) and VSS sites at
-(50 + 50i, 50 + 50j), which on this die gives 40 VDD and 28 VSS sites, or 8.0
-and 11.4 mA a site. Each site feeds the M9 straps that cross it.
+(50 + 50i, 50 + 50j), which on this die gives 35 VDD and 28 VSS sites, or 8.9
+and 11.1 mA a site. The M8 and M9 straps run through the sites.
 
 Routing layers
 --------------
@@ -515,8 +629,8 @@ Routing layers
 ======= ===================== ===================================== ================
 Level   Signals               Clock                                 Power
 ======= ===================== ===================================== ================
-Slice   M1 to M6              M1 to M6                              M1, M2, M5, M6
-Top     M1 to M7              trunk on M7 and M6, taps on M7 and    adds M7, M8, M9
+Slice   M2 to M6              M4 to M6                              M1, M2, M5, M6
+Top     M2 to M7              trunk on M7 and M6, taps on M7 and    adds M7, M8, M9
                               M6, with the non-default rule
 ======= ===================== ===================================== ================
 
@@ -541,65 +655,61 @@ Interface       Edge         Clock    Budget (ps)  Left inside (ps)
 Snoop           west         clk      350          572
 Refetch         west         clk      400          522
 Grant           east         clk      500          422
+Scan            south        clk      238          684
 APB             south        pclk     2,000        2,970
 =============== ============ ======== ============ ===================
 
-Minimum delays are 0 ps.
+The scan ports get a quarter of the period in every mode, which is 238 ps in
+``func`` and 2.5 ns in ``shift`` and ``capture``. They carry no function, but
+``scan_out`` stays a timed endpoint. Minimum delays are 0 ps.
 
 Slice ports
 ~~~~~~~~~~~
 
 Every slice port except ``clk``, ``test_mode``, ``scan_en`` and the scan
-chain ports is registered on both sides of the edge, so a crossing is a plain
-register-to-register path over one period. We split each path into the top's
-share and the slice's share, estimate both and give each side half of what is
-left over, rounded to 10 ps. The uncertainty is counted once, in the slice.
-The clock-to-output figure is SDFHx1 at SS with 40 ps slew into 5.76 fF (125
-ps) plus 5% OCV. The wire figures are estimates for up to 60 um and two
-buffers on the top's side and one buffer on the slice's. A top register can be
-40 ps from the slices' mean and a slice's mean 30 ps from another's, so the
-skew against one slice is up to 70 ps.
+chain ports is registered on both sides of the edge, so a crossing is one
+register-to-register path over one period, shared by the top and the slice.
+The top's share at SS is estimated as follows. A top register can be 40 ps
+from the slices' mean arrival, and one slice's pin 30 ps from another's, so
+the skew against one slice is up to 70 ps.
 
 ======================================= ============== ==============
-Item (ps)                               Input          Output
+Top's side (ps)                         Into the slice Out of it
 ======================================= ============== ==============
-Top: clock to output                    131
-Top: spine wire and buffers             100            100
-Top: skew against the slice's mean      70             70
-Top: setup                                             45
-Top's share                             301            215
-Slice: uncertainty                      30             30
-Slice: buffer and wire                  50             50
-Slice: setup or clock to output         45             131
-Slice's share                           125            211
-Left over, 952 less both shares         526            526
-Delay in the slice's SDC (-max)         560            480
+Scan flop clock to output, 94 x 1.05    99
+One buffer on 40 um of spine wire,      76             76
+72 x 1.05
+Skew against the slice's mean           70             70
+Setup of the top's register                            43
+Top's share                             245            189
 ======================================= ============== ==============
 
-For hold, the top's fastest launch at FF is 33 ps of clock to output plus
-about 10 ps of buffer, less the 70 ps of skew, so the minimum input delay is
--30 ps. A top register clocked 70 ps late with a hold time of -5 ps needs the
-slice's output to change no earlier than 65 ps after the slice's mean edge, so
-the minimum output delay is -70 ps. The slice's outputs are loaded with 11 fF
-(60 um of wire at the platform's 0.173 fF/um and one buffer), and its inputs
-are driven by a BUFx2.
+We give the outside 30% of the period each way, 0.30 x 952 = 286 ps, which
+covers both shares with room. The slice then keeps 952 - 286 - 30 = 636 ps
+after uncertainty for its own side of each crossing. The slice's SDC sets
+286 ps as both the maximum input and the maximum output delay on every port
+but ``clk`` and ``test_mode``, from the mean clock arrival, and 0 as the
+minimum. Hold is left to each side and is repaired after the clock tree. The
+slice's inputs are driven by a BUFx2 and its outputs loaded with 4 fF.
 
 Resets and initialization
 -------------------------
 
 Each reset pin feeds a ``dvu_reset_sync`` of two stages in its clock domain, and
-all other flops use synchronous reset. Counting edges of ``clk`` from the one
-after ``rst_n`` falls, stage 1 is low after edge 1. ``snoop_ready``,
-``refetch_valid`` and ``grant_valid`` take their next value from stage 1 and
-are low after edge 2 (DR-8). The internal reset is low after edge 2, and it
-reaches the slices' logic two edges later through the edge registers.
+all other flops use synchronous reset. ``rst_n`` must stay low for at least
+10 ns, which is two ``pclk`` periods, so that the APB side sees every core
+reset. Counting edges of ``clk`` from the one after ``rst_n`` falls, stage 1
+is low after edge 1. ``snoop_ready``, ``refetch_valid`` and ``grant_valid``
+take their next value from stage 1 and are low after edge 2 (DR-8). The
+internal reset is low after edge 2, and it reaches the slices' logic two edges
+later through the edge registers.
 
 After ``rst_n`` rises each slice clears its four banks and its watch bitmap in
 parallel, and the top clears both tables. The 256 rows of the watch bitmap set
-the time. Counted from the edge at which the internal reset rises, the total
-meets the 260 cycles of Zealandia-DVU interface (Initialization, resync and
-BIST) with no spare cycle. Counted from the pin, the two synchronizer stages
-add 2 more.
+the time. Zealandia-DVU interface (Initialization, resync and BIST) requires
+the clear to end within 300 cycles of the internal reset's release. We need
+260, counted from the edge at which the internal reset rises, and the two
+synchronizer stages add 2 more when counted from the pin.
 
 ================================================ ======
 Step                                             Cycles
@@ -629,15 +739,26 @@ capture   10 ns        10 ns        1             0           stuck-at capture
 ========= ============ ============ ============= =========== ===================
 
 All modes use 30 ps of setup and 8 ps of hold uncertainty and 5% derates,
-with 10% on the macros' typical-only views. The BIST select comes from the
-controller's ``active`` flop, so no case analysis or exception touches an SRAM
-path in ``func`` or ``bist``. At-speed transition test is not in this release.
+with 10% on the cell delays of the macros' typical-only views. The BIST
+select comes from the controller's ``active`` flop, so no case analysis or
+exception touches an SRAM path in ``func`` or ``bist``. At-speed transition
+test is not in this release.
 
 The ``pclk`` and ``clk`` domains meet only at the APB request, acknowledge and
 busy levels and at the data those hold steady. Each crossing is bounded by
-set_max_delay with the clock latency ignored (one period of the receiving
-clock) and has no hold check. The reset pins are bounded the same way to their
-first synchronizer stage.
+set_max_delay with the clock latency ignored (one ``clk`` period) and has no
+hold check. The reset pins are bounded the same way to their first
+synchronizer stage. Synthesis builds each synchronizer's test bypass as one
+hazard-free gate whose consensus term keeps an arc from the pin live, so the
+functional SDC cuts paths from the reset pins through that gate. A formal
+proof shows that with ``test_mode`` at 0 the synchronizer's output is its pin
+two clocks late, so only the path to the first stage is real.
+
+The two levels drive their clock gates' test enable from different pins. The
+slice's BIST clock gate takes ``test_mode``, so it is open in both ``shift``
+and ``capture``. The top's table clock gate takes ``scan_en``, so it is open
+in ``shift`` and follows its functional enable in ``capture``. Both are open
+during shift, which is what the chains need.
 
 Test
 ----
@@ -646,74 +767,86 @@ Scan chains
 ~~~~~~~~~~~
 
 The design is full scan with mux-D scan flops swapped in after the floorplan
-and stitched by location. Each chain is on one clock, holds at most 1,500
-flops and aims at 1,400. No chain ends on a synchronizer's first stage. The
-kit's scan flop has only an inverted output, so chains invert along their
-length. The four slices' chains are identical because the slice is one
-hardened block. Each clock gate's test enable is high during shift, so
-every flop behind a gate sees the shift clock.
+and stitched by location after a first global placement, in bands from south
+to north. A chain holds at most 1,500 flops, and no chain ends on a
+synchronizer's first stage. The kit's scan flop has only an inverted output,
+so a chain with an odd number of flops inverts. The four slices' chains are
+identical because the slice is one hardened block. The top's chains are
+``scan_in[5:0]``, and slice ``s`` has ``scan_in[6 + 10s]`` to
+``scan_in[15 + 10s]``, 46 chains in all. Each ``scan_out[k]`` ends the chain
+that starts at ``scan_in[k]``.
 
-The flop counts are estimates from the RTL's structure.
+The flop counts below are from the synthesized netlists (S4, slice as in S3).
 
-=========================================== ======== ===============
+=========================================== ======== ========================
 Slice part                                  Flops    Note
-=========================================== ======== ===============
-Cursor table                                3,840    256 x 15
-Summary and reserved-word mask              1,024    2 x 512
-Scan engines                                4,400    4 x about 1,100
-Bank controllers                            2,400    4 x about 600
-Slice ingress, configuration, port          1,150
-registers
-BIST controllers                            895      283 + 4 x 153
-Slice total                                 13,709
-=========================================== ======== ===============
+=========================================== ======== ========================
+Cursor table                                3,864    256 x 15 and control
+Summary and reserved-word mask              1,096    2 x 512 and control
+Scan engines                                1,160    4 x 290
+Bank controllers                            1,468    4 x 367
+BIST controllers                            1,299    415 + 4 x 221
+Slice ingress                               307
+Slice configuration                         335
+Port registers and slice control            187
+Slice total                                 9,716
+=========================================== ======== ========================
 
-=========================================== ======== ===============
+=========================================== ======== ========================
 Top part                                    Flops    Note
-=========================================== ======== ===============
-DRR                                         3,150    1,024 pending,
-                                                     1,536 deficit
-Ingress                                     980
-Egress                                      1,250    two FIFOs of 24
-Slice-edge registers                        800      4 x about 200
-Registers and counters                      450
-BIST controllers                            246      91 + 155
-APB slave on ``pclk``                       120
-Top total                                   6,996
-=========================================== ======== ===============
+=========================================== ======== ========================
+DRR                                         2,865    1,024 pending
+Egress                                      1,275
+Ingress                                     1,068
+Registers and counters                      772
+APB slave                                   230
+BIST controllers                            350      127 + 223
+Reset synchronizers                         4
+Top total                                   6,564    6,419 on ``clk``,
+                                                     145 on ``pclk``
+=========================================== ======== ========================
 
-============ ================== =========================== ======== =========
-Level        Clock              Chains                      Copies   Length
-============ ================== =========================== ======== =========
-Slice        ``clk``            ceil(13,709 / 1,400) = 10   4        1,371
-Top          ``clk``            ceil(6,876 / 1,400) = 5     1        1,376
-Top          ``pclk``           1                           1        120
-Total                           46
-============ ================== =========================== ======== =========
+As stitched in the latest placements (slice run R10, top run 5):
 
-The top's ``clk`` chains hold its 6,996 flops less the 120 of the APB slave.
-A fifth engine adds about 1,100 flops to a slice, which gives chains of
-about 1,481. That still meets the 1,500 limit but misses the 1,400 aim. A
-shift load of the longest chain takes about 1,400 x 10 ns = 14 us.
+============ =========== ======= ============================ ======== =========
+Level        Ports       Chains  Flops                        Copies   Length
+============ =========== ======= ============================ ======== =========
+Slice        scan_in     10      9,716, all on ``clk``        4        971 or
+             [6+10s ..                                                 972
+             15+10s]
+Top          scan_in     5       6,419 on ``clk``             1        1,283 or
+             [4:0]                                                     1,284
+Top          scan_in[5]  1       145 on ``pclk``              1        145
+============ =========== ======= ============================ ======== =========
+
+Slice chains 6 to 9 hold 971 flops and invert, and chains 0 to 5 hold 972
+and do not. The stitch traces each flop's clock pin back to its port, so the
+145 ``pclk`` flops of the APB slave and its reset synchronizer get the last
+chain of the top to themselves. A fifth engine would add 300 flops to a slice
+(run F5), giving chains of about 1,002. A shift load of the longest chain
+takes 1,284 x 10 ns = 12.8 us.
 
 Memory BIST
 ~~~~~~~~~~~
 
 Each macro has a March C- controller beside it (2 at the top, 5 in each
-slice). March C- makes 10N operations on each of two backgrounds, one access
-a cycle.
+slice). March C- makes 10 operations a word on each of two backgrounds, one
+access a cycle, so 20 a word.
 
 ================= ======= ============================ ==============
 Macro             Words   Cycles                       Count
 ================= ======= ============================ ==============
-256-word macros   256     2 x 10 x 256 + 5 = 5,125     6
-Pending banks     128     2 x 10 x 128 + 5 = 2,565     16
+256-word macros   256     20 x 256 + 5 = 5,125         6
+Pending banks     128     20 x 128 + 5 = 2,565         16
 ================= ======= ============================ ==============
 
-All 22 start together, so the run is set by the 256-word macros. With two
-cycles for the start to reach the slices and two for ``bist_done`` to come
-back, the test ends after 5,129 cycles, and the clear after it brings the total
-to about 5,390 cycles. That is 27% of the 20,000-cycle limit.
+All 22 start together, so the run is set by the 256-word macros. The top
+waits for every done bit, then runs the same clear as after a reset (256
+cycles), so we expect 5,125 + 256 = 5,381 cycles plus the edge registers and
+the top's short waits. The latest bench run (``bist``) measured about 5,431
+cycles from the start write to the first read of ``CTRL.bist`` as 0, which
+includes the APB crossings of the polling. That is 27% of the 20,000-cycle
+limit.
 
 Threshold voltage
 -----------------
@@ -722,22 +855,57 @@ Synthesis and repair may use LVT, RVT and SLVT cells. SLVT cells must stay at
 or below 32% of the cells at each level, counted on the final netlist. If
 each level meets the limit, so does the whole design.
 
-Status of figures
------------------
+========================================== ======= ====== ====== ======
+Netlist                                    Cells   RVT    LVT    SLVT
+========================================== ======= ====== ====== ======
+Slice, synthesis S3                        58,476  92.5%  4.7%   2.8%
+Slice, placed and repaired (S3 netlist)    62,724  88.3%  8.6%   3.1%
+Top, synthesis S4                          33,327  88.2%  6.8%   5.0%
+========================================== ======= ====== ====== ======
 
-No synthesis, placement or timing run has been made for this version. All
-figures above come from the estimated cell counts, the flop estimates, the
-kit's LEF and Liberty files and the requirements' SRAM powers. The figures
-that follow from a count change with it:
+Placement repair added 1,265 buffers to the slice and moved about 4% of its
+cells off RVT. SLVT stays far under the limit at both levels.
 
-============================== =============================================
-Figure                         Depends on
-============================== =============================================
-Average cell area, 0.147 um2   flop share of the synthesized netlists
-Slice outline, die, spine      cells per slice and at the top
-Power, currents per bump       the workload's measured power
-Chain counts and lengths       counted flops per level and clock
-Clock stage delays             the floorplan's measured trunk and taps
-Slice port shares              the routed top's wire delays
-Macro timing                   typical-only views, estimates until replaced
-============================== =============================================
+Measured figures
+----------------
+
+Every figure above that is not an estimate comes from one of these runs, all
+at ``ENGINES`` = 4.
+
+================================== ============================================
+Run                                Figures
+================================== ============================================
+Trial synthesis, S4 (slice as S3)  cell and register counts, threshold mix
+                                   after synthesis, flop counts by unit
+Trial synthesis, F1 to F5          cells per slice for each ``ENGINES``
+Slice placement of the S3 netlist  slice outline, macro positions, utilization,
+                                   WNS +49 ps at SS (TNS 0, ideal clocks),
+                                   62,724 cells, scan chains
+Top placement of the S4 netlist    spine, die, top utilization, WNS +73 ps at
+                                   SS (TNS 0, ideal clocks), scan chains
+Latest bench run                   grant rates, BIST cycles
+================================== ============================================
+
+Hold before the clock tree is not meaningful and is not given. The figures
+that still rest on estimates are the clock stage delays, the power and
+currents, and the macro timing.
+
+Open items
+----------
+
+* Clock trees are not built at either level. Insertion, skew, hold at FF and
+  the slice abstract's clock latency wait for them.
+* Nothing is routed. The GDS, the views (LEF, Liberty, SPEF at each corner)
+  and the full sign-off run are not made.
+* IR drop has not been analysed at either level.
+* Flat timing across the hierarchy has not been run.
+* The RTL is not frozen.
+* The clock gates' test enables differ between the levels, on purpose. The
+  slice's gate holds only the BIST controllers and opens on ``test_mode``, so
+  they shift and capture like any flop. The top's gate holds the two table
+  SRAMs' clock and opens on ``scan_en``, so in ``capture`` the tables are
+  clocked only when an access asks for it. Both keep every flop on a clock
+  in shift.
+* At the trunk's global route the router dropped the non-default rule on both
+  tap nets to reduce congestion, and the west legs of the taps detour through
+  the west channel. Both must be settled before the clock tree.

@@ -351,52 +351,42 @@ follows.
 Run times
 ---------
 
-Wall times of one ``make bench THREADS=4`` run on this machine, against the
-RTL as it stood then. The build takes about 2.5 minutes and is not counted.
+Wall times of one ``make bench THREADS=8`` run on this machine, against the
+RTL of commit 0da4e89 (the round robin's refund fix). The build takes about
+3 minutes and is not counted.
 
 ============== ========= ===========
 Run            Time (ms) Result
 ============== ========= ===========
-tenants        3,260     pass
-alone          1,286     pass
-workload       4,132     fail
-reset_core     589       pass
-reset_apb      505       pass
-resync         648       pass
-bist           1,301     pass
-bist_fault     765       pass
-apb            589       pass
-ring           1,216     pass
-random         1,313     pass
-cases          649       pass
-total          16,253
+tenants        2,065     pass
+alone          1,139     pass
+workload       3,037     pass
+reset_core     373       pass
+reset_apb      322       pass
+resync         514       pass
+bist           808       pass
+bist_fault     482       pass
+apb            378       pass
+ring           739       pass
+random         1,161     pass
+cases          515       pass
+total          11,533
 ============== ========= ===========
 
 The same run printed ``FIGURE grants_per_kcycle`` 1000 for tenants, 1000 for
-alone and 927 for workload. In the cases run the longest wait of local 1 in
-the cursor replay was 48 cycles.
+alone and 992 for workload, where every tenant's share equalled its quantum's
+share over the 16 rounds.
 
 Known misses
 ------------
 
-This run fails on the RTL and stays in the bench as it is.
-
-workload
-  With every tenant backlogged the unit reaches 927 grants per 1,000 cycles
-  (6,016 grants in 6,484 cycles), short of 980. ``grant_valid`` was low in
-  468 cycles of the window with ``grant_ready`` held high, and the snoop
-  input never held a re-ring back, so the gaps come from inside the unit.
-  The quanta are honoured in the main: tenants 0 to 15 received exactly 17
-  times their quantum (17 to 272 grants). The quantum-1 tenants received 14
-  to 17 grants against 16 expected, and tenants 25 and 26, with 14 each, are
-  12.5% under their share. Every tenant kept at least its quantum plus two
-  queues rung through the window, so no tenant ran dry.
-
-  A variant of this run with a window of 48 rounds (18,048 grants), not kept
-  as a run, gave on the same RTL 963 grants per 1,000 cycles and a largest share deviation
-  of 4.2%. The heavy tenants got about 4% more than their share and the
-  quantum-1 tenants about 2% less. The bench keeps the 16-round window, in
-  which one partial round moves a quantum-1 share by at most 6.25%.
+No run fails on the RTL now. The workload run failed when it was first made
+backlogged, at 927 grants per 1,000 cycles with two quantum-1 tenants 12.5%
+under their share. The cause was in the round robin: the refund of an empty
+scan (one to a slice where the tenant had nothing, as every resync makes)
+was dropped when its visit had already closed on a spent deficit, so each
+such scan cost a light tenant its turn in the round. A spent visit now stays
+open while its tenant has a scan out, and the run passes unchanged.
 
 Two replays were not seen to fail on the fault they target, and are listed
 here as weaknesses of the bench.
