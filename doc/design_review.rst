@@ -6,7 +6,7 @@ DR-11 were found in a second review. Queue numbers follow the mapping of
 Zealandia-DVU interface. Each fix is written into the specification or the
 interface. All twelve bench runs named below pass on the current RTL in the
 latest bench run, and the floorplan check passes on the top placement of the
-S4 netlist.
+S5 netlist.
 
 .. list-table::
    :header-rows: 1

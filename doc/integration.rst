@@ -8,7 +8,7 @@ them. Ports and registers are defined in Zealandia-DVU interface, and sizes
 and budgets in Zealandia-DVU specification.
 
 Both levels are placed but not yet routed. The die and pins below are those
-of the top placement of the S4 netlist. The views are still to come, and the
+of the top placement of the S5 netlist. The views are still to come, and the
 clock and power figures are estimates until the clock tree, routing and the
 workload's power run have been made.
 
@@ -82,7 +82,7 @@ APB3                         ``pclk``     2.0 ns
 
 The minimum delays are 0 ps. An input must therefore not change before the
 clock edge at the block's registers, and an output may change right after it.
-In the top placement of the S4 netlist every ``clk`` path meets 952 ps at SS
+In the top placement of the S5 netlist every ``clk`` path meets 952 ps at SS
 with 73 ps to spare, before the clock tree.
 
 Clock

@@ -288,7 +288,7 @@ Size
 The requirements estimate about 62,000 cells a slice and 280,000 in all. The
 number of scan engines is the one free parameter, so we synthesized the slice
 at every ``ENGINES`` value (runs F1 to F5 of Trial synthesis) and took the
-value whose count comes nearest. The totals use the S4 top (33,327 cells).
+value whose count comes nearest. The totals use the S5 top (33,327 cells).
 Counts are standard cells without SRAMs, as synthesized, before scan and
 placement.
 
@@ -307,7 +307,7 @@ Five engines would be 6% over per slice and 6% over in all, and four already
 give one scan a cycle (see The grant loop). We keep 4, which is also the
 value the loop was planned with.
 
-The planned size is therefore the measured one. Run S4 of Trial synthesis,
+The planned size is therefore the measured one. Run S5 of Trial synthesis,
 with the slice as in S3, gives:
 
 ============ ============== ============ ==================== =================
@@ -321,7 +321,7 @@ Whole        280,000        267,231      about 267,000
 The mission's figure of about 280,000 cells stays as it is. Both levels sit
 well under their sign-off ceilings. The slice has 9,716 registers and the top
 6,565 (6,564 flops and the table clock gate). The top's DRR was reworked
-between S3 and S4, which took the top from 39,327 cells to 33,327.
+between S3 and S5, which took the top from 39,327 cells to 33,327.
 
 Floorplan
 ---------
@@ -415,7 +415,7 @@ Aspect         368.766 / 236.52                               1.56
 Die area       368.766 x 236.52                               0.0872 mm2
 ============== ============================================== =====================
 
-In the top placement of the S4 netlist the floorplan check reads 63.3% for the
+In the top placement of the S5 netlist the floorplan check reads 63.3% for the
 top's own rows (5,631 um2 of cells in 8,892 um2 of rows). Both channels are
 11.88 um and the spine 43.90 um.
 
@@ -776,7 +776,7 @@ identical because the slice is one hardened block. The top's chains are
 ``scan_in[15 + 10s]``, 46 chains in all. Each ``scan_out[k]`` ends the chain
 that starts at ``scan_in[k]``.
 
-The flop counts below are from the synthesized netlists (S4, slice as in S3).
+The flop counts below are from the synthesized netlists (S5, slice as in S3).
 
 =========================================== ======== ========================
 Slice part                                  Flops    Note
@@ -860,7 +860,7 @@ Netlist                                    Cells   RVT    LVT    SLVT
 ========================================== ======= ====== ====== ======
 Slice, synthesis S3                        58,476  92.5%  4.7%   2.8%
 Slice, placed and repaired (S3 netlist)    62,724  88.3%  8.6%   3.1%
-Top, synthesis S4                          33,327  88.2%  6.8%   5.0%
+Top, synthesis S5                          33,327  88.2%  6.8%   5.0%
 ========================================== ======= ====== ====== ======
 
 Placement repair added 1,265 buffers to the slice and moved about 4% of its
@@ -875,13 +875,13 @@ at ``ENGINES`` = 4.
 ================================== ============================================
 Run                                Figures
 ================================== ============================================
-Trial synthesis, S4 (slice as S3)  cell and register counts, threshold mix
+Trial synthesis, S5 (slice as S3)  cell and register counts, threshold mix
                                    after synthesis, flop counts by unit
 Trial synthesis, F1 to F5          cells per slice for each ``ENGINES``
 Slice placement of the S3 netlist  slice outline, macro positions, utilization,
                                    WNS +49 ps at SS (TNS 0, ideal clocks),
                                    62,724 cells, scan chains
-Top placement of the S4 netlist    spine, die, top utilization, WNS +73 ps at
+Top placement of the S5 netlist    spine, die, top utilization, WNS +73 ps at
                                    SS (TNS 0, ideal clocks), scan chains
 Latest bench run                   grant rates, BIST cycles
 ================================== ============================================

@@ -29,6 +29,8 @@ S2   later slice and top, reset synchronizers kept   ``synth``
 S3   later slice and top                             ``synth``
 F1-5 as S3, with ``DVU_ENGINES`` set to 1 to 5       ``synth-engines``
 S4   top with the reworked DRR, slice as S3          ``synth``
+S5   top with the refund fix and the APB slave's     ``synth``
+     reset fix, slice as S3
 ==== =============================================== ===========================
 
 Cell counts
@@ -50,9 +52,15 @@ S2   dvu       33,010      6,562     5,559       +3 ps      268,286
 S3   dvu_slice 58,476      9,716     10,403      +2 ps
 S3   dvu       39,327      6,820     6,285       -71 ps     273,231
 S4   dvu       33,510      6,564     5,595       -8 ps      267,414
+S5   dvu       33,327      6,564     5,616       -6 ps      267,231
 ==== ========= =========== ========= =========== ========== ================
 
-Area includes the SRAMs.
+Area includes the SRAMs. S5 is the netlist that CI rebuilds; its estimate
+misses by 6 ps on a drop counter of the registers, and placement with repair
+meets it (top run 5 in ``top_place.rst``, +72 ps)::
+
+    Note: [FLOW-040] 33333 cells, 6564 of them registers, area 5616.0; the clock of 952 ps is missed by 6 ps, at clk, by an estimate of the layout
+    Note: [FLOW-040] 58481 cells, 9716 of them registers, area 10402.9; the clock of 952 ps is met with 2 ps to spare, by an estimate of the layout
 
 Scan engines per slice
 ----------------------

@@ -1,0 +1,35 @@
+Runs
+====
+
+One line for each run that decided something. Timing is at SS (0.63 V,
+100 C) with 5% OCV, 30 ps setup and 8 ps hold uncertainty. Before the clock
+trees are built, clocks are ideal and hold is only an indication. No run has
+been routed yet, so the DRC column is empty and the overflow column gives the
+router's trial route where one was made.
+
+=========================== ============ ========= ======= ======= ============ ===== =============== ==============================
+Run                         Stage        WNS ps    TNS ps  Hold ps Overflow     DRC   Area um2        Record
+=========================== ============ ========= ======= ======= ============ ===== =============== ==============================
+Synthesis S1, slice         synthesis    +4 (est.) 0       n/m     n/m          n/m   10,322          ``synthesis.rst``
+Synthesis S1, top           synthesis    +3 (est.) 0       n/m     n/m          n/m   5,410           ``synthesis.rst``
+Synthesis S3, slice         synthesis    +2 (est.) 0       n/m     n/m          n/m   10,403          ``synthesis.rst``
+Synthesis S5, top           synthesis    -6 (est.) n/m     n/m     n/m          n/m   5,616           ``synthesis.rst``
+Slice R1                    placement    +51.7     0       n/m     n/m          n/m   n/m             ``slice_place.rst``
+Slice R9                    placement    +56.5     0       -5.4    none over    n/m   die 18,437      ``slice_place.rst``
+Slice R10                   placement    +49.0     0       -5.4    not run      n/m   die 18,244      ``slice_place.rst``
+Top run 1                   placement    +52.8     0       +1.6    not run      n/m   cells 5,402     ``top_place.rst``
+Top run 4                   placement    +71.5     0       -6.4    123% max     n/m   cells 5,511     ``top_place.rst``
+Top run 5                   placement    +72.1     0       +0.4    not run      n/m   cells 5,631     ``top_place.rst``
+=========================== ============ ========= ======= ======= ============ ===== =============== ==============================
+
+Slice R10 and top run 5 are the placements that CI rebuilds from the current
+RTL. The synthesis estimate of run S5 missed by 6 ps on a drop counter, and
+placement with repair met it with 72 ps in hand.
+
+Other records:
+
+- ``synthesis.rst``: cell counts of both levels and the choice of ENGINES.
+- ``slice_place.rst`` and ``top_place.rst``: each placement run, its cause and
+  fix, and what was left unchecked.
+- The testbench's runs and figures are in ``doc/verification.rst``, and the
+  protocol models' runs in ``doc/models.rst``.
