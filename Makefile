@@ -24,10 +24,10 @@ place: synth
 	$(MAKE) --no-print-directory abstract-slice
 	$(MAKE) --no-print-directory place-top
 
-# Sign-off of the function: lock, design and bench at each level
+# Sign-off of the function: lock, design, bench and mutants at each level
 function:
-	signoff run signoff/dvu_slice.toml --only lock,design,bench
-	signoff run signoff/dvu.toml --only lock,design,bench
+	signoff run signoff/dvu_slice.toml --only lock,design,bench,mutants
+	signoff run signoff/dvu.toml --only lock,design,bench,mutants
 
 # Constraints and taps on the placed databases
 early: place

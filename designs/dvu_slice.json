@@ -60,7 +60,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=tenants",
+      "+test=alone",
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=resync",
+      "+test=bist",
+      "+test=bist +sram_fault=fakeram7_128x64",
+      "+test=apb",
+      "+test=ring",
+      "+test=random",
+      "+test=cases"
     ]
   },
   "spec": "doc/spec.rst",
