@@ -38,3 +38,28 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* CKINVDC*
 export PLACE_DENSITY = 0.70
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+# Slew aim at the register clock pins, in ps. The tree builder's estimate of 45 ps became
+# 67 ps at TT on routed wires, over the 60 ps limit, so the aim is taken down by that ratio.
+export CTS_MAX_SLEW = 40
+# Latest sink at SS on estimated wires, at the slice's limit. Root buffers come in steps
+# of about 24 ps, and routing took the latest sink 8 ps lower than the estimate.
+export CTS_INSERTION = 300
+export CTS_PAD_BUFFER = BUFx4_ASAP7_75t_L
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+# Setup slack kept in hand for routing
+export CTS_SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+export GRT_SETUP_SLACK_MARGIN = 10
+# Least setup slack at SS, in ps, with which detailed routing is started
+export ROUTE_SETUP_FLOOR = -15
+
+# Finishing
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
