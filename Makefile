@@ -5,9 +5,9 @@ THREADS ?= 8
 STAGE := scripts/run_stage
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all place early function check ci model
+.PHONY: all place route early function check ci model
 
-all: place
+all: route
 
 # Tool steps (synthesis, placement, equivalence), see tools/README.rst
 include tools/synth.mk
@@ -24,6 +24,10 @@ place: synth
 	$(MAKE) --no-print-directory abstract-slice
 	$(MAKE) --no-print-directory place-top
 
+# The levels that route: clock tree, routing, GDS and views
+route: place
+	$(MAKE) --no-print-directory views-slice
+
 # Sign-off of the function: lock, design, bench and mutants at each level
 function:
 	signoff run signoff/dvu_slice.toml --only lock,design,bench,mutants
@@ -35,12 +39,13 @@ early: place
 	signoff run signoff/dvu.toml --early $(BUILD)/pnr/dvu/placed.def
 
 # The project's own checks of the placed design and of the checks themselves
-check: place
+check: route
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory slice-scan-selftest
+	$(MAKE) --no-print-directory slice-route-selftest
 	$(MAKE) --no-print-directory synth-check-selftest
 	$(MAKE) --no-print-directory -C tests/formal proof
 
 # What CI runs on every landing
-ci: function place early equivalence check
+ci: function place route early equivalence check

@@ -66,3 +66,14 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 if {$violations != 0 || $faults != 0} {
     error "route: $violations router violations and $faults wiring faults left"
 }
+
+# Negative slack after routing fails the stage, setup at SS and hold at FF
+lassign [dvu_scene_slack SS max] setup_final setup_final_total
+lassign [dvu_scene_slack FF min] hold_final hold_final_total
+puts "route: setup at SS $setup_final ps, hold at FF $hold_final ps on extracted wires"
+if {$setup_final eq "" || $hold_final eq ""} {
+    error "route: no path found to judge setup or hold"
+}
+if {$setup_final < 0 || $hold_final < 0} {
+    error "route: negative slack after routing (setup $setup_final ps, hold $hold_final ps)"
+}
