@@ -127,4 +127,5 @@ S5 netlist.
      - A pair with a scan in flight gets another only when no open visit has
        an eligible pair without one.
      - Bench run ``test=tenants``, held by the minimum of 980 grants per
-       1,000 cycles.
+       1,000 cycles. With the busy marks taken out of the round robin in a
+       scratch copy of the RTL the run falls to 250 and fails.

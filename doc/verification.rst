@@ -83,7 +83,8 @@ Grant after its refetch                   ``grant_valid`` is high with no accept
 Grant order and payload                   queue or tenant differ from the oldest
                                           accepted refetch
 Valid held until taken                    a refetch or grant drops or changes before
-                                          its transfer
+                                          its transfer, which includes ``clk`` edge 2
+                                          after ``rst_n`` fell
 Snoop with the unit disabled              a snoop is taken while ``CTRL.enable`` is 0
 Ports closed in core reset                ``snoop_ready``, ``refetch_valid`` or
                                           ``grant_valid`` is high at ``clk`` edge 3
@@ -114,12 +115,13 @@ bench runs them. All twelve slots are in use.
 ============== ======================================= ============================================ ===========
 Run            Plusargs                                What it checks                               Covers
 ============== ======================================= ============================================ ===========
-tenants        ``+test=tenants``                       256 tenants, one group and one active queue  DR-2
-                                                       each (spread over the slices), quantum 4.
-                                                       Each queue rings again after its refetch.
-                                                       Prints ``FIGURE grants_per_kcycle`` over a
-                                                       2,000-cycle window after 600 cycles and
-                                                       fails below 980.
+tenants        ``+test=tenants``                       256 tenants, one group and one active queue  DR-2,
+                                                       each (spread over the slices), quantum 4.    cursors,
+                                                       Each queue rings again after its refetch.    set buffer
+                                                       Prints ``FIGURE grants_per_kcycle`` over a   back
+                                                       2,000-cycle window after 600 cycles and      pressure
+                                                       fails below 980. Then the cursor sweep and
+                                                       the set buffer flood below.
 alone          ``+test=alone``                         Tenant 9 alone with groups 16 to 23, all     DR-3, DR-4
                                                        4,096 queues watched and rung while the
                                                        tenant is off, then enabled and kept
@@ -138,9 +140,11 @@ workload       ``+test=workload``                      All 256 tenants backlogge
                                                        its quantum share (within 10%), and checks
                                                        that no tenant ran short of rung queues.
 reset_core     ``+test=reset_core``                    ``rst_n`` alone for 120 cycles in mid        DR-8, first
-                                                       traffic with ``snoop_valid`` held high:      cycle after
-                                                       transfers only at edges 1 and 2, APB         ``rst_n``
-                                                       accesses from ``pclk`` edge 5 end with
+                                                       traffic with ``snoop_valid`` held high and   cycle after
+                                                       both ready inputs low across the fall: the   ``rst_n``,
+                                                       waiting refetch and grant are still offered  edge count
+                                                       at edge 2, transfers only at edges 1 and 2,
+                                                       APB accesses from ``pclk`` edge 5 end with
                                                        ``apb_pslverr``. Then an APB write in the
                                                        first ``pclk`` cycle after the reset, and
                                                        the snoop held across the reset is taken
@@ -164,28 +168,36 @@ resync         ``+test=resync``                        ``rst_n`` in mid traffic 
                                                        other queue is granted.
 bist           ``+test=bist``                          BIST of all 22 macros with data left in      BIST,
                                                        every memory: ends within 20,000 cycles,     clear after
-                                                       ``BIST_DONE`` all ones, ``BIST_FAIL`` 0,     BIST
-                                                       ``STATUS.bist_pass`` 1. A table read during
-                                                       BIST waits and reads 0. Tables and watch
-                                                       words read 0, and old pending bits do not
-                                                       come out as grants.
-bist_fault     ``+test=bist``                          The same with a stuck bit planted in every   BIST fault
-               ``+sram_fault=fakeram7_128x64``         pending bank: ``BIST_FAIL`` has exactly the
-                                                       16 bank bits and ``bist_pass`` is 0.
+                                                       ``BIST_DONE`` all ones, ``BIST_FAIL`` 0,     BIST,
+                                                       ``STATUS.bist_pass`` 1. A table read during  start while
+                                                       BIST waits and reads 0. A second BIST gets   busy
+                                                       another start 1,000 cycles in and must take
+                                                       at most 200 cycles longer than the first,
+                                                       with the same results. Tables and watch
+                                                       words read 0, old pending bits do not come
+                                                       out as grants, and a queue in each of the
+                                                       16 pending banks is granted.
+bist_fault     ``+test=bist``                          The first BIST of the bist run with a stuck  BIST fault
+               ``+sram_fault=fakeram7_128x64``         bit planted in every pending bank:
+                                                       ``BIST_FAIL`` has exactly the 16 bank bits
+                                                       and ``bist_pass`` is 0.
 apb            ``+test=apb``                           Reset values, read and write of every        registers,
                                                        register and of table and watch words at     errors,
-                                                       both ends, ignored address bits 1:0, errors  counters
-                                                       on read-only writes and 12 unmapped
-                                                       offsets, a BIST start while enabled is
-                                                       ignored, and all eight counters after known
-                                                       drops and grants.
+                                                       both ends, all four words of one watch row   counters
+                                                       in every slice in mixed order, ignored
+                                                       address bits 1:0, errors on read-only
+                                                       writes and 12 unmapped offsets, a BIST
+                                                       start while enabled is ignored, and all
+                                                       eight counters after known drops and
+                                                       grants.
 ring           ``+test=ring``                          DR-1's ring order (tenant 3 owns group 0,    DR-1, round
                                                        queues 8 and 280, then 8 again).             robin,
                                                        ``refetch_ready`` held low for 300 cycles:   cursor rule,
                                                        no grant is offered. Queue 600 lies in a     refetch
                                                        group of tenant 3 outside its range and      before
                                                        must never be granted. Then the cursor       grant,
-                                                       check below.                                 range
+                                                       check and the range ends below.              range,
+                                                                                                    range masks
 random         ``+test=random``                        16 tenants over 32 groups, three phases of   all checks,
                                                        random snoops (in and out of the window,     DR-4
                                                        invalid groups, unwatched and watched
@@ -252,6 +264,49 @@ queues each in slices 1 to 3) are kept backlogged by a resync and re-rings.
 Tenant 3 then gets one scan per round of about 25, which is longer than the
 scan loop. A design that always takes the lowest set bit never reaches D, and
 one whose cursor stays in its word never reaches B.
+
+Every cursor, engine and bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most runs load slice 0 and the lowest engines hardest, because a slice hands
+a scan to its lowest idle engine. Four parts of the bench reach the rest.
+
+Cursor sweep (tenants run). Each of the 1,024 (tenant, slice) pairs gets four
+A queues from bit ``(t + 3s) mod 13`` and one B queue in bits 16 to 31 of the
+tenant's first word, so one watch word per pair covers them. The A queues ring
+at once and again after each of their refetches, at the head of the line, and
+B rings after the pair's first grant. By the cursor rule B is taken after at
+most the four A queues, one scan that read the word before B's set landed and
+one that wrapped to the lowest bit. So A may be granted at most six times
+after B rang, and every B must be granted within 15,000 cycles. A cursor that
+is stuck, never written back, or written with another tenant's value falls
+back to the start of the range and keeps taking A. Four A queues keep one of
+them pending even when a visit scans the pair once a loop. A single A did not,
+because the second scan of a visit came before A rang again and took B, so a
+stuck cursor passed.
+
+Set buffer flood (tenants run). 512 snoops go to 128 different rows of bank 2
+in each slice in turn, one a cycle, while scans run. A bank takes at most one
+set every two cycles, so its set buffer, the slice's set FIFO and the top's
+slice queue fill. In the runs listed under Run times ``snoop_ready`` was low
+in 1,021 of the flood's 1,532 cycles. Every queue must then be granted at the
+drain.
+
+Range ends (ring run). Tenants 129 to 253 own groups ``2k + 1`` and ``2k + 2``,
+so every group from 3 to 252 is once the first and once the last group of a
+range. Each has one queue per slice, in its last group in slices 0 and 1 and
+in its first group in slices 2 and 3, ringing again after every refetch. The
+slices are loaded one at a time for 3,000 cycles each, because only a slice
+that gets a scan every cycle has all four engines busy at once. With two
+slices loaded at a time, a probe of the RTL outside the bench counted 8 of
+slice 3's 1,766 scans in the ring run on engine 3. The odd number of
+tenants moves each one to another engine from round to round. A scan whose
+range mask misses the queue's group comes back empty without ``more``, the
+top stops treating the pair as pending, and the queue is left at the drain.
+
+Every bank after BIST (bist run). After the clear, one queue in each of words
+0 to 3 of tenants 0 and 1 (pending banks 0 to 3) is rung in every slice and
+must be granted. A BIST controller left selecting its macro would lose these.
 
 Counterexample replays
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -324,6 +379,32 @@ found result lost beside an empty one           cases    queue 0 of the first re
                                                          while the empty-scan sweep itself passed
 =============================================== ======== ==================================================
 
+The checks added for the mutant survivors were seen to fail on mutants of the
+sign-off draw and on one fault planted in a copy of the RTL outside the
+repository:
+
+=============================================== ========== ==================================================
+Bad input                                       Run        Check that failed
+=============================================== ========== ==================================================
+mutant 15, ``rst_n`` synchronizer bypassed      reset_core refetch and grant dropped at ``clk`` edge 2
+                                                           after ``rst_n`` fell
+mutant 12, a cursor bit of tenant 203 stuck at  tenants    cursor sweep, B of tenant 203 in slice 0 not
+1 in slice 0                                               granted (A granted 706 times after B rang)
+mutants 102 and 109, cursor write-back          tenants    cursor sweep, tenants 212 (mutant 102) and 114
+condition inverted in slice 3                              (mutant 109) in slice 3 granted A 145 and 429
+                                                           times after B rang
+mutant 99, write slot compare of slice 3's set  tenants    set buffer flood, with the cursor sweep taken
+FIFO inverted                                              out of a copy of the bench (it fails the sweep
+                                                           first in the real one)
+mutants 4 and 29, a range mask bit of one       ring       range ends, queue 36475 of tenant 163 (mutant
+engine                                                     4) and queue 106849 of tenant 231 (mutant 29)
+                                                           still pending after the drain
+mutant 98, a bank BIST controller restarting    bist       every bank after BIST, refetch of queue 1021
+                                                           (slice 1, bank 3), which is not pending
+second BIST start kept and run after the first  bist       BIST with a second start took 10,782 cycles,
+(planted in the register block)                            5,431 without it
+=============================================== ========== ==================================================
+
 Reading of the interface
 ------------------------
 
@@ -332,7 +413,13 @@ follows.
 
 * ``snoop_ready``, ``refetch_valid`` and ``grant_valid`` being low "from edge 2"
   means that a transfer can still happen at edges 1 and 2, and that all three
-  must be low when sampled at edge 3 and later.
+  must be low when sampled at edge 3 and later. The reset does not act before
+  that, so a refetch or grant offered and not taken at edge 1 must still be
+  offered at edge 2.
+* The order of a resync written during initialization and a watch write that
+  waits for the end of initialization is not stated. The model takes the
+  resync first, because its ``CTRL`` write ended first, and no run makes the
+  two meet.
 * An APB access that "starts from ``pclk`` edge 4 on" is one whose setup phase
   is driven after edge 4, so it is first sampled at edge 5 or later. Accesses
   that start earlier may end either way.
@@ -351,38 +438,114 @@ follows.
 Run times
 ---------
 
-Wall times of one ``make bench THREADS=8`` run on this machine, against the
-RTL of commit 0da4e89 (the round robin's refund fix). The build takes about
-3 minutes and is not counted.
+Simulation wall times that Verilator printed for each run in the bench step
+of the sign-off run of the working tree on commit 635bf67 with this bench
+(the one that gave the mutant figures below). The build is not counted.
 
 ============== ========= ===========
 Run            Time (ms) Result
 ============== ========= ===========
-tenants        2,065     pass
-alone          1,139     pass
-workload       3,037     pass
-reset_core     373       pass
-reset_apb      322       pass
-resync         514       pass
-bist           808       pass
-bist_fault     482       pass
-apb            378       pass
-ring           739       pass
-random         1,161     pass
-cases          515       pass
-total          11,533
+tenants        4,260     pass
+alone          1,020     pass
+workload       2,741     pass
+reset_core     313       pass
+reset_apb      292       pass
+resync         455       pass
+bist           1,037     pass
+bist_fault     456       pass
+apb            404       pass
+ring           3,552     pass
+random         1,015     pass
+cases          445       pass
+total          15,990
 ============== ========= ===========
 
-The same run printed ``FIGURE grants_per_kcycle`` 1000 for tenants, 1000 for
+The bench's limit is 40 s for all twelve runs. Run one after another from
+the project's Verilator command with a mutant build compiling beside them,
+the same runs took 20.3 s in all.
+
+The runs printed ``FIGURE grants_per_kcycle`` 1000 for tenants, 1000 for
 alone and 992 for workload, where every tenant's share equalled its quantum's
-share over the 16 rounds.
+share over the 16 rounds. The cursor sweep finished all 1,024 pairs in 9,290
+cycles with at most 5 grants of A after B rang (bound 6), the flood took 1,532
+cycles for its 512 snoops, each range-end slice gave 1,210 to 1,217 grants,
+and both BISTs of the bist run took about 5,400 cycles.
+
+Mutants
+-------
+
+Sign-off's mutant check runs the bench on the top level with one drawn change
+of the netlist at a time. Before the checks above were added it caught 20 of 30 drawn mutants
+(26 needed) and 13 of 20 control mutants (14 needed). The sign-off run named
+under Run times gives:
+
+============== ========================= ============ ======
+Draw           Caught                    Needed       Before
+============== ========================= ============ ======
+all            24 of 30 (80%), open      26 (85%)     20
+control        17 of 20 (85%), passed    14 (70%)     13
+============== ========================= ============ ======
+
+Mutant 28 was proved equivalent and 23 and 24 were set aside by sign-off, so
+the all draw counts 30. The all draw is still two mutants short.
+
+These survivors remain. For each we could not find a behaviour that the
+interface or the specification states and that the change breaks at the
+ports, so no test was added for it. The grant and cycle counts in the table
+come from our runs of the tenants and ring runs on sign-off's mutated netlist,
+compared with the same runs without a mutant.
+
+======= =========================================== =================================================
+Mutant  Change                                      Why the ports do not show it
+======= =========================================== =================================================
+0       slice 1 starts a resync or BIST while a     A watch access reaches the slice only through
+        watch access is pending                     APB, which is serial, and watch accesses wait
+                                                    during resync and BIST. The one overlap we
+                                                    found (a resync written during initialization
+                                                    and a watch write waiting for it) has no stated
+                                                    order, see Reading of the interface.
+1       engine 3 of slice 3 treats engine 0's last  Engine 3 retries until engine 0 selects again,
+        selection as live                           which the next scan to the slice makes it do.
+                                                    It costs engine time only. The ring run's
+                                                    slice 3 phase gave the same 1,217 grants.
+2       the DR-11 busy mark misses tag 3 of slice   Only a visit in slot 10 whose scan sits on tag
+        0 for visit slot 10                         3 of slice 0 sends an extra scan, which comes
+                                                    back empty and is refunded. The tenants run
+                                                    stays at 1000, and slice 0 of the ring run
+                                                    gave 1,192 grants against 1,212.
+3       bank 2 of slice 0 finds free set buffer     Sets still merge and wait correctly in two
+        entries only in its upper two               entries. The flood took 1,566 cycles against
+                                                    1,532, and the interface gives no snoop rate.
+21      slice 2's BIST clock is never gated         The BIST controllers are idle outside BIST and
+                                                    hold their outputs, so only clock power
+                                                    changes.
+30      the slice rotation of slot 14 in the tier   Applies only when no open visit has a fresh
+        of busy pairs, after an even slice          pair and slot 14 is the oldest with a busy
+                                                    one. The slot then issues to another slice or
+                                                    waits a cycle, and no figure moved.
+91      the top's slice 3 snoop register loads      The slice reads it only with ``snp_valid``,
+        every cycle                                 which still follows the pop.
+92      slice 3 holds the watch word index in idle  The top holds ``cfg_word`` steady from the
+        cycles instead of at the request            request until the next access, so the value
+                                                    held when it is used is the same.
+103     slice 2's set FIFO ignores ``full``         A watch read is requested only while the set
+                                                    FIFO has room for every read in flight, so a
+                                                    push never meets a full FIFO.
+======= =========================================== =================================================
 
 Known misses
 ------------
 
-No run fails on the RTL now. The workload run failed when it was first made
-backlogged, at 927 grants per 1,000 cycles with two quantum-1 tenants 12.5%
-under their share. The cause was in the round robin: the refund of an empty
+No run fails on the RTL now. The figures of the two mutant draws are in
+Mutants, with the survivors that remain. DR-11 is held only by the tenants
+run's figure, which a busy mark lost for one visit slot and one engine tag
+does not move (mutant 2). With every busy mark taken out, in a scratch copy
+of the round robin that is not kept, the tenants run falls to 250 grants per
+1,000 cycles and fails, so the run holds the rule as a whole. The cursor sweep's bound of six grants of A after B
+was reached at five on the RTL.
+
+The workload run failed when it was first made backlogged, at 927 grants per
+1,000 cycles with two quantum-1 tenants 12.5% under their share. The cause was in the round robin: the refund of an empty
 scan (one to a slice where the tenant had nothing, as every resync makes)
 was dropped when its visit had already closed on a spent deficit, so each
 such scan cost a light tenant its turn in the round. A spent visit now stays

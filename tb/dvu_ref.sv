@@ -329,14 +329,15 @@ module dvu_ref (
             if (grant_valid) fail($sformatf("grant_valid high at clk edge %0d after rst_n fell", reset_edge));
         end else begin
 
-            // Outputs hold until taken
-            if (rst_n && last_refetch_valid && !last_refetch_ready
+            // Outputs hold until taken. The reset closes the ports from edge 2, so
+            // an output offered at edge 1 must still be offered at edge 2.
+            if (last_refetch_valid && !last_refetch_ready
                 && (!refetch_valid || refetch_addr != last_refetch_addr)) begin
-                fail("refetch dropped or changed before its transfer");
+                fail($sformatf("refetch dropped or changed before its transfer%s", reset_edge == 0 ? "" : $sformatf(" at clk edge %0d after rst_n fell", reset_edge)));
             end
-            if (rst_n && last_grant_valid && !last_grant_ready
+            if (last_grant_valid && !last_grant_ready
                 && (!grant_valid || {grant_tenant, grant_queue} != last_grant)) begin
-                fail("grant dropped or changed before its transfer");
+                fail($sformatf("grant dropped or changed before its transfer%s", reset_edge == 0 ? "" : $sformatf(" at clk edge %0d after rst_n fell", reset_edge)));
             end
 
             // Grants follow accepted refetches in order

@@ -165,6 +165,63 @@ module dvu_tb;
     int          grant_log [$];
     logic [39:0] snoop_fifo [$];
 
+    // Cursor sweep: in every (tenant, slice) pair, queue A rings again after each
+    // refetch until queue B above it in the same word has been granted
+    bit          sweep_on = 1'b0;
+    bit          sweep_b_sent [1024];
+    bit          sweep_b_rung [1024];
+    bit          sweep_b_granted [1024];
+    int unsigned sweep_a_after_b [1024];
+    int unsigned sweep_done = 0;
+
+    // Sweep positions: four A queues from bit sweep_bit_a and B in bits 16 to 31
+    // of the pair's first word
+    localparam int SWEEP_A_QUEUES = 4;
+
+    function automatic int sweep_bit_a(int tenant, int slice);
+        return (tenant + 3 * slice) % 13;
+    endfunction
+
+    function automatic int sweep_bit_b(int tenant, int slice);
+        return 16 + (tenant * 7 + slice) % 16;
+    endfunction
+
+    function automatic int sweep_queue(int tenant, int slice, int bit_index);
+        return tenant * 512 + bit_index * 4 + slice;
+    endfunction
+
+    function automatic int sweep_pair(int queue);
+        return (queue >> 9) * 4 + (queue & 3);
+    endfunction
+
+    // 1 for an A queue, 2 for a B queue, 0 otherwise
+    function automatic int sweep_role(int queue);
+        int tenant;
+        int slice;
+        int bit_index;
+        tenant = queue >> 9;
+        slice = queue & 3;
+        bit_index = (queue >> 2) & 127;
+        if (bit_index >= sweep_bit_a(tenant, slice) && bit_index < sweep_bit_a(tenant, slice) + SWEEP_A_QUEUES) return 1;
+        if (bit_index == sweep_bit_b(tenant, slice)) return 2;
+        return 0;
+    endfunction
+
+    function automatic void sweep_count_grant(int queue);
+        int pair;
+        pair = sweep_pair(queue);
+        if (sweep_role(queue) == 1) begin
+            if (!sweep_b_sent[pair]) begin
+                snoop_fifo.push_front(line_of(sweep_queue(queue >> 9, queue & 3, sweep_bit_b(queue >> 9, queue & 3))));
+                sweep_b_sent[pair] = 1'b1;
+            end
+            if (sweep_b_rung[pair] && !sweep_b_granted[pair]) sweep_a_after_b[pair]++;
+        end else if (sweep_role(queue) == 2 && !sweep_b_granted[pair]) begin
+            sweep_b_granted[pair] = 1'b1;
+            sweep_done++;
+        end
+    endfunction
+
     always @(posedge clk) begin
         cycle++;
         if (cycle > watchdog_cycles) begin
@@ -176,6 +233,7 @@ module dvu_tb;
         if (snoop_valid && snoop_ready) begin
             snoop_taken = 1'b1;
             if (active[snoop_addr[16:0]]) tenant_rung[group_owner[snoop_addr[16:9]]]++;
+            if (sweep_on && sweep_role(snoop_addr[16:0]) == 2) sweep_b_rung[sweep_pair(snoop_addr[16:0])] = 1'b1;
         end
 
         if (refetch_valid && refetch_ready) begin
@@ -186,12 +244,16 @@ module dvu_tb;
                 if (refetch_addr[16:0] == front_queue) snoop_fifo.push_front({base_value, refetch_addr[16:0]});
                 else snoop_fifo.push_back({base_value, refetch_addr[16:0]});
             end
+            if (sweep_on && sweep_role(refetch_addr[16:0]) == 1 && !sweep_b_granted[sweep_pair(refetch_addr[16:0])]) begin
+                snoop_fifo.push_front({base_value, refetch_addr[16:0]});
+            end
         end
 
         if (grant_valid && grant_ready) begin
             grants_total++;
             queue_grants[grant_queue]++;
             grant_log.push_back(grant_queue);
+            if (sweep_on) sweep_count_grant(grant_queue);
             if (window_open) begin
                 window_grants++;
                 tenant_grants[grant_tenant]++;
@@ -568,17 +630,20 @@ module dvu_tb;
 
     // Run: 256 tenants with one active queue each
     task automatic run_tenants();
-        watchdog_cycles = 40000;
+        watchdog_cycles = 200000;
         power_on();
         apb_write(REG_BASE, {9'd0, base_value});
+        // Each tenant's queue lies in bits 0 to 31 of its first word, and that
+        // whole watch word is set in every slice for the cursor sweep after it
         for (int t = 0; t < 256; t++) begin
             int queue;
-            queue = t * 512 + ((t * 37) % 128) * 4 + (t % 4);
+            queue = sweep_queue(t, t % 4, (t * 37) % 32);
             set_group(t, t, 1'b1);
             set_tenant(t, t, t, 4, 1'b1);
-            watch_add(queue, 1'b1);
+            for (int slice = 0; slice < 4; slice++) watch_plan[watch_index(sweep_queue(t, slice, 0))] = 32'hffff_ffff;
             active[queue] = 1'b1;
         end
+        for (int t = 0; t < 256; t++) watch_dirty[watch_index(sweep_queue(t, t % 4, 0))] = 1'b1;
         watch_flush();
         enable_unit();
 
@@ -590,7 +655,89 @@ module dvu_tb;
 
         drain(3000);
         check_counters();
+
+        for (int t = 0; t < 256; t++) begin
+            for (int slice = 0; slice < 4; slice++) begin
+                if (slice != t % 4) watch_dirty[watch_index(sweep_queue(t, slice, 0))] = 1'b1;
+            end
+        end
+        watch_flush();
+        for (int q = 0; q < QUEUES; q++) active[q] = 1'b0;
+        cursor_sweep();
+        set_buffer_flood();
         finish_run();
+    endtask
+
+    // Every tenant's cursor in every slice. Four A queues ring first and again
+    // after each of their refetches, and B above them rings after the pair's
+    // first grant. By the cursor rule B is taken after at most the four A
+    // queues, plus one scan that read the word before B's set landed and one
+    // that wrapped to the lowest bit, so A may be granted at most six times
+    // after B has rung. A cursor that falls back to the start of the range
+    // keeps taking A, and four A queues keep one pending even when the pair is
+    // scanned once a loop.
+    task automatic cursor_sweep();
+        int starved;
+        int worst;
+        int worst_pair;
+        longint started;
+        for (int p = 0; p < 1024; p++) begin
+            sweep_b_sent[p] = 1'b0;
+            sweep_b_rung[p] = 1'b0;
+            sweep_b_granted[p] = 1'b0;
+            sweep_a_after_b[p] = 0;
+        end
+        sweep_done = 0;
+        sweep_on = 1'b1;
+        for (int t = 0; t < 256; t++) begin
+            for (int slice = 0; slice < 4; slice++) begin
+                for (int i = 0; i < SWEEP_A_QUEUES; i++) snoop_fifo.push_back(line_of(sweep_queue(t, slice, sweep_bit_a(t, slice) + i)));
+            end
+        end
+        started = cycle;
+        while (sweep_done < 1024 && cycle - started < 15000) wait_clk(10);
+        sweep_on = 1'b0;
+        $display("tenants: cursor sweep, %0d of 1024 pairs done in %0d cycles", sweep_done, cycle - started);
+
+        starved = 0;
+        worst = 0;
+        worst_pair = 0;
+        for (int p = 0; p < 1024; p++) begin
+            if (sweep_a_after_b[p] > worst) begin
+                worst = sweep_a_after_b[p];
+                worst_pair = p;
+            end
+            if (!sweep_b_granted[p]) begin
+                starved++;
+                if (starved <= 10) fail($sformatf("cursor sweep: B of tenant %0d in slice %0d not granted while A rang", p / 4, p % 4));
+            end else if (sweep_a_after_b[p] > 6) begin
+                fail($sformatf("cursor sweep: tenant %0d in slice %0d granted A %0d times after B rang", p / 4, p % 4, sweep_a_after_b[p]));
+            end
+        end
+        $display("tenants: cursor sweep, at most %0d grants of A after B rang (tenant %0d, slice %0d)", worst, worst_pair / 4, worst_pair % 4);
+        drain(3000);
+        check_counters();
+    endtask
+
+    // Snoops to 128 rows of bank 2 in each slice in turn, one a cycle. A bank
+    // takes at most one set every two cycles, so the set buffer, the slice's set
+    // FIFO and the top's slice queue fill and snoop_ready drops. Every queue must
+    // still be granted.
+    task automatic set_buffer_flood();
+        int stalls;
+        longint started;
+        for (int slice = 0; slice < 4; slice++) begin
+            for (int t = 1; t < 256; t += 2) snoop_fifo.push_back(line_of(sweep_queue(t, slice, (t * 11 + slice * 5) % 32)));
+        end
+        stalls = 0;
+        started = cycle;
+        while (snoop_fifo.size() != 0 && cycle - started < 4000) begin
+            wait_clk(1);
+            if (snoop_valid && !snoop_ready) stalls++;
+        end
+        $display("tenants: set buffer flood, 512 snoops in %0d cycles, snoop_ready low in %0d", cycle - started, stalls);
+        drain(4000);
+        check_counters();
     endtask
 
     // Run: one tenant alone with 4,096 queues in eight groups
@@ -786,9 +933,24 @@ module dvu_tb;
         resnoop = 1'b0;
         hammer_on = 1'b0;
         snoop_fifo.delete();
-        repeat (4) snoop_fifo.push_back(line_of(5));
+        repeat (16) snoop_fifo.push_back(line_of(5));
+
+        // Both ready inputs are low across the fall, so a refetch and a grant are
+        // still waiting at edge 1. The reset closes the ports only from edge 2, so
+        // both must still be offered there.
+        refetch_ready_rate = 0;
+        grant_ready_rate = 0;
+        wait_clk(6);
+        if (!refetch_valid || !grant_valid) begin
+            fail($sformatf("no refetch and grant waiting before rst_n (refetch_valid %b, grant_valid %b)", refetch_valid, grant_valid));
+        end
         fork
             core_reset_pulse(120);
+            begin
+                wait_clk(4);
+                refetch_ready_rate = 100;
+                grant_ready_rate = 100;
+            end
         join_none
         repeat (7) @(posedge pclk);
         #0.1;
@@ -1051,8 +1213,40 @@ module dvu_tb;
         apb_check(REG_BIST_FAIL, 32'h003f_ffff, {10'd0, expected_fail});
         apb_check(REG_STATUS, STATUS_BIST_BUSY | STATUS_BIST_PASS | STATUS_INIT_DONE,
                   (faulty ? 32'd0 : STATUS_BIST_PASS) | STATUS_INIT_DONE);
-        if (!faulty) check_bist_clear();
+
+        if (!faulty) begin
+            bist_second_start(took);
+            check_bist_clear();
+        end
         finish_run();
+    endtask
+
+    // A second start while BIST runs has no effect, so this BIST takes as long
+    // as the first one and no third follows
+    task automatic bist_second_start(longint first_took);
+        logic [31:0] data;
+        longint started;
+        longint took;
+        int polls;
+        apb_write(REG_CTRL, CTRL_BIST);
+        started = cycle;
+        wait_clk(1000);
+        apb_write(REG_CTRL, CTRL_BIST);
+        polls = 0;
+        do begin
+            apb_read(REG_CTRL, data);
+            polls++;
+        end while (data[2] && polls < 2000);
+        took = cycle - started;
+        $display("bist: with a second start, done after about %0d cycles", took);
+        if (took > first_took + 200) begin
+            fail($sformatf("BIST with a second start took %0d cycles, %0d without it", took, first_took));
+        end
+        wait_clk(400);
+        apb_check(REG_CTRL, CTRL_BIST, 32'd0);
+        apb_check(REG_STATUS, STATUS_BIST_BUSY | STATUS_BIST_PASS | STATUS_INIT_DONE, STATUS_BIST_PASS | STATUS_INIT_DONE);
+        apb_check(REG_BIST_DONE, 32'h003f_ffff, {10'd0, ALL_MACROS});
+        apb_check(REG_BIST_FAIL, 32'h003f_ffff, 32'd0);
     endtask
 
     task automatic check_bist_clear();
@@ -1072,9 +1266,31 @@ module dvu_tb;
         for (int slice = 0; slice < 4; slice++) snoop_fifo.push_back(line_of(2 * 512 + 3 * 4 + slice));
         drain(2000);
         check_counters();
+
+        // Every pending bank and watch bitmap works again after BIST. Words 0 to 3
+        // of tenants 0 and 1 lie in banks 0 to 3.
+        for (int slice = 0; slice < 4; slice++) begin
+            watch_add(((1 * 64) + 5) * 4 + slice, 1'b1);
+            watch_add(((2 * 64) + 7) * 4 + slice, 1'b1);
+        end
+        watch_flush();
+        for (int slice = 0; slice < 4; slice++) begin
+            for (int word = 0; word < 4; word++) begin
+                int bit_index;
+                bit_index = (word == 1) ? 5 : (word == 2) ? 7 : (word == 0) ? 9 : 64 + 11;
+                if (word == 3) snoop_fifo.push_back(line_of((128 + bit_index) * 4 + slice));
+                else snoop_fifo.push_back(line_of((word * 64 + bit_index) * 4 + slice));
+            end
+        end
+        drain(2000);
+        check_counters();
     endtask
 
     // Run: registers, reset values, tables, watch, error responses and counters
+    function automatic logic [31:0] watch_pattern(int slice, int word);
+        return {4'(slice + 1), 4'(word + 1), 24'h5ac3a5 ^ (24'(slice * 4 + word) << 8)};
+    endfunction
+
     task automatic run_apb();
         logic [31:0] data;
         logic [15:0] unmapped [$];
@@ -1126,6 +1342,23 @@ module dvu_tb;
         for (int i = 0; i < 4095; i += 273) apb_check(watch_addr(i), 32'hffff_ffff, 32'h1 << (i % 32) | 32'(i));
         apb_check(watch_addr(4095), 32'hffff_ffff, 32'h8000_0001);
         apb_check(watch_addr(4094), 32'hffff_ffff, 32'd0);
+
+        // All four words of watch row 200 in every slice, written and read back
+        // in different orders with the slices interleaved
+        for (int i = 0; i < 4; i++) begin
+            for (int slice = 0; slice < 4; slice++) begin
+                int word;
+                word = (i * 3 + 2) % 4;
+                apb_write(watch_addr(slice * 1024 + 800 + word), watch_pattern(slice, word));
+            end
+        end
+        for (int i = 0; i < 4; i++) begin
+            for (int slice = 3; slice >= 0; slice--) begin
+                int word;
+                word = (i * 3 + 1) % 4;
+                apb_check(watch_addr(slice * 1024 + 800 + word), 32'hffff_ffff, watch_pattern(slice, word));
+            end
+        end
 
         // Read-only registers answer an error and keep their value
         apb_expect_error(1'b1, REG_ID);
@@ -1196,7 +1429,7 @@ module dvu_tb;
 
     task automatic run_ring();
         int offered;
-        watchdog_cycles = 20000;
+        watchdog_cycles = 100000;
         power_on();
         apb_write(REG_BASE, {9'd0, base_value});
 
@@ -1246,6 +1479,7 @@ module dvu_tb;
         check_counters();
 
         ring_cursor();
+        ring_range_ends();
         finish_run();
     endtask
 
@@ -1333,6 +1567,49 @@ module dvu_tb;
         front_queue = -1;
         active[queue_a] = 1'b0;
         drain(3000);
+        check_counters();
+    endtask
+
+    // Tenants 128 + k own groups 2k + 1 and 2k + 2, so every group from 3 to 252
+    // is once the first and once the last of a range. Each tenant has one queue
+    // per slice, in its last group in slices 0 and 1 and in its first group in
+    // slices 2 and 3. The slices are loaded one at a time, since only a slice
+    // that gets a scan every cycle has all four engines busy at once. A scan
+    // whose range mask missed the queue's group would come back empty without
+    // more, the pair would stop being pending at the top, and the queue would
+    // never be granted. The odd number of tenants moves each tenant to another
+    // engine from one round to the next.
+    task automatic ring_range_ends();
+        int queues [4][$];
+        for (int t = 100; t < 124; t++) set_tenant(t, t, t, 1, 1'b0);
+        for (int k = 1; k < 126; k++) begin
+            set_group(2 * k + 1, 128 + k, 1'b1);
+            set_group(2 * k + 2, 128 + k, 1'b1);
+            set_tenant(128 + k, 2 * k + 1, 2 * k + 2, 2, 1'b1);
+            for (int slice = 0; slice < 4; slice++) begin
+                int group;
+                int queue;
+                group = (slice < 2) ? 2 * k + 2 : 2 * k + 1;
+                queue = group * 512 + ((k * 13 + slice * 29) % 128) * 4 + slice;
+                watch_add(queue, 1'b1);
+                queues[slice].push_back(queue);
+            end
+        end
+        watch_flush();
+
+        for (int slice = 0; slice < 4; slice++) begin
+            int first_grants;
+            first_grants = grants_total;
+            foreach (queues[slice][i]) begin
+                active[queues[slice][i]] = 1'b1;
+                snoop_fifo.push_back(line_of(queues[slice][i]));
+            end
+            resnoop = 1'b1;
+            wait_clk(3000);
+            drain(3000);
+            $display("ring: range ends in slice %0d, %0d grants", slice, grants_total - first_grants);
+            for (int q = 0; q < QUEUES; q++) active[q] = 1'b0;
+        end
         check_counters();
     endtask
 
