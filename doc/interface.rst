@@ -261,7 +261,9 @@ Reset       Effect
             software rewrites the tables and watch bitmaps and starts resync.
             ``snoop_ready``, ``refetch_valid`` and ``grant_valid`` are low from
             edge 2 of ``clk``, so at most two transfers take place at each port
-            after the pin falls, at edges 1 and 2. An APB access that starts
+            after the pin falls, at edges 1 and 2. A refetch or grant that is
+            offered and not taken at edge 1 is still offered at edge 2.
+            An APB access that starts
             from ``pclk`` edge 4 on, or one that is waiting, ends with
             ``apb_pslverr``. An access that starts after the pin rises waits
             until the core has left reset and then completes. Counters and
