@@ -181,34 +181,34 @@ while the core initializes after reset, during BIST and during resync.
 Registers
 ~~~~~~~~~
 
-========== ================ ====== =================================================
-Offset     Name             Access Fields
-========== ================ ====== =================================================
-0x0000     ``ID``           RO     0x44560001
-0x0004     ``CTRL``         RW     bit 0 ``enable``; bit 1 ``resync`` (write 1 to
-                                   start, reads 1 until done); bit 2 ``bist`` (write
-                                   1 to start, reads 1 until done)
-0x0008     ``STATUS``       RO     bit 0 ``init_done``; bit 1 ``idle``; bit 2
-                                   ``resync_busy``; bit 3 ``bist_busy``; bit 4
-                                   ``bist_pass`` (all 22 done and none failed)
-0x000C     ``BASE``         RW     bits 22:0 ``base`` (line address bits 39:17)
-0x0010     ``DROP_WINDOW``  RO     snoops outside the window
-0x0014     ``DROP_GROUP``   RO     snoops to an invalid group
-0x0018     ``GRANT_COUNT``  RO     grants transferred
-0x001C     ``REFETCH_COUNT``RO     refetches transferred
-0x0020 +4s ``DROP_WATCH``   RO     unwatched snoops in slice ``s`` (0 to 3)
-0x0030     ``BIST_DONE``    RO     bits 21:0, one for each macro
-0x0034     ``BIST_FAIL``    RO     bits 21:0, one for each macro
-0x1000 +4g ``GROUP[g]``     RW     bits 7:0 ``tenant``; bit 8 ``valid``; bits 31:9
-                                   stored and read back only
-0x2000 +8t ``TENANT_LO[t]`` RW     bits 7:0 ``first`` group; bits 15:8 ``last``
-                                   group; bits 20:16 ``quantum``; bit 31
-                                   ``enable``; bits 30:21 stored only
-0x2004 +8t ``TENANT_HI[t]`` RW     stored and read back only
-0x4000 +   ``WATCH[s][r][k]`` RW   watch bits ``32k`` to ``32k + 31`` of row ``r``
-0x1000s +                          of slice ``s``
+============== ==================== ====== =================================================
+Offset         Name                 Access Fields
+============== ==================== ====== =================================================
+0x0000         ``ID``               RO     0x44560001
+0x0004         ``CTRL``             RW     bit 0 ``enable``; bit 1 ``resync`` (write 1 to
+                                           start, reads 1 until done); bit 2 ``bist`` (write
+                                           1 to start, reads 1 until done)
+0x0008         ``STATUS``           RO     bit 0 ``init_done``; bit 1 ``idle``; bit 2
+                                           ``resync_busy``; bit 3 ``bist_busy``; bit 4
+                                           ``bist_pass`` (all 22 done and none failed)
+0x000C         ``BASE``             RW     bits 22:0 ``base`` (line address bits 39:17)
+0x0010         ``DROP_WINDOW``      RO     snoops outside the window
+0x0014         ``DROP_GROUP``       RO     snoops to an invalid group
+0x0018         ``GRANT_COUNT``      RO     grants transferred
+0x001C         ``REFETCH_COUNT``    RO     refetches transferred
+0x0020 + 4s    ``DROP_WATCH``       RO     unwatched snoops in slice ``s`` (0 to 3)
+0x0030         ``BIST_DONE``        RO     bits 21:0, one for each macro
+0x0034         ``BIST_FAIL``        RO     bits 21:0, one for each macro
+0x1000 + 4g    ``GROUP[g]``         RW     bits 7:0 ``tenant``; bit 8 ``valid``; bits 31:9
+                                           stored and read back only
+0x2000 + 8t    ``TENANT_LO[t]``     RW     bits 7:0 ``first`` group; bits 15:8 ``last``
+                                           group; bits 20:16 ``quantum``; bit 31
+                                           ``enable``; bits 30:21 stored only
+0x2004 + 8t    ``TENANT_HI[t]``     RW     stored and read back only
+0x4000 +       ``WATCH[s][r][k]``   RW     watch bits ``32k`` to ``32k + 31`` of row ``r``
+0x1000s +                                  of slice ``s``
 16r + 4k
-========== ================ ====== =================================================
+============== ==================== ====== =================================================
 
 Counters are 32 bits, start at 0 after ``rst_n`` and wrap. Every other offset
 is unmapped. ``CTRL.enable`` is 0 after reset. It gates only the snoop input: queues
