@@ -12,22 +12,22 @@ edge, ``reset_n`` included.
 Units
 -----
 
-=================== =====================================================================
-Module              Contents
-=================== =====================================================================
-``dvu_slice``       Port registers, engine allocation, word conflict check, result port,
-                    routing of engines and sets to the banks, BIST clock gate
-``dvu_scan_engine`` One scan from request to result (``ENGINES`` copies)
-``dvu_bank``        Read-modify-write controller of one pending bank, its set buffer,
-                    its macro and its BIST controller (four copies)
-``dvu_summary``     Nonempty and reserved bits of the 512 pending words
-``dvu_cursor``      One 15-bit cursor per tenant
+===================== =====================================================================
+Module                Contents
+===================== =====================================================================
+``dvu_slice``         Port registers, engine allocation, word conflict check, result port,
+                      routing of engines and sets to the banks, BIST clock gate
+``dvu_scan_engine``   One scan from request to result (``ENGINES`` copies)
+``dvu_bank``          Read-modify-write controller of one pending bank, its set buffer,
+                      its macro and its BIST controller (four copies)
+``dvu_summary``       Nonempty and reserved bits of the 512 pending words
+``dvu_cursor``        One 15-bit cursor per tenant
 ``dvu_slice_ingress`` Snoop queue, watch check and set queue
-``dvu_slice_cfg``   Watch macro and its BIST controller, the clear, watch accesses,
-                    resync and BIST sequencing
-``dvu_fifo``        Flop FIFO with the head in the first slot
-``dvu_find_first``  Lowest set bit, as a balanced tree
-=================== =====================================================================
+``dvu_slice_cfg``     Watch macro and its BIST controller, the clear, watch accesses,
+                      resync and BIST sequencing
+``dvu_fifo``          Flop FIFO with the head in the first slot
+``dvu_find_first``    Lowest set bit, as a balanced tree
+===================== =====================================================================
 
 The pending bitmap is four ``fakeram7_128x64`` banks. Word ``w`` is row ``w[8:2]``
 of bank ``w[1:0]``, so one bank row holds exactly one pending word and a word
@@ -136,22 +136,22 @@ to the 128 rows of each bank, clears the summary, the reserved mask and the set
 buffers, and writes every cursor to zero. This takes 256 cycles, and then
 ``cfg_init_done`` rises.
 
-================== ===================================================================
-Signal             Use
-================== ===================================================================
-``cfg_valid``      One-cycle pulse. The next access must wait for ``cfg_done``.
-``cfg_done``       One-cycle pulse, five cycles after ``cfg_valid`` for a read and
-                   six for a write when nothing else holds the watch macro.
-``cfg_rdata``      For a read, the addressed word. For a write, its previous value.
-``cfg_resync``     One-cycle pulse. It is taken when no access is in progress.
+=================== ===================================================================
+Signal              Use
+=================== ===================================================================
+``cfg_valid``       One-cycle pulse. The next access must wait for ``cfg_done``.
+``cfg_done``        One-cycle pulse, five cycles after ``cfg_valid`` for a read and
+                    six for a write when nothing else holds the watch macro.
+``cfg_rdata``       For a read, the addressed word. For a write, its previous value.
+``cfg_resync``      One-cycle pulse. It is taken when no access is in progress.
 ``cfg_resync_done`` One-cycle pulse once every nonzero half row has entered a set
-                   buffer.
-``bist_start``     One-cycle pulse. It is held until the slice is initialized and
-                   idle, and then starts all five controllers at once.
-``bist_done``      Level per macro, bit 0 the watch bitmap, bits 1 to 4 banks 0 to 3.
-``bist_fail``      Same order. Both are cleared at the next start.
-``cfg_init_done``  Low during the clear and during BIST.
-================== ===================================================================
+                    buffer.
+``bist_start``      One-cycle pulse. It is held until the slice is initialized and
+                    idle, and then starts all five controllers at once.
+``bist_done``       Level per macro, bit 0 the watch bitmap, bits 1 to 4 banks 0 to 3.
+``bist_fail``       Same order. Both are cleared at the next start.
+``cfg_init_done``   Low during the clear and during BIST.
+=================== ===================================================================
 
 A watch access reads the 128-bit row, replaces one 32-bit word and writes the row
 back. Snoop checks wait while it runs. Resync reads one watch row every three

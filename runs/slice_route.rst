@@ -19,14 +19,14 @@ extracted wires.
 Summary
 -------
 
-==== ============================== ======= ======= ======= ===== ======= ======= ===== ===== =========
-Run  Change                         Stage   WNS SS  Hold FF Insert Spread Overflow DRC   Cells Area um2
-==== ============================== ======= ======= ======= ===== ======= ======= ===== ===== =========
-C1   first tree, mean at 280 ps     cts     +1.7    +8.2    320.3  33.6   n/m     n/m   n/m   n/m
-T1   latest sink at 290 ps          routed  +10.7   +8.8    261.9  42.3   0       0     n/m   n/m
-T2   latest sink at 300 ps          final   +10.1   +10.0   284.6  37.4   0       0     65,398 11,843
-T3   port buffers, clock slew aim   final   +7.6    +9.1    285.6  33.5   0       0     65,324 11,837
-==== ============================== ======= ======= ======= ===== ======= ======= ===== ===== =========
+=== ============================ ====== ====== ======= ====== ====== ======== === ====== ========
+Run Change                       Stage  WNS SS Hold FF Insert Spread Overflow DRC Cells  Area um2
+=== ============================ ====== ====== ======= ====== ====== ======== === ====== ========
+C1  first tree, mean at 280 ps   cts    +1.7   +8.2    320.3  33.6   n/m      n/m n/m    n/m
+T1  latest sink at 290 ps        routed +10.7  +8.8    261.9  42.3   0        0   n/m    n/m
+T2  latest sink at 300 ps        final  +10.1  +10.0   284.6  37.4   0        0   65,398 11,843
+T3  port buffers, clock slew aim final  +7.6   +9.1    285.6  33.5   0        0   65,324 11,837
+=== ============================ ====== ====== ======= ====== ====== ======== === ====== ========
 
 WNS and hold are in ps with TNS 0 in T1 to T3. Insertion is the latest sink
 at SS in ps. "Overflow" is that of the final global route and DRC is the
