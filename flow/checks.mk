@@ -9,7 +9,7 @@ PNR_SLICE_DIR ?= build/pnr/dvu_slice
 picture-top: place-top
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    ADDITIONAL_LEFS="$(foreach m,fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef) $(PNR_SLICE_DIR)/dvu_slice.lef" \
+	    ADDITIONAL_LEFS="$(foreach m,fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef) $(PNR_SLICE_DIR)/routed/dvu_slice.lef" \
 	    PICTURE_DEF=$(PNR_TOP_DIR)/placed.def PICTURE_FILE=doc/images/dvu_placed.png PICTURE_RESOLUTION=0.3 \
 	    openroad -no_splash -exit flow/top/picture.tcl
 
@@ -22,8 +22,8 @@ CHECK_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO_$(vt)_SS_nldm_2111
     $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)))
 CHECK_TOP = CHECK_LEVEL=dvu CHECK_DEF=$(PNR_TOP_DIR)/placed.def CHECK_CONFIG=flow/top/config.mk \
     CHECK_GUIDE=$(PNR_TOP_DIR)/trunk.guide CHECK_SDC=$(PNR_TOP_SDC) \
-    CHECK_LEFS="$(CHECK_CELL_LEFS) $(foreach m,fakeram7_256x32 fakeram_256x64,$(CHECK_PLATFORM)/lef/$(m).lef) $(PNR_SLICE_DIR)/dvu_slice.lef" \
-    CHECK_LIBS="$(CHECK_CELL_LIBS) $(foreach m,fakeram7_256x32 fakeram_256x64,$(CHECK_PLATFORM)/lib/NLDM/$(m).lib) $(PNR_SLICE_DIR)/dvu_slice_SS.lib"
+    CHECK_LEFS="$(CHECK_CELL_LEFS) $(foreach m,fakeram7_256x32 fakeram_256x64,$(CHECK_PLATFORM)/lef/$(m).lef) $(PNR_SLICE_DIR)/routed/dvu_slice.lef" \
+    CHECK_LIBS="$(CHECK_CELL_LIBS) $(foreach m,fakeram7_256x32 fakeram_256x64,$(CHECK_PLATFORM)/lib/NLDM/$(m).lib) $(PNR_SLICE_DIR)/routed/dvu_slice_SS.lib"
 CHECK_SLICE = CHECK_LEVEL=dvu_slice CHECK_DEF=$(PNR_SLICE_DIR)/placed.def CHECK_CONFIG=flow/slice/config.mk \
     CHECK_SDC=constraints/dvu_slice_func.sdc \
     CHECK_LEFS="$(CHECK_CELL_LEFS) $(foreach m,fakeram7_128x64 fakeram_256x128,$(CHECK_PLATFORM)/lef/$(m).lef)" \

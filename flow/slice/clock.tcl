@@ -186,9 +186,12 @@ proc dvu_scene_slack {scene delay} {
         set slack [get_property $path_end slack]
         set total [expr {$total + $slack}]
     }
-    set path_end [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] 0]
-    if {$path_end ne ""} {
-        set worst [get_property $path_end slack]
+    # One path for each group: the worst slack is the least of them
+    foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
     }
     return [list $worst $total]
 }

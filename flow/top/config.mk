@@ -4,9 +4,11 @@ export DESIGN_NAME = dvu
 export PLATFORM = asap7
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# The slice is read as a hardened block, from its own flow's abstract
+# The slice is read as a hardened block, from the views of its routed layout, so that
+# the top's tree balances against the slice's real insertion
 export SLICE_DIR ?= build/pnr/dvu_slice
-export SLICE_LEF ?= $(SLICE_DIR)/dvu_slice.lef
+export SLICE_VIEWS ?= $(SLICE_DIR)/routed
+export SLICE_LEF ?= $(SLICE_VIEWS)/dvu_slice.lef
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -35,6 +37,7 @@ export CLOCK_PIN_X = 2.5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TRUNK_LAYERS = M6-M7
+export CLOCK_TREE_LAYERS = M4-M7
 
 # Clock trunk
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
@@ -57,3 +60,37 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export PLACE_DENSITY = 0.66
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 40
+export CTS_PAD_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_GATE_BUFFER = BUFx8_ASAP7_75t_L
+export CTS_GATE_BUFFER_OFFSET = 2.0
+export CTS_GATE_REACH = 40
+export CTS_GATE_TRIALS = 6
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+export CTS_SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
+
+# Clock budget, flat from the clk pin, in ps at SS
+export CLOCK_TOP_SHARE = 300
+export CLOCK_FLAT_INSERTION = 650
+export CLOCK_FLAT_SKEW = 120
+export CLOCK_TOP_TO_SLICE_MEAN = 40
+export CLOCK_SLICE_PIN_SKEW = 30
+
+# Routing
+export GRT_SETUP_SLACK_MARGIN = 10
+# Hold at FF fell by 8.6 ps from the global routes to extracted wires, so the repair on the
+# global routes keeps 15 ps where the clock tree stage keeps 5
+export GRT_HOLD_SLACK_MARGIN = 15
+export ROUTE_SETUP_FLOOR = -15
+# Taper allowed on a trunk net's M6 and M7, in um, for the wire's last step into a pin
+export TRUNK_TAPER_ALLOWANCE = 1.0
+
+# Finishing
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

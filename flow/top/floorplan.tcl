@@ -150,8 +150,14 @@ set south_ports [get_ports {rst_n pclk presetn apb_* test_mode scan_*}]
 set_io_pin_constraint -pin_names $west_ports -region left:$channel_south-$channel_north
 set_io_pin_constraint -pin_names $east_ports -region right:$channel_south-$channel_north
 set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_west-$spine_east
+# No south pin under an M5 strap pair (offset 0.3, pitch 5.4, 0.312 um wide), where the
+# strap's vias down to the bottom rail shorted the pin's wire in the first routed run
+set strap_exclusions {}
+for {set x 0.2} {$x < $die_width} {set x [expr {$x + 5.4}]} {
+    lappend strap_exclusions -exclude [format "bottom:%.3f-%.3f" $x [expr {$x + 0.512}]]
+}
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-    -min_distance 2 -min_distance_in_tracks
+    -min_distance 2 -min_distance_in_tracks {*}$strap_exclusions
 
 source flow/top/pdn.tcl
 source flow/top/trunk.tcl

@@ -113,8 +113,10 @@ foreach iterm $spine_sinks {
 }
 puts "trunk: [expr {$steps + 1}] buffers to the root, 2 taps, [llength $spine_sinks] spine sinks"
 
-# Double width and spacing on every trunk net, and no repair on them
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Double spacing on every trunk net, and no repair on them. The kit's width tables on M6 and
+# M7 allow 0.032 and then 0.16 um, so a double width (0.064 um) is not legal and the router
+# wrote every trunk wire as a taper at the default rule. The wires keep the least width.
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
     $net setDoNotTouch 1

@@ -1,0 +1,316 @@
+Top routing runs
+================
+
+These are the runs of the top (``dvu``) from the placed design to the routed
+GDS that decided something. The stages are ``make cts-top``, ``route-top`` and
+``finish-top`` on six threads, each one restartable from the database of the
+stage before. From the floorplan on, every top stage reads the slice's routed
+views (``build/pnr/dvu_slice/routed``), so the floorplan and placement stages
+now depend on ``views-slice``. The LEF of the routed views is the same as the
+placement abstract's, but their Liberty differs, so the top's placement
+changed (T1). It rebuilds bit for bit from the routed views.
+
+Timing is from SS with setup and FF with hold, in one session, with the
+functional SDC read again once the tree stands. The figures carry 5% derates,
+30 ps setup and 8 ps hold uncertainty. After routing they come from extracted
+wires, with the SPEF read once for each corner.
+
+The clock figures are flat from the ``clk`` pin. A slice's sinks are its clock
+pin's arrival at the top plus the slice's own least, mean and latest insertion
+from the slice's routed clock report (at SS 259.3, 252.1 and 285.6 ps). The
+top's sinks are its own flops and both table SRAM clock pins, and every
+arrival is the midpoint of early and late.
+
+The tools' own log lines behind the figures below are kept with the tool
+layer, under the log excerpts of the top routing runs.
+
+Summary
+-------
+
+==== ================================ ======== ======== ======== ========= ========= ===== ====== ========
+Run  Change                           Stage    WNS SS   Hold FF  Top-slice Flat skew DRC   Cells  Cell um2
+==== ================================ ======== ======== ======== ========= ========= ===== ====== ========
+T1   routed slice views               placed   +61.9    n/m      n/m       n/m       n/m   38,057 5,554
+T2   first tree                       cts      n/m      n/m      +180.5    188.0     n/m   n/m    n/m
+T3   table gate's net in the tree     route    n/m      n/m      +27.3     35.4      8     n/m    n/m
+T4   spacing rule, pins off straps    routed   n/m      n/m      +36.7     44.6      0     n/m    n/m
+T5   gate buffer, builder balances    final    +46.1    +10.2    +18.8     34.1      0     45,072 6,099
+T6   no noise cures                   final    +68.3    +2.0     +17.7     34.0      0     n/m    n/m
+T7   hold margin 15 ps on routes      final    +67.9    +4.8     +17.2     34.1      0     38,896 5,579
+T8   one buffer per table SRAM        final    +64.8    +10.8    +14.5     34.6      0     38,967 5,612
+T9   buffers on slice-fed outputs     final    +52.8    +8.6     +16.2     34.1      0     38,948 5,582
+==== ================================ ======== ======== ======== ========= ========= ===== ====== ========
+
+WNS and hold are in ps with TNS 0 wherever they are given. T1 has ideal
+clocks. "Top-slice" is the largest distance of a top sink from the slices'
+mean, at SS or FF, whichever is larger (budget 40 ps). The flat skew is at SS
+(budget 120 ps). Both are on extracted wires, except in T2 and T3, which never
+got that far and give the tree stage's estimates. DRC is the router's own
+count after detailed routing. Cells count the top's standard cells without
+taps and fill, and the area is theirs. "n/m" means not measured in that run.
+The WNS of T3 and T4 is left out, because the summary of those runs took the
+first path group's slack and not the least (see T5).
+
+Wall times on six threads, each target with the stage before up to date (T8
+for the placement stages, T9 for the rest):
+
+============== ======== ====================================================
+Target         Wall     Of which
+============== ======== ====================================================
+floorplan-top  3 s
+scan-top       1 s
+place-top      16 s
+cts-top        27 s     tree 3 s, setup repair 16 s, clock reports most of
+                        the rest
+route-top      22 s     global route 3 s, detailed route 6 s
+finish-top     131 s    fill and final database 6 s, GDS merge about 110 s,
+                        picture about 15 s
+============== ======== ====================================================
+
+T1: placement on the routed views
+---------------------------------
+
+The slice's routed Liberty carries its clock insertion in every arc, so the
+top's placement sees the slice ports as they will be. Setup at placement fell
+from +72.1 to +61.9 ps with ideal clocks, and the floorplan check still
+passes every item (63.4% utilization). This is the placement that the later
+runs start from.
+
+T2: the first tree
+------------------
+
+The tree builder was given ``clk_spine`` and ``pclk``. The spine tree came out
+15 levels deep with 439 to 455 ps of insertion. The table clock gate (an
+ICGx1) drove both table SRAMs' clock pins with no buffer and an 894 ps slew,
+and the builder delayed the whole spine tree to balance against that branch,
+which it reached 410 ps before its last register. The top's sinks sat at 720.7
+ps against a target of 545.1 ps, 175 ps late. The stage then stopped in the
+delay step, because the builder leaves the spine net under dont_touch, which
+refuses a new buffer. The delay buffers are now wired by odb.
+
+T3: the gate's net gets a tree
+------------------------------
+
+With the gate's net in the tree builder's list, the spine tree fell to
+163 to 169 ps in four levels. Four BUFx4 below the spine buffer brought the
+top's mean to 538.8 ps against 545.1. The SRAMs now sat 107 ps after the flops,
+because the gate's own two-level tree took 88 ps. Moving the gate's clock pin
+to an earlier tree net within 20 um cut that to 33 ps.
+
+Routing stopped on three faults. Detailed routing left 8 end-of-line
+violations, four at (167.7, 0) and four at (178.5, 0), both on the south edge.
+Extraction then refused the layout on 4 shorts, among them ``apb_prdata[15]``
+and ``apb_pwdata[10]``. Both places lie under an M5 strap pair (offset 0.3 um,
+pitch 5.4 um), whose vias go down to the bottom rail right where the APB pins
+sit. The floorplan now keeps south pins off the strap pairs (``place_pins
+-exclude``).
+
+The router also wrote every wire of the trunk as a taper, 528 um in all, at
+the least width and without the rule's spacing. The kit's width tables on M6
+and M7 allow 0.032 um and then 0.16 um, so a double width of 0.064 um is not a
+legal wire. The trunk rule is now double spacing at the least width.
+
+T4: spacing rule and pins clear of the straps
+---------------------------------------------
+
+Detailed routing ended clean, with 10 um of the trunk's wire as tapers, all
+at pins. The routing stage's taper check at first failed every trunk net on
+these pin tapers. It now counts only tapers on M6 and M7 and allows 1 um a
+net, which covers the 0.13 um step into the ``clk`` pin. All clock figures
+met after routing, with the SRAMs 36.7 ps after the slices' mean against
+40 ps. That was too close, since the gate could only reach tree nets that were
+either 33 or 70 ps too late.
+
+T5: a buffer behind the gate
+----------------------------
+
+The gate's net now gets one BUFx8 midway to the two SRAMs before the tree is
+built, and the gate's net is left out of the builder's list. The builder
+then balanced the short branch itself and hung the gate on the root net, with
+the SRAMs 3.4 ps after the flops. The search for an earlier tree net stays in
+the flow, and it keeps the builder's choice unless one of its six trials comes
+nearer. In T5 to T9 none did. Five delay buffers bring the top's mean to
+571.8 ps against 565.8 ps.
+
+The timing summary of T3 and T4 had taken the first path group's worst slack,
+which was the crossing group's, and not the least over all groups. With that
+fixed, T5 reads +46.1 ps at SS in ``clk`` and +71.4 ps in the crossing group.
+
+Repair on the global routes put 6,911 buffers on 6,316 nets, after it found
+6,429 nets into or over the slices that it wanted to have sharper edges.
+These are the repair's noise cures. No limit
+asks for them, and they added 7,000 cells and 580 um2 to a top of 38,000 cells.
+
+T6: noise cures off
+-------------------
+
+The stages from the clock tree on turn the noise cures off. Setup at SS rose
+to +68.3 ps and the cell count came back near that of placement. Hold at FF
+fell to +2.0 ps after extraction, from +10.6 ps on the global routes. The
+worst hold paths run from ``snoop_addr`` inputs to their port registers at the
+west channel mouth, whose leaves are the tree's latest.
+
+T7: more hold margin on the global routes
+-----------------------------------------
+
+The repair on the global routes now keeps 15 ps of hold where the tree stage
+keeps 5. Hold at FF after extraction came to +4.8 ps, from +15.2 ps on the
+global routes.
+
+A TT session of our own on the final database then found the tenant table's
+clock pin at 60.4 ps, over the 60 ps limit at TT, and the group table's at
+58.2 ps. The one BUFx8 drove both pins over about 45 um of wire. The sign-off
+run on T7 was stopped after two minutes, before it reached the timing groups.
+
+T8: one buffer per table SRAM
+-----------------------------
+
+Each table SRAM clock pin gets a BUFx8 of its own, 2 um west of its pin. The
+spine tree came out at 176 to 183 ps, four delay buffers brought the top to
+569.0 ps, and the SRAMs sat 7.2 ps after the flops. The largest clock pin
+slew at TT fell to 30.1 ps (``u_drr.pend[681]``), and both SRAMs read less.
+This is the run that sign-off judged (see below).
+
+T9: buffers on the outputs that slices drive
+--------------------------------------------
+
+Sign-off of T8 found 11 ``scan_out`` ports fed straight from a slice pin with
+no buffer. The tree stage's port rule buffered inputs only, and it took the
+slice's timing model for a register. Outputs driven by a slice pin now get a
+BUFx2 at the pin too, which put buffers on 20 ``scan_out`` ports. T9 is the
+layout in ``build/pnr/dvu``, and sign-off has not seen it. Its clock figures
+are:
+
+===== ====================== ======== ======== ========
+Scene Figure                 ps       Budget   Verdict
+===== ====================== ======== ======== ========
+SS    slice pins, latest     256.1    300      ok
+SS    slice pins, spread     0.6      30       ok
+SS    top against slice mean 8.0      40       ok
+SS    flat insertion         541.7    650      ok
+SS    flat skew              34.1     120      ok
+FF    slice pins, latest     140.1    300      ok
+FF    slice pins, spread     0.5      30       ok
+FF    top against slice mean 16.2     40       ok
+FF    flat insertion         309.3    650      ok
+FF    flat skew              31.2     120      ok
+===== ====================== ======== ======== ========
+
+The largest clock pin slew at TT is 29.7 ps, by a session of our own on the
+final database. The worst setup path at SS is inside the DRR, and the worst
+hold paths at FF come from input ports::
+
+    52.8   u_drr.slot_deficit[10][4]$_DFF_P_ -> u_drr.egress_free[0][2]$_SDFF_PP0_   clk
+    79.7   scan_in[5] -> u_apb.apb_prdata[13]$_SDFFE_PP0P_                          crossing
+     8.6   snoop_addr[4] -> u_ingress.port_addr[4]$_DFFE_PP_                        hold, FF
+    11.7   scan_in[15] -> u_slice0                                                 hold, FF
+
+In T9 the most crowded area of the global route, at (202, 104) in the east
+channel's mouth, asks for 117% of what detailed routing fills with ease, and
+0.8% of the die asks for over 100%. Of the trunk's wire, 7 um is written as
+taper, all at pins. The stage's own checks read::
+
+    route: 0 router violations, 0 unrouted nets, 0 trunk nets without their rule
+
+The global route ends with no overflow, and the stage stops on any overflow,
+router marker, unrouted net or trunk wire that lost its rule. The GDS merge
+streams ``final.def`` with the kit's cell layouts and places the slice's
+``final.gds`` four times, once at each slice of the DEF::
+
+    merge_gds: 246 library cells from GDS, dvu_slice from build/pnr/dvu_slice/final.gds placed 4 times,
+    4 SRAM cells empty (fakeram7_128x64, fakeram7_256x32, fakeram_256x128, fakeram_256x64)
+
+The kit has no layout for any of the four SRAMs, so all of them are black
+boxes in the GDS. The picture ``doc/images/dvu_routed.png`` is drawn from
+``final.def`` of T9.
+
+Checks of the checks
+--------------------
+
+``make top-route-selftest`` feeds the routing stage's checks bad inputs::
+
+    selftest: the marker count found the one planted marker, as it must
+    selftest: the marker count refused a report it cannot read (...), as it must
+    selftest: the marker count refused a missing report (...), as it must
+    selftest: the taper check found both planted faults and passed the short pin taper
+    ({clk_root has 2.00 um of taper on M6, M7} {clk_tap_south has no rule}), as it must
+    selftest: the taper check refused a DEF without the net (...), as it must
+    selftest: the unrouted count found 39002 nets without wires before routing, as it must
+
+The GDS merge was run once without the slice's LEF, and failed as it must::
+
+    ERROR: MergeError: merge_gds: the dvu_slice abstract has no outline, so its LEF was not read
+
+Its first version found no slice LEF either and went on with a dummy cell,
+because KLayout looks for relative LEF paths from the DEF's folder. The paths
+are absolute now, and the merge checks that each slice copy lands on the
+outline that the DEF places.
+
+Sign-off of T8
+--------------
+
+T8 was judged by ``signoff run signoff/dvu.toml --only
+slack,electrical,clocks,routing,placement,macros,grid``, which took 11 minutes.
+
+=========== ======== ===========================================================
+Group       Verdict  Why
+=========== ======== ===========================================================
+placement   FAIL     every item passes, but its pending row still stands
+macros      FAIL     every item passes, but its pending row still stands
+grid        FAIL     every item passes, but its pending row still stands
+routing     FAIL     every item passes (0 router violations), but its pending
+                     row still stands. Note: nets with a non-default rule were
+                     held to the LEF's spacing, not to the rule's.
+clocks      FAIL     every item passes, but its pending row still stands
+slack       OPEN     setup -3.06 ns and hold -3.19 ns at SS, pulse width at
+                     ``u_slice0/clk``
+electrical  OPEN     slew and load at ``clk_tap_north/Y`` and
+                     ``clk_tap_south/Y`` (7.9 ns, 7,804 fF at SS), and
+                     ``port_buffers`` on 11 ``scan_out`` ports
+=========== ======== ===========================================================
+
+Sign-off's own figures for T8 are clock latency 463 ps, clock skew 7.3 ps
+(the top's own registers), clock slew 29.1 ps, port skew 4.0 ps, 38,968
+cells and 5,612 um2 of cell area.
+
+The slack and the slew and load faults come from the slice views that the
+sign-off configuration names. It reads the slice's placement abstract
+(``build/pnr/dvu_slice/dvu_slice_*.lib``), whose ``clk`` pin shows 4,140 fF at
+TT, against 0.95 fF in the routed view that the flow uses. Each tap buffer
+then drives two such pins, which also takes the slice ports' timing far off.
+The routed views are in ``build/pnr/dvu_slice/routed``, and the configuration
+must name them before sign-off can judge the top's timing. The
+``port_buffers`` fault is real and T9 fixes it. The five pending rows of
+``signoff/pending`` for the top's placement, macros, grid, routing and clocks
+must go now that the top is routed.
+
+Not done or not checked
+-----------------------
+
+- Flat timing across both levels was not run. The flat clock figures add the
+  slice's own report to the top's arrivals, and the slice's ports are timed
+  by its routed Liberty only.
+- The trunk keeps double spacing but not the double width of the
+  specification's Clocking section, which the kit's width tables forbid.
+- No DRC deck has checked that the trunk keeps double spacing from its
+  neighbours. The router applies the rule, the taper check reads what the DEF
+  says of it, and sign-off holds these nets to the LEF's spacing only.
+- The global router relaxes the taps' non-default rule in its last rounds in
+  every run. The detailed route keeps the rule, as the taper
+  check shows, but the global route has zero overflow only with that
+  relaxation.
+- The top's sinks are balanced on estimated wires, and the trunk's estimate at
+  the tree stage is about 50 ps slower than its extracted delay (307.7 against
+  256.1 ps to the slice pins in T9). Both sides moved alike in every run, so the
+  balance held after routing. The tree stage's own clock report therefore
+  shows the top's share over 300 ps.
+- Hold at FF is +8.6 ps with 8 ps of uncertainty. The estimate of the global
+  routes was 4 to 10 ps better than the extracted wires in T6 to T9.
+- T9 was not judged by sign-off, and neither was any top timing on the
+  slice's routed views.
+- The crossing group's bound counts the port budget of ``scan_in[5]`` from
+  the clock's mean arrival, so its slack (+79.7 ps) falls as the insertion
+  grows.
+- The equivalence of ``final.v`` with the RTL, the gate-level simulation, IR
+  drop, and DRC and LVS of the GDS were not run in this work.
+- Run-to-run spread with other seeds was not measured.
