@@ -24,7 +24,7 @@ EQ_LIB_LIST := $(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(EQ_LIBS)))
 EQ_SLICE_NETLIST ?= $(BUILD)/syn/dvu_slice/dvu_slice.v
 EQ_TOP_NETLIST ?= $(BUILD)/syn/dvu/dvu.v
 EQ_SLICE_LAST ?= $(BUILD)/pnr/dvu_slice/final.v
-EQ_TOP_LAST ?= $(BUILD)/pnr/dvu/placed.v
+EQ_TOP_LAST ?= $(BUILD)/pnr/dvu/final.v
 
 EQ_SLICE_RTL := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v))
 
