@@ -27,6 +27,7 @@ place: synth
 # The levels that route: clock tree, routing, GDS and views
 route: place
 	$(MAKE) --no-print-directory views-slice
+	$(MAKE) --no-print-directory finish-top
 
 # Sign-off of the function: lock, design, bench and mutants at each level
 function:
@@ -44,6 +45,7 @@ check: route
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory slice-scan-selftest
 	$(MAKE) --no-print-directory slice-route-selftest
+	$(MAKE) --no-print-directory top-route-selftest
 	$(MAKE) --no-print-directory synth-check-selftest
 	$(MAKE) --no-print-directory -C tests/formal proof
 

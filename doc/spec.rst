@@ -523,13 +523,15 @@ Tap, vertical   M7     root                        y = 56.16 or 180.36     62 um
 Tap, across     M6     spine centre line           slice clock pins        22 um
 =============== ====== =========================== ======================= ========
 
-The trunk and taps have a non-default rule of double width and double spacing,
-and repair leaves them alone. No top row lies under slice 0, so the pin's
+The trunk and taps have a non-default rule of double spacing at the default
+width, and repair leaves them alone. A double width was tried first, but the
+kit's width tables on M6 and M7 jump from 0.032 um to 0.16 um, so the router
+turned every double-width wire into tapers (top route record, run T3). No top row lies under slice 0, so the pin's
 driver (BUFx2) drives the whole M7 run, about 20 fF. From the kit's SS
 Liberty that stage takes about 100 ps, and it is the slowest one. The channel
 has four BUFx16f buffers, the first at the channel mouth and the last the
 root, three steps of about 61 um apart. A BUFx16f with 20 to 40 ps input slew
-takes 28 to 38 ps into 12 to 23 fF, and 61 um of double-width M6 adds a few
+takes 28 to 38 ps into 12 to 23 fF, and 61 um of double-spaced M6 adds a few
 picoseconds, so we count 35 ps a stage.
 
 Each slice's tree is built to a fixed insertion of 280 ps from its clock pin
@@ -893,12 +895,13 @@ currents, and the macro timing.
 Open items
 ----------
 
-* Clock trees are not built at either level. Insertion, skew, hold at FF and
-  the slice abstract's clock latency wait for them.
-* Nothing is routed. The GDS, the views (LEF, Liberty, SPEF at each corner)
-  and the full sign-off run are not made.
-* IR drop has not been analysed at either level.
-* Flat timing across the hierarchy has not been run.
+* Both levels are routed to GDS (slice run T3, top run T9), but neither has a
+  whole sign-off run yet: DRC, LVS, power, IR drop, gate-level simulation and
+  the timing of every mode at every corner on extracted wires are still to
+  be judged. The slice's clock-pin slew at TT is over the 60 ps limit.
+* Insertion and skew across both levels are read from the top's arrivals and
+  the slice's own clock report (541.7 ps and 34.1 ps, top run T9); no flat
+  timing across the hierarchy has been run.
 * The RTL is not frozen.
 * The clock gates' test enables differ between the levels, on purpose. The
   slice's gate holds only the BIST controllers and opens on ``test_mode``, so
@@ -906,6 +909,6 @@ Open items
   SRAMs' clock and opens on ``scan_en``, so in ``capture`` the tables are
   clocked only when an access asks for it. Both keep every flop on a clock
   in shift.
-* At the trunk's global route the router dropped the non-default rule on both
-  tap nets to reduce congestion, and the west legs of the taps detour through
-  the west channel. Both must be settled before the clock tree.
+* The global router relaxes the tap nets' rule in its last rounds; the
+  detailed route keeps it, as the top's taper check shows (top route
+  record). No DRC deck checks the trunk's double spacing beyond the LEF.

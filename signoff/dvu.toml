@@ -65,9 +65,9 @@ model = ["tb/macros/fakeram_256x128.v"]
 
 [[macro]]
 name = "dvu_slice"
-lef = "build/pnr/dvu_slice/dvu_slice.lef"
+lef = "build/pnr/dvu_slice/routed/dvu_slice.lef"
 gds = "build/pnr/dvu_slice/final.gds"
-lib = { slow = "build/pnr/dvu_slice/dvu_slice_SS.lib", typical = "build/pnr/dvu_slice/dvu_slice_TT.lib", fast = "build/pnr/dvu_slice/dvu_slice_FF.lib" }
+lib = { slow = "build/pnr/dvu_slice/routed/dvu_slice_SS.lib", typical = "build/pnr/dvu_slice/routed/dvu_slice_TT.lib", fast = "build/pnr/dvu_slice/routed/dvu_slice_FF.lib" }
 
 # Scan
 [[inserted]]
