@@ -47,9 +47,11 @@ enabled and pending picks one tenant a cycle. Its tenant-table row is read, and
 in the cycle the row leaves the macro the visit is written into a free slot
 with its range, its quantum as deficit and a copy of the tenant's four pending
 bits. A slot is reserved when the read is issued, so a row never lacks a slot.
-Because the pointer moves on after every pick, a tenant that is the only one
-pending is picked again at once and its next visit opens behind the current
-one. Several visits of one tenant can be open at a time.
+A picked tenant whose visit is still open waits in the search register until
+that visit closes, so that no tenant gets a second quantum in one round. Only a
+tenant that is the only one pending is picked again at once, and its next
+visit opens behind the current one, so several visits of one tenant can be
+open at a time only then.
 
 Each cycle the oldest visit with an eligible pair issues one scan. A pair is
 eligible when its pending bit is set, its slice has a free engine tag and an
@@ -69,8 +71,13 @@ Results come from the egress result registers. A result frees the tag of its
 tenant, and a result with ``more`` clear clears the pending bit in the vector
 and in every slot of that tenant. A pend event in the same cycle is applied
 after the clear. An empty result refunds one unit to the lowest-numbered open
-visit of its tenant one cycle later. A visit closes when its deficit is not
-positive or its pending copy is empty.
+visit of its tenant one cycle later. A visit closes when its pending copy is
+empty, or when its deficit is not positive and the tenant has no scan out.
+It need not wait for the scans while another visit of the tenant with deficit
+left is open, because that visit takes any refund. A refund that found no open
+visit would be lost to the tenant, and after a resync, which marks every
+enabled tenant pending in every slice, each light tenant would lose a turn for
+each slice where it has nothing.
 
 Egress
 ------
