@@ -13,6 +13,7 @@ proc dvu_new_buffer {master name x y} {
     return $inst
 }
 
+# Nets take names of their own, since a netlist reader keeps cells and wires in one namespace
 proc dvu_new_net {name} {
     return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -162,7 +163,7 @@ proc dvu_scan_stitch {chain_count max_length no_end_patterns leaf_size buffer_ma
     set root [dvu_new_buffer $root_master scan_en_root [expr {[[$block getCoreArea] xMax] - $inset}] \
         [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
     [$root findITerm A] connect $enable_net
-    set root_net [dvu_new_net scan_en_root]
+    set root_net [dvu_new_net scan_en_root_net]
     [$root findITerm Y] connect $root_net
 
     set chain 0
@@ -216,7 +217,7 @@ proc dvu_scan_stitch {chain_count max_length no_end_patterns leaf_size buffer_ma
         set chain_buffer [dvu_new_buffer $chain_master scan_en_chain$chain \
             [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
         [$chain_buffer findITerm A] connect $root_net
-        set chain_net [dvu_new_net scan_en_chain$chain]
+        set chain_net [dvu_new_net scan_en_chain${chain}_net]
         [$chain_buffer findITerm Y] connect $chain_net
 
         for {set first 0} {$first < $count} {incr first $leaf_size} {
@@ -231,7 +232,7 @@ proc dvu_scan_stitch {chain_count max_length no_end_patterns leaf_size buffer_ma
             set leaf [dvu_new_buffer $leaf_master scan_en_leaf${chain}_$leaf_index \
                 [expr {$gx / [llength $group]}] [expr {$gy / [llength $group]}]]
             [$leaf findITerm A] connect $chain_net
-            set leaf_net [dvu_new_net scan_en_leaf${chain}_$leaf_index]
+            set leaf_net [dvu_new_net scan_en_leaf${chain}_${leaf_index}_net]
             [$leaf findITerm Y] connect $leaf_net
             foreach member $group {
                 [[lindex $member 0] findITerm SE] connect $leaf_net

@@ -83,7 +83,7 @@ proc top_sink_target {} {
 proc top_pad_spine {buffer} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
-    set spine [$block findInst clk_spine]
+    set spine [$block findInst clk_spine_buffer]
     lassign [$spine getLocation] x y
     set target [top_sink_target]
     set mean [top_sink_mean]
@@ -92,7 +92,7 @@ proc top_pad_spine {buffer} {
     while {$added < 16} {
         set name clk_spine_delay_$added
         set driver_net [[$spine findITerm Y] getNet]
-        set inst [odb::dbInst_create $block $master $name]
+        set inst [odb::dbInst_create $block $master ${name}_buffer]
         $inst setLocation $x [expr {$y + ($added + 1) * [$master getHeight]}]
         $inst setPlacementStatus PLACED
         set net [odb::dbNet_create $block $name]

@@ -37,7 +37,9 @@ proc trunk_buffer {name x y} {
     while {[overlaps_placed $left [$row_box yMin] [$master getWidth] [$master getHeight]]} {
         incr left $site
     }
-    set inst [odb::dbInst_create $block $master $name]
+    # The buffer takes its net's name with a suffix, since a netlist reader keeps cells
+    # and wires in one namespace
+    set inst [odb::dbInst_create $block $master ${name}_buffer]
     $inst setOrient [$row getOrient]
     $inst setLocation $left [$row_box yMin]
     $inst setPlacementStatus FIRM
