@@ -3,9 +3,9 @@ Runs
 
 One line for each run that decided something. Timing is at SS (0.63 V,
 100 C) with 5% OCV, 30 ps setup and 8 ps hold uncertainty. Before the clock
-trees are built, clocks are ideal and hold is only an indication. No run has
-been routed yet, so the DRC column is empty and the overflow column gives the
-router's trial route where one was made.
+trees are built, clocks are ideal and hold is only an indication. Routed runs
+give setup at SS and hold at FF on extracted wires, as the flow reads them,
+and the router's marker count.
 
 =========================== ============ ========= ======= ======= ============ ===== =============== ==============================
 Run                         Stage        WNS ps    TNS ps  Hold ps Overflow     DRC   Area um2        Record
@@ -20,10 +20,14 @@ Slice R10                   placement    +49.0     0       -5.4    not run      
 Top run 1                   placement    +52.8     0       +1.6    not run      n/m   cells 5,402     ``top_place.rst``
 Top run 4                   placement    +71.5     0       -6.4    123% max     n/m   cells 5,511     ``top_place.rst``
 Top run 5                   placement    +72.1     0       +0.4    not run      n/m   cells 5,631     ``top_place.rst``
+Slice T3                    routed, GDS  +7.6      0       +9.1    none         0     cells 11,837    ``slice_route.rst``
+Top T9                      routed, GDS  +52.8     0       +8.6    none         0     cells 5,582     ``top_route.rst``
 =========================== ============ ========= ======= ======= ============ ===== =============== ==============================
 
-Slice R10 and top run 5 are the placements that CI rebuilds from the current
-RTL. The synthesis estimate of run S5 missed by 6 ps on a drop counter, and
+Slice R10 and top run 5 are the placements, and slice T3 and top T9 the
+routed layouts, that CI rebuilds from the current RTL. The top's placement
+now reads the slice's routed views, which moved its placed WNS to +61.9 ps
+(``top_route.rst``). The synthesis estimate of run S5 missed by 6 ps on a drop counter, and
 placement with repair met it with 72 ps in hand.
 
 Other records:
@@ -31,5 +35,7 @@ Other records:
 - ``synthesis.rst``: cell counts of both levels and the choice of ENGINES.
 - ``slice_place.rst`` and ``top_place.rst``: each placement run, its cause and
   fix, and what was left unchecked.
+- ``slice_route.rst`` and ``top_route.rst``: the clock trees, routing, GDS and
+  views, with the sign-off groups run on them.
 - The testbench's runs and figures are in ``doc/verification.rst``, and the
   protocol models' runs in ``doc/models.rst``.
