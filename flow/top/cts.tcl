@@ -94,10 +94,12 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {$bare} {
+        # Bus brackets in a cell name break the match of parasitics to the layout
+        set plain_name [string map {[ _ ] _} [$bterm getName]]
         set box [$bterm getBBox]
         insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
             -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu + 1.0}]] \
-            -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffered
+            -buffer_name ${plain_name}_buffer -net_name ${plain_name}_buffered
         puts "cts: buffer on [string tolower [$bterm getIoType]] [$bterm getName]"
     }
 }
