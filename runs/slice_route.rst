@@ -230,3 +230,30 @@ Not done or not checked
 - IR drop, power, DRC and LVS of the GDS, the routed netlist's equivalence and
   the gate-level simulation were not run in this work.
 - Run-to-run spread with other seeds was not measured.
+
+Whole sign-off runs on T3
+-------------------------
+
+Two runs of every check but coverage and mutants were made on T3 (``signoff
+run signoff/dvu_slice.toml -j 6`` and ``-j 4``, each with its own ``--out``).
+Both were disturbed, because the layout was rebuilt under them to fix the
+faults that the first one found, so their figures are indications only.
+
+- The netlist checks (rtl, structure, crossings, equiv, gatesim on the final
+  netlist, power) could not read the first run's netlist: the scan enable's
+  root buffer and its net were both named ``scan_en_root``, and the netlist
+  reader keeps cells and wires in one namespace. The names are apart since
+  commit 6dac4bd, and the second run passed structure, crossings and equiv.
+- Power and IR stopped on a port buffer named after its bus port
+  (``scan_in[9]_buffer``), whose parasitics could not be matched. The names
+  are plain since commit dbe9eb9; power and IR were not run again.
+- Gate-level simulation of the synthesized netlist failed every run from
+  every random start at 0.476 ns: the bench's reference model judges grant
+  order before reset has acted. The bench must wait for reset.
+- Hold at FF missed by 2.1 ps on one endpoint, from ``scan_in[9]`` to a
+  cursor flop's scan input, in every mode.
+- Placement, grid, macros, routing (0 router violations), antenna (the kit
+  has no rules), LVS (metal traced to every pin, no device extracted), DRC
+  (41 of 204 windows, only the rules that stock blocks also break), corners
+  and electrical passed.
+
