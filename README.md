@@ -15,7 +15,7 @@ T3, top run T9). The slice alone is in `doc/images/dvu_slice_routed.png`.
 
 **Status: not signed off.** Both levels are synthesized, placed, clock-tree
 built and routed to GDS at full size, but no whole sign-off run has been made
-yet. The figures below come from commit `72f28c2`.
+yet. The figures below come from commit `dbe9eb9`.
 
 ## Targets and results
 
