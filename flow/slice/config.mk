@@ -60,6 +60,14 @@ export GRT_SETUP_SLACK_MARGIN = 10
 # Least setup slack at SS, in ps, with which detailed routing is started
 export ROUTE_SETUP_FLOOR = -15
 
+# Clock slew ECO on the routed database
+# Sign-off holds clock pins to 60 ps at TT, and read 0.5 ps less than the flow on the worst
+# pin of T3. An aim of 55 ps also took four leaves of 56 to 58 ps, one of which clocks an
+# SRAM, and its earlier clock cost that SRAM's data input 15 ps of setup at SS.
+export ECO_CLOCK_SLEW = 58
+export ECO_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                           BUFx16f_ASAP7_75t_L
+
 # Finishing
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
                     FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

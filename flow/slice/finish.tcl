@@ -5,7 +5,7 @@ source $flow_dir/../common/platform.tcl
 source $flow_dir/../common/report.tcl
 source $flow_dir/clock.tcl
 
-dvu_load_corners $::env(RESULTS_DIR)/5_route.odb
+dvu_load_corners $::env(RESULTS_DIR)/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
