@@ -53,7 +53,7 @@ SLICE_COMMON = tools/pnr_slice.mk flow/slice/config.mk flow/common/platform.tcl 
     $(SLICE_SDC) constraints/dvu_slice_common.tcl
 
 .PHONY: place-slice abstract-slice slice-floorplan slice-stitch slice-image slice-scan-selftest \
-    cts-slice route-slice finish-slice views-slice slice-route-selftest
+    cts-slice route-slice eco-slice finish-slice views-slice slice-route-selftest
 
 slice-floorplan: $(SLICE_NETLIST_TARGET)
 	scripts/run_stage $(SLICE_DIR)/stamps/2_floorplan "$(SLICE_RUN) slice-stage SLICE_STAGE=floorplan" \
@@ -93,11 +93,18 @@ route-slice: cts-slice
 	    $(SLICE_DIR)/4_cts.odb $(SLICE_COMMON) flow/common/report.tcl flow/slice/clock.tcl \
 	    flow/slice/route_checks.tcl flow/slice/route.tcl
 
-finish-slice: route-slice
+# Clock-pin slew at TT mended on the routed database, then setup and hold judged again
+eco-slice: route-slice
+	scripts/run_stage $(SLICE_DIR)/stamps/5_eco \
+	    "$(SLICE_RUN) slice-stage SLICE_STAGE=eco && $(SLICE_RUN) slice-stage SLICE_STAGE=eco_check" \
+	    $(SLICE_DIR)/5_route.odb $(SLICE_COMMON) flow/common/report.tcl flow/slice/clock.tcl \
+	    flow/slice/route_checks.tcl flow/slice/eco.tcl flow/slice/eco_check.tcl
+
+finish-slice: eco-slice
 	scripts/run_stage $(SLICE_DIR)/stamps/6_finish \
 	    "$(SLICE_RUN) slice-stage SLICE_STAGE=finish && $(SLICE_RUN) slice-gds SLICE_STAGE=gds && \
 	     $(SLICE_RUN) slice-draw-routed SLICE_STAGE=image" \
-	    $(SLICE_DIR)/5_route.odb $(SLICE_COMMON) flow/slice/finish.tcl flow/slice/merge_gds.py \
+	    $(SLICE_DIR)/5_eco.odb $(SLICE_COMMON) flow/slice/finish.tcl flow/slice/merge_gds.py \
 	    flow/slice/image_routed.tcl flow/common/png_palette.py
 
 # Each corner's view is written in a session of its own, from the routed database
