@@ -349,8 +349,17 @@ module dvu_bank #(
 
     assign read_nonzero = |read_data;
 
+    // The checks start at the first reset, because a simulation may begin in any state
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (reset_n && !bist_active) begin
+        if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checks_armed && reset_n && !bist_active) begin
             one_write_back: assert ((write_valid & (write_valid - 1'b1)) == {ENGINES{1'b0}});
             write_backs_apart: assert (!(engine_writing && (set_write_valid || clear_valid)));
             merge_after_set_write: assert ((write_hit & entry_busy) == {ENTRIES{1'b0}});

@@ -66,9 +66,18 @@ module dvu_fifo #(
     assign empty = (occupancy == {(DEPTH_BITS + 1){1'b0}});
     assign count = occupancy;
 
+    // The checks start at the first reset, because a simulation may begin in any state
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Overflow check
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (checks_armed && reset_n) begin
             fifo_no_overflow: assert (!(push && full && !pop));
         end
     end

@@ -387,9 +387,18 @@ module dvu_scan_engine (
         end
     end
 
+    // The checks start at the first reset, because a simulation may begin in any state
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Checks
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (checks_armed && reset_n) begin
             engine_starts_idle: assert (!start || (state == IDLE));
             reserved_word_holds_queue: assert ((state != DATA) || lowest_bit_any);
             scan_finds_unreserved_word: assert (!(result_ready && result_accept) || result_found || result_more || !expect_found);

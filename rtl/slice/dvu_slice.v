@@ -545,9 +545,18 @@ module dvu_slice #(
         end
     end
 
+    // The checks start at the first reset, because a simulation may begin in any state
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Checks
     always @(posedge clk) begin
-        if (reset_n && slice_reset_n) begin
+        if (checks_armed && reset_n && slice_reset_n) begin
             request_finds_engine: assert (!request_valid_q || idle_found);
         end
     end
@@ -556,7 +565,7 @@ module dvu_slice #(
         for (engine = 0; engine < ENGINES; engine = engine + 1) begin : word_checks
             for (other = engine + 1; other < ENGINES; other = other + 1) begin : pair
                 always @(posedge clk) begin
-                    if (reset_n && slice_reset_n) begin
+                    if (checks_armed && reset_n && slice_reset_n) begin
                         assert (!(hold_valid[engine] && hold_valid[other] && (hold_word[9 * engine +: 9] == hold_word[9 * other +: 9])));
                     end
                 end

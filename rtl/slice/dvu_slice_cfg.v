@@ -342,9 +342,18 @@ module dvu_slice_cfg (
     assign bist_done = {bank_bist_done, watch_bist_done};
     assign bist_fail = {bank_bist_fail, watch_bist_fail};
 
+    // The checks start at the first reset, because a simulation may begin in any state
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Checks
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (checks_armed && reset_n) begin
             access_one_at_a_time: assert (!(access_valid && (access_pending || (access_phase != ACCESS_IDLE))));
             watch_port_free: assert (!(watch_grant && (copy_issue || (access_phase != ACCESS_IDLE) || (mode != READY))));
         end

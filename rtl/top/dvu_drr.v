@@ -592,9 +592,18 @@ module dvu_drr #(
 
     assign idle = (slot_valid == {SLOTS{1'b0}}) && !search_valid && !read_valid && !fill_valid && (tag_busy[0] == {ENGINES{1'b0}}) && (tag_busy[1] == {ENGINES{1'b0}}) && (tag_busy[2] == {ENGINES{1'b0}}) && (tag_busy[3] == {ENGINES{1'b0}}) && (req_valid == 4'b0000);
 
+    // The checks start at the first reset, because a simulation may begin in any state
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Every result belongs to a scan in flight, and every fill finds a slot
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (checks_armed && reset_n) begin
             for (s = 0; s < 4; s = s + 1) begin
                 assert (!result_valid[s] || (tag_free[s] != {ENGINES{1'b0}}));
             end

@@ -260,8 +260,17 @@ module dvu_ingress (
 
     assign idle = all_home && !port_valid && skid_empty && !pin_valid && !data_valid && (snp_valid == 4'b0000) && (credit_back == 4'b0000);
 
+    // The checks start at the first reset, because a simulation may begin in any state
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checks_armed && reset_n) begin
             assert (!(skid_push && skid_full && !skid_pop));
         end
     end

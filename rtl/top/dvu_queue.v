@@ -54,9 +54,18 @@ module dvu_queue #(
         end
     end
 
+    // The checks start at the first reset, because a simulation may begin in any state
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Overflow and underflow
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (checks_armed && reset_n) begin
             assert (!(push && full && !pop));
             assert (!(pop && empty));
         end
