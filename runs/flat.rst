@@ -1,0 +1,207 @@
+Flat timing and target runs
+===========================
+
+Sign-off times each level on its own, with the slice as a block at the top.
+These runs time the whole chip flat instead. The top's routed netlist is
+linked with the slice's routed netlist under each of ``u_slice0`` to
+``u_slice3``, the top's extracted SPEF is read for the top, and the slice's
+SPEF is read once for each instance with ``read_spef -path``. The slice's flow
+writes no SPEF, so the routed slice database is extracted here with the
+flow's own rules (``rcx_patterns.rules``). ASAP7 has one set of rules, so the
+same parasitics serve all three corners.
+
+Each mode (func, shift, capture, bist) is timed at each corner (SS, TT, FF)
+in a session of its own, with the top's SDC for that mode and propagated
+clocks. The sessions run on one thread each, three at a time. The same load
+gives the clock arrivals at every flop and SRAM clock pin of both levels, in
+the functional mode at each corner. The floorplan, Vt and BIST targets are
+read from the routed DEFs and a bench log.
+
+========================= =====================================================
+Target                    What it does
+========================= =====================================================
+``flat-timing``           extracts the slice if its database changed, then
+                          twelve timing sessions and one verdict over them
+``flat-clock``            insertion and skew of ``clk`` and ``pclk`` at three
+                          corners
+``flat-targets``          builds and runs the bench's BIST test in the scratch
+                          folder, then utilization, channels, aspect, SLVT
+                          share and BIST length
+``flat-selftest``         every script on planted bad inputs
+``flat``                  the first three, each to its end
+========================= =====================================================
+
+A figure that misses fails the target unless its key stands in the pending
+list. A listed key prints ``pending``. A listed key that is met in every
+session fails too, so that a stale row is seen. The keys are
+``flat_timing``, ``clock_insertion_skew``, ``utilization``, ``channel_width``,
+``aspect``, ``slvt_share`` and ``bist_cycles``.
+
+F1: flat run on the layout of commit acc7ade
+--------------------------------------------
+
+Flat run F1 read the routed slice (slice run T3 as CI rebuilt it) and the
+routed top (top run T9), both rebuilt from commit ``acc7ade``. The command
+was::
+
+    make -f Makefile -f flow/flat.mk -f tools/flat.mk FLAT_DIR=/var/cache/zdvu/h_flat \
+        FLAT_MAKEFILES="Makefile flow/flat.mk tools/flat.mk" flat
+
+The slice extraction wrote all 65,808 signal nets in 3 s. Each timing session
+took about 25 s and 1.5 GB, and the twelve took 2 minutes on three threads.
+Every driver with a load is annotated in every session. The 55 drivers that
+have none drive no load (unused outputs of adders and the like). No register
+is left without a clock in any mode. Two endpoints are unconstrained in func
+and bist, the unused address bits ``apb_paddr[0]`` and ``apb_paddr[1]``.
+
+Timing in ps, each figure the worst slack of its session, with TNS 0 and no
+violating endpoint in any of them. "Crossing" is the worst path through a
+slice's edge pins other than its clock, and "function" the same without the
+scan and test pins.
+
+======== ====== ======== ======= ========== ========= ============ ===========
+Mode     Corner Setup    Hold    Crossing   Crossing  Function     Function
+                                 setup      hold      setup        hold
+======== ====== ======== ======= ========== ========= ============ ===========
+func     SS     +10.3    +11.7   +78.6      +40.0     +180.9       +124.1
+func     TT     +161.7   +10.1   +252.8     +22.5     +424.2       +78.4
+func     FF     +224.1   +4.2    +356.5     +10.2     +545.8       +51.2
+shift    SS     +6609.6  +9.4    +6687.5    +40.0     +6687.5      +124.1
+shift    TT     +6859.9  +5.7    +6929.4    +22.5     +6929.4      +78.4
+shift    FF     +6993.9  +1.7    +7052.6    +10.2     +7052.6      +51.2
+capture  SS     +6609.6  +9.4    +6687.5    +40.0     +6687.5      +124.1
+capture  TT     +6859.9  +5.7    +6929.4    +22.5     +6929.4      +78.4
+capture  FF     +6993.9  +1.7    +7052.6    +10.2     +7052.6      +51.2
+bist     SS     +10.3    +11.7   +78.6      +40.0     +180.9       +124.1
+bist     TT     +161.7   +10.1   +252.8     +22.5     +424.2       +78.4
+bist     FF     +224.1   +4.2    +356.5     +10.2     +545.8       +51.2
+======== ====== ======== ======= ========== ========= ============ ===========
+
+The worst setup path at SS lies inside a slice, from a bank's entry row
+register to its SRAM's address pin, the same path in all four copies::
+
+    ok      flat_timing  func SS setup: worst slack +10.3 ps, TNS 0.0 ps, 0 violating endpoints
+    figure  func SS setup path 1: +10.3 ps from u_slice3/banks[3].u_bank.entry_row[3]$_DFFE_PP_/QN
+            to u_slice3/banks[3].u_bank.u_sram.u_macro/addr_in[2]
+
+The worst hold paths are top input ports. In func and bist it is
+``snoop_addr[5]`` at FF (+4.2 ps), and in shift and capture it is ``rst_n`` into
+the first reset synchronizer stage at FF (+1.7 ps), where the tester drives
+the reset on ``clk``. Shift and capture give the same figures, because their
+worst paths are the reset and port paths, which ``scan_en`` does not touch.
+
+Clock arrivals are the midpoint of early and late at each sink, counted from
+the ``clk`` and ``pclk`` ports with the input driver's delay (about 40 ps at
+SS). Skew is the latest less the earliest sink of a clock over both levels.
+The limits are 650 ps of insertion and 120 ps of skew.
+
+====== ====== ======== ========== ============== ============================
+Clock  Corner Sinks    Insertion  Skew           Latest sink
+====== ====== ======== ========== ============== ============================
+clk    SS     45,305   533.7      34.0           a slice's bank 1 SRAM
+clk    TT     45,305   387.0      25.0           a slice's bank 1 SRAM
+clk    FF     45,305   303.6      22.8           a slice's bank 1 SRAM
+pclk   SS     145      108.2      2.8            an APB register
+pclk   TT     145      83.2       2.9            an APB register
+pclk   FF     145      69.2       3.3            an APB register
+====== ====== ======== ========== ============== ============================
+
+The clk sinks are 6,419 top flops, the two table SRAMs, and 9,716 flops and
+five SRAMs in each slice. At SS the top's flops average 522.3 ps and each
+slice's 506.9 to 507.8 ps, so the slices sit about 15 ps early.
+
+The targets, read from the routed DEFs:
+
+==================== ================================================= ==========
+Target               F1                                                Limit
+==================== ================================================= ==========
+Utilization, slice   64.9% (8,988 um2 of cells and taps in 13,844 um2  60 to 68%
+                     of free rows)
+Utilization, top     63.6% (5,658 um2 in 8,892 um2)                    60 to 68%
+Channels             11.88 um between each pair of slices, and every   12 um
+                     slice abuts its two die edges
+Die aspect           368.766 x 236.520 um, 1.56:1                      1.4 to 1.6
+SLVT share           5,256 of 300,282 cells, 1.8% (slice 1.0%, top     32%
+                     6.9%)
+BIST                 5,431 cycles (bench run bist, RTL)                20,000
+==================== ================================================= ==========
+
+Before and after
+----------------
+
+=========================== ======================================= =========================
+Item                        Before F1                               F1
+=========================== ======================================= =========================
+Flat timing                 not run                                 met in all 12 sessions,
+                                                                    setup +10.3 ps at SS,
+                                                                    hold +1.7 ps at FF
+Flat insertion at SS        541.7 ps, the top's arrivals plus the   533.7 ps, to every sink
+                            slice's own report (top run T9)
+Flat skew at SS             34.1 ps, same method                    34.0 ps
+Slice utilization           63.0% at placement                      64.9% routed
+Top utilization             63.3% at placement                      63.6% routed
+SLVT share                  slice 1.0% routed, top 5.0% synthesized 1.8% over the whole chip
+=========================== ======================================= =========================
+
+Two traps shaped the scripts. A driver inside a slice whose local net only
+reaches the slice's output pin looks unloaded there, so a driver counts as
+loaded when its local net holds any other pin or a port. And a target whose
+session never ran must not pass on an empty log, so every target draws one
+verdict over the logs and exit codes of all its sessions, and fails on a
+missing closing line as on a miss. The bench for the BIST length is built in
+the scratch folder, which leaves the project's own bench build alone.
+
+The ``flat_timing`` and ``clock_insertion_skew`` rows of the pending list were
+written before these scripts existed, and both are met in every session of
+F1. The two targets therefore fail on stale rows until the rows are taken
+out. Every other target passes. With a copy of the pending list that lacks
+those two rows, all three targets passed on the same layout.
+
+Self-tests
+----------
+
+``make flat-selftest`` ran every script on planted inputs, and each failed
+with its named line:
+
+=============================== ===================================================
+Case                            Line
+=============================== ===================================================
+SDC with 60 ps more setup       ``MISS    flat_timing  func SS setup: worst slack -``
+uncertainty and no pclk         (-19.7 ps, TNS -2285.8 ps, 328 endpoints) and
+                                ``registers without a clock: 145``
+Slice SPEF without its first    ``drivers with loads have none`` (400 drivers)
+100 nets
+Missing slice SPEF              ``missing input tests/cases/flat/absent.spef``
+Missing pending list            ``could not run: no pending list``
+Missing slice database          ``ERROR   extraction could not run``
+SDC with 150 ps of source       ``MISS    clock_insertion_skew  clk SS insertion``
+latency on clk                  (683.7 ps)
+Missing top netlist             ``missing input tests/cases/flat/absent.v``
+Bad floorplan, slow BIST        a MISS line for utilization of both levels,
+                                channels of 20 um, SLVT 60% and 25,000 BIST
+                                cycles, and ``pending aspect`` for the listed
+                                1.00:1 die
+Missing BIST log                ``missing input tests/cases/flat/absent.log``
+Listed BIST key that is met     ``ERROR   pending row bist_cycles is stale``
+Verdict over canned logs        ``pending row flat_timing is stale`` and
+                                ``bist-SS: no log or exit status``
+=============================== ===================================================
+
+What was not checked
+--------------------
+
+The port budgets in the top's SDC count from the register nearest the mean
+clock arrival, and flat that mean takes in the slices' registers, which sit
+about 15 ps earlier than the top's. Port paths are therefore timed against an
+earlier reference than in the top's own timing. The FF hold figures at
+``snoop_addr`` and ``rst_n`` come from those paths and would read some ps
+better against the top's own registers.
+
+The top's SPEF was extracted with the slice as a block, so coupling between
+top wires over a slice and the slice's own wires is in neither file. The
+slice's clock-pin slew and the electrical limits are left to sign-off. Clock
+arrivals were measured in the functional mode only, on the same tree that the
+test modes use, and a clock gate's own clock pin is not counted as a sink. The BIST length comes from the RTL bench, not from a
+gate-level run. The bench that F1 built came from the working tree, whose
+testbench files held uncommitted changes to reset checking, and it gave the
+same 5,431 cycles as the bench of commit ``acc7ade``.
