@@ -435,6 +435,66 @@ follows.
   queue of word 1 before the cursor check, which puts the cursor at word 0,
   bit 0 by the cursor rule.
 
+Gate-level start-up
+-------------------
+
+Sign-off's gate-level check runs every bench run on the synthesized and the
+final netlist of each level, from three random start states and from all
+ones. The random fill also reaches the bench's variables that have no initial
+value, so the bench clears its own records at time 0.
+
+Both resets are held low from time 0, and nothing the design shows before the
+power-on reset has acted is judged. The two resets are synchronized inside by
+two stages that act only at clock edges, so at the first edges the ports
+still follow the state the design powered up in. The model therefore starts
+on the core side at ``clk`` edge 3 of the first ``rst_n`` and on the APB side
+at ``pclk`` edge 3 of the first ``presetn``:
+
+================================ ============================================ =================================
+Check                            First reset                                  Every later reset
+================================ ============================================ =================================
+Ports closed in core reset       from ``clk`` edge 3                          from ``clk`` edge 3
+Valid held until taken           not judged at edges 1 and 2                  judged at edges 1 and 2
+Transfers (model and bench)      not counted before edge 3                    counted at edges 1 and 2
+``apb_pready`` low in            from ``pclk`` edge 3                         from ``pclk`` edge 2
+``presetn``
+================================ ============================================ =================================
+
+At edge 2 of the first reset the model clears its state as for any core
+reset, so every check after that point is the same as on the RTL. A run whose
+power-on reset never reaches edge 3 of both clocks fails. The design's own
+assertions are armed by the first reset, so the bench leaves them on.
+
+The first gate-level run of this bench (G1 below) judged the APB side from
+edge 2 of the first reset, as for any other. It failed only from random start
+2, where ``apb_pready`` was high at ``pclk`` edge 2 of the power-on
+``presetn`` in all 24 runs:
+
+::
+
+    ERROR 8.870 ns: apb_pready high at pclk edge 2 after presetn fell
+
+The answer register takes its value at edge 1, before the reset has reached
+it, so the APB side is now judged from edge 3 of the first reset only. The
+runs, each made with ``signoff run CONFIG --only gatesim`` on the netlists of
+commit acc7ade:
+
+===== ====== ================================= ================================================
+Run   Level  Bench                             Result
+===== ====== ================================= ================================================
+G1    slice  APB judged from edge 2            0 of 24 items passed. Every run failed from
+                                               random start 2 on both netlists and passed
+                                               from the other three starts.
+G2    top    APB judged from edge 3            24 of 24 items passed (12 runs on the
+                                               synthesized and the final netlist, four starts
+                                               each)
+G3    slice  same as G2                        24 of 24 items passed
+===== ====== ================================= ================================================
+
+The check itself fails in G2 and G3 on the pending list's ``dvu:gatesim`` and
+``dvu_slice:gatesim`` rows, under which nothing fails any more. A gate-level run of ``tenants`` took about 21 s
+on the final top netlist and 14 s on the synthesized one.
+
 Run times
 ---------
 
@@ -537,7 +597,12 @@ Known misses
 ------------
 
 No run fails on the RTL now. The figures of the two mutant draws are in
-Mutants, with the survivors that remain. DR-11 is held only by the tenants
+Mutants, with the survivors that remain. The mutant check was not run again
+after the gate-level start-up rules were added, and no test was added for
+the survivors, so the all draw stays short at both levels: 24 of 30 at the
+top (survivors 0, 1, 2, 3, 21 and 30) and 25 of 30 at the slice (survivors 0,
+1, 2, 13 and 29), against 26 needed. The slice's five survivors have not been
+read yet. Coverage was not measured again either. DR-11 is held only by the tenants
 run's figure, which a busy mark lost for one visit slot and one engine tag
 does not move (mutant 2). With every busy mark taken out, in a scratch copy
 of the round robin that is not kept, the tenants run falls to 250 grants per

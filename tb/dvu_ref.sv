@@ -302,7 +302,10 @@ module dvu_ref (
         return watch[index];
     endfunction
 
-    // Core clock side
+    // Core clock side. Until the power-on reset has closed the ports the
+    // design holds whatever state it powered up in, so the model judges
+    // nothing before clk edge 3 of that reset and starts there from reset.
+    bit          core_started = 0;
     int unsigned reset_edge = 0;
     bit          last_refetch_valid = 0;
     bit          last_refetch_ready = 0;
@@ -321,13 +324,14 @@ module dvu_ref (
             refetches_in_reset = 0;
             grants_in_reset = 0;
         end
+        if (reset_edge >= 3) core_started = 1'b1;
 
         // Reset closes every port from edge 2 on
         if (reset_edge >= 3) begin
             if (snoop_ready) fail($sformatf("snoop_ready high at clk edge %0d after rst_n fell", reset_edge));
             if (refetch_valid) fail($sformatf("refetch_valid high at clk edge %0d after rst_n fell", reset_edge));
             if (grant_valid) fail($sformatf("grant_valid high at clk edge %0d after rst_n fell", reset_edge));
-        end else begin
+        end else if (core_started) begin
 
             // Outputs hold until taken. The reset closes the ports from edge 2, so
             // an output offered at edge 1 must still be offered at edge 2.
@@ -390,6 +394,10 @@ module dvu_ref (
     int          enable_before;
     int unsigned core_reset_pclk_edge = 0;
     int unsigned preset_edge = 0;
+
+    // The first presetn is judged from pclk edge 3, because at edge 2 the answer
+    // register still holds what it took at edge 1 from the power-up state
+    bit          apb_started = 0;
 
     // A write cut off by presetn may or may not have reached the core
     bit          uncertain = 0;
@@ -472,7 +480,8 @@ module dvu_ref (
         preset_edge = presetn ? 0 : preset_edge + 1;
         completes = access_open && apb_psel && apb_penable && apb_pready;
 
-        if (preset_edge >= 2 && apb_pready) fail($sformatf("apb_pready high at pclk edge %0d after presetn fell", preset_edge));
+        if (preset_edge >= 3) apb_started = 1'b1;
+        if (apb_started && preset_edge >= 2 && apb_pready) fail($sformatf("apb_pready high at pclk edge %0d after presetn fell", preset_edge));
 
         if (access_open && !rst_n) access_saw_reset = 1'b1;
 

@@ -230,13 +230,14 @@ module dvu_tb;
             $finish;
         end
 
-        if (snoop_valid && snoop_ready) begin
+        // Transfers count once the power-on reset has closed the ports
+        if (snoop_valid && snoop_ready && u_ref.core_started) begin
             snoop_taken = 1'b1;
             if (active[snoop_addr[16:0]]) tenant_rung[group_owner[snoop_addr[16:9]]]++;
             if (sweep_on && sweep_role(snoop_addr[16:0]) == 2) sweep_b_rung[sweep_pair(snoop_addr[16:0])] = 1'b1;
         end
 
-        if (refetch_valid && refetch_ready) begin
+        if (refetch_valid && refetch_ready && u_ref.core_started) begin
             refetches_total++;
             queue_refetches[refetch_addr[16:0]]++;
             if (active[refetch_addr[16:0]]) tenant_rung[group_owner[refetch_addr[16:9]]]--;
@@ -249,7 +250,7 @@ module dvu_tb;
             end
         end
 
-        if (grant_valid && grant_ready) begin
+        if (grant_valid && grant_ready && u_ref.core_started) begin
             grants_total++;
             queue_grants[grant_queue]++;
             grant_log.push_back(grant_queue);
@@ -577,6 +578,7 @@ module dvu_tb;
     endfunction
 
     task automatic finish_run();
+        if (!u_ref.core_started || !u_ref.apb_started) fail("the power-on reset never reached edge 3 of its clocks, so the ports were not judged");
         if (u_ref.errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -1847,9 +1849,28 @@ module dvu_tb;
         finish_run();
     endtask
 
+    // Gate-level runs fill every variable without an initial value at random
+    function automatic void clear_bench_state();
+        for (int q = 0; q < QUEUES; q++) active[q] = 1'b0;
+        clear_grant_records();
+        for (int t = 0; t < 256; t++) begin
+            group_owner[t] = 0;
+            tenant_rung[t] = 0;
+            tenant_lowest[t] = 0;
+            tenant_grants[t] = 0;
+        end
+        for (int p = 0; p < 1024; p++) begin
+            sweep_b_sent[p] = 1'b0;
+            sweep_b_rung[p] = 1'b0;
+            sweep_b_granted[p] = 1'b0;
+            sweep_a_after_b[p] = 0;
+        end
+        forget_tables();
+    endfunction
+
     // Run selection
     initial begin
-        for (int q = 0; q < QUEUES; q++) active[q] = 1'b0;
+        clear_bench_state();
         if (!$value$plusargs("test=%s", test_name)) test_name = "";
         $display("run %s", test_name);
         case (test_name)
