@@ -100,6 +100,12 @@ foreach bterm [$block getBTerms] {
         insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
             -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu + 1.0}]] \
             -buffer_name ${plain_name}_buffer -net_name ${plain_name}_buffered
+
+        # Timing repair removes buffers it finds idle, and took snoop_valid's in T9, so the
+        # cell on the port's own net is kept
+        foreach iterm [[$bterm getNet] getITerms] {
+            [$iterm getInst] setDoNotTouch 1
+        }
         puts "cts: buffer on [string tolower [$bterm getIoType]] [$bterm getName]"
     }
 }
