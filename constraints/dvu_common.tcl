@@ -122,14 +122,4 @@ if {$test_mode_value} {
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports presetn]
     # presetn: asynchronous, so no hold check
     set_false_path -hold -from [get_ports presetn]
-
-    # Synthesis builds each synchronizer's test bypass hazard-free, with a consensus term that
-    # keeps an arc from the pin to every flop live under test_mode = 0. The timer finds the
-    # bypass gates in the flat netlist, synthesis the output pins of the kept synchronizers.
-    set bypass [get_pins -quiet {u_core_reset.*/Y u_apb_reset.*/Y u_core_reset/reset_n u_apb_reset/reset_n}]
-    if {[llength $bypass]} {
-        # With test_mode at 0 the bypass passes nothing from the pin: reset_n is the pin two
-        # clocks late, as the proof in tests/formal shows. Only the path to the first stage is real.
-        set_false_path -from [get_ports {rst_n presetn}] -through $bypass
-    }
 }

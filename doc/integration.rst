@@ -120,7 +120,10 @@ Reset and bring-up
 synchronized inside by two stages of its clock, and all internal resets
 are synchronous. The clocks must therefore run during reset. ``rst_n`` must
 stay low for at least 10 ns, so that the APB side sees it, and ``presetn``
-for at least two ``pclk`` periods. What each reset does at the ports is in
+for at least two ``pclk`` periods. At power-on both must be low from the
+start, and ``rst_n`` must rise no earlier than three ``pclk`` periods (15 ns)
+after ``presetn`` fell, so that the APB side is reset before the core side
+looks at it. What each reset does at the ports is in
 Zealandia-DVU interface, Resets. ``presetn`` alone leaves the core running.
 
 After ``rst_n`` the unit clears its tables and bitmaps, which ends within 300

@@ -250,8 +250,12 @@ Resets
 Each reset is asynchronous at its pin and synchronized inside by two stages; all
 other flops use synchronous reset. ``rst_n`` must stay low for at least 10 ns
 (two ``pclk`` periods), so that the APB side sees every core reset, and
-``presetn`` for at least two ``pclk`` periods. Edge 1 below is the first rising edge of the
-named clock after the reset pin falls.
+``presetn`` for at least two ``pclk`` periods. At power-on both pins must be low
+from the start, and ``rst_n`` must stay low until at least three ``pclk``
+periods (15 ns) after ``presetn`` fell. The APB side's request register is only
+cleared at ``pclk`` edge 3 of ``presetn``, and a core side that left reset
+earlier could take its power-up value for a register access. Edge 1 below is
+the first rising edge of the named clock after the reset pin falls.
 
 =========== ====================================================================
 Reset       Effect

@@ -702,9 +702,23 @@ all other flops use synchronous reset. ``rst_n`` must stay low for at least
 10 ns, which is two ``pclk`` periods, so that the APB side sees every core
 reset. Counting edges of ``clk`` from the one after ``rst_n`` falls, stage 1
 is low after edge 1. ``snoop_ready``, ``refetch_valid`` and ``grant_valid``
-take their next value from stage 1 and are low after edge 2 (DR-8). The
-internal reset is low after edge 2, and it reaches the slices' logic two edges
-later through the edge registers.
+are low after edge 2 (DR-8), because each takes its next value from an early
+copy of stage 1. Every port register has a first stage of its own
+(``early_n``), and ``apb_pready`` likewise on ``pclk``, so that each first
+stage feeds exactly one flip-flop, as a synchronizer must. The internal reset
+is low after edge 2, and it reaches the slices' logic two edges later through
+the edge registers.
+
+The test-mode bypass (``reset_n`` follows the pin when ``test_mode`` is 1) is
+placed as an AO22 cell and an inverter. A plain multiplexer is built by
+synthesis with a consensus term, which leaves the pin a timing arc to every
+reset flop even with ``test_mode`` at 0.
+
+At power-on ``rst_n`` must stay low until three ``pclk`` periods after
+``presetn`` fell. The APB side's ``request`` register is cleared only at
+``pclk`` edge 3 of ``presetn``, and a core side that leaves reset earlier
+samples its power-up value through ``u_request_sync``. A gate-level run from
+X showed this with both pins at 11 ns, where ``apb_pready`` stayed unknown.
 
 After ``rst_n`` rises each slice clears its four banks and its watch bitmap in
 parallel, and the top clears both tables. The 256 rows of the watch bitmap set

@@ -258,12 +258,6 @@ proc flat_amend_constraints {mode sram_names} {
         error "the SDC left no reference pin for the port budgets (clk_outside)"
     }
 
-    if {$mode in {func bist}} {
-        if {![info exists ::bypass] || [llength $::bypass] == 0} {
-            error "the reset bypass false path matches no pin in the flat design"
-        }
-        flat_note "sdc: the reset bypass false path goes through [llength $::bypass] pins"
-    }
     flat_note "sdc: the slice's port budgets give way to the paths themselves, and its clock, derates and case analysis come from the top"
 }
 

@@ -92,6 +92,12 @@ sources.VSS = [
     ["M9", 350.0, 50.0], ["M9", 350.0, 54.0], ["M9", 350.0, 58.0], ["M9", 350.0, 92.0], ["M9", 350.0, 96.0], ["M9", 350.0, 100.0], ["M9", 350.0, 104.0], ["M9", 350.0, 108.0], ["M9", 350.0, 142.0], ["M9", 350.0, 146.0], ["M9", 350.0, 150.0], ["M9", 350.0, 154.0], ["M9", 350.0, 158.0], ["M9", 350.0, 192.0], ["M9", 350.0, 196.0], ["M9", 350.0, 200.0],
 ]
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB accesses are word aligned, so the two low address bits are never decoded"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -104,9 +110,34 @@ reason = "scan flops are swapped in and stitched by the flow after the floorplan
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func", "bist"]
-reason = "asynchronous reset pins, each synchronized by two stages in its own domain"
+gated_by = ["u_apb.*", "u_ingress.*", "u_egress.*", "u_regs.*", "refetch_ready", "grant_ready"]
+reason = "asynchronous reset pins, each synchronized by two stages in its own domain; the early copies' second stages are the port registers, whose own logic enables them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb.u_core_pin_sync.stage1", "u_apb.u_core_reset_sync.stage1"]
+modes = ["capture"]
+reason = "in test the bypass hands rst_n straight to the clk flops, and it reaches the pclk side only through the APB block's two synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.*", "u_regs.*"]
+from = ["u_core_reset.stage2_n"]
+to = ["u_apb.u_core_reset_sync.stage1"]
+reason = "the synchronized core reset is seen on pclk through two more stages, so that an access waits while the core leaves reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.apb_prdata*"]
+to = ["scan_out*"]
+reason = "the pclk scan chain ends at a scan output that the tester reads only in shift, where both clocks come from the tester"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.ack", "u_apb.busy"]
 reason = "APB request, acknowledge and busy levels cross between pclk and clk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr*", "u_apb.request_wdata*", "u_apb.request_write", "u_apb.answer_rdata*", "u_apb.answer_err"]
+reason = "request words are held on pclk until the synchronized acknowledge, and answer words on clk until the synchronized request drops, so each is taken on an enable from a synchronizer of its own domain"

@@ -38,24 +38,29 @@ module dvu (
     localparam ENGINES = `DVU_ENGINES;
 
     // Resets
-    wire core_stage1_n;
-    wire core_reset_n;
-    wire apb_stage1_n;
-    wire apb_reset_n;
+    wire [2:0] core_early_n;
+    wire       core_reset_n;
+    wire       apb_early_n;
+    wire       apb_reset_n;
 
-    dvu_reset_sync u_core_reset (
+    // Early copies: snoop_ready, refetch_valid and grant_valid on clk, pready on pclk
+    dvu_reset_sync #(
+        .GATES (3)
+    ) u_core_reset (
         .clk       (clk),
         .pin_n     (rst_n),
         .test_mode (test_mode),
-        .stage1_n  (core_stage1_n),
+        .early_n   (core_early_n),
         .reset_n   (core_reset_n)
     );
 
-    dvu_reset_sync u_apb_reset (
+    dvu_reset_sync #(
+        .GATES (1)
+    ) u_apb_reset (
         .clk       (pclk),
         .pin_n     (presetn),
         .test_mode (test_mode),
-        .stage1_n  (apb_stage1_n),
+        .early_n   (apb_early_n),
         .reset_n   (apb_reset_n)
     );
 
@@ -257,7 +262,7 @@ module dvu (
     dvu_apb u_apb (
         .pclk               (pclk),
         .apb_reset_n        (apb_reset_n),
-        .apb_reset_stage1_n (apb_stage1_n),
+        .apb_reset_early_n  (apb_early_n),
         .apb_psel           (apb_psel),
         .apb_penable        (apb_penable),
         .apb_pwrite         (apb_pwrite),
@@ -392,7 +397,7 @@ module dvu (
     dvu_ingress u_ingress (
         .clk            (clk),
         .reset_n        (core_reset_n),
-        .reset_stage1_n (core_stage1_n),
+        .reset_early_n  (core_early_n[0]),
         .open           (snoop_open),
         .base           (base),
         .snoop_valid    (snoop_valid),
@@ -453,7 +458,7 @@ module dvu (
     dvu_egress u_egress (
         .clk            (clk),
         .reset_n        (core_reset_n),
-        .reset_stage1_n (core_stage1_n),
+        .reset_early_n  (core_early_n[2:1]),
         .base           (base),
         .res_valid      (res_valid),
         .res_tenant     (res_tenant),

@@ -1,19 +1,22 @@
 // With test_mode at 0 the reset synchronizer's output is its pin two clocks late, so the
-// bypass passes nothing from pin_n to reset_n in functional use.
+// bypass passes nothing from pin_n to reset_n in functional use. Each early copy is the pin
+// one clock late, in every mode.
 module reset_bypass (
     input clk,
     input pin_n,
     input test_mode
 );
 
-    wire stage1_n;
-    wire reset_n;
+    wire [1:0] early_n;
+    wire       reset_n;
 
-    dvu_reset_sync dut (
+    dvu_reset_sync #(
+        .GATES (2)
+    ) dut (
         .clk       (clk),
         .pin_n     (pin_n),
         .test_mode (test_mode),
-        .stage1_n  (stage1_n),
+        .early_n   (early_n),
         .reset_n   (reset_n)
     );
 
@@ -39,5 +42,11 @@ module reset_bypass (
         end
     end
 `endif
+
+    always @(*) begin
+        if (filled[0]) begin
+            assert (early_n == {2{pin_history[0]}});
+        end
+    end
 
 endmodule
