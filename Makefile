@@ -13,11 +13,15 @@ all: route
 include tools/synth.mk
 include tools/pnr_slice.mk
 include tools/pnr_top.mk
+include tools/flat.mk
+include tools/dft_sim.mk
 
 # Open-tool steps
 include flow/checks.mk
 include tb/bench.mk
 include model/model.mk
+include flow/flat.mk
+include tests/dft/dft.mk
 
 # Both levels through placement, the slice's views first
 place: synth
@@ -29,10 +33,10 @@ route: place
 	$(MAKE) --no-print-directory views-slice
 	$(MAKE) --no-print-directory finish-top
 
-# Sign-off of the function: lock, design, bench and mutants at each level
+# Sign-off of the function: lock, design, bench, coverage and mutants at each level
 function:
-	signoff run signoff/dvu_slice.toml --only lock,design,bench,mutants
-	signoff run signoff/dvu.toml --only lock,design,bench,mutants
+	signoff run signoff/dvu_slice.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/dvu.toml --only lock,design,bench,coverage,mutants
 
 # Constraints and taps on the placed databases
 early: place
@@ -48,6 +52,10 @@ check: route
 	$(MAKE) --no-print-directory top-route-selftest
 	$(MAKE) --no-print-directory synth-check-selftest
 	$(MAKE) --no-print-directory -C tests/formal proof
+	$(MAKE) --no-print-directory flat
+	$(MAKE) --no-print-directory flat-selftest
+	$(MAKE) --no-print-directory dft
+	$(MAKE) --no-print-directory dft-selftest
 
 # What CI runs on every landing
 ci: function place route early equivalence check

@@ -495,6 +495,212 @@ The check itself fails in G2 and G3 on the pending list's ``dvu:gatesim`` and
 ``dvu_slice:gatesim`` rows, under which nothing fails any more. A gate-level run of ``tenants`` took about 21 s
 on the final top netlist and 14 s on the synthesized one.
 
+Test-structure checks
+---------------------
+
+Four checks look at the test structures of the final netlists, the slice's
+and the top's with its four slices. Two are simulations of the netlists with
+the kit's cell models and the SRAM models, zero-delay and in four states, so
+every flop starts at X. The other two read the netlists. The targets are
+``dft-scan``, ``dft-reset``, ``dft-bist`` and ``dft-sram-select``, and ``dft``
+runs all four. Each ends by settling its result against its row in
+``signoff/pending`` (``dft_scan``, ``dft_reset``, ``dft_bist`` and
+``dft_sram_select``): a failure without a row fails, and so does a pass that
+still has one.
+
+================ ====================================================================
+Check            What it does
+================ ====================================================================
+Scan shift       Traces every chain from ``scan_in`` to ``scan_out`` through the
+                 netlist, checks the chain count and the 1,500-flop limit, then
+                 shifts a pseudo-random pattern through all chains at once in
+                 shift mode (10 ns) from X. Every chain must return at least 200
+                 bits as shifted in, with its inversion, and must still show X
+                 one shift before the pattern arrives.
+Reset from X     Holds both resets low from time 0 and releases them. From the
+                 release on, no control output may be unknown at any falling edge
+                 of its clock, every data output must be known while its valid or
+                 ready is high, and a read of ``ID`` must return 0x44560001.
+Memory BIST      Runs BIST on all 22 macros from ``CTRL`` and polls until
+                 ``CTRL.bist`` reads 0. It must end within 20,000 cycles with
+                 every ``BIST_DONE`` bit set and ``BIST_FAIL`` at 0. A second run
+                 plants a stuck bit in the group table's model and then in pending
+                 bank 3 of slice 2, and ``BIST_FAIL`` must name exactly that macro.
+SRAM test select Counts the test-select cells on every functional path to and
+                 from every SRAM pin. No path may carry more than one, and every
+                 macro input must have one.
+================ ====================================================================
+
+The reset check treats these top outputs as control outputs: ``snoop_ready``,
+``refetch_valid`` and ``grant_valid`` on ``clk``, and ``apb_pready`` and
+``apb_pslverr`` on ``pclk``. The interface makes ``apb_pslverr`` valid with
+``apb_pready`` only, but the slave resets it, so we hold it known in every
+cycle. The data outputs (``refetch_addr``, ``grant_queue``, ``grant_tenant``
+and ``apb_prdata``) carry a payload that is defined only with its valid or
+ready, so they are judged only then. ``scan_out`` is left out, because in
+functional use it shows the last flop of each chain, and some of those flops
+have no reset.
+
+Test-select cells
+~~~~~~~~~~~~~~~~~
+
+In the RTL each macro wrapper has one select per input pin,
+``bist_sel ? bist_x : x``, driven by its BIST controller's ``active`` flop,
+and each scan flop has its own multiplexer on ``scan_en``. Synthesis seldom
+keeps the wrapper's select as one cell. It gates the functional leg with the
+inverse of ``active`` in one cell, often merged with the bank's own address
+decode, and ORs in the leg ``active`` AND ``bist_x`` in another cell further
+on. For example, ``banks[0]`` ``addr_in[0]`` gates the functional address in
+``_080842_`` (AND3, with ``active`` inverted on C) and takes the BIST address
+in ``_080844_`` (AO332, with ``active`` on A1).
+
+The first version of the check counted every cell with a test control on any
+other input, so it counted both halves of one select, and sometimes a third
+cell where a sibling functional term was gated as well. It now counts a cell
+only where a test control takes the path away. Constants are propagated in
+three values through the netlist, with every flop, port and macro output
+unknown, once with all controls at their functional values and once for each
+control alone at its test value. A cell counts on a path when, with one
+control at its test value, its output no longer depends on the path's input,
+while it does with all controls functional. Pins of one cell tied to one net
+toggle together. A cell that only merges the test data into the path does not
+count, because the path still passes it in test mode. The controls are
+``test_mode``, ``scan_en`` and every ``active`` flop (5 in the slice, 2 in the
+top), and the cell functions come from the kit's Liberty files.
+
+======================================= ====================== ======================
+Slice pins by most select cells on a    Old rule (any control  Current rule
+path (814 pins)                         on another input)
+======================================= ====================== ======================
+1                                       390                    814
+2                                       420                    0
+3                                       4                      0
+Result                                  fail                   pass
+======================================= ====================== ======================
+
+Both rules ran on the same slice netlist. With the current rule the top's 212
+pins also have exactly one select cell each. No finding is left for the RTL.
+
+Results
+~~~~~~~
+
+All figures below come from one run of ``make dft`` with ``DFT_THREADS=3`` on
+the final netlists rebuilt from the commit that adds these checks (run D1).
+
+================ ====== ==============================================================
+Check            Result Figures
+================ ====== ==============================================================
+Scan shift       pass   Slice 10 chains (6 x 972, 4 x 971), 9,716 flops, 1,172 shifts.
+                        Top 46 chains (2 x 1,285, 3 x 1,284, 24 x 972, 16 x 971,
+                        1 x 146), 45,432 flops, 1,485 shifts.
+Reset from X     pass   0 unknown samples in each of the three runs below.
+Memory BIST      pass   5,420 cycles, ``BIST_FAIL`` 000000. Planted faults give
+                        000001 (group table) and 010000 (slice 2, pending bank 3).
+SRAM test select pass   Slice 814 pins and top 212 pins, each with exactly 1 select
+                        cell.
+================ ====== ==============================================================
+
+Reset at power-on
+~~~~~~~~~~~~~~~~~
+
+The reset check runs three times, from X each time.
+
+=============================== ========= ========= ================ ======
+Run                             presetn   rst_n     Unknown samples  Result
+=============================== ========= ========= ================ ======
+Both at the power-on minimum    11 ns     15.45 ns  0                pass
+presetn alone at its shortest   11 ns     31.45 ns  0                pass
+As the RTL bench powers on      31 ns     31.45 ns  0                pass
+=============================== ========= ========= ================ ======
+
+The first version of this check released ``rst_n`` at 11.45 ns, which the
+interface then allowed, and failed with 12,964 unknown samples. The APB
+slave's ``request`` flop is reset only by the APB reset, which first acts at
+``pclk`` edge 3 after ``presetn`` falls (13.87 ns in that run). The core side
+of the slave left its own reset earlier, at the ``clk`` edge at 13.854 ns, and
+sampled ``request`` through ``u_request_sync`` before it was reset. ``busy``
+became unknown, the slave waited in its drain state, and ``apb_pready`` and
+``apb_pslverr`` were unknown from 48.87 ns to the end of the run. In silicon
+``request`` powers up as 0 or 1, and a 1 starts a register access with the
+slave's unreset address, data and write flag. A probe with random start
+values (seeds 1 to 30) showed such a ``cfg_req`` for seed 2.
+
+No cheap change to the RTL removes this, because nothing on the core side can
+tell a power-up value of ``request`` from a real one before the APB reset has
+acted. The interface (Resets) therefore now requires ``rst_n`` to stay low at
+power-on until three ``pclk`` periods after ``presetn`` fell, and the first run
+uses that minimum. A reset of either domain alone later on is not affected,
+because the other domain's flops are then known. The bench refuses shorter
+pulses.
+
+Seen to fail
+~~~~~~~~~~~~
+
+``dft-selftest`` makes faulty copies of the netlists, each with one edit, and
+runs every check on them. Each must fail with the line given.
+
+=============== ========================================================= ==============================
+Check           Bad input                                                 Line
+=============== ========================================================= ==============================
+Scan shift      SE of one slice flop tied low                             ``SCAN SHIFT FAIL``
+Scan shift      SE of one top flop tied low                               ``SCAN SHIFT FAIL``
+Reset from X    The flop behind ``snoop_ready`` takes its own output      ``snoop_ready never known``
+Memory BIST     ``addr_in[3]`` of pending bank 1 of every slice tied low  ``BIST_FAIL reads 084210``
+Memory BIST     Missing netlist                                           the missing file's name
+Memory BIST     Watchdog at 2,000 cycles                                  ``watchdog: still running``
+SRAM select     A second select on ``test_mode`` before a group table pin ``over 1 at ... 2``
+SRAM select     A second select on bank 1's own ``active`` flop before    ``over 1 at ... 2``
+                its ``addr_in[3]``
+SRAM select     Bank 1's ``addr_in[3]`` driven past its select by a       ``no test select found``
+                functional flop
+SRAM select     A netlist line it cannot read                             ``cannot read``
+SRAM select     A cell function it cannot read                            ``cannot read the function``
+SRAM select     Missing Liberty file                                      ``No such file``
+Chain trace     Missing netlist                                           ``No such file``
+=============== ========================================================= ==============================
+
+Every simulation has a 600 s time-out, and a run that ends without its
+pass line fails.
+
+Run times
+~~~~~~~~~
+
+Wall times of the first version of the checks with ``DFT_THREADS=3``, run one
+after the other from an empty build folder, so the cell models and chain tables made by ``dft-scan`` were
+reused by the targets after it. The machine was shared, with a load of 2.3 to
+3.8.
+
+=================== ========
+Target              Seconds
+=================== ========
+``dft-scan``        18.2
+``dft-reset``       7.8
+``dft-bist``        7.6
+``dft-sram-select`` 31.6
+``dft``             51.8
+``dft-selftest``    71.3
+=================== ========
+
+Not checked
+~~~~~~~~~~~
+
+* Every simulation is zero-delay. Shift and BIST run without the netlists'
+  delays, so they show connection and function, not timing.
+* No capture is simulated and no ATPG is run, so there is no stuck-at
+  coverage figure. At-speed transition test is not in this release.
+* The reset run keeps ``snoop_valid`` low, so no refetch or grant is offered
+  and the payload checks of ``refetch_addr``, ``grant_queue`` and
+  ``grant_tenant`` are never exercised. Only ``apb_prdata`` is judged, at the
+  ``ID`` read.
+* The power-on rule for ``rst_n`` is an obligation on the chip. No check here
+  can see it broken, and a spurious register access after a shorter
+  ``rst_n`` would not show at the ports.
+* The select check sets one control at a time to its test value and does not
+  look at combinations. It takes the functions of the LVT and SLVT cells from
+  the RVT Liberty file, whose functions are the same.
+* The BIST fault runs plant the stuck bit in the SRAM model, not in the
+  netlist.
+
 Run times
 ---------
 
