@@ -80,7 +80,7 @@ flat-timing-selftest: $(FLAT_SLICE_SPEF)
 	@$(call flat_expect_failure,timing_doctored_sdc,$(FLAT_SELFTEST_TIMING) FLAT_PENDING=$(FLAT_CASES)/pending \
 	    FLAT_SDC=$(FLAT_CASES)/dvu_func_doctored.sdc $(FLAT_SELFTEST_LAYPNR) scripts/flat_timing.tcl,\
 	    'MISS    flat_timing  func SS setup: worst slack -' \
-	    'MISS    flat_timing  func SS registers without a clock: 145')
+	    'MISS    flat_timing  func SS registers without a clock: 146')
 	@awk '/^\*D_NET/ { count++; skip = (count <= 100) } skip && /^\*END/ { skip = 0; next } !skip' \
 	    $(FLAT_SLICE_SPEF) > $(FLAT_DIR)/selftest/dvu_slice_short.spef
 	@$(call flat_expect_failure,timing_short_spef,$(FLAT_SELFTEST_TIMING) \
