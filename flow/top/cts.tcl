@@ -82,6 +82,11 @@ foreach bterm [$block getBTerms] {
             if {![string match BUF* [$master getName]] && ![$master isSequential] && ![$master isBlock]} {
                 set bare 1
             }
+            # A scan flop's SI and SE pins lead into its own multiplexer, which sign-off counts as
+            # logic (scan_in[5] once the pclk chain began at a top flop)
+            if {[$master isSequential] && [[$iterm getMTerm] getName] in {SI SE}} {
+                set bare 1
+            }
         }
     } elseif {[$bterm getIoType] eq "OUTPUT"} {
         set driver [$net getFirstOutput]
