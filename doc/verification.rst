@@ -584,8 +584,9 @@ pins also have exactly one select cell each. No finding is left for the RTL.
 Results
 ~~~~~~~
 
-All figures below come from one run of ``make dft`` with ``DFT_THREADS=3`` on
-the final netlists rebuilt from the commit that adds these checks (run D1).
+All figures below come from run D1, one run of ``make dft`` with
+``DFT_THREADS=3`` on the final netlists rebuilt from commit ``fd6cab2``. The same
+figures came from the netlists one commit earlier.
 
 ================ ====== ==============================================================
 Check            Result Figures

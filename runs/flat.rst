@@ -157,6 +157,44 @@ F1. The two targets therefore fail on stale rows until the rows are taken
 out. Every other target passes. With a copy of the pending list that lacks
 those two rows, all three targets passed on the same layout.
 
+F2: flat run on the layout of commit fd6cab2
+--------------------------------------------
+
+Flat run F2 read both levels as ``make route`` rebuilds them from commit
+``fd6cab2``, after the reset synchronizers gained their early stages and the
+top's port buffers were kept, with the plain command ``make flat``. Every
+session met again. The worst hold path is now inside a slice, a scan shift
+between two flops of the same set FIFO, since the rebuilt top's port paths
+gained margin.
+
+============== ============ ============ ============ ============
+Mode           Setup SS     Setup TT     Setup FF     Hold FF
+============== ============ ============ ============ ============
+func, bist     +10.3        +190.0       +230.9       +11.4
+shift, capture +6494.2      +6808.5      +6970.1      +11.4
+============== ============ ============ ============ ============
+
+Hold was +25.0 ps at SS and +20.5 ps at TT in every mode.
+
+====== ====== ======== ========== ======
+Clock  Corner Sinks    Insertion  Skew
+====== ====== ======== ========== ======
+clk    SS     45,308   555.8      56.1
+clk    TT     45,308   405.7      43.8
+clk    FF     45,308   320.1      36.9
+pclk   SS     146      128.1      7.9
+pclk   TT     146      99.8       8.2
+pclk   FF     146      84.5       9.2
+====== ====== ======== ========== ======
+
+The targets of F2: slice utilization 64.9%, top 63.5% (5,655 um2 in 8,905
+um2), channels 11.88 um, die 368.820 x 236.520 um (1.56:1), SLVT 4,808 of
+299,793 cells (1.6%), and BIST 5,431 cycles from the RTL bench. The gate-level
+BIST of run D1 (Verification, Test-structure checks) took 5,420 cycles on the
+same netlists. ``make flat-selftest`` passed on the layout before the last
+port-buffer change, once its doctored SDC case expected 146 pclk registers
+without a clock instead of 145.
+
 Self-tests
 ----------
 
