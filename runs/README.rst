@@ -22,12 +22,17 @@ Top run 4                   placement    +71.5     0       -6.4    123% max     
 Top run 5                   placement    +72.1     0       +0.4    not run      n/m   cells 5,631     ``top_place.rst``
 Slice T3                    routed, GDS  +7.6      0       +9.1    none         0     cells 11,837    ``slice_route.rst``
 Top T9                      routed, GDS  +52.8     0       +8.6    none         0     cells 5,582     ``top_route.rst``
+Slice S3, whole sign-off    sign-off     +21.0     0       +6.1    none         0     cells 58,476    ``signoff.rst``
+Top S4, whole sign-off      sign-off     +71.3     0       +10.3   none         0     cells 33,185    ``signoff.rst``
+Flat F2, both levels        flat timing  +10.3     0       +11.4   n/m          n/m   n/m             ``flat.rst``
 =========================== ============ ========= ======= ======= ============ ===== =============== ==============================
 
-Slice R10 and top run 5 are the placements, and slice T3 and top T9 the
-routed layouts, that CI rebuilds from the current RTL. The top's placement
-now reads the slice's routed views, which moved its placed WNS to +61.9 ps
-(``top_route.rst``). The synthesis estimate of run S5 missed by 6 ps on a drop counter, and
+CI rebuilds the slice of run T3, with its clock-slew ECO, which whole run S3
+judged. The top that CI rebuilds is the one of whole run S4: the flow of top
+run T9 on the frozen RTL, whose early reset stages and kept port buffers
+changed it after T9. Sign-off rows give the worst slack over every mode and
+corner as sign-off reads it. The top's placement reads the slice's routed
+views, which moved its placed WNS to +61.9 ps (``top_route.rst``). The synthesis estimate of run S5 missed by 6 ps on a drop counter, and
 placement with repair met it with 72 ps in hand.
 
 Other records:
@@ -37,5 +42,9 @@ Other records:
   fix, and what was left unchecked.
 - ``slice_route.rst`` and ``top_route.rst``: the clock trees, routing, GDS and
   views, with the sign-off groups run on them.
+- ``signoff.rst``: the whole sign-off runs of each level, and
+  ``signoff.csv``, their main figures as ``--record`` writes them.
+- ``flat.rst``: flat timing, clock arrivals and floorplan targets across both
+  levels.
 - The testbench's runs and figures are in ``doc/verification.rst``, and the
   protocol models' runs in ``doc/models.rst``.

@@ -1,0 +1,123 @@
+Whole sign-off runs
+===================
+
+Each level is judged by ``signoff run signoff/NAME.toml -j 8 --record``, with
+every check in all four modes (func, shift, capture, bist) and at every
+corner (SS, TT, FF). The slice is run first, because the top's levels check
+reads the slice's report from ``build/signoff/dvu_slice``. Runs S1 (top) and
+S2 (slice) were made on earlier layouts, and their findings are in the
+records of those layouts.
+
+S3: slice, commit 6d43b29
+-------------------------
+
+Whole slice run S3 judged the slice as ``make route`` rebuilds it from commit
+``6d43b29`` (the routed layout of slice run T3 with the clock-slew ECO). The
+slice is unchanged by the later commits, so S3 stands for the current slice.
+It took 27 minutes.
+
+::
+
+    PASS  slack        72 of 72 items passed, 1117 s
+    PASS  ir           2 of 2 items passed, 1223 s
+    PASS  gatesim      24 of 24 items passed, 1280 s
+    OPEN  mutants      1 of 2 items passed, 1581 s
+    FAIL  clocks       20 of 21 items passed, 1619 s
+            fail pending/*: nothing fails under the pending row dvu_slice:clocks: remove the row
+    SIGNOFF FAIL dvu_slice (not signed off): 25 passed; failed: clocks; open: mutants
+
+Every check passed but two. The clock check's only item was the stale pending
+row for the clock-pin slew at TT, which the ECO stage had mended (57.3 ps
+against 60 ps). The row was removed, so the same layout now reads OPEN on
+mutants alone. The mutant check caught 25 of 30 in the draw over all modules
+(26 needed) and 14 of 20 in control logic (14 needed).
+
+================================ ======================= ===============
+Figure                           S3                      Limit
+================================ ======================= ===============
+Setup, worst mode and corner     +21.0 ps (func, SS)     0
+Hold, worst mode and corner      +6.1 ps (func, FF)      0
+Clock-pin slew at TT             57.3 ps                 60 ps
+Clock skew                       32.3 ps                 
+Power (workload run)             30.0 mW                 
+Static IR drop                   0.67% (4.7 mV)          1% (slice share)
+DRC                              0 judged markers on 41  
+                                 of 204 windows          
+Router violations                0                       0
+Coverage                         99.6% lines, 99.2%      90%
+                                 branches
+Mutants, all modules             25 of 30 (83%)          85%
+Mutants, control logic           14 of 20 (70%)          70%
+================================ ======================= ===============
+
+The notes that sign-off prints say what each check left out. DRC ran on 41 of
+the die's 204 windows, and 22,857 markers lie in nine rules that stock blocks
+also break, which the check does not judge. LVS traces the GDS's metal and
+vias to the cells' pins, since ASAP7 has no LVS deck, and the SRAMs are taken
+as their LEF pins. Power and IR drop count the SRAMs only as far as their
+Liberty states, and the activity comes from a run without cell delays.
+
+S4: top, commit fd6cab2
+-----------------------
+
+Whole top run S4 judged the top as ``make route`` rebuilds it from commit
+``fd6cab2``, with the slice's views and GDS of run S3's layout. It took 47
+minutes. A first try on the layout of commit ``f317801`` was stopped after 13
+minutes, because its electrical check found ``scan_in[5]`` meeting a scan
+flop's SI pin with no buffer. The clock-tree stage now buffers such inputs,
+and S4 ran on the rebuilt layout.
+
+::
+
+    PASS  crossings    12 of 12 items passed, 376 s
+    PASS  electrical   25 of 25 items passed, 1161 s
+    PASS  slack        72 of 72 items passed, 1163 s
+    OPEN  ir           0 of 2 items passed, 1309 s
+            fail drop/VDD: 6.3669 % (at most 2), 44.6 mV at u_slice2 (287.604, 57.616)
+            fail drop/VSS: 6.6049 % (at most 2), 46.2 mV at u_slice2 (287.604, 52.176)
+    PASS  gatesim      24 of 24 items passed, 1470 s
+    PASS  drc          3 of 3 items passed, 2316 s
+    OPEN  mutants      1 of 2 items passed, 2807 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN dvu (not signed off): 26 passed; open: mutants, ir, levels
+
+================================ ======================= ===============
+Figure                           S4                      Limit
+================================ ======================= ===============
+Setup, worst mode and corner     +71.3 ps (func, SS)     0
+Hold, worst mode and corner      +10.3 ps (func, FF)     0
+Clock-pin slew at TT             30.7 ps                 60 ps
+Power (workload run)             133.4 mW                
+Static IR drop                   6.37% VDD, 6.60% VSS    2% (top share)
+DRC, router violations           0, 0                    0
+Coverage                         99.7% lines, 99.1%      90%
+                                 branches
+Mutants, all modules             24 of 30 (80%)          85%
+Mutants, control logic           17 of 20 (85%)          70%
+Cells, both levels               266,906 (top 33,178)    about 280,000
+================================ ======================= ===============
+
+The crossings, structure and electrical rows that run S1 had left open all
+pass now. The reset synchronizers give each port register a first stage of
+its own, the bypass is a cell that case analysis cuts, and the APB request
+and answer words are listed as qualified data.
+
+IR drop was first judged with the top fed only at its ten die-edge pin shapes
+(S1, 38.1% and 45.7%). S4 feeds each rail at its bumps, as points on the M9
+straps under 16 um pads, and the drop fell to 6.4% and 6.6%. The worst node
+is the supply node of each slice instance, where the check draws the slice's
+whole current (about 43 mA) from one point. The segment currents in
+``ir/VDD.current.csv`` show that current converging on one M6 pin stripe of
+the slice, fed by the two nearest M7 straps, with up to 9.3 mA in one M8
+segment. The top's own cells beside slice 2 read up to 2.7%. Widening the
+straps, or feeding the slice from denser M7 and M8 straps, is the next
+attempt and was not tried here. M9 carried no current, because every bump
+sits on a crossing of the M8 and M9 straps of its rail.
+
+The levels check found the slice's report older than the top RTL that the
+slice's bench runs through, and failing, so it stays open until a new whole
+slice run passes. The mutant draw left six survivors, none of which the bench
+was changed for before this run.
+
+Run times and the main figures of both runs are in ``runs/signoff.csv``
+(written by ``--record``).

@@ -10,62 +10,85 @@ the slice `dvu_slice`, hardened once and placed four times, with 22 SRAMs.
 
 <img src="doc/images/dvu_routed.png" width="400" alt="dvu routed">
 
-The top as routed, with its four slices around the central spine (slice run
-T3, top run T9). The slice alone is in `doc/images/dvu_slice_routed.png`.
+The top as routed, with its four slices around the central spine, drawn from
+the layout of commit `fd6cab2`. The slice alone is in
+`doc/images/dvu_slice_routed.png`.
 
-**Status: not signed off.** Both levels are synthesized, placed, clock-tree
-built and routed to GDS at full size, but no whole sign-off run has been made
-yet. The figures below come from commit `dbe9eb9`.
+**Status: not signed off.** Both levels are routed to GDS at full size and
+each has had a whole sign-off run in all four modes at every corner: the
+slice in run S3 and the top in run S4 (`runs/signoff.rst`). Every check of the
+slice passes but mutants, and every check of the top passes but mutants and
+static IR drop. The figures below come from commit `fd6cab2` unless a row
+names another run.
+
+**RTL freeze.** The RTL is frozen at commit `da7e814`, which gave each port
+register its own first reset stage after the crossing check. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slice routed | 952 ps (1.05 GHz), setup at SS and hold at FF | setup +7.6 ps, hold +9.1 ps, by the flow on extracted wires | slice run T3, `runs/slice_route.rst` |
-| Core clock, top routed | same | setup +52.8 ps, hold +8.6 ps, by the flow on extracted wires | top run T9, `runs/top_route.rst` |
+| Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +21.0 ps, hold +6.1 ps | whole slice run S3 |
+| Core clock, top | same | setup +71.3 ps, hold +10.3 ps | whole top run S4 |
+| Core clock, flat over both levels | same | setup +10.3 ps (SS), hold +11.4 ps (FF), all 12 sessions met | flat run F2, `runs/flat.rst` |
 | Sustained grants, 3 runs | at least 980 per 1,000 cycles | 1000, 1000, 992 | bench runs tenants, alone, workload |
 | Fairness against quanta | within 10% of share | exact over 16 rounds | bench run workload |
-| Size | about 280,000 cells | 267,231 synthesized (4 x 58,476 + 33,327) | synthesis, `runs/synthesis.rst` |
-| Die aspect | about 1.5:1 | 368.77 x 236.52 um, 1.56:1 | floorplan check |
-| Partition utilization | 64% | slice 63.0%, top 63.3% of rows at placement | floorplan check |
-| Channels | at most 12 um | 11.88 um | floorplan check |
-| Routing layers | slices M1 to M6, top to M7 | held, and checked in the routed layouts | floorplan check, routing stages |
-| Router DRC, unrouted nets | none | none at either level | routing stages |
-| Clock insertion, flat | at most 650 ps | 541.7 ps (top's arrivals plus the slice's own report) | top run T9 |
-| Clock skew, flat | at most 120 ps | 34.1 ps (same method) | top run T9 |
-| Clock-pin slew at TT | at most 60 ps | slice 67.1 ps on 145 pins (miss), top 29.7 ps | slice sign-off on T2, top run T9 |
-| SLVT share | at most 32% of cells | slice 1.0% routed, top 5.0% synthesized | routing, synthesis |
-| Scan chains | at most 1,500 flops, slices identical | slice 10 x 972, top 5 x 1,284 (clk) and 1 x 145 (pclk) | floorplan check |
-| BIST of 22 macros | within 20,000 cycles | 5,431 cycles (RTL) | bench run bist |
-| Static IR drop | 3% (1% slice, 2% top) | not analysed yet | |
-| Sign-off, every mode and corner | SIGNOFF PASS | not run whole yet | `signoff/pending` |
+| Size | about 280,000 cells | 266,906 (4 x 58,432 + 33,178 logic cells) synthesized | whole runs S3 and S4 |
+| Die aspect | about 1.5:1 | 368.82 x 236.52 um, 1.56:1 | flat run F2 |
+| Partition utilization | 64% | slice 64.9%, top 63.5% of free rows, routed | flat run F2 |
+| Channels | at most 12 um | 11.88 um | flat run F2 |
+| Routing layers | slices M1 to M6, top to M7 | held | whole runs S3 and S4 |
+| Router DRC, unrouted nets | none | none at either level | whole runs S3 and S4 |
+| Clock insertion, flat | at most 650 ps | 555.8 ps at SS | flat run F2 |
+| Clock skew, flat | at most 120 ps | 56.1 ps at SS | flat run F2 |
+| Clock-pin slew at TT | at most 60 ps | slice 57.3 ps | whole slice run S3 |
+| SLVT share | at most 32% of cells | 1.6% over the whole chip | flat run F2 |
+| Scan chains | at most 1,500 flops, slices identical | slice 10 (longest 972), top 46 in all (longest 1,285), every chain shifts clean | test-structure run D1 |
+| BIST of 22 macros | within 20,000 cycles | 5,420 cycles on the final netlists | test-structure run D1 |
+| No unknown control output after reset | none | none, at the power-on minimum | test-structure run D1 |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.67%, top 6.37% VDD and 6.60% VSS (miss) | whole runs S3 and S4 |
+| Coverage | 90% of lines and branches | slice 99.6% lines, 99.2% branches; top 99.7%, 99.1% | whole runs S3 and S4 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice 25 of 30 and 14 of 20, top 24 of 30 and 17 of 20 (miss) | whole runs S3 and S4 |
+| Sign-off, every mode and corner | SIGNOFF PASS | open on mutants (both levels) and IR drop (top) | `signoff/pending` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), two Murphi models of the
-doorbell protocol and the slice pipeline (`make model`), the full RTL, the
-self-checking testbench with twelve runs that all pass, the constraints of
-both levels in all four modes, synthesis with ENGINES = 4, placement of both
-levels on the designed floorplan, the clock trees with the trunk along its
-planned route, routing and GDS of both levels with no router DRC violation,
-the slice's views at three corners, the floorplan check, equivalence of both
-levels' last netlists with their RTL, and `signoff run --early` on both placed
-databases.
+doorbell protocol and the slice pipeline (`make model`), the RTL (frozen), the
+self-checking testbench with twelve runs that all pass on the RTL and on both
+levels' synthesized and final netlists, the constraints of both levels in all
+four modes, synthesis, placement, clock trees, routing and GDS of both levels,
+the slice's views at three corners, equivalence of both levels' last
+netlists with their RTL, the crossings of both levels, timing, electrical
+limits, DRC and LVS of both levels in the whole runs, flat timing and clock
+arrivals across both levels in every mode and corner, the floorplan targets,
+and the test-structure checks (scan shift, reset from X, BIST, SRAM test
+selects).
 
-Open, each with its figure in `signoff/pending`: the mutant check (24 of 30
-at the top and 25 of 30 at the slice, 26 needed), the slice's clock-pin slew
-at TT, a whole sign-off run of each level (DRC, LVS, power, IR drop,
-gate-level simulation, timing in every mode and corner on extracted wires),
-flat timing across both levels, the project's own flat insertion and skew
-script, and coverage in CI. The RTL is not frozen.
+Open, each with its figure in `signoff/pending`:
+
+- Mutants: 25 of 30 at the slice (run S3) and 24 of 30 at
+  the top (run S4), against 26. The control draws pass (14 and 17 of 20).
+- Static IR drop at the top: 6.37% VDD and 6.60% VSS in run S4, against the
+  top's 2%. The worst node is each slice instance's own supply node, where
+  the check draws the slice's whole current, and the top's channel cells next
+  to slice 2 read up to 2.7%. The bumps are now the sources; a denser top
+  grid over the slices is the next attempt.
+- Whole sign-off of the top therefore reads OPEN, not PASS, and the levels
+  check waits for a slice that passes in full.
 
 ## Building and testing
 
 The test command is `.ci/run`, which runs `make ci`: the function checks of
-both levels (`signoff run --only lock,design,bench,mutants`), synthesis,
-placement, clock trees, routing and GDS of both levels at full size, the
-early sign-off of both placed databases, the equivalence proofs and the
-project's own checks. `make model` runs the protocol models
+both levels (`signoff run --only lock,design,bench,coverage,mutants`),
+synthesis, placement, clock trees, routing and GDS of both levels at full
+size, the early sign-off of both placed databases, the equivalence proofs,
+and the project's own checks (`make check`: floorplan and routing checks,
+flat timing and targets, the test-structure checks, the formal proof of the
+reset bypass, and a selftest of each on planted bad inputs). A whole sign-off
+run of a level is `signoff run signoff/dvu_slice.toml` and then
+`signoff run signoff/dvu.toml`, about 30 and 40 minutes on 8 cores. `make model` runs the protocol models
 (outside CI, it needs the Debian package rumur).
 
 The project needs these installed tools:
@@ -89,4 +112,4 @@ The project needs these installed tools:
 | `signoff/`, `designs/` | the sign-off configuration and design files, with the locked limits |
 | `doc/` | specification, interface, integration notes, review table, verification plan |
 | `runs/` | the run table and the records of runs that decided something |
-| `tests/` | cases written by the project, and formal proofs behind timing exceptions |
+| `tests/` | cases written by the project, the test-structure checks (`tests/dft`) and the formal proof of the reset bypass |
