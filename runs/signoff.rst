@@ -105,11 +105,15 @@ and answer words are listed as qualified data.
 IR drop was first judged with the top fed only at its ten die-edge pin shapes
 (S1, 38.1% and 45.7%). S4 feeds each rail at its bumps, as points on the M9
 straps under 16 um pads, and the drop fell to 6.4% and 6.6%. The worst node
-is the supply node of each slice instance, where the check draws the slice's
-whole current (about 43 mA) from one point. The segment currents in
-``ir/VDD.current.csv`` show that current converging on one M6 pin stripe of
-the slice, fed by the two nearest M7 straps, with up to 9.3 mA in one M8
-segment. The top's own cells beside slice 2 read up to 2.7%. Widening the
+is the supply node of each slice instance. The segment currents in
+``ir/VDD.current.csv`` show where the check draws the slice's current: all
+42.9 mA of slice 2 enter its ten M6 pin stripes at the slice's centre line
+(x = 287.604 um), 1.4 to 3.5 mA a side on each stripe, from the top's M7
+straps 6.8 um and 4.0 um away. A 0.288 um stripe of M6 has about 9 ohm over
+6.8 um, so most of the 44.6 mV lies in those short runs of the slice's own
+pins, and the rest in the M7 and M8 straps (up to 9.3 mA in one M8 segment).
+In the slice the same current spreads over all 150 crossings of its pins, and
+its own run read 0.67%. The top's own cells beside slice 2 read up to 2.7%. Widening the
 straps, or feeding the slice from denser M7 and M8 straps, is the next
 attempt and was not tried here. M9 carried no current, because every bump
 sits on a crossing of the M8 and M9 straps of its rail.
