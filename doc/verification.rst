@@ -170,13 +170,15 @@ bist           ``+test=bist``                          BIST of all 22 macros wit
                                                        every memory: ends within 20,000 cycles,     clear after
                                                        ``BIST_DONE`` all ones, ``BIST_FAIL`` 0,     BIST,
                                                        ``STATUS.bist_pass`` 1. A table read during  start while
-                                                       BIST waits and reads 0. A second BIST gets   busy
-                                                       another start 1,000 cycles in and must take
-                                                       at most 200 cycles longer than the first,
-                                                       with the same results. Tables and watch
-                                                       words read 0, old pending bits do not come
-                                                       out as grants, and a queue in each of the
-                                                       16 pending banks is granted.
+                                                       BIST waits and reads 0. A second BIST gets   busy,
+                                                       another start 1,000 cycles in and must take  BIST done
+                                                       at most 200 cycles longer than the first,    times
+                                                       with the same results, and its
+                                                       ``BIST_DONE`` bits must rise when each
+                                                       macro's March C- ends (below). Tables and
+                                                       watch words read 0, old pending bits do not
+                                                       come out as grants, and a queue in each of
+                                                       the 16 pending banks is granted.
 bist_fault     ``+test=bist``                          The first BIST of the bist run with a stuck  BIST fault
                ``+sram_fault=fakeram7_128x64``         bit planted in every pending bank:
                                                        ``BIST_FAIL`` has exactly the 16 bank bits
@@ -207,8 +209,10 @@ random         ``+test=random``                        16 tenants over 32 groups
                                                        bench drains, compares the counters and
                                                        changes quanta, enables and watch bits.
 cases          ``+test=cases``                         The three protocol-model counterexamples     models'
-                                                       replayed at the ports, described below.      counter-
-                                                                                                    examples
+                                                       replayed at the ports, described below,      counter-
+                                                       then one queue at a time in every group      examples,
+                                                       and slice of a 64-group range.               range
+                                                                                                    masks
 ============== ======================================= ============================================ ===========
 
 DR-4 (a snoop that lands on a word while a scan holds it) has no port of its
@@ -269,7 +273,8 @@ Every cursor, engine and bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Most runs load slice 0 and the lowest engines hardest, because a slice hands
-a scan to its lowest idle engine. Four parts of the bench reach the rest.
+a scan to its lowest idle engine. Four parts of the bench reach the rest,
+and two more reach every BIST controller and every group of a range.
 
 Cursor sweep (tenants run). Each of the 1,024 (tenant, slice) pairs gets four
 A queues from bit ``(t + 3s) mod 13`` and one B queue in bits 16 to 31 of the
@@ -307,6 +312,32 @@ top stops treating the pair as pending, and the queue is left at the drain.
 Every bank after BIST (bist run). After the clear, one queue in each of words
 0 to 3 of tenants 0 and 1 (pending banks 0 to 3) is rung in every slice and
 must be granted. A BIST controller left selecting its macro would lose these.
+
+BIST done times (bist run). Each macro's March C- makes 20 accesses a word
+at one a cycle, so a done bit can't rise before 5,120 cycles for a 256-word
+macro or 2,560 for a pending bank, and the pending banks, which start with
+the others, are done after 20 x 128 + 5 = 2,565 cycles (Zealandia-DVU
+specification, Memory BIST). Through the second BIST the bench reads
+``BIST_DONE`` back to back for the first 1,000 cycles, writes the ignored
+second start, and reads it again from cycle 2,300 until all 22 bits are set.
+Every bit must first be seen no earlier than its March C- can end, and each
+pending bank's bit no later than 2,565 cycles, both within 100 cycles. The
+slack covers the start, which reaches the core before its APB answer, and
+the 30 or so cycles of one read. On the RTL bank 0 of slice 0 was first
+seen at 2,594 cycles and the watch bitmap of slice 0 at 5,131. A controller
+that skips reads or ends an element early sets its bit too soon, and one
+that makes an extra pass over a bank sets it too late, while the total BIST
+time, which the 256-word macros set, stays the same.
+
+Wide range (cases run). Tenant 2 owns groups 32 to 95 as one range, with
+one watched queue in each group and slice, in word 0 of even groups and
+word 1 of odd ones. The four queues of a group ring together and must be
+granted within 200 cycles before the next group rings. Each scan then runs
+on its slice's first engine with a single pending word, so a group that the
+engine's range mask drops comes back empty without ``more``, the top stops
+treating the pair as pending and the queue is never granted. The range ends
+in the ring run test only the groups next to the ends of two-group ranges,
+so they cannot see a mask bit for a group deep inside a range.
 
 Counterexample replays
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -403,6 +434,25 @@ mutant 98, a bank BIST controller restarting    bist       every bank after BIST
                                                            (slice 1, bank 3), which is not pending
 second BIST start kept and run after the first  bist       BIST with a second start took 10,782 cycles,
 (planted in the register block)                            5,431 without it
+=============================================== ========== ==================================================
+
+The BIST done times and the wide range were added for survivors of the slice
+draw, whose mutant numbers follow. Each was seen to fail on sign-off's mutated
+slice netlist, built with this bench as the mutant check builds it and run
+with ``+signoff_mutant=N``, and to pass with no mutant on:
+
+=============================================== ========== ==================================================
+Bad input                                       Run        Check that failed
+=============================================== ========== ==================================================
+slice mutant 29, the watch bitmap's BIST        bist       BIST done times, four errors, the last "BIST_DONE
+controller ends its last element at its first              bit 17 set after 36 cycles, before its March C- of
+word                                                       256 words can end"
+slice mutant 1, bank 0's BIST controller        bist       BIST done times, "BIST_DONE bit 18 of a pending
+writes in the read-only last element                       bank set after 2852 cycles, 2565 expected"
+slice mutants 98 and 104 (control draw), the    bist       BIST done times, "BIST_DONE bit 17 set after 3109
+watch bitmap's controller makes no reads                   cycles"
+slice mutant 13, engine 0's range mask drops    cases      wide range, "queue 31489 granted 0 times,
+group 61 when the range starts below group 48              expected 1" (group 61, slice 1)
 =============================================== ========== ==================================================
 
 Reading of the interface
@@ -706,33 +756,37 @@ Run times
 ---------
 
 Simulation wall times that Verilator printed for each run in the bench step
-of the sign-off run of the working tree on commit 635bf67 with this bench
-(the one that gave the mutant figures below). The build is not counted.
+of run B1 (see Coverage), on commit 6d43b29 with this bench. The build is not
+counted. The machine was loaded by other sign-off runs at the time, so the
+times are longer than on an idle machine.
 
 ============== ========= ===========
 Run            Time (ms) Result
 ============== ========= ===========
-tenants        4,260     pass
-alone          1,020     pass
-workload       2,741     pass
-reset_core     313       pass
-reset_apb      292       pass
-resync         455       pass
-bist           1,037     pass
-bist_fault     456       pass
-apb            404       pass
-ring           3,552     pass
-random         1,015     pass
-cases          445       pass
-total          15,990
+tenants        9,078     pass
+alone          1,999     pass
+workload       5,402     pass
+reset_core     566       pass
+reset_apb      528       pass
+resync         782       pass
+bist           2,124     pass
+bist_fault     855       pass
+apb            1,031     pass
+ring           5,517     pass
+random         1,663     pass
+cases          2,718     pass
+total          32,263
 ============== ========= ===========
 
-The bench's limit is 40 s for all twelve runs. Run one after another from
-the project's Verilator command with a mutant build compiling beside them,
-the same runs took 20.3 s in all.
+The bench's limit is 40 s for all twelve runs, and sign-off reported 32.2 s
+of RTL simulation for B1 and 23.4 s for B2. The same twelve runs from ``make bench`` took 18.4 s
+in all. The BIST done
+times add about 0.1 s to the bist run and the wide range about 0.6 s to the
+cases run.
 
 The runs printed ``FIGURE grants_per_kcycle`` 1000 for tenants, 1000 for
-alone and 992 for workload, where every tenant's share equalled its quantum's
+alone and 992 for workload in the sign-off run of the working tree on commit
+635bf67, and B1 gave the same figures, where every tenant's share equalled its quantum's
 share over the 16 rounds. The cursor sweep finished all 1,024 pairs in 9,290
 cycles with at most 5 grants of A after B rang (bound 6), the flood took 1,532
 cycles for its 512 snoops, each range-end slice gave 1,210 to 1,217 grants,
@@ -741,75 +795,181 @@ and both BISTs of the bist run took about 5,400 cycles.
 Mutants
 -------
 
-Sign-off's mutant check runs the bench on the top level with one drawn change
-of the netlist at a time. Before the checks above were added it caught 20 of 30 drawn mutants
-(26 needed) and 13 of 20 control mutants (14 needed). The sign-off run named
-under Run times gives:
+Sign-off's mutant check runs the bench with one drawn change of the netlist
+at a time, at the top level and at the slice level. The slice's draw is
+mutated in the slice module and run through the top's bench. The figures
+come from these runs of ``signoff run CONFIG --only mutants -j 4`` on the
+working tree on commit 6d43b29, each with its own out folder:
 
-============== ========================= ============ ======
-Draw           Caught                    Needed       Before
-============== ========================= ============ ======
-all            24 of 30 (80%), open      26 (85%)     20
-control        17 of 20 (85%), passed    14 (70%)     13
-============== ========================= ============ ======
+===== ====== =========================================================
+Run   Level  Bench
+===== ====== =========================================================
+M1    top    before the BIST done times and the wide range
+M2    slice  same as M1
+M3    top    this bench
+M4    slice  this bench
+===== ====== =========================================================
 
-Mutant 28 was proved equivalent and 23 and 24 were set aside by sign-off, so
-the all draw counts 30. The all draw is still two mutants short.
+============== ================ ================ ============ ============
+Draw           Top, M1          Top, M3          Slice, M2    Slice, M4
+============== ================ ================ ============ ============
+all            24 of 30, open   24 of 30, open   25 of 30,    28 of 30,
+                                                 open         passed
+control        17 of 20, passed 17 of 20, passed 14 of 20,    16 of 20,
+                                                 passed       passed
+============== ================ ================ ============ ============
 
-These survivors remain. For each we could not find a behaviour that the
+The bar is 26 of 30 for the all draw and 14 of 20 for the control draw. At
+the top, mutant 28 was proved equivalent and 23 and 24 were set aside by
+sign-off, so the all draw still counts 30. M1 and M2 left the same
+survivors as the runs before the gate-level start-up rules (top 0, 1, 2, 3,
+21 and 30, slice 0, 1, 2, 13 and 29), so judging the ports only after the
+power-on reset changed no verdict.
+
+The BIST done times caught slice mutants 1 and 29 of the all draw and 98
+and 104 of the control draw, and the wide range caught slice mutant 13. No
+top survivor changed, so the top's all draw stays two short.
+
+These survivors remain. For the top's we could not find a behaviour that the
 interface or the specification states and that the change breaks at the
-ports, so no test was added for it. The grant and cycle counts in the table
-come from our runs of the tenants and ring runs on sign-off's mutated netlist,
-compared with the same runs without a mutant.
+ports. Four of the slice's (0, 2, 93 and 99) can be seen at the ports but
+no run reaches them yet, and they are listed under Known misses. Grant and cycle counts come
+from our runs on sign-off's mutated netlists, compared with the same runs
+without a mutant. The probe named below is a copy of the bench that also
+reads the round robin's visit slots, kept outside the repository.
 
 ======= =========================================== =================================================
-Mutant  Change                                      Why the ports do not show it
+Mutant  Change                                      Why no run shows it
 ======= =========================================== =================================================
-0       slice 1 starts a resync or BIST while a     A watch access reaches the slice only through
-        watch access is pending                     APB, which is serial, and watch accesses wait
-                                                    during resync and BIST. The one overlap we
-                                                    found (a resync written during initialization
-                                                    and a watch write waiting for it) has no stated
-                                                    order, see Reading of the interface.
-1       engine 3 of slice 3 treats engine 0's last  Engine 3 retries until engine 0 selects again,
+top 0   slice 1's configuration counts as idle one  The top starts a resync or BIST only from an
+        cycle early while a watch access is         idle access state and holds watch accesses
+        pending                                     while either runs, so in that cycle only a
+                                                    snoop's watch read can go ahead of the access's
+                                                    read. That snoop was taken before the watch
+                                                    write's APB access ended, and the interface
+                                                    leaves the order of the two open.
+top 1   engine 3 of slice 3 treats engine 0's last  Engine 3 retries until engine 0 selects again,
         selection as live                           which the next scan to the slice makes it do.
                                                     It costs engine time only. The ring run's
                                                     slice 3 phase gave the same 1,217 grants.
-2       the DR-11 busy mark misses tag 3 of slice   Only a visit in slot 10 whose scan sits on tag
-        0 for visit slot 10                         3 of slice 0 sends an extra scan, which comes
-                                                    back empty and is refunded. The tenants run
-                                                    stays at 1000, and slice 0 of the ring run
-                                                    gave 1,192 grants against 1,212.
-3       bank 2 of slice 0 finds free set buffer     Sets still merge and wait correctly in two
+top 2   the DR-11 busy mark misses tag 3 of slice   Only a visit in slot 10 whose one scan in
+        0 for visit slot 10                         slice 0 sits on tag 3 is affected. It may then
+                                                    send an extra scan, which comes back empty and
+                                                    is refunded. The probe saw that state in 264
+                                                    cycles of the ring run, 89 of tenants, 48 of
+                                                    workload and 20 of random. The tenants run stays
+                                                    at 1000, and slice 0 of the ring run gave 1,192
+                                                    grants against 1,212.
+top 3   bank 2 of slice 0 finds free set buffer     Sets still merge and wait correctly in two
         entries only in its upper two               entries. The flood took 1,566 cycles against
                                                     1,532, and the interface gives no snoop rate.
-21      slice 2's BIST clock is never gated         The BIST controllers are idle outside BIST and
-                                                    hold their outputs, so only clock power
-                                                    changes.
-30      the slice rotation of slot 14 in the tier   Applies only when no open visit has a fresh
-        of busy pairs, after an even slice          pair and slot 14 is the oldest with a busy
-                                                    one. The slot then issues to another slice or
-                                                    waits a cycle, and no figure moved.
-91      the top's slice 3 snoop register loads      The slice reads it only with ``snp_valid``,
+top 21  slice 2's BIST clock is never gated         The gate is closed only outside reset, BIST and
+                                                    the BIST start, where the controllers are not
+                                                    running and see no start, so every flop keeps
+                                                    its value on the extra edges. Only clock power
+                                                    changes. The proof cannot decide this because
+                                                    sign-off cuts the gate's latch.
+top 30  the slice rotation of slot 14 in the tier   Applies only when no open visit has a fresh
+        of busy pairs, after an even slice          pair, slot 14 is the oldest visit with an
+                                                    eligible one, and that pair is two slices after
+                                                    the last slice issued. The slot is then charged
+                                                    a unit without a scan. The probe saw slot 14 in
+                                                    that state in 4 cycles of the cases run and in
+                                                    none of the others (see Known misses).
+top 91  the top's slice 3 snoop register loads      The slice reads it only with ``snp_valid``,
         every cycle                                 which still follows the pop.
-92      slice 3 holds the watch word index in idle  The top holds ``cfg_word`` steady from the
+top 92  slice 3 holds the watch word index in idle  The top holds ``cfg_word`` steady from the
         cycles instead of at the request            request until the next access, so the value
                                                     held when it is used is the same.
-103     slice 2's set FIFO ignores ``full``         A watch read is requested only while the set
+top 103 slice 2's set FIFO ignores ``full``         A watch read is requested only while the set
                                                     FIFO has room for every read in flight, so a
                                                     push never meets a full FIFO.
+slice   engine 1 never takes word 189 (group 94,    Seen at the ports only when engine 1, which a
+0       word 1) as a candidate                      slice uses only while engine 0 is busy, scans a
+                                                    tenant whose one pending word in range is word
+                                                    189. The scan comes back empty and the queue
+                                                    waits for its next snoop. No run makes that
+                                                    scan (Known misses).
+slice   engine 0's result is taken as accepted in   Engine 0 then writes the cursor again from its
+2       cycles when no engine has a result          last result. Right after it starts a scan of
+                                                    another tenant, that write lands on the new
+                                                    tenant's cursor, and the new scan's own cursor
+                                                    write is then held back, so the tenant's next
+                                                    scan starts from the start of its range. It
+                                                    shows only where engine 0 alternates between
+                                                    tenants in a quiet slice (Known misses).
+slice   engine 2 leaves its own word's remaining    Seen only when engine 2's result waits behind a
+93      queues out of ``more`` when its result      lower engine's and the tenant has no other
+        waits                                       pending word in range. The pair then stops
+                                                    being pending at the top, and those queues wait
+                                                    for their next snoop. No run makes that
+                                                    collision on engine 2.
+slice   slice configuration leaves BIST without     The bank controllers always finish first (2,565
+95      waiting for the banks                       against 5,125 cycles), so the slice leaves BIST
+                                                    at the same edge.
+slice   engine 0 takes a cursor write of another    Engine 0's scan then keeps its cursor write
+99      tenant in its start cycle as a move of its  back, so its tenant's cursor stays where it
+        own cursor                                  was. It shows only where another tenant's
+                                                    result in the slice lands in exactly that cycle
+                                                    and the next scan of the first tenant is
+                                                    judged by a cursor check. No run arranges that.
+slice   a watch write is reported done one cycle    The top answers the APB write one cycle before
+109     before its row is written                   the row is written, and the next watch access
+                                                    reaches the slice many cycles later through
+                                                    APB, so no access sees the old row.
 ======= =========================================== =================================================
+
+Coverage
+--------
+
+Sign-off's coverage check (``signoff run CONFIG --only bench,coverage``) on
+the same tree and bench gives, over all twelve runs (B1 for the top, B2 for
+the slice):
+
+===== ====== ==================== ==================== =====================================
+Run   Level  Lines                Branches             Not reached
+===== ====== ==================== ==================== =====================================
+B1    top    1,341 of 1,345       565 of 570           ``dvu_scan_engine.v`` 383 and 384,
+             (99.7%)              (99.1%)              ``dvu_apb.v`` 156 to 158, the test
+                                                       bypass arm of ``dvu_reset_sync.v``
+                                                       18 and one more branch
+B2    slice  567 of 569           262 of 264           ``dvu_scan_engine.v`` 383 and 384,
+             (99.6%)              (99.2%)              the test bypass arm of
+                                                       ``dvu_reset_sync.v`` 18
+===== ====== ==================== ==================== =====================================
+
+The bar is 90% of each. ``coverage/uncovered.txt`` in each run's out folder
+lists every line and branch left.
 
 Known misses
 ------------
 
-No run fails on the RTL now. The figures of the two mutant draws are in
-Mutants, with the survivors that remain. The mutant check was not run again
-after the gate-level start-up rules were added, and no test was added for
-the survivors, so the all draw stays short at both levels: 24 of 30 at the
-top (survivors 0, 1, 2, 3, 21 and 30) and 25 of 30 at the slice (survivors 0,
-1, 2, 13 and 29), against 26 needed. The slice's five survivors have not been
-read yet. Coverage was not measured again either. DR-11 is held only by the tenants
+No run fails on the RTL now. The slice's all draw now passes at 28 of 30
+(M4). The top's all draw stays two short at 24 of 30 (M3), and we found no
+stated behaviour that its six survivors break at the ports.
+
+Two phases were tried for top mutant 30 and taken out again, because
+neither changed a grant count with the mutant on. In the first, tenants 4
+and 5 with equal quanta were pending in slices 0 and 2 and in slices 1 and
+3, which the probe showed puts slots 0 and 15 into the mutant's state 354
+and 14 times, but never slot 14. In the second, sixteen tenants of quantum
+31 filled every slot, with one of them in slices 0 and 2 and made pending
+by a resync so that it opened in the fifteenth slot, and its first visit
+had to bring exactly its quantum. It brought 31 grants with and without
+the mutant. The state needs fifteen open visits and no fresh pair at once,
+and more open visits bring more fresh pairs.
+
+Slice survivors 0, 2, 93 and 99 can be seen at the ports, but each needs a
+scan on a given engine at a given moment that no run makes: engine 1 on a
+tenant whose one pending word is word 189, engine 0 alternating between two
+tenants in a slice with no other result in those cycles, engine 2's result
+waiting behind another while its tenant has nothing else pending, and
+another tenant's result landing in the cycle a scan starts. The nearest is
+mutant 2, which a cursor check like the ring run's, with a second tenant
+sharing slice 0's first engine, should show. All twelve run slots are in
+use, so such a check has to go into an existing run.
+
+DR-11 is held only by the tenants
 run's figure, which a busy mark lost for one visit slot and one engine tag
 does not move (mutant 2). With every busy mark taken out, in a scratch copy
 of the round robin that is not kept, the tenants run falls to 250 grants per

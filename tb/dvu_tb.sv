@@ -1223,6 +1223,38 @@ module dvu_tb;
         finish_run();
     endtask
 
+    // Every macro's March C- makes 20 accesses a word at one a cycle, so its done
+    // bit can't rise before 20 x words cycles, and the pending banks, which all
+    // start with the 256-word macros, are done after 20 x 128 + 5 = 2,565. The
+    // bench polls BIST_DONE through the first 1,000 cycles, writes the second
+    // start there, and polls again from 2,300 on. The start reaches the core
+    // before its APB answer and each poll takes about 30 cycles, hence the
+    // slack of BIST_SLACK cycles either way.
+    localparam logic [21:0] LARGE_MACROS = 22'h02_1087;
+    localparam int BIST_SLACK = 100;
+
+    task automatic bist_done_times(longint started);
+        logic [31:0] data;
+        longint seen [22];
+        foreach (seen[i]) seen[i] = -1;
+        do begin
+            apb_read(REG_BIST_DONE, data);
+            foreach (seen[i]) if (data[i] && seen[i] < 0) seen[i] = cycle - started;
+            if (cycle - started >= 1000 && cycle - started < 2300) begin
+                apb_write(REG_CTRL, CTRL_BIST);
+                wait_clk(2300 - int'(cycle - started));
+            end
+        end while (data[21:0] != ALL_MACROS && cycle - started < 8000);
+        foreach (seen[i]) begin
+            int words;
+            words = LARGE_MACROS[i] ? 256 : 128;
+            if (seen[i] < 0) fail($sformatf("BIST_DONE bit %0d never set", i));
+            else if (seen[i] < 20 * words - BIST_SLACK) fail($sformatf("BIST_DONE bit %0d set after %0d cycles, before its March C- of %0d words can end", i, seen[i], words));
+            else if (!LARGE_MACROS[i] && seen[i] > 20 * words + 5 + BIST_SLACK) fail($sformatf("BIST_DONE bit %0d of a pending bank set after %0d cycles, %0d expected", i, seen[i], 20 * words + 5));
+        end
+        $display("bist: BIST_DONE of bank 0 of slice 0 seen after %0d cycles, of the watch bitmap of slice 0 after %0d", seen[3], seen[2]);
+    endtask
+
     // A second start while BIST runs has no effect, so this BIST takes as long
     // as the first one and no third follows
     task automatic bist_second_start(longint first_took);
@@ -1232,8 +1264,7 @@ module dvu_tb;
         int polls;
         apb_write(REG_CTRL, CTRL_BIST);
         started = cycle;
-        wait_clk(1000);
-        apb_write(REG_CTRL, CTRL_BIST);
+        bist_done_times(started);
         polls = 0;
         do begin
             apb_read(REG_CTRL, data);
@@ -1838,12 +1869,41 @@ module dvu_tb;
         $display("cases: empty scan sweep done at cycle %0d", cycle);
     endtask
 
+    // Tenant 2 owns groups 32 to 95 as one range, and one queue in each group
+    // and slice rings alone in its slice and must be granted before the group
+    // after it rings. Each scan then runs on the slice's first engine with a
+    // single pending word, so a group that the range mask drops comes back
+    // empty and its queue is never granted. Narrow ranges, as in the other
+    // runs, reach only the mask bits near their ends.
+    task automatic case_wide_range();
+        set_tenant(2, 32, 95, 4, 1'b1);
+        for (int g = 32; g < 96; g++) begin
+            set_group(g, 2, 1'b1);
+            for (int slice = 0; slice < 4; slice++) watch_add(wide_queue(g, slice), 1'b1);
+        end
+        watch_flush();
+        for (int g = 32; g < 96; g++) begin
+            int target [4];
+            for (int slice = 0; slice < 4; slice++) begin
+                target[slice] = queue_grants[wide_queue(g, slice)] + 1;
+                snoop_fifo.push_back(line_of(wide_queue(g, slice)));
+            end
+            for (int slice = 0; slice < 4; slice++) wait_granted(wide_queue(g, slice), target[slice], 200, "wide range");
+        end
+        $display("cases: wide range done at cycle %0d", cycle);
+    endtask
+
+    function automatic int wide_queue(int group, int slice);
+        return group * 512 + (((group % 2) * 64 + group % 61) << 2) + slice;
+    endfunction
+
     task automatic run_cases();
         watchdog_cycles = 40000;
         power_on();
         case_grant_before_refetch();
         case_cursor_overwrite();
         case_empty_scan();
+        case_wide_range();
         drain(2000);
         check_counters();
         finish_run();
