@@ -57,6 +57,35 @@ vias to the cells' pins, since ASAP7 has no LVS deck, and the SRAMs are taken
 as their LEF pins. Power and IR drop count the SRAMs only as far as their
 Liberty states, and the activity comes from a run without cell delays.
 
+S5: slice, commit 5da2b5a
+-------------------------
+
+Whole slice run S5 judged the same slice layout as S3 with the bench that
+checks BIST done times and the 64-group range, on the frozen RTL. It took 30
+minutes and is the first whole run of either level to pass.
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 1555 s
+    PASS  clocks       20 of 20 items passed, 1752 s
+    PASS  mutants      2 of 2 items passed, 1776 s
+    SIGNOFF PASS dvu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+============================ =================== ===================
+Figure                       S3                  S5
+============================ =================== ===================
+Mutants, all modules         25 of 30            28 of 30
+Mutants, control logic       14 of 20            16 of 20
+Coverage, lines and branches 99.6%, 99.2%        99.6%, 99.2%
+Bench runs, total time       15.5 s              22.5 s
+Verdict                      FAIL (stale row)    PASS
+============================ =================== ===================
+
+Timing, power, IR drop, DRC and the other layout figures are those of S3,
+since the layout did not change. The survivors of S5 (0 and 2 of the all
+draw, 93, 95, 99 and 109 of the control draw) are discussed in the
+verification plan (Mutants).
+
 S4: top, commit fd6cab2
 -----------------------
 
