@@ -25,6 +25,7 @@ Top T9                      routed, GDS  +52.8     0       +8.6    none         
 Slice S3, whole sign-off    sign-off     +21.0     0       +6.1    none         0     cells 58,476    ``signoff.rst``
 Top S4, whole sign-off      sign-off     +71.3     0       +10.3   none         0     cells 33,185    ``signoff.rst``
 Slice S5, whole sign-off    sign-off     +21.0     0       +6.1    none         0     cells 58,476    ``signoff.rst``
+Top S6, whole sign-off      sign-off     +71.3     0       +10.3   none         0     cells 33,185    ``signoff.rst``
 Flat F2, both levels        flat timing  +10.3     0       +11.4   n/m          n/m   n/m             ``flat.rst``
 =========================== ============ ========= ======= ======= ============ ===== =============== ==============================
 

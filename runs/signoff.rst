@@ -152,5 +152,31 @@ slice's bench runs through, and failing, so it stays open until a new whole
 slice run passes. The mutant draw left six survivors, none of which the bench
 was changed for before this run.
 
-Run times and the main figures of both runs are in ``runs/signoff.csv``
+S6: top, commit 732a972
+-----------------------
+
+Whole top run S6 judged the same top layout as S4 with the bench of run S5,
+and read the slice's passing report of S5. It took 51 minutes.
+
+::
+
+    OPEN  ir           0 of 2 items passed, 1546 s
+    PASS  gatesim      24 of 24 items passed, 1596 s
+    PASS  drc          3 of 3 items passed, 2648 s
+    OPEN  mutants      1 of 2 items passed, 3081 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row dvu:levels: remove the row
+    SIGNOFF FAIL dvu (not signed off): 26 passed; failed: levels; open: mutants, ir
+
+The levels check itself passed on the slice's S5 report. Its only failure is
+the pending row that S5 had made stale, which was removed (commit ``92cf4a0``)
+while S6 ran, after the run had read the list. Both remaining misses,
+mutants and IR drop, are listed, but no run has read the top with the
+current list yet. Every figure is that
+of S4: setup +71.3 ps and hold +10.3 ps, 6.37% and 6.60% of IR drop, 99.7% of
+lines and 99.1% of branches covered, and 24 of 30 and 17 of 20 mutants
+caught, with the same survivors. The new bench checks moved no top survivor.
+The bench runs took 21.9 s in all.
+
+Run times and the main figures of the last run of each level are in ``runs/signoff.csv``
 (written by ``--record``).

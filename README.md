@@ -17,9 +17,12 @@ the layout of commit `fd6cab2`. The slice alone is in
 **Status: the slice is signed off, the top is not.** Both levels are routed
 to GDS at full size and each has had a whole sign-off run in all four modes at
 every corner (`runs/signoff.rst`). The slice passes every check in run S5
-(SIGNOFF PASS). The top passes every check but mutants, static IR drop and
-levels in run S4 (SIGNOFF OPEN). The figures below come from commit `fd6cab2`
-(layout) and `5da2b5a` (bench) unless a row names another run.
+(SIGNOFF PASS). The top passes every check but mutants and static IR drop in
+run S6. That run's verdict is FAIL only because of a pending row for levels
+that S5 had made stale, which is now removed; both remaining misses are
+listed, but no whole run has read the top with the current list yet. The
+figures below come from commit `fd6cab2` (layout) and `5da2b5a` (bench)
+unless a row names another run.
 
 **RTL freeze.** The RTL is frozen at commit `da7e814`, which gave each port
 register its own first reset stage after the crossing check. Later RTL
@@ -30,7 +33,7 @@ changes need a reason from a report, a review or a failing test.
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Result | Source |
 |---|---|---|---|
 | Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +21.0 ps, hold +6.1 ps | whole slice runs S3 and S5 |
-| Core clock, top | same | setup +71.3 ps, hold +10.3 ps | whole top run S4 |
+| Core clock, top | same | setup +71.3 ps, hold +10.3 ps | whole top runs S4 and S6 |
 | Core clock, flat over both levels | same | setup +10.3 ps (SS), hold +11.4 ps (FF), all 12 sessions met | flat run F2, `runs/flat.rst` |
 | Sustained grants, 3 runs | at least 980 per 1,000 cycles | 1000, 1000, 992 | bench runs tenants, alone, workload |
 | Fairness against quanta | within 10% of share | exact over 16 rounds | bench run workload |
@@ -47,10 +50,10 @@ changes need a reason from a report, a review or a failing test.
 | Scan chains | at most 1,500 flops, slices identical | slice 10 (longest 972), top 46 in all (longest 1,285), every chain shifts clean | test-structure run D1 |
 | BIST of 22 macros | within 20,000 cycles | 5,420 cycles on the final netlists | test-structure run D1 |
 | No unknown control output after reset | none | none, at the power-on minimum | test-structure run D1 |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.67%, top 6.37% VDD and 6.60% VSS (miss) | whole runs S3 and S4 |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.67%, top 6.37% VDD and 6.60% VSS (miss) | whole runs S5 and S6 |
 | Coverage | 90% of lines and branches | slice 99.6% lines, 99.2% branches; top 99.7%, 99.1% | whole runs S3 and S4 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 16 of 20, top 24 of 30 and 17 of 20 (miss) | whole runs S5 and S4 |
-| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S5); top OPEN on mutants, IR drop and levels (S4) | `signoff/pending` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 16 of 20, top 24 of 30 and 17 of 20 (miss) | whole runs S5 and S6 |
+| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S5); top OPEN on mutants and IR drop (S6) | `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -68,18 +71,16 @@ selects).
 
 Open, each with its figure in `signoff/pending`:
 
-- Mutants at the top: 24 of 30 in run S4, against 26. The control draw
+- Mutants at the top: 24 of 30 in runs S4 and S6, against 26. The control draw
   passes (17 of 20). The survivors change engine time, throughput, an order
   that the interface leaves open, or clock power, and no run shows them at the
   ports (`doc/verification.rst`, Mutants).
-- Static IR drop at the top: 6.37% VDD and 6.60% VSS in run S4, against the
-  top's 2%. The worst node is each slice instance's own supply node, where
-  the check draws the slice's whole current, and the top's channel cells next
-  to slice 2 read up to 2.7%. The bumps are now the sources; a denser top
-  grid over the slices is the next attempt.
-- Levels at the top: run S4 read the slice's report of run S3, which
-  predates the frozen RTL. The slice's run S5 passes, and the top's next
-  whole run reads it.
+- Static IR drop at the top: 6.37% VDD and 6.60% VSS in runs S4 and S6,
+  against the top's 2%. The check draws each slice's whole current at the
+  slice's centre line on its M6 pin stripes, and most of the drop lies in the
+  few microns of stripe to the nearest top straps. The top's own channel
+  cells next to slice 2 read up to 2.7%. Two feeds have been tried (die-edge
+  pins, then the bumps); a denser or wider top grid over the slices is next.
 
 ## Building and testing
 
