@@ -68,3 +68,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_min_grants_per_kcycle"
 min = 980
+
+# Outline at RTL freeze: four slices at 64% utilization, 12 um channels and the spine, about 1.56:1
+[[goal]]
+figure = "die_area_um2"
+max = 87500

@@ -22,3 +22,8 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 10.0                 # scan shift at 100 MHz; capture at the same clock
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 162.432 x 112.32 um, the die that gives the partition 64% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18300
