@@ -226,8 +226,11 @@ undecided, also with the reset named and the RTL's unknown values taken as
 don't-care, and with registers paired by name it refused the latch outright. With the wrapper read
 as the ICG cell in the reference, as synthesis reads it, the plain job proves
 the top in seconds. So the top's proof covers the RTL with that one
-substitution, and the wrapper's latch and AND against the ICG cell rest on the
-cell's function. The slice is proved against the wrapper as written.
+substitution. The substitution has a proof of its own in ``tests/formal``
+(``make -C tests/formal proof``, part of ``make check``): the wrapper's latch
+and AND equal the synthesized wrapper, with the cell modelled from the
+statetable of its Liberty view, and a cell that ignores SE fails that proof.
+The slice is proved against the wrapper as written.
 
 Not done or not checked
 -----------------------

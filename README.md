@@ -116,4 +116,4 @@ The project needs these installed tools:
 | `signoff/`, `designs/` | the sign-off configuration and design files, with the locked limits |
 | `doc/` | specification, interface, integration notes, review table, verification plan |
 | `runs/` | the run table and the records of runs that decided something |
-| `tests/` | cases written by the project, the test-structure checks (`tests/dft`) and the formal proof of the reset bypass |
+| `tests/` | cases written by the project, the test-structure checks (`tests/dft`) and the formal proofs of the reset bypass and of the clock gate's substitution |
