@@ -10,8 +10,8 @@ of each with rumur, at the smallest size at which requests collide. Both are
 in ``model/``, and ``make model`` runs them outside CI.
 
 Each model is a copy of the rules in *Zealandia-DVU interface* and in the
-architecture's sections *Slice units*, *Top units* and *The grant loop*, and
-no more. Where those left something open we had to decide it, and the
+specification's sections *Levels and units*, *Scan engine and bank* and *The
+grant loop*, and no more. Where those left something open we had to decide it, and the
 decisions are listed at the end of this page so that they can be carried into
 the specification and the RTL.
 

@@ -36,9 +36,8 @@ reservation is also a row reservation. The watch bitmap is one ``fakeram_256x128
 The scan pipeline
 -----------------
 
-Cycles are numbered as in the grant loop of the architecture (Zealandia-DVU
-architecture, section The grant loop). A register named in a row is loaded at the
-end of that cycle.
+Cycles are numbered as in the table of the specification's section The grant
+loop. A register named in a row is loaded at the end of that cycle.
 
 ===== ================================================================================
 Cycle Work

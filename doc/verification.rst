@@ -3,8 +3,8 @@ Verification
 
 The top-level testbench drives ``dvu`` at its ports only and checks every
 transfer against a reference model. Both are written from the Zealandia-DVU
-interface specification and the architecture's sections on the grant loop,
-mapping, reset and test. Neither looks inside the design, so the same bench
+interface and the specification's sections on the grant loop, resets and
+test. Neither looks inside the design, so the same bench
 runs on the RTL and on netlists.
 
 The bench
