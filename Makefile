@@ -5,7 +5,7 @@ THREADS ?= 8
 STAGE := scripts/run_stage
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all place route early function check ci model
+.PHONY: all place route early function check ci ci-function ci-layout model
 
 all: route
 
@@ -33,10 +33,13 @@ route: place
 	$(MAKE) --no-print-directory views-slice
 	$(MAKE) --no-print-directory finish-top
 
-# Sign-off of the function: lock, design, bench, coverage and mutants at each level
+# Sign-off of the function: lock, design, bench, coverage and mutants at each level.
+# Each level has its own out folder, so an early run beside it empties nothing.
+FUNCTION_JOBS ?= $(THREADS)
+
 function:
-	signoff run signoff/dvu_slice.toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/dvu.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/dvu_slice.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/function_slice
+	signoff run signoff/dvu.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/function_top
 
 # Constraints and taps on the placed databases
 early: place
@@ -57,5 +60,13 @@ check: route
 	$(MAKE) --no-print-directory dft
 	$(MAKE) --no-print-directory dft-selftest
 
-# What CI runs on every landing
-ci: function place route early equivalence check
+# What CI runs on every landing. The function's sign-off needs no layout, so it runs
+# beside the layout on a share of the cores.
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function ci-layout
+
+ci-function:
+	$(MAKE) --no-print-directory function FUNCTION_JOBS=4
+
+ci-layout:
+	$(MAKE) --no-print-directory place route early equivalence check
