@@ -2,8 +2,10 @@ Zealandia-DVU review findings
 =============================
 
 DR-1 to DR-8 are the findings of Zealandia-DVU design review, and DR-9 to
-DR-11 were found in a second review. Queue numbers follow the mapping of
-Zealandia-DVU interface. Each fix is written into the specification or the
+DR-14 were found in a second review. DR-12 to DR-14 were still open at RTL
+freeze, and their changed rules were reviewed against the requirements before
+the RTL changed. That review found DR-15 to DR-19. Queue numbers follow the
+mapping of Zealandia-DVU interface. Each fix is written into the specification or the
 interface. All twelve bench runs named below pass on the current RTL in the
 latest bench run, and the floorplan check passes on the top placement of the
 S5 netlist.
@@ -97,7 +99,7 @@ S5 netlist.
      - minor
      - ``snoop_ready`` takes its next value from the first reset
        synchronizer stage. The interface gives the edge after which each port
-       is closed.
+       is closed. DR-14 moved this to the second stage.
      - Bench run ``test=reset_core``.
    * - DR-9
      - A grant overtakes its refetch. The scheduler reads the doorbell of
@@ -129,3 +131,83 @@ S5 netlist.
      - Bench run ``test=tenants``, held by the minimum of 980 grants per
        1,000 cycles. With the busy marks taken out of the round robin in a
        scratch copy of the RTL the run falls to 250 and fails.
+   * - DR-12
+     - Queue Q is unwatched and its line is held. A store invalidates the
+       line and the slice drops the snoop. Software then sets Q's watch bit.
+       No snoop follows and nothing marks Q, so its line is never re-armed.
+     - serious
+     - A watch write that raises a bit from 0 to 1 marks that queue pending
+       and marks its (tenant, slice) pair, so Q is granted once and its line
+       re-armed. The slice answers the write only once the set is in the
+       bank. A write from 1 to 0 leaves the pending bit alone.
+     - Bench run ``test=@DR12@``.
+   * - DR-13
+     - After a core reset, resync runs with tenant 7 disabled. The slices copy
+       its watch bits into pending, but the top marks only enabled tenants.
+       When tenant 7 is enabled, nothing marks its pairs and its queues are
+       never granted.
+     - serious
+     - A ``TENANT_LO`` write that makes a tenant eligible, or moves its range,
+       marks its four pairs pending. Pairs with nothing come back empty.
+     - Bench run ``test=@DR13@``.
+   * - DR-14
+     - ``rst_n`` falls near a ``clk`` edge and stage 1 goes metastable. The
+       port register and stage 2 sample it over different paths and can
+       disagree, so the logic is in reset while ``snoop_ready`` is 1, and a
+       snoop is taken and lost. This is a fault of the fix for DR-8.
+     - serious
+     - Each synchronizer has three stages. Every port that closes at reset
+       takes its next value from the settled second stage, and the third
+       resets the logic, so the port is low one edge first. The same holds
+       for ``apb_pready`` on ``pclk``.
+     - Bench runs ``test=reset_core`` and ``test=reset_apb`` with the
+       interface's edge counts. Sign-off's crossing check, with no port
+       register on a first stage. The formal proof of the synchronizer.
+   * - DR-15
+     - Tenant 5's range grows from group 0 to groups 0 and 1 while queue 512
+       (word 2) is pending. A scan sent with the old range comes back after
+       the DR-13 mark with ``more`` clear and clears the pair again, and an
+       open visit keeps issuing scans with the old range. Queue 512 is never
+       granted.
+     - serious
+     - At a tenant mark the DRR writes the new range into every open visit
+       of the tenant and marks the tenant's tags in flight as stale. A result
+       clears its pair only while no tag of its tenant in that slice is
+       stale, and fresh tags are freed first.
+     - Bench run ``test=@DR15@``.
+   * - DR-16
+     - Group 20 is not yet valid when queue 10240's snoop is dropped. Its
+       watch write then marks the tenant left in ``GROUP[20]``, and the later
+       write that makes the group valid marks nothing.
+     - serious
+     - The interface requires a group to be made valid, with its tenant,
+       before its watch bits are set. A watch write to an invalid group sets
+       the queue pending and marks no tenant. A snoop dropped by the group
+       check is recovered only by resync.
+     - Bench run ``test=@DR16@``.
+   * - DR-17
+     - After a core reset every watch bit rises from 0 to 1, so a queue whose
+       tenant was enabled first is granted from its watch write and again
+       from resync. The interface said exactly once.
+     - minor
+     - The interface now says at least once, and exactly once when the
+       tenant is enabled after resync.
+     - Bench run ``test=resync``, bounded at one or two grants a queue.
+   * - DR-18
+     - The watch write's set took the copy path, which waits while any snoop
+       set waits. A steady stream of snoops to one bank held the APB write
+       for as long as it lasted.
+     - minor
+     - The set of a watch write goes ahead of snoop sets. It comes at most
+       once an access.
+     - Bench run ``test=@DR18@``.
+   * - DR-19
+     - With the third stage the APB side's request register is cleared at
+       ``pclk`` edge 4, but the power-on rule still let ``rst_n`` rise 15 ns
+       after ``presetn`` fell, so the core could sample the register's
+       power-up value.
+     - serious
+     - ``rst_n`` must stay low until four ``pclk`` periods (20 ns) after
+       ``presetn`` fell.
+     - The gate-level reset run from X at the new minimum (test-structure
+       checks).

@@ -218,6 +218,31 @@ while ``enable`` is 0 and the unit is idle; a start otherwise is ignored and
 ``CTRL.bist`` reads 0.
 
 The watch bit of queue ``q`` is bit ``local[4:0]`` of ``WATCH[q[1:0]][local[14:7]][local[6:5]]``.
+Watch row ``r`` of every slice holds the queues of group ``r``.
+
+A ``WATCH`` write that changes a bit from 0 to 1 also marks that queue
+pending. When ``GROUP[r]`` is valid, the tenant in ``GROUP[r].tenant`` is
+marked pending in that slice too. A queue that is watched after its snoop was
+dropped is therefore granted once and its line re-armed, without a further
+snoop. The write's answer comes after the queue is in the pending bitmap. A
+write that changes a bit from 1 to 0 leaves the queue's pending bit as it is,
+so a queue that was pending is still granted once. Bits that the write leaves
+unchanged have no effect.
+
+Software must make a group valid, with its tenant, before it sets the group's
+watch bits. A write to the watch bits of an invalid group marks no tenant, so
+its queues wait in the pending bitmap until their tenant is next scanned in
+that slice. A snoop dropped by ``DROP_GROUP`` is recovered only by resync.
+
+A ``TENANT_LO`` write after which the tenant is eligible by its own fields
+(``enable`` 1 and ``quantum`` not 0) marks the tenant pending in all four
+slices when the tenant was not eligible before the write or the write changes
+``first`` or ``last``. Open visits of the tenant take the written range at
+once. Scans of the tenant that are in flight at the write carry the old
+range, and their results no longer clear a pair of the tenant, so a slice
+with nothing pending in the new range answers a later scan empty. Queues that
+became pending while the tenant was disabled, by snoops or by resync, are
+therefore granted once each after the tenant is enabled.
 
 Macro numbering for ``BIST_DONE`` and ``BIST_FAIL``: bit 0 is the group table,
 bit 1 the tenant table, and for slice ``s`` bit ``2 + 5s`` is the watch bitmap
@@ -234,8 +259,10 @@ once ``CTRL.enable`` is set.
 
 Resync copies each slice's watch bitmap into its pending bitmap (pending becomes
 pending OR watch) and then marks every (enabled tenant, slice) pair as
-pending, so that every watched queue in a tenant's range is granted exactly
-once and its line re-armed. Snoops wait during the copy. ``CTRL.resync``
+pending, so that every watched queue in a tenant's range is granted at least
+once and its line re-armed. A queue is granted twice when a scan took it
+between its own watch write, which marked it already, and the copy. With its
+tenant enabled only after resync, every watched queue is granted exactly once. Snoops wait during the copy. ``CTRL.resync``
 reads 1 until the copy is done in every slice.
 
 BIST runs a March C- test on all 22 macros at once and ends within 20,000
@@ -247,13 +274,15 @@ reset, so tables, watch and pending bitmaps are 0 afterwards.
 Resets
 ------
 
-Each reset is asynchronous at its pin and synchronized inside by two stages; all
+Each reset is asynchronous at its pin and synchronized inside by two stages.
+The ports close from the second stage, and the logic behind them is reset by a
+third, one edge later, so a port is low before its logic is in reset. All
 other flops use synchronous reset. ``rst_n`` must stay low for at least 10 ns
 (two ``pclk`` periods), so that the APB side sees every core reset, and
 ``presetn`` for at least two ``pclk`` periods. At power-on both pins must be low
-from the start, and ``rst_n`` must stay low until at least three ``pclk``
-periods (15 ns) after ``presetn`` fell. The APB side's request register is only
-cleared at ``pclk`` edge 3 of ``presetn``, and a core side that left reset
+from the start, and ``rst_n`` must stay low until at least four ``pclk``
+periods (20 ns) after ``presetn`` fell. The APB side's request register is only
+cleared at ``pclk`` edge 4 of ``presetn``, and a core side that left reset
 earlier could take its power-up value for a register access. Edge 1 below is
 the first rising edge of the named clock after the reset pin falls.
 
@@ -264,16 +293,17 @@ Reset       Effect
             above and loses every pending doorbell; their lines stay invalid, so
             software rewrites the tables and watch bitmaps and starts resync.
             ``snoop_ready``, ``refetch_valid`` and ``grant_valid`` are low from
-            edge 2 of ``clk``, so at most two transfers take place at each port
-            after the pin falls, at edges 1 and 2. A refetch or grant that is
-            offered and not taken at edge 1 is still offered at edge 2.
+            edge 3 of ``clk``, one edge before the logic behind them enters
+            reset, so at most three transfers take place at each port after
+            the pin falls, at edges 1 to 3. A refetch or grant that is offered
+            and not taken at edge 1 or 2 is still offered at the next edge.
             An APB access that starts
             from ``pclk`` edge 4 on, or one that is waiting, ends with
             ``apb_pslverr``. An access that starts after the pin rises waits
             until the core has left reset and then completes. Counters and
             ``BASE`` are cleared.
 ``presetn`` Resets only the APB slave. ``apb_pready`` is low from ``pclk``
-            edge 2 until the reset ends and any core access that was in flight
+            edge 3 until the reset ends and any core access that was in flight
             has finished, and that access's answer is never given to a later
             access. Core state, scheduling and the other ports are unaffected.
 =========== ====================================================================
@@ -302,6 +332,19 @@ APB access during BIST or resync                 Table and watch accesses wait; 
 APB ``CTRL`` write during resync or BIST         ``enable`` is written; a second start is ignored.
 Table write while the unit is enabled            Takes effect for later snoops and visits; order
                                                  against traffic in flight is free.
+A ``WATCH`` write and a snoop to one queue       The snoop's watch check reads the bit either
+                                                 before the write or after it. A snoop that reads
+                                                 0 is dropped and counted; a write from 0 to 1
+                                                 marks the queue. The queue is granted at least
+                                                 once after both; a second grant comes only if a
+                                                 scan takes it between the two sets.
+A ``WATCH`` write from 1 to 0 on a pending queue The queue stays pending and is granted once.
+A ``TENANT_LO`` write that enables a tenant or   Its four (tenant, slice) pairs are marked
+changes its range, with its queues pending       pending; each of its pending queues in the range
+                                                 is granted once. Scans in flight with the old
+                                                 range leave the pairs pending.
+A ``WATCH`` write to an invalid group            The queue is set pending and no tenant is
+                                                 marked.
 ================================================ =================================================
 
 Slice ports
@@ -338,8 +381,10 @@ Port                 Dir   Width Description
 ``cfg_row``          in    8     watch row
 ``cfg_word``         in    2     32-bit word of the row
 ``cfg_wdata``        in    32    write data
-``cfg_done``         out   1     access done
-``cfg_rdata``        out   32    read data with ``cfg_done``
+``cfg_done``         out   1     access done; for a write, after the bits it set
+                                 from 0 to 1 are in the pending bitmap
+``cfg_rdata``        out   32    the word as it was before the access, with
+                                 ``cfg_done``
 ``cfg_resync``       in    1     start the copy of watch into pending
 ``cfg_resync_done``  out   1     copy done
 ``cfg_init_done``    out   1     clear after reset or BIST done

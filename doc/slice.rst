@@ -140,7 +140,9 @@ Signal              Use
 =================== ===================================================================
 ``cfg_valid``       One-cycle pulse. The next access must wait for ``cfg_done``.
 ``cfg_done``        One-cycle pulse, five cycles after ``cfg_valid`` for a read and
-                    six for a write when nothing else holds the watch macro.
+                    seven for a write when nothing else holds the watch macro and
+                    the write raises no bit. A write that raises bits answers once
+                    their set has entered the bank.
 ``cfg_rdata``       For a read, the addressed word. For a write, its previous value.
 ``cfg_resync``      One-cycle pulse. It is taken when no access is in progress.
 ``cfg_resync_done`` One-cycle pulse once every nonzero half row has entered a set
@@ -153,7 +155,9 @@ Signal              Use
 =================== ===================================================================
 
 A watch access reads the 128-bit row, replaces one 32-bit word and writes the row
-back. Snoop checks wait while it runs. Resync reads one watch row every three
+back. Snoop checks wait while it runs. The bits that a write raises from 0 to 1 go
+to their bank as one set, the way resync's copy does, and this set goes ahead of
+snoop sets so that a stream of snoops cannot hold the access. Resync reads one watch row every three
 cycles and hands its two 64-bit halves to their banks as sets, with no pend events.
 Snoop checks wait during resync.
 

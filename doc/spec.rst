@@ -68,6 +68,18 @@ counters and reaches the two tables directly. Watch rows are read and written
 through each slice's ``cfg_`` port, which ``dvu_slice_cfg`` turns into a
 read-modify-write of a 128-bit row. Resync and BIST start from ``CTRL``.
 
+Two kinds of table write mark queues pending, because no snoop will come for
+them (DR-12, DR-13). A watch write first reads its group's row, since watch
+row ``r`` of every slice holds group ``r``. The slice ORs the bits that the
+write raises from 0 to 1 into the pending bank through the set port that
+resync's copy uses, ahead of snoop sets, and answers only once the bank has
+taken the set. ``dvu_regs`` then marks the group's tenant in that slice, if
+the group is valid. The mark reaches the DRR one cycle after a pend event for
+the same set would, so no scan can find the pair pending before its word. A
+``TENANT_LO`` write that leaves the tenant eligible marks all four of its
+pairs when the tenant was not eligible before or its range moved. The old row
+comes from the write's own read-modify-write of the 64-bit tenant row.
+
 Levels and units
 ----------------
 
@@ -129,6 +141,15 @@ Two rules keep the quanta exact:
 A result with ``more`` clear clears the pair's pending bit. If a pend event
 for the same pair arrives in the same cycle, the clear is applied first, so
 the pair stays pending.
+
+A tenant-table mark can move the tenant's range, and a scan already in flight
+still carries the old one. Its result could then clear the new mark while a
+queue waits in the new range. The DRR therefore marks the engine tags of the
+tenant's scans in flight as stale at the mark, and open visits of the tenant
+take the new range in the same cycle. A result clears its pair only when no
+tag of its tenant in that slice is stale. Results carry no tag, so the DRR
+frees a fresh tag of the tenant first. At worst a pair then stays pending for
+one more scan, which comes back empty.
 
 Scan engine and bank
 ~~~~~~~~~~~~~~~~~~~~
@@ -697,26 +718,28 @@ slice's inputs are driven by a BUFx2 and its outputs loaded with 4 fF.
 Resets and initialization
 -------------------------
 
-Each reset pin feeds a ``dvu_reset_sync`` of two stages in its clock domain, and
-all other flops use synchronous reset. ``rst_n`` must stay low for at least
-10 ns, which is two ``pclk`` periods, so that the APB side sees every core
-reset. Counting edges of ``clk`` from the one after ``rst_n`` falls, stage 1
-is low after edge 1. ``snoop_ready``, ``refetch_valid`` and ``grant_valid``
-are low after edge 2 (DR-8), because each takes its next value from an early
-copy of stage 1. Every port register has a first stage of its own
-(``early_n``), and ``apb_pready`` likewise on ``pclk``, so that each first
-stage feeds exactly one flip-flop, as a synchronizer must. The internal reset
-is low after edge 2, and it reaches the slices' logic two edges later through
-the edge registers.
+Each reset pin feeds a ``dvu_reset_sync`` of three stages in its clock domain,
+and all other flops use synchronous reset. ``rst_n`` must stay low for at
+least 10 ns, which is two ``pclk`` periods, so that the APB side sees every
+core reset. Counting edges of ``clk`` from the one after ``rst_n`` falls,
+stage 1 is low after edge 1 and stage 2 after edge 2. Stage 2 has settled, and
+``snoop_ready``, ``refetch_valid`` and ``grant_valid`` take their next value
+from it (``settled_n``), so they are low after edge 3 (DR-8, DR-14). Stage 3
+is the internal reset. It is low after edge 3 too, so the logic behind each
+port is first reset at edge 4, one edge after its port closed, and it reaches
+the slices' logic two edges later through the edge registers. ``apb_pready``
+closes the same way on ``pclk``. No port register samples a first stage, whose
+output can be metastable, so a port can never disagree with the logic behind
+it.
 
 The test-mode bypass (``reset_n`` follows the pin when ``test_mode`` is 1) is
 placed as an AO22 cell and an inverter. A plain multiplexer is built by
 synthesis with a consensus term, which leaves the pin a timing arc to every
 reset flop even with ``test_mode`` at 0.
 
-At power-on ``rst_n`` must stay low until three ``pclk`` periods after
+At power-on ``rst_n`` must stay low until four ``pclk`` periods (20 ns) after
 ``presetn`` fell. The APB side's ``request`` register is cleared only at
-``pclk`` edge 3 of ``presetn``, and a core side that leaves reset earlier
+``pclk`` edge 4 of ``presetn``, and a core side that leaves reset earlier
 samples its power-up value through ``u_request_sync``. A gate-level run from
 X showed this with both pins at 11 ns, where ``apb_pready`` stayed unknown.
 
@@ -724,8 +747,8 @@ After ``rst_n`` rises each slice clears its four banks and its watch bitmap in
 parallel, and the top clears both tables. The 256 rows of the watch bitmap set
 the time. Zealandia-DVU interface (Initialization, resync and BIST) requires
 the clear to end within 300 cycles of the internal reset's release. We need
-260, counted from the edge at which the internal reset rises, and the two
-synchronizer stages add 2 more when counted from the pin.
+260, counted from the edge at which the internal reset rises, and the three
+synchronizer stages add 3 more when counted from the pin.
 
 ================================================ ======
 Step                                             Cycles

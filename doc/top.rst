@@ -79,6 +79,14 @@ visit would be lost to the tenant, and after a resync, which marks every
 enabled tenant pending in every slice, each light tenant would lose a turn for
 each slice where it has nothing.
 
+``dvu_regs`` can mark pairs too: one pair after a watch write that raised a bit,
+and all four of a tenant after a ``TENANT_LO`` write that enabled it or moved
+its range. The second kind also writes the new range into every open slot of
+the tenant and marks each busy tag of the tenant stale, including a tag taken
+in the same cycle. A stale tag is freed only after every fresh tag of its
+tenant, and while a tenant has a stale tag in a slice its results there do not
+clear the pending bit.
+
 Egress
 ------
 
@@ -117,8 +125,11 @@ GROUP read      one table slot, answer from the read data
 GROUP write     one table slot
 TENANT read     one slot, the half chosen by address bit 2
 TENANT write    read slot, then write slot with the other half as read; a write
-                to ``TENANT_LO`` also updates the tenant's enable flop
-WATCH           one ``cfg_valid`` pulse to the slice, answer on its ``cfg_done``
+                to ``TENANT_LO`` also updates the tenant's enable flop, and marks
+                its four pairs when it enables the tenant or moves its range
+WATCH read      one ``cfg_valid`` pulse to the slice, answer on its ``cfg_done``
+WATCH write     a group-table slot for the row's tenant, then as a read; on
+                ``cfg_done`` the pair of a valid group is marked if a bit rose
 =============== ==================================================================
 
 An APB slot is taken one cycle ahead, so the ingress or the DRR sees the table

@@ -111,7 +111,7 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func", "bist"]
 gated_by = ["u_apb.*", "u_ingress.*", "u_egress.*", "u_regs.*", "refetch_ready", "grant_ready"]
-reason = "asynchronous reset pins, each synchronized by two stages in its own domain; the early copies' second stages are the port registers, whose own logic enables them"
+reason = "asynchronous reset pins, each synchronized by two stages in its own domain; the port registers close from the settled second stage and a third stage resets the logic behind them, so each port register is a load of a settled stage and its own logic enables it"
 
 [[crossing]]
 scheme = "reset"
@@ -122,7 +122,7 @@ reason = "in test the bypass hands rst_n straight to the clk flops, and it reach
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage2_n"]
+from = ["u_core_reset.stage3_n"]
 to = ["u_apb.u_core_reset_sync.stage1"]
 reason = "the synchronized core reset is seen on pclk through two more stages, so that an access waits while the core leaves reset"
 

@@ -1,27 +1,26 @@
 // Reset synchronizer: the pin is asynchronous, the result feeds synchronous resets.
 // In test mode the pin drives the reset directly so that the tester controls it.
-module dvu_reset_sync #(
-    parameter GATES = 1
-) (
-    input                  clk,
-    input                  pin_n,
-    input                  test_mode,
-    output reg [GATES-1:0] early_n,
-    output                 reset_n
+module dvu_reset_sync (
+    input  clk,
+    input  pin_n,
+    input  test_mode,
+    output settled_n,
+    output reset_n
 );
 
     reg stage1_n;
     reg stage2_n;
+    reg stage3_n;
 
-    // Each port register that must close one clock ahead of the reset takes the pin
-    // through a first stage of its own, so that every first stage feeds exactly one
-    // flip-flop. Synthesis must keep these equal registers apart.
+    // Port registers close from the settled second stage, and the logic behind them is
+    // reset by the third, so that a port is low one edge before its logic is in reset.
     always @(posedge clk) begin
         stage1_n <= pin_n;
         stage2_n <= stage1_n;
-        early_n  <= {GATES{pin_n}};
+        stage3_n <= stage2_n;
     end
 
-    assign reset_n = test_mode ? pin_n : stage2_n;
+    assign settled_n = stage2_n;
+    assign reset_n = test_mode ? pin_n : stage3_n;
 
 endmodule

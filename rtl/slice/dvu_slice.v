@@ -138,8 +138,10 @@ module dvu_slice #(
     wire [7:0]   copy_row;
     wire [63:0]  copy_low_mask;
     wire [63:0]  copy_high_mask;
+    wire         copy_first;
     wire         copy_low_ready;
     wire         copy_high_ready;
+    wire [3:0]   copy_takes;
 
     dvu_slice_cfg u_cfg (
         .clk               (clk),
@@ -176,6 +178,7 @@ module dvu_slice #(
         .copy_row          (copy_row),
         .copy_low_mask     (copy_low_mask),
         .copy_high_mask    (copy_high_mask),
+        .copy_first        (copy_first),
         .copy_low_ready    (copy_low_ready),
         .copy_high_ready   (copy_high_ready)
     );
@@ -387,9 +390,13 @@ module dvu_slice #(
                 assign in_bank[engine] = (hold_word[9 * engine +: 2] == bank);
             end
 
-            // Snoop sets go first; a resync copy waits until no snoop set is waiting
-            assign from_snoop = ingress_set_valid && (ingress_set_bank == bank);
-            assign from_copy = !ingress_set_valid && (copy_row[0] == bank[1]) && (bank[0] ? copy_high_valid : copy_low_valid);
+            // Snoop sets go ahead of a resync copy, and a watch write's set ahead of them
+            wire copy_here;
+
+            assign copy_here = (copy_row[0] == bank[1]) && (bank[0] ? copy_high_valid : copy_low_valid);
+            assign copy_takes[bank] = copy_here && copy_first;
+            assign from_snoop = ingress_set_valid && (ingress_set_bank == bank) && !copy_takes[bank];
+            assign from_copy = copy_here && (copy_first || !ingress_set_valid);
             assign bank_set_valid[bank] = from_snoop || from_copy;
             assign bank_set_row[7 * bank +: 7] = from_snoop ? ingress_set_row : copy_row[7:1];
             assign bank_set_mask[bank] = from_snoop ? ingress_set_mask : (bank[0] ? copy_high_mask : copy_low_mask);
@@ -437,9 +444,9 @@ module dvu_slice #(
         end
     endfunction
 
-    assign ingress_set_ready = bank_set_ready[ingress_set_bank];
-    assign copy_low_ready = bank_set_ready[{copy_row[0], 1'b0}] && !ingress_set_valid;
-    assign copy_high_ready = bank_set_ready[{copy_row[0], 1'b1}] && !ingress_set_valid;
+    assign ingress_set_ready = bank_set_ready[ingress_set_bank] && !copy_takes[ingress_set_bank];
+    assign copy_low_ready = bank_set_ready[{copy_row[0], 1'b0}] && (copy_first || !ingress_set_valid);
+    assign copy_high_ready = bank_set_ready[{copy_row[0], 1'b1}] && (copy_first || !ingress_set_valid);
 
     // Results, one a cycle, lowest engine first
     wire       result_found_any;

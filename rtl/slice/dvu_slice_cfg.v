@@ -1,7 +1,8 @@
 // Slice configuration. It owns the watch bitmap macro and runs the slice's modes: the clear of the
 // banks and the watch bitmap after reset and after BIST, BIST itself, read-modify-write accesses to
 // 32-bit words of a watch row, and resync, which reads every watch row and hands its two halves to
-// the banks as sets. Read cycles of the watch macro that none of these needs go to snoop checks.
+// the banks as sets. A watch write hands the bits it raises to the banks the same way, and is done
+// once they are taken. Read cycles of the watch macro that none of these needs go to snoop checks.
 module dvu_slice_cfg (
     input          clk,
     input          reset_n,
@@ -43,6 +44,7 @@ module dvu_slice_cfg (
     output [7:0]   copy_row,
     output [63:0]  copy_low_mask,
     output [63:0]  copy_high_mask,
+    output         copy_first,
     input          copy_low_ready,
     input          copy_high_ready
 );
@@ -52,15 +54,18 @@ module dvu_slice_cfg (
     localparam [1:0] BIST = 2'd2;
     localparam [1:0] RESYNC = 2'd3;
 
-    localparam [1:0] ACCESS_IDLE = 2'd0;
-    localparam [1:0] ACCESS_READ = 2'd1;
-    localparam [1:0] ACCESS_DATA = 2'd2;
-    localparam [1:0] ACCESS_WRITE = 2'd3;
+    localparam [2:0] ACCESS_IDLE = 3'd0;
+    localparam [2:0] ACCESS_READ = 3'd1;
+    localparam [2:0] ACCESS_DATA = 3'd2;
+    localparam [2:0] ACCESS_WRITE = 3'd3;
+    localparam [2:0] ACCESS_SET = 3'd4;
 
     reg [1:0] mode;
     reg [7:0] clear_count;
+    reg       low_valid;
+    reg       high_valid;
     reg       bank_clear;
-    reg [1:0] access_phase;
+    reg [2:0] access_phase;
 
     reg        access_pending;
     reg        access_is_write;
@@ -193,8 +198,13 @@ module dvu_slice_cfg (
                         access_phase <= ACCESS_IDLE;
                     end
                 end
+                ACCESS_WRITE: begin
+                    access_phase <= ACCESS_SET;
+                end
                 default: begin
-                    access_phase <= ACCESS_IDLE;
+                    if (!low_valid && !high_valid) begin
+                        access_phase <= ACCESS_IDLE;
+                    end
                 end
             endcase
         end
@@ -206,15 +216,20 @@ module dvu_slice_cfg (
         end
     end
 
+    // Bits that a write raises from 0 to 1, for the pending bitmap
+    wire [31:0] raised;
+    wire        watch_set;
+
+    assign raised = access_wdata_held & ~old_word;
+    assign watch_set = (access_phase == ACCESS_DATA) && access_is_write && (raised != 32'd0);
+
     assign access_data_valid = (access_phase == ACCESS_DATA);
     assign access_rdata = old_word;
-    assign access_done = ((access_phase == ACCESS_DATA) && !access_is_write) || (access_phase == ACCESS_WRITE);
+    assign access_done = ((access_phase == ACCESS_DATA) && !access_is_write) || ((access_phase == ACCESS_SET) && !low_valid && !high_valid);
 
     // Resync copy, one watch row every three cycles at best
     reg [8:0]  copy_next;
     reg        copy_reading;
-    reg        low_valid;
-    reg        high_valid;
     reg [7:0]  copy_row_held;
     reg [63:0] low_mask;
     reg [63:0] high_mask;
@@ -241,6 +256,9 @@ module dvu_slice_cfg (
             if (copy_reading) begin
                 low_valid <= |macro_rd[63:0];
                 high_valid <= |macro_rd[127:64];
+            end else if (watch_set) begin
+                low_valid <= !access_word_held[1];
+                high_valid <= access_word_held[1];
             end else begin
                 if (copy_low_ready) begin
                     low_valid <= 1'b0;
@@ -255,10 +273,15 @@ module dvu_slice_cfg (
     always @(posedge clk) begin
         if (copy_issue) begin
             copy_row_held <= copy_next[7:0];
+        end else if (watch_set) begin
+            copy_row_held <= access_row_held;
         end
         if (copy_reading) begin
             low_mask <= macro_rd[63:0];
             high_mask <= macro_rd[127:64];
+        end else if (watch_set) begin
+            low_mask <= {32'd0, raised} << {access_word_held[0], 5'd0};
+            high_mask <= {32'd0, raised} << {access_word_held[0], 5'd0};
         end
     end
 
@@ -267,6 +290,10 @@ module dvu_slice_cfg (
     assign copy_row = copy_row_held;
     assign copy_low_mask = low_mask;
     assign copy_high_mask = high_mask;
+
+    // A watch write's set goes ahead of snoop sets, so that its APB access cannot
+    // wait behind a stream of snoops. Resync's copy runs while snoops are held.
+    assign copy_first = (mode == READY);
 
     // Watch macro port
     assign watch_grant = ready_idle && !bist_pending && !resync_pending && watch_request;

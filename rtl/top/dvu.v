@@ -37,30 +37,26 @@ module dvu (
 
     localparam ENGINES = `DVU_ENGINES;
 
-    // Resets
-    wire [2:0] core_early_n;
-    wire       core_reset_n;
-    wire       apb_early_n;
-    wire       apb_reset_n;
+    // Resets. The settled stage closes snoop_ready, refetch_valid and grant_valid on
+    // clk and pready on pclk, one edge before the logic behind them enters reset.
+    wire core_settled_n;
+    wire core_reset_n;
+    wire apb_settled_n;
+    wire apb_reset_n;
 
-    // Early copies: snoop_ready, refetch_valid and grant_valid on clk, pready on pclk
-    dvu_reset_sync #(
-        .GATES (3)
-    ) u_core_reset (
+    dvu_reset_sync u_core_reset (
         .clk       (clk),
         .pin_n     (rst_n),
         .test_mode (test_mode),
-        .early_n   (core_early_n),
+        .settled_n (core_settled_n),
         .reset_n   (core_reset_n)
     );
 
-    dvu_reset_sync #(
-        .GATES (1)
-    ) u_apb_reset (
+    dvu_reset_sync u_apb_reset (
         .clk       (pclk),
         .pin_n     (presetn),
         .test_mode (test_mode),
-        .early_n   (apb_early_n),
+        .settled_n (apb_settled_n),
         .reset_n   (apb_reset_n)
     );
 
@@ -262,7 +258,7 @@ module dvu (
     dvu_apb u_apb (
         .pclk               (pclk),
         .apb_reset_n        (apb_reset_n),
-        .apb_reset_early_n  (apb_early_n),
+        .apb_reset_settled_n (apb_settled_n),
         .apb_psel           (apb_psel),
         .apb_penable        (apb_penable),
         .apb_pwrite         (apb_pwrite),
@@ -291,6 +287,12 @@ module dvu (
     wire        enable_write;
     wire [7:0]  enable_tenant;
     wire        enable_value;
+    wire        mark_valid;
+    wire [7:0]  mark_tenant;
+    wire [3:0]  mark_slices;
+    wire        mark_range;
+    wire [7:0]  mark_first;
+    wire [7:0]  mark_last;
     wire        ingress_idle;
     wire        drr_idle;
     wire        egress_idle;
@@ -352,6 +354,12 @@ module dvu (
         .enable_write      (enable_write),
         .enable_tenant     (enable_tenant),
         .enable_value      (enable_value),
+        .mark_valid        (mark_valid),
+        .mark_tenant       (mark_tenant),
+        .mark_slices       (mark_slices),
+        .mark_range        (mark_range),
+        .mark_first        (mark_first),
+        .mark_last         (mark_last),
         .ingress_idle      (ingress_idle),
         .drr_idle          (drr_idle),
         .egress_idle       (egress_idle),
@@ -397,7 +405,7 @@ module dvu (
     dvu_ingress u_ingress (
         .clk            (clk),
         .reset_n        (core_reset_n),
-        .reset_early_n  (core_early_n[0]),
+        .reset_settled_n (core_settled_n),
         .open           (snoop_open),
         .base           (base),
         .snoop_valid    (snoop_valid),
@@ -436,6 +444,12 @@ module dvu (
         .enable_write  (enable_write),
         .enable_tenant (enable_tenant),
         .enable_value  (enable_value),
+        .mark_valid    (mark_valid),
+        .mark_tenant   (mark_tenant),
+        .mark_slices   (mark_slices),
+        .mark_range    (mark_range),
+        .mark_first    (mark_first),
+        .mark_last     (mark_last),
         .table_busy    (tenant_busy),
         .table_read    (drr_read),
         .table_addr    (drr_addr),
@@ -458,7 +472,7 @@ module dvu (
     dvu_egress u_egress (
         .clk            (clk),
         .reset_n        (core_reset_n),
-        .reset_early_n  (core_early_n[2:1]),
+        .reset_settled_n (core_settled_n),
         .base           (base),
         .res_valid      (res_valid),
         .res_tenant     (res_tenant),

@@ -7,7 +7,7 @@ module dvu_apb (
     // APB side
     input              pclk,
     input              apb_reset_n,
-    input              apb_reset_early_n,
+    input              apb_reset_settled_n,
     input              apb_psel,
     input              apb_penable,
     input              apb_pwrite,
@@ -184,14 +184,14 @@ module dvu_apb (
         end
     end
 
-    // Answer, with pready dropping one clock after presetn, from its own early stage
+    // Answer, with pready closed from the settled stage one clock before the reset acts
     always @(posedge pclk) begin
         if (!apb_reset_n) begin
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
             apb_prdata <= 32'd0;
         end else begin
-            apb_pready <= respond && apb_reset_early_n;
+            apb_pready <= respond && apb_reset_settled_n;
             if (respond) begin
                 apb_pslverr <= respond_err;
                 apb_prdata <= (respond_err || request_write) ? 32'd0 : answer_rdata;

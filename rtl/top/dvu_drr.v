@@ -5,6 +5,9 @@
 // pairs with no scan in flight, and pays one unit of its deficit; an empty result
 // refunds it. A visit closes when its deficit is spent or its tenant has nothing
 // pending, and each slot keeps its own copy of its tenant's pending bits.
+// Configuration marks pairs pending too. A tenant-table mark may move the range, so
+// open visits of the tenant take the new range and the scans it has in flight can
+// no longer clear its pairs.
 module dvu_drr #(
     parameter ENGINES = 4,
     parameter EGRESS_DEPTH = 8
@@ -19,6 +22,14 @@ module dvu_drr #(
     input              enable_write,
     input      [7:0]   enable_tenant,
     input              enable_value,
+
+    // Marks from watch and tenant-table writes
+    input              mark_valid,
+    input      [7:0]   mark_tenant,
+    input      [3:0]   mark_slices,
+    input              mark_range,
+    input      [7:0]   mark_first,
+    input      [7:0]   mark_last,
 
     // Tenant table
     input              table_busy,
@@ -100,13 +111,16 @@ module dvu_drr #(
         end
     end
 
+    // A result clears its pair only when it is not stale and says nothing is left
+    wire [3:0] result_clears;
+
     // A clear from a result goes first, so a pend event in the same cycle keeps the bit set
     reg [1023:0] pend_next;
 
     always @(*) begin
         for (t = 0; t < 256; t = t + 1) begin
             for (s = 0; s < 4; s = s + 1) begin
-                pend_next[4*t + s] = (pend[4*t + s] && !(result_valid[s] && !result_more[s] && (result_tenant[8*s +: 8] == t[7:0]))) || (pend_seen[s] && (pend_seen_tenant[8*s +: 8] == t[7:0])) || (mark_all && active[t]);
+                pend_next[4*t + s] = (pend[4*t + s] && !(result_clears[s] && (result_tenant[8*s +: 8] == t[7:0]))) || (pend_seen[s] && (pend_seen_tenant[8*s +: 8] == t[7:0])) || (mark_all && active[t]) || (mark_valid && mark_slices[s] && (mark_tenant == t[7:0]));
             end
         end
     end
@@ -136,8 +150,10 @@ module dvu_drr #(
     reg [3:0]        slot_pend [0:SLOTS-1];
     reg [SLOTS-1:0]  older_than [0:SLOTS-1];
 
-    // Scans in flight, one tag per engine of each slice
+    // Scans in flight, one tag per engine of each slice. A tag is stale when its scan
+    // left with the range from before a tenant-table mark.
     reg [ENGINES-1:0] tag_busy [0:3];
+    reg [ENGINES-1:0] tag_stale [0:3];
     reg [7:0]         tag_tenant [0:4*ENGINES-1];
     reg [3:0]         egress_free [0:3];
 
@@ -301,9 +317,14 @@ module dvu_drr #(
         end
     end
 
-    // Tags: take a free one at issue, free one of the same tenant at its result
+    // Tags: take a free one at issue, free one of the same tenant at its result. A
+    // result cannot tell which of its tenant's scans it ends, so a fresh tag is freed
+    // first and the pair is not cleared while any tag of the tenant is stale. That
+    // leaves a pair pending too long at worst, which costs one empty scan.
     reg [ENGINES-1:0] tag_take [0:3];
     reg [ENGINES-1:0] tag_free [0:3];
+    reg [ENGINES-1:0] tag_match [0:3];
+    reg [3:0]         result_stale;
     reg               tag_done;
 
     always @(*) begin
@@ -317,9 +338,19 @@ module dvu_drr #(
                     tag_done = 1'b1;
                 end
             end
+            for (e = 0; e < ENGINES; e = e + 1) begin
+                tag_match[s][e] = result_valid[s] && tag_busy[s][e] && (tag_tenant[ENGINES*s + e] == result_tenant[8*s +: 8]);
+            end
+            result_stale[s] = ((tag_match[s] & tag_stale[s]) != {ENGINES{1'b0}});
             tag_done = 1'b0;
             for (e = 0; e < ENGINES; e = e + 1) begin
-                if (result_valid[s] && tag_busy[s][e] && (tag_tenant[ENGINES*s + e] == result_tenant[8*s +: 8]) && !tag_done) begin
+                if (tag_match[s][e] && !tag_stale[s][e] && !tag_done) begin
+                    tag_free[s][e] = 1'b1;
+                    tag_done = 1'b1;
+                end
+            end
+            for (e = 0; e < ENGINES; e = e + 1) begin
+                if (tag_match[s][e] && tag_stale[s][e] && !tag_done) begin
                     tag_free[s][e] = 1'b1;
                     tag_done = 1'b1;
                 end
@@ -327,12 +358,22 @@ module dvu_drr #(
         end
     end
 
+    assign result_clears = result_valid & ~result_more & ~result_stale;
+
     always @(posedge clk) begin
         for (s = 0; s < 4; s = s + 1) begin
             if (!reset_n) begin
                 tag_busy[s] <= {ENGINES{1'b0}};
+                tag_stale[s] <= {ENGINES{1'b0}};
             end else begin
                 tag_busy[s] <= (tag_busy[s] & ~tag_free[s]) | tag_take[s];
+                for (e = 0; e < ENGINES; e = e + 1) begin
+                    if (mark_valid && mark_range && (tag_take[s][e] ? (winner_tenant == mark_tenant) : (tag_busy[s][e] && !tag_free[s][e] && (tag_tenant[ENGINES*s + e] == mark_tenant)))) begin
+                        tag_stale[s][e] <= 1'b1;
+                    end else if (tag_take[s][e] || tag_free[s][e]) begin
+                        tag_stale[s][e] <= 1'b0;
+                    end
+                end
             end
             for (e = 0; e < ENGINES; e = e + 1) begin
                 if (tag_take[s][e]) begin
@@ -495,8 +536,12 @@ module dvu_drr #(
     reg  [3:0] fill_clear;
     reg  [3:0] fill_set;
 
-    assign fill_first = table_rdata[7:0];
-    assign fill_last = table_rdata[15:8];
+    // A range mark in the fill's own cycle wins over the row as read
+    wire fill_moved;
+
+    assign fill_moved = mark_valid && mark_range && (mark_tenant == fill_tenant);
+    assign fill_first = fill_moved ? mark_first : table_rdata[7:0];
+    assign fill_last = fill_moved ? mark_last : table_rdata[15:8];
     assign fill_quantum = table_rdata[20:16];
     assign free_slot = first_set_16(~slot_valid);
     assign fill = fill_valid && table_rdata[31] && (fill_quantum != 5'd0) && free_slot[4];
@@ -504,8 +549,8 @@ module dvu_drr #(
 
     always @(*) begin
         for (s = 0; s < 4; s = s + 1) begin
-            fill_clear[s] = result_valid[s] && !result_more[s] && (result_tenant[8*s +: 8] == fill_tenant);
-            fill_set[s] = (pend_seen[s] && (pend_seen_tenant[8*s +: 8] == fill_tenant)) || mark_all;
+            fill_clear[s] = result_clears[s] && (result_tenant[8*s +: 8] == fill_tenant);
+            fill_set[s] = (pend_seen[s] && (pend_seen_tenant[8*s +: 8] == fill_tenant)) || mark_all || (mark_valid && mark_slices[s] && (mark_tenant == fill_tenant));
         end
     end
 
@@ -556,7 +601,7 @@ module dvu_drr #(
     always @(*) begin
         for (v = 0; v < SLOTS; v = v + 1) begin
             for (s = 0; s < 4; s = s + 1) begin
-                slot_pend_next[v][s] = (slot_pend[v][s] && !(result_valid[s] && !result_more[s] && (result_tenant[8*s +: 8] == slot_tenant[v]))) || (pend_seen[s] && (pend_seen_tenant[8*s +: 8] == slot_tenant[v])) || mark_all;
+                slot_pend_next[v][s] = (slot_pend[v][s] && !(result_clears[s] && (result_tenant[8*s +: 8] == slot_tenant[v]))) || (pend_seen[s] && (pend_seen_tenant[8*s +: 8] == slot_tenant[v])) || mark_all || (mark_valid && mark_slices[s] && (mark_tenant == slot_tenant[v]));
             end
         end
     end
@@ -582,6 +627,10 @@ module dvu_drr #(
             end else begin
                 slot_deficit[v] <= slot_deficit[v] - {6'd0, winner[v]} + {4'd0, refund_count[v]};
                 slot_pend[v] <= slot_pend_next[v];
+                if (mark_valid && mark_range && (slot_tenant[v] == mark_tenant)) begin
+                    slot_first[v] <= mark_first;
+                    slot_last[v] <= mark_last;
+                end
                 if (fill) begin
                     older_than[v][free_slot[3:0]] <= 1'b0;
                     same_tenant[v][free_slot[3:0]] <= fill_same[v];

@@ -5,7 +5,7 @@
 module dvu_egress (
     input              clk,
     input              reset_n,
-    input      [1:0]   reset_early_n,
+    input              reset_settled_n,
     input      [22:0]  base,
 
     // Slice results
@@ -146,7 +146,7 @@ module dvu_egress (
     ) u_refetch (
         .clk        (clk),
         .reset_n    (reset_n),
-        .gate_n     (reset_early_n[0]),
+        .gate_n     (reset_settled_n),
         .push       (pick_valid),
         .push_data  (refetch_entry),
         .accept     (refetch_accept),
@@ -201,7 +201,7 @@ module dvu_egress (
     ) u_grant (
         .clk        (clk),
         .reset_n    (reset_n),
-        .gate_n     (reset_early_n[1]),
+        .gate_n     (reset_settled_n),
         .push       (grant_pop),
         .push_data  (grant_head),
         .accept     (grant_accept),

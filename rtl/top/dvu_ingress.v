@@ -5,7 +5,7 @@
 module dvu_ingress (
     input              clk,
     input              reset_n,
-    input              reset_early_n,
+    input              reset_settled_n,
     input              open,
     input      [22:0]  base,
 
@@ -95,7 +95,7 @@ module dvu_ingress (
         if (!reset_n) begin
             snoop_ready <= 1'b0;
         end else begin
-            snoop_ready <= reset_early_n && open && (skid_next < 4'd4);
+            snoop_ready <= reset_settled_n && open && (skid_next < 4'd4);
         end
     end
 

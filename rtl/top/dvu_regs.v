@@ -24,6 +24,12 @@ module dvu_regs (
     output reg         enable_write,
     output reg [7:0]   enable_tenant,
     output reg         enable_value,
+    output reg         mark_valid,
+    output reg [7:0]   mark_tenant,
+    output reg [3:0]   mark_slices,
+    output reg         mark_range,
+    output reg [7:0]   mark_first,
+    output reg [7:0]   mark_last,
     input              ingress_idle,
     input              drr_idle,
     input              egress_idle,
@@ -253,6 +259,25 @@ module dvu_regs (
     reg        tenant_slot;
     reg        slot_write;
     reg [63:0] slot_wdata;
+    reg        tenant_marks;
+    reg        watch_group_valid;
+    reg [7:0]  watch_group_tenant;
+
+    // A tenant row marks its pairs when the write leaves the tenant eligible and it was
+    // not, or moves its range; the old half comes from the row's read-modify-write
+    wire [31:0] tenant_old;
+    wire        tenant_old_eligible;
+    wire        tenant_new_eligible;
+    wire        tenant_range_moved;
+    wire [31:0] watch_old;
+    wire        watch_rises;
+
+    assign tenant_old = tenant_rd[31:0];
+    assign tenant_old_eligible = tenant_old[31] && (tenant_old[20:16] != 5'd0);
+    assign tenant_new_eligible = cfg_wdata[31] && (cfg_wdata[20:16] != 5'd0);
+    assign tenant_range_moved = (tenant_old[15:0] != cfg_wdata[15:0]);
+    assign watch_old = cfg_rdata_seen[32 * watch_slice +: 32];
+    assign watch_rises = (slice_cfg_wdata & ~watch_old) != 32'd0;
 
     assign ctrl_write = (access_state == ACCESS_IDLE) && cfg_req && region_reg && cfg_write && (reg_index == 4'd1);
     assign bist_go = ctrl_write && cfg_wdata[2] && !cfg_wdata[0] && !enable && unit_idle && (bist_state == BIST_IDLE);
@@ -279,10 +304,20 @@ module dvu_regs (
             enable_write <= 1'b0;
             enable_tenant <= 8'd0;
             enable_value <= 1'b0;
+            tenant_marks <= 1'b0;
+            watch_group_valid <= 1'b0;
+            watch_group_tenant <= 8'd0;
+            mark_valid <= 1'b0;
+            mark_tenant <= 8'd0;
+            mark_slices <= 4'b0000;
+            mark_range <= 1'b0;
+            mark_first <= 8'd0;
+            mark_last <= 8'd0;
         end else begin
             cfg_ack <= 1'b0;
             slice_cfg_valid <= 4'b0000;
             enable_write <= 1'b0;
+            mark_valid <= 1'b0;
             case (access_state)
                 ACCESS_IDLE: begin
                     if (cfg_req) begin
@@ -305,7 +340,7 @@ module dvu_regs (
                 end
                 ACCESS_WAIT: begin
                     if (tables_ready) begin
-                        if (region_watch) begin
+                        if (region_watch && !cfg_write) begin
                             slice_cfg_valid[watch_slice] <= 1'b1;
                             slice_cfg_write <= cfg_write;
                             slice_cfg_row <= cfg_addr[11:4];
@@ -313,8 +348,9 @@ module dvu_regs (
                             slice_cfg_wdata <= cfg_wdata;
                             access_state <= ACCESS_WATCH;
                         end else begin
-                            group_slot <= access_group;
-                            tenant_slot <= !access_group;
+                            // A watch write first reads its group's row, the tenant to mark
+                            group_slot <= access_group || region_watch;
+                            tenant_slot <= !access_group && !region_watch;
                             slot_write <= cfg_write && access_group;
                             slot_wdata <= {32'd0, cfg_wdata};
                             access_state <= ACCESS_SLOT;
@@ -335,14 +371,29 @@ module dvu_regs (
                         if (!access_group && !cfg_addr[2]) begin
                             enable_write <= 1'b1;
                             enable_tenant <= cfg_addr[10:3];
-                            enable_value <= cfg_wdata[31] && (cfg_wdata[20:16] != 5'd0);
+                            enable_value <= tenant_new_eligible;
+                            mark_valid <= tenant_marks;
+                            mark_tenant <= cfg_addr[10:3];
+                            mark_slices <= 4'b1111;
+                            mark_range <= 1'b1;
+                            mark_first <= cfg_wdata[7:0];
+                            mark_last <= cfg_wdata[15:8];
                         end
                     end else begin
                         access_state <= ACCESS_DATA;
                     end
                 end
                 ACCESS_DATA: begin
-                    if (access_group) begin
+                    if (region_watch) begin
+                        watch_group_valid <= group_rd[8];
+                        watch_group_tenant <= group_rd[7:0];
+                        slice_cfg_valid[watch_slice] <= 1'b1;
+                        slice_cfg_write <= 1'b1;
+                        slice_cfg_row <= cfg_addr[11:4];
+                        slice_cfg_word <= cfg_addr[3:2];
+                        slice_cfg_wdata <= cfg_wdata;
+                        access_state <= ACCESS_WATCH;
+                    end else if (access_group) begin
                         cfg_ack <= 1'b1;
                         cfg_err <= 1'b0;
                         cfg_rdata <= group_rd;
@@ -351,6 +402,7 @@ module dvu_regs (
                         // Tenant halves are written back with the other half as read
                         tenant_slot <= 1'b1;
                         slot_write <= 1'b1;
+                        tenant_marks <= !cfg_addr[2] && tenant_new_eligible && (!tenant_old_eligible || tenant_range_moved);
                         slot_wdata <= cfg_addr[2] ? {cfg_wdata, tenant_rd[31:0]} : {tenant_rd[63:32], cfg_wdata};
                         access_state <= ACCESS_SLOT;
                     end else begin
@@ -361,11 +413,17 @@ module dvu_regs (
                     end
                 end
                 default: begin
+                    // The slice answers a write once the bits it raised are pending, so
+                    // the mark cannot reach a scan before the set does
                     if (cfg_done_seen[watch_slice]) begin
                         cfg_ack <= 1'b1;
                         cfg_err <= 1'b0;
-                        cfg_rdata <= cfg_write ? 32'd0 : cfg_rdata_seen[32*watch_slice +: 32];
+                        cfg_rdata <= cfg_write ? 32'd0 : watch_old;
                         access_state <= ACCESS_IDLE;
+                        mark_valid <= cfg_write && watch_group_valid && watch_rises;
+                        mark_tenant <= watch_group_tenant;
+                        mark_slices <= 4'b0001 << watch_slice;
+                        mark_range <= 1'b0;
                     end
                 end
             endcase
@@ -386,7 +444,7 @@ module dvu_regs (
         end else begin
             group_ce <= clear_active || group_slot || ingress_read;
             group_we <= clear_active || (group_slot && slot_write);
-            group_addr <= clear_active ? clear_addr : (group_slot ? cfg_addr[9:2] : ingress_addr);
+            group_addr <= clear_active ? clear_addr : (group_slot ? (region_watch ? cfg_addr[11:4] : cfg_addr[9:2]) : ingress_addr);
             group_wd <= clear_active ? 32'd0 : slot_wdata[31:0];
             tenant_ce <= clear_active || tenant_slot || drr_read;
             tenant_we <= clear_active || (tenant_slot && slot_write);
