@@ -34,25 +34,26 @@ puts $channel "endmodule"
 close $channel
 
 # Reset synchronizer bypass
-# Left to gatesyn, the test-mode choice becomes an OA222 with a consensus term (pin OR stage2),
+# Left to gatesyn, the test-mode choice becomes an OA222 with a consensus term (pin OR stage3),
 # which leaves the pin a live arc to every reset flop under test_mode = 0. The crossing check
 # then reads the raw reset as reaching thousands of flops. The bypass is placed as an AO22 and
 # an inverter instead, so that case analysis on test_mode cuts the pin's arc.
 set reset_sync_text $out_dir/dvu_reset_sync.v
 set channel [open $reset_sync_text w]
 puts $channel "// dvu_reset_sync with its bypass as library cells, written by tools/synth_level.tcl for synthesis only"
-puts $channel "module dvu_reset_sync #(parameter GATES = 1) (input clk, input pin_n, input test_mode,"
-puts $channel "    output reg \[GATES-1:0\] early_n, output reset_n);"
+puts $channel "module dvu_reset_sync (input clk, input pin_n, input test_mode, output settled_n, output reset_n);"
 puts $channel "    reg stage1_n;"
 puts $channel "    reg stage2_n;"
+puts $channel "    reg stage3_n;"
 puts $channel "    wire test_mode_n;"
 puts $channel "    always @(posedge clk) begin"
 puts $channel "        stage1_n <= pin_n;"
 puts $channel "        stage2_n <= stage1_n;"
-puts $channel "        early_n <= {GATES{pin_n}};"
+puts $channel "        stage3_n <= stage2_n;"
 puts $channel "    end"
+puts $channel "    assign settled_n = stage2_n;"
 puts $channel "    INVx1_ASAP7_75t_R u_bypass_select (.A(test_mode), .Y(test_mode_n));"
-puts $channel "    AO22x1_ASAP7_75t_R u_bypass (.A1(test_mode), .A2(pin_n), .B1(test_mode_n), .B2(stage2_n), .Y(reset_n));"
+puts $channel "    AO22x1_ASAP7_75t_R u_bypass (.A1(test_mode), .A2(pin_n), .B1(test_mode_n), .B2(stage3_n), .Y(reset_n));"
 puts $channel "endmodule"
 close $channel
 
