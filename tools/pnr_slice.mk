@@ -1,8 +1,9 @@
 # dvu_slice placement, routing and abstract views with laypnr
 # Each stage reads the database of the one before and reruns only when its inputs change.
 
-SLICE_DIR ?= build/pnr/dvu_slice
-SLICE_NETLIST ?= build/syn/dvu_slice/dvu_slice.v
+BUILD ?= build
+SLICE_DIR ?= $(BUILD)/pnr/dvu_slice
+SLICE_NETLIST ?= $(BUILD)/syn/dvu_slice/dvu_slice.v
 SLICE_NETLIST_TARGET ?= synth-slice
 SLICE_SDC ?= constraints/dvu_slice_func.sdc
 

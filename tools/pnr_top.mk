@@ -1,10 +1,11 @@
 # Top level (dvu) from the floorplan to the routed GDS, run by laypnr.
 # Each stage reads the database of the one before and reruns only when its inputs change.
 
-PNR_TOP_DIR ?= build/pnr/dvu
-PNR_TOP_NETLIST ?= build/syn/dvu/dvu.v
+BUILD ?= build
+PNR_TOP_DIR ?= $(BUILD)/pnr/dvu
+PNR_TOP_NETLIST ?= $(BUILD)/syn/dvu/dvu.v
 PNR_TOP_SDC ?= constraints/dvu_func.sdc
-PNR_SLICE_DIR ?= build/pnr/dvu_slice
+PNR_SLICE_DIR ?= $(BUILD)/pnr/dvu_slice
 
 # Six threads, fixed, so that run times compare between runs
 PNR_TOP_THREADS := 6
