@@ -11,6 +11,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
 
 # Floorplan
 export CORE_UTILIZATION = 64
+# Outline frozen with the RTL (width and height of the die in um). The script still sizes
+# the die from the cells and reports the difference.
+export SLICE_DIE = 162.432 112.320
 export TOP_SPINE_WIDTH = 40.014
 export TOP_CHANNEL_WIDTH = 11.88
 export PLACE_SITE = asap7sc7p5t

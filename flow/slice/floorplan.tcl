@@ -56,6 +56,18 @@ set die_width [expr {1.728 * ceil(($core_target / $core_height + 2 * $margin_x) 
 set core_width [expr {$die_width - 2 * $margin_x}]
 puts [format "outline: cells %.1f um2 (scan flops), macros %.1f um2, taps about %.1f um2" \
     $cell_area $macro_area [expr {$taps_estimate * $tap_area}]]
+puts [format "outline: sized from the cells, die %.3f x %.3f um" $die_width $die_height]
+
+# The frozen outline wins, as long as the cells still fit it near the planned utilization
+if {[info exists ::env(SLICE_DIE)] && $::env(SLICE_DIE) ne ""} {
+    lassign $::env(SLICE_DIE) die_width die_height
+    set core_height [expr {$die_height - 2 * $margin_y}]
+    set core_width [expr {$die_width - 2 * $margin_x}]
+    set frozen_utilization [expr {100.0 * ($cell_area + $macro_area + $taps_estimate * $tap_area) / ($core_width * $core_height)}]
+    if {$frozen_utilization > $::env(CORE_UTILIZATION) + 2.0} {
+        error [format "outline: the frozen die needs %.1f%% utilization, more than 2 points over the plan" $frozen_utilization]
+    }
+}
 puts [format "outline: core %.1f um2 needed at %d%%, height root %.2f um, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
     $core_target $::env(CORE_UTILIZATION) $root $die_width $die_height $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area + $taps_estimate * $tap_area) / ($core_width * $core_height)}]]

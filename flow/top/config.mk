@@ -19,6 +19,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 # Floorplan
 export PLACE_SITE = asap7sc7p5t
 export TOP_UTILIZATION = 64
+# Spine width frozen with the RTL, in um. The script still sizes it from the cells and
+# reports the difference.
+export TOP_SPINE = 43.956
 # Cell growth from the scan netlist to the placed design, as measured in the first real run
 export PLACE_GROWTH = 12
 export CHANNEL_HEIGHT = 11.88

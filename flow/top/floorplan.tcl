@@ -67,9 +67,21 @@ set rows_needed [expr {$placed_area / ($::env(TOP_UTILIZATION) / 100.0)}]
 set mouth_rows [expr {2 * $::env(MOUTH_LENGTH) * ($channel - 2 * $halo_y)}]
 set spine [expr {($rows_needed + $macro_keepout - $mouth_rows) / $die_height + 2 * $halo_x}]
 set spine [expr {ceil($spine / $site_width) * $site_width}]
-set die_width [expr {2 * $slice_width + $spine}]
 puts [format "floorplan: %.0f um2 of cells with scan, %.0f um2 placed, %.0f um2 of rows at %s%%" \
     $cell_area $placed_area $rows_needed $::env(TOP_UTILIZATION)]
+puts [format "floorplan: spine sized from the cells %.3f um" $spine]
+
+# The frozen spine wins, as long as the cells still fit it near the planned utilization
+if {[info exists ::env(TOP_SPINE)] && $::env(TOP_SPINE) ne ""} {
+    set rows_available [expr {($::env(TOP_SPINE) - 2 * $halo_x) * $die_height - $macro_keepout + $mouth_rows}]
+    set frozen_utilization [expr {100.0 * $placed_area / $rows_available}]
+    puts [format "floorplan: frozen spine %.3f um, %.1f%% of its rows after placement growth" $::env(TOP_SPINE) $frozen_utilization]
+    if {$frozen_utilization > $::env(TOP_UTILIZATION) + 3.0} {
+        error [format "floorplan: the frozen spine needs %.1f%% utilization, more than 3 points over the plan" $frozen_utilization]
+    }
+    set spine $::env(TOP_SPINE)
+}
+set die_width [expr {2 * $slice_width + $spine}]
 puts [format "floorplan: slice %.3f x %.3f, spine %.3f, channel %.3f, die %.3f x %.3f (%.2f:1)" \
     $slice_width $slice_height $spine $channel $die_width $die_height [expr {$die_width / $die_height}]]
 
