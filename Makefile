@@ -5,7 +5,7 @@ THREADS ?= 8
 STAGE := scripts/run_stage
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all place route early function check ci ci-function ci-layout model
+.PHONY: all place route early function check ci ci-function ci-layout model signoff signoff-slice signoff-top
 
 all: route
 
@@ -15,6 +15,7 @@ include tools/pnr_slice.mk
 include tools/pnr_top.mk
 include tools/flat.mk
 include tools/dft_sim.mk
+include tools/handoff.mk
 
 # Open-tool steps
 include flow/checks.mk
@@ -70,3 +71,49 @@ ci-function:
 
 ci-layout:
 	$(MAKE) --no-print-directory place route early equivalence check
+
+# Whole sign-off: both levels to GDS, sign-off of the slice and then the top, and the project's own
+# checks across both levels. Every step runs to its end, and one line a step sums up.
+SIGNOFF_ARGS ?= -j $(THREADS)
+SIGNOFF_LAYOUT ?= route
+SIGNOFF_STEPS ?= signoff-slice signoff-top flat-timing flat-clock flat-targets check-floorplan \
+    dft-scan dft-reset dft-sram-select dft-bist test-listing-check
+SIGNOFF_LOGS = $(BUILD)/signoff_steps
+
+# The top's levels check reads the slice's report from build/signoff/dvu_slice, so each
+# level's run goes to its own folder there.
+signoff-slice:
+	signoff run signoff/dvu_slice.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/dvu_slice
+
+signoff-top:
+	signoff run signoff/dvu.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/dvu
+
+# A sign-off run passes only on SIGNOFF PASS, since OPEN and PARTIAL also exit 0. Once the
+# layout has failed, no later step can judge it, so each reads FAIL unrun.
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@status=0; summary=$(SIGNOFF_LOGS)/summary.txt; \
+	if $(MAKE) --no-print-directory $(SIGNOFF_LAYOUT) THREADS=$(THREADS) > $(SIGNOFF_LOGS)/layout.log 2>&1; then \
+	    layout=PASS; else layout=FAIL; status=1; fi; \
+	printf '%s  %-18s %s\n' $$layout layout "make $(SIGNOFF_LAYOUT), see $(SIGNOFF_LOGS)/layout.log" > $$summary; \
+	for step in $(SIGNOFF_STEPS); do \
+	    log=$(SIGNOFF_LOGS)/$$step.log; \
+	    if [ $$layout = FAIL ]; then \
+	        result=FAIL; detail="not run, the layout failed"; \
+	    else \
+	        echo "signoff: $$step"; \
+	        $(MAKE) --no-print-directory $$step > $$log 2>&1; code=$$?; \
+	        case $$step in \
+	        signoff-*) detail=$$(grep -h '^SIGNOFF ' $$log | tail -n 1); \
+	            if [ $$code -eq 0 ] && [ "$${detail#SIGNOFF PASS}" != "$$detail" ]; then result=PASS; else result=FAIL; fi; \
+	            [ -n "$$detail" ] || detail="no verdict, exit $$code";; \
+	        *) detail=$$(grep -v -e '^make' -e '^ *$$' $$log | tail -n 1); \
+	            [ -n "$$detail" ] || detail=$$(tail -n 1 $$log); \
+	            if [ $$code -eq 0 ]; then result=PASS; else result=FAIL; detail="exit $$code, $$detail"; fi;; \
+	        esac; \
+	    fi; \
+	    [ $$result = PASS ] || status=1; \
+	    printf '%s  %-18s %s\n' $$result $$step "$$detail" >> $$summary; \
+	done; \
+	echo; echo "signoff summary (logs in $(SIGNOFF_LOGS))"; cat $$summary; \
+	exit $$status

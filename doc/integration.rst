@@ -4,30 +4,56 @@ Zealandia-DVU integration notes
 Zealandia-DVU is delivered as one hard block, ``dvu``, which contains four
 placed copies of the hardened slice ``dvu_slice``. The NIC top instantiates
 ``dvu`` alone. The slice's views come with it because flat timing and LVS read
-them. Ports and registers are defined in Zealandia-DVU interface, and sizes
-and budgets in Zealandia-DVU specification.
+them. Ports and registers are defined in Zealandia-DVU interface, sizes and
+budgets in Zealandia-DVU specification, and the scan chains and memory BIST in
+Zealandia-DVU test description.
 
-Both levels are placed but not yet routed. The die and pins below are those
-of the top placement of the S5 netlist. The views are still to come, and the
-clock and power figures are estimates until the clock tree, routing and the
-workload's power run have been made.
+Both levels are routed to GDS. The slice passed its whole sign-off run S5.
+The top passed every check of its whole run S6 but mutants and static IR
+drop, and its power grid is being redesigned for the drop. Figures below name
+the run that measured them. They will be refreshed after the next whole runs.
 
 Views
 -----
 
-=================== ==================================== ===================
+``make handoff`` writes the views of both levels from the routed layouts in
+the build, one folder for each level (``build/handoff/dvu`` and
+``build/handoff/dvu_slice``), with a manifest that lists every file with its
+level, corner or mode, size, checksum and the command that wrote it.
+
+=================== ==================================== ===================================
 View                ``dvu``                              ``dvu_slice``
-=================== ==================================== ===================
+=================== ==================================== ===================================
 GDS                 one, with the four slices merged     one
 LEF                 abstract with pins and obstructions  abstract
 Liberty             SS 0.63 V 100 C, TT 0.70 V 25 C,     same three corners
                     FF 0.77 V 0 C
-Netlist             Verilog, slices as instances         Verilog
-SPEF                one for each corner                  one for each corner,
-                                                         read once per copy
+Netlist             Verilog with scan, slices as         Verilog with scan
+                    instances
+SPEF                SS, TT and FF                        SS, TT and FF, read once per copy
 SDC                 ``func``, ``shift``, ``capture``,    same four modes
                     ``bist``
-=================== ==================================== ===================
+=================== ==================================== ===================================
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics, to the last digit of a few values. Each Liberty view is written in a session with its
+corner alone, from the functional SDC without its ``set_driving_cell`` lines,
+because the driving cell on ``clk`` would otherwise be counted into every arc
+of the model and hide hold at the NIC top. The top's views read the slice
+through the slice's own routed views, as the top's layout did.
+
+The committed constraints compute each port budget's reference register from
+the built clock tree, with a procedure of the sign-off installation. The
+hand-off SDC is instead written out by the timer after it has read them on
+the routed layout with the SPEF of all three corners, so every budget names
+its reference register by its pin (``-reference_pin``) and the file sources
+nothing. ``make handoff`` then reads each SDC in a fresh session with only
+that level's netlist and Liberty, and fails on a command that sources or
+defines anything, on a name that matches nothing, and on an unconstrained
+endpoint. The top's unread inputs ``apb_paddr[1:0]`` are reported as notes,
+because no path ends there. ``make handoff-check-selftest`` shows the check
+failing on a committed mode file, on an unknown port and on outputs without
+their delays.
 
 For flat timing, read both netlists, link ``dvu``, then read the top's SPEF
 and the slice's SPEF once for each of the four instances by its path.
@@ -38,13 +64,13 @@ Physical
 ============================ ===============================================
 Item                         Value
 ============================ ===============================================
-Die                          368.77 x 236.52 um (1.56:1, 0.0872 mm2)
+Die                          368.82 x 236.52 um (1.56:1, 0.0872 mm2), run F2
 Layers used                  M2 to M7 for signals and clock, M1 to M9 for
                              power
 Routing over the block       none, on any layer
 Macros inside                22 SRAMs (2 at the top, 5 in each slice)
-Standard cells, synthesized  267,231 (4 x 58,476 in the slices and 33,327
-                             at the top)
+Logic cells, synthesized     266,906 (4 x 58,432 in the slices and 33,178
+                             at the top), runs S3 and S4
 ============================ ===============================================
 
 ==================================== ============ ===========================
@@ -67,35 +93,83 @@ Port budgets
 A budget is the part of the cycle that the NIC top may use outside the
 block. An input may arrive that long after the clock edge, and an output is
 valid that long before the next edge. Budgets count from the mean clock
-arrival at the block's port registers, with a BUFx2 driving each input and 4
-fF on each output. Every functional port is registered next to its pin.
+arrival at the block's registers, with a BUFx2 driving each input and 4 fF on
+each output. Every functional port is registered next to its pin. The
+minimum delays are 0 ps, so an input must not change before the clock edge
+at the block's registers, and an output may change right after it.
 
-============================ ============ =================
-Interface                    Clock        Budget, both ways
-============================ ============ =================
-Snoop (agent)                ``clk``      350 ps
-Refetch (agent)              ``clk``      400 ps
-Grant (transmit scheduler)   ``clk``      500 ps
-Scan ports (tester)          ``clk``      a quarter of the period
-APB3                         ``pclk``     2.0 ns
-============================ ============ =================
+===================== ============ ==================== ==================== =====================
+Interface             Clock        ``func``, ``bist``   ``shift``,           Left inside in
+                                                        ``capture``          ``func`` (ps)
+===================== ============ ==================== ==================== =====================
+Snoop (agent)         ``clk``      350 ps               350 ps               572
+Refetch (agent)       ``clk``      400 ps               400 ps               522
+Grant (scheduler)     ``clk``      500 ps               500 ps               422
+Scan ports (tester)   ``clk``      238 ps               2.5 ns               684
+APB3                  ``pclk``     2.0 ns               2.0 ns               2,970
+``rst_n``             ``clk``      asynchronous         2.5 ns
+``presetn``           ``pclk``     asynchronous         2.5 ns
+===================== ============ ==================== ==================== =====================
 
-The minimum delays are 0 ps. An input must therefore not change before the
-clock edge at the block's registers, and an output may change right after it.
-In the top placement of the S5 netlist every ``clk`` path meets 952 ps at SS
-with 73 ps to spare, before the clock tree.
+The scan ports get a quarter of the period in every mode. In ``func`` and
+``bist`` the reset pins are asynchronous and reach only the first stage of
+their synchronizers, bounded by one ``clk`` period. In ``shift`` and
+``capture`` the synchronizers are bypassed and the tester drives both resets
+on their clocks with a quarter of the 10 ns period. What is left inside is
+the period less the budget and the 30 ps setup uncertainty. The block meets
+every one of these budgets in every mode and corner, with setup +71.3 ps and
+hold +10.3 ps at worst in run S6.
+
+Inside the block, each slice port is registered on both sides of the edge,
+so a crossing is one register-to-register path shared by the top and the
+slice. The top's side needs about 245 ps on the way into a slice and 189 ps
+on the way out (Zealandia-DVU specification, Slice ports). The slice's own
+constraints give the outside 30% of the period each way, on every port but
+``clk`` and ``test_mode``:
+
+============================ ============================= =================
+Slice budget                 ``func``, ``bist`` (952 ps)   ``shift``,
+                                                           ``capture`` (10 ns)
+============================ ============================= =================
+Input and output, maximum    286 ps                        3.0 ns
+Input and output, minimum    0 ps                          0 ns
+Left to the slice            636 ps after uncertainty      6.97 ns
+============================ ============================= =================
+
+The slice met these with setup +21.0 ps and hold +6.1 ps in run S5, and flat
+timing across both levels met every crossing in all twelve sessions of run
+F2.
 
 Clock
 -----
 
 ``clk`` is 1.05 GHz (952 ps) and enters at the southwest corner. Inside the
-block it runs to a root at the spine centre and on to the slices. The
-estimated insertion from the pin to the registers and SRAM clock pins is about
-555 ps, within a limit of 650 ps, and the skew at most 120 ps. The NIC top
-should balance its launching and capturing registers to the block's mean
-arrival, which the Liberty views will give once the block has its clock tree.
-``pclk`` is 200 MHz and asynchronous to ``clk``. In ``shift`` and ``capture``
-both pins take the tester's 10 ns clock.
+block it runs to a root at the spine centre and on to the four slice clock
+pins and the top's own sinks. The insertion and skew are split between the
+levels as below, at SS. Flat figures count from the ``clk`` pin to every flop
+and SRAM clock pin of both levels, with each arrival the midpoint of early and
+late.
+
+=================================== ======== ================================================
+Share                               Budget   Measured
+=================================== ======== ================================================
+Top, ``clk`` pin to the slice pins  300 ps   269.3 ps latest, 255.2 ps earliest (top's routed
+                                             clock report, layout of run S6)
+Spread of the four slice pins       30 ps    14.1 ps (same report)
+Slice, clock pin to its sinks       300 ps   259.3 ps mean, 284.7 ps latest flop, 287.6 ps
+                                             latest SRAM (slice's routed clock report,
+                                             layout of run S5)
+Skew inside a slice                 50 ps    32.3 ps (sign-off, run S5, the figure of S3)
+Top's sinks against the slices'     40 ps    13.3 ps (top's routed clock report, layout of
+mean                                         run S6)
+Flat insertion                      650 ps   555.8 ps (run F2)
+Flat skew                           120 ps   56.1 ps (run F2)
+=================================== ======== ================================================
+
+The NIC top should balance its launching and capturing registers to the
+block's mean arrival. The top's Liberty views carry the insertion in every
+arc. ``pclk`` is 200 MHz and asynchronous to ``clk``. In ``shift`` and
+``capture`` both pins take the tester's 10 ns clock.
 
 Power
 -----
@@ -107,21 +181,42 @@ VDD sites are at (25 + 50i, 25 + 50j) um and VSS sites at (50 + 50i,
 top must place bumps on these sites, or give a grid that is at least as
 stiff.
 
-The block's power is about 218 mW (2.5 W/mm2), of which 100 mW is in the
-SRAMs. These are estimates until the workload run on the final netlist gives
-a figure. The block uses 3% of the supply as static drop inside it (1.0% in
-each slice and 2.0% in the top's grid), counted from the bumps. The drop in
-the package and bumps comes on top of that.
+============ ============================= ===========================================
+Level        Power (workload run, TT)      Source
+============ ============================= ===========================================
+Slice        30.0 mW a copy                run S5 (the figure of S3, same layout)
+Whole block  133.4 mW                      run S6 (the figure of S4, same layout)
+============ ============================= ===========================================
+
+The whole block's figure counts each slice copy at the slice's own 30.0 mW,
+so the top's own logic and table SRAMs draw about 13.2 mW. The block's
+planning figure was 218 mW (2.5 W/mm2).
+
+The block uses 3% of the supply as static drop inside it, counted from the
+bumps, and the drop in the package and bumps comes on top of that.
+
+============ ======== ======= ================================================
+Level        Share    mV      Measured
+============ ======== ======= ================================================
+Slice        1.0%     7.0     0.67% (4.7 mV), run S5 (the figure of S3)
+Top          2.0%     14.0    6.37% VDD and 6.60% VSS, run S6 (miss)
+============ ======== ======= ================================================
+
+The top's drop misses its share. The worst node is each slice's supply node,
+where the check draws the slice's whole current at its centre line on its M6
+pin stripes. The top's own cells beside slice 2 read up to 2.7%. The top's
+grid over the slices is being redesigned, and this figure will change with it.
 
 Reset and bring-up
 ------------------
 
 ``rst_n`` and ``presetn`` are asynchronous and low active. Each is
-synchronized inside by two stages of its clock, and all internal resets
-are synchronous. The clocks must therefore run during reset. ``rst_n`` must
+synchronized inside by two stages of its clock, and a third stage resets
+the logic one edge after the ports close. All internal resets are
+synchronous. The clocks must therefore run during reset. ``rst_n`` must
 stay low for at least 10 ns, so that the APB side sees it, and ``presetn``
 for at least two ``pclk`` periods. At power-on both must be low from the
-start, and ``rst_n`` must rise no earlier than three ``pclk`` periods (15 ns)
+start, and ``rst_n`` must rise no earlier than four ``pclk`` periods (20 ns)
 after ``presetn`` fell, so that the APB side is reset before the core side
 looks at it. What each reset does at the ports is in
 Zealandia-DVU interface, Resets. ``presetn`` alone leaves the core running.
@@ -160,16 +255,16 @@ directly from the tester.
 ========================= ================= ================ ==================
 Chains                    Clock             Count            Length
 ========================= ================= ================ ==================
-``scan_in[4:0]``          top, ``clk``      5                1,283 or 1,284
-``scan_in[5]``            top, ``pclk``     1                145
+``scan_in[4:0]``          top, ``clk``      5                1,284 or 1,285
+``scan_in[5]``            top, ``pclk``     1                146
 ``scan_in[10s+15:10s+6]`` slice s, ``clk``  10 a slice, 40   971 or 972
 ========================= ================= ================ ==================
 
 Each ``scan_out[k]`` ends the chain that starts at ``scan_in[k]``. The kit's
 scan flop has only an inverted output, so a chain with an odd number of
-flops inverts (slice chains 6 to 9 do). Every chain holds flops of one clock.
-The test description of every chain, with its length, order and inversions,
-is delivered with the routed block.
+flops inverts (top chains 0 and 1, and slice chains 6 to 9). Every chain
+holds flops of one clock. Zealandia-DVU test description gives each chain's
+length and parity, and Zealandia-DVU test listing the order of its flops.
 
 Memory BIST
 -----------
@@ -178,20 +273,11 @@ Each SRAM has a March C- controller beside it. To run BIST:
 
 1. Clear ``CTRL.enable`` and wait for ``STATUS.idle``.
 2. Write ``CTRL.bist``.
-3. Poll until ``CTRL.bist`` reads 0, about 5,431 cycles (5.2 us) in the
-   latest bench run.
+3. Poll until ``CTRL.bist`` reads 0, 5,420 cycles (5.2 us) on the final
+   netlists in run D2.
 4. Read ``STATUS.bist_pass``, and ``BIST_DONE`` and ``BIST_FAIL`` for each
    macro (Zealandia-DVU interface, Registers).
 
 BIST holds all functional ports idle and ends with the same clear as a
 reset, so the tables and bitmaps are 0 afterwards. Software then repeats the
 bring-up above.
-
-Not yet delivered
------------------
-
-The RTL, the testbench and the SDC files of all four modes exist, and both
-levels are placed. The clock trees, routing, GDS, views, chain
-descriptions, IR drop and power figures, and the full sign-off are still to
-come. Until then the clock, power and timing figures here are estimates or
-placement results with ideal clocks.

@@ -48,5 +48,8 @@ Other records:
   ``signoff.csv``, their main figures as ``--record`` writes them.
 - ``flat.rst``: flat timing, clock arrivals and floorplan targets across both
   levels.
+- ``dft.rst``: the at-speed BIST runs on the final netlists (D2). Run D1 of
+  the test-structure checks is in Verification, Test-structure checks.
+- ``handoff.rst``: the hand-off views of both levels (H1).
 - The testbench's runs and figures are in ``doc/verification.rst``, and the
   protocol models' runs in ``doc/models.rst``.

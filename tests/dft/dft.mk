@@ -37,6 +37,7 @@ dft-selftest:
 	$(DFT_SUBMAKE) dft-sim-selftest || status=1; \
 	$(DFT_SUBMAKE) dft-sram-select-selftest || status=1; \
 	$(DFT_SUBMAKE) dft-script-selftest || status=1; \
+	$(DFT_SUBMAKE) test-listing-selftest || status=1; \
 	if [ $$status -ne 0 ]; then echo "dft-selftest: FAIL"; exit 1; fi; \
 	echo "dft-selftest: every check failed where it must"
 
@@ -154,5 +155,38 @@ dft-script-selftest:
 	    python3 tests/dft/sram_select.py --top dvu_slice --lef $(DFT_SLICE_LEFS) --liberty $(DFT_DIR)/bad/missing.lib \
 	        --expect-macros 5 --expect-active 5 --netlist $(DFT_SLICE_NETLIST) --report $(DFT_DIR)/bad/unread.txt,\
 	    No such file)
+
+# Test listing of both levels, committed beside its generator
+TEST_LISTING = doc/test_listing.txt
+TEST_LISTING_BUILT = $(DFT_DIR)/listing/test_listing.txt
+TEST_LISTING_RUN = python3 scripts/test_listing.py --slice $(DFT_SLICE_NETLIST) --top $(DFT_TOP_NETLIST) \
+    --lef $(DFT_TOP_LEFS) --limit $(DFT_CHAIN_LIMIT)
+
+.PHONY: test-listing test-listing-check test-listing-selftest
+
+test-listing:
+	$(TEST_LISTING_RUN) --out $(TEST_LISTING)
+
+# The committed listing must be the one that the final netlists give
+TEST_LISTING_EXPECTED ?= $(TEST_LISTING)
+
+test-listing-check:
+	@mkdir -p $(dir $(TEST_LISTING_BUILT))
+	@$(TEST_LISTING_RUN) --out $(TEST_LISTING_BUILT)
+	@if diff -q $(TEST_LISTING_EXPECTED) $(TEST_LISTING_BUILT) > /dev/null; then \
+	    echo "test listing: $(TEST_LISTING_EXPECTED) matches the final netlists"; \
+	else \
+	    diff $(TEST_LISTING_EXPECTED) $(TEST_LISTING_BUILT) | head -8; \
+	    echo "test listing: $(TEST_LISTING_EXPECTED) differs from the final netlists, run make test-listing"; exit 1; \
+	fi
+
+# A listing with two flops of one chain swapped must fail the check
+test-listing-selftest:
+	@mkdir -p $(DFT_DIR)/bad
+	@awk '/^ +1 / && !done { first = $$0; getline; print; print first; done = 1; next } { print }' \
+	    $(TEST_LISTING) > $(DFT_DIR)/bad/test_listing_swapped.txt
+	@$(call dft_expect_fail,$(DFT_DIR)/bad/test_listing.log,listing check with two flops swapped,\
+	    $(MAKE) --no-print-directory test-listing-check TEST_LISTING_EXPECTED=$(DFT_DIR)/bad/test_listing_swapped.txt,\
+	    differs from the final netlists)
 
 endif

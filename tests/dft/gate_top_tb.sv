@@ -200,15 +200,15 @@ module gate_top_tb;
     endtask
 
     // Both resets low from the start, so from X. By default they last little more than the
-    // interface's power-on minimum (presetn two pclk periods, rst_n three pclk periods after
+    // interface's power-on minimum (presetn two pclk periods, rst_n four pclk periods after
     // presetn fell); +presetn_ns and +rst_n_ns lengthen them.
     real presetn_ns = 11.0;
-    real rst_n_ns = 15.45;
+    real rst_n_ns = 20.45;
 
     task automatic power_on();
         void'($value$plusargs("presetn_ns=%f", presetn_ns));
         void'($value$plusargs("rst_n_ns=%f", rst_n_ns));
-        if (presetn_ns < 10.0 || rst_n_ns < 15.0) fail("a reset pulse shorter than the interface allows at power-on");
+        if (presetn_ns < 10.0 || rst_n_ns < 20.0) fail("a reset pulse shorter than the interface allows at power-on");
         rst_n = 1'b0;
         presetn = 1'b0;
         fork
@@ -245,9 +245,18 @@ module gate_top_tb;
         $display("reset: %0d cycles watched after release, %0d unknown samples", cycle, unknown);
     endtask
 
+    // Macro of each BIST_DONE and BIST_FAIL bit (Zealandia-DVU interface, Registers)
+    function automatic string macro_name(int bit_index);
+        if (bit_index == 0) return "group table";
+        if (bit_index == 1) return "tenant table";
+        if ((bit_index - 2) % 5 == 0) return $sformatf("u_slice%0d watch bitmap", (bit_index - 2) / 5);
+        return $sformatf("u_slice%0d pending bank %0d", (bit_index - 2) / 5, (bit_index - 2) % 5 - 1);
+    endfunction
+
     // One BIST from its start write to the first read of CTRL.bist as 0, as the RTL bench counts it
     task automatic run_one_bist(input logic [21:0] expected_fail, input string label);
         logic [31:0] data;
+        logic [21:0] done_bits;
         longint started;
         longint took;
         int polls;
@@ -264,11 +273,16 @@ module gate_top_tb;
         if (took > BIST_LIMIT) fail($sformatf("BIST took %0d cycles, the limit is %0d", took, BIST_LIMIT));
 
         apb_read(REG_BIST_DONE, data);
+        done_bits = data[21:0];
         $display("BIST done %06h (%s)", data[21:0], label);
         if (data[21:0] !== ALL_MACROS) fail($sformatf("BIST_DONE reads %h, expected %h", data[21:0], ALL_MACROS));
         apb_read(REG_BIST_FAIL, data);
         $display("BIST fail %06h (%s)", data[21:0], label);
         if (data[21:0] !== expected_fail) fail($sformatf("BIST_FAIL reads %h, expected %h", data[21:0], expected_fail));
+        for (int k = 0; k < 22; k++) begin
+            $display("BIST macro %2d done %b fail %b, %s%s", k, done_bits[k], data[k], macro_name(k),
+                     expected_fail[k] ? " (planted fault)" : "");
+        end
         apb_read(REG_STATUS, data);
         if (data[3] !== 1'b0) fail("STATUS.bist_busy still reads 1");
         if (data[4] !== (expected_fail == '0)) fail($sformatf("STATUS.bist_pass reads %b", data[4]));

@@ -1,0 +1,50 @@
+Hand-off runs
+=============
+
+``make handoff`` writes the views of both levels from the routed layouts in
+the build: GDS, LEF, Liberty at SS, TT and FF, the final netlist with scan,
+SPEF at each corner and the SDC of each mode, one folder a level, with a
+manifest. The slice's LEF and Liberty are those of its own flow. The top's
+are written in a session a corner, from the functional SDC without its
+driving cells. Each SDC is written by the timer and then read back with the
+netlist and Liberty alone.
+
+H1: the layout of runs S5 and S6
+--------------------------------
+
+H1 ran ``make handoff`` on the layouts as the build holds them for commit
+``a1dc0d8``, the ones that runs S5 and S6 judged, with four threads a session
+and one session at a time. It took 2 minutes 23 seconds of wall time, with
+the machine's load average near 20 from other work (1 minute 55 seconds in an
+earlier try under a similar load). It wrote 26 files, 715 MB with the working
+folder, and every SDC read clean:
+
+::
+
+    handoff: dvu_slice SS parasitics, 65808 nets
+    handoff: dvu SS parasitics, 39253 nets
+    handoff manifest: 26 files in build/handoff/manifest.txt
+    PASS    checked dvu_slice dvu_slice_func.sdc: clocks 1, inputs 109, outputs 92
+    note    dvu dvu_func.sdc: apb_paddr[0] is an input that nothing reads, so no path ends there
+    note    dvu dvu_func.sdc: apb_paddr[1] is an input that nothing reads, so no path ends there
+    PASS    checked dvu dvu_func.sdc: clocks 2, inputs 146, outputs 148
+
+An earlier try failed its own check on the top's ``func`` and ``bist`` SDCs,
+which listed ``apb_paddr[0]`` and ``apb_paddr[1]`` as unconstrained
+endpoints. Both are inputs that nothing reads, because APB accesses are word
+aligned, and flat run F1 had seen the same two. The check now reports an
+input without loads as a note and fails on any other unconstrained endpoint.
+
+``make handoff-check-selftest`` made three bad SDCs and the check failed on
+each: the committed slice ``func`` file, which sources its common file and
+the sign-off installation's procedures, a copy of the hand-off ``shift`` SDC with an unknown
+port, and the hand-off ``capture`` SDC without its output delays (92
+unconstrained endpoints).
+
+The top's ``func`` and ``bist`` SDCs are the same file, since the two modes
+have the same constraints. ASAP7 has one set of extraction rules, so the
+three SPEF files of a level hold the same nets. They differ in 37 to 50 lines
+of over two million, each in the last digit of one value, and two runs gave
+the same files. Not checked here:
+the GDS against the layout (sign-off's DRC and LVS judged the same files in
+runs S5 and S6), and the top's Liberty against flat timing.
