@@ -60,13 +60,14 @@ dft-reset: $(DFT_CELLS)
 	done; \
 	tests/dft/listed_miss.sh dft_reset $$status
 
-# BIST of all 22 macros, then with a stuck bit planted in one macro at a time
+# BIST of all 22 macros at once at 952 ps, each macro's done and fail bits read over APB, then
+# with a stuck bit planted in one macro at a time
 dft-bist: $(DFT_CELLS)
 	@mkdir -p $(DFT_DIR)/logs
 	@status=0; \
 	$(call dft_sim_run,$(DFT_DIR)/logs/bist.log,$(DFT_GATE) $(DFT_TOP_NETLIST) $(DFT_SLICE_NETLIST) +test=bist $(DFT_LONG_RESET),^GATE PASS); \
 	$(call dft_sim_run,$(DFT_DIR)/logs/bist_fault.log,$(DFT_GATE) $(DFT_TOP_NETLIST) $(DFT_SLICE_NETLIST) +test=bist_fault +sram_fault=fakeram7_256x32 $(DFT_LONG_RESET),^GATE PASS); \
-	grep -h -E '^BIST (cycles|fail)' $(DFT_DIR)/logs/bist.log $(DFT_DIR)/logs/bist_fault.log; \
+	grep -h -E '^BIST (cycles|fail)|planted fault' $(DFT_DIR)/logs/bist.log $(DFT_DIR)/logs/bist_fault.log; \
 	tests/dft/listed_miss.sh dft_bist $$status
 
 # Each simulation must fail on its faulty netlist, on a missing file and on its watchdog
