@@ -241,8 +241,9 @@ slices when the tenant was not eligible before the write or the write changes
 once. Scans of the tenant that are in flight at the write carry the old
 range, and their results no longer clear a pair of the tenant, so a slice
 with nothing pending in the new range answers a later scan empty. Queues that
-became pending while the tenant was disabled, by snoops or by resync, are
-therefore granted once each after the tenant is enabled.
+resync made pending while the tenant was disabled are therefore granted once
+each after the tenant is enabled. Snoops and watch writes mark a disabled
+tenant's pairs as they do an enabled one's.
 
 Macro numbering for ``BIST_DONE`` and ``BIST_FAIL``: bit 0 is the group table,
 bit 1 the tenant table, and for slice ``s`` bit ``2 + 5s`` is the watch bitmap

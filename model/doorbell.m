@@ -4,13 +4,20 @@ const
   QUEUES: 2;
   FIFO_DEPTH: 2;
   MAX_SNOOPS: 2;
-  MAX_RESETS: 1;
-  -- Longest wait in unit steps from a pending mark to its grant. The model
-  -- reaches exactly this many, so a bound of one less fails.
-  STEP_BOUND: 22;
+  -- One resync per run, after a core reset or alone
+  MAX_RESYNCS: 1;
+  -- Longest wait in unit steps from a pending mark of queue 1 to its grant.
+  -- The model reaches exactly this many, so a bound of one less fails.
+  STEP_BOUND: 24;
   -- The grant of a queue is offered only after the agent accepted its refetch.
   -- Set to false for the experiment that shows the lost store.
   REFETCH_FIRST: true;
+  -- A watch write from 0 to 1 marks the queue and its tenant. Set to false to
+  -- see a queue watched after its snoop was dropped keep an invalid line.
+  WATCH_MARKS: true;
+  -- A tenant table write that enables the tenant marks its pair. Set to false
+  -- to see a queue that resync marked while the tenant was disabled never scanned.
+  ENABLE_MARKS: true;
 
 type
   queue_t: 0..QUEUES-1;
@@ -24,7 +31,7 @@ type
   entry_t: record
     queue: queue_t;
     armed: boolean;
-    age: age_t;
+    timed: boolean;
   end;
 
   fifo_t: record
@@ -38,13 +45,18 @@ var
   unseen: array [queue_t] of boolean;
   snoops: array [queue_t] of 0..MAX_SNOOPS;
 
+  -- software: queue 1 is always watched and its tenant always enabled
+  watched: boolean;
+  enabled: boolean;
+
   -- unit
   phase: phase_t;
   pending: array [queue_t] of boolean;
+  pair: boolean;
   round_robin: queue_t;
   refetch_fifo: fifo_t;
   grant_fifo: fifo_t;
-  resets: 0..MAX_RESETS;
+  resyncs: 0..MAX_RESYNCS;
 
   -- scheduler
   holding: boolean;
@@ -52,7 +64,30 @@ var
 
   -- checks only
   owed: array [queue_t] of 0..2*FIFO_DEPTH+1;
-  pending_age: array [queue_t] of age_t;
+  timer: age_t;
+  timed_pending: boolean;
+  snoop_marks_only: boolean;
+
+-- Configuration
+
+function is_watched(q: queue_t): boolean;
+begin
+  return q = 1 | watched;
+end;
+
+function is_enabled(q: queue_t): boolean;
+begin
+  return q = 1 | enabled;
+end;
+
+-- Tenant 1 has one queue and is never disabled, so its pair bit is its queue's pending bit.
+function will_scan(q: queue_t): boolean;
+begin
+  if q = 0 then
+    return enabled & pair;
+  end;
+  return pending[1];
+end;
 
 -- FIFO access
 
@@ -66,12 +101,12 @@ begin
   return false;
 end;
 
-procedure push(var f: fifo_t; q: queue_t; a: boolean; g: age_t);
+procedure push(var f: fifo_t; q: queue_t; a: boolean; t: boolean);
 begin
   assert f.count < FIFO_DEPTH "FIFO overflow";
   f.slots[f.count].queue := q;
   f.slots[f.count].armed := a;
-  f.slots[f.count].age := g;
+  f.slots[f.count].timed := t;
   f.count := f.count + 1;
 end;
 
@@ -99,31 +134,52 @@ begin
   g := g + 1;
 end;
 
--- Every step the unit takes ages each pending mark that has not been granted yet.
+-- Every step that moves a queue ages the timed mark until its grant. One mark of queue 1
+-- is timed at a time, chosen freely when it is made, so each mark is timed on some path.
+-- Queue 0 is not timed, because its tenant can be disabled and its wait has no bound.
 procedure unit_step();
 begin
-  for q: queue_t do
-    if pending[q] then
-      older(pending_age[q]);
-    end;
-  end;
-  for i: slot_t do
-    if i < refetch_fifo.count then
-      older(refetch_fifo.slots[i].age);
-    end;
-    if i < grant_fifo.count then
-      older(grant_fifo.slots[i].age);
-    end;
+  if !isundefined(timer) then
+    older(timer);
   end;
 end;
 
-procedure mark(q: queue_t);
+-- A fresh mark of queue 1 starts the timer if start is set and no other mark is timed
+procedure mark(q: queue_t; start: boolean);
 begin
   if !pending[q] then
     pending[q] := true;
     owed[q] := owed[q] + 1;
-    pending_age[q] := 0;
+    if q = 1 then
+      timed_pending := start & isundefined(timer);
+      if timed_pending then
+        timer := 0;
+      end;
+    end;
   end;
+end;
+
+-- A set from a snoop or a watch write raises the pair of the queue's tenant
+procedure set_pending(q: queue_t; start: boolean);
+begin
+  mark(q, start);
+  if q = 0 then
+    pair := true;
+  end;
+end;
+
+-- Resync copies the watch bits into pending and marks the pairs of enabled tenants only
+procedure resync(start: boolean);
+begin
+  for q: queue_t do
+    if is_watched(q) then
+      mark(q, start);
+    end;
+  end;
+  if enabled then
+    pair := true;
+  end;
+  snoop_marks_only := false;
 end;
 
 -- Queues that the unit still owes a grant, so a store cannot be lost
@@ -152,14 +208,19 @@ begin
     unseen[q] := false;
     snoops[q] := 0;
     pending[q] := false;
-    undefine pending_age[q];
     owed[q] := 0;
   end;
+  undefine timer;
+  timed_pending := false;
+  snoop_marks_only := true;
+  watched := true;
+  enabled := true;
+  pair := false;
   phase := RUNNING;
   round_robin := 0;
   clear_fifo(refetch_fifo);
   clear_fifo(grant_fifo);
-  resets := 0;
+  resyncs := 0;
   holding := false;
   undefine held;
 end;
@@ -187,41 +248,53 @@ end;
 
 -- Snoop port
 
-ruleset q: queue_t do
+ruleset q: queue_t; start: boolean do
   rule "snoop accepted"
     phase = RUNNING & snoops[q] > 0
   ==>
   begin
     snoops[q] := snoops[q] - 1;
-    mark(q);
+    if is_watched(q) then
+      set_pending(q, start);
+    end;
     unit_step();
   end;
 end;
 
--- Scan: take the next pending queue in round-robin order
+-- Scan: take the next tenant with its pair bit set in round-robin order
 
 rule "scan takes a queue"
   phase = RUNNING
-  & (exists q: queue_t do pending[q] end)
+  & (exists q: queue_t do will_scan(q) end)
   & refetch_fifo.count < FIFO_DEPTH
   & (REFETCH_FIRST | grant_fifo.count < FIFO_DEPTH)
 ==>
 var
   q: queue_t;
 begin
-  if pending[round_robin] then
+  if will_scan(round_robin) then
     q := round_robin;
   else
     q := 1 - round_robin;
   end;
-  pending[q] := false;
-  push(refetch_fifo, q, false, pending_age[q]);
-  if !REFETCH_FIRST then
-    push(grant_fifo, q, false, pending_age[q]);
+
+  -- Each tenant has one queue, so a scan leaves nothing pending in its range
+  if q = 0 then
+    pair := false;
   end;
-  undefine pending_age[q];
+
+  if pending[q] then
+    pending[q] := false;
+    push(refetch_fifo, q, false, q = 1 & timed_pending);
+    if !REFETCH_FIRST then
+      push(grant_fifo, q, false, q = 1 & timed_pending);
+    end;
+    if q = 1 then
+      timed_pending := false;
+    end;
+    unit_step();
+  end;
   round_robin := 1 - q;
-  unit_step();
 end;
 
 -- Refetch port
@@ -236,16 +309,16 @@ var
 begin
   q := refetch_fifo.slots[0].queue;
 
-  -- Until the first resync every refetch answers a snoop and finds its line
-  -- invalid. After resync a refetch can find its line armed, and the agent
-  -- must treat it as a hit.
-  if resets = 0 then
+  -- Until the first resync or watch write that marks a queue, every refetch
+  -- answers a snoop and finds its line invalid. After that a refetch can find
+  -- its line armed, and the agent must treat it as a hit.
+  if snoop_marks_only then
     assert line[q] = INVALID "refetch finds its line armed";
   end;
   line[q] := SHARED;
 
   if REFETCH_FIRST then
-    push(grant_fifo, q, true, refetch_fifo.slots[0].age);
+    push(grant_fifo, q, true, refetch_fifo.slots[0].timed);
   else
     done := false;
     for i: slot_t do
@@ -273,6 +346,9 @@ begin
   end;
   assert owed[q] > 0 "duplicate grant";
   owed[q] := owed[q] - 1;
+  if grant_fifo.slots[0].timed then
+    undefine timer;
+  end;
   holding := true;
   held := q;
   pop(grant_fifo);
@@ -289,33 +365,88 @@ begin
   undefine held;
 end;
 
+-- Watch bit and tenant enable of queue 0
+
+rule "software sets the watch bit"
+  phase = RUNNING & !watched
+==>
+begin
+  watched := true;
+  if WATCH_MARKS then
+    set_pending(0, false);
+    snoop_marks_only := false;
+  end;
+end;
+
+-- Clearing the bit leaves the queue pending, so a mark already made is still granted.
+rule "software clears the watch bit"
+  phase = RUNNING & watched
+==>
+begin
+  watched := false;
+end;
+
+rule "software enables the tenant"
+  phase = RUNNING & !enabled
+==>
+begin
+  enabled := true;
+  if ENABLE_MARKS then
+    pair := true;
+  end;
+end;
+
+-- The pair bit stays as it is, and a queue that is pending stays pending.
+rule "software disables the tenant"
+  phase = RUNNING & enabled
+==>
+begin
+  enabled := false;
+end;
+
+-- Resync without a reset. Snoops wait during the copy, so it is one step.
+ruleset start: boolean do
+  rule "software starts resync"
+    phase = RUNNING & resyncs < MAX_RESYNCS
+  ==>
+  begin
+    resyncs := resyncs + 1;
+    resync(start);
+  end;
+end;
+
 -- Core reset and resync
 
 rule "core reset"
-  phase = RUNNING & resets < MAX_RESETS
+  phase = RUNNING & resyncs < MAX_RESYNCS
 ==>
 begin
-  resets := resets + 1;
+  resyncs := resyncs + 1;
   phase := IN_RESET;
   for q: queue_t do
     pending[q] := false;
-    undefine pending_age[q];
     owed[q] := 0;
   end;
+  undefine timer;
+  timed_pending := false;
+  pair := false;
   clear_fifo(refetch_fifo);
   clear_fifo(grant_fifo);
   round_robin := 0;
 end;
 
--- Software reprograms the tables and watch bitmap, enables the unit and starts resync.
--- Snoops wait at the port until the copy is done, so both steps are one rule here.
-rule "enable and resync"
-  phase = IN_RESET
-==>
-begin
-  phase := RUNNING;
-  for q: queue_t do
-    mark(q);
+-- Software rewrites the tables and watch bitmap as they were, enables the unit and starts
+-- resync. Snoops wait at the port until the copy is done, so all of it is one rule here.
+ruleset start: boolean do
+  rule "enable and resync"
+    phase = IN_RESET
+  ==>
+  begin
+    phase := RUNNING;
+    if WATCH_MARKS & watched then
+      set_pending(0, false);
+    end;
+    resync(start);
   end;
 end;
 
@@ -323,7 +454,8 @@ end;
 
 invariant "no lost doorbell"
   forall q: queue_t do
-    (unseen[q] -> will_grant(q)) & (line[q] = INVALID -> will_refetch(q))
+    (is_watched(q) -> ((unseen[q] -> will_grant(q)) & (line[q] = INVALID -> will_refetch(q))))
+    & ((pending[q] & is_enabled(q)) -> will_scan(q))
   end;
 
 invariant "refetch FIFO within its depth"
