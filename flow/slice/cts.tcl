@@ -85,9 +85,12 @@ foreach bterm [$block getBTerms] {
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 
-# scan_en is freed for hold repair alone, so that the shift paths are padded too. Its
+# scan_en is freed for slew and hold repair, so that the shift paths are padded too. Its
 # setup paths at this period are never timed by the modes, which hold it at 0 in func.
 unset_case_analysis [get_ports scan_en]
+# Slew and capacitance on the scan enable nets too, which case analysis hides from the
+# repair above: a setup rebuffer once left an INVx1 driving 17 SE pins at 416 ps.
+repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -24,6 +24,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN)
 unset_case_analysis [get_ports scan_en]
+# Slew and capacitance on the scan enable nets too, which case analysis hides from the
+# repair above: a setup rebuffer once left an INVx1 driving 17 SE pins at 416 ps.
+repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -119,9 +119,11 @@ foreach bterm [$block getBTerms] {
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 
-# scan_en is freed for hold repair alone, so that the shift paths are padded too. The
-# functional constraints hold it at 0, and the scan modes run at 10 ns.
+# scan_en is freed for slew and hold repair, so that the scan enable nets are buffered and
+# the shift paths padded too. The functional constraints hold it at 0, and the scan modes
+# run at 10 ns.
 unset_case_analysis [get_ports scan_en]
+repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
