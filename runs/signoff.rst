@@ -180,3 +180,77 @@ The bench runs took 21.9 s in all.
 
 Run times and the main figures of the last run of each level are in ``runs/signoff.csv``
 (written by ``--record``).
+
+S7: slice, RTL of commit 57113ca
+--------------------------------
+
+Whole slice run S7 judged the slice rebuilt from synthesis on the RTL that
+marks queues on watch and tenant-table writes and closes the ports from a
+settled reset stage (DR-12 to DR-19), with the slice held at its RTL-freeze
+outline of 162.432 x 112.32 um. It took 45 minutes.
+
+::
+
+    FAIL  electrical   21 of 25 items passed, 1184 s
+            fail slew/func/SS: 18 pins over; worst u_cfg.u_bist.mem_wd[63]$_SDFF_PP0_/SE 0.4158 ns (at most 0.32)
+    PASS  slack        72 of 72 items passed, 1190 s
+    PASS  ir           2 of 2 items passed, 2616 s
+    PASS  mutants      2 of 2 items passed, 2674 s
+    FAIL  record       13 of 15 items passed, 0 s
+            fail synth_cells: 59695, recorded as 58476 (within 1.17e+03)
+    SIGNOFF FAIL dvu_slice (not signed off): 27 passed; failed: electrical, record
+
+The 18 pins are the scan enables of the watch BIST controller's write-data
+flops, driven by one INVx1 that a setup rebuffer inserted during the clock
+tree stage. Every repair in the flow ran with ``scan_en`` held at 0 by case
+analysis, so the net was constant to the repair and its slew was never
+looked at. The clock tree and global route stages now run ``repair_design``
+again with ``scan_en`` free, before the hold repair that already freed it
+(commit ``0cc6b87``). The record check compares
+with ``runs/signoff.csv``, which the next passing run rewrites with
+``--record``: the new RTL added 1,219 cells to the slice (59,695).
+
+================================ =============== ===============
+Figure                           S5              S7
+================================ =============== ===============
+Synthesized cells                58,476          59,695
+Setup, worst over modes          +21.0 ps        +17.9 ps
+Hold, worst over modes           +6.1 ps         +7.7 ps
+IR drop                          0.67%           0.57%
+Mutants, all and control         28/30, 16/20    28/30, 18/20
+Clock-pin slew at TT             57.3 ps         57.0 ps
+Power                            30.0 mW         30.4 mW
+Electrical                       passed          18 SE pins over
+================================ =============== ===============
+
+S8: slice, commit 0cc6b87 with the bench of the new rules
+---------------------------------------------------------
+
+Whole slice run S8 judged the slice rebuilt with the slew repair on the scan
+enable nets, on the same RTL as S7, with the bench that checks the new rules
+(DR-12 to DR-19) and the sustained rates. It was run with ``--record``, so
+the slice's rows of ``runs/signoff.csv`` now hold its figures. It took 43
+minutes.
+
+::
+
+    PASS  electrical   25 of 25 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  ir           2 of 2 items passed, 2288 s
+    PASS  mutants      2 of 2 items passed, 2435 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS dvu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================ =============== ===============
+Figure                           S7              S8
+================================ =============== ===============
+Electrical                       18 SE pins over passed
+Setup, worst over modes          +17.9 ps        +18.8 ps
+Hold, worst over modes           +7.7 ps         +7.7 ps
+IR drop                          0.57%           0.57%
+Mutants, all and control         28/30, 18/20    28/30, 18/20
+Coverage, lines and branches     not recorded    99.7%, 98.1%
+Clock-pin slew at TT             57.0 ps         56.7 ps
+Power                            30.4 mW         30.4 mW
+Die area (goal at most 18,300)   18,244 um2      18,244 um2
+================================ =============== ===============

@@ -128,9 +128,9 @@ reason = "the synchronized core reset is seen on pclk through two more stages, s
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb.apb_prdata*"]
+from = ["u_apb.*"]
 to = ["scan_out*"]
-reason = "the pclk scan chain ends at a scan output that the tester reads only in shift, where both clocks come from the tester"
+reason = "the pclk scan chain ends at a scan output that the tester reads only in shift, where both clocks come from the tester; which APB register ends the chain follows the stitching by location"
 
 [[crossing]]
 scheme = "synchroniser"

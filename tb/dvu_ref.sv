@@ -62,6 +62,8 @@ module dvu_ref (
     logic [31:0] drop_window;
     logic [31:0] drop_group;
     logic [31:0] drop_watch [4];
+    int unsigned drop_watch_below [4];
+    int unsigned drop_watch_above [4];
     logic [31:0] grant_count;
     logic [31:0] refetch_count;
 
@@ -74,6 +76,24 @@ module dvu_ref (
     int unsigned consumed_max [QUEUES];
     logic [7:0]  ring_tenant [QUEUES];
 
+    // Sets that may or may not have happened: a snoop that met a WATCH write of
+    // its bit, or a WATCH write's own mark until its answer. A refetch may
+    // consume them, and no grant is owed for them.
+    int unsigned maybe [QUEUES];
+
+    // Last snoop of each queue that reached the watch check, for a WATCH write
+    // that starts soon after it
+    longint      core_cycle = 0;
+    longint      snoop_cycle [QUEUES];
+    int          snoop_effect [QUEUES];
+    localparam int EFFECT_NONE = 0;
+    localparam int EFFECT_DROPPED = 1;
+    localparam int EFFECT_RANG = 2;
+
+    // A snoop taken up to this many cycles before a WATCH write starts may
+    // still be checked after the write has landed
+    localparam int RACE_CYCLES = 40;
+
     // Refetched queues waiting for their grant, as {tenant, queue}
     logic [24:0] outstanding [$];
 
@@ -82,6 +102,12 @@ module dvu_ref (
         int local_index;
         local_index = queue >> 2;
         return (queue & 3) * 1024 + ((local_index >> 7) & 255) * 4 + ((local_index >> 5) & 3);
+    endfunction
+
+    function automatic int watch_queue(int index, int bit_index);
+        int local_index;
+        local_index = ((index >> 2) & 255) * 128 + (index & 3) * 32 + bit_index;
+        return local_index * 4 + (index >> 10);
     endfunction
 
     function automatic bit watched(int queue);
@@ -165,10 +191,15 @@ module dvu_ref (
     function automatic void clear_pending();
         for (int q = 0; q < QUEUES; q++) begin
             rings[q] = 0;
+            maybe[q] = 0;
             consumed_min[q] = 0;
             consumed_max[q] = 0;
+            snoop_cycle[q] = -1;
+            snoop_effect[q] = EFFECT_NONE;
         end
         outstanding.delete();
+        watch_write_open = 1'b0;
+        watch_marks.delete();
     endfunction
 
     function automatic void clear_counters();
@@ -176,7 +207,11 @@ module dvu_ref (
         drop_group = '0;
         grant_count = '0;
         refetch_count = '0;
-        for (int s = 0; s < 4; s++) drop_watch[s] = '0;
+        for (int s = 0; s < 4; s++) begin
+            drop_watch[s] = '0;
+            drop_watch_below[s] = 0;
+            drop_watch_above[s] = 0;
+        end
     endfunction
 
     function automatic void core_reset();
@@ -226,11 +261,82 @@ module dvu_ref (
             drop_window++;
         end else if (!group_table[group][8]) begin
             drop_group++;
-        end else if (!watched(queue)) begin
-            drop_watch[queue & 3]++;
         end else begin
-            ring(queue, group_table[group][7:0]);
+            snoop_cycle[queue] = core_cycle;
+            if (!watched(queue)) begin
+                drop_watch[queue & 3]++;
+                snoop_effect[queue] = EFFECT_DROPPED;
+            end else begin
+                ring(queue, group_table[group][7:0]);
+                snoop_effect[queue] = EFFECT_RANG;
+            end
+            if (watch_write_open && watch_index(queue) == watch_write_index
+                && watch_write_changed[(queue >> 2) & 31]) begin
+                snoop_race(queue);
+            end
         end
+    endfunction
+
+    // The snoop's watch check read the bit before or after the write, so the
+    // set and the drop count both become uncertain
+    function automatic void snoop_race(int queue);
+        case (snoop_effect[queue])
+            EFFECT_DROPPED: begin
+                drop_watch_below[queue & 3]++;
+                maybe[queue]++;
+                ring_tenant[queue] = group_table[(queue >> 9) & 255][7:0];
+            end
+            EFFECT_RANG: begin
+                drop_watch_above[queue & 3]++;
+                rings[queue]--;
+                maybe[queue]++;
+            end
+            default: ;
+        endcase
+        snoop_effect[queue] = EFFECT_NONE;
+    endfunction
+
+    // WATCH write: bits going from 0 to 1 mark their queue for the tenant of
+    // the row's group. The mark lands before the answer, so it counts as
+    // uncertain from the start of the write and as certain from its answer.
+    // In an invalid group no tenant is marked, so the queue waits for a scan
+    // that may never come and stays uncertain.
+    bit          watch_write_open = 0;
+    int          watch_write_index;
+    logic [31:0] watch_write_changed;
+    int          watch_marks [$];
+
+    function automatic void watch_write_start(int index, logic [31:0] data);
+        logic [31:0] rising;
+        watch_write_open = 1'b1;
+        watch_write_index = index;
+        watch_write_changed = watch[index] ^ data;
+        rising = ~watch[index] & data;
+        watch_marks.delete();
+        for (int b = 0; b < 32; b++) begin
+            int queue;
+            queue = watch_queue(index, b);
+            if (watch_write_changed[b] && snoop_effect[queue] != EFFECT_NONE
+                && core_cycle - snoop_cycle[queue] <= RACE_CYCLES) begin
+                snoop_race(queue);
+            end
+            if (rising[b]) begin
+                maybe[queue]++;
+                ring_tenant[queue] = group_table[(index >> 2) & 255][7:0];
+                if (group_table[(index >> 2) & 255][8]) watch_marks.push_back(queue);
+            end
+        end
+    endfunction
+
+    function automatic void watch_write_end(bit performed);
+        if (performed) begin
+            foreach (watch_marks[i]) begin
+                maybe[watch_marks[i]]--;
+                rings[watch_marks[i]]++;
+            end
+        end
+        watch_marks.delete();
+        watch_write_open = 1'b0;
     endfunction
 
     function automatic void take_refetch(logic [39:0] addr);
@@ -242,15 +348,15 @@ module dvu_ref (
         if (addr[39:17] != base) begin
             fail($sformatf("refetch_addr %h is outside the window of BASE %h", addr, base));
         end
-        if (consumed_min[queue] + 1 > rings[queue]) begin
-            fail($sformatf("refetch of queue %0d, which is not pending (%0d snoops, %0d refetched)",
-                           queue, rings[queue], consumed_min[queue]));
+        if (consumed_min[queue] + 1 > rings[queue] + maybe[queue]) begin
+            fail($sformatf("refetch of queue %0d, which is not pending (%0d sets, %0d refetched)",
+                           queue, rings[queue] + maybe[queue], consumed_min[queue]));
         end else begin
             if (!tenant_covers(tenant, queue)) begin
                 fail($sformatf("refetch of queue %0d outside the range of enabled tenant %0d", queue, tenant));
             end
             consumed_min[queue]++;
-            consumed_max[queue] = rings[queue];
+            consumed_max[queue] = rings[queue] + maybe[queue];
         end
         outstanding.push_back({tenant[7:0], queue[16:0]});
     endfunction
@@ -298,13 +404,25 @@ module dvu_ref (
         endcase
     endfunction
 
+    // DROP_WATCH may be off by the snoops that met a WATCH write of their bit
+    function automatic bit counter_matches(int index, logic [31:0] value);
+        if (index >= 4 && index < 8) begin
+            logic [31:0] low;
+            logic [31:0] span;
+            low = drop_watch[index - 4] - drop_watch_below[index - 4];
+            span = drop_watch_below[index - 4] + drop_watch_above[index - 4];
+            return value - low <= span;
+        end
+        return value == counter(index);
+    endfunction
+
     function automatic logic [31:0] watch_word(int index);
         return watch[index];
     endfunction
 
     // Core clock side. Until the power-on reset has closed the ports the
     // design holds whatever state it powered up in, so the model judges
-    // nothing before clk edge 3 of that reset and starts there from reset.
+    // nothing before clk edge 4 of that reset and starts there from reset.
     bit          core_started = 0;
     int unsigned reset_edge = 0;
     bit          last_refetch_valid = 0;
@@ -324,17 +442,18 @@ module dvu_ref (
             refetches_in_reset = 0;
             grants_in_reset = 0;
         end
-        if (reset_edge >= 3) core_started = 1'b1;
+        core_cycle++;
+        if (reset_edge >= 4) core_started = 1'b1;
 
-        // Reset closes every port from edge 2 on
-        if (reset_edge >= 3) begin
+        // Ports are closed from edge 3, so none may be open when sampled at edge 4
+        if (reset_edge >= 4) begin
             if (snoop_ready) fail($sformatf("snoop_ready high at clk edge %0d after rst_n fell", reset_edge));
             if (refetch_valid) fail($sformatf("refetch_valid high at clk edge %0d after rst_n fell", reset_edge));
             if (grant_valid) fail($sformatf("grant_valid high at clk edge %0d after rst_n fell", reset_edge));
         end else if (core_started) begin
 
-            // Outputs hold until taken. The reset closes the ports from edge 2, so
-            // an output offered at edge 1 must still be offered at edge 2.
+            // Outputs hold until taken. The reset closes the ports from edge 3, so
+            // an output offered at edge 1 or 2 must still be offered at the next edge.
             if (last_refetch_valid && !last_refetch_ready
                 && (!refetch_valid || refetch_addr != last_refetch_addr)) begin
                 fail($sformatf("refetch dropped or changed before its transfer%s", reset_edge == 0 ? "" : $sformatf(" at clk edge %0d after rst_n fell", reset_edge)));
@@ -374,7 +493,13 @@ module dvu_ref (
             end
         end
 
-        if (reset_edge == 2) core_reset();
+        if (reset_edge == 3) begin
+            if (snoops_in_reset > 3 || refetches_in_reset > 3 || grants_in_reset > 3) begin
+                fail($sformatf("transfers after rst_n fell: %0d snoops, %0d refetches, %0d grants, at most 3 each",
+                               snoops_in_reset, refetches_in_reset, grants_in_reset));
+            end
+            core_reset();
+        end
 
         last_refetch_valid = refetch_valid;
         last_refetch_ready = refetch_ready;
@@ -445,6 +570,7 @@ module dvu_ref (
             fail($sformatf("APB %s at %h ended with apb_pslverr", direction(access_write), access_addr));
         end
         tenant_write_open = 1'b0;
+        if (kind == KIND_WATCH && access_write && watch_write_open) watch_write_end(!error && !access_saw_reset);
         if (error || access_saw_reset) return;
 
         if (access_write) begin
@@ -480,15 +606,17 @@ module dvu_ref (
         preset_edge = presetn ? 0 : preset_edge + 1;
         completes = access_open && apb_psel && apb_penable && apb_pready;
 
-        if (preset_edge >= 3) apb_started = 1'b1;
-        if (apb_started && preset_edge >= 2 && apb_pready) fail($sformatf("apb_pready high at pclk edge %0d after presetn fell", preset_edge));
+        // apb_pready is low from pclk edge 3, so an access can still end at
+        // edges 1 to 3 and none may end from edge 4 on
+        if (preset_edge >= 4) apb_started = 1'b1;
+        if (apb_started && preset_edge >= 4 && apb_pready) fail($sformatf("apb_pready high at pclk edge %0d after presetn fell", preset_edge));
 
         if (access_open && !rst_n) access_saw_reset = 1'b1;
 
-        if (completes && preset_edge <= 1) begin
+        if (completes && preset_edge <= 3) begin
             finish_access(apb_prdata, apb_pslverr);
             access_open = 1'b0;
-        end else if (access_open && preset_edge == 1) begin
+        end else if (access_open && preset_edge == 3) begin
             if (access_write) begin
                 int  kind;
                 int  index;
@@ -504,6 +632,7 @@ module dvu_ref (
             end
             access_open = 1'b0;
             tenant_write_open = 1'b0;
+            if (watch_write_open) watch_write_end(1'b0);
         end
 
         // Setup phase
@@ -525,6 +654,7 @@ module dvu_ref (
                 // Resync is marked as the write starts; the copy ends well after its answer
                 if (apb_pwdata[1] && rst_n) resync();
             end
+            if (kind == KIND_WATCH && apb_pwrite && rst_n) watch_write_start(index, apb_pwdata);
             if (kind == KIND_TENANT_LO && apb_pwrite) begin
                 tenant_write_open = 1'b1;
                 tenant_write_index = index;

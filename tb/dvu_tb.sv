@@ -38,6 +38,10 @@ module dvu_tb;
     // Longest wait, from ring to grant, of the starved queue in the cursor case
     localparam int CURSOR_BOUND = 120;
 
+    // Grant loop without bank contention, from DRR pick (cycle 0) to the
+    // engine credit taken again (cycle 12 at the latest)
+    localparam int LOOP_BOUND = 12;
+
     // Clocks
     real period_ns = 0.952;
     logic clk = 1'b0;
@@ -165,6 +169,10 @@ module dvu_tb;
     int          grant_log [$];
     logic [39:0] snoop_fifo [$];
 
+    // Grant times of the tenant under the loop check
+    int          loop_tenant = -1;
+    longint      loop_times [$];
+
     // Cursor sweep: in every (tenant, slice) pair, queue A rings again after each
     // refetch until queue B above it in the same word has been granted
     bit          sweep_on = 1'b0;
@@ -188,6 +196,13 @@ module dvu_tb;
 
     function automatic int sweep_queue(int tenant, int slice, int bit_index);
         return tenant * 512 + bit_index * 4 + slice;
+    endfunction
+
+    function automatic logic [31:0] sweep_watch_word(int tenant, int slice);
+        logic [31:0] word;
+        word = 32'd1 << sweep_bit_b(tenant, slice);
+        for (int i = 0; i < SWEEP_A_QUEUES; i++) word[sweep_bit_a(tenant, slice) + i] = 1'b1;
+        return word;
     endfunction
 
     function automatic int sweep_pair(int queue);
@@ -255,6 +270,7 @@ module dvu_tb;
             queue_grants[grant_queue]++;
             grant_log.push_back(grant_queue);
             if (sweep_on) sweep_count_grant(grant_queue);
+            if (grant_tenant == loop_tenant) loop_times.push_back(cycle);
             if (window_open) begin
                 window_grants++;
                 tenant_grants[grant_tenant]++;
@@ -454,6 +470,11 @@ module dvu_tb;
     logic [31:0] watch_plan [4096];
     bit          watch_dirty [4096];
 
+    function automatic void watch_add_word(int index, logic [31:0] word);
+        watch_plan[index] = word;
+        watch_dirty[index] = 1'b1;
+    endfunction
+
     function automatic void watch_add(int queue, bit on);
         int index;
         index = watch_index(queue);
@@ -494,14 +515,16 @@ module dvu_tb;
         if (!status[0]) fail("STATUS.init_done never rose after reset");
     endtask
 
+    // Both pins are low from time 0. presetn rises after pclk edge 4 and rst_n
+    // 20.3 ns after presetn fell, just past the interface's power-on minimum.
     task automatic power_on();
         forget_tables();
         rst_n = 1'b0;
         presetn = 1'b0;
-        repeat (6) @(posedge pclk);
-        #1.3;
+        repeat (4) @(posedge pclk);
+        #1.0;
         presetn = 1'b1;
-        #0.45;
+        wait ($realtime >= 20.3);
         rst_n = 1'b1;
         wait_init();
     endtask
@@ -561,7 +584,7 @@ module dvu_tb;
         logic [31:0] data;
         for (int i = 0; i < 8; i++) begin
             apb_read(REG_DROP_WINDOW + 16'(i * 4), data);
-            if (data != u_ref.counter(i)) begin
+            if (!u_ref.counter_matches(i, data)) begin
                 fail($sformatf("counter at %h reads %0d, expected %0d", REG_DROP_WINDOW + 16'(i * 4), data, u_ref.counter(i)));
             end
         end
@@ -578,7 +601,7 @@ module dvu_tb;
     endfunction
 
     task automatic finish_run();
-        if (!u_ref.core_started || !u_ref.apb_started) fail("the power-on reset never reached edge 3 of its clocks, so the ports were not judged");
+        if (!u_ref.core_started || !u_ref.apb_started) fail("the power-on reset never reached edge 4 of its clocks, so the ports were not judged");
         if (u_ref.errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -594,11 +617,12 @@ module dvu_tb;
         wait_clk(warmup);
         for (int t = 0; t < 256; t++) tenant_grants[t] = 0;
         window_grants = 0;
+        window_snoop_stalls = 0;
         window_open = 1'b1;
         wait_clk(length);
         window_open = 1'b0;
         figure = (window_grants * 1000) / length;
-        $display("%s: %0d grants in %0d cycles", label, window_grants, length);
+        $display("%s: %0d grants in %0d cycles, snoop waiting on snoop_ready in %0d", label, window_grants, length, window_snoop_stalls);
         $display("FIGURE grants_per_kcycle %0d", figure);
         if (figure < MIN_GRANTS_PER_KCYCLE) fail($sformatf("%s: %0d grants per 1,000 cycles, at least %0d required", label, figure, MIN_GRANTS_PER_KCYCLE));
     endtask
@@ -635,18 +659,21 @@ module dvu_tb;
         watchdog_cycles = 200000;
         power_on();
         apb_write(REG_BASE, {9'd0, base_value});
-        // Each tenant's queue lies in bits 0 to 31 of its first word, and that
-        // whole watch word is set in every slice for the cursor sweep after it
+
+        // Each tenant's queue lies in bits 0 to 31 of its first word, which also
+        // holds the cursor sweep's queues. Every watch write marks its new bits,
+        // so the marks are granted and drained before the window.
         for (int t = 0; t < 256; t++) begin
             int queue;
             queue = sweep_queue(t, t % 4, (t * 37) % 32);
             set_group(t, t, 1'b1);
             set_tenant(t, t, t, 4, 1'b1);
-            for (int slice = 0; slice < 4; slice++) watch_plan[watch_index(sweep_queue(t, slice, 0))] = 32'hffff_ffff;
+            watch_plan[watch_index(queue)] = sweep_watch_word(t, t % 4) | (32'd1 << ((t * 37) % 32));
+            watch_dirty[watch_index(queue)] = 1'b1;
             active[queue] = 1'b1;
         end
-        for (int t = 0; t < 256; t++) watch_dirty[watch_index(sweep_queue(t, t % 4, 0))] = 1'b1;
         watch_flush();
+        drain(2000);
         enable_unit();
 
         resnoop = 1'b1;
@@ -660,11 +687,12 @@ module dvu_tb;
 
         for (int t = 0; t < 256; t++) begin
             for (int slice = 0; slice < 4; slice++) begin
-                if (slice != t % 4) watch_dirty[watch_index(sweep_queue(t, slice, 0))] = 1'b1;
+                if (slice != t % 4) watch_add_word(watch_index(sweep_queue(t, slice, 0)), sweep_watch_word(t, slice));
             end
         end
         watch_flush();
         for (int q = 0; q < QUEUES; q++) active[q] = 1'b0;
+        drain(2000);
         cursor_sweep();
         set_buffer_flood();
         finish_run();
@@ -721,15 +749,15 @@ module dvu_tb;
         check_counters();
     endtask
 
-    // Snoops to 128 rows of bank 2 in each slice in turn, one a cycle. A bank
-    // takes at most one set every two cycles, so the set buffer, the slice's set
-    // FIFO and the top's slice queue fill and snoop_ready drops. Every queue must
-    // still be granted.
+    // Snoops to the B queues of the odd tenants, in 128 rows of bank 2 in each
+    // slice in turn, one a cycle. A bank takes at most one set every two
+    // cycles, so the set buffer, the slice's set FIFO and the top's slice queue
+    // fill and snoop_ready drops. Every queue must still be granted.
     task automatic set_buffer_flood();
         int stalls;
         longint started;
         for (int slice = 0; slice < 4; slice++) begin
-            for (int t = 1; t < 256; t += 2) snoop_fifo.push_back(line_of(sweep_queue(t, slice, (t * 11 + slice * 5) % 32)));
+            for (int t = 1; t < 256; t += 2) snoop_fifo.push_back(line_of(sweep_queue(t, slice, sweep_bit_b(t, slice))));
         end
         stalls = 0;
         started = cycle;
@@ -746,6 +774,8 @@ module dvu_tb;
     task automatic run_alone();
         int tenant;
         int first;
+        int stalls;
+        longint started;
         tenant = 9;
         first = 16;
         watchdog_cycles = 40000;
@@ -759,16 +789,29 @@ module dvu_tb;
         end
         watch_flush();
         enable_unit();
+        alone_loop();
 
-        // Ring every queue while the tenant is off, spread over words, then let it go
+        // Ring every queue while the tenant is off, then let it go. Sixteen
+        // snoops in a row go to one slice, with the word and so the bank
+        // changing each time, so every bank gets one set in four cycles and
+        // the port must take one snoop a cycle.
         for (int bit_index = 0; bit_index < 64; bit_index++) begin
-            for (int word = 0; word < 16; word++) begin
-                for (int slice = 0; slice < 4; slice++) begin
+            for (int slice = 0; slice < 4; slice++) begin
+                for (int word = 0; word < 16; word++) begin
                     snoop_fifo.push_back(line_of(first * 512 + ((word * 64 + bit_index) << 2) + slice));
                 end
             end
         end
-        wait_snoops_sent(6000);
+        stalls = 0;
+        wait_clk(1);
+        started = cycle;
+        while (snoop_fifo.size() != 0 && cycle - started < 6000) begin
+            wait_clk(1);
+            if (snoop_valid && !snoop_ready) stalls++;
+        end
+        wait_snoops_sent(100);
+        $display("alone: 4096 snoops in %0d cycles, snoop_ready low in %0d", cycle - started, stalls);
+        if (stalls != 0) fail($sformatf("snoop_ready low in %0d cycles with one set in four cycles per bank", stalls));
         wait_clk(50);
         resnoop = 1'b1;
         set_tenant(tenant, first, first + 7, 16, 1'b1);
@@ -787,6 +830,61 @@ module dvu_tb;
         finish_run();
     endtask
 
+    // Tenants 10 to 13 own groups 30 to 33, and each has LOOP_QUEUES queues in
+    // one word of slice 13 - t, made pending by their watch writes while the
+    // tenants are off. The tenants are then enabled one at a time.
+    // Only one scan at a time can hold the word, and the scans picked while
+    // it is held come back empty, so the found scans are one loop apart: the
+    // credit freed in cycle 9 is taken by the pick in cycle 10, which is
+    // cycle 0 of the next. With no sets in the window there is no bank
+    // contention, so grants of the word may be at most LOOP_BOUND apart.
+    localparam int LOOP_QUEUES = 16;
+
+    task automatic alone_loop();
+        int longest;
+        int shortest;
+        for (int t = 10; t < 14; t++) begin
+            set_group(t + 20, t, 1'b1);
+            set_tenant(t, t + 20, t + 20, 31, 1'b0);
+            for (int b = 0; b < LOOP_QUEUES; b++) watch_add(loop_queue(t, b), 1'b1);
+        end
+        watch_flush();
+        wait_clk(30);
+
+        longest = 0;
+        shortest = 1 << 30;
+        for (int t = 10; t < 14; t++) begin
+            int waited;
+            loop_times.delete();
+            loop_tenant = t;
+            set_tenant(t, t + 20, t + 20, 31, 1'b1);
+            waited = 0;
+            while (loop_times.size() < LOOP_QUEUES && waited < 600) begin
+                wait_clk(1);
+                waited++;
+            end
+            loop_tenant = -1;
+            if (loop_times.size() < LOOP_QUEUES) fail($sformatf("grant loop: tenant %0d got %0d of %0d grants", t, loop_times.size(), LOOP_QUEUES));
+            for (int i = 1; i < loop_times.size(); i++) begin
+                int gap;
+                gap = int'(loop_times[i] - loop_times[i - 1]);
+                if (gap > longest) longest = gap;
+                if (gap < shortest) shortest = gap;
+                if (gap > LOOP_BOUND) begin
+                    fail($sformatf("grant loop: grants of the one word of tenant %0d in slice %0d %0d cycles apart, at most %0d",
+                                   t, loop_queue(t, 0) & 3, gap, LOOP_BOUND));
+                end
+            end
+            set_tenant(t, t + 20, t + 20, 31, 1'b0);
+        end
+        $display("alone: grants of one word %0d to %0d cycles apart", shortest, longest);
+        drain(1000);
+    endtask
+
+    function automatic int loop_queue(int tenant, int bit_index);
+        return ((tenant + 20) * 128 + (tenant % 2) * 64 + bit_index) * 4 + (13 - tenant);
+    endfunction
+
     // Run: all tenants backlogged with quanta 1 to 16, fairness over whole rounds
     function automatic int workload_quantum(int tenant);
         return tenant < 16 ? tenant + 1 : 1;
@@ -804,7 +902,6 @@ module dvu_tb;
         quantum_sum = 0;
         for (int t = 0; t < 256; t++) begin
             set_group(t, t, 1'b1);
-            set_tenant(t, t, t, workload_quantum(t), 1'b1);
             quantum_sum += workload_quantum(t);
             if (t < 16) begin
                 // Heavy tenants: eight queues in each word of every slice
@@ -829,12 +926,14 @@ module dvu_tb;
                 end
             end
         end
-        watch_flush();
 
-        // Resync rings every watched queue in one go, so no tenant waits behind
-        // the snoop port. Each queue then rings again after its own refetch.
+        // The watch writes mark every active queue while the tenants are still
+        // off, so no tenant waits behind the snoop port. Each queue then rings
+        // again after its own refetch.
+        watch_flush();
+        enable_unit();
         resnoop = 1'b1;
-        apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RESYNC);
+        for (int t = 0; t < 256; t++) set_tenant(t, t, t, workload_quantum(t), 1'b1);
         for (int t = 0; t < 256; t++) tenant_lowest[t] = tenant_rung[t];
         measure_grants(1500, 16 * quantum_sum, "workload");
 
@@ -938,8 +1037,8 @@ module dvu_tb;
         repeat (16) snoop_fifo.push_back(line_of(5));
 
         // Both ready inputs are low across the fall, so a refetch and a grant are
-        // still waiting at edge 1. The reset closes the ports only from edge 2, so
-        // both must still be offered there.
+        // still waiting at edge 1. The reset closes the ports only from edge 3, so
+        // both must still be offered at edges 2 and 3, and neither from edge 4.
         refetch_ready_rate = 0;
         grant_ready_rate = 0;
         wait_clk(6);
@@ -1010,7 +1109,7 @@ module dvu_tb;
                 #0.7;
                 presetn = 1'b0;
                 apb_abort = 1'b1;
-                repeat (3) @(posedge pclk);
+                repeat (6) @(posedge pclk);
                 #1.1;
                 presetn = 1'b1;
             end
@@ -1029,6 +1128,29 @@ module dvu_tb;
         apb_check(tenant_addr(9), 32'hffff_ffff, 32'h8004_0905);
         apb_check(group_addr(5), 32'hffff_ffff, 32'h0000_0107);
         apb_check(REG_ID, 32'hffff_ffff, ID_VALUE);
+
+        // A presetn that lasts past the clear, so the waiting write is answered
+        // in the core while the slave is in reset and apb_pready must stay low
+        core_reset_pulse(20);
+        fork
+            begin
+                repeat (4) @(posedge pclk);
+                #0.7;
+                presetn = 1'b0;
+                apb_abort = 1'b1;
+                repeat (70) @(posedge pclk);
+                #1.1;
+                presetn = 1'b1;
+            end
+        join_none
+        apb_access(1'b1, group_addr(6), 32'h0000_0106, data, error);
+        wait (presetn === 1'b1);
+        apb_abort = 1'b0;
+        @(posedge pclk);
+        #0.1;
+        apb_phase = $realtime;
+        apb_check(group_addr(6), 32'hffff_ffff, 32'h0000_0106);
+        apb_check(REG_STATUS, STATUS_INIT_DONE, STATUS_INIT_DONE);
 
         // Core traffic goes on through a second presetn pulse
         wait_init();
@@ -1071,8 +1193,7 @@ module dvu_tb;
     task automatic run_resync();
         logic [31:0] data;
         int expected [$];
-        int waited;
-        int granted;
+        int outside [$];
         watchdog_cycles = 30000;
         power_on();
         program_traffic_tables();
@@ -1085,15 +1206,17 @@ module dvu_tb;
         snoop_fifo.delete();
         wait_snoops_sent(200);
         core_reset_pulse(30);
+        $display("resync: transfers after rst_n fell: %0d snoops, %0d refetches, %0d grants",
+                 u_ref.snoops_in_reset, u_ref.refetches_in_reset, u_ref.grants_in_reset);
         for (int q = 0; q < QUEUES; q++) active[q] = 1'b0;
         wait_init();
         clear_grant_records();
 
-        // Tenants 0 to 5 on, 6 off, 7 with quantum 0; group 9 is valid but in no range
+        // Tenants 0 to 7 enabled; group 9 is valid for tenant 6 but in no range
         apb_write(REG_BASE, {9'd0, base_value});
         for (int t = 0; t < 8; t++) begin
             set_group(t, t, 1'b1);
-            set_tenant(t, t, t, (t == 7) ? 0 : 3, t != 6);
+            set_tenant(t, t, t, 3, 1'b1);
         end
         set_group(9, 6, 1'b1);
         for (int t = 0; t < 10; t++) begin
@@ -1103,6 +1226,7 @@ module dvu_tb;
                 if (t == 8) continue;
                 watch_add(queue, 1'b1);
                 if (t < 6) expected.push_back(queue);
+                if (t == 9) outside.push_back(queue);
             end
         end
         watch_add(4, 1'b1);
@@ -1111,41 +1235,90 @@ module dvu_tb;
         expected.push_back(4);
         expected.push_back(6);
         expected.push_back(2047);
+
+        // DR-12: every watch write marks its queues, so each queue in a range
+        // is granted once before the resync, and group 9's stay pending
         watch_flush();
+        wait_all_granted(expected, 1000);
+        foreach (expected[i]) expect_one_grant("after its watch write", expected[i]);
+        foreach (outside[i]) if (queue_grants[outside[i]] != 0) fail($sformatf("queue %0d outside every range granted", outside[i]));
 
+        // Tenant 6 off and tenant 7 at quantum 0 for the resync
+        set_tenant(6, 6, 6, 3, 1'b0);
+        set_tenant(7, 7, 7, 0, 1'b1);
+        drain(1000);
+        clear_grant_records();
+
+        // DR-5: the resync marks every watched queue again, and exactly those in an enabled range are granted
         apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RESYNC);
-        waited = 0;
-        do begin
-            apb_read(REG_CTRL, data);
-            waited++;
-        end while (data[1] && waited < 400);
-        if (data[1]) fail("CTRL.resync still reads 1");
-
-        waited = 0;
-        granted = 0;
-        while (granted < expected.size() && waited < 3000) begin
-            wait_clk(20);
-            waited += 20;
-            granted = 0;
-            foreach (expected[i]) if (queue_grants[expected[i]] != 0) granted++;
-        end
-        wait_clk(300);
-
-        foreach (expected[i]) begin
-            if (queue_grants[expected[i]] != 1 || queue_refetches[expected[i]] != 1) begin
-                fail($sformatf("queue %0d: %0d grants and %0d refetches after resync, expected one each",
-                               expected[i], queue_grants[expected[i]], queue_refetches[expected[i]]));
-            end
-        end
+        wait_resync_done();
+        wait_all_granted(expected, 3000);
+        foreach (expected[i]) expect_one_grant("after resync", expected[i]);
         if (grants_total != refetches_total) fail("grant and refetch totals differ after resync");
         if (grant_log.size() != expected.size()) begin
             fail($sformatf("%0d grants after resync, expected %0d", grant_log.size(), expected.size()));
         end
         $display("resync: %0d grants for %0d watched queues in enabled ranges", grant_log.size(), expected.size());
 
+        // DR-13: tenants made eligible after the resync, and a range moved onto pending queues
+        resync_late_tenant("tenant 6 enabled", 6, 6, 6, 3, 1'b1);
+        resync_late_tenant("tenant 7 given a quantum", 7, 7, 7, 3, 1'b1);
+        resync_late_tenant("tenant 6 moved to group 9", 6, 9, 9, 3, 1'b1);
+
         drain(2000);
         check_counters();
         finish_run();
+    endtask
+
+    task automatic wait_resync_done();
+        logic [31:0] data;
+        int waited;
+        waited = 0;
+        do begin
+            apb_read(REG_CTRL, data);
+            waited++;
+        end while (data[1] && waited < 400);
+        if (data[1]) fail("CTRL.resync still reads 1");
+    endtask
+
+    // Waits until every listed queue has a grant, then 200 cycles more for duplicates
+    task automatic wait_all_granted(int queues [$], int limit);
+        int waited;
+        int granted;
+        waited = 0;
+        granted = 0;
+        while (granted < queues.size() && waited < limit) begin
+            wait_clk(20);
+            waited += 20;
+            granted = 0;
+            foreach (queues[i]) if (queue_grants[queues[i]] != 0) granted++;
+        end
+        wait_clk(200);
+    endtask
+
+    task automatic expect_one_grant(string label, int queue);
+        if (queue_grants[queue] != 1 || queue_refetches[queue] != 1) begin
+            fail($sformatf("%s: queue %0d has %0d grants and %0d refetches, expected one each",
+                           label, queue, queue_grants[queue], queue_refetches[queue]));
+        end
+    endtask
+
+    // Every watched queue of the tenant's new range was made pending by the
+    // resync and must now be granted and refetched exactly once
+    task automatic resync_late_tenant(string label, int tenant, int first, int last, int quantum, bit enable);
+        int queues [$];
+        int grants_before;
+        for (int q = first * 512; q < (last + 1) * 512; q++) begin
+            if (watch_plan[watch_index(q)][(q >> 2) & 31]) queues.push_back(q);
+        end
+        grants_before = grant_log.size();
+        set_tenant(tenant, first, last, quantum, enable);
+        wait_all_granted(queues, 1000);
+        foreach (queues[i]) expect_one_grant(label, queues[i]);
+        if (grant_log.size() - grants_before != queues.size()) begin
+            fail($sformatf("%s: %0d grants, expected %0d", label, grant_log.size() - grants_before, queues.size()));
+        end
+        $display("resync: %s, %0d grants for %0d watched queues", label, grant_log.size() - grants_before, queues.size());
     endtask
 
     // Run: BIST of all macros, with or without a planted fault
@@ -1292,9 +1465,17 @@ module dvu_tb;
         for (int i = 0; i < 4096; i += 97) apb_check(watch_addr(i), 32'hffff_ffff, 32'd0);
         apb_check(watch_addr(watch_index(2 * 512 + 64 * 4 + 1)), 32'hffff_ffff, 32'd0);
 
-        // Old pending bits would come out as grants of queues nobody rang
+        // Old pending bits would come out as grants of queues nobody rang. Only
+        // one queue of tenant 2 is watched in each slice, since a watch write
+        // marks its queues pending.
         for (int q = 0; q < QUEUES; q++) active[q] = 1'b0;
-        program_traffic_tables();
+        apb_write(REG_BASE, {9'd0, base_value});
+        for (int t = 0; t < 8; t++) begin
+            set_group(t, t, 1'b1);
+            set_tenant(t, t, t, 4, 1'b1);
+        end
+        for (int slice = 0; slice < 4; slice++) watch_add(2 * 512 + 3 * 4 + slice, 1'b1);
+        watch_flush();
         enable_unit();
         for (int slice = 0; slice < 4; slice++) snoop_fifo.push_back(line_of(2 * 512 + 3 * 4 + slice));
         drain(2000);
@@ -1303,8 +1484,10 @@ module dvu_tb;
         // Every pending bank and watch bitmap works again after BIST. Words 0 to 3
         // of tenants 0 and 1 lie in banks 0 to 3.
         for (int slice = 0; slice < 4; slice++) begin
+            watch_add(9 * 4 + slice, 1'b1);
             watch_add(((1 * 64) + 5) * 4 + slice, 1'b1);
             watch_add(((2 * 64) + 7) * 4 + slice, 1'b1);
+            watch_add((128 + 64 + 11) * 4 + slice, 1'b1);
         end
         watch_flush();
         for (int slice = 0; slice < 4; slice++) begin
@@ -1424,6 +1607,7 @@ module dvu_tb;
         queues = '{512, 513, 514, 515, 700, 1023, 1024 + 66, 1535};
         foreach (queues[i]) watch_add(queues[i], 1'b1);
         watch_flush();
+        drain(1000);
         foreach (queues[i]) snoop_fifo.push_back(line_of(queues[i]));
         snoop_fifo.push_back({base_value + 23'd1, 17'd512});
         snoop_fifo.push_back({base_value - 23'd1, 17'd513});
@@ -1443,8 +1627,91 @@ module dvu_tb;
             apb_check(REG_DROP_WATCH + 16'(slice * 4), 32'hffff_ffff, 32'(slice + 1));
         end
         apb_read(REG_GRANT_COUNT, data);
-        if (data < 8 || data > 16) fail($sformatf("GRANT_COUNT reads %0d after 8 queues rang twice", data));
+        if (data < 16 || data > 24) fail($sformatf("GRANT_COUNT reads %0d after 8 queues were watched and rang twice", data));
+
+        watch_write_marks();
+        watch_write_races();
         finish_run();
+    endtask
+
+    // DR-12: a WATCH write from 0 to 1 marks the queue, one from 1 to 0 leaves
+    // it as it is
+    task automatic watch_write_marks();
+        logic [31:0] drops_before;
+        logic [31:0] drops_after;
+        int dropped;
+        int held;
+        dropped = 674;
+        held = 2085;
+
+        // Queue 674 (tenant 1, slice 2) is snooped while unwatched, then watched
+        apb_read(REG_DROP_WATCH + 16'd8, drops_before);
+        snoop_fifo.push_back(line_of(dropped));
+        wait_snoops_sent(100);
+        wait_clk(40);
+        apb_read(REG_DROP_WATCH + 16'd8, drops_after);
+        if (drops_after != drops_before + 1) fail($sformatf("DROP_WATCH[2] went from %0d to %0d for one unwatched snoop", drops_before, drops_after));
+        watch_add(dropped, 1'b1);
+        watch_flush();
+        wait_granted(dropped, 1, 300, "watch set after a dropped snoop");
+        wait_clk(200);
+        if (queue_grants[dropped] != 1 || queue_refetches[dropped] != 1) begin
+            fail($sformatf("watch set after a dropped snoop: queue %0d has %0d refetches and %0d grants, expected one each",
+                           dropped, queue_refetches[dropped], queue_grants[dropped]));
+        end
+
+        // Queue 2085 (tenant 4, disabled) is pending when its watch bit is cleared
+        set_group(4, 4, 1'b1);
+        set_tenant(4, 4, 4, 2, 1'b0);
+        watch_add(held, 1'b1);
+        watch_flush();
+        snoop_fifo.push_back(line_of(held));
+        wait_snoops_sent(100);
+        wait_clk(40);
+        watch_add(held, 1'b0);
+        watch_flush();
+        wait_clk(100);
+        if (queue_grants[held] != 0) fail($sformatf("queue %0d granted while its tenant is disabled", held));
+        set_tenant(4, 4, 4, 2, 1'b1);
+        wait_granted(held, 1, 300, "watch cleared on a pending queue");
+        wait_clk(200);
+        if (queue_grants[held] != 1 || queue_refetches[held] != 1) begin
+            fail($sformatf("watch cleared on a pending queue: queue %0d has %0d refetches and %0d grants, expected one each",
+                           held, queue_refetches[held], queue_grants[held]));
+        end
+        drain(1000);
+        check_counters();
+    endtask
+
+    // DR-12: a WATCH write from 0 to 1 and a snoop to the same queue. Each
+    // step sets one more bit of watch word 0 of row 2 in slice 3 (tenant 1)
+    // and snoops that bit's queue from 12 cycles before the write to 36 after
+    // it. The queue must be granted once or twice.
+    task automatic watch_write_races();
+        int twice;
+        int queues [$];
+        twice = 0;
+        for (int step = 0; step < 13; step++) begin
+            int queue;
+            queue = (256 + step) * 4 + 3;
+            queues.push_back(queue);
+            ring_after(queue, 4 * step);
+            wait_clk(12);
+            watch_add(queue, 1'b1);
+            watch_flush();
+            wait_granted(queue, 1, 200, $sformatf("watch write and snoop %0d cycles apart", 4 * step - 12));
+            wait_clk(60);
+        end
+        drain(1000);
+        foreach (queues[i]) begin
+            if (queue_grants[queues[i]] == 2) twice++;
+            if (queue_grants[queues[i]] < 1 || queue_grants[queues[i]] > 2) begin
+                fail($sformatf("watch write and snoop %0d cycles apart: queue %0d granted %0d times, expected once or twice",
+                               4 * i - 12, queues[i], queue_grants[queues[i]]));
+            end
+        end
+        $display("apb: watch write and snoop, %0d of %0d queues granted twice", twice, queues.size());
+        check_counters();
     endtask
 
     // Run: directed ring orders inside one tenant
@@ -1479,6 +1746,10 @@ module dvu_tb;
         watch_add(600, 1'b1);
         watch_flush();
         enable_unit();
+
+        // The watch writes marked every queue, so those grants go first
+        drain(1000);
+        clear_grant_records();
 
         // DR-1: 8 and 280 ring and are granted, then 8 rings again
         snoop_fifo.push_back(line_of(8));
@@ -1535,13 +1806,13 @@ module dvu_tb;
         queue_d = 160;
         queue_b = 256;
 
-        // Background tenants 100 to 123 in slices 1 to 3, kept pending by resync and re-rings
+        // Background tenants 100 to 123 in slices 1 to 3, kept pending by resync
+        // and re-rings. A, B and queue 508 stay watched and D is added, so the
+        // resync makes all four pending once more.
         watch_add(8, 1'b0);
         watch_add(280, 1'b0);
-        watch_add(20, 1'b0);
-        watch_add(256, 1'b0);
-        watch_add(508, 1'b0);
         watch_add(24, 1'b0);
+        watch_add(queue_d, 1'b1);
         for (int t = 100; t < 124; t++) begin
             set_group(t, t, 1'b1);
             set_tenant(t, t, t, 1, 1'b1);
@@ -1555,13 +1826,16 @@ module dvu_tb;
         watch_flush();
         set_tenant(3, 0, 0, 1, 1'b1);
         resnoop = 1'b1;
+        target_a = queue_grants[queue_a] + 1;
+        target_d = queue_grants[queue_d] + 1;
+        target_b = queue_grants[queue_b] + 1;
+        before_b = queue_grants[508] + 1;
         apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RESYNC);
-        watch_add(508, 1'b1);
-        watch_add(queue_a, 1'b1);
-        watch_add(queue_d, 1'b1);
-        watch_add(queue_b, 1'b1);
-        watch_flush();
-        wait_clk(200);
+        wait_granted(queue_a, target_a, 1000, "resync of A");
+        wait_granted(queue_d, target_d, 1000, "resync of D");
+        wait_granted(queue_b, target_b, 1000, "resync of B");
+        wait_granted(508, before_b, 1000, "resync of queue 508");
+        wait_clk(20);
 
         // Cursor to word 0, bit 0: take the top bit of word 1
         snoop_fifo.push_front(line_of(508));
@@ -1743,6 +2017,7 @@ module dvu_tb;
         int offered;
         logic [31:0] data;
         int waited;
+        int armed;
 
         // Queue 0 of tenant 0 at BASE 0, armed by a resync
         base_value = 23'd0;
@@ -1757,8 +2032,14 @@ module dvu_tb;
             apb_read(REG_CTRL, data);
             waited++;
         end while (data[1] && waited < 400);
-        wait_granted(0, 1, 400, "resync of queue 0");
-        wait_clk(20);
+
+        // The watch write and the resync give one or two grants
+        drain(500);
+        armed = queue_grants[0];
+        if (armed < 1 || armed > 2 || queue_refetches[0] != armed) begin
+            fail($sformatf("grant before refetch: queue 0 armed with %0d refetches and %0d grants, expected one or two each",
+                           queue_refetches[0], armed));
+        end
 
         // Steps 1 to 6: the store rings with refetch_ready low
         refetch_ready_rate = 0;
@@ -1781,11 +2062,11 @@ module dvu_tb;
 
         // Step 7: the refetch transfers, then the grant
         refetch_ready_rate = 100;
-        wait_granted(0, 2, 100, "grant before refetch");
+        wait_granted(0, armed + 1, 100, "grant before refetch");
         wait_clk(50);
-        if (queue_refetches[0] != 2 || queue_grants[0] != 2) begin
-            fail($sformatf("grant before refetch: queue 0 has %0d refetches and %0d grants, expected 2 and 2",
-                           queue_refetches[0], queue_grants[0]));
+        if (queue_refetches[0] != armed + 1 || queue_grants[0] != armed + 1) begin
+            fail($sformatf("grant before refetch: queue 0 has %0d refetches and %0d grants, expected %0d of each",
+                           queue_refetches[0], queue_grants[0], armed + 1));
         end
         $display("cases: grant before refetch done at cycle %0d", cycle);
     endtask
@@ -1801,6 +2082,7 @@ module dvu_tb;
         watch_add(256, 1'b1);
         watch_add(260, 1'b1);
         watch_flush();
+        drain(500);
         for (int shift = 0; shift < 10; shift++) begin
             int target;
             longint rung;
@@ -1854,6 +2136,7 @@ module dvu_tb;
         watch_add(1024, 1'b1);
         watch_add(1028, 1'b1);
         watch_flush();
+        drain(500);
         for (int gap = 0; gap < 20; gap++) begin
             int target [4];
             int queues [4];
@@ -1882,6 +2165,7 @@ module dvu_tb;
             for (int slice = 0; slice < 4; slice++) watch_add(wide_queue(g, slice), 1'b1);
         end
         watch_flush();
+        drain(1000);
         for (int g = 32; g < 96; g++) begin
             int target [4];
             for (int slice = 0; slice < 4; slice++) begin

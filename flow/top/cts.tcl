@@ -79,11 +79,13 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
-            if {![string match BUF* [$master getName]] && ![$master isSequential] && ![$master isBlock]} {
+            if {[$master isBlock] || (![string match BUF* [$master getName]] && ![$master isSequential])} {
                 set bare 1
             }
             # A scan flop's SI and SE pins lead into its own multiplexer, which sign-off counts as
-            # logic (scan_in[5] once the pclk chain began at a top flop)
+            # logic (scan_in[5] once the pclk chain began at a top flop). A slice pin counts as
+            # logic too, since sign-off reads through it to the slice's first scan flop
+            # (scan_in[35] in the probe before S9).
             if {[$master isSequential] && [[$iterm getMTerm] getName] in {SI SE}} {
                 set bare 1
             }
