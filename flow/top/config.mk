@@ -46,8 +46,11 @@ export CLOCK_TREE_LAYERS = M4-M7
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
 export TRUNK_REPEATER_SPACING = 62
 
-# Power grid
+# Power grid, sized in the specification (Power grid)
 export BUMP_PITCH = 50
+export M8_STRAP_PITCH = 6.0
+export M9_STRAPS_PER_BUMP = 7
+export SLICE_M7_PITCH = 2.16
 
 # Scan
 export SCAN_CHAINS = 6

@@ -60,6 +60,10 @@ proc set_top_layers {{clock_layers ""}} {
         set clock_layers $::env(TRUNK_LAYERS)
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
+    # The platform leaves the power-only M8 and M9 without resistance, which stops any
+    # grid analysis, so they take the extraction rules' values
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
     set_wire_rc -clock -layer M5
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $clock_layers
 }
