@@ -99,7 +99,13 @@ nothing new in the doorbell if the store was already seen.
 
 ``snoop_ready`` is low while ``CTRL.enable`` is 0, during initialization after
 ``rst_n``, during BIST, during the copy phase of resync, and while the unit is
-in reset. It can also drop for internal back pressure.
+in reset. It can also drop for internal back pressure. With ``CTRL.enable``
+at 1, outside initialization, BIST and resync, and with no APB access to the
+group table or a watch bitmap in progress, ``snoop_ready`` stays high in every
+cycle, so the top takes one snoop a cycle, as long as the snoops that pass the
+window and group checks send each pending bank at most one set in any four
+cycles. A bank takes at most one set every two cycles, so a stream that sends
+one bank more than that fills the set buffers and ``snoop_ready`` drops.
 
 Grant and refetch outputs
 -------------------------
@@ -166,7 +172,8 @@ one tenant alone, all 4,096 queues of its 8 groups active  at least 980
 In the mixed run each tenant's share of grants over the window is within 10%
 of its quantum's share. The one physical bound is the pending word: a tenant
 whose pending queues all lie in one word of one slice gets one grant per scan
-loop (about 10 cycles).
+loop, at most 12 cycles apart when the tenant is alone, no set reaches that
+bank and ``grant_ready`` and ``refetch_ready`` are high.
 
 APB
 ---
@@ -285,7 +292,10 @@ from the start, and ``rst_n`` must stay low until at least four ``pclk``
 periods (20 ns) after ``presetn`` fell. The APB side's request register is only
 cleared at ``pclk`` edge 4 of ``presetn``, and a core side that left reset
 earlier could take its power-up value for a register access. Edge 1 below is
-the first rising edge of the named clock after the reset pin falls.
+the first rising edge of the named clock after the reset pin falls. A port
+that is low from edge N takes the value low at edge N, so it can still be high
+when sampled at edge N, and a transfer (or the end of an APB access) can take
+place at edges 1 to N.
 
 =========== ====================================================================
 Reset       Effect
@@ -338,7 +348,10 @@ A ``WATCH`` write and a snoop to one queue       The snoop's watch check reads t
                                                  0 is dropped and counted; a write from 0 to 1
                                                  marks the queue. The queue is granted at least
                                                  once after both; a second grant comes only if a
-                                                 scan takes it between the two sets.
+                                                 scan takes it between the two sets. A snoop
+                                                 taken at least 40 cycles before the write's
+                                                 setup phase, with ``snoop_ready`` high in those
+                                                 cycles, reads the bit as it was before.
 A ``WATCH`` write from 1 to 0 on a pending queue The queue stays pending and is granted once.
 A ``TENANT_LO`` write that enables a tenant or   Its four (tenant, slice) pairs are marked
 changes its range, with its queues pending       pending; each of its pending queues in the range
