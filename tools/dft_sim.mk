@@ -23,7 +23,7 @@ DFT_GATE = $(DFT_SIM) tests/dft/gate_top_tb.sv $(DFT_CELLS) $(DFT_TOP_MODELS) --
 # presetn for six pclk periods and rst_n 0.45 ns longer, as the RTL bench powers on
 DFT_LONG_RESET = +presetn_ns=31 +rst_n_ns=31.45
 DFT_SHORT_PRESETN = +presetn_ns=11 +rst_n_ns=31.45
-DFT_SHORT_RESET = +presetn_ns=11 +rst_n_ns=15.45
+DFT_SHORT_RESET = +presetn_ns=11 +rst_n_ns=20.45
 
 # One run: log, command, the line that a pass must print
 define dft_sim_run
