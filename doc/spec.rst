@@ -603,48 +603,141 @@ Level   Grid
 ======= ==================================================================
 Slice   M1 and M2 rails, M5 straps north and south at 5.4 um, M6 straps
         east and west at 10.8 um. The M6 straps are the slice's supply
-        pins. M5 straps join the macros' M4 supply stripes where they
-        cross.
-Top     The same rails and M5 and M6 straps in the spine and channels.
-        M7 straps over the whole die, joined to the slices' M6 pins.
-        M8 and M9 straps for power only, through the bump sites.
+        pins, ten a rail, 0.288 um wide. M5 straps join the macros' M4
+        supply stripes where they cross.
+Top     The same rails and M5 and M6 straps in the spine and channels,
+        with M7 straps every 10.8 um a rail. Over each slice, M7 straps
+        every 2.16 um a rail land on the slice's M6 pins. M8 and M9 carry
+        power only, in 2 um straps over the whole die.
 ======= ==================================================================
 
-We size the grid for 2.5 W/mm2 over the die (Zealandia-DVU architecture,
-Risks). The SRAM powers are those of the requirements, 4 mW for each 128x64,
-256x32 or 256x64 macro and 7 mW for each 256x128, and are estimates.
-
-========================== ================================== =========
-Power                      Arithmetic                         mW
-========================== ================================== =========
-Die                        0.0872 mm2 x 2.5 W/mm2             218
-All SRAMs                  16 x 4 + 4 x 7 + 4 + 4             100
-One slice                  0.01824 mm2 x 2.5 W/mm2            45.6
-SRAMs in one slice         4 x 4 + 7                          23
-Top's logic and macros     218 - 4 x 45.6                     36
-========================== ================================== =========
-
-The banks draw 16 mW over 1,445 um2, about 11 W/mm2, which is four times the
+The banks draw about 16 mW over 1,445 um2 (the requirements' 4 mW for each
+128x64 macro and 7 mW for the 256x128), about four times the slice's
 average. The slice's M5 straps therefore keep their pitch across the bank
 column and join each macro stripe they cross.
 
+Currents
+~~~~~~~~
+
+The top's grid is sized from the currents that sign-off measured at the
+typical corner (0.70 V), where the static drop is judged. The slice's power
+is that of whole slice run S5, and the rest comes from the power report of
+whole top run S4.
+
+========================== ========== ============
+Load                       mW         mA a rail
+========================== ========== ============
+One slice                  30.0       42.9
+Four slices                120.2      171.7
+Top's logic                11.9       17.0
+Table SRAMs                1.3        1.9
+Die                        133.4      190.5
+========================== ========== ============
+
+The first sizing assumed 2.5 W/mm2, which is 218 mW over the die and 1.6
+times what was measured. The drop
+scales with the current, so the grid must be sized again if a slice's power
+rises above about 33 mW (see the budget below).
+
 The drop of the two levels adds, so the 3% limit per rail is split between
-them. The limits are in percent of the supply. At the typical corner's 0.70 V
-they come to the millivolts below. The top's grid carries the current of the
-whole die.
+them. The limits are in percent of the supply. At 0.70 V they come to the
+millivolts below.
 
 ========== ======== ======= =============== ================================
 Level      Share    mV      Current (mA)    Path
 ========== ======== ======= =============== ================================
-Slice      1.0%     7.0     65              M6 pins down to the rails
-Top        2.0%     14.0    312             bumps down to the slice pins and
+Slice      1.0%     7.0     42.9            M6 pins down to the rails
+Top        2.0%     14.0    190.5           bumps down to the slice pins and
                                             the spine's rails
 ========== ======== ======= =============== ================================
 
 Bumps are modelled on a 50 um pitch for each rail, with VSS offset by 25 um in
 both directions. VDD sites are at (25 + 50i, 25 + 50j) and VSS sites at
-(50 + 50i, 50 + 50j), which on this die gives 35 VDD and 28 VSS sites, or 8.9
-and 11.1 mA a site. The M8 and M9 straps run through the sites.
+(50 + 50i, 50 + 50j), which on this die gives 35 VDD and 28 VSS sites, or 5.4
+and 6.8 mA a site on average. A slice covers about seven bump cells of a rail.
+
+Note that sign-off draws each slice's current at a single node, joined to
+every pin stripe of the rail where it crosses the slice's centre line (x =
+81.2 um for slices 0 and 1, 287.6 um for slices 2 and 3). The whole 42.9 mA
+of a rail then leaves the top's grid along one north-south line, 4.3 mA on
+each stripe. The slice's cells draw it over the whole slice, which is far
+easier on the grid. We size for a draw on any north-south line across a
+slice, so that the result does not hang on where the centre line falls
+against the straps or the bumps.
+
+Layers
+~~~~~~
+
+====== ============= =========== ========= ===============================
+Layer  Sheet (ohm)   Width (um)  ohm/um    Width limit
+====== ============= =========== ========= ===============================
+M6     0.38          0.288       1.32      slice's own pins
+M7     0.40          0.544       0.74      widest in the width table
+M8     0.40          2.0         0.20      widest that the DRC deck allows
+M9     0.40          2.0         0.20      widest that the DRC deck allows
+====== ============= =========== ========= ===============================
+
+The sheet resistances of M6 and M7 are the extraction rules' resistance per
+micron at minimum width times that width (11.9 and 12.5 ohm/um at 0.032 um).
+For M8 and M9 the rules give 0.34 and 0.36 ohm a square, and sign-off takes
+0.40, which we use. A cut of V6 or V7 is 8.2 ohm and one of V8 6.3 ohm (the
+platform's RC settings). Straps of M8 and M9 that are 1 um wide or more need
+1 um of spacing, so a VDD and VSS pair of 2 um straps takes 6 um, and a rail
+can have at most a third of either layer. M6 and M7 stop at 0.544 um.
+
+Budget
+~~~~~~
+
+The path runs from a bump down M9, across M8, down M7 and along the slice's
+pin stripes to the draw line. The line is worst placed halfway between two
+M7 straps of its rail and halfway between two bump columns. The ten stripes
+of a rail are joined at the draw node, so they act in parallel.
+
+================= ============================ ========== ========= ========
+Segment           Design                       ohm        mA        mV
+================= ============================ ========== ========= ========
+Pin stripes, M6   M7 straps of the rail every  1.43 each  2.15 each 3.1
+                  2.16 um, 1.08 um at most to  way        way
+                  the nearest
+V6                4 x 7 cuts at each crossing  0.29       2.15      0.6
+M7, M8 to pin     M8 straps of the rail every  0.74       2.15      1.6
+                  6 um, fed from both sides
+V7                18 x 5 cuts at each crossing 0.09       1.2       0.1
+M8 to the columns about 17 straps of the rail  0.20 per   21.5 per  4.3
+                  across the pins, 25 um each  side       side
+                  way to a bump column
+M9 and bumps      spreading from each site     0.28       10.7      3.0
+                  into the M8 and M9 mesh
+Worst line                                                          12.7
+================= ============================ ========== ========= ========
+
+The M8 segment counts the straps over the pins and half as many again above
+and below, since the current fans out north and south as it crosses. The
+spreading term takes each site's feed points as a source 4 um across and
+the mesh as one sheet, at the geometric mean of 1.2 ohm a square across
+(M8) and 0.75 ohm a square along (M9 with the M7 over the slices). About
+four sites feed a slice's line. The worst line comes to 1.8%, and 2% is
+reached at about 47 mA a slice (33 mW).
+
+Each choice follows from one term of the budget:
+
+- M7 over a slice at 2.16 um a rail (0.544 um straps with 0.536 um gaps).
+  At the spine's 10.8 um, the centre line of the slices lies 4.0 and 6.8 um
+  from the nearest straps, and the pin stripes alone cost 14 mV. The slice
+  grid starts 5.4 um in from each slice's west edge, which keeps the trunk's
+  M7 track along slice 0's west edge free. Over a slice the top routes no
+  other signal, so the straps take no track that routing needs.
+- M7 in the spine and channels stays at 10.8 um a rail, so that the top's
+  signals and the clock taps keep their M7 tracks. The top's own cells draw
+  18.8 mA in all, spread over the spine.
+- M8 at 6 um a rail and M9 at 50/7 = 7.14 um a rail, both 2 um wide, which is
+  the most the layers allow. The M9 pitch is an odd fraction of the bump
+  pitch, so straps of each rail pass through every site of that rail.
+- Via arrays with a 0.078 um cut pitch on V6 and 0.114 um on V7 and V8, as
+  the DRC deck's via spacing needs.
+
+Sign-off read 1.23% on VDD and 1.20% on VSS in run I3 (Top power grid runs),
+at the slices' centre lines, and 0.7 to 0.8% at the top's own cells.
 
 Routing layers
 --------------
@@ -932,20 +1025,20 @@ currents, and the macro timing.
 Open items
 ----------
 
-* Both levels are routed to GDS (slice run T3, top run T9), but neither has a
-  whole sign-off run yet: DRC, LVS, power, IR drop, gate-level simulation and
-  the timing of every mode at every corner on extracted wires are still to
-  be judged. The slice's clock-pin slew at TT is over the 60 ps limit.
-* Insertion and skew across both levels are read from the top's arrivals and
-  the slice's own clock report (541.7 ps and 34.1 ps, top run T9); no flat
-  timing across the hierarchy has been run.
-* The RTL is not frozen.
-* The clock gates' test enables differ between the levels, on purpose. The
-  slice's gate holds only the BIST controllers and opens on ``test_mode``, so
-  they shift and capture like any flop. The top's gate holds the two table
-  SRAMs' clock and opens on ``scan_en``, so in ``capture`` the tables are
-  clocked only when an access asks for it. Both keep every flop on a clock
-  in shift.
-* The global router relaxes the tap nets' rule in its last rounds; the
-  detailed route keeps it, as the top's taper check shows (top route
-  record). No DRC deck checks the trunk's double spacing beyond the LEF.
+The slice is signed off (whole run S8) and the top passes every check but
+mutants (whole run S9), so the items left are those in ``signoff/pending``
+and the known misses of the bench (Verification). The outlines are held at
+their RTL-freeze size since the changes for DR-12 to DR-19 (slice
+162.432 x 112.32 um, top spine 43.956 um), and the floorplan scripts report
+how far the cells would size them.
+
+The clock gates' test enables differ between the levels, on purpose. The
+slice's gate holds only the BIST controllers and opens on ``test_mode``, so
+they shift and capture like any flop. The top's gate holds the two table
+SRAMs' clock and opens on ``scan_en``, so in ``capture`` the tables are
+clocked only when an access asks for it. Both keep every flop on a clock in
+shift.
+
+The global router relaxes the tap nets' rule in its last rounds. The
+detailed route keeps it, as the top's taper check shows (top route record),
+and no DRC deck checks the trunk's double spacing beyond the LEF.
