@@ -6,9 +6,8 @@ DR-14 were found in a second review. DR-12 to DR-14 were still open at RTL
 freeze, and their changed rules were reviewed against the requirements before
 the RTL changed. That review found DR-15 to DR-19. Queue numbers follow the
 mapping of Zealandia-DVU interface. Each fix is written into the specification or the
-interface. All twelve bench runs named below pass on the current RTL in the
-latest bench run, and the floorplan check passes on the top placement of the
-S5 netlist.
+interface. All twelve bench runs named below pass on the current RTL in
+whole runs S8 and S9.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +139,9 @@ S5 netlist.
        and marks its (tenant, slice) pair, so Q is granted once and its line
        re-armed. The slice answers the write only once the set is in the
        bank. A write from 1 to 0 leaves the pending bit alone.
-     - Bench run ``test=@DR12@``.
+     - Bench runs ``test=apb`` (queue 674 watched after its dropped snoop,
+       a 1-to-0 write, a write racing a snoop) and ``test=resync``. The
+       doorbell protocol model, which loses the store without the mark.
    * - DR-13
      - After a core reset, resync runs with tenant 7 disabled. The slices copy
        its watch bits into pending, but the top marks only enabled tenants.
@@ -149,7 +150,9 @@ S5 netlist.
      - serious
      - A ``TENANT_LO`` write that makes a tenant eligible, or moves its range,
        marks its four pairs pending. Pairs with nothing come back empty.
-     - Bench run ``test=@DR13@``.
+     - Bench run ``test=resync`` (tenant 6 enabled after the resync, tenant 7
+       given a quantum). The doorbell protocol model, which loses the store
+       without the enable's mark.
    * - DR-14
      - ``rst_n`` falls near a ``clk`` edge and stage 1 goes metastable. The
        port register and stage 2 sample it over different paths and can
@@ -174,7 +177,10 @@ S5 netlist.
        of the tenant and marks the tenant's tags in flight as stale. A result
        clears its pair only while no tag of its tenant in that slice is
        stale, and fresh tags are freed first.
-     - Bench run ``test=@DR15@``.
+     - Bench run ``test=resync`` moves tenant 6's range onto group 9, with
+       nothing of the tenant in flight. No run makes the write with a scan of
+       the tenant in flight, so the stale tags are not reached at the ports
+       (Verification, Known misses).
    * - DR-16
      - Group 20 is not yet valid when queue 10240's snoop is dropped. Its
        watch write then marks the tenant left in ``GROUP[20]``, and the later
@@ -184,7 +190,8 @@ S5 netlist.
        before its watch bits are set. A watch write to an invalid group sets
        the queue pending and marks no tenant. A snoop dropped by the group
        check is recovered only by resync.
-     - Bench run ``test=@DR16@``.
+     - No bench run writes the watch bits of an invalid group yet. The
+       reference model never owes a grant for such a mark.
    * - DR-17
      - After a core reset every watch bit rises from 0 to 1, so a queue whose
        tenant was enabled first is granted from its watch write and again
@@ -200,7 +207,7 @@ S5 netlist.
      - minor
      - The set of a watch write goes ahead of snoop sets. It comes at most
        once an access.
-     - Bench run ``test=@DR18@``.
+     - No bench run holds a watch write behind a snoop stream yet.
    * - DR-19
      - With the third stage the APB side's request register is cleared at
        ``pclk`` edge 4, but the power-on rule still let ``rst_n`` rise 15 ns

@@ -55,3 +55,34 @@ The run is zero-delay, because the simulator runs no back-annotated delays,
 so it shows connection, function and the cycle count at 952 ps. The timing
 of the ``bist`` mode at 952 ps comes from sign-off (runs S5 and S6). The
 planted faults are in the SRAM models, not in the netlist.
+
+D3: test-structure run on the layout of commit f128174
+------------------------------------------------------
+
+D3 is the test-structure part of ``make check`` on the layout of whole runs
+S8 and S9: scan shift through all 56 chains, the gate-level reset from X,
+the gate-level BIST with planted faults and the SRAM test-select count.
+
+::
+
+    SCAN SHIFT PASS 10 chains, 1172 shifts
+    SCAN SHIFT PASS 46 chains, 1496 shifts
+    reset_short: reset: presetn released at 11.000 ns, rst_n at 20.450 ns, cycle 21 reset: 660 cycles watched after release, 0 unknown samples
+    BIST cycles 5420 (no fault)
+    sram select: PASS no path to or from an SRAM pin has more than one test-select cell
+
+Its first try still released ``rst_n`` at 15.45 ns, the power-on minimum
+before the third synchronizer stage, and saw 12,965 unknown samples of
+``apb_pready`` and ``apb_pslverr`` after release: the core side sampled the
+APB request register before ``pclk`` edge 4 cleared it, which is DR-19. At
+the new minimum of 20 ns (commit of the test-structure settings after
+``f128174``) no control output is unknown. The timing of the ``bist`` mode at
+952 ps comes from whole runs S8 and S9.
+
+================================== ================ ================
+Figure                             D2               D3
+================================== ================ ================
+Cycles, start write to CTRL.bist 0 5,420            5,420
+Longest chain                      1,285            1,296
+Unknown samples, short reset       0 at 15.45 ns    0 at 20.45 ns
+================================== ================ ================

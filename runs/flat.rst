@@ -225,6 +225,37 @@ Verdict over canned logs        ``pending row flat_timing is stale`` and
                                 ``bist-SS: no log or exit status``
 =============================== ===================================================
 
+F3: flat run on the layout of commit f128174
+--------------------------------------------
+
+F3 is the flat part of ``make check`` on the layout that whole runs S8 and
+S9 judged: the RTL of DR-12 to DR-19, the outlines held at their RTL-freeze
+size and the top's new grid. All 12 timing sessions and all three clock
+sessions passed, and so did the targets.
+
+::
+
+    ok      flat_timing  func SS setup: worst slack +9.5 ps, TNS 0.0 ps, 0 violating endpoints
+    ok      flat_timing  shift FF hold: worst slack +9.0 ps, TNS 0.0 ps, 0 violating endpoints
+    ok      clock_insertion_skew  clk SS insertion 537.9 ps at u_slice1/banks[3].u_bank.u_sram.u_macro/clk, limit 650 ps (45366 sinks)
+    ok      clock_insertion_skew  clk SS skew 34.0 ps, earliest 503.9 ps at u_slice3/banks[0].u_bank.entry_mask[121]$_DFF_P_/CLK, limit 120 ps
+    ok      bist_cycles  BIST of all macros 5431 cycles, limit 20000 (build/flat/bist.log)
+
+========================== ============ ============
+Figure                     F2           F3
+========================== ============ ============
+Setup, worst (SS)          +10.3 ps     +9.5 ps
+Hold, worst (FF)           +11.4 ps     +9.0 ps
+Clock insertion at SS      555.8 ps     537.9 ps
+Clock skew at SS           56.1 ps      34.0 ps
+Slice utilization          64.9%        64.1%
+Top utilization            63.5%        65.3%
+========================== ============ ============
+
+The utilizations are those of the floorplan check on the placed databases.
+The top's rose with the frozen spine, as its floorplan script reports
+(66.0% of the spine's rows after the expected placement growth).
+
 What was not checked
 --------------------
 

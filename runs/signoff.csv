@@ -1,18 +1,18 @@
 name,figure,value
-dvu,bench_grants_per_kcycle,992
-dvu,cell_area_um2,5569.02
+dvu,bench_grants_per_kcycle,999
+dvu,cell_area_um2,5748.44
 dvu,core_area_um2,87233.3
 dvu,die_area_um2,87233.3
-dvu,excepted_endpoints,732
+dvu,excepted_endpoints,716
 dvu,exceptions,10
-dvu,hold_slack_ns,0.01025
+dvu,hold_slack_ns,0.009451
 dvu,max_delays_ns,10.952
 dvu,period_ns,0.952
-dvu,power_mw,133.368
-dvu,setup_slack_ns,0.071312
-dvu,synth_cells,33185
-dvu,timed_endpoints,55304
-dvu,wire_length_um,366449
+dvu,power_mw,136.805
+dvu,setup_slack_ns,0.062372
+dvu,synth_cells,33661
+dvu,timed_endpoints,55736
+dvu,wire_length_um,398786
 dvu_slice,bench_grants_per_kcycle,999
 dvu_slice,cell_area_um2,9088.65
 dvu_slice,core_area_um2,17703.2

@@ -254,3 +254,56 @@ Clock-pin slew at TT             57.0 ps         56.7 ps
 Power                            30.4 mW         30.4 mW
 Die area (goal at most 18,300)   18,244 um2      18,244 um2
 ================================ =============== ===============
+
+S9: top, commit f128174 with the new grid
+-----------------------------------------
+
+Whole top run S9 judged the top rebuilt on the RTL of DR-12 to DR-19, with the
+grid sized from its current (dense M7 over the slices, 2 um M8 and M9 straps;
+``runs/top_ir.rst``), every input that meets a slice pin buffered, and the
+slice's passing report of S8. It was run with ``--record`` and took 39
+minutes.
+
+::
+
+    PASS  crossings    12 of 12 items passed, 390 s
+    PASS  electrical   25 of 25 items passed, 906 s
+    PASS  ir           2 of 2 items passed, 1217 s
+    PASS  drc          3 of 3 items passed, 1909 s
+    OPEN  mutants      1 of 2 items passed, 2316 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF OPEN dvu (not signed off): 28 passed; open: mutants
+
+Only the mutants stay open. The static IR drop, open since S1, passes at
+1.24% (8.7 mV) against the top's 2.0%, and the die stays at its frozen
+87,233 um2 against the goal of 87,500. A probe of crossings, electrical and
+structure on the layout before this one failed on two items, both fixed
+before S9: the pclk chain now ends at another APB register (the entry names
+any APB flop), and ``scan_in[35]`` met slice 2's pin with no buffer, which
+sign-off reads through to the slice's first scan flop.
+
+================================ =============== ===============
+Figure                           S6              S9
+================================ =============== ===============
+Setup, worst over modes          +71.3 ps        +62.4 ps
+Hold, worst over modes           +10.3 ps        +9.5 ps
+IR drop, worst rail              6.60%           1.24%
+Mutants, all and control         24/30, 17/20    24/30, 17/20
+Coverage, lines and branches     99.7%, 99.1%    99.4%, 98.3%
+Power                            133.4 mW        136.8 mW
+Cells, both levels               266,906         272,254
+Die area (goal at most 87,500)   87,233 um2      87,233 um2
+================================ =============== ===============
+
+The mutant draw moved with the RTL. The survivors are 0 (an order the
+interface leaves free), 21 and 24 (clock power only), and 2, 3 and 26, which
+cost engine or set-buffer time that the interface does not bound
+(Verification, Mutants).
+
+S8 and S9 ran the bench of commit ``2e8d11f``. The bench that followed adds
+the slice-rate check of the alone run and builds at ``-O1``. It was judged
+on its own by the function checks of both levels (``--only
+lock,design,bench,coverage,mutants``, runs M8 and M9 below) on the final
+commit, not by another whole run.
