@@ -213,7 +213,10 @@ Counterexamples
 
 The first three counterexamples are kept as cases for the testbench in
 ``tests/cases/``, with the trace written out at the ports. The two from the
-watch and enable rules are not yet written out as cases.
+watch and enable rules are not written out as cases. The bench runs the same
+sequences at the ports instead: ``test=apb`` watches queue 674 after its snoop
+was dropped, and ``test=resync`` enables tenant 6 after a resync that found
+it disabled (Verification, DR-12 and DR-13).
 
 ================================== ===========================================
 Case, or run without a case        What goes wrong

@@ -3,8 +3,8 @@ Verification
 
 The top-level testbench drives ``dvu`` at its ports only and checks every
 transfer against a reference model. Both are written from the Zealandia-DVU
-interface and the specification's sections on the grant loop, resets and
-test. Neither looks inside the design, so the same bench
+interface specification and the architecture's sections on the grant loop,
+mapping, reset and test. Neither looks inside the design, so the same bench
 runs on the RTL and on netlists.
 
 The bench
@@ -17,7 +17,9 @@ and fed the same port signals. The run is chosen with ``+test=NAME``.
 ``clk`` takes its period from ``+period_ns``. ``pclk`` runs at 5 ns and starts
 1.37 ns into the run, so its edges drift against ``clk`` for the whole run.
 Resets are asserted and released between clock edges, as an asynchronous pin
-would be.
+would be. Every run powers on with both pins low from time 0. ``presetn``
+rises 1 ns after ``pclk`` edge 4 and ``rst_n`` at 20.3 ns, just past the
+interface's power-on minimum of four ``pclk`` periods.
 
 Every input is driven 0.1 ns after the edge of its clock, and the drivers read
 the outputs at the same point. A decision made there is therefore seen by the
@@ -69,6 +71,19 @@ snoops), but a third is a duplicate grant and fails. A snoop taken at or after
 edge 110 must give another refetch, because the scan ran before the refetch.
 Resync counts as one snoop to every watched queue.
 
+A ``WATCH`` write also counts as one snoop to every queue whose bit it changes
+from 0 to 1. The mark lands before the write's answer, at a time we can't
+see, so the model counts it from the setup phase as a set that may have
+happened (a refetch may consume it, but no grant is owed for it) and from
+the answer on as a set that did happen. A mark in an invalid group stays in
+the first kind, because no tenant is marked and no scan may ever come for
+it. A snoop that meets a ``WATCH`` write of its own bit is handled the same
+way. The model takes it as a set that may have happened and widens the
+range it accepts for ``DROP_WATCH`` of that slice by one. A snoop meets the
+write when it is taken while the write is open, or less than 40 cycles
+before its setup phase, since it can still be in the unit when the write
+lands.
+
 The model checks, at every ``clk`` edge:
 
 ========================================= ==========================================
@@ -83,12 +98,14 @@ Grant after its refetch                   ``grant_valid`` is high with no accept
 Grant order and payload                   queue or tenant differ from the oldest
                                           accepted refetch
 Valid held until taken                    a refetch or grant drops or changes before
-                                          its transfer, which includes ``clk`` edge 2
-                                          after ``rst_n`` fell
+                                          its transfer, which includes ``clk`` edges
+                                          2 and 3 after ``rst_n`` fell
 Snoop with the unit disabled              a snoop is taken while ``CTRL.enable`` is 0
 Ports closed in core reset                ``snoop_ready``, ``refetch_valid`` or
-                                          ``grant_valid`` is high at ``clk`` edge 3
-                                          or later after ``rst_n`` fell
+                                          ``grant_valid`` is high at ``clk`` edge 4
+                                          or later after ``rst_n`` fell, or a port
+                                          made more than three transfers at edges 1
+                                          to 3
 No queue left behind                      after the drain a queue holds a snoop that
                                           no refetch can have consumed, and its
                                           tenant can be granted
@@ -98,7 +115,9 @@ On the APB side it checks that unmapped offsets and writes to read-only
 registers end with ``apb_pslverr``, that accesses which start while the core is
 in reset end with it too, that other accesses end without it, that ``ID``,
 ``BASE``, ``CTRL.enable`` and all table and watch words read back what was
-written, and that ``apb_pready`` is low from ``pclk`` edge 2 of ``presetn``.
+written, and that ``apb_pready`` is low at ``pclk`` edge 4 of ``presetn`` and
+later. An access may still end at edges 1 to 3, and one still open at edge 3
+counts as cut off.
 
 A tenant table write reaches the core before its APB answer, so while one is
 in flight the range check accepts either the old or the new value. A write cut
@@ -118,87 +137,114 @@ Run            Plusargs                                What it checks           
 tenants        ``+test=tenants``                       256 tenants, one group and one active queue  DR-2,
                                                        each (spread over the slices), quantum 4.    cursors,
                                                        Each queue rings again after its refetch.    set buffer
-                                                       Prints ``FIGURE grants_per_kcycle`` over a   back
-                                                       2,000-cycle window after 600 cycles and      pressure
-                                                       fails below 980. Then the cursor sweep and
-                                                       the set buffer flood below.
-alone          ``+test=alone``                         Tenant 9 alone with groups 16 to 23, all     DR-3, DR-4
-                                                       4,096 queues watched and rung while the
-                                                       tenant is off, then enabled and kept
-                                                       pending. Two words of slice 0 are hammered
-                                                       with extra snoops. Prints the figure over
-                                                       2,000 cycles and fails below 980.
+                                                       The watch words also hold the cursor sweep's back
+                                                       queues, and the grants that their writes     pressure
+                                                       cause are drained first. Prints ``FIGURE
+                                                       grants_per_kcycle`` over a 2,000-cycle
+                                                       window after 600 cycles and fails below 980.
+                                                       Then the cursor sweep and the set buffer
+                                                       flood below.
+alone          ``+test=alone``                         The grant loop below for tenants 10 to 13,   DR-3, DR-4,
+                                                       each alone with one word in its own slice.   grant loop,
+                                                       Then tenant 9 alone with groups 16 to 23,    snoop rate
+                                                       all 4,096 queues watched while the tenant is
+                                                       off and rung at one snoop a cycle, which the
+                                                       port must take without ever dropping
+                                                       ``snoop_ready`` (snoop rate, below). The
+                                                       tenant is then enabled and kept pending. Two
+                                                       words of slice 0 are hammered with extra
+                                                       snoops. Prints the figure over 2,000 cycles
+                                                       and fails below 980.
 workload       ``+test=workload``                      All 256 tenants backlogged. Tenants 0 to 15  fairness,
                                                        have quanta 1 to 16 and 64 queues over both  power
                                                        words of every slice, the other 240 have
-                                                       quantum 1 and four queues in one word. A
-                                                       resync rings every queue at once and each
-                                                       queue rings again after its refetch. Over
-                                                       16 rounds (6,016 grants) after 1,500 cycles
-                                                       it prints the figure, checks it against
-                                                       980, checks each tenant's share against
-                                                       its quantum share (within 10%), and checks
-                                                       that no tenant ran short of rung queues.
-reset_core     ``+test=reset_core``                    ``rst_n`` alone for 120 cycles in mid        DR-8, first
-                                                       traffic with ``snoop_valid`` held high and   cycle after
-                                                       both ready inputs low across the fall: the   ``rst_n``,
-                                                       waiting refetch and grant are still offered  edge count
-                                                       at edge 2, transfers only at edges 1 and 2,
-                                                       APB accesses from ``pclk`` edge 5 end with
-                                                       ``apb_pslverr``. Then an APB write in the
-                                                       first ``pclk`` cycle after the reset, and
-                                                       the snoop held across the reset is taken
-                                                       and granted once the tables are back.
-reset_apb      ``+test=reset_apb``                     A 20-cycle ``rst_n`` and a ``BASE`` write in DR-6, first
-                                                       the first ``pclk`` cycle after it. A group   cycle after
-                                                       write then waits for initialization while    ``presetn``
-                                                       ``presetn`` pulses alone. In the first
-                                                       ``pclk`` cycle after it: ``BASE`` must read
-                                                       its own value, a tenant write must read
-                                                       back, and the interrupted group write must
-                                                       have taken effect. A second ``presetn``
-                                                       pulse during traffic must not stop grants.
-resync         ``+test=resync``                        ``rst_n`` in mid traffic (no snoop waits at  DR-5
-                                                       the port through it), new tables (one
-                                                       tenant disabled, one with quantum 0, one
-                                                       watched group outside every range) and
-                                                       watch bits, resync with no snoops. Every
-                                                       watched queue in an enabled range gets
-                                                       exactly one refetch and one grant, and no
-                                                       other queue is granted.
-bist           ``+test=bist``                          BIST of all 22 macros with data left in      BIST,
-                                                       every memory: ends within 20,000 cycles,     clear after
-                                                       ``BIST_DONE`` all ones, ``BIST_FAIL`` 0,     BIST,
-                                                       ``STATUS.bist_pass`` 1. A table read during  start while
-                                                       BIST waits and reads 0. A second BIST gets   busy,
-                                                       another start 1,000 cycles in and must take  BIST done
-                                                       at most 200 cycles longer than the first,    times
-                                                       with the same results, and its
-                                                       ``BIST_DONE`` bits must rise when each
-                                                       macro's March C- ends (below). Tables and
-                                                       watch words read 0, old pending bits do not
-                                                       come out as grants, and a queue in each of
-                                                       the 16 pending banks is granted.
+                                                       quantum 1 and four queues in one word. The
+                                                       watch writes mark every queue while the
+                                                       tenants are off, the tenants are then
+                                                       enabled one by one, and each queue rings
+                                                       again after its refetch. Over 16 rounds
+                                                       (6,016 grants) after 1,500 cycles it prints
+                                                       the figure, fails below 980, checks each
+                                                       tenant's share against its quantum share
+                                                       (within 10%), and checks that no tenant ran
+                                                       short of rung queues.
+reset_core     ``+test=reset_core``                    ``rst_n`` alone for 120 cycles in mid        DR-8,
+                                                       traffic with ``snoop_valid`` held high and   DR-14,
+                                                       both ready inputs low across the fall: the   first cycle
+                                                       waiting refetch and grant are still offered  after
+                                                       at edges 2 and 3 and gone at edge 4, each    ``rst_n``
+                                                       port makes at most three transfers, at edges
+                                                       1 to 3, and APB accesses from ``pclk`` edge
+                                                       5 end with ``apb_pslverr``. Then an APB
+                                                       write in the first ``pclk`` cycle after the
+                                                       reset, and the snoop held across the reset
+                                                       is taken and granted once the tables are
+                                                       back.
+reset_apb      ``+test=reset_apb``                     A 20-cycle ``rst_n`` and a ``BASE`` write in DR-6,
+                                                       the first ``pclk`` cycle after it. A group   DR-14,
+                                                       write then waits for initialization while    first cycle
+                                                       ``presetn`` pulses alone for six ``pclk``    after
+                                                       edges. In the first ``pclk`` cycle after it: ``presetn``
+                                                       ``BASE`` must read its own value, a tenant
+                                                       write must read back, and the interrupted
+                                                       group write must have taken effect. A second
+                                                       ``rst_n``, and a ``presetn`` of 70 edges
+                                                       that outlasts the clear, so the waiting
+                                                       write is answered in the core while the
+                                                       slave is in reset and ``apb_pready`` must
+                                                       stay low. A third ``presetn`` pulse during
+                                                       traffic must not stop grants.
+resync         ``+test=resync``                        ``rst_n`` in mid traffic with both ready     DR-5,
+                                                       inputs high (no snoop waits at the port      DR-12,
+                                                       through it). New tables with tenants 0 to 7  DR-13
+                                                       enabled and a watched group outside every
+                                                       range: each watched queue in a range is
+                                                       granted once by its own watch write. Tenant
+                                                       6 is then disabled and tenant 7 set to
+                                                       quantum 0, and a resync with no snoops must
+                                                       give exactly one refetch and one grant to
+                                                       every watched queue in an enabled range and
+                                                       none to any other. Enabling tenant 6, giving
+                                                       tenant 7 a quantum and moving tenant 6's
+                                                       range onto the outside group must each give
+                                                       exactly one to every watched queue of the
+                                                       new range.
+bist           ``+test=bist``                          BIST of all 22 macros with data left in      BIST, clear
+                                                       every memory: ends within 20,000 cycles,     after BIST,
+                                                       ``BIST_DONE`` all ones, ``BIST_FAIL`` 0,     start while
+                                                       ``STATUS.bist_pass`` 1. A table read during  busy, BIST
+                                                       BIST waits and reads 0. A second BIST gets   done times
+                                                       another start 1,000 cycles in and must take
+                                                       at most 200 cycles longer than the first,
+                                                       with the same results, and its ``BIST_DONE``
+                                                       bits must rise when each macro's March C-
+                                                       ends (below). Tables and watch words read 0,
+                                                       old pending bits do not come out as grants
+                                                       (only one queue of tenant 2 is watched again
+                                                       in each slice, because a watch write marks
+                                                       its queue), and a queue in each of the 16
+                                                       pending banks is granted.
 bist_fault     ``+test=bist``                          The first BIST of the bist run with a stuck  BIST fault
                ``+sram_fault=fakeram7_128x64``         bit planted in every pending bank:
                                                        ``BIST_FAIL`` has exactly the 16 bank bits
                                                        and ``bist_pass`` is 0.
 apb            ``+test=apb``                           Reset values, read and write of every        registers,
                                                        register and of table and watch words at     errors,
-                                                       both ends, all four words of one watch row   counters
-                                                       in every slice in mixed order, ignored
-                                                       address bits 1:0, errors on read-only
-                                                       writes and 12 unmapped offsets, a BIST
-                                                       start while enabled is ignored, and all
-                                                       eight counters after known drops and
-                                                       grants.
+                                                       both ends, all four words of one watch row   counters,
+                                                       in every slice in mixed order, ignored       DR-12
+                                                       address bits 1:0, errors on read-only writes
+                                                       and 12 unmapped offsets, a BIST start while
+                                                       enabled is ignored, and all eight counters
+                                                       after known drops and grants. Then the watch
+                                                       write cases below.
 ring           ``+test=ring``                          DR-1's ring order (tenant 3 owns group 0,    DR-1, round
-                                                       queues 8 and 280, then 8 again).             robin,
-                                                       ``refetch_ready`` held low for 300 cycles:   cursor rule,
+                                                       queues 8 and 280, then 8 again), after the   robin,
+                                                       grants of the watch writes are drained.      cursor
+                                                       ``refetch_ready`` held low for 300 cycles:   rule,
                                                        no grant is offered. Queue 600 lies in a     refetch
-                                                       group of tenant 3 outside its range and      before
-                                                       must never be granted. Then the cursor       grant,
-                                                       check and the range ends below.              range,
+                                                       group of tenant 3 outside its range and must before
+                                                       never be granted. Then the cursor check and  grant,
+                                                       the range ends below.                        range,
                                                                                                     range masks
 random         ``+test=random``                        16 tenants over 32 groups, three phases of   all checks,
                                                        random snoops (in and out of the window,     DR-4
@@ -209,10 +255,9 @@ random         ``+test=random``                        16 tenants over 32 groups
                                                        bench drains, compares the counters and
                                                        changes quanta, enables and watch bits.
 cases          ``+test=cases``                         The three protocol-model counterexamples     models'
-                                                       replayed at the ports, described below,      counter-
-                                                       then one queue at a time in every group      examples,
-                                                       and slice of a 64-group range.               range
-                                                                                                    masks
+                                                       replayed at the ports, described below, then counter-
+                                                       one queue at a time in every group and slice examples,
+                                                       of a 64-group range.                         range masks
 ============== ======================================= ============================================ ===========
 
 DR-4 (a snoop that lands on a word while a scan holds it) has no port of its
@@ -223,6 +268,100 @@ the drain as a queue that is still owed a grant.
 
 DR-7 is a layout finding and is not covered by the bench.
 
+Changed rules
+~~~~~~~~~~~~~
+
+DR-12 to DR-14 changed the interface (Initialization, resync and BIST, the
+``WATCH`` and ``TENANT_LO`` rules under Registers, and Resets). Each has
+directed cases in an existing run:
+
+======= ============= ===============================================================
+Finding Run           Case and what it checks
+======= ============= ===============================================================
+DR-12   apb           Queue 674 is snooped while unwatched and ``DROP_WATCH[2]`` must
+                      count it. Its watch bit is then set with no further snoop, and
+                      it must get exactly one refetch and one grant.
+DR-12   apb           Queue 2085 of disabled tenant 4 is snooped, its watch bit is
+                      cleared, and the tenant is enabled. It must get no grant while
+                      disabled and exactly one after.
+DR-12   apb           Thirteen queues of one watch word, each watched by its own write
+                      and snooped from 12 cycles before the write to 36 after it in
+                      steps of 4. Each must be granted once or twice.
+DR-12   resync        After the new tables every watched queue in a range is granted
+                      once by its own watch write, and the group outside every range
+                      is not granted.
+DR-13   resync        After a resync with tenant 6 disabled and tenant 7 at quantum 0,
+                      enabling tenant 6 and giving tenant 7 a quantum give exactly one
+                      grant and refetch to each of their seven watched queues.
+DR-13   resync        Tenant 6's range moves from group 6 to group 9, whose seven
+                      queues have waited since the resync, and each must be granted
+                      exactly once.
+DR-14   reset_core    Refetch and grant offered and not taken at edges 1 to 3 after
+                      ``rst_n`` fell must still be offered at edges 2 and 3. All three
+                      ports must be low at ``clk`` edge 4 and later, with at most three
+                      transfers at each port.
+DR-14   resync        The same edge checks with both ready inputs high, so the
+                      transfers at edges 1 to 3 are counted at the pins.
+DR-14   reset_apb     ``apb_pready`` must be low at ``pclk`` edges 4 and later of each
+                      ``presetn`` pulse (6, 70 and 4 edges long). The 70-edge pulse
+                      outlasts the clear, so a waiting write is answered inside it.
+======= ============= ===============================================================
+
+The first cycle after each reset keeps its access: an APB write in the first
+``pclk`` cycle after ``rst_n`` (reset_core, reset_apb) and after each
+``presetn`` pulse (reset_apb), and a snoop held across ``rst_n`` (reset_core).
+
+Every run now sees the watch rule. A watch write with the tenant enabled
+grants every queue it marks, so the runs that need a quiet start (tenants,
+ring and the cases replays) drain those grants before they measure, and the
+workload run writes its watch bits before the tenants are enabled.
+
+Grant loop
+~~~~~~~~~~
+
+The specification's grant loop takes 10 cycles without bank contention and
+must take at most 12 (The grant loop). The bench does not reach inside
+``dut``, since sign-off's mutant and gate-level runs replace it by a
+netlist in which the slice ports are not there by name, so the loop is
+measured at the grant port.
+
+In the alone run tenants 10 to 13 each get 16 queues in one word of slices 3
+to 0, made pending by watch writes while the tenants are off. The tenants are
+then enabled one at a time. Only one scan can hold the word, and the scans
+that search while it is held come back empty. The next scan to find the word
+is therefore at the latest the one picked with the engine credit that the
+found scan returns. In the table's numbering the found scan is picked in
+cycle 0 and returns its credit in cycle 9, and the pick that takes it is in
+cycle 10, which is cycle 0 of the next found scan. A scan picked a few cycles
+after the found one can also find the word, when its search comes after the
+write-back, and then the gap is shorter. With no sets in the window there is
+no bank contention, and ``grant_ready`` and ``refetch_ready`` are high, so the
+grants of the word follow the scans one for one. Consecutive grants may
+therefore be at most 12 cycles apart. The RTL gave 7 to 10 cycles in run B3
+(Run times).
+
+The same run then checks a whole slice. Tenants 14 to 17 each own four groups
+and have 64 queues spread over eight words of one slice (slices 3 to 0),
+enabled one at a time. Several scans of one pair run at once on different
+words (DR-3), so a tenant alone in a slice keeps all four engines busy and
+gets at least four grants in 12 cycles. The 64 grants may take at most
+63 x 12 / 4 = 189 cycles from the first to the last, and the RTL took at most
+172. The bound follows ``ENGINES`` in the configuration header.
+
+Snoop rate
+~~~~~~~~~~
+
+The requirements have the top take one snoop a cycle, but the interface gives
+no rate. The bench uses this condition: with the unit enabled and no table
+access, BIST or resync in progress, ``snoop_ready`` stays high as long as each
+pending bank gets at most one set in four cycles. The alone run rings its
+4,096 queues while tenant 9 is off, sixteen in a row to one slice with the
+word, and so the bank, changing with every snoop. Every bank then gets one
+set in four cycles, and all 4,096 snoops must be taken in 4,096 cycles with
+``snoop_ready`` never low while a snoop waits. The tenants run's set buffer
+flood breaks the condition on purpose, and there ``snoop_ready`` was low in
+1,021 of 1,532 cycles.
+
 Workload fairness
 ~~~~~~~~~~~~~~~~~
 
@@ -232,7 +371,7 @@ needs ten rounds before its share can be judged to 10%. Here a round is 376
 grants (16 tenants with quanta 1 to 16 and 240 with quantum 1).
 
 The window is counted in grants, not cycles: it opens 1,500 cycles after the
-resync and closes at the 6,016th grant, which is exactly 16 rounds. With every
+last tenant is enabled and closes at the 6,016th grant, which is exactly 16 rounds. With every
 tenant backlogged each round gives each tenant its quantum, so a window of
 whole rounds holds exactly 16 quanta per tenant whatever its phase. Grants of
 several open visits interleave at the ends, which can move a quantum-1
@@ -242,8 +381,9 @@ per 1,000 of its cycles.
 An earlier version of this run rang the 1,984 active queues through the snoop
 port at one a cycle, the same rate as the grants. The tenants then ran dry and
 the shares followed the order of the snoops rather than the quanta. The run
-now programs the watch bitmaps and starts resync, which makes every watched
-queue pending at once, so the snoop port only carries the re-rings.
+now writes the watch bitmaps while every tenant is still off, and each watch
+write marks its queues pending, so the snoop port only carries the re-rings.
+The tenants are then enabled one after the other.
 
 To show that the stimulus is really backlogged, the bench counts for each
 tenant the queues that have rung and are not yet refetched. A visit has at
@@ -260,6 +400,8 @@ after every refetch, so it is pending whenever tenant 3 is scanned. Queue D
 grant. The cursor is first set to word 0, bit 0 by taking the top bit of
 word 1 (queue 508). By the cursor rule the grants are A, D, B or A, B, A, D,
 so both D and B must come before A's third grant, each within 600 cycles.
+A, B, D and queue 508 are watched before the resync, so the resync grants
+each of them once, and the check starts only after those grants.
 
 Two scans of one tenant in one slice may run at once, and a second scan that
 finds word 0 reserved takes word 1 whatever the cursor says. To take that
@@ -278,7 +420,9 @@ and two more reach every BIST controller and every group of a range.
 
 Cursor sweep (tenants run). Each of the 1,024 (tenant, slice) pairs gets four
 A queues from bit ``(t + 3s) mod 13`` and one B queue in bits 16 to 31 of the
-tenant's first word, so one watch word per pair covers them. The A queues ring
+tenant's first word, so one watch word per pair covers them. That word holds
+only these queues (and in slice ``t mod 4`` the tenant's active queue), and
+the grants that its write causes are drained before the sweep. The A queues ring
 at once and again after each of their refetches, at the head of the line, and
 B rings after the pair's first grant. By the cursor rule B is taken after at
 most the four A queues, one scan that read the word before B's set landed and
@@ -290,8 +434,8 @@ them pending even when a visit scans the pair once a loop. A single A did not,
 because the second scan of a visit came before A rang again and took B, so a
 stuck cursor passed.
 
-Set buffer flood (tenants run). 512 snoops go to 128 different rows of bank 2
-in each slice in turn, one a cycle, while scans run. A bank takes at most one
+Set buffer flood (tenants run). 512 snoops go to the B queues of the odd
+tenants, which lie in 128 different rows of bank 2, in each slice in turn, one a cycle, while scans run. A bank takes at most one
 set every two cycles, so its set buffer, the slice's set FIFO and the top's
 slice queue fill. In the runs listed under Run times ``snoop_ready`` was low
 in 1,021 of the flood's 1,532 cycles. Every queue must then be granted at the
@@ -345,12 +489,13 @@ Counterexample replays
 The cases run replays the protocol models' counterexamples one after the
 other on one set of tables, with ``BASE`` at 0 as in the doorbell case.
 
-* Grant before refetch (doorbell protocol model). Queue 0 is armed by a
-  resync, then rung with ``refetch_ready`` low and ``grant_ready`` high. The
-  refetch of queue 0 (address 0) must be offered, and ``grant_valid`` must
-  stay low from the snoop until ``refetch_ready`` rises 200 cycles after the
-  refetch appeared. Then the grant must follow within 100 cycles, for two
-  refetches and two grants of queue 0 in all (the resync's and this one).
+* Grant before refetch (doorbell protocol model). Queue 0 is armed by its
+  watch write and a resync, which give it one or two grants, then rung with
+  ``refetch_ready`` low and ``grant_ready`` high. The refetch of queue 0
+  (address 0) must be offered, and ``grant_valid`` must stay low from the
+  snoop until ``refetch_ready`` rises 200 cycles after the refetch appeared.
+  Then the grant must follow within 100 cycles, for exactly one refetch and
+  one grant more than the arming gave.
 * Cursor overwrite (slice pipeline model). Tenant 0 owns group 0 with quantum
   16, so two scans of it run in slice 0 at once. Local 0 (queue 0) rings at
   the model's cycles and again at the head of the line after every refetch,
@@ -418,7 +563,7 @@ repository:
 Bad input                                       Run        Check that failed
 =============================================== ========== ==================================================
 mutant 15, ``rst_n`` synchronizer bypassed      reset_core refetch and grant dropped at ``clk`` edge 2
-                                                           after ``rst_n`` fell
+(before DR-14)                                             after ``rst_n`` fell
 mutant 12, a cursor bit of tenant 203 stuck at  tenants    cursor sweep, B of tenant 203 in slice 0 not
 1 in slice 0                                               granted (A granted 706 times after B rang)
 mutants 102 and 109, cursor write-back          tenants    cursor sweep, tenants 212 (mutant 102) and 114
@@ -455,17 +600,76 @@ slice mutant 13, engine 0's range mask drops    cases      wide range, "queue 31
 group 61 when the range starts below group 48              expected 1" (group 61, slice 1)
 =============================================== ========== ==================================================
 
+The checks for DR-12 to DR-14, the grant loop, the slice rate, the snoop rate
+and the sustained rates were seen to fail on two bad inputs. The first is the
+RTL from before the changed rules, run with this bench as run B4 (Run
+times). The second is a copy of the changed RTL outside the repository with
+four faults planted at once: ``ENGINES`` set to 2, each slice's results held
+three cycles longer at the top, ``snoop_ready`` forced low one cycle in four,
+and the APB slave's reset inputs tied high. Its runs are F1.
+
+=============================================== ========== ==================================================
+Bad input                                       Run        Check that failed
+=============================================== ========== ==================================================
+RTL before the changed rules (B4)               apb        DR-12, "watch set after a dropped snoop: queue 674
+                                                           granted 0 times, expected 1", and the queues
+                                                           snooped 12 cycles before to 12 cycles after their
+                                                           watch write granted 0 times
+RTL before the changed rules (B4)               resync     DR-12, "after its watch write: queue 0 has 0
+                                                           grants", and DR-13, "tenant 6 enabled, 0 grants
+                                                           for 7 watched queues" (the same for tenant 7 and
+                                                           for group 9)
+RTL before the changed rules (B4)               reset_core DR-14, "refetch dropped or changed before its
+                                                           transfer at clk edge 3 after rst_n fell", and the
+                                                           same for the grant
+four planted faults (F1)                        alone      grant loop, grants of one word 13 cycles apart
+                                                           in every slice, slice rate (64 grants in 407
+                                                           cycles against 378 at two engines), snoop rate
+                                                           (``snoop_ready`` low in 1,365 cycles) and the
+                                                           figure (612)
+four planted faults (F1)                        tenants    figure, "608 grants per 1,000 cycles, at least
+                                                           980 required"
+four planted faults (F1)                        workload   figure, 607 grants per 1,000 cycles
+four planted faults (F1)                        reset_apb  DR-14, "apb_pready high at pclk edge 51 after
+                                                           presetn fell", in the 70-edge pulse
+=============================================== ========== ==================================================
+
+In F1 the grant loop check still reported every long gap on its own, so the
+model's first 40 error lines were all grant-loop lines. The slice-rate,
+snoop-rate and alone figure errors were counted (66 errors in all, 60 of them
+the loop's) but not printed. The check now reports once per tenant. The
+other runs of F1 were not made.
+
+On the RTL before the changed rules the runs that program watch bits with
+their tenants enabled also fail, because the model expects every watch write
+to mark its queues (tenants, alone, workload, random, ring and cases, with
+"still pending after the drain"). bist and reset_apb pass there. The old RTL
+kept a queue pending while its watch bit was cleared, so the case of queue
+2085 passed, and its ``apb_pready`` closed one edge earlier than the
+interface now allows, so the ``presetn`` check passed too. ``DROP_WATCH``
+counted the unwatched snoop of queue 674 on both RTLs, and no bad input was
+tried for that count.
+
 Reading of the interface
 ------------------------
 
 Where the interface specification leaves a point open, the bench reads it as
 follows.
 
-* ``snoop_ready``, ``refetch_valid`` and ``grant_valid`` being low "from edge 2"
-  means that a transfer can still happen at edges 1 and 2, and that all three
-  must be low when sampled at edge 3 and later. The reset does not act before
-  that, so a refetch or grant offered and not taken at edge 1 must still be
-  offered at edge 2.
+* A port that is low "from edge 3" takes the value low at edge 3. For
+  ``snoop_ready``, ``refetch_valid`` and ``grant_valid`` the interface says so
+  itself, since transfers still take place at edges 1 to 3, so all three must
+  be low when sampled at ``clk`` edge 4 and later. The ``presetn`` row uses
+  the same words for ``apb_pready``, which the bench therefore judges from
+  ``pclk`` edge 4 as well. An earlier bench judged ``apb_pready`` one edge
+  sooner than the core ports.
+* A snoop taken at the port less than 40 cycles before a ``WATCH`` write's
+  setup phase, or while the write is open, may be checked against either
+  value of a bit that the write changes. The interface bounds neither, and
+  the runs that make a snoop meet a watch write have no back pressure.
+* The old range of a ``TENANT_LO`` write is accepted only until the write's
+  answer, although scans in flight at the write carry it. No run changes a
+  range while a scan of the tenant is in flight.
 * The order of a resync written during initialization and a watch write that
   waits for the end of initialization is not stated. The model takes the
   resync first, because its ``CTRL`` write ended first, and no run makes the
@@ -495,24 +699,25 @@ value, so the bench clears its own records at time 0.
 
 Both resets are held low from time 0, and nothing the design shows before the
 power-on reset has acted is judged. The two resets are synchronized inside by
-two stages that act only at clock edges, so at the first edges the ports
-still follow the state the design powered up in. The model therefore starts
-on the core side at ``clk`` edge 3 of the first ``rst_n`` and on the APB side
-at ``pclk`` edge 3 of the first ``presetn``:
+stages that act only at clock edges, so at the first edges the ports still
+follow the state the design powered up in. The ports take their reset value
+at edge 3, so the model starts on the core side at ``clk`` edge 4 of the first
+``rst_n`` and on the APB side at ``pclk`` edge 4 of the first ``presetn``:
 
 ================================ ============================================ =================================
 Check                            First reset                                  Every later reset
 ================================ ============================================ =================================
-Ports closed in core reset       from ``clk`` edge 3                          from ``clk`` edge 3
-Valid held until taken           not judged at edges 1 and 2                  judged at edges 1 and 2
-Transfers (model and bench)      not counted before edge 3                    counted at edges 1 and 2
-``apb_pready`` low in            from ``pclk`` edge 3                         from ``pclk`` edge 2
+Ports closed in core reset       from ``clk`` edge 4                          from ``clk`` edge 4
+Valid held until taken           not judged at edges 1 to 3                   judged at edges 1 to 3
+Transfers (model and bench)      not counted before edge 4                    counted at edges 1 to 3
+``apb_pready`` low in            from ``pclk`` edge 4                         from ``pclk`` edge 4
 ``presetn``
 ================================ ============================================ =================================
 
-At edge 2 of the first reset the model clears its state as for any core
+At edge 3 of the first reset the model clears its state as for any core
 reset, so every check after that point is the same as on the RTL. A run whose
-power-on reset never reaches edge 3 of both clocks fails. The design's own
+power-on reset never reaches edge 4 of both clocks fails. The power-on
+``presetn`` of every run stays low through ``pclk`` edge 4 for that reason. The design's own
 assertions are armed by the first reset, so the bench leaves them on.
 
 The first gate-level run of this bench (G1 below) judged the APB side from
@@ -544,6 +749,10 @@ G3    slice  same as G2                        24 of 24 items passed
 The check itself fails in G2 and G3 on the pending list's ``dvu:gatesim`` and
 ``dvu_slice:gatesim`` rows, under which nothing fails any more. A gate-level run of ``tenants`` took about 21 s
 on the final top netlist and 14 s on the synthesized one.
+
+G1 to G3 ran the bench before DR-14, which moved every start-up edge above one
+edge later. The bench that judges from edge 4 has not been run at gate level,
+because no netlist of the RTL with the changed rules exists yet.
 
 Test-structure checks
 ---------------------
@@ -755,42 +964,47 @@ Not checked
 Run times
 ---------
 
-Simulation wall times that Verilator printed for each run in the bench step
-of run B1 (see Coverage), on commit 6d43b29 with this bench. The build is not
-counted. The machine was loaded by other sign-off runs at the time, so the
-times are longer than on an idle machine.
+Simulation wall times of each run from ``make bench THREADS=4`` (run B3) on
+the working tree with the RTL that implements the changed rules. The build
+is not counted. The machine was loaded by other jobs at the time.
 
 ============== ========= ===========
 Run            Time (ms) Result
 ============== ========= ===========
-tenants        9,078     pass
-alone          1,999     pass
-workload       5,402     pass
-reset_core     566       pass
-reset_apb      528       pass
-resync         782       pass
-bist           2,124     pass
-bist_fault     855       pass
-apb            1,031     pass
-ring           5,517     pass
-random         1,663     pass
-cases          2,718     pass
-total          32,263
+tenants        5,674     pass
+alone          1,538     pass
+workload       3,133     pass
+reset_core     420       pass
+reset_apb      388       pass
+resync         597       pass
+bist           1,254     pass
+bist_fault     519       pass
+apb            716       pass
+ring           4,253     pass
+random         1,176     pass
+cases          2,051     pass
+total          21,719
 ============== ========= ===========
 
-The bench's limit is 40 s for all twelve runs, and sign-off reported 32.2 s
-of RTL simulation for B1 and 23.4 s for B2. The same twelve runs from ``make bench`` took 18.4 s
-in all. The BIST done
-times add about 0.1 s to the bist run and the wide range about 0.6 s to the
-cases run.
+The bench's limit is 40 s for all twelve runs. The bench is now built with the
+C++ compiler at ``-O1``. Built at the default ``-Os``, the same twelve runs
+(without the slice rate check) took 32.8 s on the same loaded machine. Run B4
+is the same bench, built the same way, on the RTL from before the changed
+rules (see Checks seen to fail). The earlier runs B1 and B2 (Coverage) took
+32.2 s and 23.4 s of RTL simulation in sign-off, with the bench of commit
+6d43b29.
 
-The runs printed ``FIGURE grants_per_kcycle`` 1000 for tenants, 1000 for
-alone and 992 for workload in the sign-off run of the working tree on commit
-635bf67, and B1 gave the same figures, where every tenant's share equalled its quantum's
-share over the 16 rounds. The cursor sweep finished all 1,024 pairs in 9,290
-cycles with at most 5 grants of A after B rang (bound 6), the flood took 1,532
-cycles for its 512 snoops, each range-end slice gave 1,210 to 1,217 grants,
-and both BISTs of the bist run took about 5,400 cycles.
+B3 printed ``FIGURE grants_per_kcycle`` 1000 for tenants, 1000 for alone and
+999 for workload (6,016 grants in 6,017 cycles). Every workload tenant's share
+equalled its quantum's share over the 16 rounds. The cursor sweep finished all
+1,024 pairs in 9,290 cycles with at most 5 grants of A after B rang (bound 6),
+the flood took 1,532 cycles for its 512 snoops with ``snoop_ready`` low in
+1,021, each range-end slice gave 1,210 to 1,217 grants, and both BISTs of the
+bist run took about 5,400 cycles. The grants of one word were 7 to 10 cycles
+apart, the slowest slice took 172 cycles for 64 grants, and the alone run's
+4,096 snoops took 4,096 cycles with no stall. At each ``rst_n`` fall the ports
+made at most three transfers (3 snoops in reset_core, and 3 refetches and 3
+grants in resync).
 
 Mutants
 -------
@@ -798,45 +1012,55 @@ Mutants
 Sign-off's mutant check runs the bench with one drawn change of the netlist
 at a time, at the top level and at the slice level. The slice's draw is
 mutated in the slice module and run through the top's bench. The figures
-come from these runs of ``signoff run CONFIG --only mutants -j 4`` on the
-working tree on commit 6d43b29, each with its own out folder:
+come from these runs of ``signoff run CONFIG --only mutants -j 4``, each with
+its own out folder. M1 to M4 ran on commit 6d43b29, before the changed rules
+of DR-12 to DR-14. M5 to M7 ran on the working tree with the RTL that
+implements them.
 
 ===== ====== =========================================================
 Run   Level  Bench
 ===== ====== =========================================================
 M1    top    before the BIST done times and the wide range
 M2    slice  same as M1
-M3    top    this bench
-M4    slice  this bench
+M3    top    with the BIST done times and the wide range
+M4    slice  same as M3
+M5    top    this bench without the slice rate check
+M6    top    this bench
+M7    slice  this bench
 ===== ====== =========================================================
 
-============== ================ ================ ============ ============
-Draw           Top, M1          Top, M3          Slice, M2    Slice, M4
-============== ================ ================ ============ ============
-all            24 of 30, open   24 of 30, open   25 of 30,    28 of 30,
-                                                 open         passed
-control        17 of 20, passed 17 of 20, passed 14 of 20,    16 of 20,
-                                                 passed       passed
-============== ================ ================ ============ ============
+============== ================ ================ ================ ================
+Draw           Top, M3          Top, M5          Top, M6          Slice, M7
+============== ================ ================ ================ ================
+all            24 of 30, open   24 of 30, open   24 of 30, open   28 of 30, passed
+control        17 of 20, passed 17 of 20, passed 17 of 20, passed 18 of 20, passed
+============== ================ ================ ================ ================
 
-The bar is 26 of 30 for the all draw and 14 of 20 for the control draw. At
-the top, mutant 28 was proved equivalent and 23 and 24 were set aside by
-sign-off, so the all draw still counts 30. M1 and M2 left the same
-survivors as the runs before the gate-level start-up rules (top 0, 1, 2, 3,
-21 and 30, slice 0, 1, 2, 13 and 29), so judging the ports only after the
-power-on reset changed no verdict.
+The bar is 26 of 30 for the all draw and 14 of 20 for the control draw, so
+the top's all draw is still two short. M1 gave the same figures as M3, and
+M2 and M4 gave 25 and 28 of 30 and 14 and 16 of 20 at the slice. At the
+slice the changed RTL left the same kinds of survivor as M4. Old slice
+mutant 2 is now number 3, and old 93 is now caught by the reset_core run.
 
-The BIST done times caught slice mutants 1 and 29 of the all draw and 98
-and 104 of the control draw, and the wide range caught slice mutant 13. No
-top survivor changed, so the top's all draw stays two short.
+The changed RTL moved the top's draw. Mutant 29 of M6 was proved equivalent,
+and mutant 24 (the table clock), which M3 set aside as changing only a RAM's
+idle pins, is now counted as a survivor because that analysis did not decide
+it. Old top mutant 1 is now number 2, old 2 is now 26, and old 30 is no
+longer drawn. The new checks of this bench (the changed rules, the grant
+loop, the slice rate and the snoop rate) caught no top survivor. Between M5
+and M6 only the runs that catch some mutants first moved (for example top 4
+and 28 to tenants), and no verdict changed.
 
-These survivors remain. For the top's we could not find a behaviour that the
+These survivors remain. For each we could not find a behaviour that the
 interface or the specification states and that the change breaks at the
-ports. Four of the slice's (0, 2, 93 and 99) can be seen at the ports but
-no run reaches them yet, and they are listed under Known misses. Grant and cycle counts come
-from our runs on sign-off's mutated netlists, compared with the same runs
-without a mutant. The probe named below is a copy of the bench that also
-reads the round robin's visit slots, kept outside the repository.
+ports. Top 0 changes only an order that the interface leaves free, and top
+21 and 24 change only clock power. Top 2, 3 and 26 change timing that the
+interface does not bound, and they are listed under Known misses. Grant and
+cycle counts come from our runs on sign-off's mutated netlists, built with
+this bench as the mutant check builds it and run with
+``+signoff_mutant=N``, compared with the same runs without a mutant. The
+probe named below is a copy of the bench that also reads the round robin's
+visit slots, kept outside the repository, and its counts are from M3's RTL.
 
 ======= =========================================== =================================================
 Mutant  Change                                      Why no run shows it
@@ -845,37 +1069,41 @@ top 0   slice 1's configuration counts as idle one  The top starts a resync or B
         cycle early while a watch access is         idle access state and holds watch accesses
         pending                                     while either runs, so in that cycle only a
                                                     snoop's watch read can go ahead of the access's
-                                                    read. That snoop was taken before the watch
-                                                    write's APB access ended, and the interface
-                                                    leaves the order of the two open.
-top 1   engine 3 of slice 3 treats engine 0's last  Engine 3 retries until engine 0 selects again,
+                                                    read. The interface leaves that order free (a
+                                                    ``WATCH`` write and a snoop to one queue, under
+                                                    Where requests meet), and the model accepts
+                                                    both outcomes.
+top 2   engine 3 of slice 3 treats engine 0's last  Engine 3 retries until engine 0 selects again,
         selection as live                           which the next scan to the slice makes it do.
-                                                    It costs engine time only. The ring run's
-                                                    slice 3 phase gave the same 1,217 grants.
-top 2   the DR-11 busy mark misses tag 3 of slice   Only a visit in slot 10 whose one scan in
-        0 for visit slot 10                         slice 0 sits on tag 3 is affected. It may then
-                                                    send an extra scan, which comes back empty and
-                                                    is refunded. The probe saw that state in 264
-                                                    cycles of the ring run, 89 of tenants, 48 of
-                                                    workload and 20 of random. The tenants run stays
-                                                    at 1000, and slice 0 of the ring run gave 1,192
-                                                    grants against 1,212.
+                                                    It costs engine time only. The alone run gave
+                                                    the same grant gaps (7 to 10 cycles) and the
+                                                    same slowest slice (64 grants in 172 cycles)
+                                                    with and without the mutant.
 top 3   bank 2 of slice 0 finds free set buffer     Sets still merge and wait correctly in two
-        entries only in its upper two               entries. The flood took 1,566 cycles against
-                                                    1,532, and the interface gives no snoop rate.
+        entries only in its upper two               entries, which keep up with one set every two
+                                                    cycles, the bank's own rate. Within the snoop
+                                                    rate condition no snoop waits. Only the flood,
+                                                    which breaks that condition, is slower (1,566
+                                                    against 1,532 cycles).
 top 21  slice 2's BIST clock is never gated         The gate is closed only outside reset, BIST and
                                                     the BIST start, where the controllers are not
                                                     running and see no start, so every flop keeps
                                                     its value on the extra edges. Only clock power
                                                     changes. The proof cannot decide this because
                                                     sign-off cuts the gate's latch.
-top 30  the slice rotation of slot 14 in the tier   Applies only when no open visit has a fresh
-        of busy pairs, after an even slice          pair, slot 14 is the oldest visit with an
-                                                    eligible one, and that pair is two slices after
-                                                    the last slice issued. The slot is then charged
-                                                    a unit without a scan. The probe saw slot 14 in
-                                                    that state in 4 cycles of the cases run and in
-                                                    none of the others (see Known misses).
+top 24  the group table's BIST ``active`` inverted  Outside BIST the table clock then runs in every
+        in the table clock enable                   cycle, and the macros see their chip enable low
+                                                    on the extra edges and keep their contents.
+                                                    During BIST the tenant table's controller is
+                                                    active too and keeps the clock open as before.
+                                                    Only clock power changes.
+top 26  the DR-11 busy mark misses tag 3 of slice   Only a visit in slot 10 whose one scan in
+        0 for visit slot 10                         slice 0 sits on tag 3 is affected. It may then
+                                                    send an extra scan, which comes back empty and
+                                                    is refunded. The probe saw that state in 264
+                                                    cycles of the ring run, 89 of tenants, 48 of
+                                                    workload and 20 of random. The tenants run stays
+                                                    at 1000 with the mutant.
 top 91  the top's slice 3 snoop register loads      The slice reads it only with ``snp_valid``,
         every cycle                                 which still follows the pop.
 top 92  slice 3 holds the watch word index in idle  The top holds ``cfg_word`` steady from the
@@ -891,19 +1119,13 @@ slice   engine 1 never takes word 189 (group 94,    Seen at the ports only when 
                                                     waits for its next snoop. No run makes that
                                                     scan (Known misses).
 slice   engine 0's result is taken as accepted in   Engine 0 then writes the cursor again from its
-2       cycles when no engine has a result          last result. Right after it starts a scan of
+3       cycles when no engine has a result          last result. Right after it starts a scan of
                                                     another tenant, that write lands on the new
                                                     tenant's cursor, and the new scan's own cursor
                                                     write is then held back, so the tenant's next
                                                     scan starts from the start of its range. It
                                                     shows only where engine 0 alternates between
                                                     tenants in a quiet slice (Known misses).
-slice   engine 2 leaves its own word's remaining    Seen only when engine 2's result waits behind a
-93      queues out of ``more`` when its result      lower engine's and the tenant has no other
-        waits                                       pending word in range. The pair then stops
-                                                    being pending at the top, and those queues wait
-                                                    for their next snoop. No run makes that
-                                                    collision on engine 2.
 slice   slice configuration leaves BIST without     The bank controllers always finish first (2,565
 95      waiting for the banks                       against 5,125 cycles), so the slice leaves BIST
                                                     at the same edge.
@@ -913,10 +1135,6 @@ slice   engine 0 takes a cursor write of another    Engine 0's scan then keeps i
                                                     result in the slice lands in exactly that cycle
                                                     and the next scan of the first tenant is
                                                     judged by a cursor check. No run arranges that.
-slice   a watch write is reported done one cycle    The top answers the APB write one cycle before
-109     before its row is written                   the row is written, and the next watch access
-                                                    reaches the slice many cycles later through
-                                                    APB, so no access sees the old row.
 ======= =========================================== =================================================
 
 Coverage
@@ -939,39 +1157,79 @@ B2    slice  567 of 569           262 of 264           ``dvu_scan_engine.v`` 383
 ===== ====== ==================== ==================== =====================================
 
 The bar is 90% of each. ``coverage/uncovered.txt`` in each run's out folder
-lists every line and branch left.
+lists every line and branch left. Coverage has not been run again on the RTL
+with the changed rules or on this bench.
 
 Known misses
 ------------
 
-No run fails on the RTL now. The slice's all draw now passes at 28 of 30
-(M4). The top's all draw stays two short at 24 of 30 (M3), and we found no
-stated behaviour that its six survivors break at the ports.
+No run fails on the RTL that implements the changed rules (B3). The top's
+all draw stays two short at 24 of 30 (M6), and the new checks moved none of
+its survivors.
 
-Two phases were tried for top mutant 30 and taken out again, because
-neither changed a grant count with the mutant on. In the first, tenants 4
-and 5 with equal quanta were pending in slices 0 and 2 and in slices 1 and
-3, which the probe showed puts slots 0 and 15 into the mutant's state 354
-and 14 times, but never slot 14. In the second, sixteen tenants of quantum
-31 filled every slot, with one of them in slices 0 and 2 and made pending
-by a resync so that it opened in the fifteenth slot, and its first visit
-had to bring exactly its quantum. It brought 31 grants with and without
-the mutant. The state needs fifteen open visits and no fresh pair at once,
-and more open visits bring more fresh pairs.
+Top mutants 2, 3 and 26 can change what the ports show, but only in timing
+that the interface does not bound: an engine that waits a loop longer, a set
+buffer with two entries instead of four, and an empty scan that costs an
+engine loop. The slice rate check was added for mutant 2, and the mutant
+still gave the same figures, because the alone run never leaves engine 3 of
+slice 3 looking at the word that engine 0 selected last. Mutant 3 only slows
+snoops that break the snoop rate condition, and mutant 26 only costs issue
+slots that the tenants run has to spare. A check of any of the three would
+need a rate that the interface does not give.
 
-Slice survivors 0, 2, 93 and 99 can be seen at the ports, but each needs a
-scan on a given engine at a given moment that no run makes: engine 1 on a
-tenant whose one pending word is word 189, engine 0 alternating between two
-tenants in a slice with no other result in those cycles, engine 2's result
-waiting behind another while its tenant has nothing else pending, and
-another tenant's result landing in the cycle a scan starts. The nearest is
-mutant 2, which a cursor check like the ring run's, with a second tenant
-sharing slice 0's first engine, should show. All twelve run slots are in
-use, so such a check has to go into an existing run.
+Three of the review's later cases have no run of their own yet. No run
+changes a tenant's range while a scan of the tenant is in flight, so the
+stale tags of DR-15 are not reached at the ports (the resync run moves
+tenant 6's range with nothing of it in flight). No run writes the watch bits
+of an invalid group (DR-16), where the model never owes a grant. No run holds
+a watch write behind a stream of snoops to one bank (DR-18).
+
+The grant loop is checked at the grant port, not at the slice ports. The
+bench reaches nothing inside ``dut``, because sign-off's bench rules forbid
+it and the mutant check flattens the design, so a reference to a slice
+instance's ``req_valid`` or ``res_valid`` would not resolve there. The grant
+gaps of one word show the loop one for one only while the found scan's
+credit is the next one used for that word, as it is with a tenant alone.
+A loop that grew in a stage that only some scans take (a retry, say) need not
+show.
+
+Two phases were tried for old top mutant 30 before the changed rules and
+taken out again, because neither changed a grant count with the mutant on. In the first, tenants 4 and 5 with equal quanta
+were pending in slices 0 and 2 and in slices 1 and 3, which the probe showed
+puts slots 0 and 15 into the mutant's state 354 and 14 times, but never slot
+14. In the second, sixteen tenants of quantum 31 filled every slot, with one
+of them in slices 0 and 2 and made pending by a resync so that it opened in
+the fifteenth slot, and its first visit had to bring exactly its quantum. It
+brought 31 grants with and without the mutant. The changed RTL no longer
+draws that mutant.
+
+Slice survivors 0, 3 and 99 (control) can be seen at the ports, but each
+needs a scan on a given engine at a given moment that no run makes: engine 1
+on a tenant whose one pending word is word 189, engine 0 alternating between
+two tenants in a slice with no other result in those cycles, and another
+tenant's result landing in the cycle a scan starts. The nearest is mutant 3,
+which a cursor check like the ring run's, with a second tenant sharing slice
+0's first engine, should show. All twelve run slots are in use, so such a
+check has to go into an existing run.
+
+The model is loose in three places, each listed because a fault there would
+pass:
+
+* A snoop that meets a ``WATCH`` write of its own bit may give a set or not,
+  and ``DROP_WATCH`` of its slice may be off by one. The window is 40 cycles
+  before the write starts, which covers a snoop in flight only without back
+  pressure.
+* A ``WATCH`` mark in an invalid group is never owed, since no tenant is
+  marked for it, so a design that lost such marks would pass. The bench
+  makes every group valid before it writes its watch bits, as the interface
+  requires.
+* After a ``TENANT_LO`` write's answer only the new range is accepted. A
+  refetch from a scan that was in flight at the write with the old range
+  would fail the range check, and no run makes that race.
 
 DR-11 is held only by the tenants
 run's figure, which a busy mark lost for one visit slot and one engine tag
-does not move (mutant 2). With every busy mark taken out, in a scratch copy
+does not move (top mutant 26). With every busy mark taken out, in a scratch copy
 of the round robin that is not kept, the tenants run falls to 250 grants per
 1,000 cycles and fails, so the run holds the rule as a whole. The cursor sweep's bound of six grants of A after B
 was reached at five on the RTL.

@@ -27,12 +27,15 @@ Top S4, whole sign-off      sign-off     +71.3     0       +10.3   none         
 Slice S5, whole sign-off    sign-off     +21.0     0       +6.1    none         0     cells 58,476    ``signoff.rst``
 Top S6, whole sign-off      sign-off     +71.3     0       +10.3   none         0     cells 33,185    ``signoff.rst``
 Flat F2, both levels        flat timing  +10.3     0       +11.4   n/m          n/m   n/m             ``flat.rst``
+Slice S7, whole sign-off    sign-off     +17.9     0       +7.7    none         0     cells 59,695    ``signoff.rst``
+Slice S8, whole sign-off    sign-off     +18.8     0       +7.7    none         0     cells 59,695    ``signoff.rst``
+Top I3, power and IR        IR drop      n/m       n/m     n/m     none         0     n/m             ``top_ir.rst``
+Top S9, whole sign-off      sign-off     +62.4     0       +9.5    none         0     cells 33,654    ``signoff.rst``
+Flat F3, both levels        flat timing  +9.5      0       +9.0    n/m          n/m   n/m             ``flat.rst``
 =========================== ============ ========= ======= ======= ============ ===== =============== ==============================
 
-CI rebuilds the slice of run T3, with its clock-slew ECO, which whole run S3
-judged. The top that CI rebuilds is the one of whole run S4: the flow of top
-run T9 on the frozen RTL, whose early reset stages and kept port buffers
-changed it after T9. Sign-off rows give the worst slack over every mode and
+CI rebuilds the slice of whole run S8 and the top of whole run S9, both on
+the RTL of DR-12 to DR-19 and at their RTL-freeze outlines. Sign-off rows give the worst slack over every mode and
 corner as sign-off reads it. The top's placement reads the slice's routed
 views, which moved its placed WNS to +61.9 ps (``top_route.rst``). The synthesis estimate of run S5 missed by 6 ps on a drop counter, and
 placement with repair met it with 72 ps in hand.

@@ -1,5 +1,6 @@
 // Self-checking top-level testbench of dvu; the run is picked by +test=NAME
 `timescale 1ns/1ps
+`include "dvu_config.vh"
 
 module dvu_tb;
 
@@ -38,9 +39,10 @@ module dvu_tb;
     // Longest wait, from ring to grant, of the starved queue in the cursor case
     localparam int CURSOR_BOUND = 120;
 
-    // Grant loop without bank contention, from DRR pick (cycle 0) to the
-    // engine credit taken again (cycle 12 at the latest)
+    // Grant loop without bank contention, in cycles from one pick on an
+    // engine credit to the next pick on the same credit
     localparam int LOOP_BOUND = 12;
+    localparam int ENGINES_PER_SLICE = `DVU_ENGINES;
 
     // Clocks
     real period_ns = 0.952;
@@ -865,21 +867,87 @@ module dvu_tb;
             end
             loop_tenant = -1;
             if (loop_times.size() < LOOP_QUEUES) fail($sformatf("grant loop: tenant %0d got %0d of %0d grants", t, loop_times.size(), LOOP_QUEUES));
-            for (int i = 1; i < loop_times.size(); i++) begin
-                int gap;
-                gap = int'(loop_times[i] - loop_times[i - 1]);
-                if (gap > longest) longest = gap;
-                if (gap < shortest) shortest = gap;
-                if (gap > LOOP_BOUND) begin
-                    fail($sformatf("grant loop: grants of the one word of tenant %0d in slice %0d %0d cycles apart, at most %0d",
-                                   t, loop_queue(t, 0) & 3, gap, LOOP_BOUND));
+            begin
+                int over;
+                int worst;
+                over = 0;
+                worst = 0;
+                for (int i = 1; i < loop_times.size(); i++) begin
+                    int gap;
+                    gap = int'(loop_times[i] - loop_times[i - 1]);
+                    if (gap > longest) longest = gap;
+                    if (gap < shortest) shortest = gap;
+                    if (gap > worst) worst = gap;
+                    if (gap > LOOP_BOUND) over++;
+                end
+                if (over != 0) begin
+                    fail($sformatf("grant loop: %0d grants of the one word of tenant %0d in slice %0d came more than %0d cycles after the one before, up to %0d",
+                                   over, t, loop_queue(t, 0) & 3, LOOP_BOUND, worst));
                 end
             end
             set_tenant(t, t + 20, t + 20, 31, 1'b0);
         end
         $display("alone: grants of one word %0d to %0d cycles apart", shortest, longest);
         drain(1000);
+        alone_slice_rate();
     endtask
+
+    // Tenants 14 to 17 each own four groups and have SLICE_QUEUES queues in
+    // eight words of slice 17 - t. Alone in its slice a tenant keeps all
+    // ENGINES engines on different words, so with each loop at most
+    // LOOP_BOUND cycles it gets at least ENGINES grants in LOOP_BOUND cycles.
+    localparam int SLICE_WORDS = 8;
+    localparam int SLICE_QUEUES = 64;
+
+    task automatic alone_slice_rate();
+        int slowest;
+        for (int t = 14; t < 18; t++) begin
+            for (int g = 0; g < 4; g++) set_group(slice_group(t) + g, t, 1'b1);
+            set_tenant(t, slice_group(t), slice_group(t) + 3, 31, 1'b0);
+            for (int i = 0; i < SLICE_QUEUES; i++) watch_add(slice_queue(t, i), 1'b1);
+        end
+        watch_flush();
+        wait_clk(30);
+
+        slowest = 0;
+        for (int t = 14; t < 18; t++) begin
+            int waited;
+            int span;
+            loop_times.delete();
+            loop_tenant = t;
+            set_tenant(t, slice_group(t), slice_group(t) + 3, 31, 1'b1);
+            waited = 0;
+            while (loop_times.size() < SLICE_QUEUES && waited < 1000) begin
+                wait_clk(1);
+                waited++;
+            end
+            loop_tenant = -1;
+            if (loop_times.size() < SLICE_QUEUES) begin
+                fail($sformatf("slice rate: tenant %0d got %0d of %0d grants", t, loop_times.size(), SLICE_QUEUES));
+            end else begin
+                span = int'(loop_times[SLICE_QUEUES - 1] - loop_times[0]);
+                if (span > slowest) slowest = span;
+                if (span * ENGINES_PER_SLICE > (SLICE_QUEUES - 1) * LOOP_BOUND) begin
+                    fail($sformatf("slice rate: %0d grants of tenant %0d alone in slice %0d took %0d cycles, at most %0d",
+                                   SLICE_QUEUES, t, slice_queue(t, 0) & 3, span, (SLICE_QUEUES - 1) * LOOP_BOUND / ENGINES_PER_SLICE));
+                end
+            end
+            set_tenant(t, slice_group(t), slice_group(t) + 3, 31, 1'b0);
+        end
+        $display("alone: %0d grants of one tenant alone in one slice in at most %0d cycles", SLICE_QUEUES, slowest);
+        drain(1000);
+    endtask
+
+    function automatic int slice_group(int tenant);
+        return 34 + 4 * (tenant - 14);
+    endfunction
+
+    // Queue i lies in word i mod 8 of the tenant's range, at bit 2 * (i / 8)
+    function automatic int slice_queue(int tenant, int index);
+        int word;
+        word = index % SLICE_WORDS;
+        return ((slice_group(tenant) + word / 2) * 128 + (word % 2) * 64 + 2 * (index / SLICE_WORDS)) * 4 + (17 - tenant);
+    endfunction
 
     function automatic int loop_queue(int tenant, int bit_index);
         return ((tenant + 20) * 128 + (tenant % 2) * 64 + bit_index) * 4 + (13 - tenant);
@@ -1212,7 +1280,7 @@ module dvu_tb;
         wait_init();
         clear_grant_records();
 
-        // Tenants 0 to 7 enabled; group 9 is valid for tenant 6 but in no range
+        // Tenants 0 to 7 enabled, and group 9 valid for tenant 6 but in no range
         apb_write(REG_BASE, {9'd0, base_value});
         for (int t = 0; t < 8; t++) begin
             set_group(t, t, 1'b1);
