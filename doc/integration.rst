@@ -8,10 +8,10 @@ them. Ports and registers are defined in Zealandia-DVU interface, sizes and
 budgets in Zealandia-DVU specification, and the scan chains and memory BIST in
 Zealandia-DVU test description.
 
-Both levels are routed to GDS. The slice passed its whole sign-off run S5.
-The top passed every check of its whole run S6 but mutants and static IR
-drop, and its power grid is being redesigned for the drop. Figures below name
-the run that measured them. They will be refreshed after the next whole runs.
+Both levels are routed to GDS. The slice passed its whole sign-off run S8.
+The top passed every check of its whole run S9 but mutants, which stay open
+in the bench and change nothing at the block's edge. Figures below name the
+run that measured them.
 
 Views
 -----
@@ -64,7 +64,7 @@ Physical
 ============================ ===============================================
 Item                         Value
 ============================ ===============================================
-Die                          368.82 x 236.52 um (1.56:1, 0.0872 mm2), run F2
+Die                          368.82 x 236.52 um (1.56:1, 0.0872 mm2), run F3
 Layers used                  M2 to M7 for signals and clock, M1 to M9 for
                              power
 Routing over the block       none, on any layer
@@ -117,8 +117,8 @@ their synchronizers, bounded by one ``clk`` period. In ``shift`` and
 ``capture`` the synchronizers are bypassed and the tester drives both resets
 on their clocks with a quarter of the 10 ns period. What is left inside is
 the period less the budget and the 30 ps setup uncertainty. The block meets
-every one of these budgets in every mode and corner, with setup +71.3 ps and
-hold +10.3 ps at worst in run S6.
+every one of these budgets in every mode and corner, with setup +62.4 ps and
+hold +9.5 ps at worst in run S9.
 
 Inside the block, each slice port is registered on both sides of the edge,
 so a crossing is one register-to-register path shared by the top and the
@@ -136,9 +136,9 @@ Input and output, minimum    0 ps                          0 ns
 Left to the slice            636 ps after uncertainty      6.97 ns
 ============================ ============================= =================
 
-The slice met these with setup +21.0 ps and hold +6.1 ps in run S5, and flat
+The slice met these with setup +18.8 ps and hold +7.7 ps in run S8, and flat
 timing across both levels met every crossing in all twelve sessions of run
-F2.
+F3.
 
 Clock
 -----
@@ -153,17 +153,15 @@ late.
 =================================== ======== ================================================
 Share                               Budget   Measured
 =================================== ======== ================================================
-Top, ``clk`` pin to the slice pins  300 ps   269.3 ps latest, 255.2 ps earliest (top's routed
-                                             clock report, layout of run S6)
-Spread of the four slice pins       30 ps    14.1 ps (same report)
-Slice, clock pin to its sinks       300 ps   259.3 ps mean, 284.7 ps latest flop, 287.6 ps
-                                             latest SRAM (slice's routed clock report,
-                                             layout of run S5)
-Skew inside a slice                 50 ps    32.3 ps (sign-off, run S5, the figure of S3)
-Top's sinks against the slices'     40 ps    13.3 ps (top's routed clock report, layout of
-mean                                         run S6)
-Flat insertion                      650 ps   555.8 ps (run F2)
-Flat skew                           120 ps   56.1 ps (run F2)
+Top, ``clk`` pin to the slice pins  300 ps   279.7 ps latest, 279.1 ps earliest (top's routed
+                                             clock report, layout of run S9)
+Spread of the four slice pins       30 ps    0.6 ps (same report)
+Slice, clock pin to its sinks       300 ps   241.5 ps (sign-off's clock latency, run S8)
+Skew inside a slice                 50 ps    33.9 ps (sign-off, run S8)
+Top's sinks against the slices'     40 ps    16.4 ps (top's routed clock report, layout of
+mean                                         run S9)
+Flat insertion                      650 ps   537.9 ps (run F3)
+Flat skew                           120 ps   34.0 ps (run F3)
 =================================== ======== ================================================
 
 The NIC top should balance its launching and capturing registers to the
@@ -184,13 +182,13 @@ stiff.
 ============ ============================= ===========================================
 Level        Power (workload run, TT)      Source
 ============ ============================= ===========================================
-Slice        30.0 mW a copy                run S5 (the figure of S3, same layout)
-Whole block  133.4 mW                      run S6 (the figure of S4, same layout)
+Slice        30.4 mW a copy                run S8
+Whole block  136.8 mW                      run S9
 ============ ============================= ===========================================
 
-The whole block's figure counts each slice copy at the slice's own 30.0 mW,
-so the top's own logic and table SRAMs draw about 13.2 mW. The block's
-planning figure was 218 mW (2.5 W/mm2).
+The whole block's figure counts each slice copy at the slice's own 30.4 mW,
+so the top's own logic and table SRAMs draw about 15.0 mW. The block's
+first sizing assumed 218 mW (2.5 W/mm2).
 
 The block uses 3% of the supply as static drop inside it, counted from the
 bumps, and the drop in the package and bumps comes on top of that.
@@ -198,14 +196,13 @@ bumps, and the drop in the package and bumps comes on top of that.
 ============ ======== ======= ================================================
 Level        Share    mV      Measured
 ============ ======== ======= ================================================
-Slice        1.0%     7.0     0.67% (4.7 mV), run S5 (the figure of S3)
-Top          2.0%     14.0    6.37% VDD and 6.60% VSS, run S6 (miss)
+Slice        1.0%     7.0     0.57% (4.0 mV), run S8
+Top          2.0%     14.0    1.24% (8.7 mV), run S9
 ============ ======== ======= ================================================
 
-The top's drop misses its share. The worst node is each slice's supply node,
-where the check draws the slice's whole current at its centre line on its M6
-pin stripes. The top's own cells beside slice 2 read up to 2.7%. The top's
-grid over the slices is being redesigned, and this figure will change with it.
+The worst node of the top is a slice's supply node, where the check draws
+the slice's whole current at its centre line on its M6 pin stripes. The
+grid that holds it is in Zealandia-DVU specification, Power grid.
 
 Reset and bring-up
 ------------------
