@@ -307,3 +307,24 @@ the slice-rate check of the alone run and builds at ``-O1``. It was judged
 on its own by the function checks of both levels (``--only
 lock,design,bench,coverage,mutants``, runs M8 and M9 below) on the final
 commit, not by another whole run.
+
+M8 and M9: function checks of the final bench
+---------------------------------------------
+
+M8 (slice) and M9 (top) ran ``signoff run CONFIG --only
+lock,design,bench,coverage,mutants`` on the working tree of commit
+``c3631a5``, whose bench adds the slice-rate check to the bench of S8 and S9,
+each with its own out folder. The layout is that of S8 and S9.
+
+::
+
+    M8  PASS  bench        15 of 15 items passed, 891 s
+    M8  PASS  coverage     3 of 3 items passed, 910 s
+    M8  PASS  mutants      2 of 2 items passed, 1233 s
+    M9  PASS  bench        16 of 16 items passed, 342 s
+    M9  PASS  coverage     3 of 3 items passed, 380 s
+    M9  OPEN  mutants      1 of 2 items passed, 1650 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+The slice keeps 28 of 30 and the top 24 of 30 with the same survivors as in
+S9, so the added check changed no verdict.

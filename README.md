@@ -11,76 +11,78 @@ the slice `dvu_slice`, hardened once and placed four times, with 22 SRAMs.
 <img src="doc/images/dvu_routed.png" width="400" alt="dvu routed">
 
 The top as routed, with its four slices around the central spine, drawn from
-the layout of commit `fd6cab2`. The slice alone is in
+the layout of commit `f128174`. The slice alone is in
 `doc/images/dvu_slice_routed.png`.
 
 **Status: the slice is signed off, the top is not.** Both levels are routed
-to GDS at full size and each has had a whole sign-off run in all four modes at
-every corner (`runs/signoff.rst`). The slice passes every check in run S5
-(SIGNOFF PASS). The top passes every check but mutants and static IR drop in
-run S6. That run's verdict is FAIL only because of a pending row for levels
-that S5 had made stale, which is now removed; both remaining misses are
-listed, but no whole run has read the top with the current list yet. The
-figures below come from commit `fd6cab2` (layout) and `5da2b5a` (bench)
-unless a row names another run.
+to GDS at full size. The slice passes whole run S8 (SIGNOFF PASS). The top
+passes every check of whole run S9 but mutants (SIGNOFF OPEN, 24 of 30
+caught against 26), which stays in `signoff/pending` after three benches
+missed it. The figures below come from commit `f128174` (layout) and the
+runs named in each row. Runs S8 and S9 judged the bench of commit
+`2e8d11f`; the bench that followed adds one check and was judged by the
+function checks M8 and M9 (`runs/signoff.rst`).
 
-**RTL freeze.** The RTL is frozen at commit `da7e814`, which gave each port
-register its own first reset stage after the crossing check. Later RTL
-changes need a reason from a report, a review or a failing test.
+**RTL.** The RTL was frozen at `da7e814` and changed after that only for the
+review cases DR-12 to DR-19 (`doc/design_review.rst`): watch and tenant-table
+writes that mark queues, and a third reset-synchronizer stage so that no port
+register samples a first stage. The outlines stay at their RTL-freeze size.
 
 ## Targets and results
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +21.0 ps, hold +6.1 ps | whole slice runs S3 and S5 |
-| Core clock, top | same | setup +71.3 ps, hold +10.3 ps | whole top runs S4 and S6 |
-| Core clock, flat over both levels | same | setup +10.3 ps (SS), hold +11.4 ps (FF), all 12 sessions met | flat run F2, `runs/flat.rst` |
-| Sustained grants, 3 runs | at least 980 per 1,000 cycles | 1000, 1000, 992 | bench runs tenants, alone, workload |
+| Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +18.8 ps, hold +7.7 ps | whole slice run S8 |
+| Core clock, top | same | setup +62.4 ps, hold +9.5 ps | whole top run S9 |
+| Core clock, flat over both levels | same | setup +9.5 ps (SS), hold +9.0 ps (FF), all 12 sessions met | flat run F3, `runs/flat.rst` |
+| Sustained grants, 3 runs | at least 980 per 1,000 cycles | 1000, 1000, 999 | bench runs tenants, alone, workload in S9 |
+| Grant loop without contention | at most 12 cycles | 7 to 10 cycles between grants of one word | bench run alone (B3) |
 | Fairness against quanta | within 10% of share | exact over 16 rounds | bench run workload |
-| Size | about 280,000 cells | 266,906 (4 x 58,432 + 33,178 logic cells) synthesized | whole runs S3 and S4 |
-| Die aspect | about 1.5:1 | 368.82 x 236.52 um, 1.56:1 | flat run F2 |
-| Partition utilization | 64% | slice 64.9%, top 63.5% of free rows, routed | flat run F2 |
-| Channels | at most 12 um | 11.88 um | flat run F2 |
-| Routing layers | slices M1 to M6, top to M7 | held | whole runs S3 and S4 |
-| Router DRC, unrouted nets | none | none at either level | whole runs S3 and S4 |
-| Clock insertion, flat | at most 650 ps | 555.8 ps at SS | flat run F2 |
-| Clock skew, flat | at most 120 ps | 56.1 ps at SS | flat run F2 |
-| Clock-pin slew at TT | at most 60 ps | slice 57.3 ps | whole slice run S3 |
-| SLVT share | at most 32% of cells | 1.6% over the whole chip | flat run F2 |
-| Scan chains | at most 1,500 flops, slices identical | slice 10 (longest 972), top 46 in all (longest 1,285), every chain shifts clean | test-structure run D1 |
-| BIST of 22 macros | within 20,000 cycles | 5,420 cycles on the final netlists | test-structure run D1 |
-| No unknown control output after reset | none | none, at the power-on minimum | test-structure run D1 |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.67%, top 6.37% VDD and 6.60% VSS (miss) | whole runs S5 and S6 |
-| Coverage | 90% of lines and branches | slice 99.6% lines, 99.2% branches; top 99.7%, 99.1% | whole runs S3 and S4 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 16 of 20, top 24 of 30 and 17 of 20 (miss) | whole runs S5 and S6 |
-| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S5); top OPEN on mutants and IR drop (S6) | `signoff/pending` |
+| Size | about 280,000 cells | 272,254 (4 x 59,650 + 33,654 logic cells) synthesized | whole runs S8 and S9 |
+| Die | at most 18,300 um2 slice, 87,500 um2 top; about 1.5:1 | 162.432 x 112.32 um (18,244 um2); 368.82 x 236.52 um (87,233 um2), 1.56:1 | whole runs S8 and S9 |
+| Partition utilization | 64% | slice 64.1%, top 65.3% of free rows, placed | flat run F3 |
+| Channels | at most 12 um | 11.88 um | flat run F3 |
+| Routing layers | slices M1 to M6, top to M7 | held | whole runs S8 and S9 |
+| Router DRC, unrouted nets | none | none at either level | whole runs S8 and S9 |
+| Clock insertion, flat | at most 650 ps | 537.9 ps at SS | flat run F3 |
+| Clock skew, flat | at most 120 ps | 34.0 ps at SS | flat run F3 |
+| Clock-pin slew at TT | at most 60 ps | slice 56.7 ps, top 30.7 ps | whole runs S8 and S9 |
+| Scan chains | at most 1,500 flops, slices identical | slice 10, top 46 in all (longest 1,296), every chain shifts clean | test-structure run D3 |
+| BIST of 22 macros | within 20,000 cycles | 5,420 cycles on the final netlists | test-structure run D3 |
+| No unknown control output after reset | none | none, at the power-on minimum | test-structure run D3 |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.57%, top 1.24% | whole runs S8 and S9 |
+| Coverage | 90% of lines and branches | slice 99.7% lines, 98.1% branches; top 99.4%, 98.3% | whole runs S8 and S9 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20, top 24 of 30 and 17 of 20 (miss) | whole runs S8 and S9 |
+| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S8); top OPEN on mutants (S9) | `signoff/pending` |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), two Murphi models of the
-doorbell protocol and the slice pipeline (`make model`), the RTL (frozen), the
-self-checking testbench with twelve runs that all pass on the RTL and on both
-levels' synthesized and final netlists, the constraints of both levels in all
-four modes, synthesis, placement, clock trees, routing and GDS of both levels,
-the slice's views at three corners, equivalence of both levels' last
-netlists with their RTL, the crossings of both levels, timing, electrical
-limits, DRC and LVS of both levels in the whole runs, flat timing and clock
-arrivals across both levels in every mode and corner, the floorplan targets,
-and the test-structure checks (scan shift, reset from X, BIST, SRAM test
-selects).
+Closed: the specification and interface (`doc/`), the review table with
+DR-1 to DR-19, two Murphi models of the doorbell protocol and the slice
+pipeline (`make model`), the RTL, the self-checking testbench with twelve
+runs that pass on the RTL and on both levels' synthesized and final
+netlists, the constraints of both levels in all four modes, synthesis,
+placement, clock trees, routing and GDS of both levels, the top's power grid
+(IR drop 1.24% against 2%, `runs/top_ir.rst`), equivalence of both levels'
+last netlists with their RTL, the crossings, timing, electrical limits, DRC
+and LVS of both levels in whole runs, flat timing and clock arrivals across
+both levels in every mode and corner, the floorplan targets, the
+test-structure checks (scan shift, reset from X, gate-level BIST, SRAM test
+selects), the hand-off views (`make handoff`, `runs/handoff.rst`), the test
+description (`doc/test.rst`) and the budgets (`doc/integration.rst`).
 
-Open, each with its figure in `signoff/pending`:
+Open, with its figure in `signoff/pending`:
 
-- Mutants at the top: 24 of 30 in runs S4 and S6, against 26. The control draw
-  passes (17 of 20). The survivors change engine time, throughput, an order
-  that the interface leaves open, or clock power, and no run shows them at the
-  ports (`doc/verification.rst`, Mutants).
-- Static IR drop at the top: 6.37% VDD and 6.60% VSS in runs S4 and S6,
-  against the top's 2%. The check draws each slice's whole current at the
-  slice's centre line on its M6 pin stripes, and most of the drop lies in the
-  few microns of stripe to the nearest top straps. The top's own channel
-  cells next to slice 2 read up to 2.7%. Two feeds have been tried (die-edge
-  pins, then the bumps); a denser or wider top grid over the slices is next.
+- Mutants at the top: 24 of 30 in run S9, against 26. The control draw
+  passes (17 of 20). Survivor 0 changes only an order that the interface
+  leaves free, and 21 and 24 change only clock power. Survivors 2, 3 and 26
+  cost engine or set-buffer time that the interface does not bound, and the
+  rate and loop checks added for them did not catch them
+  (`doc/verification.rst`, Mutants).
+
+Not done: release 1.0 waits for SIGNOFF PASS at the top; `make signoff` has
+not been run whole from a clean checkout yet, and its pieces were run one by
+one (runs S8, S9, F3, D3).
 
 ## Building and testing
 
@@ -92,7 +94,10 @@ and the project's own checks (`make check`: floorplan and routing checks,
 flat timing and targets, the test-structure checks, the formal proof of the
 reset bypass, and a selftest of each on planted bad inputs). A whole sign-off
 run of a level is `signoff run signoff/dvu_slice.toml` and then
-`signoff run signoff/dvu.toml`, about 30 and 40 minutes on 8 cores. `make model` runs the protocol models
+`signoff run signoff/dvu.toml`, about 45 and 40 minutes on 8 to 10 cores.
+`make signoff` rebuilds both levels and runs both whole sign-offs and every
+project script, with one summary line a step, and `make handoff` writes the
+hand-off views; both stay outside CI. `make model` runs the protocol models
 (outside CI, it needs the Debian package rumur).
 
 The project needs these installed tools:
