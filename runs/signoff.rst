@@ -313,7 +313,7 @@ M8 and M9: function checks of the final bench
 
 M8 (slice) and M9 (top) ran ``signoff run CONFIG --only
 lock,design,bench,coverage,mutants`` on the working tree of commit
-``c3631a5``, whose bench adds the slice-rate check to the bench of S8 and S9,
+``c344f44``, whose bench adds the slice-rate check to the bench of S8 and S9,
 each with its own out folder. The layout is that of S8 and S9.
 
 ::
