@@ -63,8 +63,8 @@ Slice chains, as in each of the four copies:
 ======== ============== =============== ======= ======== ==========
 Chains   Scan in        Scan out        Clock   Flops    Parity
 ======== ============== =============== ======= ======== ==========
-0 to 5   ``scan_in[c]`` ``scan_out[c]`` ``clk`` 972      true
-6 to 9   ``scan_in[c]`` ``scan_out[c]`` ``clk`` 971      inverting
+0 to 6   ``scan_in[c]`` ``scan_out[c]`` ``clk`` 972      true
+7 to 9   ``scan_in[c]`` ``scan_out[c]`` ``clk`` 971      inverting
 ======== ============== =============== ======= ======== ==========
 
 Top chains, at the ports of ``dvu``:
@@ -72,8 +72,8 @@ Top chains, at the ports of ``dvu``:
 ========= =============== ================ ======== ============ ========== ===================================
 Chains    Scan in         Scan out         Clock    Flops        Parity     Flops of
 ========= =============== ================ ======== ============ ========== ===================================
-0, 1      ``scan_in[k]``  ``scan_out[k]``  ``clk``  1,285        inverting  the top
-2 to 4    ``scan_in[k]``  ``scan_out[k]``  ``clk``  1,284        true       the top
+0         ``scan_in[k]``  ``scan_out[k]``  ``clk``  1,296        true       the top
+1 to 4    ``scan_in[k]``  ``scan_out[k]``  ``clk``  1,295        inverting  the top
 5         ``scan_in[5]``  ``scan_out[5]``  ``pclk`` 146          true       the top's APB slave and its reset
                                                                             synchronizer, all on ``pclk``
 6 to 45   ``scan_in[k]``  ``scan_out[k]``  ``clk``  972 or 971   as in the  slice ``s = (k - 6) / 10``, its
@@ -83,8 +83,8 @@ Chains    Scan in         Scan out         Clock    Flops        Parity     Flop
 For example, ``scan_in[33]`` enters slice 2's chain 7, which holds 971 flops,
 so a bit shifted in at ``scan_in[33]`` leaves ``scan_out[33]`` inverted after
 971 shifts. The top adds no flop to a slice's chain. In all, the top holds
-6,568 scan flops and each slice 9,716, so 45,432 flops are on chains. A load
-of the longest chain takes 1,285 shifts, 12.85 us at 10 ns.
+6,622 scan flops and each slice 9,717, so 45,490 flops are on chains. A load
+of the longest chain takes 1,296 shifts, 12.96 us at 10 ns.
 
 The listing gives each chain's flops by instance name from ``scan_in`` to
 ``scan_out``. The top's chains 6 to 45 are given there as the slice chain
