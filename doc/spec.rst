@@ -938,25 +938,28 @@ Top total                                   6,564    6,419 on ``clk``,
                                                      145 on ``pclk``
 =========================================== ======== ========================
 
-As stitched in the latest placements (slice run R10, top run 5):
+As stitched in the layout of whole runs S8 and S9 (Zealandia-DVU test
+listing):
 
 ============ =========== ======= ============================ ======== =========
 Level        Ports       Chains  Flops                        Copies   Length
 ============ =========== ======= ============================ ======== =========
-Slice        scan_in     10      9,716, all on ``clk``        4        971 or
+Slice        scan_in     10      9,717, all on ``clk``        4        971 or
              [6+10s ..                                                 972
              15+10s]
-Top          scan_in     5       6,419 on ``clk``             1        1,283 or
-             [4:0]                                                     1,284
-Top          scan_in[5]  1       145 on ``pclk``              1        145
+Top          scan_in     5       6,476 on ``clk``             1        1,295 or
+             [4:0]                                                     1,296
+Top          scan_in[5]  1       146 on ``pclk``              1        146
 ============ =========== ======= ============================ ======== =========
 
-Slice chains 6 to 9 hold 971 flops and invert, and chains 0 to 5 hold 972
+Slice chains 7 to 9 hold 971 flops and invert, and chains 0 to 6 hold 972
 and do not. The stitch traces each flop's clock pin back to its port, so the
-145 ``pclk`` flops of the APB slave and its reset synchronizer get the last
-chain of the top to themselves. A fifth engine would add 300 flops to a slice
-(run F5), giving chains of about 1,002. A shift load of the longest chain
-takes 1,284 x 10 ns = 12.8 us.
+146 ``pclk`` flops of the APB slave and its reset synchronizer get the last
+chain of the top to themselves. The flop counts by part above are those of
+the synthesis runs named there, before the changes for DR-12 to DR-19 added
+a stage to each reset synchronizer and the stale tags of the DRR. A fifth
+engine would add 300 flops to a slice (run F5), giving chains of about
+1,002. A shift load of the longest chain takes 1,296 x 10 ns = 13.0 us.
 
 Memory BIST
 ~~~~~~~~~~~
