@@ -48,3 +48,13 @@ of over two million, each in the last digit of one value, and two runs gave
 the same files. Not checked here:
 the GDS against the layout (sign-off's DRC and LVS judged the same files in
 runs S5 and S6), and the top's Liberty against flat timing.
+
+H2: the layout of commit f128174
+--------------------------------
+
+H2 ran ``make handoff`` on the layout of whole runs S8 and S9 in 1 minute 43
+seconds. It wrote the manifest's files again, and each of the eight SDCs
+(four modes a level) read back with only the netlist and the Liberty, with no
+unmatched name and no unconstrained endpoint (8 PASS lines, 0 FAIL). The top's
+unread ``apb_paddr[1:0]`` are notes as before. The GDS and netlists are those
+that S8 and S9 judged.

@@ -68,8 +68,8 @@ last netlists with their RTL, the crossings, timing, electrical limits, DRC
 and LVS of both levels in whole runs, flat timing and clock arrivals across
 both levels in every mode and corner, the floorplan targets, the
 test-structure checks (scan shift, reset from X, gate-level BIST, SRAM test
-selects), the hand-off scripts (`make handoff`, run H1 in `runs/handoff.rst`
-on the layout before DR-12, not yet on this one), the test description
+selects), the hand-off views (`make handoff`, run H2 in `runs/handoff.rst`
+on this layout), the test description
 (`doc/test.rst`) and the budgets (`doc/integration.rst`).
 
 Open, with its figure in `signoff/pending`:
