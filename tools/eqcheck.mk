@@ -67,11 +67,12 @@ equivalence: eqcheck
 
 eqcheck: eqcheck-slice eqcheck-top eqcheck-slice-layout eqcheck-top-layout
 
-eqcheck-slice-layout: eqcheck-slice
+# The layout netlists come from the routed databases, so the layout runs first
+eqcheck-slice-layout: eqcheck-slice finish-slice
 	@$(STAGE) $(EQ_DIR)/dvu_slice_layout/stamp "$(call eq_layout_command,dvu_slice,$(EQ_SLICE_NETLIST),$(EQ_SLICE_LAST),clk)" \
 	    $(EQ_SLICE_NETLIST) $(EQ_SLICE_LAST) $(EQ_DIR)/dvu_slice/stamp tools/eqcheck_layout.yaml tools/eqcheck_drop_port.py
 
-eqcheck-top-layout: eqcheck-top
+eqcheck-top-layout: eqcheck-top finish-top
 	@$(STAGE) $(EQ_DIR)/dvu_layout/stamp "$(call eq_layout_command,dvu,$(EQ_TOP_NETLIST),$(EQ_TOP_LAST),clk$(EQ_COMMA) pclk)" \
 	    $(EQ_TOP_NETLIST) $(EQ_TOP_LAST) $(EQ_DIR)/dvu/stamp tools/eqcheck_layout.yaml tools/eqcheck_drop_port.py
 
