@@ -5,7 +5,7 @@ THREADS ?= 8
 STAGE := scripts/run_stage
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all place route early function check ci ci-function ci-layout model signoff signoff-slice signoff-top
+.PHONY: all place route early function check ci ci-function-slice ci-function-top ci-layout model signoff signoff-slice signoff-top
 
 all: route
 
@@ -63,14 +63,22 @@ check: route
 
 # What CI runs on every landing. The function's sign-off needs no layout, so it runs
 # beside the layout on a share of the cores.
+# The two levels' function runs go side by side on three cores each, and the layout's steps
+# run one after another (each reads what the one before built).
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function ci-layout
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-function-slice ci-function-top ci-layout
 
-ci-function:
-	$(MAKE) --no-print-directory function FUNCTION_JOBS=4
+ci-function-slice:
+	signoff run signoff/dvu_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/function_slice
+
+ci-function-top:
+	signoff run signoff/dvu.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/function_top
 
 ci-layout:
-	$(MAKE) --no-print-directory place route early equivalence check
+	$(MAKE) --no-print-directory -j 1 route
+	$(MAKE) --no-print-directory -j 1 early
+	$(MAKE) --no-print-directory -j 1 equivalence
+	$(MAKE) --no-print-directory -j 1 check
 
 # Whole sign-off: both levels to GDS, sign-off of the slice and then the top, and the project's own
 # checks across both levels. Every step runs to its end, and one line a step sums up.
