@@ -7,7 +7,8 @@ freeze, and their changed rules were reviewed against the requirements before
 the RTL changed. That review found DR-15 to DR-19. Queue numbers follow the
 mapping of Zealandia-DVU interface. Each fix is written into the specification or the
 interface. All twelve bench runs named below pass on the current RTL in
-whole runs S8 and S9.
+whole runs S8 and S9, and with the cases of DR-15, DR-16 and DR-18 in bench
+run B5.
 
 .. list-table::
    :header-rows: 1
@@ -177,10 +178,12 @@ whole runs S8 and S9.
        of the tenant and marks the tenant's tags in flight as stale. A result
        clears its pair only while no tag of its tenant in that slice is
        stale, and fresh tags are freed first.
-     - Bench run ``test=resync`` moves tenant 6's range onto group 9, with
-       nothing of the tenant in flight. No run makes the write with a scan of
-       the tenant in flight, so the stale tags are not reached at the ports
-       (Verification, Known misses).
+     - Bench run ``test=cases`` (range grow). Tenant 5's range grows from
+       group 100 to groups 100 and 101 at 100 delays across the grants of its
+       old range in slice 0, and queue 51712 in the new group must be granted
+       once each time. The stale tags are reached at only a few of the delays
+       (Verification, Known misses). Bench run ``test=resync`` moves tenant
+       6's range onto group 9 with nothing of the tenant in flight.
    * - DR-16
      - Group 20 is not yet valid when queue 10240's snoop is dropped. Its
        watch write then marks the tenant left in ``GROUP[20]``, and the later
@@ -190,8 +193,11 @@ whole runs S8 and S9.
        before its watch bits are set. A watch write to an invalid group sets
        the queue pending and marks no tenant. A snoop dropped by the group
        check is recovered only by resync.
-     - No bench run writes the watch bits of an invalid group yet. The
-       reference model never owes a grant for such a mark.
+     - Bench run ``test=resync`` (invalid group). Queues watched while group
+       20 is invalid get no grant, also after the group is made valid, one
+       when a mark of their pair starts a scan (slice 3), and exactly one each
+       after the resync. The reference model never owes a grant for such a
+       mark.
    * - DR-17
      - After a core reset every watch bit rises from 0 to 1, so a queue whose
        tenant was enabled first is granted from its watch write and again
@@ -207,7 +213,10 @@ whole runs S8 and S9.
      - minor
      - The set of a watch write goes ahead of snoop sets. It comes at most
        once an access.
-     - No bench run holds a watch write behind a snoop stream yet.
+     - Bench run ``test=apb``. Eight watch writes while their bank gets
+       twice the sets it can take must each end within one ``pclk`` period
+       of the slowest of the same writes on a quiet unit (Verification,
+       Later review cases).
    * - DR-19
      - With the third stage the APB side's request register is cleared at
        ``pclk`` edge 4, but the power-on rule still let ``rst_n`` rise 15 ns

@@ -196,8 +196,8 @@ reset_apb      ``+test=reset_apb``                     A 20-cycle ``rst_n`` and 
                                                        traffic must not stop grants.
 resync         ``+test=resync``                        ``rst_n`` in mid traffic with both ready     DR-5,
                                                        inputs high (no snoop waits at the port      DR-12,
-                                                       through it). New tables with tenants 0 to 7  DR-13
-                                                       enabled and a watched group outside every
+                                                       through it). New tables with tenants 0 to 7  DR-13,
+                                                       enabled and a watched group outside every    DR-16
                                                        range: each watched queue in a range is
                                                        granted once by its own watch write. Tenant
                                                        6 is then disabled and tenant 7 set to
@@ -208,7 +208,8 @@ resync         ``+test=resync``                        ``rst_n`` in mid traffic 
                                                        tenant 7 a quantum and moving tenant 6's
                                                        range onto the outside group must each give
                                                        exactly one to every watched queue of the
-                                                       new range.
+                                                       new range. Then the invalid group case
+                                                       (DR-16) below.
 bist           ``+test=bist``                          BIST of all 22 macros with data left in      BIST, clear
                                                        every memory: ends within 20,000 cycles,     after BIST,
                                                        ``BIST_DONE`` all ones, ``BIST_FAIL`` 0,     start while
@@ -231,12 +232,13 @@ bist_fault     ``+test=bist``                          The first BIST of the bis
 apb            ``+test=apb``                           Reset values, read and write of every        registers,
                                                        register and of table and watch words at     errors,
                                                        both ends, all four words of one watch row   counters,
-                                                       in every slice in mixed order, ignored       DR-12
-                                                       address bits 1:0, errors on read-only writes
+                                                       in every slice in mixed order, ignored       DR-12,
+                                                       address bits 1:0, errors on read-only writes DR-18
                                                        and 12 unmapped offsets, a BIST start while
                                                        enabled is ignored, and all eight counters
                                                        after known drops and grants. Then the watch
-                                                       write cases below.
+                                                       write cases and the watch write under a
+                                                       snoop stream (DR-18) below.
 ring           ``+test=ring``                          DR-1's ring order (tenant 3 owns group 0,    DR-1, round
                                                        queues 8 and 280, then 8 again), after the   robin,
                                                        grants of the watch writes are drained.      cursor
@@ -257,7 +259,9 @@ random         ``+test=random``                        16 tenants over 32 groups
 cases          ``+test=cases``                         The three protocol-model counterexamples     models'
                                                        replayed at the ports, described below, then counter-
                                                        one queue at a time in every group and slice examples,
-                                                       of a 64-group range.                         range masks
+                                                       of a 64-group range, then the range grow     range
+                                                       with scans in flight (DR-15) below.          masks,
+                                                                                                    DR-15
 ============== ======================================= ============================================ ===========
 
 DR-4 (a snoop that lands on a word while a scan holds it) has no port of its
@@ -315,6 +319,75 @@ Every run now sees the watch rule. A watch write with the tenant enabled
 grants every queue it marks, so the runs that need a quiet start (tenants,
 ring and the cases replays) drain those grants before they measure, and the
 workload run writes its watch bits before the tenants are enabled.
+
+Later review cases
+~~~~~~~~~~~~~~~~~~
+
+DR-15, DR-16 and DR-18 were found when the changed rules were reviewed. Each
+has a directed case in an existing run:
+
+======= ============= ===============================================================
+Finding Run           Case and what it checks
+======= ============= ===============================================================
+DR-15   cases         Tenant 5 owns group 100, and queue 51712 (slice 0, word 202,
+                      the first word of group 101, which also names tenant 5) is
+                      pending outside the range and must not be granted. Sixteen
+                      queues in both words of group 100 in slice 0 ring, and 0 to
+                      99 cycles later a ``TENANT_LO`` write grows the range to
+                      groups 100 and 101. Queue 51712 must then be granted exactly
+                      once, after which the range goes back to group 100.
+DR-16   resync        Group 20 names tenant 20, which is enabled, but is not valid.
+                      The snoop of queue 10240 must count in ``DROP_GROUP``. Local
+                      2560 is then watched in all four slices. For 400 cycles after
+                      the watch writes, and again for 400 cycles after the group is
+                      made valid, none of queues 10240 to 10243 may be refetched or
+                      granted, and the model must owe none of them. A watch write
+                      to local 2561 of slice 3 must then bring one grant to queue
+                      10247 and one to queue 10243, and the resync exactly one to
+                      each of queues 10240 to 10242.
+DR-18   apb           Eight watch writes, each raising one bit in bank 0 of slice
+                      0, are made on a quiet unit and again while rows 60 to 67 of
+                      that bank are snooped at one a cycle. Each write under the
+                      stream may take at most one ``pclk`` period more than the
+                      slowest of the quiet ones.
+======= ============= ===============================================================
+
+The bench sees a ``TENANT_LO`` write only at its setup phase and its answer,
+not where its mark lands in between. All of tenant 5's work lies in one
+slice, so the round robin keeps every engine there busy, and the sweep moves
+the write across the grants of the old range one cycle at a time. At some
+delays the mark then lands while every scan in flight carries the old range
+and finds nothing left, which is the review's case. The run counts the
+writes during which old-range queues were granted and after whose answer
+more were granted, and it fails when there is none. The range only grows,
+so a result of a scan in flight still passes the model's range check, and
+the range is moved back only once queue 51712 has been granted.
+
+For DR-16 the interface lets a queue watched in an invalid group wait until
+its tenant is next scanned in that slice. Nothing else marks tenant 20
+between the watch writes and the resync, so a grant there can only come from
+a tenant mark, which the rule forbids. Queue 10243 shows that the queue was
+set pending all the same, since the scan that its neighbour's mark starts
+must take it too. After the resync each queue is granted exactly once,
+because a second grant needs a scan between the watch write and the copy,
+and the quiet windows show that there was none.
+
+The interface and the specification give no time for an APB access, so the
+bound of DR-18 is relative. Snoop checks wait while a watch access runs, and
+the write's set goes to its bank ahead of every snoop set (Doorbell slice,
+Configuration, clear, resync and BIST). Tenant 30, which owns the streamed
+queues, is off during the stream, so no engine uses the bank. The set then
+waits only for a free entry of the set buffer, and with nothing but sets in
+the bank an entry is freed every two cycles, by a set read and the set write
+two cycles after it (Doorbell slice, Banks and the set buffer). Two cycles
+are less than one ``pclk`` period, and the slave answers on ``pclk`` edges,
+so a write under the stream can end at most one edge later than the same
+write on a quiet unit. The quiet writes are 40 to 89 cycles apart, so they
+meet ``pclk`` at different phases, and the slowest of them is taken. The
+stream sends the bank twice the sets it can take, and the run fails unless
+``snoop_ready`` was seen low while a snoop waited. The stream stops after
+3,000 cycles, so that a write it holds still ends and is judged. Tenant 30 is
+enabled afterwards, and every queue it holds must be granted exactly once.
 
 Grant loop
 ~~~~~~~~~~
@@ -650,6 +723,39 @@ interface now allows, so the ``presetn`` check passed too. ``DROP_WATCH``
 counted the unwatched snoop of queue 674 on both RTLs, and no bad input was
 tried for that count.
 
+The cases of DR-15, DR-16 and DR-18 were seen to fail on faults planted in a
+copy of the changed RTL outside the repository, one at a time, each switched
+on by a plusarg of its own. With none switched on the copy passes the three
+runs. Its runs with this bench are B6.
+
+=============================================== ========== ==================================================
+Bad input                                       Run        Check that failed
+=============================================== ========== ==================================================
+range mark leaves open visits and scans in      cases      range grow, "range grow at delay 0: queue 51712
+flight alone (the fault of DR-15)                          granted 0 times, expected 1", at every delay
+results clear their pair while a tag of the     cases      range grow, "range grow at delay 75: queue 51712
+tenant is stale                                            granted 75 times, expected 76", at delays 75 and
+                                                           77 only
+open visits keep the old range at a range mark  cases      range grow, "range grow at delay 0: queue 51712
+                                                           granted 0 times, expected 1", and grants of queue
+                                                           51712 outside the range moved back
+watch write to an invalid group marks the       resync     invalid group, "held queue 10240 watched in an
+group's tenant (the fault of DR-16)                        invalid group: 1 refetches and 1 grants before
+                                                           the resync, expected none", for all four queues
+set of every watch write to row 20 dropped in   resync     invalid group, "held queue taken by the scan in
+the slice                                                  slice 3: queue 10243 granted 0 times, expected 1"
+watch write's set behind every snoop set, with  apb        watch write under a snoop stream, "watch write 2
+snoop checks going on while it waits (the fault            under a snoop stream to its bank took 520 pclk
+of DR-18)                                                  periods, at most 12 (quiet 11)"
+watch write's set behind every snoop set only   apb        none: the writes under the stream took 11 to 12
+                                                           ``pclk`` periods, within the bound of 12
+=============================================== ========== ==================================================
+
+The second DR-18 fault passes because snoop checks already wait while the
+access runs, so at most the four sets of the slice's set queue can go ahead
+of the write's set. That costs less than one ``pclk`` period, which the bound
+allows (Known misses).
+
 Reading of the interface
 ------------------------
 
@@ -668,8 +774,17 @@ follows.
   value of a bit that the write changes. The interface bounds neither, and
   the runs that make a snoop meet a watch write have no back pressure.
 * The old range of a ``TENANT_LO`` write is accepted only until the write's
-  answer, although scans in flight at the write carry it. No run changes a
-  range while a scan of the tenant is in flight.
+  answer, although scans in flight at the write carry it. The only run that
+  changes a range while a scan of the tenant is in flight (the range grow)
+  grows it, so the old range lies inside the new one, and moves it back only
+  once the tenant has nothing pending in the group it drops.
+* A queue watched in an invalid group waits "until their tenant is next
+  scanned in that slice". The bench takes the tenant to be scanned there only
+  after a mark of that (tenant, slice) pair, and judges a grant before the
+  resync as a fault only while no such mark was made.
+* The interface gives no time for an APB access. The bound on a watch write
+  under a snoop stream is taken from the slice's rules for the write's set,
+  as derived under Later review cases.
 * The order of a resync written during initialization and a watch write that
   waits for the end of initialization is not stated. The model takes the
   resync first, because its ``CTRL`` write ended first, and no run makes the
@@ -1006,6 +1121,14 @@ apart, the slowest slice took 172 cycles for 64 grants, and the alone run's
 made at most three transfers (3 snoops in reset_core, and 3 refetches and 3
 grants in resync).
 
+Run B5 is the same command on the bench with the later review cases, on the
+same RTL. All twelve runs passed in 21,353 ms in all, with cases at 3,977 ms,
+apb at 792 ms and resync at 682 ms. In the range grow, old-range queues were
+granted both during and after 57 of the 100 writes, and queue 51712 came at
+most 15 cycles after each answer. Every watch write of the DR-18 case took 11
+``pclk`` periods, quiet and under the stream, and the stream kept
+``snoop_ready`` low in 408 of its 950 cycles.
+
 Mutants
 -------
 
@@ -1163,7 +1286,8 @@ with the changed rules or on this bench.
 Known misses
 ------------
 
-No run fails on the RTL that implements the changed rules (B3). The top's
+No run fails on the RTL that implements the changed rules (B3), also with
+the later review cases (B5). The top's
 all draw stays two short at 24 of 30 (M6), and the new checks moved none of
 its survivors.
 
@@ -1177,12 +1301,16 @@ snoops that break the snoop rate condition, and mutant 26 only costs issue
 slots that the tenants run has to spare. A check of any of the three would
 need a rate that the interface does not give.
 
-Three of the review's later cases have no run of their own yet. No run
-changes a tenant's range while a scan of the tenant is in flight, so the
-stale tags of DR-15 are not reached at the ports (the resync run moves
-tenant 6's range with nothing of it in flight). No run writes the watch bits
-of an invalid group (DR-16), where the model never owes a grant. No run holds
-a watch write behind a stream of snoops to one bank (DR-18).
+The three later review cases have directed cases now, each with a weakness.
+The range grow of DR-15 reaches the stale tags only in a narrow window. With
+the stale check alone taken out, queue 51712 was lost at two of the 100
+delays (B6), so a change of the loop's timing can move that window out of
+the sweep, and the check would then only hold the open visits' range. The
+bound of DR-18 allows one ``pclk`` period for the set's wait, which also
+covers a set that waits behind the four sets of the slice's set queue, so
+that fault passed (B6). A tighter bound would need an APB access time that
+the documents do not give. The invalid group case of DR-16 sees a lost mark
+only in slice 3, through the scan that another queue's mark starts.
 
 The grant loop is checked at the grant port, not at the slice ports. The
 bench reaches nothing inside ``dut``, because sign-off's bench rules forbid
@@ -1220,12 +1348,14 @@ pass:
   before the write starts, which covers a snoop in flight only without back
   pressure.
 * A ``WATCH`` mark in an invalid group is never owed, since no tenant is
-  marked for it, so a design that lost such marks would pass. The bench
-  makes every group valid before it writes its watch bits, as the interface
-  requires.
+  marked for it, so a design that lost such marks would pass the model. Only
+  the invalid group case of the resync run checks such a mark, in slice 3.
+  Every other case makes its groups valid before it writes their watch bits,
+  as the interface requires.
 * After a ``TENANT_LO`` write's answer only the new range is accepted. A
   refetch from a scan that was in flight at the write with the old range
-  would fail the range check, and no run makes that race.
+  would fail the range check when the range shrinks or moves, and no run
+  makes that race.
 
 DR-11 is held only by the tenants
 run's figure, which a busy mark lost for one visit slot and one engine tag

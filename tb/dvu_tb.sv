@@ -377,6 +377,7 @@ module dvu_tb;
     // APB master. Inputs are driven 0.1 ns after a pclk edge and the slave's
     // outputs are read there too, so each decision is made for the next edge.
     realtime apb_phase = -1.0;
+    realtime apb_setup_time = -1.0;
     bit      apb_abort = 1'b0;
 
     task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
@@ -386,6 +387,7 @@ module dvu_tb;
             #0.1;
         end
         apb_psel = 1'b1;
+        apb_setup_time = $realtime;
         apb_penable = 1'b0;
         apb_pwrite = write;
         apb_paddr = addr;
@@ -1332,10 +1334,92 @@ module dvu_tb;
         resync_late_tenant("tenant 6 enabled", 6, 6, 6, 3, 1'b1);
         resync_late_tenant("tenant 7 given a quantum", 7, 7, 7, 3, 1'b1);
         resync_late_tenant("tenant 6 moved to group 9", 6, 9, 9, 3, 1'b1);
+        resync_invalid_group();
 
         drain(2000);
         check_counters();
         finish_run();
+    endtask
+
+    // DR-16: group 20 names tenant 20 but is not yet valid when queue 10240 is
+    // snooped and watched. The watch writes set local 2560 pending in every slice
+    // and mark no tenant, so nothing may be granted, also once the group is
+    // valid, until tenant 20 is scanned in that slice. A watch write to local
+    // 2561 of slice 3 starts that scan there, and the resync brings the rest.
+    localparam int HELD_GROUP = 20;
+    localparam int HELD_TENANT = 20;
+    localparam int HELD_QUIET = 400;
+
+    task automatic resync_invalid_group();
+        logic [31:0] drops_before;
+        logic [31:0] drops_after;
+        int held [$];
+        int swept;
+        int neighbour;
+        swept = HELD_GROUP * 512 + 3;
+        neighbour = HELD_GROUP * 512 + 4 + 3;
+        for (int slice = 0; slice < 3; slice++) held.push_back(HELD_GROUP * 512 + slice);
+        set_tenant(HELD_TENANT, HELD_GROUP, HELD_GROUP, 3, 1'b1);
+        set_group(HELD_GROUP, HELD_TENANT, 1'b0);
+        drain(500);
+
+        // The snoop is dropped by the group check
+        apb_read(REG_DROP_GROUP, drops_before);
+        snoop_fifo.push_back(line_of(held[0]));
+        wait_snoops_sent(100);
+        wait_clk(20);
+        apb_read(REG_DROP_GROUP, drops_after);
+        if (drops_after != drops_before + 1) begin
+            fail($sformatf("invalid group: DROP_GROUP went from %0d to %0d for one snoop to group %0d", drops_before, drops_after, HELD_GROUP));
+        end
+
+        // Watched while the group is invalid, then made valid
+        foreach (held[i]) watch_add(held[i], 1'b1);
+        watch_add(swept, 1'b1);
+        watch_flush();
+        resync_held_quiet("watched in an invalid group", held, swept);
+        set_group(HELD_GROUP, HELD_TENANT, 1'b1);
+        resync_held_quiet("after its group was made valid", held, swept);
+
+        // A scan of tenant 20 in slice 3 takes the held queue there too
+        watch_add(neighbour, 1'b1);
+        watch_flush();
+        wait_granted(neighbour, 1, 500, "neighbour watched in slice 3");
+        wait_granted(swept, 1, 500, "held queue taken by the scan in slice 3");
+        wait_clk(200);
+        if (queue_grants[swept] != 1 || queue_refetches[swept] != 1) begin
+            fail($sformatf("held queue %0d has %0d refetches and %0d grants after the scan in slice 3, expected one each",
+                           swept, queue_refetches[swept], queue_grants[swept]));
+        end
+        resync_held_quiet("beside the scan in slice 3", held, -1);
+
+        // The resync marks every enabled pair, so the other three are granted once each
+        apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RESYNC);
+        foreach (held[i]) begin
+            if (!u_ref.owed(held[i]) && queue_refetches[held[i]] == 0) begin
+                fail($sformatf("the model owes no grant for held queue %0d after the resync", held[i]));
+            end
+        end
+        wait_resync_done();
+        wait_all_granted(held, 2000);
+        foreach (held[i]) expect_one_grant("held queue after the resync", held[i]);
+        $display("resync: invalid group %0d, %0d held queues granted only after the resync, queue %0d by the scan in slice 3",
+                 HELD_GROUP, held.size(), swept);
+    endtask
+
+    // No held queue is refetched or granted, and the model owes none of them
+    task automatic resync_held_quiet(string label, int held [$], int swept);
+        int queues [$];
+        queues = held;
+        if (swept >= 0) queues.push_back(swept);
+        wait_clk(HELD_QUIET);
+        foreach (queues[i]) begin
+            if (queue_refetches[queues[i]] != 0 || queue_grants[queues[i]] != 0) begin
+                fail($sformatf("held queue %0d %s: %0d refetches and %0d grants before the resync, expected none",
+                               queues[i], label, queue_refetches[queues[i]], queue_grants[queues[i]]));
+            end
+            if (u_ref.owed(queues[i])) fail($sformatf("held queue %0d %s: the model owes it a grant", queues[i], label));
+        end
     endtask
 
     task automatic wait_resync_done();
@@ -1699,6 +1783,7 @@ module dvu_tb;
 
         watch_write_marks();
         watch_write_races();
+        watch_write_stream();
         finish_run();
     endtask
 
@@ -1779,6 +1864,136 @@ module dvu_tb;
             end
         end
         $display("apb: watch write and snoop, %0d of %0d queues granted twice", twice, queues.size());
+        check_counters();
+    endtask
+
+    // DR-18: a watch write to a bank that a steady stream of snoops keeps full.
+    // Tenant 30 is off, so the bank sees sets and no engine, and its rows 60 to 67
+    // are snooped in turn at one a cycle, twice the rate a bank takes sets. The
+    // write's set goes ahead of every snoop set, so the stream can hold it for
+    // at most the one set slot of the bank (two cycles), and the slave answers
+    // on pclk edges. Each write under the stream may therefore take at most one
+    // pclk period more than the slowest of the same writes on a quiet unit.
+    localparam int STREAM_TENANT = 30;
+    localparam int STREAM_ROWS = 8;
+    localparam int STREAM_FIRST_ROW = 60;
+    localparam int STREAM_WRITES = 8;
+    localparam int STREAM_SLACK = 1;
+    localparam int STREAM_CYCLES = 3000;
+    localparam real PCLK_PERIOD = 5.0;
+
+    // Bank 0 of slice 0, in the even groups 120 to 134 that no earlier case used
+    function automatic int stream_queue(int row, int bit_index);
+        return (STREAM_FIRST_ROW + row) * 1024 + bit_index * 4;
+    endfunction
+
+    bit stream_on = 1'b0;
+
+    // The stream stops after STREAM_CYCLES, so that a write it holds still ends
+    task automatic stream_feed();
+        int next;
+        longint stop;
+        next = 0;
+        stop = cycle + STREAM_CYCLES;
+        while (stream_on && cycle < stop) begin
+            while (snoop_fifo.size() < 8) begin
+                snoop_fifo.push_back(line_of(stream_queue(next % STREAM_ROWS, 3)));
+                next++;
+            end
+            wait_clk(1);
+        end
+    endtask
+
+    // One watch write that raises the bit of the queue, in pclk periods from its
+    // setup phase to the edge after its answer
+    task automatic watch_write_timed(int queue, output int periods);
+        watch_add(queue, 1'b1);
+        watch_flush();
+        periods = int'(($realtime - apb_setup_time) / PCLK_PERIOD + 0.5);
+    endtask
+
+    task automatic watch_write_stream();
+        int quiet_low;
+        int quiet_high;
+        int loaded_low;
+        int loaded_high;
+        int stalls;
+        int taken;
+        int stream_cycles;
+        longint started;
+        quiet_low = 1 << 30;
+        quiet_high = 0;
+        loaded_low = 1 << 30;
+        loaded_high = 0;
+        for (int row = 0; row < STREAM_ROWS; row++) begin
+            set_group(2 * (STREAM_FIRST_ROW + row), STREAM_TENANT, 1'b1);
+            watch_add(stream_queue(row, 3), 1'b1);
+        end
+        set_tenant(STREAM_TENANT, 2 * STREAM_FIRST_ROW, 2 * (STREAM_FIRST_ROW + STREAM_ROWS) - 1, 4, 1'b0);
+        watch_flush();
+        wait_clk(100);
+
+        // Quiet unit
+        for (int i = 0; i < STREAM_WRITES; i++) begin
+            int periods;
+            wait_clk(40 + 7 * i);
+            watch_write_timed(stream_queue(i, 20), periods);
+            if (periods < quiet_low) quiet_low = periods;
+            if (periods > quiet_high) quiet_high = periods;
+        end
+
+        // Same writes under the stream
+        stream_on = 1'b1;
+        fork
+            stream_feed();
+        join_none
+        wait_clk(100);
+        stalls = 0;
+        taken = 0;
+        started = cycle;
+        fork
+            begin
+                while (stream_on) begin
+                    wait_clk(1);
+                    if (snoop_valid && !snoop_ready) stalls++;
+                    if (snoop_valid && snoop_ready) taken++;
+                end
+            end
+        join_none
+        for (int i = 0; i < STREAM_WRITES; i++) begin
+            int periods;
+            wait_clk(40 + 7 * i);
+            watch_write_timed(stream_queue(i, 21), periods);
+            if (periods < loaded_low) loaded_low = periods;
+            if (periods > loaded_high) loaded_high = periods;
+            if (periods > quiet_high + STREAM_SLACK) begin
+                fail($sformatf("watch write %0d under a snoop stream to its bank took %0d pclk periods, at most %0d (quiet %0d)",
+                               i, periods, quiet_high + STREAM_SLACK, quiet_high));
+            end
+        end
+        stream_cycles = int'(cycle - started);
+        stream_on = 1'b0;
+        wait_snoops_sent(1000);
+        $display("apb: watch write under a snoop stream, quiet %0d to %0d pclk periods, streamed %0d to %0d, bound %0d",
+                 quiet_low, quiet_high, loaded_low, loaded_high, quiet_high + STREAM_SLACK);
+        $display("apb: snoop stream to bank 0 of slice 0, %0d snoops taken in %0d cycles, snoop_ready low in %0d",
+                 taken, stream_cycles, stalls);
+        if (stalls == 0) fail("the snoop stream never filled the bank, so no watch write waited beside snoop sets");
+
+        // The tenant is enabled, and every queue it holds is granted once
+        set_tenant(STREAM_TENANT, 2 * STREAM_FIRST_ROW, 2 * (STREAM_FIRST_ROW + STREAM_ROWS) - 1, 4, 1'b1);
+        drain(2000);
+        for (int row = 0; row < STREAM_ROWS; row++) begin
+            if (queue_grants[stream_queue(row, 3)] != 1) begin
+                fail($sformatf("streamed queue %0d granted %0d times after its tenant was enabled", stream_queue(row, 3), queue_grants[stream_queue(row, 3)]));
+            end
+        end
+        for (int i = 0; i < STREAM_WRITES; i++) begin
+            if (queue_grants[stream_queue(i, 20)] != 1 || queue_grants[stream_queue(i, 21)] != 1) begin
+                fail($sformatf("queues %0d and %0d, watched with the unit quiet and under the stream, granted %0d and %0d times",
+                               stream_queue(i, 20), stream_queue(i, 21), queue_grants[stream_queue(i, 20)], queue_grants[stream_queue(i, 21)]));
+            end
+        end
         check_counters();
     endtask
 
@@ -2249,13 +2464,97 @@ module dvu_tb;
         return group * 512 + (((group % 2) * 64 + group % 61) << 2) + slice;
     endfunction
 
+    // DR-15: tenant 5 owns group 100 of slice 0 and grows to groups 100 and 101
+    // while its scans run. Queue 51712, the first of group 101 in slice 0, is
+    // pending outside the range, and 16 queues in both words of group 100 ring
+    // 0 to 99 cycles before the write starts. With all the tenant's work in one
+    // slice every engine there is busy, so at some delays the mark lands while
+    // every scan in flight carries the old range and comes back with nothing
+    // left. The queue is granted only if those results leave the pair pending
+    // and the open visit takes the new range.
+    localparam int GROW_TENANT = 5;
+    localparam int GROW_GROUP = 100;
+    localparam int GROW_QUEUES = 16;
+    localparam int GROW_STEPS = 100;
+    localparam int GROW_NEW_QUEUE = (GROW_GROUP + 1) * 512;
+
+    function automatic int grow_old_queue(int index);
+        return GROW_GROUP * 512 + (((index % 2) * 64 + 3 * (index / 2)) << 2);
+    endfunction
+
+    function automatic int grow_old_grants();
+        int total;
+        total = 0;
+        for (int i = 0; i < GROW_QUEUES; i++) total += queue_grants[grow_old_queue(i)];
+        return total;
+    endfunction
+
+    task automatic case_range_grow();
+        int overlapped;
+        int busiest;
+        int longest;
+        set_group(GROW_GROUP, GROW_TENANT, 1'b1);
+        set_group(GROW_GROUP + 1, GROW_TENANT, 1'b1);
+        set_tenant(GROW_TENANT, GROW_GROUP, GROW_GROUP, 31, 1'b1);
+        for (int i = 0; i < GROW_QUEUES; i++) watch_add(grow_old_queue(i), 1'b1);
+        watch_add(GROW_NEW_QUEUE, 1'b1);
+        watch_flush();
+        drain(1000);
+
+        overlapped = 0;
+        busiest = 0;
+        longest = 0;
+        for (int step = 0; step < GROW_STEPS; step++) begin
+            int target;
+            int granted_earlier;
+            int while_open;
+            int after_answer;
+            longint answered;
+
+            // The new queue is pending outside the range and is not granted
+            target = queue_grants[GROW_NEW_QUEUE] + 1;
+            snoop_fifo.push_back(line_of(GROW_NEW_QUEUE));
+            wait_clk(60);
+            if (queue_grants[GROW_NEW_QUEUE] != target - 1) begin
+                fail($sformatf("range grow: queue %0d granted outside the range of tenant %0d", GROW_NEW_QUEUE, GROW_TENANT));
+            end
+
+            // Old-range traffic, and the write a swept number of cycles later
+            for (int i = 0; i < GROW_QUEUES; i++) snoop_fifo.push_back(line_of(grow_old_queue(i)));
+            wait_clk(step);
+            granted_earlier = grow_old_grants();
+            set_tenant(GROW_TENANT, GROW_GROUP, GROW_GROUP + 1, 31, 1'b1);
+            answered = cycle;
+            while_open = grow_old_grants() - granted_earlier;
+            wait_granted(GROW_NEW_QUEUE, target, 1000, $sformatf("range grow at delay %0d", step));
+            if (cycle - answered > longest) longest = int'(cycle - answered);
+            wait_clk(100);
+            after_answer = grow_old_grants() - granted_earlier - while_open;
+            if (while_open != 0 && after_answer != 0) overlapped++;
+            if (while_open > busiest) busiest = while_open;
+            if (queue_grants[GROW_NEW_QUEUE] > target) begin
+                fail($sformatf("range grow at delay %0d: queue %0d granted %0d times, expected once", step,
+                               GROW_NEW_QUEUE, queue_grants[GROW_NEW_QUEUE] - target + 1));
+            end
+
+            // Back to the old range once the new queue is out
+            set_tenant(GROW_TENANT, GROW_GROUP, GROW_GROUP, 31, 1'b1);
+            drain(1000);
+        end
+        $display("cases: range grow, %0d of %0d writes with old-range grants of tenant %0d both while open and after the answer, up to %0d during one write",
+                 overlapped, GROW_STEPS, GROW_TENANT, busiest);
+        $display("cases: range grow, queue %0d granted at most %0d cycles after the answer", GROW_NEW_QUEUE, longest);
+        if (overlapped == 0) fail("range grow: no TENANT_LO write overlapped grants of its tenant, so no scan was in flight at the write");
+    endtask
+
     task automatic run_cases();
-        watchdog_cycles = 40000;
+        watchdog_cycles = 100000;
         power_on();
         case_grant_before_refetch();
         case_cursor_overwrite();
         case_empty_scan();
         case_wide_range();
+        case_range_grow();
         drain(2000);
         check_counters();
         finish_run();
