@@ -866,8 +866,9 @@ The check itself fails in G2 and G3 on the pending list's ``dvu:gatesim`` and
 on the final top netlist and 14 s on the synthesized one.
 
 G1 to G3 ran the bench before DR-14, which moved every start-up edge above one
-edge later. The bench that judges from edge 4 has not been run at gate level,
-because no netlist of the RTL with the changed rules exists yet.
+edge later. The bench that judges from edge 4 passed at gate level in whole
+runs S8 and S9 on the netlists of the changed RTL, and again in S10 and S11
+(24 of 24 items at each level).
 
 Test-structure checks
 ---------------------
@@ -1280,16 +1281,19 @@ B2    slice  567 of 569           262 of 264           ``dvu_scan_engine.v`` 383
 ===== ====== ==================== ==================== =====================================
 
 The bar is 90% of each. ``coverage/uncovered.txt`` in each run's out folder
-lists every line and branch left. Coverage has not been run again on the RTL
-with the changed rules or on this bench.
+lists every line and branch left. On the RTL with the changed rules, whole
+runs S10 and S11 of release 1.0 gave 99.7% of lines and 98.1% of branches
+for the slice and 99.4% and 98.3% for the top. With the cases of DR-15,
+DR-16 and DR-18 (runs M10 and M11 of commit ``03fc176``) the slice gave
+99.7% and 98.5% and the top 99.7% and 98.8%.
 
 Known misses
 ------------
 
 No run fails on the RTL that implements the changed rules (B3), also with
 the later review cases (B5). The top's
-all draw stays two short at 24 of 30 (M6), and the new checks moved none of
-its survivors.
+all draw stays two short at 24 of 30 (M6, and M11 with the later review
+cases), and the new checks moved none of its survivors.
 
 Top mutants 2, 3 and 26 can change what the ports show, but only in timing
 that the interface does not bound: an engine that waits a loop longer, a set

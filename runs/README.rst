@@ -32,9 +32,13 @@ Slice S8, whole sign-off    sign-off     +18.8     0       +7.7    none         
 Top I3, power and IR        IR drop      n/m       n/m     n/m     none         0     n/m             ``top_ir.rst``
 Top S9, whole sign-off      sign-off     +62.4     0       +9.5    none         0     cells 33,654    ``signoff.rst``
 Flat F3, both levels        flat timing  +9.5      0       +9.0    n/m          n/m   n/m             ``flat.rst``
+Slice S10, make signoff     sign-off     +18.8     0       +7.7    none         0     cells 59,695    ``signoff.rst``
+Top S11, make signoff       sign-off     +62.4     0       +9.5    none         0     cells 33,654    ``signoff.rst``
 =========================== ============ ========= ======= ======= ============ ===== =============== ==============================
 
-CI rebuilds the slice of whole run S8 and the top of whole run S9, both on
+S10 and S11 are the whole runs of ``make signoff`` from a clean checkout of
+commit ``f2cf66c``, release 1.0, on the same layout as S8 and S9. The
+release runs S12 and S13 are in ``signoff.rst``. CI rebuilds the slice of whole run S8 and the top of whole run S9, both on
 the RTL of DR-12 to DR-19 and at their RTL-freeze outlines. Sign-off rows give the worst slack over every mode and
 corner as sign-off reads it. The top's placement reads the slice's routed
 views, which moved its placed WNS to +61.9 ps (``top_route.rst``). The synthesis estimate of run S5 missed by 6 ps on a drop counter, and
@@ -53,6 +57,6 @@ Other records:
   levels.
 - ``dft.rst``: the at-speed BIST runs on the final netlists (D2). Run D1 of
   the test-structure checks is in Verification, Test-structure checks.
-- ``handoff.rst``: the hand-off views of both levels (H1).
+- ``handoff.rst``: the hand-off views of both levels (H1 to H3).
 - The testbench's runs and figures are in ``doc/verification.rst``, and the
   protocol models' runs in ``doc/models.rst``.

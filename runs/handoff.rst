@@ -58,3 +58,18 @@ seconds. It wrote the manifest's files again, and each of the eight SDCs
 unmatched name and no unconstrained endpoint (8 PASS lines, 0 FAIL). The top's
 unread ``apb_paddr[1:0]`` are notes as before. The GDS and netlists are those
 that S8 and S9 judged.
+
+H3: from a clean checkout of commit f2cf66c
+-------------------------------------------
+
+H3 ran ``make handoff`` in the clone of the release run (S10 to S13 in
+``signoff.rst``), on the layout that ``make signoff`` had rebuilt there from
+an empty build folder. It took 1 minute 5 seconds and wrote the 26 files of
+the manifest. All eight SDCs read back with only the netlist and the Liberty
+(8 PASS lines, 0 FAIL), with the notes on ``apb_paddr[1:0]`` as before:
+
+::
+
+    handoff manifest: 26 files in build/handoff/manifest.txt
+    PASS    checked dvu_slice dvu_slice_func.sdc: clocks 1, inputs 109, outputs 92
+    PASS    checked dvu dvu_func.sdc: clocks 2, inputs 146, outputs 148

@@ -328,3 +328,79 @@ each with its own out folder. The layout is that of S8 and S9.
 
 The slice keeps 28 of 30 and the top 24 of 30 with the same survivors as in
 S9, so the added check changed no verdict.
+
+S10 to S13: make signoff and the release runs on commit f2cf66c
+----------------------------------------------------------------
+
+``make signoff THREADS=8`` ran from a fresh clone of commit ``f2cf66c``
+with an empty build folder. It rebuilt both levels from synthesis to GDS
+(about four minutes), ran whole slice run S10 and then whole top run S11
+(``-j 8``), and then the project's scripts on the same layout. Its summary:
+
+::
+
+    PASS  layout             make route, see build/signoff_steps/layout.log
+    PASS  signoff-slice      SIGNOFF PASS dvu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  signoff-top        SIGNOFF OPEN dvu (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+    PASS  flat-timing        flat_timing: passed in all 12 sessions
+    PASS  flat-clock         flat_clock: passed in all 3 sessions
+    PASS  flat-targets       flat_targets: passed in all 1 sessions
+    PASS  check-floorplan    check_floorplan dvu_slice: passed
+    PASS  dft-scan           dft_scan: pass
+    PASS  dft-reset          dft_reset: pass
+    PASS  dft-sram-select    dft_sram_select: pass
+    PASS  dft-bist           dft_bist: pass
+    PASS  test-listing-check test listing: doc/test_listing.txt matches the final netlists
+
+The rebuilt layout is the one that S8 and S9 judged: the routed pictures
+came out byte for byte equal to the committed ones, and every figure of S10
+and S11 equals that of S8 and S9 (setup +18.8 and +62.4 ps, hold +7.7 and
++9.5 ps, power 30.4 and 136.8 mW, 59,695 and 33,661 cells). The flat
+scripts gave F3's figures again (setup +9.5 ps at SS, hold +9.0 ps at FF,
+insertion 537.9 ps and skew 34.0 ps at SS), and the BIST run 5,420 cycles
+with its planted fault found. The top is open on mutants alone, as in S9
+(24 of 30, control 17 of 20, the same six survivors).
+
+``signoff run CONFIG --release`` then ran on each level from the same build
+(S12 for the slice with ``-j 5``, S13 for the top with ``-j 6``, each with
+its own out folder):
+
+::
+
+    S12  SIGNOFF PASS dvu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    S13  SIGNOFF FAIL dvu (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs compared the locked limits (lock passed). Under the release bars
+the top's open mutant row fails instead of standing open, so S13 is SIGNOFF
+FAIL on the same figures as S11. The bench of these runs is that of
+``f2cf66c``, which is the bench of M8 and M9.
+
+M10 and M11: function checks of the bench with the later review cases
+---------------------------------------------------------------------
+
+Commit ``03fc176`` added the directed cases of DR-15, DR-16 and DR-18 to
+the cases, resync and apb runs. CI's ``make ci`` ran from a clean clone of
+that commit in 45 minutes, and its function checks are M10 (slice) and M11
+(top), three cores each:
+
+::
+
+    M10  PASS  bench        15 of 15 items passed, 1033 s
+    M10  PASS  coverage     3 of 3 items passed, 1054 s
+    M10  PASS  mutants      2 of 2 items passed, 1411 s
+    M11  PASS  bench        16 of 16 items passed, 718 s
+    M11  PASS  coverage     3 of 3 items passed, 745 s
+    M11  OPEN  mutants      1 of 2 items passed, 2697 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+======================= ============== ==============
+Figure                  S10, S11       M10, M11
+======================= ============== ==============
+slice lines, branches   99.7%, 98.1%   99.7%, 98.5%
+top lines, branches     99.4%, 98.3%   99.7%, 98.8%
+slice mutants, control  28/30, 18/20   28/30, 18/20
+top mutants, control    24/30, 17/20   24/30, 17/20
+======================= ============== ==============
+
+The new cases reach more branches but catch none of the top's six
+survivors, which stay the same.

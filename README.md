@@ -11,17 +11,28 @@ the slice `dvu_slice`, hardened once and placed four times, with 22 SRAMs.
 <img src="doc/images/dvu_routed.png" width="400" alt="dvu routed">
 
 The top as routed, with its four slices around the central spine, drawn from
-the layout of commit `f128174`. The slice alone is in
+the layout of release 1.0. The slice alone is in
 `doc/images/dvu_slice_routed.png`.
 
-**Status: the slice is signed off, the top is not.** Both levels are routed
-to GDS at full size. The slice passes whole run S8 (SIGNOFF PASS). The top
-passes every check of whole run S9 but mutants (SIGNOFF OPEN, 24 of 30
-caught against 26), which stays in `signoff/pending` after three benches
-missed it. The figures below come from commit `f128174` (layout) and the
-runs named in each row. Runs S8 and S9 judged the bench of commit
-`2e8d11f`; the bench that followed adds one check and was judged by the
-function checks M8 and M9 (`runs/signoff.rst`).
+**Release 1.0 is commit `f2cf66c`.** `make signoff` ran from a clean
+checkout of that commit: it rebuilt both levels to GDS, and the slice signs
+off (whole run S10, SIGNOFF PASS), the top passes every check but mutants
+(whole run S11, SIGNOFF OPEN), and every project script passes (flat timing
+and clock arrivals in every mode and corner, the floorplan targets, scan
+shift, reset from X, SRAM test selects, the gate-level BIST run and the test
+listing). With the release bars, the slice gives SIGNOFF PASS (run S12) and
+the top SIGNOFF FAIL (run S13), because its mutant row is open. The top's
+mutants (24 of 30 against 26) stay listed in `signoff/pending` after three
+rounds of checks missed them. `make handoff` ran from the same checkout
+(run H3). The layout is the one that runs S8 and S9 judged, rebuilt
+exactly, so the figures below hold for the release; each row names its run.
+The runs are in `runs/signoff.rst` and `runs/handoff.rst`.
+
+After the release, commit `03fc176` added directed bench cases for the review
+findings DR-15, DR-16 and DR-18. They were judged by the function checks
+M10 and M11 of CI's run on that commit, not by a whole run: both levels'
+benches pass, coverage rose (top 99.7% of lines and 98.8% of branches), and
+the mutant figures stayed the same (`doc/verification.rst`).
 
 **RTL.** The RTL was frozen at `da7e814` and changed after that only for the
 review cases DR-12 to DR-19 (`doc/design_review.rst`): watch and tenant-table
@@ -29,6 +40,10 @@ writes that mark queues, and a third reset-synchronizer stage so that no port
 register samples a first stage. The outlines stay at their RTL-freeze size.
 
 ## Targets and results
+
+The release's `make signoff` (S10, S11 and its scripts) gave every figure
+of S8, S9, F3 and D3 again on the same layout, so the rows name the runs in
+which each figure was first read.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Result | Source |
 |---|---|---|---|
@@ -53,7 +68,7 @@ register samples a first stage. The outlines stay at their RTL-freeze size.
 | Static IR drop | 3% (1% slice, 2% top) | slice 0.57%, top 1.24% | whole runs S8 and S9 |
 | Coverage | 90% of lines and branches | slice 99.7% lines, 98.1% branches; top 99.4%, 98.3% | whole runs S8 and S9 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20, top 24 of 30 and 17 of 20 (miss) | whole runs S8 and S9 |
-| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S8); top OPEN on mutants (S9) | `signoff/pending` |
+| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S8, S10, release S12); top OPEN on mutants (S9, S11), release S13 FAIL on that row | `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -68,27 +83,34 @@ last netlists with their RTL, the crossings, timing, electrical limits, DRC
 and LVS of both levels in whole runs, flat timing and clock arrivals across
 both levels in every mode and corner, the floorplan targets, the
 test-structure checks (scan shift, reset from X, gate-level BIST, SRAM test
-selects), the hand-off views (`make handoff`, run H2 in `runs/handoff.rst`
-on this layout), the test description
-(`doc/test.rst`) and the budgets (`doc/integration.rst`).
+selects), the hand-off views (`make handoff`, runs H2 and H3 in
+`runs/handoff.rst` on this layout), the test description (`doc/test.rst`),
+the budgets (`doc/integration.rst`), and `make signoff` from a clean
+checkout with the release runs (S10 to S13).
 
 Open, with its figure in `signoff/pending`:
 
-- Mutants at the top: 24 of 30 in run S9, against 26. The control draw
-  passes (17 of 20). Survivor 0 changes only an order that the interface
-  leaves free, and 21 and 24 change only clock power. Survivors 2, 3 and 26
-  cost engine or set-buffer time that the interface does not bound, and the
-  rate and loop checks added for them did not catch them
-  (`doc/verification.rst`, Mutants).
+- Mutants at the top: 24 of 30 in runs S9 and S11, against 26. The
+  control draw passes (17 of 20). Survivor 0 changes only an order that the
+  interface leaves free, and 21 and 24 change only clock power. Survivors 2,
+  3 and 26 cost engine or set-buffer time that the interface does not bound,
+  and the rate and loop checks added for them did not catch them
+  (`doc/verification.rst`, Mutants). The cases added after the release
+  caught none of them either (M11).
 
-Not done: release 1.0 waits for SIGNOFF PASS at the top; `make signoff` has
-not been run whole from a clean checkout yet, and its pieces were run one by
-one (runs S8, S9, F3, D3).
+Weaknesses of the bench, listed in `doc/verification.rst` (Known misses),
+besides those of earlier cases:
+
+- The directed cases of DR-15, DR-16 and DR-18 each have a weakness, listed
+  in `doc/verification.rst` (Known misses): the stale tags of DR-15 are
+  reached at only two of the hundred delays, and the bound of DR-18 allows a
+  set that waits behind the slice's set queue.
 
 ## Building and testing
 
 The test command is `.ci/run`, which runs `make ci`: the function checks of
-both levels (`signoff run --only lock,design,bench,coverage,mutants`),
+both levels side by side (`signoff run --only
+lock,design,bench,coverage,mutants`) and, one after another beside them,
 synthesis, placement, clock trees, routing and GDS of both levels at full
 size, the early sign-off of both placed databases, the equivalence proofs,
 and the project's own checks (`make check`: floorplan and routing checks,
@@ -97,7 +119,8 @@ reset bypass, and a selftest of each on planted bad inputs). A whole sign-off
 run of a level is `signoff run signoff/dvu_slice.toml` and then
 `signoff run signoff/dvu.toml`, about 45 and 40 minutes on 8 to 10 cores.
 `make signoff` rebuilds both levels and runs both whole sign-offs and every
-project script, with one summary line a step, and `make handoff` writes the
+project script, with one summary line a step (about 85 minutes on eight
+cores from a clean checkout, run S10 and S11), and `make handoff` writes the
 hand-off views; both stay outside CI. `make model` runs the protocol models
 (outside CI, it needs the Debian package rumur).
 
