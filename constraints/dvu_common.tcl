@@ -81,12 +81,21 @@ dvu_port_budget $clk_outside {refetch_*} 400
 dvu_port_budget $clk_outside {grant_*} 500
 
 # clk: scan ports, a quarter of the period each way for the tester. They carry no function,
-# but scan_out stays a timed endpoint in every mode.
-dvu_port_budget $clk_outside {scan_en scan_in* scan_out*} [expr {0.25 * $clk_period}]
+# but scan_out stays a timed endpoint in every mode. Chain 5 shifts on pclk and is budgeted there.
+set clk_scan_ports {scan_en}
+for {set chain 0} {$chain < 46} {incr chain} {
+    if {$chain != 5} {
+        lappend clk_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+}
+dvu_port_budget $clk_outside $clk_scan_ports [expr {0.25 * $clk_period}]
 
 # pclk: APB3 on the south edge
 set pclk_outside [at_mean_arrival pclk]
 dvu_port_budget $pclk_outside {apb_*} 2000
+
+# pclk: scan chain 5, which holds the APB slave, with a quarter of the period each way
+dvu_port_budget $pclk_outside {scan_in[5] scan_out[5]} [expr {0.25 * $pclk_period}]
 
 # Crossings between clk and pclk
 # Every signal that crosses passes a two-stage synchronizer or is held by the request and

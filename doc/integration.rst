@@ -106,12 +106,16 @@ Snoop (agent)         ``clk``      350 ps               350 ps               572
 Refetch (agent)       ``clk``      400 ps               400 ps               522
 Grant (scheduler)     ``clk``      500 ps               500 ps               422
 Scan ports (tester)   ``clk``      238 ps               2.5 ns               684
+Scan chain 5 (tester) ``pclk``     1.25 ns              2.5 ns               3,720
 APB3                  ``pclk``     2.0 ns               2.0 ns               2,970
 ``rst_n``             ``clk``      asynchronous         2.5 ns
 ``presetn``           ``pclk``     asynchronous         2.5 ns
 ===================== ============ ==================== ==================== =====================
 
-The scan ports get a quarter of the period in every mode. In ``func`` and
+The scan ports get a quarter of the period of their chain's clock in every
+mode. Chain 5 holds the APB slave and shifts on ``pclk``, so ``scan_in[5]``
+and ``scan_out[5]`` are budgeted against ``pclk`` and the other scan ports
+against ``clk``. In ``func`` and
 ``bist`` the reset pins are asynchronous and reach only the first stage of
 their synchronizers, bounded by one ``clk`` period. In ``shift`` and
 ``capture`` the synchronizers are bypassed and the tester drives both resets

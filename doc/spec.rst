@@ -772,11 +772,15 @@ Snoop           west         clk      350          572
 Refetch         west         clk      400          522
 Grant           east         clk      500          422
 Scan            south        clk      238          684
+Scan chain 5    south        pclk     1,250        3,720
 APB             south        pclk     2,000        2,970
 =============== ============ ======== ============ ===================
 
 The scan ports get a quarter of the period in every mode, which is 238 ps in
-``func`` and 2.5 ns in ``shift`` and ``capture``. They carry no function, but
+``func`` and 2.5 ns in ``shift`` and ``capture``. Chain 5 shifts on ``pclk``,
+so ``scan_in[5]`` and ``scan_out[5]`` take a quarter of the ``pclk`` period
+(1.25 ns in ``func``) and are timed against ``pclk`` with a hold check like
+any other port, not as a crossing from ``clk``. They carry no function, but
 ``scan_out`` stays a timed endpoint. Minimum delays are 0 ps.
 
 Slice ports

@@ -98,7 +98,9 @@ Every scan flop is clocked on the rising edge of its clock. In ``shift``
 edge of its clock, so the tester pulses ``clk`` for the 45 chains on ``clk``
 and ``pclk`` for chain 5. The scan ports are timed with a quarter of the 10 ns
 period each way (2.5 ns), counted from the mean clock arrival at the
-registers. ``scan_in`` may therefore change up to 2.5 ns after a rising edge,
+registers of the chain's own clock, so ``scan_in[5]`` and ``scan_out[5]``
+are timed against ``pclk`` and the others against ``clk``. The hand-off SDC
+of every mode gives them so. ``scan_in`` may therefore change up to 2.5 ns after a rising edge,
 and ``scan_out`` is valid from 2.5 ns before the next one. In ``capture``
 (``test_mode`` 1, ``scan_en`` 0) each pulse of a clock loads the functional D
 of every flop on it.
