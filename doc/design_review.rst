@@ -195,9 +195,9 @@ run B5.
        check is recovered only by resync.
      - Bench run ``test=resync`` (invalid group). Queues watched while group
        20 is invalid get no grant, also after the group is made valid, one
-       when a mark of their pair starts a scan (slice 3), and exactly one each
-       after the resync. The reference model never owes a grant for such a
-       mark.
+       in each slice when a mark of their pair starts a scan there, and
+       exactly one more each after the resync. The reference model never
+       owes a grant for such a mark.
    * - DR-17
      - After a core reset every watch bit rises from 0 to 1, so a queue whose
        tenant was enabled first is granted from its watch write and again

@@ -341,10 +341,12 @@ DR-16   resync        Group 20 names tenant 20, which is enabled, but is not val
                       2560 is then watched in all four slices. For 400 cycles after
                       the watch writes, and again for 400 cycles after the group is
                       made valid, none of queues 10240 to 10243 may be refetched or
-                      granted, and the model must owe none of them. A watch write
-                      to local 2561 of slice 3 must then bring one grant to queue
-                      10247 and one to queue 10243, and the resync exactly one to
-                      each of queues 10240 to 10242.
+                      granted, and the model must owe none of them. Slice by slice,
+                      a watch write to local 2561 (queues 10244 to 10247) must then
+                      bring one grant to its own queue and one to the held queue of
+                      that slice, while the held queues of the later slices stay
+                      quiet for 400 cycles. The resync must then bring exactly one
+                      more grant to each of the eight queues.
 DR-18   apb           Eight watch writes, each raising one bit in bank 0 of slice
                       0, are made on a quiet unit and again while rows 60 to 67 of
                       that bank are snooped at one a cycle. Each write under the
@@ -365,12 +367,14 @@ the range is moved back only once queue 51712 has been granted.
 
 For DR-16 the interface lets a queue watched in an invalid group wait until
 its tenant is next scanned in that slice. Nothing else marks tenant 20
-between the watch writes and the resync, so a grant there can only come from
-a tenant mark, which the rule forbids. Queue 10243 shows that the queue was
-set pending all the same, since the scan that its neighbour's mark starts
-must take it too. After the resync each queue is granted exactly once,
-because a second grant needs a scan between the watch write and the copy,
-and the quiet windows show that there was none.
+between the watch writes and the first neighbour's write, so a grant there
+can only come from a tenant mark, which the rule forbids. The neighbour's
+write is a mark of tenant 20 in its own slice, and the scan it starts must
+take the held queue too. Doing this in one slice after the other shows in
+every slice that the write to the invalid group set its queue pending, and
+that a mark in one slice does not reach the held queues of the others. After
+the resync each of the eight queues is granted exactly once more, because
+the copy sets every watched queue pending again.
 
 The interface and the specification give no time for an APB access, so the
 bound of DR-18 is relative. Snoop checks wait while a watch access runs, and
@@ -756,6 +760,30 @@ access runs, so at most the four sets of the slice's set queue can go ahead
 of the write's set. That costs less than one ``pclk`` period, which the bound
 allows (Known misses).
 
+The invalid group case now checks each slice on its own. The same copy was
+given one more fault, switched on by a plusarg with a slice number, which
+drops the set of the first watch write to row 20 in that slice only. Its
+runs of the resync run are B8. With no fault switched on the resync run
+passes, and each fault fails it:
+
+=============================================== ========== ==================================================
+Bad input                                       Run        Check that failed
+=============================================== ========== ==================================================
+set of the first watch write to row 20 dropped  resync     invalid group, "held queue taken by the scan in
+in slice 0                                                 slice 0: queue 10240 granted 0 times, expected 1",
+                                                           and after the resync "1 grants and 1 refetches,
+                                                           expected two each"
+the same in slice 1                             resync     the same for queue 10241 in slice 1
+the same in slice 2                             resync     the same for queue 10242 in slice 2
+the same in slice 3                             resync     the same for queue 10243 in slice 3
+set of every watch write to row 20 dropped in   resync     invalid group, "neighbour watched in slice 0:
+the slice                                                  queue 10244 granted 0 times, expected 1", then the
+                                                           held queue of slice 0 (20 errors in all)
+watch write to an invalid group marks the       resync     invalid group, "held queue 10240 watched in an
+group's tenant (the fault of DR-16)                        invalid group: 1 refetches and 1 grants before
+                                                           the resync, expected none", for all four queues
+=============================================== ========== ==================================================
+
 Reading of the interface
 ------------------------
 
@@ -1130,6 +1158,12 @@ most 15 cycles after each answer. Every watch write of the DR-18 case took 11
 ``pclk`` periods, quiet and under the stream, and the stream kept
 ``snoop_ready`` low in 408 of its 950 cycles.
 
+Run B7 is the same command after the invalid group case was extended to all
+four slices. All twelve runs passed in 27,759 ms in all, with resync at
+1,325 ms and cases at 4,515 ms. The machine was loaded, since the unchanged
+runs were also slower than in B5 (ring 5,158 ms, alone 2,404 ms). The
+extended case adds about 2,400 cycles to the resync run.
+
 Mutants
 -------
 
@@ -1291,7 +1325,8 @@ Known misses
 ------------
 
 No run fails on the RTL that implements the changed rules (B3), also with
-the later review cases (B5). The top's
+the later review cases (B5) and with the invalid group case in every slice
+(B7). The top's
 all draw stays two short at 24 of 30 (M6, and M11 with the later review
 cases), and the new checks moved none of its survivors.
 
@@ -1305,16 +1340,21 @@ snoops that break the snoop rate condition, and mutant 26 only costs issue
 slots that the tenants run has to spare. A check of any of the three would
 need a rate that the interface does not give.
 
-The three later review cases have directed cases now, each with a weakness.
-The range grow of DR-15 reaches the stale tags only in a narrow window. With
-the stale check alone taken out, queue 51712 was lost at two of the 100
-delays (B6), so a change of the loop's timing can move that window out of
-the sweep, and the check would then only hold the open visits' range. The
-bound of DR-18 allows one ``pclk`` period for the set's wait, which also
-covers a set that waits behind the four sets of the slice's set queue, so
-that fault passed (B6). A tighter bound would need an APB access time that
-the documents do not give. The invalid group case of DR-16 sees a lost mark
-only in slice 3, through the scan that another queue's mark starts.
+The range grow of DR-15 and the DR-18 bound are still weak. The range grow
+reaches the stale tags only in a narrow window. With the stale check alone
+taken out, queue 51712 was lost at two of the 100 delays (B6), so a change
+of the loop's timing can move that window out of the sweep, and the check
+would then only hold the open visits' range. A stream of single rings of
+tenant 5 in all four slices, with busy tenants that keep the round robin
+from giving it a second scan, was tried in a copy of the bench to widen the
+window. In that copy the busy tenants' rings were not granted after the
+first write and every new queue was reported lost, also without a fault, and
+the cause was not found, so the arrangement is not in
+the bench. The bound of DR-18 allows one ``pclk`` period for the set's wait,
+which also covers a set that waits behind the four sets of the slice's set
+queue, so that fault passed (B6). A tighter bound would need an APB access
+time that the documents do not give. The invalid group case of DR-16 now
+sees a lost set in each of the four slices (B8).
 
 The grant loop is checked at the grant port, not at the slice ports. The
 bench reaches nothing inside ``dut``, because sign-off's bench rules forbid
@@ -1353,7 +1393,8 @@ pass:
   pressure.
 * A ``WATCH`` mark in an invalid group is never owed, since no tenant is
   marked for it, so a design that lost such marks would pass the model. Only
-  the invalid group case of the resync run checks such a mark, in slice 3.
+  the invalid group case of the resync run checks such a mark, in each
+  slice.
   Every other case makes its groups valid before it writes their watch bits,
   as the interface requires.
 * After a ``TENANT_LO`` write's answer only the new range is accepted. A

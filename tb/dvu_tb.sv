@@ -1345,7 +1345,8 @@ module dvu_tb;
     // snooped and watched. The watch writes set local 2560 pending in every slice
     // and mark no tenant, so nothing may be granted, also once the group is
     // valid, until tenant 20 is scanned in that slice. A watch write to local
-    // 2561 of slice 3 starts that scan there, and the resync brings the rest.
+    // 2561 of each slice then starts a scan there, which must take both queues,
+    // and the resync brings each of them once more.
     localparam int HELD_GROUP = 20;
     localparam int HELD_TENANT = 20;
     localparam int HELD_QUIET = 400;
@@ -1354,11 +1355,11 @@ module dvu_tb;
         logic [31:0] drops_before;
         logic [31:0] drops_after;
         int held [$];
-        int swept;
-        int neighbour;
-        swept = HELD_GROUP * 512 + 3;
-        neighbour = HELD_GROUP * 512 + 4 + 3;
-        for (int slice = 0; slice < 3; slice++) held.push_back(HELD_GROUP * 512 + slice);
+        int neighbours [$];
+        for (int slice = 0; slice < 4; slice++) begin
+            held.push_back(HELD_GROUP * 512 + slice);
+            neighbours.push_back(HELD_GROUP * 512 + 4 + slice);
+        end
         set_tenant(HELD_TENANT, HELD_GROUP, HELD_GROUP, 3, 1'b1);
         set_group(HELD_GROUP, HELD_TENANT, 1'b0);
         drain(500);
@@ -1375,43 +1376,58 @@ module dvu_tb;
 
         // Watched while the group is invalid, then made valid
         foreach (held[i]) watch_add(held[i], 1'b1);
-        watch_add(swept, 1'b1);
         watch_flush();
-        resync_held_quiet("watched in an invalid group", held, swept);
+        resync_held_quiet("watched in an invalid group", held);
         set_group(HELD_GROUP, HELD_TENANT, 1'b1);
-        resync_held_quiet("after its group was made valid", held, swept);
+        resync_held_quiet("after its group was made valid", held);
 
-        // A scan of tenant 20 in slice 3 takes the held queue there too
-        watch_add(neighbour, 1'b1);
-        watch_flush();
-        wait_granted(neighbour, 1, 500, "neighbour watched in slice 3");
-        wait_granted(swept, 1, 500, "held queue taken by the scan in slice 3");
-        wait_clk(200);
-        if (queue_grants[swept] != 1 || queue_refetches[swept] != 1) begin
-            fail($sformatf("held queue %0d has %0d refetches and %0d grants after the scan in slice 3, expected one each",
-                           swept, queue_refetches[swept], queue_grants[swept]));
-        end
-        resync_held_quiet("beside the scan in slice 3", held, -1);
-
-        // The resync marks every enabled pair, so the other three are granted once each
-        apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RESYNC);
+        // In each slice in turn, the scan that the neighbour's mark starts takes the held queue too
         foreach (held[i]) begin
-            if (!u_ref.owed(held[i]) && queue_refetches[held[i]] == 0) begin
-                fail($sformatf("the model owes no grant for held queue %0d after the resync", held[i]));
+            int later [$];
+            watch_add(neighbours[i], 1'b1);
+            watch_flush();
+            wait_granted(neighbours[i], 1, 500, $sformatf("neighbour watched in slice %0d", i));
+            wait_granted(held[i], 1, 500, $sformatf("held queue taken by the scan in slice %0d", i));
+            wait_clk(200);
+            if (queue_grants[held[i]] != 1 || queue_refetches[held[i]] != 1) begin
+                fail($sformatf("held queue %0d has %0d refetches and %0d grants after the scan in slice %0d, expected one each",
+                               held[i], queue_refetches[held[i]], queue_grants[held[i]], i));
+            end
+            for (int j = i + 1; j < 4; j++) later.push_back(held[j]);
+            if (later.size() != 0) resync_held_quiet($sformatf("beside the scan in slice %0d", i), later);
+        end
+
+        // The resync marks every enabled pair, so each queue is granted once more
+        apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RESYNC);
+        wait_resync_done();
+        foreach (neighbours[i]) held.push_back(neighbours[i]);
+        wait_all_twice(held, 2000);
+        foreach (held[i]) begin
+            if (queue_grants[held[i]] != 2 || queue_refetches[held[i]] != 2) begin
+                fail($sformatf("queue %0d of group %0d after the resync: %0d grants and %0d refetches, expected two each",
+                               held[i], HELD_GROUP, queue_grants[held[i]], queue_refetches[held[i]]));
             end
         end
-        wait_resync_done();
-        wait_all_granted(held, 2000);
-        foreach (held[i]) expect_one_grant("held queue after the resync", held[i]);
-        $display("resync: invalid group %0d, %0d held queues granted only after the resync, queue %0d by the scan in slice 3",
-                 HELD_GROUP, held.size(), swept);
+        $display("resync: invalid group %0d, the held queue of every slice granted by the scan of its neighbour and once more after the resync",
+                 HELD_GROUP);
+    endtask
+
+    task automatic wait_all_twice(int queues [$], int limit);
+        int waited;
+        int done;
+        waited = 0;
+        done = 0;
+        while (done < queues.size() && waited < limit) begin
+            wait_clk(20);
+            waited += 20;
+            done = 0;
+            foreach (queues[i]) if (queue_grants[queues[i]] >= 2) done++;
+        end
+        wait_clk(200);
     endtask
 
     // No held queue is refetched or granted, and the model owes none of them
-    task automatic resync_held_quiet(string label, int held [$], int swept);
-        int queues [$];
-        queues = held;
-        if (swept >= 0) queues.push_back(swept);
+    task automatic resync_held_quiet(string label, int queues [$]);
         wait_clk(HELD_QUIET);
         foreach (queues[i]) begin
             if (queue_refetches[queues[i]] != 0 || queue_grants[queues[i]] != 0) begin
