@@ -107,6 +107,20 @@ window and group checks send each pending bank at most one set in any four
 cycles. A bank takes at most one set every two cycles, so a stream that sends
 one bank more than that fills the set buffers and ``snoop_ready`` drops.
 
+A burst into one bank is absorbed by the buffers on the way to it. Take a
+unit that is enabled and idle (no snoop taken and no APB access for 300
+cycles), whose scans do not read the bank, and give it snoops that all pass
+the three checks and set bits in one pending bank of one slice, one offered
+in every cycle. Counting the cycle of the burst's first transfer as 1:
+
+* the first 37 snoops are taken in cycles 1 to 37, so ``snoop_ready`` can
+  fall only after the 37th;
+* after that the bank's rate of one set every two cycles sets the pace, and
+  the k-th snoop of the burst (k > 37) is taken by cycle 2k - 36.
+
+Snoops to rows that already wait in the bank merge there and only make the
+burst faster.
+
 Grant and refetch outputs
 -------------------------
 
@@ -170,7 +184,26 @@ one tenant alone, all 4,096 queues of its 8 groups active  at least 980
 ========================================================== =====================
 
 In the mixed run each tenant's share of grants over the window is within 10%
-of its quantum's share. The one physical bound is the pending word: a tenant
+of its quantum's share.
+
+Two more figures bound the scheduler once snoops have stopped. Both hold with
+``refetch_ready`` and ``grant_ready`` high, no APB write, no set reaching a
+bank that a scan reads, and every pending queue in the range of an enabled
+tenant with a quantum that is not 0. For tenant t let P(t) be its pending
+queues, q(t) its quantum and P(t, s) its pending queues in slice s.
+
+* Drain: every pending queue has been refetched and granted within
+  D = 40 + P + R x ceil(n / 16) x (16 + 12 x G) cycles of the last snoop's
+  transfer, where P is the number of pending queues, n the number of pending
+  tenants, R the largest ceil(P(t) / q(t)) (the number of rounds) and G the
+  largest min(q(t), P(t, s)) (the most grants that one visit needs in one
+  slice).
+* One slice alone: when every pending queue lies in one slice and belongs to
+  one of at least 2 x ``ENGINES`` tenants that each have their queues in one
+  pending word, the slice gives at least ``ENGINES`` grants in every 12
+  cycles (333 per 1,000 cycles at ``ENGINES`` = 4), counted over any window
+  of 1,000 cycles in which every tenant still has a queue pending. Every visit
+  slot and every engine of the slice then comes into use. The one physical bound is the pending word: a tenant
 whose pending queues all lie in one word of one slice gets one grant per scan
 loop, at most 12 cycles apart when the tenant is alone, no set reaches that
 bank and ``grant_ready`` and ``refetch_ready`` are high.
@@ -180,7 +213,37 @@ APB
 
 The slave is APB3 on ``pclk``. Every access has at least one wait state.
 Configuration lives in the core domain, so each access crosses to ``clk`` and
-back. An access ends with ``apb_pslverr`` high for an unmapped address, a write
+back.
+
+An access takes N ``pclk`` cycles, counted from the rising edge that samples
+its setup phase to the one that samples ``apb_pready`` high. With the core out
+of reset and initialized, no BIST or resync running, and the access started
+at least four ``pclk`` cycles after the one before it ended,
+N = 5 + ceil(A / T\ :sub:`pclk`), where A is at most (C + 2) x T\ :sub:`clk`
+and C is the number of ``clk`` cycles that the core needs for the kind of
+access:
+
+============================== ============ =========================================
+Access                         C (``clk``)  N at 200 MHz and 1.05 GHz
+============================== ============ =========================================
+Register read or write         3            6
+``GROUP`` write                6            7
+``GROUP`` read                 7            7
+``TENANT_LO`` or ``TENANT_HI`` 7            7
+read
+``TENANT_LO`` or ``TENANT_HI`` 9            7 or 8
+write
+``WATCH`` read                 11           8
+``WATCH`` write                16 to 19     9
+============================== ============ =========================================
+
+Snoops do not lengthen a table access, because the APB side takes a table's
+port ahead of the functional reader. A ``WATCH`` write hands the bits it
+raises to the pending bank ahead of every snoop set, so a snoop stream into
+that bank, with no scan reading it, delays the write's set only until the
+bank frees a set buffer entry, at most 3 ``clk`` cycles. The write then
+still ends within 9 cycles. A set that had to wait behind the slice's queue of
+snoop sets would need C of 24 or more, and N of 10 or more. An access ends with ``apb_pslverr`` high for an unmapped address, a write
 to a read-only register, or when the core is in reset; a write that ends with
 an error changes nothing. Table and watch accesses wait (``apb_pready`` low)
 while the core initializes after reset, during BIST and during resync.

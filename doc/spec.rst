@@ -276,6 +276,91 @@ workload     992                      6,016 grants (16 rounds) in 6,063
                                       cycles, every share exact to its quantum
 ============ ======================== =========================================
 
+Burst, drain and access times
+-----------------------------
+
+The interface gives four kinds of timing that the NIC's top needs for its own
+buffers and time-outs (Zealandia-DVU interface, Snoop input, Scheduling and
+APB). Here is where each comes from.
+
+Burst into one bank
+~~~~~~~~~~~~~~~~~~~
+
+A snoop for slice 0 taken in cycle 1 reaches its bank's set buffer in cycle
+10. It spends one cycle each in the port register, the skid buffer, the two
+cycles of the group table read, the slice's FIFO, the slice port register,
+the slice's snoop queue, the watch read, the watch check and the set queue.
+From cycle 11 the bank reads and writes one set every two cycles, so every
+buffer in front of it fills at half a snoop a cycle. The port stops when the
+skid buffer would hold four snoops, which happens once the slice's FIFO has
+no free slot, and that needs the slice's 8 snoop credits in use first. We
+traced the first burst of bank 0 of slice 0 from idle in the RTL: when
+``snoop_ready`` fell after the 37th transfer, 26 snoops were on their way
+(4 in the port register and skid buffer, 8 in the table read and the FIFO, 7
+under credits in the slice's port register and snoop queue, 4 in the set
+queue and 3 in the set buffer) and 11 sets had left for the bank. The same
+count holds in every bank of every slice, because their paths are copies.
+With the bank's rate of one set in two cycles, the k-th snoop after that is
+taken by cycle 2k - 36.
+
+The set buffer's four entries are part of the 37. With two entries the port
+stops two snoops sooner.
+
+Drain
+~~~~~
+
+Once snoops stop, the DRR serves the pending queues round by round. In one
+round each pending tenant gets one visit and up to its quantum of grants.
+Visits open one a cycle into 16 slots. A tenant picked while its last visit
+is still open waits for it to close, so a round cannot end before its
+slowest visit. Inside a visit a pair gets a second scan only when nothing
+else is eligible (DR-11), so a visit that needs g grants in one slice takes
+up to g loops of at most 12 cycles there. A round of n tenants therefore
+lasts at most ceil(n / 16) x (16 + 12 x G) cycles plus the scans that the
+DRR issues in it, one a cycle, where G is the most grants that one visit
+needs in one slice. With R rounds, P queues and 40 cycles for the last
+loops and the egress, the drain ends within
+D = 40 + P + R x ceil(n / 16) x (16 + 12 x G). The figure is a bound, not an
+estimate. A tenant that is alone is reopened at once, so its drain is far
+shorter (the alone run's 4,096 queues drain in about 4,100 cycles).
+
+One slice alone
+~~~~~~~~~~~~~~~
+
+With every pending queue in one slice, the slice's ``ENGINES`` engines are
+the only ones at work, and each completes one scan per loop. The loop takes
+10 cycles without bank contention and at most 12 with it, so the slice gives
+at least ``ENGINES`` grants in 12 cycles, as long as every engine has a scan
+that takes a queue. That holds when at least 2 x ``ENGINES`` tenants are
+pending there, because the DRR then always has a pair with no scan in flight
+and sends no second scan that could come back empty. The bench run on the
+RTL gave 781 grants in 2,000 cycles with 24 such tenants, against the bound
+of 667.
+
+APB access
+~~~~~~~~~~
+
+The slave samples the setup phase at ``pclk`` edge S, moves to its wait
+state at S + 1 and raises its request at S + 2. The request passes two
+``clk`` stages, which takes between one and two ``clk`` periods, and the core
+then spends C cycles before it raises the acknowledge. The acknowledge passes
+two ``pclk`` stages, ``apb_pready`` is registered on the next edge and is
+sampled high one edge later. The access therefore takes
+N = 5 + ceil(A / T\ :sub:`pclk`) cycles with (C + 1) x T\ :sub:`clk` < A
+<= (C + 2) x T\ :sub:`clk`. C is 3 for a register (request seen, the
+register's answer, the acknowledge), 6 and 7 for a group table write and
+read and 7 and 9 for a tenant table read and write, because a table access
+waits for its port and the macro's read, and a tenant write is a
+read-modify-write of the 64-bit row. A watch access goes through the slice's
+configuration port as a read-modify-write of a 128-bit row, 11 cycles for a
+read and 16 for a write whose set is taken at once. Under a snoop stream the
+write's set waits for a free set buffer entry, and with sets alone in the
+bank the entries are freed in pairs every four cycles, so the wait is at most
+3 cycles and C at most 19. At 952 ps and 5 ns, (19 + 2) x 0.952 = 19.99 ns is
+under four ``pclk`` periods, so N stays 9. The margin is 8 ps, so the figure
+holds only at these periods. The cycle counts C were read from the RTL in
+simulation for each kind of access.
+
 Targets
 -------
 
