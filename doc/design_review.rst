@@ -179,10 +179,11 @@ run B5.
        clears its pair only while no tag of its tenant in that slice is
        stale, and fresh tags are freed first.
      - Bench run ``test=cases`` (range grow). Tenant 5's range grows from
-       group 100 to groups 100 and 101 at 100 delays across the grants of its
-       old range in slice 0, and queue 51712 in the new group must be granted
-       once each time. The stale tags are reached at only a few of the delays
-       (Verification, Known misses). Bench run ``test=resync`` moves tenant
+       group 100 to groups 100 and 101 in 100 steps, half across the grants
+       of 16 old-range queues and half across a stream of single rings that
+       keeps one old-range scan in slice 0 in flight, and queue 51712 in the
+       new group must be granted once each time. The stale tags are reached
+       at 19 of the 50 single-ring steps (Verification, Known misses). Bench run ``test=resync`` moves tenant
        6's range onto group 9 with nothing of the tenant in flight.
    * - DR-16
      - Group 20 is not yet valid when queue 10240's snoop is dropped. Its
@@ -214,8 +215,9 @@ run B5.
      - The set of a watch write goes ahead of snoop sets. It comes at most
        once an access.
      - Bench run ``test=apb``. Eight watch writes while their bank gets
-       twice the sets it can take must each end within one ``pclk`` period
-       of the slowest of the same writes on a quiet unit (Verification,
+       twice the sets it can take must each end within N = 9 ``pclk``
+       cycles, the interface's access time for a watch write, and a set
+       that waited behind the slice's set queue would need 10 (Verification,
        Later review cases).
    * - DR-19
      - With the third stage the APB side's request register is cleared at

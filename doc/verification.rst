@@ -147,14 +147,18 @@ tenants        ``+test=tenants``                       256 tenants, one group an
 alone          ``+test=alone``                         The grant loop below for tenants 10 to 13,   DR-3, DR-4,
                                                        each alone with one word in its own slice.   grant loop,
                                                        Then tenant 9 alone with groups 16 to 23,    snoop rate
-                                                       all 4,096 queues watched while the tenant is
-                                                       off and rung at one snoop a cycle, which the
-                                                       port must take without ever dropping
+                                                       all 4,096 queues watched while the tenant is one slice
+                                                       off and rung at one snoop a cycle, which the alone,
+                                                       port must take without ever dropping         drain
                                                        ``snoop_ready`` (snoop rate, below). The
                                                        tenant is then enabled and kept pending. Two
                                                        words of slice 0 are hammered with extra
                                                        snoops. Prints the figure over 2,000 cycles
-                                                       and fails below 980.
+                                                       and fails below 980. Then one slice alone
+                                                       with 16 tenants of one word each, in every
+                                                       slice in turn, and the engine stall sweep
+                                                       (both below), each drain held to the drain
+                                                       bound.
 workload       ``+test=workload``                      All 256 tenants backlogged. Tenants 0 to 15  fairness,
                                                        have quanta 1 to 16 and 64 queues over both  power
                                                        words of every slice, the other 240 have
@@ -167,7 +171,8 @@ workload       ``+test=workload``                      All 256 tenants backlogge
                                                        the figure, fails below 980, checks each
                                                        tenant's share against its quantum share
                                                        (within 10%), and checks that no tenant ran
-                                                       short of rung queues.
+                                                       short of rung queues. Then the drain bound
+                                                       below.
 reset_core     ``+test=reset_core``                    ``rst_n`` alone for 120 cycles in mid        DR-8,
                                                        traffic with ``snoop_valid`` held high and   DR-14,
                                                        both ready inputs low across the fall: the   first cycle
@@ -185,7 +190,7 @@ reset_apb      ``+test=reset_apb``                     A 20-cycle ``rst_n`` and 
                                                        write then waits for initialization while    first cycle
                                                        ``presetn`` pulses alone for six ``pclk``    after
                                                        edges. In the first ``pclk`` cycle after it: ``presetn``
-                                                       ``BASE`` must read its own value, a tenant
+                                                       ``BASE`` must read its own value, a tenant   bursts
                                                        write must read back, and the interrupted
                                                        group write must have taken effect. A second
                                                        ``rst_n``, and a ``presetn`` of 70 edges
@@ -193,7 +198,10 @@ reset_apb      ``+test=reset_apb``                     A 20-cycle ``rst_n`` and 
                                                        write is answered in the core while the
                                                        slave is in reset and ``apb_pready`` must
                                                        stay low. A third ``presetn`` pulse during
-                                                       traffic must not stop grants.
+                                                       traffic must not stop grants. Then the
+                                                       bursts below: 64 snoops from idle into each
+                                                       of the 16 pending banks, with the drain of
+                                                       their 1,024 queues held to the drain bound.
 resync         ``+test=resync``                        ``rst_n`` in mid traffic with both ready     DR-5,
                                                        inputs high (no snoop waits at the port      DR-12,
                                                        through it). New tables with tenants 0 to 7  DR-13,
@@ -234,11 +242,16 @@ apb            ``+test=apb``                           Reset values, read and wr
                                                        both ends, all four words of one watch row   counters,
                                                        in every slice in mixed order, ignored       DR-12,
                                                        address bits 1:0, errors on read-only writes DR-18
-                                                       and 12 unmapped offsets, a BIST start while
-                                                       enabled is ignored, and all eight counters
+                                                       and 12 unmapped offsets, a BIST start while  access
+                                                       enabled is ignored, and all eight counters   times
                                                        after known drops and grants. Then the watch
                                                        write cases and the watch write under a
-                                                       snoop stream (DR-18) below.
+                                                       snoop stream (DR-18) below. Every access
+                                                       that starts at least four ``pclk`` cycles
+                                                       after the one before is held to the
+                                                       interface's access time, and the accesses of
+                                                       every kind are made spaced on a quiet unit
+                                                       (APB access times, below).
 ring           ``+test=ring``                          DR-1's ring order (tenant 3 owns group 0,    DR-1, round
                                                        queues 8 and 280, then 8 again), after the   robin,
                                                        grants of the watch writes are drained.      cursor
@@ -260,8 +273,8 @@ cases          ``+test=cases``                         The three protocol-model 
                                                        replayed at the ports, described below, then counter-
                                                        one queue at a time in every group and slice examples,
                                                        of a 64-group range, then the range grow     range
-                                                       with scans in flight (DR-15) below.          masks,
-                                                                                                    DR-15
+                                                       with an old-range scan in flight (DR-15)     masks,
+                                                       below.                                       DR-15
 ============== ======================================= ============================================ ===========
 
 DR-4 (a snoop that lands on a word while a scan holds it) has no port of its
@@ -331,11 +344,16 @@ Finding Run           Case and what it checks
 ======= ============= ===============================================================
 DR-15   cases         Tenant 5 owns group 100, and queue 51712 (slice 0, word 202,
                       the first word of group 101, which also names tenant 5) is
-                      pending outside the range and must not be granted. Sixteen
-                      queues in both words of group 100 in slice 0 ring, and 0 to
-                      99 cycles later a ``TENANT_LO`` write grows the range to
-                      groups 100 and 101. Queue 51712 must then be granted exactly
-                      once, after which the range goes back to group 100.
+                      pending outside the range and must not be granted. In the
+                      even steps sixteen queues in both words of group 100 in
+                      slice 0 ring, and 0 to 98 cycles later a ``TENANT_LO``
+                      write grows the range to groups 100 and 101. In the odd
+                      steps queue 51200, the first of group 100, rings alone
+                      every 8 cycles, the write comes 40 to 89 cycles into that
+                      stream, and the stream stops 6 cycles after the write's
+                      setup phase is driven. Queue 51712 must then be granted
+                      exactly once, after which the range goes back to group
+                      100.
 DR-16   resync        Group 20 names tenant 20, which is enabled, but is not valid.
                       The snoop of queue 10240 must count in ``DROP_GROUP``. Local
                       2560 is then watched in all four slices. For 400 cycles after
@@ -350,20 +368,36 @@ DR-16   resync        Group 20 names tenant 20, which is enabled, but is not val
 DR-18   apb           Eight watch writes, each raising one bit in bank 0 of slice
                       0, are made on a quiet unit and again while rows 60 to 67 of
                       that bank are snooped at one a cycle. Each write under the
-                      stream may take at most one ``pclk`` period more than the
-                      slowest of the quiet ones.
+                      stream must end within N = 9 ``pclk`` cycles, and a
+                      ``GROUP`` and a ``TENANT_LO`` write after each are held to
+                      their own N.
 ======= ============= ===============================================================
 
 The bench sees a ``TENANT_LO`` write only at its setup phase and its answer,
-not where its mark lands in between. All of tenant 5's work lies in one
-slice, so the round robin keeps every engine there busy, and the sweep moves
-the write across the grants of the old range one cycle at a time. At some
-delays the mark then lands while every scan in flight carries the old range
-and finds nothing left, which is the review's case. The run counts the
-writes during which old-range queues were granted and after whose answer
-more were granted, and it fails when there is none. The range only grows,
-so a result of a scan in flight still passes the model's range check, and
-the range is moved back only once queue 51712 has been granted.
+not where its mark lands in between. The even steps follow the review's case.
+All of tenant 5's work lies in one slice, so the round robin keeps every
+engine there busy, and the sweep moves the write across the grants of the old
+range one cycle at a time. The open visit must then take the new range. The
+run counts the writes during which old-range queues were granted and after
+whose answer more were granted, and it fails when there is none.
+
+The stale-tag rule needs more: a scan sent with the old range must still be
+in flight when the mark lands, come back with ``more`` clear, and be the last
+scan of the pair. With sixteen queues that happens only at the end of their
+grants, at two of the 100 delays when the case was first run. The odd steps
+therefore keep one old-range scan in flight at almost any time. Queue 51200
+rings alone every 8 cycles, each scan takes it and comes back with nothing
+left in the old range, and the next ring marks the pair again. The rings
+stop 6 cycles after the write's setup phase is driven, so the last scan is
+sent before the mark can land and no later ring marks the pair after it.
+Where that scan is still in flight at the mark, only the stale rule keeps the
+pair pending. The write moves one cycle a step over 50 steps, which covers
+every phase of the ring period and of ``pclk`` against ``clk``. The run
+counts the odd steps after which queue 51200 was refetched more than 24
+cycles after the setup phase (the earliest the mark can land), and it fails
+when there is none. The range only grows, so a result of a scan in flight
+still passes the model's range check, and the range is moved back only once
+queue 51712 has been granted.
 
 For DR-16 the interface lets a queue watched in an invalid group wait until
 its tenant is next scanned in that slice. Nothing else marks tenant 20
@@ -376,22 +410,121 @@ that a mark in one slice does not reach the held queues of the others. After
 the resync each of the eight queues is granted exactly once more, because
 the copy sets every watched queue pending again.
 
-The interface and the specification give no time for an APB access, so the
-bound of DR-18 is relative. Snoop checks wait while a watch access runs, and
-the write's set goes to its bank ahead of every snoop set (Doorbell slice,
-Configuration, clear, resync and BIST). Tenant 30, which owns the streamed
-queues, is off during the stream, so no engine uses the bank. The set then
-waits only for a free entry of the set buffer, and with nothing but sets in
-the bank an entry is freed every two cycles, by a set read and the set write
-two cycles after it (Doorbell slice, Banks and the set buffer). Two cycles
-are less than one ``pclk`` period, and the slave answers on ``pclk`` edges,
-so a write under the stream can end at most one edge later than the same
-write on a quiet unit. The quiet writes are 40 to 89 cycles apart, so they
-meet ``pclk`` at different phases, and the slowest of them is taken. The
-stream sends the bank twice the sets it can take, and the run fails unless
-``snoop_ready`` was seen low while a snoop waited. The stream stops after
-3,000 cycles, so that a write it holds still ends and is judged. Tenant 30 is
-enabled afterwards, and every queue it holds must be granted exactly once.
+The bound of DR-18 is the interface's access time. Snoop checks wait while a
+watch access runs, and the write's set goes to its bank ahead of every snoop
+set (Doorbell slice, Configuration, clear, resync and BIST). Tenant 30, which
+owns the streamed queues, is off during the stream, so no engine uses the
+bank. The set then waits only for a free entry of the set buffer, at most 3
+cycles, and the write still ends within N = 9 (Zealandia-DVU interface, APB).
+A set that waited behind the four sets of the slice's set queue would need N
+of 10 or more. The stream sends the bank twice the sets it can take, and the
+run fails unless ``snoop_ready`` was seen low while a snoop waited. The
+stream stops after 3,000 cycles, so that a write it holds still ends and is
+judged. Tenant 30 is enabled afterwards, and every queue it holds must be
+granted exactly once.
+
+Interface timing
+~~~~~~~~~~~~~~~~
+
+The interface gives four kinds of timing, derived in the specification's
+Burst, drain and access times. Each is checked in an existing run, in every
+slice, bank or engine that it names:
+
+=================== ============ ============================================ ============================
+Check               Run          Bound                                        Source (Zealandia-DVU
+                                                                              interface)
+=================== ============ ============================================ ============================
+Burst into one bank reset_apb    from idle, snoops 1 to 37 taken in cycles 1  Snoop input
+                                 to 37 and snoop k > 37 by cycle 2k - 36
+Drain               reset_apb,   every listed queue refetched and granted     Scheduling
+                    alone        within D = 40 + P + R x ceil(n / 16) x
+                                 (16 + 12 x G) cycles
+One slice alone     alone        at least ``ENGINES`` x 1,000 / 12 = 333      Scheduling
+                                 grants in a 1,000-cycle window
+APB access time     apb          N of the access's kind: 6 for a register, 7  APB
+                                 for a ``GROUP`` access and a ``TENANT``
+                                 read, 7 or 8 for a ``TENANT`` write, 8 for a
+                                 ``WATCH`` read and 9 for a ``WATCH`` write
+Access under a      apb          a ``WATCH`` write within N = 9, ``GROUP``    APB
+snoop stream                     and ``TENANT`` writes at their own N
+=================== ============ ============================================ ============================
+
+Bursts (reset_apb run). Tenant 201 owns groups 128 to 255, and every queue of
+the bursts is first watched with the tenant on, so the watch writes' marks are
+granted at once. The tenant is then turned off, and each of the 16 banks in
+turn gets 64 snoops, one to bit ``r mod 32`` of each of its rows 64 to 127,
+offered one a cycle after 300 cycles with no snoop and no APB access. The
+bench notes the cycle of every transfer and counts the first as cycle 1.
+Banks 0 and 1 lie in the even groups and banks 2 and 3 in the odd ones, so
+each burst uses its own 64 watch words. Once all 16 bursts are in, the tenant
+is turned on and the 1,024 queues are drained against the drain bound.
+
+Drain (reset_apb and alone runs). The bench lists the queues of a drain before
+they ring and counts each one as pending, which can only make D larger. P, n,
+R and G are computed from that list and from the quanta the bench wrote. The
+interface counts from the last snoop's transfer and assumes no APB write, so
+the bench counts from the later of the last snoop transfer and the last APB
+answer. The check is made on 21 drains: the bursts' 1,024 queues of one
+tenant, the four one-slice drains, and the 16 trials of the engine stall
+sweep.
+
+One slice alone (alone run). Tenants 128 to 143 own one group each and are on
+with quantum 2, and each has 64 queues in one pending word of every slice,
+the word chosen so that the 16 tenants spread over the four banks. The watch
+writes' marks are drained first. One slice at a time then rings its 1,024
+queues, bit by bit across the tenants, so each bank gets one snoop in four
+cycles. The window opens 40 cycles after the last snoop, when every set is in
+its bank, and lasts 1,000 cycles. Every tenant must still hold a queue that
+was not refetched when the window closes, otherwise the window does not meet
+the interface's condition and the run fails. Sixteen tenants fill every visit
+slot of the round robin.
+
+Engine stall sweep (alone run). Tenant 60 has 5 or 8 queues in one word of
+slice 3 and quantum 4 or 5, and tenant 61 has 96 queues in slices 0 to 2 and
+quantum 31. Tenant 60's queues ring first, and tenant 61's 0, 6, 12 or 24
+cycles later. The aim is a visit of tenant 60 whose back-to-back scans fill
+the slice's four engines, so that its last scan runs on engine 3 on the word
+that engine 0 selected last while the visit is spent. Each of the 16 trials
+is one drain of the drain check. The sweep was made for top mutant 2 and does
+not show it (Known misses).
+
+APB access times (apb run). A monitor on ``pclk`` counts the edges from the
+one that samples an access's setup phase to the one that samples
+``apb_pready`` high. It judges every access of the apb run that starts at
+least four ``pclk`` cycles after the one before ended and ends without
+``apb_pslverr``, so accesses made back to back and the error cases are not
+judged. Besides the accesses of the other cases, six of each kind are made
+spaced 22 to 40 ``clk`` cycles apart on a quiet unit, which moves ``pclk``
+against ``clk``. Their watch writes raise one bit each of tenant 1's word 4 in
+slice 1, and the last clears a bit again. The run fails if any kind was not
+judged. The earlier figure of the DR-18 case, taken from the realtime of the
+setup phase and rounded up by adding half a period, read 11 for what is
+N = 9.
+
+On the RTL (B9) every figure held:
+
+================================= ===================================== ======================
+Check                             Measured                              Bound
+================================= ===================================== ======================
+Bursts, all 16 banks              38 snoops taken back to back, the     37, then 2k - 36
+                                  64th in cycle 90
+Drain of the bursts (1 tenant)    1,026 cycles                          D = 14,256
+Drain of one slice alone          1,607 cycles in each slice            D = 2,344
+Drains of the engine stall sweep  63 to 108 cycles                      D = 1,693 to 1,696
+One slice alone, every slice      400 grants in 1,000 cycles            333
+APB register read and write       N = 6                                 6
+``GROUP`` read and write          N = 7                                 7
+``TENANT`` read                   N = 7                                 7
+``TENANT`` write                  N = 7 to 8                            7 or 8
+``WATCH`` read                    N = 8                                 8
+``WATCH`` write, quiet and under  N = 9                                 9
+the stream
+================================= ===================================== ======================
+
+Every bank took 38 snoops back to back, one more than the 37 the interface
+states, and the 64th came two cycles before its bound. A set buffer of two
+entries (top mutant 3) takes 36. The drain bounds are loose because a tenant that is alone, or
+one of a few, is reopened at once, while D allows for every visit slot.
 
 Grant loop
 ~~~~~~~~~~
@@ -467,6 +600,53 @@ tenant the queues that have rung and are not yet refetched. A visit has at
 most about its quantum of these in flight, so the count must stay above the
 quantum through the window, or the run fails. A tenant with four queues and
 quantum 1 must keep at least two rung, and the heavy tenants 17 and more.
+
+Drain bound
+~~~~~~~~~~~
+
+The interface bounds the drain (Zealandia-DVU interface, Scheduling): once
+snoops stop, with ``refetch_ready`` and ``grant_ready`` high and no APB write,
+every pending queue of an enabled tenant is refetched and granted within
+D = 40 + P + R x ceil(n / 16) x (16 + 12 x G) cycles. The specification
+derives it (Burst, drain and access times, Drain). After its own drain the
+workload run checks it on a layout that ends in a rare state of slice 3,
+where engine 3 makes the last scans of the slice on the word that engine 0
+selected last.
+
+Tenants 60 to 62 each own one group (50 to 52) and have their queues in
+slice 3 only, in both words of the group. Tenant 63 owns groups 54 to 56 and
+has its queues in the first word of group 54 + s in slice s, for slices 0 to
+2. Every queue is marked by a watch write while its tenant is off. Tenant 63
+is enabled first and then tenants 60 to 62, with no snoops, and the drain is
+timed from the start of the last enable write. The bench computes D from the
+queues it marked and fails the run when any of them is still unrefetched or
+ungranted after D cycles. It prints P, n, R, G, D and the drain time of
+every drain. The run makes four drains:
+
+=== ================= ============== =========== ===== ========
+Set Tenants 60 to 62  Tenant 63      Start edges P     D
+=== ================= ============== =========== ===== ========
+0   3, quantum 3,     quantum 2,     0 and 2     180   3,652
+    8 queues a word   44 a slice
+1   3, quantum 3,     quantum 12,    0           120   1,120
+    8 queues a word   24 a slice
+2   2 (60 and 61),    quantum 10,    0           195   2,683
+    quantum 3,        57 a slice
+    6 queues a word
+=== ================= ============== =========== ===== ========
+
+The start edges are ``pclk`` edges waited after the watch writes. Each edge
+moves the enables by a quarter of a ``clk`` period against the core clock,
+and the state depends on that alignment. The watch bits are cleared before
+they are written, because group 51 shares watch words with the workload's
+own tenant 51, and so every drain marks all its queues.
+
+On the RTL the four drains took 383, 383, 242 and 380 cycles, against D of
+3,652, 3,652, 1,120 and 2,683 (the workload run of M13's tree, also with
+``+verilator+seed+1 +verilator+rand+reset+1``). The bound is loose for these
+layouts, so the check fails only on a drain that stalls, not on one that is
+somewhat slow. The four drains and their watch writes add about 7,400 cycles
+(0.4 s) to the run.
 
 Cursor rule in the ring run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -654,6 +834,8 @@ engine                                                     4) and queue 106849 o
                                                            still pending after the drain
 mutant 98, a bank BIST controller restarting    bist       every bank after BIST, refetch of queue 1021
                                                            (slice 1, bank 3), which is not pending
+top mutant 2, engine 3 of slice 3 treats        workload   drain bound, set 0 at start edge 2, 72 of 180
+engine 0's last selection as live (M13)                    queues still pending after D = 3,652 cycles
 second BIST start kept and run after the first  bist       BIST with a second start took 10,782 cycles,
 (planted in the register block)                            5,431 without it
 =============================================== ========== ==================================================
@@ -784,6 +966,41 @@ group's tenant (the fault of DR-16)                        invalid group: 1 refe
                                                            the resync, expected none", for all four queues
 =============================================== ========== ==================================================
 
+The cases of DR-15 and DR-18 were changed since B6, and the same copy was
+built with this bench and run again (B10). With no fault switched on it
+passes the apb and cases runs. The DR-15 faults are counted over the 50 steps
+of each kind:
+
+=============================================== ========== ==================================================
+Bad input                                       Run        Check that failed
+=============================================== ========== ==================================================
+watch write's set behind every snoop set only   apb        watch write under a snoop stream, "APB WATCH write
+                                                           at 47e0 took N = 10 pclk cycles, the interface
+                                                           gives 9 to 9" and "watch write 3 under a snoop
+                                                           stream to its bank took N = 10 pclk cycles, at
+                                                           most 9 (quiet 9)", for writes 3 and 5 of 8
+watch write's set behind every snoop set, with  apb        "watch write 1 under a snoop stream to its bank
+snoop checks going on while it waits (the fault            took N = 510 pclk cycles, at most 9 (quiet 9)"
+of DR-18)
+results clear their pair while a tag of the     cases      range grow, "range grow at delay 3: queue 51712
+tenant is stale                                            granted 3 times, expected 4", at 19 of the 50
+                                                           single-ring steps (delays 3 to 17, 37 to 47 and 69
+                                                           to 77, odd) and at none of the others
+open visits keep the old range at a range mark  cases      range grow, "range grow at delay 0: queue 51712
+                                                           granted 0 times, expected 1", at 29 of the
+                                                           first 41 steps (every one of steps 0 to 9), then
+                                                           grants outside the range moved back
+range mark leaves open visits and scans in      cases      the same line, at 40 of the first 53 steps
+flight alone (the fault of DR-15)
+=============================================== ========== ==================================================
+
+The first fault of that table is the one that passed in B6, because the old
+bound allowed one ``pclk`` period over the quiet writes. The stale-tag fault
+was lost at two delays in B6. The model prints only its first 40 errors, and
+the last two runs of the table printed all 40 and then ended on the cycle
+watchdog, because every lost queue costs its step a 1,000-cycle wait. Their
+step counts are therefore from the printed lines only.
+
 Reading of the interface
 ------------------------
 
@@ -810,9 +1027,13 @@ follows.
   scanned in that slice". The bench takes the tenant to be scanned there only
   after a mark of that (tenant, slice) pair, and judges a grant before the
   resync as a fault only while no such mark was made.
-* The interface gives no time for an APB access. The bound on a watch write
-  under a snoop stream is taken from the slice's rules for the write's set,
-  as derived under Later review cases.
+* An APB access "started at least four ``pclk`` cycles after the one before
+  it ended" is one whose setup phase is sampled at least four edges after the
+  edge that sampled the previous ``apb_pready`` high. Accesses that end with
+  ``apb_pslverr`` are not judged, because the table gives no C for them.
+* The drain bound counts from the last snoop's transfer with no APB write.
+  Where an APB write (a tenant enable) comes after the last snoop, the bench
+  counts from that write's answer.
 * The order of a resync written during initialization and a watch write that
   waits for the end of initialization is not stated. The model takes the
   resync first, because its ``CTRL`` write ended first, and no run makes the
@@ -1164,6 +1385,34 @@ four slices. All twelve runs passed in 27,759 ms in all, with resync at
 runs were also slower than in B5 (ring 5,158 ms, alone 2,404 ms). The
 extended case adds about 2,400 cycles to the resync run.
 
+Run B9 is the same command with the interface timing checks and the changed
+cases of DR-15 and DR-18. All twelve runs passed:
+
+============== ========= =============== ===========
+Run            Time (ms) Simulated (us)  Result
+============== ========= =============== ===========
+tenants        8,148     87              pass
+alone          4,861     48              pass
+workload       3,271     50              pass
+reset_core     680       7               pass
+reset_apb      6,690     70              pass
+resync         1,508     14              pass
+bist           2,331     19              pass
+bist_fault     745       8               pass
+apb            2,309     19              pass
+ring           8,151     67              pass
+random         1,945     19              pass
+cases          7,206     71              pass
+total          47,845
+============== ========= =============== ===========
+
+The machine was loaded by other jobs. The eight runs that did not change took
+26,779 ms against 17,026 ms in B3, 1.57 times as long, and at B3's speed the
+twelve runs would take about 30.5 s. The bursts took reset_apb from 6 to 70
+us of simulated time, most of it in their 1,152 table and watch writes, and
+the access times took apb from 14 to 19 us. The bench must be timed again on
+an idle machine against the limit of 40 s.
+
 Mutants
 -------
 
@@ -1185,6 +1434,8 @@ M4    slice  same as M3
 M5    top    this bench without the slice rate check
 M6    top    this bench
 M7    slice  this bench
+M13   top    this bench with the drain bound, workload run alone on
+             the mutated netlist, mutants 0 to 29 of the all draw
 ===== ====== =========================================================
 
 ============== ================ ================ ================ ================
@@ -1209,11 +1460,56 @@ loop, the slice rate and the snoop rate) caught no top survivor. Between M5
 and M6 only the runs that catch some mutants first moved (for example top 4
 and 28 to tenants), and no verdict changed.
 
+Run M12 is the bench with the interface timing checks on sign-off's mutated
+netlist of the top, built as the mutant check builds it and run with
+``+signoff_mutant=N`` from the worktree. With no mutant switched on, all
+twelve runs pass on it. For the three survivors that the new checks aim at:
+
+======= ========== ====================================================================
+Mutant  Run        Result
+======= ========== ====================================================================
+top 3   reset_apb  fails: "burst into bank 2 of slice 0: snoop 37 taken in cycle 41,
+                   by cycle 37 required", with 36 snoops taken back to back there and
+                   38 in the other 15 banks
+top 2   alone      passes: the engine stall sweep's 16 drains took the same 63 to 108
+                   cycles as without the mutant (caught in M13, below)
+top 26  alone      passes: 399 grants in 1,000 cycles in slice 0 alone, 400 without
+                   the mutant, bound 333
+======= ========== ====================================================================
+
+M13 is not a run of the mutant check either. The bench was built on the
+same mutated netlist, and the workload run, with the drain bound, was run
+with ``+signoff_mutant=N`` for N = 0 to 29, with ``+verilator+seed+1
++verilator+rand+reset+1``. The drain bound catches top mutant 2. In the first
+drain of set 0 (start edge 0) every queue is granted in 383 cycles, as without
+the mutant. In the second (start edge 2) engine 3 of slice 3 keeps retrying on
+the word that engine 0 selected last and 72 of 180 queues are still pending
+after D = 3,652 cycles. The two later drains then fail too (3 of 4 drains
+over D), because the stuck engine is still there when they start. With
+``+period_ns`` from 0.948 to 0.956 the first miss moved between start edges 0
+and 2 of set 0, and every such run failed, while the same runs without a
+mutant passed. The workload run catches these mutants of the draw:
+
+=========================== ===========================================================
+Result                      Mutants
+=========================== ===========================================================
+fails at the drain bound    2, and 8, 15, 23, 25 and 27, which fail earlier checks too
+fails at other checks       1 (a refetch outside tenant 63's range in the drain bound's
+                            drains), 5, 6, 7, 9, 13, 14, 16, 17, 18, 19, 20 and 28
+passes                      0, 3, 4, 10, 11, 12, 21, 22, 24, 26 and 29
+=========================== ===========================================================
+
+Every mutant that the list of the draw names as caught by the workload run
+(28) is still caught there. All twelve runs pass on the mutated netlist with
+no mutant.
+
 These survivors remain. For each we could not find a behaviour that the
 interface or the specification states and that the change breaks at the
 ports. Top 0 changes only an order that the interface leaves free, and top
-21 and 24 change only clock power. Top 2, 3 and 26 change timing that the
-interface does not bound, and they are listed under Known misses. Grant and
+21 and 24 change only clock power. Top 26 changes timing that the
+interface's figures leave room for, and it is listed under Known misses.
+Top 3 was in this list until the bursts of the reset_apb run (M12), and top
+2 until the drain bound of the workload run (M13). Grant and
 cycle counts come from our runs on sign-off's mutated netlists, built with
 this bench as the mutant check builds it and run with
 ``+signoff_mutant=N``, compared with the same runs without a mutant. The
@@ -1231,18 +1527,21 @@ top 0   slice 1's configuration counts as idle one  The top starts a resync or B
                                                     ``WATCH`` write and a snoop to one queue, under
                                                     Where requests meet), and the model accepts
                                                     both outcomes.
-top 2   engine 3 of slice 3 treats engine 0's last  Engine 3 retries until engine 0 selects again,
-        selection as live                           which the next scan to the slice makes it do.
-                                                    It costs engine time only. The alone run gave
-                                                    the same grant gaps (7 to 10 cycles) and the
-                                                    same slowest slice (64 grants in 172 cycles)
-                                                    with and without the mutant.
+top 2   engine 3 of slice 3 treats engine 0's last  Caught since M13 by the drain bound of the
+        selection as live                           workload run. Engine 3 retries until engine 0
+                                                    selects again, so the alone run's grant gaps
+                                                    (7 to 10 cycles) and the engine stall sweep's
+                                                    drain times (M12) did not move. It shows only
+                                                    when the last scan of slice 3 sits on engine 3
+                                                    and no later scan reaches the slice.
 top 3   bank 2 of slice 0 finds free set buffer     Sets still merge and wait correctly in two
         entries only in its upper two               entries, which keep up with one set every two
                                                     cycles, the bank's own rate. Within the snoop
                                                     rate condition no snoop waits. Only the flood,
                                                     which breaks that condition, is slower (1,566
-                                                    against 1,532 cycles).
+                                                    against 1,532 cycles). Caught since M12 by the
+                                                    burst into bank 2 of slice 0, which takes 36
+                                                    snoops back to back instead of 37.
 top 21  slice 2's BIST clock is never gated         The gate is closed only outside reset, BIST and
                                                     the BIST start, where the controllers are not
                                                     running and see no start, so every flop keeps
@@ -1261,7 +1560,9 @@ top 26  the DR-11 busy mark misses tag 3 of slice   Only a visit in slot 10 whos
                                                     is refunded. The probe saw that state in 264
                                                     cycles of the ring run, 89 of tenants, 48 of
                                                     workload and 20 of random. The tenants run stays
-                                                    at 1000 with the mutant.
+                                                    at 1000 with the mutant, and slice 0 alone
+                                                    gives 399 grants in 1,000 cycles against 400
+                                                    (M12).
 top 91  the top's slice 3 snoop register loads      The slice reads it only with ``snp_valid``,
         every cycle                                 which still follows the pop.
 top 92  slice 3 holds the watch word index in idle  The top holds ``cfg_word`` steady from the
@@ -1325,36 +1626,31 @@ Known misses
 ------------
 
 No run fails on the RTL that implements the changed rules (B3), also with
-the later review cases (B5) and with the invalid group case in every slice
-(B7). The top's
-all draw stays two short at 24 of 30 (M6, and M11 with the later review
-cases), and the new checks moved none of its survivors.
+the later review cases (B5), with the invalid group case in every slice (B7)
+and with the interface timing checks (B9). Every figure that the interface
+states for bursts, drains, one slice alone and APB accesses held on the RTL.
 
-Top mutants 2, 3 and 26 can change what the ports show, but only in timing
-that the interface does not bound: an engine that waits a loop longer, a set
-buffer with two entries instead of four, and an empty scan that costs an
-engine loop. The slice rate check was added for mutant 2, and the mutant
-still gave the same figures, because the alone run never leaves engine 3 of
-slice 3 looking at the word that engine 0 selected last. Mutant 3 only slows
-snoops that break the snoop rate condition, and mutant 26 only costs issue
-slots that the tenants run has to spare. A check of any of the three would
-need a rate that the interface does not give.
+Of the top's survivors that change only timing, mutant 3 is now caught by
+the bursts of the reset_apb run (M12) and mutant 2 by the drain bound of the
+workload run (M13). The drain bound reaches mutant 2's state only at some
+alignments of its enables, so it sweeps two start edges for set 0, and a
+change of the run before it can move the state out of the sweep. Mutant 26
+still passes every run, and so do 0, 21 and 24 for the reasons in the
+Mutants table. Mutant 26 (the DR-11 busy mark misses tag 3 of slice 0 for
+visit slot 10) gave 399 grants in the 1,000-cycle window of slice 0 alone,
+against 400 without it and the bound of 333. Its extra scan comes back empty
+and costs one engine loop, which the interface's rate leaves room for, and
+the bound is kept at the interface's figure. The engine stall sweep of the
+alone run (tenant 60 in one word of slice 3) never reached mutant 2's state,
+which only the drain bound's arrangement does.
 
-The range grow of DR-15 and the DR-18 bound are still weak. The range grow
-reaches the stale tags only in a narrow window. With the stale check alone
-taken out, queue 51712 was lost at two of the 100 delays (B6), so a change
-of the loop's timing can move that window out of the sweep, and the check
-would then only hold the open visits' range. A stream of single rings of
-tenant 5 in all four slices, with busy tenants that keep the round robin
-from giving it a second scan, was tried in a copy of the bench to widen the
-window. In that copy the busy tenants' rings were not granted after the
-first write and every new queue was reported lost, also without a fault, and
-the cause was not found, so the arrangement is not in
-the bench. The bound of DR-18 allows one ``pclk`` period for the set's wait,
-which also covers a set that waits behind the four sets of the slice's set
-queue, so that fault passed (B6). A tighter bound would need an APB access
-time that the documents do not give. The invalid group case of DR-16 now
-sees a lost set in each of the four slices (B8).
+The DR-18 bound is now the interface's access time, and the fault that passed
+in B6 (the watch write's set behind every snoop set only) fails the apb run
+(B10). The range grow of DR-15 still reaches the stale tags at only part of
+its steps. With the stale check alone taken out, queue 51712 was lost at 19
+of the 50 single-ring steps (B10), against two of 100 delays before. At the
+other 31 the last old-range scan had already come back when the mark landed,
+or came after it, and the ports do not show which.
 
 The grant loop is checked at the grant port, not at the slice ports. The
 bench reaches nothing inside ``dut``, because sign-off's bench rules forbid

@@ -175,6 +175,19 @@ module dvu_tb;
     int          loop_tenant = -1;
     longint      loop_times [$];
 
+    // Timed drains: queues listed with the grant count that ends each
+    int unsigned timed_target [QUEUES];
+    int          timed_queues [$];
+    int          timed_left = 0;
+    longint      timed_last = 0;
+    longint      last_snoop_cycle = 0;
+    longint      last_apb_cycle = 0;
+    int          tenant_quantum [256];
+
+    // Transfer cycles of a burst into one bank
+    bit          burst_on = 1'b0;
+    longint      burst_times [$];
+
     // Cursor sweep: in every (tenant, slice) pair, queue A rings again after each
     // refetch until queue B above it in the same word has been granted
     bit          sweep_on = 1'b0;
@@ -250,6 +263,8 @@ module dvu_tb;
         // Transfers count once the power-on reset has closed the ports
         if (snoop_valid && snoop_ready && u_ref.core_started) begin
             snoop_taken = 1'b1;
+            last_snoop_cycle = cycle;
+            if (burst_on) burst_times.push_back(cycle);
             if (active[snoop_addr[16:0]]) tenant_rung[group_owner[snoop_addr[16:9]]]++;
             if (sweep_on && sweep_role(snoop_addr[16:0]) == 2) sweep_b_rung[sweep_pair(snoop_addr[16:0])] = 1'b1;
         end
@@ -271,6 +286,10 @@ module dvu_tb;
             grants_total++;
             queue_grants[grant_queue]++;
             grant_log.push_back(grant_queue);
+            if (timed_target[grant_queue] != 0 && queue_grants[grant_queue] == timed_target[grant_queue]) begin
+                timed_left--;
+                timed_last = cycle;
+            end
             if (sweep_on) sweep_count_grant(grant_queue);
             if (grant_tenant == loop_tenant) loop_times.push_back(cycle);
             if (window_open) begin
@@ -408,7 +427,97 @@ module dvu_tb;
         apb_psel = 1'b0;
         apb_penable = 1'b0;
         apb_phase = $realtime;
+        last_apb_cycle = cycle;
     endtask
+
+    // APB access times, counted in pclk edges from the one that samples the
+    // setup phase to the one that samples apb_pready high. Only accesses that
+    // start at least four edges after the one before ended, and end without
+    // apb_pslverr, are judged, and only while apb_timing_on is set.
+    localparam int APB_KINDS = 8;
+    localparam int APB_GAP = 4;
+
+    bit      apb_timing_on = 1'b0;
+    longint  apb_edge = 0;
+    longint  apb_setup_edge = 0;
+    longint  apb_end_edge = -100;
+    longint  apb_setup_gap = 0;
+    int      apb_last_n = 0;
+    int      apb_last_kind = -1;
+    int      apb_kind_count [APB_KINDS];
+    int      apb_kind_low [APB_KINDS];
+    int      apb_kind_high [APB_KINDS];
+
+    // Register, GROUP, TENANT_LO and TENANT_HI, WATCH; reads even, writes odd
+    function automatic int apb_kind(logic [15:0] addr, bit write);
+        int area;
+        if (addr < 16'h1000) area = 0;
+        else if (addr < 16'h2000) area = 1;
+        else if (addr < 16'h4000) area = 2;
+        else area = 3;
+        return 2 * area + int'(write);
+    endfunction
+
+    function automatic string apb_kind_name(int kind);
+        string names [APB_KINDS] = '{"register read", "register write", "GROUP read", "GROUP write",
+                                     "TENANT read", "TENANT write", "WATCH read", "WATCH write"};
+        return names[kind];
+    endfunction
+
+    // N at 200 MHz and 1.05 GHz, from the interface's APB table
+    function automatic int apb_kind_min(int kind);
+        int low [APB_KINDS] = '{6, 6, 7, 7, 7, 7, 8, 9};
+        return low[kind];
+    endfunction
+
+    function automatic int apb_kind_max(int kind);
+        int high [APB_KINDS] = '{6, 6, 7, 7, 7, 8, 8, 9};
+        return high[kind];
+    endfunction
+
+    always @(posedge pclk) begin
+        apb_edge++;
+        if (apb_psel && !apb_penable) begin
+            apb_setup_edge = apb_edge;
+            apb_setup_gap = apb_edge - apb_end_edge;
+        end else if (apb_psel && apb_penable && apb_pready) begin
+            apb_end_edge = apb_edge;
+            apb_last_n = int'(apb_edge - apb_setup_edge);
+            apb_last_kind = -1;
+            if (apb_timing_on && !apb_pslverr && apb_setup_gap >= APB_GAP) begin
+                int kind;
+                kind = apb_kind(apb_paddr, apb_pwrite);
+                apb_last_kind = kind;
+                apb_kind_count[kind]++;
+                if (apb_last_n < apb_kind_low[kind]) apb_kind_low[kind] = apb_last_n;
+                if (apb_last_n > apb_kind_high[kind]) apb_kind_high[kind] = apb_last_n;
+                if (apb_last_n < apb_kind_min(kind) || apb_last_n > apb_kind_max(kind)) begin
+                    fail($sformatf("APB %s at %h took N = %0d pclk cycles, the interface gives %0d to %0d",
+                                   apb_kind_name(kind), apb_paddr, apb_last_n, apb_kind_min(kind), apb_kind_max(kind)));
+                end
+            end
+        end
+    end
+
+    function automatic void apb_times_clear();
+        for (int k = 0; k < APB_KINDS; k++) begin
+            apb_kind_count[k] = 0;
+            apb_kind_low[k] = 1 << 30;
+            apb_kind_high[k] = 0;
+        end
+    endfunction
+
+    // Every kind must have been judged at least once
+    function automatic void apb_times_report(string label);
+        for (int k = 0; k < APB_KINDS; k++) begin
+            if (apb_kind_count[k] == 0) begin
+                fail($sformatf("%s: no %s was judged against its access time", label, apb_kind_name(k)));
+            end else begin
+                $display("%s: %0d %s accesses, N %0d to %0d (interface %0d to %0d)", label, apb_kind_count[k],
+                         apb_kind_name(k), apb_kind_low[k], apb_kind_high[k], apb_kind_min(k), apb_kind_max(k));
+            end
+        end
+    endfunction
 
     task automatic apb_write(input logic [15:0] addr, input logic [31:0] data);
         logic [31:0] unused;
@@ -467,6 +576,7 @@ module dvu_tb;
     endfunction
 
     task automatic set_tenant(int tenant, int first, int last, int quantum, bit enable);
+        tenant_quantum[tenant] = quantum;
         apb_write(tenant_addr(tenant), tenant_word(first, last, quantum, enable));
     endtask
 
@@ -582,6 +692,71 @@ module dvu_tb;
             end
             u_ref.report_must_grant();
         end
+    endtask
+
+    // Timed drain: the queues are listed before they ring
+    function automatic void timed_add(int queue);
+        if (timed_target[queue] != 0) return;
+        timed_target[queue] = queue_grants[queue] + 1;
+        timed_queues.push_back(queue);
+        timed_left++;
+    endfunction
+
+    function automatic void timed_clear();
+        foreach (timed_queues[i]) timed_target[timed_queues[i]] = 0;
+        timed_queues.delete();
+        timed_left = 0;
+    endfunction
+
+    // Drain bound of the interface's Scheduling section. It is counted from
+    // the later of the last snoop transfer and the last APB answer, since the
+    // bound assumes no APB write, and every listed queue counts as pending.
+    task automatic timed_drain(string label, output bit met);
+        int tenant_count [256];
+        int pair_count [1024];
+        int pending;
+        int tenants;
+        int rounds;
+        int grants;
+        int bound;
+        longint start;
+        pending = timed_queues.size();
+        for (int t = 0; t < 256; t++) tenant_count[t] = 0;
+        for (int p = 0; p < 1024; p++) pair_count[p] = 0;
+        foreach (timed_queues[i]) begin
+            int tenant;
+            tenant = group_owner[(timed_queues[i] >> 9) & 255];
+            tenant_count[tenant]++;
+            pair_count[4 * tenant + (timed_queues[i] & 3)]++;
+        end
+        tenants = 0;
+        rounds = 0;
+        grants = 0;
+        for (int t = 0; t < 256; t++) begin
+            if (tenant_count[t] != 0) begin
+                int quantum;
+                quantum = tenant_quantum[t] < 1 ? 1 : tenant_quantum[t];
+                tenants++;
+                if ((tenant_count[t] + quantum - 1) / quantum > rounds) rounds = (tenant_count[t] + quantum - 1) / quantum;
+                for (int slice = 0; slice < 4; slice++) begin
+                    int need;
+                    need = pair_count[4 * t + slice] < quantum ? pair_count[4 * t + slice] : quantum;
+                    if (need > grants) grants = need;
+                end
+            end
+        end
+        bound = 40 + pending + rounds * ((tenants + 15) / 16) * (16 + 12 * grants);
+        start = last_snoop_cycle > last_apb_cycle ? last_snoop_cycle : last_apb_cycle;
+        while (timed_left != 0 && cycle - start <= bound) wait_clk(1);
+        met = timed_left == 0;
+        if (!met) begin
+            fail($sformatf("%s: %0d of %0d queues not granted within D = %0d cycles (%0d tenants, %0d rounds, G = %0d)",
+                           label, timed_left, pending, bound, tenants, rounds, grants));
+        end else begin
+            $display("%s: drain of %0d queues of %0d tenants took %0d cycles, D = %0d (%0d rounds, G = %0d)",
+                     label, pending, tenants, timed_last - start, bound, rounds, grants);
+        end
+        timed_clear();
     endtask
 
     task automatic check_counters();
@@ -782,7 +957,7 @@ module dvu_tb;
         longint started;
         tenant = 9;
         first = 16;
-        watchdog_cycles = 40000;
+        watchdog_cycles = 100000;
         power_on();
         apb_write(REG_BASE, {9'd0, base_value});
         for (int g = first; g < first + 8; g++) set_group(g, tenant, 1'b1);
@@ -831,7 +1006,152 @@ module dvu_tb;
 
         drain(8000);
         check_counters();
+        slice_crowd();
+        engine_stall_sweep();
         finish_run();
+    endtask
+
+    // One slice alone: CROWD_TENANTS tenants, each with CROWD_BITS queues in
+    // one pending word of every slice, spread over the four banks. Tenant
+    // 128 + i owns group 128 + i, and only one slice rings at a time.
+    localparam int CROWD_TENANTS = 16;
+    localparam int CROWD_BITS = 64;
+    localparam int CROWD_QUANTUM = 2;
+    localparam int CROWD_WINDOW = 1000;
+
+    function automatic int crowd_tenant(int index);
+        return 128 + index;
+    endfunction
+
+    function automatic int crowd_queue(int slice, int index, int bit_index);
+        return crowd_tenant(index) * 512 + ((((index >> 1) & 1) * 64 + bit_index) << 2) + slice;
+    endfunction
+
+    task automatic slice_crowd();
+        int slowest;
+        for (int i = 0; i < CROWD_TENANTS; i++) begin
+            set_group(crowd_tenant(i), crowd_tenant(i), 1'b1);
+            set_tenant(crowd_tenant(i), crowd_tenant(i), crowd_tenant(i), CROWD_QUANTUM, 1'b1);
+            for (int slice = 0; slice < 4; slice++) begin
+                for (int b = 0; b < CROWD_BITS; b++) watch_add(crowd_queue(slice, i, b), 1'b1);
+            end
+        end
+        watch_flush();
+        drain(4000);
+
+        // The queues ring one bit of every tenant at a time, so each bank gets
+        // one snoop in four cycles. The window opens once the last set is in.
+        slowest = 1 << 30;
+        for (int slice = 0; slice < 4; slice++) begin
+            int grants_before;
+            int window;
+            int dry;
+            bit met;
+            for (int b = 0; b < CROWD_BITS; b++) begin
+                for (int i = 0; i < CROWD_TENANTS; i++) begin
+                    timed_add(crowd_queue(slice, i, b));
+                    snoop_fifo.push_back(line_of(crowd_queue(slice, i, b)));
+                end
+            end
+            wait_snoops_sent(3000);
+            wait_clk(40);
+            grants_before = grants_total;
+            wait_clk(CROWD_WINDOW);
+            window = grants_total - grants_before;
+
+            // Each tenant must still hold a queue that was not refetched
+            dry = 0;
+            for (int i = 0; i < CROWD_TENANTS; i++) begin
+                int left;
+                left = 0;
+                for (int b = 0; b < CROWD_BITS; b++) begin
+                    if (queue_refetches[crowd_queue(slice, i, b)] < timed_target[crowd_queue(slice, i, b)]) left++;
+                end
+                if (left == 0) dry++;
+            end
+            $display("alone: slice %0d alone with %0d tenants of one word, %0d grants in %0d cycles, %0d tenants ran dry",
+                     slice, CROWD_TENANTS, window, CROWD_WINDOW, dry);
+            if (dry != 0) fail($sformatf("slice %0d alone: %0d tenants had no queue left before the window closed", slice, dry));
+            if (window < slowest) slowest = window;
+            if (window < ENGINES_PER_SLICE * CROWD_WINDOW / LOOP_BOUND) begin
+                fail($sformatf("slice %0d alone: %0d grants in %0d cycles, at least %0d (ENGINES in every %0d cycles)",
+                               slice, window, CROWD_WINDOW, ENGINES_PER_SLICE * CROWD_WINDOW / LOOP_BOUND, LOOP_BOUND));
+            end
+            timed_drain($sformatf("alone: slice %0d alone", slice), met);
+        end
+        $display("FIGURE slice_alone_grants_per_kcycle %0d", slowest * 1000 / CROWD_WINDOW);
+        drain(1000);
+    endtask
+
+    // Engine 3 of slice 3 on the word that engine 0 selected last. Tenant 60
+    // has a few queues in one word of slice 3 and a small quantum, and rings
+    // them first, so its visit sends back-to-back scans that fill the
+    // slice's engines. With a quantum of four or five the last scan of the
+    // visit can land on engine 3 after engines 0 to 2 took their queues, and
+    // the visit is then spent. Tenant 61 has 96 queues in slices 0 to 2 and
+    // rings a swept number of cycles later to keep the round robin busy. Each
+    // trial must drain within the interface's bound.
+    localparam int STALL_TENANT = 60;
+    localparam int STALL_GROUP = 224;
+    localparam int BUSY_TENANT = 61;
+    localparam int BUSY_GROUP = 225;
+    localparam int BUSY_GROUPS = 4;
+    localparam int BUSY_BITS = 4;
+
+    function automatic int stall_queue(int index);
+        return STALL_GROUP * 512 + (index << 2) + 3;
+    endfunction
+
+    function automatic int busy_queue(int index);
+        int slice;
+        int word;
+        slice = index % 3;
+        word = (index / 3) % (2 * BUSY_GROUPS);
+        return (BUSY_GROUP + word / 2) * 512 + ((((word % 2) * 64) + index / (6 * BUSY_GROUPS)) << 2) + slice;
+    endfunction
+
+    task automatic engine_stall_sweep();
+        int quanta [2] = '{4, 5};
+        int sizes [2] = '{5, 8};
+        int delays [4] = '{0, 6, 12, 24};
+        int trials;
+        bit met;
+        set_group(STALL_GROUP, STALL_TENANT, 1'b1);
+        for (int g = 0; g < BUSY_GROUPS; g++) set_group(BUSY_GROUP + g, BUSY_TENANT, 1'b1);
+        set_tenant(STALL_TENANT, STALL_GROUP, STALL_GROUP, quanta[0], 1'b1);
+        set_tenant(BUSY_TENANT, BUSY_GROUP, BUSY_GROUP + BUSY_GROUPS - 1, 31, 1'b1);
+        for (int i = 0; i < 8; i++) watch_add(stall_queue(i), 1'b1);
+        for (int i = 0; i < 6 * BUSY_GROUPS * BUSY_BITS; i++) watch_add(busy_queue(i), 1'b1);
+        watch_flush();
+        drain(2000);
+
+        trials = 0;
+        met = 1'b1;
+        foreach (quanta[qi]) begin
+            if (!met) break;
+            set_tenant(STALL_TENANT, STALL_GROUP, STALL_GROUP, quanta[qi], 1'b1);
+            foreach (sizes[si]) begin
+                foreach (delays[di]) begin
+                    if (!met) break;
+                    for (int i = 0; i < sizes[si]; i++) begin
+                        timed_add(stall_queue(i));
+                        snoop_fifo.push_back(line_of(stall_queue(i)));
+                    end
+                    wait_clk(delays[di]);
+                    for (int i = 0; i < 6 * BUSY_GROUPS * BUSY_BITS; i++) begin
+                        timed_add(busy_queue(i));
+                        snoop_fifo.push_back(line_of(busy_queue(i)));
+                    end
+                    wait_snoops_sent(1000);
+                    timed_drain($sformatf("alone: engine stall, quantum %0d, %0d queues, delay %0d",
+                                          quanta[qi], sizes[si], delays[di]), met);
+                    trials++;
+                end
+            end
+        end
+        $display("alone: engine stall sweep, %0d trials", trials);
+        drain(1000);
+        check_counters();
     endtask
 
     // Tenants 10 to 13 own groups 30 to 33, and each has LOOP_QUEUES queues in
@@ -1054,8 +1374,120 @@ module dvu_tb;
                  thinnest, thin_tenant, tenant_lowest[thin_tenant]);
 
         drain(4000);
+        drain_bound();
         check_counters();
         finish_run();
+    endtask
+
+    // Drain bound: tenants 60 to 62 with their queues in slice 3 and tenant 63
+    // in slices 0 to 2, marked while off and then enabled with no snoops. Each
+    // drain takes one set of quanta and counts and starts its enables a few
+    // pclk edges after the watch writes.
+    localparam int DRAIN_SETS = 3;
+    localparam int DRAIN_RUNS = 4;
+
+    task automatic drain_bound();
+        int narrow_tenants [DRAIN_SETS] = '{3, 3, 2};
+        int narrow_quantum [DRAIN_SETS] = '{3, 3, 3};
+        int narrow_bits [DRAIN_SETS] = '{8, 8, 6};
+        int wide_quantum [DRAIN_SETS] = '{2, 12, 10};
+        int wide_bits [DRAIN_SETS] = '{44, 24, 57};
+        int run_set [DRAIN_RUNS] = '{0, 0, 1, 2};
+        int run_start [DRAIN_RUNS] = '{0, 2, 0, 0};
+        int previous [$];
+        int misses;
+        misses = 0;
+        watchdog_cycles += DRAIN_RUNS * 5000;
+        for (int g = 50; g < 53; g++) set_group(g, g + 10, 1'b1);
+        for (int g = 54; g < 57; g++) set_group(g, 63, 1'b1);
+
+        for (int run = 0; run < DRAIN_RUNS; run++) begin
+            int set;
+            int queues [$];
+            int quantum [4];
+            int pending [4];
+            int in_slice [4][4];
+            int tenants;
+            int rounds;
+            int most;
+            int bound;
+            int left;
+            longint started;
+            set = run_set[run];
+
+            // Queues
+            for (int x = 0; x < narrow_tenants[set]; x++) begin
+                for (int word = 0; word < 2; word++) begin
+                    for (int b = 0; b < narrow_bits[set]; b++) queues.push_back(((2 * (50 + x) + word) * 64 + b) * 4 + 3);
+                end
+            end
+            for (int slice = 0; slice < 3; slice++) begin
+                for (int b = 0; b < wide_bits[set]; b++) queues.push_back((2 * (54 + slice) * 64 + b) * 4 + slice);
+            end
+
+            // Marked while the tenants are off. The bits are cleared first,
+            // because group 51 shares watch words with the workload's tenant 51.
+            for (int x = 0; x < 3; x++) set_tenant(60 + x, 50 + x, 50 + x, narrow_quantum[set], 1'b0);
+            set_tenant(63, 54, 56, wide_quantum[set], 1'b0);
+            foreach (previous[i]) watch_add(previous[i], 1'b0);
+            foreach (queues[i]) watch_add(queues[i], 1'b0);
+            watch_flush();
+            foreach (queues[i]) begin
+                watch_add(queues[i], 1'b1);
+                queue_grants[queues[i]] = 0;
+                queue_refetches[queues[i]] = 0;
+            end
+            watch_flush();
+            previous = queues;
+
+            // D = 40 + P + R x ceil(n / 16) x (16 + 12 x G)
+            quantum = '{narrow_quantum[set], narrow_quantum[set], narrow_quantum[set], wide_quantum[set]};
+            for (int t = 0; t < 4; t++) begin
+                pending[t] = 0;
+                for (int slice = 0; slice < 4; slice++) in_slice[t][slice] = 0;
+            end
+            foreach (queues[i]) begin
+                pending[group_owner[queues[i] >> 9] - 60]++;
+                in_slice[group_owner[queues[i] >> 9] - 60][queues[i] & 3]++;
+            end
+            tenants = 0;
+            rounds = 0;
+            most = 0;
+            for (int t = 0; t < 4; t++) begin
+                int need;
+                if (pending[t] != 0) tenants++;
+                need = (pending[t] + quantum[t] - 1) / quantum[t];
+                if (need > rounds) rounds = need;
+                for (int slice = 0; slice < 4; slice++) begin
+                    need = in_slice[t][slice] < quantum[t] ? in_slice[t][slice] : quantum[t];
+                    if (need > most) most = need;
+                end
+            end
+            bound = 40 + queues.size() + rounds * ((tenants + 15) / 16) * (16 + 12 * most);
+
+            // Timed from the start of the last enable write
+            repeat (run_start[run]) @(posedge pclk);
+            set_tenant(63, 54, 56, wide_quantum[set], 1'b1);
+            for (int x = 0; x < narrow_tenants[set]; x++) begin
+                started = cycle;
+                set_tenant(60 + x, 50 + x, 50 + x, narrow_quantum[set], 1'b1);
+            end
+            left = queues.size();
+            while (left != 0 && cycle - started <= bound) begin
+                wait_clk(1);
+                left = 0;
+                foreach (queues[i]) if (queue_grants[queues[i]] == 0 || queue_refetches[queues[i]] == 0) left++;
+            end
+            $display("drain bound: set %0d, start %0d: %0d queues of %0d tenants drained in %0d cycles, %0d left, D = %0d (R %0d, G %0d)",
+                     set, run_start[run], queues.size(), tenants, cycle - started, left, bound, rounds, most);
+            if (left != 0) begin
+                misses++;
+                fail($sformatf("drain bound: set %0d, start %0d: %0d of %0d queues still pending after D = %0d cycles",
+                               set, run_start[run], left, queues.size(), bound));
+            end
+        end
+        $display("drain bound: %0d of %0d drains over D", misses, DRAIN_RUNS);
+        drain(1000);
     endtask
 
     // Traffic used by the reset runs: eight tenants, 32 queues in each group and slice
@@ -1158,7 +1590,7 @@ module dvu_tb;
         logic [31:0] data;
         bit error;
         int unsigned grants_before;
-        watchdog_cycles = 30000;
+        watchdog_cycles = 120000;
         power_on();
 
         // A table write waits for the clear after a short rst_n while presetn pulses.
@@ -1256,7 +1688,91 @@ module dvu_tb;
 
         drain(3000);
         check_counters();
+        burst_checks();
         finish_run();
+    endtask
+
+    // Bursts into one pending bank from idle. Tenant 201 owns groups 128 to
+    // 255 and is off during the bursts, so no scan reads the bank.
+    localparam int BURST_TENANT = 201;
+    localparam int BURST_FIRST_GROUP = 128;
+    localparam int BURST_ROWS = 64;
+    localparam int BURST_BUFFERED = 37;
+    localparam int BURST_IDLE = 300;
+
+    // Row 64 + r of bank b lies in group 128 + 2r + b / 2, word b % 2 of it
+    function automatic int burst_queue(int slice, int bank, int row);
+        int group;
+        group = BURST_FIRST_GROUP + 2 * row + bank / 2;
+        return group * 512 + (((bank % 2) * 64 + row % 32) << 2) + slice;
+    endfunction
+
+    task automatic burst_checks();
+        int fewest;
+        int tightest;
+        bit met;
+        for (int g = BURST_FIRST_GROUP; g < 256; g++) set_group(g, BURST_TENANT, 1'b1);
+        set_tenant(BURST_TENANT, BURST_FIRST_GROUP, 255, 31, 1'b1);
+        for (int slice = 0; slice < 4; slice++) begin
+            for (int bank = 0; bank < 4; bank++) begin
+                for (int row = 0; row < BURST_ROWS; row++) watch_add(burst_queue(slice, bank, row), 1'b1);
+            end
+        end
+
+        // The watch writes' marks are granted while the tenant is on
+        watch_flush();
+        drain(2000);
+        enable_unit();
+        set_tenant(BURST_TENANT, BURST_FIRST_GROUP, 255, 31, 1'b0);
+
+        fewest = BURST_ROWS;
+        tightest = 1 << 30;
+        for (int slice = 0; slice < 4; slice++) begin
+            for (int bank = 0; bank < 4; bank++) begin
+                int buffered;
+                int late;
+                wait_clk(BURST_IDLE);
+                burst_times.delete();
+                for (int row = 0; row < BURST_ROWS; row++) begin
+                    timed_add(burst_queue(slice, bank, row));
+                    snoop_fifo.push_back(line_of(burst_queue(slice, bank, row)));
+                end
+                burst_on = 1'b1;
+                wait_snoops_sent(400);
+                burst_on = 1'b0;
+                if (burst_times.size() != BURST_ROWS) begin
+                    fail($sformatf("burst into bank %0d of slice %0d: %0d of %0d snoops taken", bank, slice, burst_times.size(), BURST_ROWS));
+                    continue;
+                end
+
+                // Cycle of the first transfer is 1
+                buffered = 0;
+                late = 0;
+                for (int k = 1; k <= BURST_ROWS; k++) begin
+                    int taken;
+                    int bound;
+                    taken = int'(burst_times[k - 1] - burst_times[0]) + 1;
+                    bound = k <= BURST_BUFFERED ? k : 2 * k - 36;
+                    if (taken == k && buffered == k - 1) buffered = k;
+                    if (bound - taken < tightest) tightest = bound - taken;
+                    if (taken > bound && late < 3) begin
+                        fail($sformatf("burst into bank %0d of slice %0d: snoop %0d taken in cycle %0d, by cycle %0d required",
+                                       bank, slice, k, taken, bound));
+                        late++;
+                    end
+                end
+                if (buffered < fewest) fewest = buffered;
+                $display("reset_apb: burst into bank %0d of slice %0d, %0d taken back to back, snoop %0d in cycle %0d",
+                         bank, slice, buffered, BURST_ROWS, int'(burst_times[BURST_ROWS - 1] - burst_times[0]) + 1);
+            end
+        end
+        $display("reset_apb: bursts of %0d snoops into all 16 banks, at least %0d taken back to back, least slack %0d cycles",
+                 BURST_ROWS, fewest, tightest);
+
+        set_tenant(BURST_TENANT, BURST_FIRST_GROUP, 255, 31, 1'b1);
+        timed_drain("reset_apb: bursts", met);
+        drain(1000);
+        check_counters();
     endtask
 
     // Run: rst_n in mid-traffic, new tables, then resync with no snoops
@@ -1681,6 +2197,8 @@ module dvu_tb;
         int queues [$];
         watchdog_cycles = 30000;
         power_on();
+        apb_times_clear();
+        apb_timing_on = 1'b1;
 
         // Reset values
         apb_check(REG_ID, 32'hffff_ffff, ID_VALUE);
@@ -1797,10 +2315,48 @@ module dvu_tb;
         apb_read(REG_GRANT_COUNT, data);
         if (data < 16 || data > 24) fail($sformatf("GRANT_COUNT reads %0d after 8 queues were watched and rang twice", data));
 
+        apb_access_times();
         watch_write_marks();
         watch_write_races();
         watch_write_stream();
+        apb_timing_on = 1'b0;
+        apb_times_report("apb");
         finish_run();
+    endtask
+
+    // Every kind of access on a quiet unit, spaced so that each is judged and
+    // meets pclk at another phase of clk. The watch writes raise one bit each
+    // of tenant 1's word 4 in slice 1, and one clears a bit again.
+    task automatic apb_spacing(int step);
+        wait_clk(22 + (step * 7) % 19);
+    endtask
+
+    task automatic apb_access_times();
+        logic [31:0] data;
+        for (int i = 0; i < 6; i++) begin
+            int queue;
+            queue = (288 + i) * 4 + 1;
+            apb_spacing(8 * i);
+            apb_read(i % 2 ? REG_STATUS : REG_ID, data);
+            apb_spacing(8 * i + 1);
+            apb_write(i % 2 ? REG_CTRL : REG_BASE, i % 2 ? CTRL_ENABLE : {9'd0, base_value});
+            apb_spacing(8 * i + 2);
+            apb_write(group_addr(200), {23'd0, 1'b0, 8'(i)});
+            apb_spacing(8 * i + 3);
+            apb_read(group_addr(200), data);
+            apb_spacing(8 * i + 4);
+            apb_write(tenant_addr(250) + 16'(4 * (i % 2)), 32'(i * 3));
+            apb_spacing(8 * i + 5);
+            apb_read(tenant_addr(250) + 16'(4 * (i % 2)), data);
+            apb_spacing(8 * i + 6);
+            watch_add(queue, i != 5);
+            if (i == 5) watch_add(queue - 4, 1'b0);
+            watch_flush();
+            apb_spacing(8 * i + 7);
+            apb_read(watch_addr(watch_index(queue)), data);
+        end
+        apb_check(group_addr(200), 32'hffff_ffff, 32'd5);
+        drain(1000);
     endtask
 
     // DR-12: a WATCH write from 0 to 1 marks the queue, one from 1 to 0 leaves
@@ -1886,17 +2442,16 @@ module dvu_tb;
     // DR-18: a watch write to a bank that a steady stream of snoops keeps full.
     // Tenant 30 is off, so the bank sees sets and no engine, and its rows 60 to 67
     // are snooped in turn at one a cycle, twice the rate a bank takes sets. The
-    // write's set goes ahead of every snoop set, so the stream can hold it for
-    // at most the one set slot of the bank (two cycles), and the slave answers
-    // on pclk edges. Each write under the stream may therefore take at most one
-    // pclk period more than the slowest of the same writes on a quiet unit.
+    // write's set goes ahead of every snoop set, so it waits at most 3 cycles
+    // for a free set buffer entry and the write still ends within N = 9. A set
+    // that waited behind the slice's set queue would need N of 10 or more.
+    // GROUP and TENANT writes under the stream are judged by the same monitor.
     localparam int STREAM_TENANT = 30;
     localparam int STREAM_ROWS = 8;
     localparam int STREAM_FIRST_ROW = 60;
     localparam int STREAM_WRITES = 8;
-    localparam int STREAM_SLACK = 1;
+    localparam int STREAM_BOUND = 9;
     localparam int STREAM_CYCLES = 3000;
-    localparam real PCLK_PERIOD = 5.0;
 
     // Bank 0 of slice 0, in the even groups 120 to 134 that no earlier case used
     function automatic int stream_queue(int row, int bit_index);
@@ -1920,12 +2475,13 @@ module dvu_tb;
         end
     endtask
 
-    // One watch write that raises the bit of the queue, in pclk periods from its
-    // setup phase to the edge after its answer
+    // One watch write that raises the bit of the queue, with N as the monitor
+    // counted it
     task automatic watch_write_timed(int queue, output int periods);
         watch_add(queue, 1'b1);
         watch_flush();
-        periods = int'(($realtime - apb_setup_time) / PCLK_PERIOD + 0.5);
+        periods = apb_last_n;
+        if (apb_last_kind != apb_kind(16'h4000, 1'b1)) fail($sformatf("watch write for queue %0d was not judged by the APB monitor", queue));
     endtask
 
     task automatic watch_write_stream();
@@ -1982,16 +2538,22 @@ module dvu_tb;
             watch_write_timed(stream_queue(i, 21), periods);
             if (periods < loaded_low) loaded_low = periods;
             if (periods > loaded_high) loaded_high = periods;
-            if (periods > quiet_high + STREAM_SLACK) begin
-                fail($sformatf("watch write %0d under a snoop stream to its bank took %0d pclk periods, at most %0d (quiet %0d)",
-                               i, periods, quiet_high + STREAM_SLACK, quiet_high));
+            if (periods > STREAM_BOUND) begin
+                fail($sformatf("watch write %0d under a snoop stream to its bank took N = %0d pclk cycles, at most %0d (quiet %0d)",
+                               i, periods, STREAM_BOUND, quiet_high));
             end
+
+            // A GROUP and a TENANT write under the same stream
+            wait_clk(30);
+            apb_write(group_addr(201), {23'd0, 1'b0, 8'(i)});
+            wait_clk(30);
+            apb_write(tenant_addr(251), 32'(i));
         end
         stream_cycles = int'(cycle - started);
         stream_on = 1'b0;
         wait_snoops_sent(1000);
-        $display("apb: watch write under a snoop stream, quiet %0d to %0d pclk periods, streamed %0d to %0d, bound %0d",
-                 quiet_low, quiet_high, loaded_low, loaded_high, quiet_high + STREAM_SLACK);
+        $display("apb: watch write under a snoop stream, quiet N %0d to %0d, streamed %0d to %0d, bound %0d",
+                 quiet_low, quiet_high, loaded_low, loaded_high, STREAM_BOUND);
         $display("apb: snoop stream to bank 0 of slice 0, %0d snoops taken in %0d cycles, snoop_ready low in %0d",
                  taken, stream_cycles, stalls);
         if (stalls == 0) fail("the snoop stream never filled the bank, so no watch write waited beside snoop sets");
@@ -2482,16 +3044,24 @@ module dvu_tb;
 
     // DR-15: tenant 5 owns group 100 of slice 0 and grows to groups 100 and 101
     // while its scans run. Queue 51712, the first of group 101 in slice 0, is
-    // pending outside the range, and 16 queues in both words of group 100 ring
-    // 0 to 99 cycles before the write starts. With all the tenant's work in one
-    // slice every engine there is busy, so at some delays the mark lands while
-    // every scan in flight carries the old range and comes back with nothing
-    // left. The queue is granted only if those results leave the pair pending
-    // and the open visit takes the new range.
+    // pending outside the range, and the steps alternate between two kinds of
+    // old-range traffic. In the even steps 16 queues in both words of group
+    // 100 ring 0 to 98 cycles before the write starts, with every engine of
+    // the slice busy, so the open visit must take the new range. In the odd
+    // steps queue 51200 rings alone every GROW_SPACING cycles, so each scan
+    // takes the one queue and comes back with nothing left, and the rings stop
+    // GROW_STOP cycles after the write's setup phase is driven. That leaves
+    // the last old-range scan in flight when the mark lands at many delays,
+    // before a later ring could mark the pair again, so only the stale-tag
+    // rule keeps the pair pending. The queue must be granted once either way.
     localparam int GROW_TENANT = 5;
     localparam int GROW_GROUP = 100;
     localparam int GROW_QUEUES = 16;
     localparam int GROW_STEPS = 100;
+    localparam int GROW_SPACING = 8;
+    localparam int GROW_STOP = 6;
+    localparam int GROW_MARK = 24;
+    localparam int GROW_OLD_QUEUE = GROW_GROUP * 512;
     localparam int GROW_NEW_QUEUE = (GROW_GROUP + 1) * 512;
 
     function automatic int grow_old_queue(int index);
@@ -2505,8 +3075,28 @@ module dvu_tb;
         return total;
     endfunction
 
+    bit     grow_streaming = 1'b0;
+    longint grow_setup = 0;
+    int     grow_late = 0;
+
+    // Old-range refetches after the earliest cycle the mark can land
+    always @(posedge clk) begin
+        if (grow_setup != 0 && refetch_valid && refetch_ready && refetch_addr[16:0] == 17'(GROW_OLD_QUEUE)
+            && cycle > grow_setup + GROW_MARK) begin
+            grow_late++;
+        end
+    end
+
+    task automatic grow_stream();
+        while (grow_streaming) begin
+            snoop_fifo.push_back(line_of(GROW_OLD_QUEUE));
+            wait_clk(GROW_SPACING);
+        end
+    endtask
+
     task automatic case_range_grow();
         int overlapped;
+        int stale;
         int busiest;
         int longest;
         set_group(GROW_GROUP, GROW_TENANT, 1'b1);
@@ -2518,6 +3108,7 @@ module dvu_tb;
         drain(1000);
 
         overlapped = 0;
+        stale = 0;
         busiest = 0;
         longest = 0;
         for (int step = 0; step < GROW_STEPS; step++) begin
@@ -2536,8 +3127,25 @@ module dvu_tb;
             end
 
             // Old-range traffic, and the write a swept number of cycles later
-            for (int i = 0; i < GROW_QUEUES; i++) snoop_fifo.push_back(line_of(grow_old_queue(i)));
-            wait_clk(step);
+            if (step % 2 == 0) begin
+                for (int i = 0; i < GROW_QUEUES; i++) snoop_fifo.push_back(line_of(grow_old_queue(i)));
+                wait_clk(step);
+            end else begin
+                grow_streaming = 1'b1;
+                fork
+                    grow_stream();
+                join_none
+                wait_clk(40 + step / 2);
+                fork
+                    begin
+                        wait (apb_psel);
+                        grow_setup = cycle;
+                        repeat (GROW_STOP) @(posedge clk);
+                        grow_streaming = 1'b0;
+                    end
+                join_none
+            end
+            grow_late = 0;
             granted_earlier = grow_old_grants();
             set_tenant(GROW_TENANT, GROW_GROUP, GROW_GROUP + 1, 31, 1'b1);
             answered = cycle;
@@ -2546,8 +3154,10 @@ module dvu_tb;
             if (cycle - answered > longest) longest = int'(cycle - answered);
             wait_clk(100);
             after_answer = grow_old_grants() - granted_earlier - while_open;
-            if (while_open != 0 && after_answer != 0) overlapped++;
-            if (while_open > busiest) busiest = while_open;
+            if (step % 2 == 0 && while_open != 0 && after_answer != 0) overlapped++;
+            if (step % 2 == 0 && while_open > busiest) busiest = while_open;
+            if (step % 2 == 1 && grow_late != 0) stale++;
+            grow_setup = 0;
             if (queue_grants[GROW_NEW_QUEUE] > target) begin
                 fail($sformatf("range grow at delay %0d: queue %0d granted %0d times, expected once", step,
                                GROW_NEW_QUEUE, queue_grants[GROW_NEW_QUEUE] - target + 1));
@@ -2558,9 +3168,12 @@ module dvu_tb;
             drain(1000);
         end
         $display("cases: range grow, %0d of %0d writes with old-range grants of tenant %0d both while open and after the answer, up to %0d during one write",
-                 overlapped, GROW_STEPS, GROW_TENANT, busiest);
+                 overlapped, GROW_STEPS / 2, GROW_TENANT, busiest);
+        $display("cases: range grow, %0d of %0d writes with queue %0d refetched more than %0d cycles after the setup phase",
+                 stale, GROW_STEPS / 2, GROW_OLD_QUEUE, GROW_MARK);
         $display("cases: range grow, queue %0d granted at most %0d cycles after the answer", GROW_NEW_QUEUE, longest);
         if (overlapped == 0) fail("range grow: no TENANT_LO write overlapped grants of its tenant, so no scan was in flight at the write");
+        if (stale == 0) fail("range grow: no old-range scan of tenant 5 came back after the TENANT_LO write's mark could land");
     endtask
 
     task automatic run_cases();
@@ -2578,13 +3191,18 @@ module dvu_tb;
 
     // Gate-level runs fill every variable without an initial value at random
     function automatic void clear_bench_state();
-        for (int q = 0; q < QUEUES; q++) active[q] = 1'b0;
+        for (int q = 0; q < QUEUES; q++) begin
+            active[q] = 1'b0;
+            timed_target[q] = 0;
+        end
         clear_grant_records();
+        apb_times_clear();
         for (int t = 0; t < 256; t++) begin
             group_owner[t] = 0;
             tenant_rung[t] = 0;
             tenant_lowest[t] = 0;
             tenant_grants[t] = 0;
+            tenant_quantum[t] = 0;
         end
         for (int p = 0; p < 1024; p++) begin
             sweep_b_sent[p] = 1'b0;
