@@ -63,16 +63,16 @@ check: route
 
 # What CI runs on every landing. The function's sign-off needs no layout, so it runs
 # beside the layout on a share of the cores.
-# The two levels' function runs go side by side on three cores each, and the layout's steps
+# The two levels' function runs go side by side on six cores each, and the layout's steps
 # run one after another (each reads what the one before built).
 ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-function-slice ci-function-top ci-layout
 
 ci-function-slice:
-	signoff run signoff/dvu_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/function_slice
+	signoff run signoff/dvu_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function_slice
 
 ci-function-top:
-	signoff run signoff/dvu.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/function_top
+	signoff run signoff/dvu.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function_top
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 route
