@@ -127,12 +127,6 @@ to = ["u_apb.u_core_reset_sync.stage1"]
 reason = "the synchronized core reset is seen on pclk through two more stages, so that an access waits while the core leaves reset"
 
 [[crossing]]
-scheme = "other"
-from = ["u_apb.*"]
-to = ["scan_out*"]
-reason = "the pclk scan chain ends at a scan output that the tester reads only in shift, where both clocks come from the tester; which APB register ends the chain follows the stitching by location"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request", "u_apb.ack", "u_apb.busy"]
 reason = "APB request, acknowledge and busy levels cross between pclk and clk through two-stage synchronizers"
