@@ -1410,8 +1410,12 @@ The machine was loaded by other jobs. The eight runs that did not change took
 26,779 ms against 17,026 ms in B3, 1.57 times as long, and at B3's speed the
 twelve runs would take about 30.5 s. The bursts took reset_apb from 6 to 70
 us of simulated time, most of it in their 1,152 table and watch writes, and
-the access times took apb from 14 to 19 us. The bench must be timed again on
-an idle machine against the limit of 40 s.
+the access times took apb from 14 to 19 us. Timed again with the machine
+nearly idle (load about 1), the same bench took 28.3 s for the twelve runs
+(tenants 5,219 ms, reset_apb 4,302 ms, cases 3,981 ms), under the limit of
+40 s. The drain bound added later to the workload run costs about 0.4 s
+more. Sign-off's bench check in MP1, which ran the runs side by side on 14
+cores, noted 49 s in all, which slows its gate-level and mutant checks.
 
 Mutants
 -------
@@ -1436,6 +1440,8 @@ M6    top    this bench
 M7    slice  this bench
 M13   top    this bench with the drain bound, workload run alone on
              the mutated netlist, mutants 0 to 29 of the all draw
+MP1   top    this bench (commit ``8ef04b5``), ``--only
+             lock,design,bench,mutants -j 14``
 ===== ====== =========================================================
 
 ============== ================ ================ ================ ================
@@ -1445,8 +1451,15 @@ all            24 of 30, open   24 of 30, open   24 of 30, open   28 of 30, pass
 control        17 of 20, passed 17 of 20, passed 17 of 20, passed 18 of 20, passed
 ============== ================ ================ ================ ================
 
-The bar is 26 of 30 for the all draw and 14 of 20 for the control draw, so
-the top's all draw is still two short. M1 gave the same figures as M3, and
+Run MP1, sign-off's own mutant check on the bench with the bursts and the
+drain bound, gave the top 26 of 30 in the all draw and 17 of 20 in the
+control draw, so both bars are met. Its survivors are 0, 21, 24 and 26 of
+the all draw and 91, 92 and 103 of the control draw, and the mutant check took 1,399 s on
+14 cores. Its only failed item was the pending row for mutants, under which
+nothing failed any more, and that row was then removed.
+
+Before MP1, the bar was 26 of 30 for the all draw and 14 of 20 for the
+control draw, so the top's all draw was still two short. M1 gave the same figures as M3, and
 M2 and M4 gave 25 and 28 of 30 and 14 and 16 of 20 at the slice. At the
 slice the changed RTL left the same kinds of survivor as M4. Old slice
 mutant 2 is now number 3, and old 93 is now caught by the reset_core run.

@@ -256,6 +256,38 @@ The utilizations are those of the floorplan check on the placed databases.
 The top's rose with the frozen spine, as its floorplan script reports
 (66.0% of the spine's rows after the expected placement growth).
 
+F4: flat run on the top re-routed for the scan chain 5 budget
+--------------------------------------------------------------
+
+F4 is ``make check`` on the layout of the constraints that budget
+``scan_in[5]`` and ``scan_out[5]`` against ``pclk`` (commit ``acf9bfc``,
+whose layout commit ``4e82e39`` rebuilds exactly, with byte-equal routed
+pictures). Only the top was re-routed. All 12 timing sessions, all three
+clock sessions, the targets and every selftest passed:
+
+::
+
+    ok      flat_timing  func SS setup: worst slack +9.5 ps, TNS 0.0 ps, 0 violating endpoints
+    ok      flat_timing  func FF hold: worst slack +9.0 ps, TNS 0.0 ps, 0 violating endpoints
+    ok      clock_insertion_skew  clk SS insertion 534.8 ps at u_slice0/banks[3].u_bank.u_sram.u_macro/clk, limit 650 ps (45366 sinks)
+    ok      clock_insertion_skew  clk SS skew 34.1 ps, earliest 500.7 ps at u_slice3/banks[0].u_bank.entry_mask[121]$_DFF_P_/CLK, limit 120 ps
+    ok      clock_insertion_skew  pclk SS insertion 135.1 ps at u_apb.u_ack_sync.stage1$_DFF_P_/CLK, limit 650 ps (146 sinks)
+
+========================== ============ ============
+Figure                     F3           F4
+========================== ============ ============
+Setup, worst (SS)          +9.5 ps      +9.5 ps
+Hold, worst (FF)           +9.0 ps      +9.0 ps
+Clock insertion at SS      537.9 ps     534.8 ps
+Clock skew at SS           34.0 ps      34.1 ps
+Slice utilization          64.1%        64.1%
+Top utilization            65.3%        65.4%
+========================== ============ ============
+
+The top's own route report read SS setup +49.3 ps and FF hold +11.7 ps
+(against +50.7 and +7.6 ps before), and the BIST run took 5,420 cycles on the
+final netlists as before.
+
 What was not checked
 --------------------
 
