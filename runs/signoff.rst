@@ -404,3 +404,45 @@ top mutants, control    24/30, 17/20   24/30, 17/20
 
 The new cases reach more branches but catch none of the top's six
 survivors, which stay the same.
+
+MP1, the stopped release attempts and S14 on commit 4e82e39
+-----------------------------------------------------------
+
+MP1 is ``signoff run signoff/dvu.toml --only lock,design,bench,mutants
+-j 14`` on commit ``8ef04b5``, the bench with the interface's burst, drain,
+one-slice and APB checks. Its mutant check caught 26 of 30 of the all draw
+and 17 of 20 of the control draw (survivors 0, 21, 24 and 26, and 91, 92 and
+103) in 1,399 s. Its one failed item was the pending row for mutants, under
+which nothing failed any more:
+
+::
+
+    FAIL  mutants      2 of 3 items passed, 1399 s
+            fail pending/*: nothing fails under the pending row dvu:mutants: remove the row
+
+The row was removed (commit ``6f6cb3b``). ``make signoff`` then started
+from a clean clone of ``6f6cb3b``, with the release runs of both levels
+beside it on three cores each. The top's release run failed the crossings
+check, because the entry that listed the pclk chain's APB flops as a
+crossing into ``scan_out`` matched nothing once ``scan_out[5]`` was budgeted
+against ``pclk``:
+
+::
+
+    FAIL  crossings    11 of 12 items passed, 794 s
+            fail other/u_apb.*: u_apb.*, scan_out*: matches no crossing that an earlier entry has not taken
+
+Commit ``4e82e39`` drops the entry, and the three runs started again from a
+clean clone of it. The layout step passed in about seven minutes and gave
+routed pictures byte-equal to those of F4. With three runs side by side on
+14 cores, the slice's whole run had passed 24 of its checks (every check but
+mutants, gatesim and IR, which were still running) after about 50 minutes, and
+none of the release runs had begun its mutant check. The three runs could
+not end within the session, so they were stopped, and only the top's
+release run was started again, alone on 14 cores, as S14:
+
+::
+
+@S14_LINES@
+
+@S14_TEXT@

@@ -11,28 +11,40 @@ the slice `dvu_slice`, hardened once and placed four times, with 22 SRAMs.
 <img src="doc/images/dvu_routed.png" width="400" alt="dvu routed">
 
 The top as routed, with its four slices around the central spine, drawn from
-the layout of release 1.0. The slice alone is in
+the layout of commit `4e82e39` (the top re-routed for the scan chain 5
+budget). The slice alone is in
 `doc/images/dvu_slice_routed.png`.
 
-**Release 1.0 is commit `f2cf66c`.** `make signoff` ran from a clean
-checkout of that commit: it rebuilt both levels to GDS, and the slice signs
-off (whole run S10, SIGNOFF PASS), the top passes every check but mutants
-(whole run S11, SIGNOFF OPEN), and every project script passes (flat timing
-and clock arrivals in every mode and corner, the floorplan targets, scan
-shift, reset from X, SRAM test selects, the gate-level BIST run and the test
-listing). With the release bars, the slice gives SIGNOFF PASS (run S12) and
-the top SIGNOFF FAIL (run S13), because its mutant row is open. The top's
-mutants (24 of 30 against 26) stay listed in `signoff/pending` after three
-rounds of checks missed them. `make handoff` ran from the same checkout
-(run H3). The layout is the one that runs S8 and S9 judged, rebuilt
-exactly, so the figures below hold for the release; each row names its run.
-The runs are in `runs/signoff.rst` and `runs/handoff.rst`.
+**Release 1.0 is commit `f2cf66c`**, and it stays the declared release
+until release 1.1 has its runs. `make signoff` ran from a clean checkout of
+that commit: the slice signed off (whole run S10, SIGNOFF PASS), the top
+passed every check but mutants (whole run S11, SIGNOFF OPEN), and every
+project script passed. With the release bars the slice gave SIGNOFF PASS
+(S12) and the top SIGNOFF FAIL on its open mutant row (S13). `make handoff`
+ran from the same checkout (H3). The runs are in `runs/signoff.rst` and
+`runs/handoff.rst`.
 
-After the release, commit `03fc176` added directed bench cases for the review
-findings DR-15, DR-16 and DR-18. They were judged by the function checks
-M10 and M11 of CI's run on that commit, not by a whole run: both levels'
-benches pass, coverage rose (top 99.7% of lines and 98.8% of branches), and
-the mutant figures stayed the same (`doc/verification.rst`).
+**Release 1.1, candidate commit `4e82e39`.** Since release 1.0:
+
+- The interface states how many snoops one bank absorbs from idle (37, then
+  one every two cycles), a bound on the drain once snoops stop, what one
+  slice gives alone (`ENGINES` grants in 12 cycles) and how many `pclk`
+  cycles each kind of APB access takes, a watch write under a snoop stream
+  included. Each is derived in the specification (Burst, drain and access
+  times) and checked by the bench in every slice, bank and engine (B9).
+- With these checks the top's bench catches mutants 3 (the bursts, M12) and
+  2 (the drain bound, M13). Sign-off's mutant check on this bench gave the
+  top 26 of 30 and 17 of 20 (run MP1), which meets the bar, so
+  `signoff/pending` is empty.
+- The DR-16 case checks the lost watch-write set in every slice (B7, B8),
+  the DR-18 case is held to the stated access time, which the fault that
+  passed before now breaks (B10), and the DR-15 sweep reaches the stale
+  tags at 19 of its 50 single-ring steps (was 2 of 100).
+- Scan chain 5 is budgeted against `pclk` in every mode, so its ports are
+  timed with a hold check instead of as a crossing. The top was re-routed
+  for it; the slice's layout is unchanged.
+
+@S14_PARAGRAPH@
 
 **RTL.** The RTL was frozen at `da7e814` and changed after that only for the
 review cases DR-12 to DR-19 (`doc/design_review.rst`): watch and tenant-table
@@ -41,70 +53,92 @@ register samples a first stage. The outlines stay at their RTL-freeze size.
 
 ## Targets and results
 
-The release's `make signoff` (S10, S11 and its scripts) gave every figure
-of S8, S9, F3 and D3 again on the same layout, so the rows name the runs in
-which each figure was first read.
+Most rows are those of release 1.0, whose `make signoff` (S10, S11 and its
+scripts) gave every figure of S8, S9, F3 and D3 again on the same layout, so
+they name the runs in which each figure was first read. Rows marked S14 come
+from the top's release run on commit `4e82e39`, whose top was re-routed for
+the scan chain 5 budget. The interface's new figures come from the bench
+runs named.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Result | Source |
 |---|---|---|---|
 | Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +18.8 ps, hold +7.7 ps | whole slice run S8 |
-| Core clock, top | same | setup +62.4 ps, hold +9.5 ps | whole top run S9 |
-| Core clock, flat over both levels | same | setup +9.5 ps (SS), hold +9.0 ps (FF), all 12 sessions met | flat run F3, `runs/flat.rst` |
+| Core clock, top | same | @S14_TIMING@ | @S14_TIMING_SRC@ |
+| Core clock, flat over both levels | same | setup +9.5 ps (SS), hold +9.0 ps (FF), all 12 sessions met, also on the re-routed top | flat runs F3 and F4, `runs/flat.rst` |
 | Sustained grants, 3 runs | at least 980 per 1,000 cycles | 1000, 1000, 999 | bench runs tenants, alone, workload in S9 |
 | Grant loop without contention | at most 12 cycles | 7 to 10 cycles between grants of one word | bench run alone (B3) |
 | Fairness against quanta | within 10% of share | exact over 16 rounds | bench run workload |
-| Size | about 280,000 cells | 272,254 (4 x 59,650 + 33,654 logic cells) synthesized | whole runs S8 and S9 |
+| Burst into one bank from idle (interface, Snoop input) | first 37 snoops taken back to back, the k-th by cycle 2k - 36 | 38 back to back in each of the 16 banks, the 64th in cycle 90 (bound 92) | bench run reset_apb (B9) |
+| Drain once snoops stop (interface, Scheduling) | D = 40 + P + R x ceil(n/16) x (16 + 12G) | every drain within D, for example 180 queues of 4 tenants in 383 cycles against 3,652 | bench runs reset_apb, alone and workload (B9, M13) |
+| One slice alone, 16 one-word tenants (interface, Scheduling) | at least 333 grants per 1,000 cycles | 400 in each slice | bench run alone (B9) |
+| APB access, pclk cycles from setup to ready (interface, APB) | 6 register, 7 table read or group write, 7 or 8 tenant write, 8 watch read, 9 watch write | as stated for every kind, and 9 for a watch write under a snoop stream | bench run apb (B9) |
+| Size | about 280,000 cells | 272,254 cells over both levels as sign-off totals them (4 x 59,650 + 33,654 logic cells); synthesized 59,695 (slice) and 33,661 (top) | whole runs S8 and S9, again in S10 and S11 |
 | Die | at most 18,300 um2 slice, 87,500 um2 top; about 1.5:1 | 162.432 x 112.32 um (18,244 um2); 368.82 x 236.52 um (87,233 um2), 1.56:1 | whole runs S8 and S9 |
-| Partition utilization | 64% | slice 64.1%, top 65.3% of free rows, placed | flat run F3 |
-| Channels | at most 12 um | 11.88 um | flat run F3 |
+| Partition utilization | 64% | slice 64.1%, top 65.4% of free rows, placed | flat run F4 |
+| Channels | at most 12 um | 11.88 um | flat run F4 |
 | Routing layers | slices M1 to M6, top to M7 | held | whole runs S8 and S9 |
 | Router DRC, unrouted nets | none | none at either level | whole runs S8 and S9 |
-| Clock insertion, flat | at most 650 ps | 537.9 ps at SS | flat run F3 |
-| Clock skew, flat | at most 120 ps | 34.0 ps at SS | flat run F3 |
+| Clock insertion, flat | at most 650 ps | 534.8 ps at SS | flat run F4 |
+| Clock skew, flat | at most 120 ps | 34.1 ps at SS | flat run F4 |
 | Clock-pin slew at TT | at most 60 ps | slice 56.7 ps, top 30.7 ps | whole runs S8 and S9 |
 | Scan chains | at most 1,500 flops, slices identical | slice 10, top 46 in all (longest 1,296), every chain shifts clean | test-structure run D3 |
 | BIST of 22 macros | within 20,000 cycles | 5,420 cycles on the final netlists | test-structure run D3 |
 | No unknown control output after reset | none | none, at the power-on minimum | test-structure run D3 |
 | Static IR drop | 3% (1% slice, 2% top) | slice 0.57%, top 1.24% | whole runs S8 and S9 |
 | Coverage | 90% of lines and branches | slice 99.7% lines, 98.1% branches; top 99.4%, 98.3% | whole runs S8 and S9 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20, top 24 of 30 and 17 of 20 (miss) | whole runs S8 and S9 |
-| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S8, S10, release S12); top OPEN on mutants (S9, S11), release S13 FAIL on that row | `signoff/pending` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20 (S10, bench of release 1.0); top 26 of 30 and 17 of 20 with the bench of release 1.1 | whole run S10, mutant run MP1 |
+| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S8, S10, release S12); top @S14_VERDICT@ | `signoff/pending` (empty) |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table with
-DR-1 to DR-19, two Murphi models of the doorbell protocol and the slice
-pipeline (`make model`), the RTL, the self-checking testbench with twelve
-runs that pass on the RTL and on both levels' synthesized and final
-netlists, the constraints of both levels in all four modes, synthesis,
-placement, clock trees, routing and GDS of both levels, the top's power grid
-(IR drop 1.24% against 2%, `runs/top_ir.rst`), equivalence of both levels'
-last netlists with their RTL, the crossings, timing, electrical limits, DRC
-and LVS of both levels in whole runs, flat timing and clock arrivals across
-both levels in every mode and corner, the floorplan targets, the
-test-structure checks (scan shift, reset from X, gate-level BIST, SRAM test
-selects), the hand-off views (`make handoff`, runs H2 and H3 in
-`runs/handoff.rst` on this layout), the test description (`doc/test.rst`),
-the budgets (`doc/integration.rst`), and `make signoff` from a clean
-checkout with the release runs (S10 to S13).
+Closed: the specification and interface (`doc/`), with the burst, drain,
+one-slice and APB access figures derived in the specification; the review
+table with DR-1 to DR-19; two Murphi models of the doorbell protocol and the
+slice pipeline (`make model`); the RTL; the self-checking testbench with
+twelve runs that pass on the RTL, and that checks each interface figure in
+every slice, bank and engine; the constraints of both levels in all four
+modes; synthesis, placement, clock trees, routing and GDS of both levels;
+the top's power grid (IR drop 1.24% against 2%, `runs/top_ir.rst`);
+equivalence of both levels' last netlists with their RTL; the crossings,
+timing, electrical limits, DRC and LVS of both levels in whole runs; flat
+timing and clock arrivals across both levels in every mode and corner, also
+on the re-routed top (F4); the floorplan targets; the test-structure checks
+(scan shift, reset from X, gate-level BIST, SRAM test selects); the hand-off
+views of release 1.0 (`make handoff`, runs H2 and H3 in `runs/handoff.rst`);
+the test description (`doc/test.rst`); the budgets (`doc/integration.rst`);
+and the top's mutants (26 of 30 and 17 of 20 in MP1). `signoff/pending` is
+empty.
 
-Open, with its figure in `signoff/pending`:
+Open:
 
-- Mutants at the top: 24 of 30 in runs S9 and S11, against 26. The
-  control draw passes (17 of 20). Survivor 0 changes only an order that the
-  interface leaves free, and 21 and 24 change only clock power. Survivors 2,
-  3 and 26 cost engine or set-buffer time that the interface does not bound,
-  and the rate and loop checks added for them did not catch them
-  (`doc/verification.rst`, Mutants). The cases added after the release
-  caught none of them either (M11).
+- Release 1.1 is not declared. Its runs were started from a clean checkout
+  of `4e82e39`, `make signoff` with both release runs beside it, and were
+  stopped unfinished for lack of time, after the layout had been rebuilt and
+  the slice's whole run had passed every check it reached. @S14_OPEN@
+  `make signoff`, the slice's release run and `make handoff` on that
+  commit remain to be run.
+- Top mutant 26 survives (the DR-11 busy mark misses one tag of one visit
+  slot). Its extra scan comes back empty and costs one engine loop, which
+  the one-slice figure leaves room for: 399 grants in 1,000 cycles against
+  400 without it and the bound of 333 (M12). With 0, 21 and 24, which
+  change only an order the interface leaves free or clock power, it stays
+  within the bar.
 
 Weaknesses of the bench, listed in `doc/verification.rst` (Known misses),
 besides those of earlier cases:
 
-- The directed cases of DR-15, DR-16 and DR-18 each have a weakness, listed
-  in `doc/verification.rst` (Known misses): the stale tags of DR-15 are
-  reached at only two of the hundred delays, and the bound of DR-18 allows a
-  set that waits behind the slice's set queue.
+- The drain bound reaches top mutant 2's state only at some alignments of
+  its enables, and it sweeps two start edges for it. A change of the
+  workload run before it can move the state out of the sweep.
+- The range grow of DR-15 reaches the stale tags at 19 of its 50
+  single-ring steps (with the stale rule taken out, B10), not at most of
+  them.
+- The APB figure for a watch write under a snoop stream holds only at the
+  stated periods, since (19 + 2) x 0.952 ns is 8 ps under four `pclk`
+  periods.
+- The twelve runs take 28.3 s on an idle machine, and sign-off noted 49 s
+  when it ran them side by side on 14 cores, so the gate-level and mutant
+  checks take longer than in release 1.0.
 
 ## Building and testing
 
@@ -120,7 +154,8 @@ run of a level is `signoff run signoff/dvu_slice.toml` and then
 `signoff run signoff/dvu.toml`, about 45 and 40 minutes on 8 to 10 cores.
 `make signoff` rebuilds both levels and runs both whole sign-offs and every
 project script, with one summary line a step (about 85 minutes on eight
-cores from a clean checkout, run S10 and S11), and `make handoff` writes the
+cores from a clean checkout for release 1.0, run S10 and S11, and longer
+with the bench of release 1.1), and `make handoff` writes the
 hand-off views; both stay outside CI. `make model` runs the protocol models
 (outside CI, it needs the Debian package rumur).
 
