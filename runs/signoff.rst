@@ -443,6 +443,16 @@ release run was started again, alone on 14 cores, as S14:
 
 ::
 
-@S14_LINES@
+    PASS  mutants      2 of 2 items passed, 2490 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail dvu_slice: no run of its own has judged this GDS
+    FAIL  record       13 of 16 items passed, 0 s
+            fail power_mw: 14.62, recorded as 136.81 (within 2.74)
+    SIGNOFF FAIL dvu (not signed off): 28 passed; failed: levels, record
 
-@S14_TEXT@
+S14 passed every other check, mutants (26 of 30, survivors 0, 21, 24 and 26)
+and crossings included, with setup +49.3 ps and hold +12.1 ps. Levels fails
+because the slice's own runs on that build were stopped, and record because
+the figures moved from those recorded for S9: the power of the workload run,
+which now ends with long drains, fell to 14.62 mW, which was not looked into,
+and the new one-slice figure is not recorded yet. Neither is waived.

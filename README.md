@@ -44,7 +44,15 @@ ran from the same checkout (H3). The runs are in `runs/signoff.rst` and
   timed with a hold check instead of as a crossing. The top was re-routed
   for it; the slice's layout is unchanged.
 
-@S14_PARAGRAPH@
+Run S14, the top's release run from a clean checkout of `4e82e39`, passed
+28 checks, mutants (26 of 30, 17 of 20) and crossings included, and failed
+two: levels, because no run of the slice had judged the slice GDS of that
+build (the slice's runs were stopped unfinished), and record, because its
+figures differ from those in `runs/signoff.csv` (power 14.62 mW against
+136.81, excepted endpoints 700 against 716, and the new one-slice figure is
+not recorded). The power figure comes from the workload run, which now ends
+with long drains, and has not been looked into. Setup +49.3 ps and hold
++12.1 ps in every mode and corner.
 
 **RTL.** The RTL was frozen at `da7e814` and changed after that only for the
 review cases DR-12 to DR-19 (`doc/design_review.rst`): watch and tenant-table
@@ -63,7 +71,7 @@ runs named.
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Result | Source |
 |---|---|---|---|
 | Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +18.8 ps, hold +7.7 ps | whole slice run S8 |
-| Core clock, top | same | @S14_TIMING@ | @S14_TIMING_SRC@ |
+| Core clock, top | same | setup +49.3 ps, hold +12.1 ps (re-routed top) | release run S14 |
 | Core clock, flat over both levels | same | setup +9.5 ps (SS), hold +9.0 ps (FF), all 12 sessions met, also on the re-routed top | flat runs F3 and F4, `runs/flat.rst` |
 | Sustained grants, 3 runs | at least 980 per 1,000 cycles | 1000, 1000, 999 | bench runs tenants, alone, workload in S9 |
 | Grant loop without contention | at most 12 cycles | 7 to 10 cycles between grants of one word | bench run alone (B3) |
@@ -87,7 +95,7 @@ runs named.
 | Static IR drop | 3% (1% slice, 2% top) | slice 0.57%, top 1.24% | whole runs S8 and S9 |
 | Coverage | 90% of lines and branches | slice 99.7% lines, 98.1% branches; top 99.4%, 98.3% | whole runs S8 and S9 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20 (S10, bench of release 1.0); top 26 of 30 and 17 of 20 with the bench of release 1.1 | whole run S10, mutant run MP1 |
-| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S8, S10, release S12); top @S14_VERDICT@ | `signoff/pending` (empty) |
+| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S8, S10, release S12); top FAIL in release run S14 on levels and record only (see above) | `signoff/pending` (empty) |
 
 ## What is closed and what is open
 
@@ -114,7 +122,7 @@ Open:
 - Release 1.1 is not declared. Its runs were started from a clean checkout
   of `4e82e39`, `make signoff` with both release runs beside it, and were
   stopped unfinished for lack of time, after the layout had been rebuilt and
-  the slice's whole run had passed every check it reached. @S14_OPEN@
+  the slice's whole run had passed every check it reached. The top's release run alone was then run to its end (S14, failed on levels and record only).
   `make signoff`, the slice's release run and `make handoff` on that
   commit remain to be run.
 - Top mutant 26 survives (the DR-11 busy mark misses one tag of one visit
