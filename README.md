@@ -95,7 +95,7 @@ runs named.
 | Static IR drop | 3% (1% slice, 2% top) | slice 0.57%, top 1.24% | whole runs S8 and S9 |
 | Coverage | 90% of lines and branches | slice 99.7% lines, 98.1% branches; top 99.4%, 98.3% | whole runs S8 and S9 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20 (S10, bench of release 1.0); top 26 of 30 and 17 of 20 with the bench of release 1.1 | whole run S10, mutant run MP1 |
-| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S8, S10, release S12); top FAIL in release run S14 on levels and record only (see above) | `signoff/pending` (empty) |
+| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S8, S10, release S12); top FAIL in release run S14 on levels and record only (see above) | `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -114,8 +114,8 @@ on the re-routed top (F4); the floorplan targets; the test-structure checks
 (scan shift, reset from X, gate-level BIST, SRAM test selects); the hand-off
 views of release 1.0 (`make handoff`, runs H2 and H3 in `runs/handoff.rst`);
 the test description (`doc/test.rst`); the budgets (`doc/integration.rst`);
-and the top's mutants (26 of 30 and 17 of 20 in MP1). `signoff/pending` is
-empty.
+and the top's mutants (26 of 30 and 17 of 20 in MP1). `signoff/pending` holds only
+the top's moved figures of S14 (record).
 
 Open:
 
