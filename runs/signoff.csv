@@ -1,9 +1,10 @@
 name,figure,value
 dvu,bench_grants_per_kcycle,999
+dvu,bench_slice_alone_grants_per_kcycle,400
 dvu,cell_area_um2,5748.44
 dvu,core_area_um2,87233.3
 dvu,die_area_um2,87233.3
-dvu,excepted_endpoints,716
+dvu,excepted_endpoints,700
 dvu,exceptions,10
 dvu,hold_slack_ns,0.009451
 dvu,max_delays_ns,10.952
@@ -14,6 +15,7 @@ dvu,synth_cells,33661
 dvu,timed_endpoints,55736
 dvu,wire_length_um,398786
 dvu_slice,bench_grants_per_kcycle,999
+dvu_slice,bench_slice_alone_grants_per_kcycle,400
 dvu_slice,cell_area_um2,9088.65
 dvu_slice,core_area_um2,17703.2
 dvu_slice,die_area_um2,18244.4

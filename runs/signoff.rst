@@ -456,3 +456,37 @@ because the slice's own runs on that build were stopped, and record because
 the figures moved from those recorded for S9: the power of the workload run,
 which now ends with long drains, fell to 14.62 mW, which was not looked into,
 and the new one-slice figure is not recorded yet. Neither is waived.
+
+S15 and S16: the moved figures of S14, looked into and recorded
+---------------------------------------------------------------
+
+The power of S14 did not come from the workload run. The top's power is its
+own cells' power plus, for each instance of the slice, the power of the
+slice's own whole run on the same build ('signoff help layout', power).
+In S14 no slice run had ended on that build, so the figure held the top's
+own cells alone: 14.62 mW against 136.81 - 4 x 30.44 = 15.05 mW recorded
+for the top's own cells in S9, which is within 3% on a re-routed top. The
+figure returns once the slice's whole run precedes the top's, as in
+``make signoff``, and is not recorded again.
+
+The other two moved figures are recorded again, from a clean clone of
+commit ``100e980`` whose layout step rebuilt pictures byte-equal to the
+committed ones:
+
+::
+
+    S15  signoff run signoff/dvu_slice.toml --only bench --record -j 7
+         PASS  bench        15 of 15 items passed, 591 s
+         figures: bench_grants_per_kcycle=999 bench_slice_alone_grants_per_kcycle=400
+    S16  signoff run signoff/dvu.toml --only bench,exceptions --record -j 7
+         PASS  bench        16 of 16 items passed, 581 s
+         PASS  exceptions   3 of 3 items passed, 1364 s
+         figures: bench_grants_per_kcycle=999 bench_slice_alone_grants_per_kcycle=400 exceptions=10 excepted_endpoints=700 max_delays_ns=10.952
+
+The excepted endpoints fell from 716 to 700 because ``scan_in[5]`` and
+``scan_out[5]`` are now budgeted against ``pclk`` and no longer pass through
+the crossing entry that 4e82e39 removed. The new one-slice figure (400 per
+1,000 cycles) is recorded for both levels, since the slice's bench runs
+the same bench through the level above. ``runs/signoff.csv`` holds the
+figures as ``--record`` wrote them, and ``signoff/pending`` is empty. S16's
+record check failed only on the pending row that it made redundant.

@@ -114,8 +114,9 @@ on the re-routed top (F4); the floorplan targets; the test-structure checks
 (scan shift, reset from X, gate-level BIST, SRAM test selects); the hand-off
 views of release 1.0 (`make handoff`, runs H2 and H3 in `runs/handoff.rst`);
 the test description (`doc/test.rst`); the budgets (`doc/integration.rst`);
-and the top's mutants (26 of 30 and 17 of 20 in MP1). `signoff/pending` holds only
-the top's moved figures of S14 (record).
+and the top's mutants (26 of 30 and 17 of 20 in MP1). The figures that moved
+in S14 were looked into and recorded again (S15, S16 in `runs/signoff.rst`),
+and `signoff/pending` is empty.
 
 Open:
 
