@@ -34,10 +34,15 @@ Top S9, whole sign-off      sign-off     +62.4     0       +9.5    none         
 Flat F3, both levels        flat timing  +9.5      0       +9.0    n/m          n/m   n/m             ``flat.rst``
 Slice S10, make signoff     sign-off     +18.8     0       +7.7    none         0     cells 59,695    ``signoff.rst``
 Top S11, make signoff       sign-off     +62.4     0       +9.5    none         0     cells 33,654    ``signoff.rst``
+Slice S17, make signoff     sign-off     +18.8     0       +7.7    none         0     cells 59,695    ``signoff.rst``
+Top S18, make signoff       sign-off     +49.3     0       +12.1   none         0     cells 33,654    ``signoff.rst``
 =========================== ============ ========= ======= ======= ============ ===== =============== ==============================
 
 S10 and S11 are the whole runs of ``make signoff`` from a clean checkout of
-commit ``f2cf66c``, release 1.0, on the same layout as S8 and S9. The
+commit ``f2cf66c``, release 1.0, on the same layout as S8 and S9. S17 and S18
+are those of release 1.1, commit ``e2457c5``, on the slice of S8 and the top
+re-routed for the scan chain 5 budget; the release runs S19 and S20 are in
+``signoff.rst``. The
 release runs S12 and S13 are in ``signoff.rst``. CI rebuilds the slice of whole run S8 and the top of whole run S9, both on
 the RTL of DR-12 to DR-19 and at their RTL-freeze outlines. Sign-off rows give the worst slack over every mode and
 corner as sign-off reads it. The top's placement reads the slice's routed

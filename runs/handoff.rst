@@ -73,3 +73,23 @@ the manifest. All eight SDCs read back with only the netlist and the Liberty
     handoff manifest: 26 files in build/handoff/manifest.txt
     PASS    checked dvu_slice dvu_slice_func.sdc: clocks 1, inputs 109, outputs 92
     PASS    checked dvu dvu_func.sdc: clocks 2, inputs 146, outputs 148
+
+H4: from a clean checkout of commit e2457c5, release 1.1
+--------------------------------------------------------
+
+H4 ran ``make handoff THREADS=8`` in the clone of the release runs (S17 to
+S20 in ``signoff.rst``), after them, on the layout that those runs judged:
+the slice of S8 and the top re-routed for the scan chain 5 budget. It took
+1 minute 15 seconds and wrote the 26 files of the manifest. All eight SDCs
+read back with only the netlist and the Liberty (8 PASS lines, 0 FAIL), with
+the notes on ``apb_paddr[1:0]`` as before:
+
+::
+
+    handoff manifest: 26 files in build/handoff/manifest.txt
+    PASS    checked dvu_slice dvu_slice_func.sdc: clocks 1, inputs 109, outputs 92
+    PASS    checked dvu dvu_func.sdc: clocks 2, inputs 146, outputs 148
+
+The hand-off SDCs of the top budget ``scan_in[5]`` and ``scan_out[5]``
+against ``pclk`` in every mode, as the constraints do. Each Liberty view was
+written in a session of its own corner, from an SDC without driving cells.

@@ -490,3 +490,72 @@ the crossing entry that 4e82e39 removed. The new one-slice figure (400 per
 the same bench through the level above. ``runs/signoff.csv`` holds the
 figures as ``--record`` wrote them, and ``signoff/pending`` is empty. S16's
 record check failed only on the pending row that it made redundant.
+
+S17 to S20 and H4: make signoff and the release runs on commit e2457c5
+------------------------------------------------------------------------
+
+The clone of S15 and S16 was brought to commit ``e2457c5`` (the recorded
+figures and the empty pending list), with a clean working tree, and
+``make signoff THREADS=8 SIGNOFF_ARGS="-j 14"`` ran there alone. Its layout
+step found every stage of both levels up to date (their inputs' content is
+that of ``100e980``, whose layout the clone had rebuilt from an empty build
+folder, with pictures byte-equal to the committed ones). It then ran whole
+slice run S17 (28 minutes), whole top run S18 (40 minutes) and the project's
+scripts, 88 minutes in all:
+
+::
+
+    PASS  layout             make route, see build/signoff_steps/layout.log
+    PASS  signoff-slice      SIGNOFF PASS dvu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  signoff-top        SIGNOFF PASS dvu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  flat-timing        flat_timing: passed in all 12 sessions
+    PASS  flat-clock         flat_clock: passed in all 3 sessions
+    PASS  flat-targets       flat_targets: passed in all 1 sessions
+    PASS  check-floorplan    check_floorplan dvu_slice: passed
+    PASS  dft-scan           dft_scan: pass
+    PASS  dft-reset          dft_reset: pass
+    PASS  dft-sram-select    dft_sram_select: pass
+    PASS  dft-bist           dft_bist: pass
+    PASS  test-listing-check test listing: doc/test_listing.txt matches the final netlists
+
+Both levels signed off in their whole runs, on the bench that ships (the
+cases of ``03fc176`` and the interface checks of ``8ef04b5``):
+
+======================= ===================== =====================
+Figure                  S17, slice            S18, top
+======================= ===================== =====================
+setup, hold (worst)     +18.8 ps, +7.7 ps     +49.3 ps, +12.1 ps
+mutants, control        28/30, 18/20          26/30, 17/20
+survivors (all draw)    0, 3                  0, 21, 24, 26
+lines, branches         99.7%, 98.5%          99.7%, 98.8%
+power                   30.34 mW              135.98 mW (4 x 30.34 for the slices)
+IR drop                 0.57%                 1.24%
+clock-pin slew at TT    56.7 ps               32.7 ps
+synthesized cells       59,695                33,661
+record                  16 of 16 items        17 of 17 items
+======================= ===================== =====================
+
+The slice's bench check noted that its twelve runs took 42 s in all on the
+loaded machine, over the 40 s that the design file gives; the top's took
+under that. The flat scripts gave F4's figures again (setup +9.5 ps at SS,
+hold +9.0 ps at FF, insertion 534.8 ps and skew 34.1 ps at SS), the
+floorplan targets passed with routed utilizations of 66.0% (slice) and
+65.8% (top), all 46 chains shifted clean in 1,496 shifts, and the BIST run
+took 5,420 cycles with its planted fault found.
+
+``signoff run CONFIG --release -j 14`` then ran on each level in the same
+clone and build, one after the other, each with its own out folder
+(``build/signoff/rel_slice``, ``build/signoff/rel_top``):
+
+::
+
+    S19  SIGNOFF PASS dvu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    S20  SIGNOFF PASS dvu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both compared the locked limits (lock passed) and gave the figures of S17
+and S18 again, record included (16 of 16 and 17 of 17 items). S19 took 38
+minutes, its mutant check 2,118 s with survivors 0 and 3; S20 took 42
+minutes, its mutant check 2,514 s with survivors 0, 21, 24 and 26. S19's
+bench check noted 44 s for the twelve runs. The working tree stayed clean
+through all the runs, and ``make handoff`` then ran in the same clone (H4,
+``handoff.rst``).

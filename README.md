@@ -11,20 +11,22 @@ the slice `dvu_slice`, hardened once and placed four times, with 22 SRAMs.
 <img src="doc/images/dvu_routed.png" width="400" alt="dvu routed">
 
 The top as routed, with its four slices around the central spine, drawn from
-the layout of commit `4e82e39` (the top re-routed for the scan chain 5
-budget). The slice alone is in
-`doc/images/dvu_slice_routed.png`.
+the layout of release 1.1 (commit `e2457c5`; the layout is that of
+`4e82e39`, where the top was re-routed for the scan chain 5 budget). The
+slice alone is in `doc/images/dvu_slice_routed.png`.
 
-**Release 1.0 is commit `f2cf66c`**, and it stays the declared release
-until release 1.1 has its runs. `make signoff` ran from a clean checkout of
-that commit: the slice signed off (whole run S10, SIGNOFF PASS), the top
-passed every check but mutants (whole run S11, SIGNOFF OPEN), and every
-project script passed. With the release bars the slice gave SIGNOFF PASS
-(S12) and the top SIGNOFF FAIL on its open mutant row (S13). `make handoff`
-ran from the same checkout (H3). The runs are in `runs/signoff.rst` and
-`runs/handoff.rst`.
+**Release 1.1 is commit `e2457c5`.** `make signoff` ran from a clean
+checkout of that commit (a fresh clone of its parent `100e980`, whose
+layout was rebuilt there from an empty build folder, brought to it before
+any sign-off run), and both levels signed off: the slice in whole run
+S17 and the top in whole run S18, both SIGNOFF PASS, and every project
+script passed. With the release bars the slice gave SIGNOFF PASS (S19) and
+the top SIGNOFF PASS (S20). `make handoff` ran from the same checkout (H4). The runs
+are in `runs/signoff.rst` and `runs/handoff.rst`. Release 1.0 (commit
+`f2cf66c`, runs S10 to S13 and H3) signed off the slice only, with the top
+open on mutants.
 
-**Release 1.1, candidate commit `4e82e39`.** Since release 1.0:
+Since release 1.0:
 
 - The interface states how many snoops one bank absorbs from idle (37, then
   one every two cycles), a bound on the drain once snoops stop, what one
@@ -34,8 +36,8 @@ ran from the same checkout (H3). The runs are in `runs/signoff.rst` and
   times) and checked by the bench in every slice, bank and engine (B9).
 - With these checks the top's bench catches mutants 3 (the bursts, M12) and
   2 (the drain bound, M13). Sign-off's mutant check on this bench gave the
-  top 26 of 30 and 17 of 20 (run MP1), which meets the bar, so
-  `signoff/pending` is empty.
+  top 26 of 30 and 17 of 20 (MP1, and again in S18), which meets the bar,
+  so `signoff/pending` is empty.
 - The DR-16 case checks the lost watch-write set in every slice (B7, B8),
   the DR-18 case is held to the stated access time, which the fault that
   passed before now breaks (B10), and the DR-15 sweep reaches the stale
@@ -43,16 +45,10 @@ ran from the same checkout (H3). The runs are in `runs/signoff.rst` and
 - Scan chain 5 is budgeted against `pclk` in every mode, so its ports are
   timed with a hold check instead of as a crossing. The top was re-routed
   for it; the slice's layout is unchanged.
-
-Run S14, the top's release run from a clean checkout of `4e82e39`, passed
-28 checks, mutants (26 of 30, 17 of 20) and crossings included, and failed
-two: levels, because no run of the slice had judged the slice GDS of that
-build (the slice's runs were stopped unfinished), and record, because its
-figures differ from those in `runs/signoff.csv` (power 14.62 mW against
-136.81, excepted endpoints 700 against 716, and the new one-slice figure is
-not recorded). The power figure comes from the workload run, which now ends
-with long drains, and has not been looked into. Setup +49.3 ps and hold
-+12.1 ps in every mode and corner.
+- The figures that moved in the top's first release attempt (S14) were
+  looked into: its power lacked the slices' share because no slice run had
+  ended on that build, and the excepted endpoints and the new one-slice
+  figure were recorded again (S15, S16).
 
 **RTL.** The RTL was frozen at `da7e814` and changed after that only for the
 review cases DR-12 to DR-19 (`doc/design_review.rst`): watch and tenant-table
@@ -61,24 +57,23 @@ register samples a first stage. The outlines stay at their RTL-freeze size.
 
 ## Targets and results
 
-Most rows are those of release 1.0, whose `make signoff` (S10, S11 and its
-scripts) gave every figure of S8, S9, F3 and D3 again on the same layout, so
-they name the runs in which each figure was first read. Rows marked S14 come
-from the top's release run on commit `4e82e39`, whose top was re-routed for
-the scan chain 5 budget. The interface's new figures come from the bench
-runs named.
+Each row names the run that made its figure. Release 1.1's `make signoff`
+(whole runs S17 and S18 and its scripts, `runs/signoff.rst`) read the
+figures of the rows that name S8, S9, F4 and D3 again on the same layout,
+except the utilization, which its scripts read routed (slice 66.0%, top
+65.8%). The interface's new figures come from the bench runs named.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +18.8 ps, hold +7.7 ps | whole slice run S8 |
-| Core clock, top | same | setup +49.3 ps, hold +12.1 ps (re-routed top) | release run S14 |
-| Core clock, flat over both levels | same | setup +9.5 ps (SS), hold +9.0 ps (FF), all 12 sessions met, also on the re-routed top | flat runs F3 and F4, `runs/flat.rst` |
-| Sustained grants, 3 runs | at least 980 per 1,000 cycles | 1000, 1000, 999 | bench runs tenants, alone, workload in S9 |
+| Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +18.8 ps, hold +7.7 ps | whole slice runs S8 and S17 |
+| Core clock, top | same | setup +49.3 ps, hold +12.1 ps (re-routed top) | whole top run S18 (and S14) |
+| Core clock, flat over both levels | same | setup +9.5 ps (SS), hold +9.0 ps (FF), all 12 sessions met, also on the re-routed top | flat runs F3 and F4 (`runs/flat.rst`), again in S17 and S18's scripts |
+| Sustained grants, 3 runs | at least 980 per 1,000 cycles | 1000, 1000, 999 | bench runs tenants, alone, workload in S9; 999 again in S18 |
 | Grant loop without contention | at most 12 cycles | 7 to 10 cycles between grants of one word | bench run alone (B3) |
 | Fairness against quanta | within 10% of share | exact over 16 rounds | bench run workload |
 | Burst into one bank from idle (interface, Snoop input) | first 37 snoops taken back to back, the k-th by cycle 2k - 36 | 38 back to back in each of the 16 banks, the 64th in cycle 90 (bound 92) | bench run reset_apb (B9) |
 | Drain once snoops stop (interface, Scheduling) | D = 40 + P + R x ceil(n/16) x (16 + 12G) | every drain within D, for example 180 queues of 4 tenants in 383 cycles against 3,652 | bench runs reset_apb, alone and workload (B9, M13) |
-| One slice alone, 16 one-word tenants (interface, Scheduling) | at least 333 grants per 1,000 cycles | 400 in each slice | bench run alone (B9) |
+| One slice alone, 16 one-word tenants (interface, Scheduling) | at least 333 grants per 1,000 cycles | 400 in each slice | bench run alone (B9), and sign-off's figure in S17 and S18 |
 | APB access, pclk cycles from setup to ready (interface, APB) | 6 register, 7 table read or group write, 7 or 8 tenant write, 8 watch read, 9 watch write | as stated for every kind, and 9 for a watch write under a snoop stream | bench run apb (B9) |
 | Size | about 280,000 cells | 272,254 cells over both levels as sign-off totals them (4 x 59,650 + 33,654 logic cells); synthesized 59,695 (slice) and 33,661 (top) | whole runs S8 and S9, again in S10 and S11 |
 | Die | at most 18,300 um2 slice, 87,500 um2 top; about 1.5:1 | 162.432 x 112.32 um (18,244 um2); 368.82 x 236.52 um (87,233 um2), 1.56:1 | whole runs S8 and S9 |
@@ -88,18 +83,20 @@ runs named.
 | Router DRC, unrouted nets | none | none at either level | whole runs S8 and S9 |
 | Clock insertion, flat | at most 650 ps | 534.8 ps at SS | flat run F4 |
 | Clock skew, flat | at most 120 ps | 34.1 ps at SS | flat run F4 |
-| Clock-pin slew at TT | at most 60 ps | slice 56.7 ps, top 30.7 ps | whole runs S8 and S9 |
+| Clock-pin slew at TT | at most 60 ps | slice 56.7 ps, top 32.7 ps (re-routed top) | whole runs S17 and S18 |
 | Scan chains | at most 1,500 flops, slices identical | slice 10, top 46 in all (longest 1,296), every chain shifts clean | test-structure run D3 |
 | BIST of 22 macros | within 20,000 cycles | 5,420 cycles on the final netlists | test-structure run D3 |
 | No unknown control output after reset | none | none, at the power-on minimum | test-structure run D3 |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.57%, top 1.24% | whole runs S8 and S9 |
-| Coverage | 90% of lines and branches | slice 99.7% lines, 98.1% branches; top 99.4%, 98.3% | whole runs S8 and S9 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20 (S10, bench of release 1.0); top 26 of 30 and 17 of 20 with the bench of release 1.1 | whole run S10, mutant run MP1 |
-| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S8, S10, release S12); top FAIL in release run S14 on levels and record only (see above) | `signoff/pending` |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.57%, top 1.24% | whole runs S8 and S9, again in S17 and S18 |
+| Coverage | 90% of lines and branches | slice 99.7% lines, 98.5% branches; top 99.7%, 98.8% (bench of release 1.1) | whole runs S17 and S18 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20; top 26 of 30 and 17 of 20 (survivors 0, 21, 24 and 26), with the bench of release 1.1 | whole runs S17 and S18, release runs S19 and S20 |
+| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (whole run S17, release run S19); top PASS (whole run S18, release run S20) | `runs/signoff.rst` |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), with the burst, drain,
+Closed: both levels are signed off (SIGNOFF PASS in whole runs S17 and
+S18 and in release runs S19 and S20), and `signoff/pending` is empty. That
+covers the specification and interface (`doc/`), with the burst, drain,
 one-slice and APB access figures derived in the specification; the review
 table with DR-1 to DR-19; two Murphi models of the doorbell protocol and the
 slice pipeline (`make model`); the RTL; the self-checking testbench with
@@ -108,24 +105,16 @@ every slice, bank and engine; the constraints of both levels in all four
 modes; synthesis, placement, clock trees, routing and GDS of both levels;
 the top's power grid (IR drop 1.24% against 2%, `runs/top_ir.rst`);
 equivalence of both levels' last netlists with their RTL; the crossings,
-timing, electrical limits, DRC and LVS of both levels in whole runs; flat
-timing and clock arrivals across both levels in every mode and corner, also
-on the re-routed top (F4); the floorplan targets; the test-structure checks
-(scan shift, reset from X, gate-level BIST, SRAM test selects); the hand-off
-views of release 1.0 (`make handoff`, runs H2 and H3 in `runs/handoff.rst`);
-the test description (`doc/test.rst`); the budgets (`doc/integration.rst`);
-and the top's mutants (26 of 30 and 17 of 20 in MP1). The figures that moved
-in S14 were looked into and recorded again (S15, S16 in `runs/signoff.rst`),
-and `signoff/pending` is empty.
+timing, electrical limits, DRC and LVS of both levels; both levels' mutants
+(slice 28 of 30, top 26 of 30); flat timing and clock arrivals across both
+levels in every mode and corner (F4, and again in S17 and S18's scripts);
+the floorplan targets; the test-structure checks (scan shift, reset from X,
+gate-level BIST, SRAM test selects); the hand-off views of release 1.1
+(`make handoff`, run H4 in `runs/handoff.rst`); the test description
+(`doc/test.rst`); and the budgets (`doc/integration.rst`).
 
-Open:
+Open, none of which fails a check:
 
-- Release 1.1 is not declared. Its runs were started from a clean checkout
-  of `4e82e39`, `make signoff` with both release runs beside it, and were
-  stopped unfinished for lack of time, after the layout had been rebuilt and
-  the slice's whole run had passed every check it reached. The top's release run alone was then run to its end (S14, failed on levels and record only).
-  `make signoff`, the slice's release run and `make handoff` on that
-  commit remain to be run.
 - Top mutant 26 survives (the DR-11 busy mark misses one tag of one visit
   slot). Its extra scan comes back empty and costs one engine loop, which
   the one-slice figure leaves room for: 399 grants in 1,000 cycles against
@@ -145,9 +134,11 @@ besides those of earlier cases:
 - The APB figure for a watch write under a snoop stream holds only at the
   stated periods, since (19 + 2) x 0.952 ns is 8 ps under four `pclk`
   periods.
-- The twelve runs take 28.3 s on an idle machine, and sign-off noted 49 s
-  when it ran them side by side on 14 cores, so the gate-level and mutant
-  checks take longer than in release 1.0.
+- The twelve runs take 28.3 s on an idle machine, and sign-off noted 42 s
+  (S17) and 44 s (S19) when it ran them on a loaded machine, over the 40 s
+  that the design file gives, so the gate-level and mutant checks take
+  longer than in release 1.0. This is a note of the bench check, not a
+  failure.
 
 ## Building and testing
 
@@ -160,12 +151,12 @@ and the project's own checks (`make check`: floorplan and routing checks,
 flat timing and targets, the test-structure checks, the formal proof of the
 reset bypass, and a selftest of each on planted bad inputs). A whole sign-off
 run of a level is `signoff run signoff/dvu_slice.toml` and then
-`signoff run signoff/dvu.toml`, about 45 and 40 minutes on 8 to 10 cores.
-`make signoff` rebuilds both levels and runs both whole sign-offs and every
-project script, with one summary line a step (about 85 minutes on eight
-cores from a clean checkout for release 1.0, run S10 and S11, and longer
-with the bench of release 1.1), and `make handoff` writes the
-hand-off views; both stay outside CI. `make model` runs the protocol models
+`signoff run signoff/dvu.toml`, 28 and 40 minutes with `-j 14` (S17 and
+S18). `make signoff` rebuilds both levels and runs both whole sign-offs and
+every project script, with one summary line a step (88 minutes with
+`THREADS=8 SIGNOFF_ARGS="-j 14"` on a built layout for release 1.1; the
+layout step took about seven minutes from an empty build folder), and
+`make handoff` writes the hand-off views; both stay outside CI. `make model` runs the protocol models
 (outside CI, it needs the Debian package rumur).
 
 The project needs these installed tools:
