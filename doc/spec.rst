@@ -148,8 +148,12 @@ queue waits in the new range. The DRR therefore marks the engine tags of the
 tenant's scans in flight as stale at the mark, and open visits of the tenant
 take the new range in the same cycle. A result clears its pair only when no
 tag of its tenant in that slice is stale. Results carry no tag, so the DRR
-frees a fresh tag of the tenant first. At worst a pair then stays pending for
-one more scan, which comes back empty.
+frees a fresh tag of the tenant first. A pair with a stale tag is therefore
+sent no new scan until its stale tags are freed. Otherwise each new scan would
+keep a fresh tag busy, every result would free that one, and the stale tag,
+with the pair, would stay busy for as long as the tenant's scans kept coming
+(DR-20). The stale tags drain within one scan time of the mark, and the pair
+then gets one scan with the new range, which comes back empty at worst.
 
 Scan engine and bank
 ~~~~~~~~~~~~~~~~~~~~

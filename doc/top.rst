@@ -64,8 +64,10 @@ free slot can be filled.
 The in-flight marks come from a registered comparison of the slot tenants with
 the engine tags. The scan issued in the cycle before is added back through a
 tenant-equality matrix between slots, and a slot filled in the cycle before
-counts as busy in every slice for one cycle. A stale mark only changes the
-preference, never eligibility.
+counts as busy in every slice for one cycle. A pair with a stale tag of its
+tenant in the slice is not eligible, through a registered comparison like the
+busy marks, so a scan can still be sent in the cycle of a mark and the one
+after it.
 
 Results come from the egress result registers. A result frees the tag of its
 tenant, and a result with ``more`` clear clears the pending bit in the vector
@@ -85,7 +87,7 @@ its range. The second kind also writes the new range into every open slot of
 the tenant and marks each busy tag of the tenant stale, including a tag taken
 in the same cycle. A stale tag is freed only after every fresh tag of its
 tenant, and while a tenant has a stale tag in a slice its results there do not
-clear the pending bit.
+clear the pending bit and the pair gets no new scan.
 
 Egress
 ------

@@ -170,16 +170,28 @@ module dvu_drr #(
     reg [4*SLOTS-1:0] busy_now;
     reg               pair_busy;
 
+    // A pair with a stale tag of its tenant gets no new scan until that tag is freed.
+    // Results free fresh tags first, so scans sent meanwhile would keep the stale tag
+    // busy for as long as the pair stays pending, and the pair would never clear.
+    reg [4*SLOTS-1:0] stale_seen;
+    reg [4*SLOTS-1:0] stale_now;
+    reg               pair_stale;
+
     always @(*) begin
         for (v = 0; v < SLOTS; v = v + 1) begin
             for (s = 0; s < 4; s = s + 1) begin
                 pair_busy = 1'b0;
+                pair_stale = 1'b0;
                 for (e = 0; e < ENGINES; e = e + 1) begin
                     if (tag_busy[s][e] && (tag_tenant[ENGINES*s + e] == slot_tenant[v])) begin
                         pair_busy = 1'b1;
+                        if (tag_stale[s][e]) begin
+                            pair_stale = 1'b1;
+                        end
                     end
                 end
                 busy_now[4*v + s] = pair_busy;
+                stale_now[4*v + s] = pair_stale;
             end
         end
     end
@@ -187,8 +199,10 @@ module dvu_drr #(
     always @(posedge clk) begin
         if (!reset_n) begin
             busy_seen <= {(4*SLOTS){1'b0}};
+            stale_seen <= {(4*SLOTS){1'b0}};
         end else begin
             busy_seen <= busy_now;
+            stale_seen <= stale_now;
         end
     end
 
@@ -209,7 +223,7 @@ module dvu_drr #(
             deficit_positive[v] = !slot_deficit[v][6] && (slot_deficit[v] != 7'sd0);
             issued_like[v] = ((last_winner & same_tenant[v]) != {SLOTS{1'b0}});
             for (s = 0; s < 4; s = s + 1) begin
-                eligible[v][s] = slot_valid[v] && slot_pend[v][s] && slice_ok[s] && deficit_positive[v];
+                eligible[v][s] = slot_valid[v] && slot_pend[v][s] && slice_ok[s] && deficit_positive[v] && !stale_seen[4*v + s];
                 fresh[v][s] = eligible[v][s] && !busy_seen[4*v + s] && !(last_issue_to[s] && issued_like[v]) && !just_filled[v];
             end
             has_eligible[v] = (eligible[v] != 4'b0000);
