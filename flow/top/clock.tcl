@@ -313,3 +313,15 @@ proc top_report_corners {prefix} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
     puts "corners:\n[exec cat $prefix.corners.txt]"
 }
+
+# The tester drives rst_n and presetn on their clocks in the scan modes, where their hold is
+# checked from the mean arrival. The functional constraints leave that check out, so hold
+# repair is given it here, with the same budgets.
+proc top_reset_hold_budgets {} {
+    unset_path_exceptions -hold -from [get_ports rst_n]
+    unset_path_exceptions -hold -from [get_ports presetn]
+    unset_input_delay -clock clk [get_ports rst_n]
+    unset_input_delay -clock pclk [get_ports presetn]
+    set_input_delay {*}$::clk_outside 0 [get_ports rst_n]
+    set_input_delay {*}$::pclk_outside 0 [get_ports presetn]
+}

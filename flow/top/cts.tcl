@@ -125,6 +125,7 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_SLACK_MARGIN) -repair_tns $:
 # the shift paths padded too. The functional constraints hold it at 0, and the scan modes
 # run at 10 ns.
 unset_case_analysis [get_ports scan_en]
+top_reset_hold_budgets
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]

@@ -20,6 +20,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN)
 unset_case_analysis [get_ports scan_en]
+top_reset_hold_budgets
 repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
