@@ -20,6 +20,7 @@ include tools/handoff.mk
 # Open-tool steps
 include flow/checks.mk
 include tb/bench.mk
+include tb/faults.mk
 include model/model.mk
 include flow/flat.mk
 include tests/dft/dft.mk

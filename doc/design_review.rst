@@ -4,7 +4,9 @@ Zealandia-DVU review findings
 DR-1 to DR-8 are the findings of Zealandia-DVU design review, and DR-9 to
 DR-14 were found in a second review. DR-12 to DR-14 were still open at RTL
 freeze, and their changed rules were reviewed against the requirements before
-the RTL changed. That review found DR-15 to DR-19. Queue numbers follow the
+the RTL changed. That review found DR-15 to DR-19. DR-20 was found after
+release 1.1, when the DR-15 case's single-ring steps were rearranged and the
+unit was seen not to go idle after them. Queue numbers follow the
 mapping of Zealandia-DVU interface. Each fix is written into the specification or the
 interface. All twelve bench runs named below pass on the current RTL in
 whole runs S8 and S9, and with the cases of DR-15, DR-16 and DR-18 in bench
@@ -182,8 +184,10 @@ run B5.
        group 100 to groups 100 and 101 in 100 steps, half across the grants
        of 16 old-range queues and half across a stream of single rings that
        keeps one old-range scan in slice 0 in flight, and queue 51712 in the
-       new group must be granted once each time. The stale tags are reached
-       at 19 of the 50 single-ring steps (Verification, Known misses). Bench run ``test=resync`` moves tenant
+       new group must be granted once each time. In the single-ring steps
+       the last old-range scan is timed from the write's setup phase, so
+       the stale tags are reached at all 50 of them (Verification, Later
+       review cases). Bench run ``test=resync`` moves tenant
        6's range onto group 9 with nothing of the tenant in flight.
    * - DR-16
      - Group 20 is not yet valid when queue 10240's snoop is dropped. Its
@@ -229,3 +233,18 @@ run B5.
        ``presetn`` fell.
      - The gate-level reset run from X at the new minimum (test-structure
        checks).
+   * - DR-20
+     - Tenant 5's range grows while one old-range scan of slice 0 is in
+       flight, and the pair stays pending by the mark. Its visit sends a new
+       scan before the old one returns. Results free a fresh tag first, so
+       the old result frees the new scan's tag, and the stale tag stays
+       busy. Each new scan repeats this, so the pair never clears, the visit
+       never closes, and ``STATUS.idle`` stays 0 with no traffic, also after
+       ``CTRL.enable`` is written 0.
+     - serious
+     - A pair with a stale tag of its tenant in the slice gets no new scan
+       until its stale tags are freed. The pair then gets one scan with the
+       new range.
+     - Bench run ``test=cases`` (range grow). After each step ``STATUS.idle``
+       must read 1 once the traffic has stopped. The check fails on the RTL
+       from before the fix, planted as a fault (``make bench-faults``).

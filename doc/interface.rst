@@ -287,6 +287,12 @@ bit 2 set while that operation runs has no further effect. BIST starts only
 while ``enable`` is 0 and the unit is idle; a start otherwise is ignored and
 ``CTRL.bist`` reads 0.
 
+``STATUS.idle`` reads 1 once initialization is done, no resync or BIST runs,
+and no snoop, scan, open visit, refetch or grant is held inside the unit. It
+does not depend on ``enable``. Once snoops and configuration writes stop and
+``refetch_ready`` and ``grant_ready`` stay high, it rises after the drain of
+Scheduling, when the last scans have come back.
+
 The watch bit of queue ``q`` is bit ``local[4:0]`` of ``WATCH[q[1:0]][local[14:7]][local[6:5]]``.
 Watch row ``r`` of every slice holds the queues of group ``r``.
 

@@ -349,11 +349,14 @@ DR-15   cases         Tenant 5 owns group 100, and queue 51712 (slice 0, word 20
                       slice 0 ring, and 0 to 98 cycles later a ``TENANT_LO``
                       write grows the range to groups 100 and 101. In the odd
                       steps queue 51200, the first of group 100, rings alone
-                      every 8 cycles, the write comes 40 to 89 cycles into that
-                      stream, and the stream stops 6 cycles after the write's
-                      setup phase is driven. Queue 51712 must then be granted
+                      every 8 cycles for 8 to 57 cycles. After 32 quiet cycles
+                      the write is started on a ``pclk`` edge, and queue 51200
+                      rings once more 6 ``clk`` edges after that edge, so it
+                      is taken in the cycle in which the setup phase is driven
+                      or in the next one. Queue 51712 must then be granted
                       exactly once, after which the range goes back to group
-                      100.
+                      100. After every step ``STATUS.idle`` must read 1 once
+                      the traffic has stopped (DR-20).
 DR-16   resync        Group 20 names tenant 20, which is enabled, but is not valid.
                       The snoop of queue 10240 must count in ``DROP_GROUP``. Local
                       2560 is then watched in all four slices. For 400 cycles after
@@ -383,21 +386,33 @@ whose answer more were granted, and it fails when there is none.
 
 The stale-tag rule needs more: a scan sent with the old range must still be
 in flight when the mark lands, come back with ``more`` clear, and be the last
-scan of the pair. With sixteen queues that happens only at the end of their
-grants, at two of the 100 delays when the case was first run. The odd steps
-therefore keep one old-range scan in flight at almost any time. Queue 51200
-rings alone every 8 cycles, each scan takes it and comes back with nothing
-left in the old range, and the next ring marks the pair again. The rings
-stop 6 cycles after the write's setup phase is driven, so the last scan is
-sent before the mark can land and no later ring marks the pair after it.
-Where that scan is still in flight at the mark, only the stale rule keeps the
-pair pending. The write moves one cycle a step over 50 steps, which covers
-every phase of the ring period and of ``pclk`` against ``clk``. The run
-counts the odd steps after which queue 51200 was refetched more than 24
-cycles after the setup phase (the earliest the mark can land), and it fails
-when there is none. The range only grows, so a result of a scan in flight
-still passes the model's range check, and the range is moved back only once
-queue 51712 has been granted.
+scan of the pair, since any later pend event of the pair would mark it again.
+With sixteen queues that happens only at the end of their grants. The odd
+steps place one such scan around the mark. The write's request leaves the APB
+slave on a ``pclk`` edge, so the mark lands a fixed number of ``clk`` cycles
+after the setup phase, to within one cycle, at every phase of ``pclk``. With
+no visit of the tenant open, a ring of queue 51200 is refetched 29 cycles
+after its transfer, because its scan is sent only after the set, the pend
+event, the pick and the tenant-table read (Zealandia-DVU specification, The
+grant loop). A ring taken from 4 cycles before to 5 cycles after the setup
+phase is driven therefore has its scan in flight at the mark, and the last
+ring is timed for the middle of that range from the ``pclk`` edge before the
+setup phase. The stream before it stops 32 cycles ahead of that edge, which
+is longer than a ring takes to reach its refetch, so its last scan is back
+and its visit closed. The stream's length grows by one cycle every two odd
+steps, and the ``pclk`` phase shifts with it. The run counts the odd steps
+after which queue 51200 was refetched more than 24 cycles after the setup
+phase (the earliest the mark can land), and it fails when there is none. The
+range only grows, so a result of a scan in flight still passes the model's
+range check, and the range is moved back only once queue 51712 has been
+granted.
+
+After each step's drain, and once at the end of the case, ``STATUS`` is polled
+and ``idle`` must read 1 within 300 cycles of the first poll (DR-20). The
+heaviest step leaves 17 queues of tenant 5 pending in slice 0, drained in one
+round at quantum 31, so the drain figure of Zealandia-DVU interface,
+Scheduling, is D = 40 + 17 + 16 + 12 x 17 = 277 cycles. The poll starts only
+after the step's own drain and allows that time again, rounded up.
 
 For DR-16 the interface lets a queue watched in an invalid group wait until
 its tenant is next scanned in that slice. Nothing else marks tenant 20

@@ -694,6 +694,20 @@ module dvu_tb;
         end
     endtask
 
+    task automatic wait_idle(string label, int limit, output bit met, output int waited);
+        logic [31:0] status;
+        longint started;
+        started = cycle;
+        do begin
+            apb_read(REG_STATUS, status);
+        end while ((status & STATUS_IDLE) == 0 && cycle - started < limit);
+        met = (status & STATUS_IDLE) != 0;
+        waited = int'(cycle - started);
+        if (!met) begin
+            fail($sformatf("%s: STATUS.idle still 0 after %0d cycles with no traffic", label, waited));
+        end
+    endtask
+
     // Timed drain: the queues are listed before they ring
     function automatic void timed_add(int queue);
         if (timed_target[queue] != 0) return;
@@ -3048,21 +3062,30 @@ module dvu_tb;
     // old-range traffic. In the even steps 16 queues in both words of group
     // 100 ring 0 to 98 cycles before the write starts, with every engine of
     // the slice busy, so the open visit must take the new range. In the odd
-    // steps queue 51200 rings alone every GROW_SPACING cycles, so each scan
-    // takes the one queue and comes back with nothing left, and the rings stop
-    // GROW_STOP cycles after the write's setup phase is driven. That leaves
-    // the last old-range scan in flight when the mark lands at many delays,
-    // before a later ring could mark the pair again, so only the stale-tag
-    // rule keeps the pair pending. The queue must be granted once either way.
+    // steps queue 51200 rings alone every GROW_SPACING cycles for a swept
+    // time, and after GROW_QUIET quiet cycles it rings once more, timed from
+    // the pclk edge that starts the write. The stream's last scan is back by
+    // then, so with no visit of the tenant open the last ring's scan is sent
+    // before the mark lands and comes back after it with nothing left, and
+    // only the stale-tag rule keeps the pair pending. The queue must be
+    // granted once either way.
     localparam int GROW_TENANT = 5;
     localparam int GROW_GROUP = 100;
     localparam int GROW_QUEUES = 16;
     localparam int GROW_STEPS = 100;
     localparam int GROW_SPACING = 8;
-    localparam int GROW_STOP = 6;
+    localparam int GROW_STREAM = 8;
+    localparam int GROW_QUIET = 32;
+    localparam int GROW_RING = 6;
     localparam int GROW_MARK = 24;
     localparam int GROW_OLD_QUEUE = GROW_GROUP * 512;
     localparam int GROW_NEW_QUEUE = (GROW_GROUP + 1) * 512;
+
+    // The heaviest step leaves 17 queues of tenant 5 pending in slice 0, one
+    // round at quantum 31, so the drain figure (Zealandia-DVU interface,
+    // Scheduling) is 40 + 17 + 16 + 12 x 17 = 277 cycles. The poll starts
+    // after the step's drain and allows that much again, rounded up.
+    localparam int GROW_IDLE = 300;
 
     function automatic int grow_old_queue(int index);
         return GROW_GROUP * 512 + (((index % 2) * 64 + 3 * (index / 2)) << 2);
@@ -3099,6 +3122,12 @@ module dvu_tb;
         int stale;
         int busiest;
         int longest;
+        int lost [2];
+        string lost_delays [2];
+        bit idle_met;
+        int idle_wait;
+        int idle_longest;
+        int idle_steps;
         set_group(GROW_GROUP, GROW_TENANT, 1'b1);
         set_group(GROW_GROUP + 1, GROW_TENANT, 1'b1);
         set_tenant(GROW_TENANT, GROW_GROUP, GROW_GROUP, 31, 1'b1);
@@ -3111,6 +3140,10 @@ module dvu_tb;
         stale = 0;
         busiest = 0;
         longest = 0;
+        lost = '{0, 0};
+        lost_delays = '{"", ""};
+        idle_longest = 0;
+        idle_steps = 0;
         for (int step = 0; step < GROW_STEPS; step++) begin
             int target;
             int granted_earlier;
@@ -3135,13 +3168,23 @@ module dvu_tb;
                 fork
                     grow_stream();
                 join_none
-                wait_clk(40 + step / 2);
+                wait_clk(GROW_STREAM + step / 2);
+                grow_streaming = 1'b0;
+                wait_clk(GROW_QUIET);
+
+                // The write's setup phase follows on the next pclk edge, so a
+                // ring GROW_RING clk edges after this one is taken in the cycle
+                // of the setup phase or the one after, whatever the pclk phase.
+                @(posedge pclk);
                 fork
+                    begin
+                        repeat (GROW_RING) @(posedge clk);
+                        #0.05;
+                        snoop_fifo.push_back(line_of(GROW_OLD_QUEUE));
+                    end
                     begin
                         wait (apb_psel);
                         grow_setup = cycle;
-                        repeat (GROW_STOP) @(posedge clk);
-                        grow_streaming = 1'b0;
                     end
                 join_none
             end
@@ -3151,6 +3194,10 @@ module dvu_tb;
             answered = cycle;
             while_open = grow_old_grants() - granted_earlier;
             wait_granted(GROW_NEW_QUEUE, target, 1000, $sformatf("range grow at delay %0d", step));
+            if (queue_grants[GROW_NEW_QUEUE] < target) begin
+                lost[step % 2]++;
+                lost_delays[step % 2] = {lost_delays[step % 2], $sformatf(" %0d", step)};
+            end
             if (cycle - answered > longest) longest = int'(cycle - answered);
             wait_clk(100);
             after_answer = grow_old_grants() - granted_earlier - while_open;
@@ -3166,18 +3213,31 @@ module dvu_tb;
             // Back to the old range once the new queue is out
             set_tenant(GROW_TENANT, GROW_GROUP, GROW_GROUP, 31, 1'b1);
             drain(1000);
+
+            // Idle once the traffic has stopped
+            wait_idle($sformatf("range grow at delay %0d", step), GROW_IDLE, idle_met, idle_wait);
+            if (idle_met) idle_steps++;
+            if (idle_met && idle_wait > idle_longest) idle_longest = idle_wait;
         end
+        wait_idle("range grow, end of case", GROW_IDLE, idle_met, idle_wait);
         $display("cases: range grow, %0d of %0d writes with old-range grants of tenant %0d both while open and after the answer, up to %0d during one write",
                  overlapped, GROW_STEPS / 2, GROW_TENANT, busiest);
         $display("cases: range grow, %0d of %0d writes with queue %0d refetched more than %0d cycles after the setup phase",
                  stale, GROW_STEPS / 2, GROW_OLD_QUEUE, GROW_MARK);
         $display("cases: range grow, queue %0d granted at most %0d cycles after the answer", GROW_NEW_QUEUE, longest);
+        $display("cases: range grow, queue %0d lost at %0d of %0d sixteen-queue steps%s and %0d of %0d single-ring steps%s",
+                 GROW_NEW_QUEUE, lost[0], GROW_STEPS / 2, lost[0] == 0 ? "" : {" (delays", lost_delays[0], ")"},
+                 lost[1], GROW_STEPS / 2, lost[1] == 0 ? "" : {" (delays", lost_delays[1], ")"});
+        $display("cases: range grow, STATUS.idle read 1 after %0d of %0d steps, at most %0d cycles after the first poll",
+                 idle_steps, GROW_STEPS, idle_longest);
         if (overlapped == 0) fail("range grow: no TENANT_LO write overlapped grants of its tenant, so no scan was in flight at the write");
         if (stale == 0) fail("range grow: no old-range scan of tenant 5 came back after the TENANT_LO write's mark could land");
     endtask
 
+    // A step that loses queue 51712 waits 1,000 cycles for it, and the
+    // watchdog leaves room for all 100 steps to do so.
     task automatic run_cases();
-        watchdog_cycles = 100000;
+        watchdog_cycles = 200000;
         power_on();
         case_grant_before_refetch();
         case_cursor_overwrite();
