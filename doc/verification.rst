@@ -1016,6 +1016,41 @@ the last two runs of the table printed all 40 and then ended on the cycle
 watchdog, because every lost queue costs its step a 1,000-cycle wait. Their
 step counts are therefore from the printed lines only.
 
+These faults are now kept with the project. ``make bench-faults`` copies the
+RTL, plants each fault behind a plusarg of its own (``tests/faults/plant.py``,
+which stops if an edit no longer matches the RTL exactly once), builds the
+bench on the copy and runs ``cases``: with no fault the run must pass, and
+with each fault it must fail with the line named in ``tb/faults.mk``. The
+fault ``stale_issue`` is the round robin from before DR-20, which keeps
+sending scans to a pair with a stale tag. The cases run's watchdog is 200,000
+cycles, so that a faulted run, whose lost steps each wait 1,000 cycles, ends
+every step and prints its counts. Run B11 is ``make bench-faults`` and
+``make bench``, each with ``THREADS=4``, on commit ``2b82fd8``:
+
+=============== ========================== ==================================================
+Fault           Steps that failed          First failing line
+=============== ========================== ==================================================
+none            none, the run passes       ``BENCH PASS``
+stale_clear     50 of 50 single-ring, 8 of ``range grow at delay 1: queue 51712 granted 1
+                50 sixteen-queue           times, expected 2``
+visit_range     50 of 50 single-ring, 26   ``range grow at delay 0: queue 51712 granted 0
+                of 50 sixteen-queue        times, expected 1``
+mark_alone      50 of 50 single-ring, 28   the same line
+                of 50 sixteen-queue
+stale_issue     79 of 100, and the end of  ``range grow at delay 0: STATUS.idle still 0
+                the case                   after 333 cycles with no traffic``
+=============== ========================== ==================================================
+
+On the design the cases run printed, among its lines, "queue 51712 lost at 0
+of 50 sixteen-queue steps and 0 of 50 single-ring steps", "50 of 50 writes
+with queue 51200 refetched more than 24 cycles after the setup phase" and
+"STATUS.idle read 1 after 100 of 100 steps, at most 40 cycles after the
+first poll". All twelve runs of ``make bench`` passed, in 46.8 s in all on a
+machine loaded by layout and equivalence runs (tenants 8,479 ms, reset_apb
+7,229 ms, cases 6,245 ms). The 21 steps at which ``stale_issue`` went idle
+again were all single-ring steps, where later traffic can clear the held
+pair.
+
 Reading of the interface
 ------------------------
 

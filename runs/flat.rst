@@ -288,6 +288,33 @@ The top's own route report read SS setup +49.3 ps and FF hold +11.7 ps
 (against +50.7 and +7.6 ps before), and the BIST run took 5,420 cycles on the
 final netlists as before.
 
+F5 and F6: flat runs on the top of DR-20
+----------------------------------------
+
+F5 and F6 are ``make flat-timing`` on the layouts of runs T10 and T11
+(``runs/top_route.rst``). F5 failed six sessions:
+
+::
+
+    MISS    flat_timing  shift SS hold: worst slack -61.8 ps, TNS -61.8 ps, 1 violating endpoints
+    figure  shift SS hold path 1: -61.8 ps from rst_n to u_core_reset.stage1_n$_DFF_P_/D
+    MISS    flat_timing  shift FF hold: worst slack -34.3 ps, TNS -34.3 ps, 1 violating endpoints
+    ERROR   flat_timing shift TT could not run: hold TNS -41.820 ps from the endpoints differs from the timer's -41.824 ps
+
+The capture sessions read the same. At TT the script stopped on a rounding
+difference between its sum of the endpoints and the timer's TNS, which it
+counts as an error rather than a pass. F6, with hold repair given the reset
+ports' scan-mode budgets, met all 12 sessions:
+
+::
+
+    ok      flat_timing  func SS setup: worst slack +9.5 ps, TNS 0.0 ps, 0 violating endpoints
+    ok      flat_timing  func FF hold: worst slack +8.3 ps, TNS 0.0 ps, 0 violating endpoints
+    ok      flat_timing  shift SS hold: worst slack +22.1 ps, TNS 0.0 ps, 0 violating endpoints
+    flat_timing: passed in all 12 sessions
+
+The clock and target scripts were not run on T11.
+
 What was not checked
 --------------------
 

@@ -284,6 +284,32 @@ must name them before sign-off can judge the top's timing. The
 ``signoff/pending`` for the top's placement, macros, grid, routing and clocks
 must go now that the top is routed.
 
+T10 and T11: the round robin of DR-20
+--------------------------------------
+
+The round robin's fix for DR-20 (commit ``21e060f``) adds a registered stale
+mark per visit slot and slice, so only the top was synthesized and routed
+again (33,543 cells synthesized, against 33,661). The slice's layout did not
+change. Both runs were made by ``make route THREADS=8`` in a clean clone.
+
+======== ===================================== ========= ========= =================================
+Run      Change                                Setup SS  Hold FF   Flat timing, 12 sessions
+======== ===================================== ========= ========= =================================
+T10      round robin of DR-20                  +8.3 ps   +7.8 ps   shift and capture: hold -61.8 ps
+T11      reset ports in hold repair            +30.5 ps  +8.3 ps   all met (F6)
+======== ===================================== ========= ========= =================================
+
+T10 met the functional constraints, but flat timing in the shift and capture
+modes found a hold miss from ``rst_n`` to the core reset's first stage
+(``u_core_reset.stage1_n``), 61.8 ps at SS and 34.3 ps at FF. In those
+modes the tester drives ``rst_n`` and ``presetn`` on their clocks with a
+budget from the mean arrival, while the functional constraints hold both
+ports false for hold, so hold repair never saw the path. T9's placement had
+met it by chance. Commit ``895c941`` gives hold repair, at the tree and on
+the global routes, the scan modes' budgets for both ports. T11's worst setup
+path is the issue loop from ``u_drr.last_winner`` to ``u_drr.slot_deficit``.
+Neither run has been judged by sign-off.
+
 Not done or not checked
 -----------------------
 

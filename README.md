@@ -11,9 +11,9 @@ the slice `dvu_slice`, hardened once and placed four times, with 22 SRAMs.
 <img src="doc/images/dvu_routed.png" width="400" alt="dvu routed">
 
 The top as routed, with its four slices around the central spine, drawn from
-the layout of release 1.1 (commit `e2457c5`; the layout is that of
-`4e82e39`, where the top was re-routed for the scan chain 5 budget). The
-slice alone is in `doc/images/dvu_slice_routed.png`.
+the layout of main after release 1.1 (run T11, commit `895c941`, the top
+re-routed for the round robin of DR-20). The slice alone, unchanged since
+release 1.0, is in `doc/images/dvu_slice_routed.png`.
 
 **Release 1.1 is commit `e2457c5`.** `make signoff` ran from a clean
 checkout of that commit (a fresh clone of its parent `100e980`, whose
@@ -49,6 +49,33 @@ Since release 1.0:
   looked into: its power lacked the slices' share because no slice run had
   ended on that build, and the excepted endpoints and the new one-slice
   figure were recorded again (S15, S16).
+
+**After release 1.1: DR-20, not yet signed off.** The release 1.1 RTL has a
+fault. A tenant whose range grows while one of its scans is in flight can
+keep a stale scan tag busy for good, because each new scan of the pair
+takes the fresh tag that the next result frees. The pair then never clears,
+and `STATUS.idle` stays 0 with no traffic, even after `CTRL.enable` is
+written 0 (DR-20 in `doc/design_review.rst`). Integrators of release 1.1
+should not rely on `STATUS.idle` after a `TENANT_LO` write that moves a
+range under traffic. Main carries the fix and its checks:
+
+- `21e060f`: the round robin sends a pair with a stale tag no new scan
+  until its stale tags are freed (specification, DRR).
+- `895c941`: the top's hold repair carries the scan modes' budgets of
+  `rst_n` and `presetn`. The re-routed top (T11) met setup +30.5 ps and hold
+  +8.3 ps by the flow's reading, and flat timing met all 12 sessions (F6).
+  The first re-route (T10) had missed hold by 61.8 ps from `rst_n` in the
+  scan modes (F5).
+- `2b82fd8`: the DR-15 case's last old-range ring is timed from the write,
+  so with the stale rule planted out queue 51712 is lost at all 50
+  single-ring steps (was 19), and after each step `STATUS.idle` must read 1,
+  which the release 1.1 round robin fails at 79 of 100 steps.
+  `make bench-faults` plants these four faults in a copy of the RTL and
+  requires each to fail the cases run (run B11, `doc/verification.rst`).
+
+No whole or release sign-off run has judged this RTL, bench or top layout
+yet, so the targets table below still gives release 1.1's figures. The
+top's equivalence proofs passed on the T11 layout.
 
 **RTL.** The RTL was frozen at `da7e814` and changed after that only for the
 review cases DR-12 to DR-19 (`doc/design_review.rst`): watch and tenant-table
@@ -113,7 +140,13 @@ gate-level BIST, SRAM test selects); the hand-off views of release 1.1
 (`make handoff`, run H4 in `runs/handoff.rst`); the test description
 (`doc/test.rst`); and the budgets (`doc/integration.rst`).
 
-Open, none of which fails a check:
+Open:
+
+- Main after release 1.1 (DR-20, the top of T11, the bench of B11) has not
+  been through `make signoff`, the release runs or `make handoff`. Those
+  runs decide the next release.
+
+Open in release 1.1, none of which fails a check:
 
 - Top mutant 26 survives (the DR-11 busy mark misses one tag of one visit
   slot). Its extra scan comes back empty and costs one engine loop, which
@@ -128,9 +161,9 @@ besides those of earlier cases:
 - The drain bound reaches top mutant 2's state only at some alignments of
   its enables, and it sweeps two start edges for it. A change of the
   workload run before it can move the state out of the sweep.
-- The range grow of DR-15 reaches the stale tags at 19 of its 50
-  single-ring steps (with the stale rule taken out, B10), not at most of
-  them.
+- In release 1.1 the range grow of DR-15 reaches the stale tags at 19 of
+  its 50 single-ring steps (with the stale rule taken out, B10). On main it
+  reaches them at all 50 (B11).
 - The APB figure for a watch write under a snoop stream holds only at the
   stated periods, since (19 + 2) x 0.952 ns is 8 ps under four `pclk`
   periods.
