@@ -75,7 +75,14 @@ range under traffic. Main carries the fix and its checks:
 
 No whole or release sign-off run has judged this RTL, bench or top layout
 yet, so the targets table below still gives release 1.1's figures. The
-top's equivalence proofs passed on the T11 layout.
+top's equivalence proofs passed on the T11 layout. Sign-off's function
+checks (`--only lock,design,bench,coverage,mutants`) passed at both levels on
+`2b82fd8` (runs M14 for the top and M15 for the slice, not recorded with
+`--record`). The top's mutants were drawn again for the changed RTL and
+met the bar with survivors 0, 21, 30 and 31 (control 91, 92 and 103).
+Survivor 31 takes the freeing of stale tags out, which the DR-15 case
+should show as a lost queue; why it passes is not yet known. The bench
+runs took 44 s in all on the loaded machine.
 
 **RTL.** The RTL was frozen at `da7e814` and changed after that only for the
 review cases DR-12 to DR-19 (`doc/design_review.rst`): watch and tenant-table
