@@ -114,6 +114,14 @@ foreach bterm [$block getBTerms] {
             [$iterm getInst] setDoNotTouch 1
         }
         puts "cts: buffer on [string tolower [$bterm getIoType]] [$bterm getName]"
+    } else {
+        # A buffer that placement's repair left on a port net is kept as well. In T11 repair took
+        # the one on rst_n, which left the core reset's bypass gate on the port.
+        foreach iterm [$net getITerms] {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                [$iterm getInst] setDoNotTouch 1
+            }
+        }
     }
 }
 
