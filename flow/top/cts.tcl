@@ -66,7 +66,7 @@ top_report_clocks $reports/cts_2_balanced
 top_report_corners $reports/cts_2_balanced
 
 # Port buffers
-# An input that meets a gate other than a buffer or a register gets a buffer at the pin, and
+# An input that meets anything but a buffer or a register without scan gets a buffer at the pin, and
 # so does an output driven by anything but a buffer or a register. The outputs fed straight
 # from a slice pin (scan_out) were flagged by sign-off in T8. The clocks and test_mode, which
 # is static, are left alone.
@@ -82,11 +82,12 @@ foreach bterm [$block getBTerms] {
             if {[$master isBlock] || (![string match BUF* [$master getName]] && ![$master isSequential])} {
                 set bare 1
             }
-            # A scan flop's SI and SE pins lead into its own multiplexer, which sign-off counts as
-            # logic (scan_in[5] once the pclk chain began at a top flop). A slice pin counts as
-            # logic too, since sign-off reads through it to the slice's first scan flop
-            # (scan_in[35] in the probe before S9).
-            if {[$master isSequential] && [[$iterm getMTerm] getName] in {SI SE}} {
+            # Every data pin of a scan flop leads into its own multiplexer, which sign-off counts
+            # as logic: SI (scan_in[5] once the pclk chain began at a top flop) and D as well
+            # (rst_n into the APB side's reset synchronizer in T12). A slice pin counts as logic
+            # too, since sign-off reads through it to the slice's first scan flop (scan_in[35]
+            # in the probe before S9).
+            if {[$master isSequential] && [string match SDF* [$master getName]]} {
                 set bare 1
             }
         }
