@@ -3056,21 +3056,23 @@ module dvu_tb;
         return group * 512 + (((group % 2) * 64 + group % 61) << 2) + slice;
     endfunction
 
-    // DR-15: tenant 5 owns group 100 of slice 0 and grows to groups 100 and 101
-    // while its scans run. Queue 51712, the first of group 101 in slice 0, is
-    // pending outside the range, and the steps alternate between two kinds of
-    // old-range traffic. In the even steps 16 queues in both words of group
-    // 100 ring 0 to 98 cycles before the write starts, with every engine of
-    // the slice busy, so the open visit must take the new range. In the odd
-    // steps queue 51200 rings alone every GROW_SPACING cycles for a swept
-    // time, and after GROW_QUIET quiet cycles it rings once more, timed from
-    // the pclk edge that starts the write. The stream's last scan is back by
-    // then, so with no visit of the tenant open the last ring's scan is sent
-    // before the mark lands and comes back after it with nothing left, and
-    // only the stale-tag rule keeps the pair pending. The queue must be
-    // granted once either way.
+    // DR-15: tenant 5 owns group 100 and grows to groups 100 and 101 while its
+    // scans run. Each pair of steps, one of each kind, works in one slice and
+    // the slices take turns, so stale tags are made and freed at every tag of
+    // every slice. All queues named below are those of the step's slice. The
+    // first queue of group 101 is pending outside the range. In the even steps
+    // 16 queues in both words of group 100 ring 0 to 98 cycles before the write
+    // starts, with every engine of the slice busy, so the open visit must take
+    // the new range. In the odd steps the first queue of group 100 rings alone
+    // every GROW_SPACING cycles for a swept time, and after GROW_QUIET quiet
+    // cycles it rings once more, timed from the pclk edge that starts the
+    // write. The stream's last scan is back by then, so with no visit of the
+    // tenant open the last ring's scan is sent before the mark lands and comes
+    // back after it with nothing left, and only the stale-tag rule keeps the
+    // pair pending. The new queue must be granted once either way.
     localparam int GROW_TENANT = 5;
     localparam int GROW_GROUP = 100;
+    localparam int GROW_SLICES = 4;
     localparam int GROW_QUEUES = 16;
     localparam int GROW_STEPS = 100;
     localparam int GROW_SPACING = 8;
@@ -3081,30 +3083,38 @@ module dvu_tb;
     localparam int GROW_OLD_QUEUE = GROW_GROUP * 512;
     localparam int GROW_NEW_QUEUE = (GROW_GROUP + 1) * 512;
 
-    // The heaviest step leaves 17 queues of tenant 5 pending in slice 0, one
+    // The heaviest step leaves 17 queues of tenant 5 pending in its slice, one
     // round at quantum 31, so the drain figure (Zealandia-DVU interface,
     // Scheduling) is 40 + 17 + 16 + 12 x 17 = 277 cycles. The poll starts
     // after the step's drain and allows that much again, rounded up.
     localparam int GROW_IDLE = 300;
 
-    function automatic int grow_old_queue(int index);
-        return GROW_GROUP * 512 + (((index % 2) * 64 + 3 * (index / 2)) << 2);
+    function automatic int grow_old_queue(int index, int slice);
+        return GROW_GROUP * 512 + (((index % 2) * 64 + 3 * (index / 2)) << 2) + slice;
     endfunction
 
-    function automatic int grow_old_grants();
+    function automatic int grow_old_grants(int slice);
         int total;
         total = 0;
-        for (int i = 0; i < GROW_QUEUES; i++) total += queue_grants[grow_old_queue(i)];
+        for (int i = 0; i < GROW_QUEUES; i++) total += queue_grants[grow_old_queue(i, slice)];
         return total;
     endfunction
 
+    function automatic string grow_by_slice(int counts [GROW_SLICES]);
+        string text;
+        text = $sformatf("%0d", counts[0]);
+        for (int slice = 1; slice < GROW_SLICES; slice++) text = {text, $sformatf(" %0d", counts[slice])};
+        return text;
+    endfunction
+
     bit     grow_streaming = 1'b0;
+    int     grow_slice = 0;
     longint grow_setup = 0;
     int     grow_late = 0;
 
     // Old-range refetches after the earliest cycle the mark can land
     always @(posedge clk) begin
-        if (grow_setup != 0 && refetch_valid && refetch_ready && refetch_addr[16:0] == 17'(GROW_OLD_QUEUE)
+        if (grow_setup != 0 && refetch_valid && refetch_ready && refetch_addr[16:0] == 17'(GROW_OLD_QUEUE + grow_slice)
             && cycle > grow_setup + GROW_MARK) begin
             grow_late++;
         end
@@ -3112,17 +3122,17 @@ module dvu_tb;
 
     task automatic grow_stream();
         while (grow_streaming) begin
-            snoop_fifo.push_back(line_of(GROW_OLD_QUEUE));
+            snoop_fifo.push_back(line_of(GROW_OLD_QUEUE + grow_slice));
             wait_clk(GROW_SPACING);
         end
     endtask
 
     task automatic case_range_grow();
-        int overlapped;
-        int stale;
+        int overlapped [GROW_SLICES];
+        int stale [GROW_SLICES];
+        int lost [2][GROW_SLICES];
         int busiest;
         int longest;
-        int lost [2];
         string lost_delays [2];
         bit idle_met;
         int idle_wait;
@@ -3131,37 +3141,48 @@ module dvu_tb;
         set_group(GROW_GROUP, GROW_TENANT, 1'b1);
         set_group(GROW_GROUP + 1, GROW_TENANT, 1'b1);
         set_tenant(GROW_TENANT, GROW_GROUP, GROW_GROUP, 31, 1'b1);
-        for (int i = 0; i < GROW_QUEUES; i++) watch_add(grow_old_queue(i), 1'b1);
-        watch_add(GROW_NEW_QUEUE, 1'b1);
+        for (int slice = 0; slice < GROW_SLICES; slice++) begin
+            for (int i = 0; i < GROW_QUEUES; i++) watch_add(grow_old_queue(i, slice), 1'b1);
+            watch_add(GROW_NEW_QUEUE + slice, 1'b1);
+        end
         watch_flush();
         drain(1000);
 
-        overlapped = 0;
-        stale = 0;
+        overlapped = '{default: 0};
+        stale = '{default: 0};
+        lost = '{default: '{default: 0}};
         busiest = 0;
         longest = 0;
-        lost = '{0, 0};
         lost_delays = '{"", ""};
         idle_longest = 0;
         idle_steps = 0;
         for (int step = 0; step < GROW_STEPS; step++) begin
+            int slice;
+            int kind;
+            int new_queue;
+            string label;
             int target;
             int granted_earlier;
             int while_open;
             int after_answer;
             longint answered;
+            slice = (step / 2) % GROW_SLICES;
+            kind = step % 2;
+            grow_slice = slice;
+            new_queue = GROW_NEW_QUEUE + slice;
+            label = $sformatf("range grow at delay %0d in slice %0d", step, slice);
 
             // The new queue is pending outside the range and is not granted
-            target = queue_grants[GROW_NEW_QUEUE] + 1;
-            snoop_fifo.push_back(line_of(GROW_NEW_QUEUE));
+            target = queue_grants[new_queue] + 1;
+            snoop_fifo.push_back(line_of(new_queue));
             wait_clk(60);
-            if (queue_grants[GROW_NEW_QUEUE] != target - 1) begin
-                fail($sformatf("range grow: queue %0d granted outside the range of tenant %0d", GROW_NEW_QUEUE, GROW_TENANT));
+            if (queue_grants[new_queue] != target - 1) begin
+                fail($sformatf("range grow: queue %0d granted outside the range of tenant %0d", new_queue, GROW_TENANT));
             end
 
             // Old-range traffic, and the write a swept number of cycles later
-            if (step % 2 == 0) begin
-                for (int i = 0; i < GROW_QUEUES; i++) snoop_fifo.push_back(line_of(grow_old_queue(i)));
+            if (kind == 0) begin
+                for (int i = 0; i < GROW_QUEUES; i++) snoop_fifo.push_back(line_of(grow_old_queue(i, slice)));
                 wait_clk(step);
             end else begin
                 grow_streaming = 1'b1;
@@ -3180,7 +3201,7 @@ module dvu_tb;
                     begin
                         repeat (GROW_RING) @(posedge clk);
                         #0.05;
-                        snoop_fifo.push_back(line_of(GROW_OLD_QUEUE));
+                        snoop_fifo.push_back(line_of(GROW_OLD_QUEUE + slice));
                     end
                     begin
                         wait (apb_psel);
@@ -3189,25 +3210,25 @@ module dvu_tb;
                 join_none
             end
             grow_late = 0;
-            granted_earlier = grow_old_grants();
+            granted_earlier = grow_old_grants(slice);
             set_tenant(GROW_TENANT, GROW_GROUP, GROW_GROUP + 1, 31, 1'b1);
             answered = cycle;
-            while_open = grow_old_grants() - granted_earlier;
-            wait_granted(GROW_NEW_QUEUE, target, 1000, $sformatf("range grow at delay %0d", step));
-            if (queue_grants[GROW_NEW_QUEUE] < target) begin
-                lost[step % 2]++;
-                lost_delays[step % 2] = {lost_delays[step % 2], $sformatf(" %0d", step)};
+            while_open = grow_old_grants(slice) - granted_earlier;
+            wait_granted(new_queue, target, 1000, label);
+            if (queue_grants[new_queue] < target) begin
+                lost[kind][slice]++;
+                lost_delays[kind] = {lost_delays[kind], $sformatf(" %0d", step)};
             end
             if (cycle - answered > longest) longest = int'(cycle - answered);
             wait_clk(100);
-            after_answer = grow_old_grants() - granted_earlier - while_open;
-            if (step % 2 == 0 && while_open != 0 && after_answer != 0) overlapped++;
-            if (step % 2 == 0 && while_open > busiest) busiest = while_open;
-            if (step % 2 == 1 && grow_late != 0) stale++;
+            after_answer = grow_old_grants(slice) - granted_earlier - while_open;
+            if (kind == 0 && while_open != 0 && after_answer != 0) overlapped[slice]++;
+            if (kind == 0 && while_open > busiest) busiest = while_open;
+            if (kind == 1 && grow_late != 0) stale[slice]++;
             grow_setup = 0;
-            if (queue_grants[GROW_NEW_QUEUE] > target) begin
-                fail($sformatf("range grow at delay %0d: queue %0d granted %0d times, expected once", step,
-                               GROW_NEW_QUEUE, queue_grants[GROW_NEW_QUEUE] - target + 1));
+            if (queue_grants[new_queue] > target) begin
+                fail($sformatf("%s: queue %0d granted %0d times, expected once", label,
+                               new_queue, queue_grants[new_queue] - target + 1));
             end
 
             // Back to the old range once the new queue is out
@@ -3215,27 +3236,33 @@ module dvu_tb;
             drain(1000);
 
             // Idle once the traffic has stopped
-            wait_idle($sformatf("range grow at delay %0d", step), GROW_IDLE, idle_met, idle_wait);
+            wait_idle(label, GROW_IDLE, idle_met, idle_wait);
             if (idle_met) idle_steps++;
             if (idle_met && idle_wait > idle_longest) idle_longest = idle_wait;
         end
         wait_idle("range grow, end of case", GROW_IDLE, idle_met, idle_wait);
-        $display("cases: range grow, %0d of %0d writes with old-range grants of tenant %0d both while open and after the answer, up to %0d during one write",
-                 overlapped, GROW_STEPS / 2, GROW_TENANT, busiest);
-        $display("cases: range grow, %0d of %0d writes with queue %0d refetched more than %0d cycles after the setup phase",
-                 stale, GROW_STEPS / 2, GROW_OLD_QUEUE, GROW_MARK);
-        $display("cases: range grow, queue %0d granted at most %0d cycles after the answer", GROW_NEW_QUEUE, longest);
-        $display("cases: range grow, queue %0d lost at %0d of %0d sixteen-queue steps%s and %0d of %0d single-ring steps%s",
-                 GROW_NEW_QUEUE, lost[0], GROW_STEPS / 2, lost[0] == 0 ? "" : {" (delays", lost_delays[0], ")"},
-                 lost[1], GROW_STEPS / 2, lost[1] == 0 ? "" : {" (delays", lost_delays[1], ")"});
+        $display("cases: range grow, %0d of %0d writes with old-range grants of tenant %0d both while open and after the answer, summed over the slices (%s in slices 0 to 3), up to %0d during one write",
+                 overlapped.sum(), GROW_STEPS / 2, GROW_TENANT, grow_by_slice(overlapped), busiest);
+        $display("cases: range grow, %0d of %0d writes with the first queue of group %0d in the step's slice (%0d to %0d) refetched more than %0d cycles after the setup phase, summed over the slices (%s in slices 0 to 3)",
+                 stale.sum(), GROW_STEPS / 2, GROW_GROUP, GROW_OLD_QUEUE, GROW_OLD_QUEUE + GROW_SLICES - 1, GROW_MARK, grow_by_slice(stale));
+        $display("cases: range grow, queues %0d to %0d granted at most %0d cycles after the answer",
+                 GROW_NEW_QUEUE, GROW_NEW_QUEUE + GROW_SLICES - 1, longest);
+        $display("cases: range grow, queues %0d to %0d lost at %0d of %0d sixteen-queue steps%s and %0d of %0d single-ring steps%s, summed over the slices",
+                 GROW_NEW_QUEUE, GROW_NEW_QUEUE + GROW_SLICES - 1, lost[0].sum(), GROW_STEPS / 2, lost_delays[0] == "" ? "" : {" (delays", lost_delays[0], ")"},
+                 lost[1].sum(), GROW_STEPS / 2, lost_delays[1] == "" ? "" : {" (delays", lost_delays[1], ")"});
+        $display("cases: range grow, lost steps in slices 0 to 3: %s of the sixteen-queue steps and %s of the single-ring steps",
+                 grow_by_slice(lost[0]), grow_by_slice(lost[1]));
         $display("cases: range grow, STATUS.idle read 1 after %0d of %0d steps, at most %0d cycles after the first poll",
                  idle_steps, GROW_STEPS, idle_longest);
-        if (overlapped == 0) fail("range grow: no TENANT_LO write overlapped grants of its tenant, so no scan was in flight at the write");
-        if (stale == 0) fail("range grow: no old-range scan of tenant 5 came back after the TENANT_LO write's mark could land");
+        if (overlapped.sum() == 0) fail("range grow: no TENANT_LO write overlapped grants of its tenant, so no scan was in flight at the write");
+        if (stale.sum() == 0) fail("range grow: no old-range scan of tenant 5 came back after the TENANT_LO write's mark could land");
     endtask
 
-    // A step that loses queue 51712 waits 1,000 cycles for it, and the
-    // watchdog leaves room for all 100 steps to do so.
+    // A step that loses its new queue waits 1,000 cycles for it, and the
+    // watchdog leaves room for all 100 steps to do so. A fault that also
+    // leaves queues owed or STATUS.idle at 0 adds the drain's 1,000 cycles and
+    // the idle poll to every later step, so such a run can end on the
+    // watchdog before the counts are printed.
     task automatic run_cases();
         watchdog_cycles = 200000;
         power_on();
