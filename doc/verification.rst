@@ -342,21 +342,24 @@ has a directed case in an existing run:
 ======= ============= ===============================================================
 Finding Run           Case and what it checks
 ======= ============= ===============================================================
-DR-15   cases         Tenant 5 owns group 100, and queue 51712 (slice 0, word 202,
-                      the first word of group 101, which also names tenant 5) is
-                      pending outside the range and must not be granted. In the
-                      even steps sixteen queues in both words of group 100 in
-                      slice 0 ring, and 0 to 98 cycles later a ``TENANT_LO``
-                      write grows the range to groups 100 and 101. In the odd
-                      steps queue 51200, the first of group 100, rings alone
-                      every 8 cycles for 8 to 57 cycles. After 32 quiet cycles
-                      the write is started on a ``pclk`` edge, and queue 51200
-                      rings once more 6 ``clk`` edges after that edge, so it
-                      is taken in the cycle in which the setup phase is driven
-                      or in the next one. Queue 51712 must then be granted
-                      exactly once, after which the range goes back to group
-                      100. After every step ``STATUS.idle`` must read 1 once
-                      the traffic has stopped (DR-20).
+DR-15   cases         Tenant 5 owns group 100. Each pair of steps works in one
+                      slice, and the slices take turns (slice 0 for steps 0 and
+                      1, slice 1 for steps 2 and 3, and so on). Queue 51712 plus
+                      the slice (word 202, the first word of group 101, which
+                      also names tenant 5) is pending outside the range and must
+                      not be granted. In the even steps sixteen queues in both
+                      words of group 100 in the step's slice ring, and 0 to 98
+                      cycles later a ``TENANT_LO`` write grows the range to
+                      groups 100 and 101. In the odd steps queue 51200 plus the
+                      slice, the first of group 100, rings alone every 8 cycles
+                      for 8 to 57 cycles. After 32 quiet cycles the write is
+                      started on a ``pclk`` edge, and the same queue rings once
+                      more 6 ``clk`` edges after that edge, so it is taken in
+                      the cycle in which the setup phase is driven or in the
+                      next one. The new queue must then be granted exactly
+                      once, after which the range goes back to group 100. After
+                      every step ``STATUS.idle`` must read 1 once the traffic
+                      has stopped (DR-20).
 DR-16   resync        Group 20 names tenant 20, which is enabled, but is not valid.
                       The snoop of queue 10240 must count in ``DROP_GROUP``. Local
                       2560 is then watched in all four slices. For 400 cycles after
@@ -378,11 +381,19 @@ DR-18   apb           Eight watch writes, each raising one bit in bank 0 of slic
 
 The bench sees a ``TENANT_LO`` write only at its setup phase and its answer,
 not where its mark lands in between. The even steps follow the review's case.
-All of tenant 5's work lies in one slice, so the round robin keeps every
+All of a step's work lies in one slice, so the round robin keeps every
 engine there busy, and the sweep moves the write across the grants of the old
 range one cycle at a time. The open visit must then take the new range. The
 run counts the writes during which old-range queues were granted and after
 whose answer more were granted, and it fails when there is none.
+
+The tags are taken lowest free first, so a slice's higher tags are used only
+while its lower ones are busy, and each slice has tags of its own. The steps
+therefore rotate over the slices, so that stale tags are made and freed at
+every tag of every slice. A first version of the case ran in slice 0 only,
+and sign-off's mutant 31 (the freeing of a stale tag stuck off for tag 2 of
+slice 3 alone) passed it. The counts of the case are printed for each slice
+as well as summed.
 
 The stale-tag rule needs more: a scan sent with the old range must still be
 in flight when the mark lands, come back with ``more`` clear, and be the last
@@ -409,7 +420,7 @@ granted.
 
 After each step's drain, and once at the end of the case, ``STATUS`` is polled
 and ``idle`` must read 1 within 300 cycles of the first poll (DR-20). The
-heaviest step leaves 17 queues of tenant 5 pending in slice 0, drained in one
+heaviest step leaves 17 queues of tenant 5 pending in its slice, drained in one
 round at quantum 31, so the drain figure of Zealandia-DVU interface,
 Scheduling, is D = 40 + 17 + 16 + 12 x 17 = 277 cycles. The poll starts only
 after the step's own drain and allows that time again, rounded up.
@@ -1019,8 +1030,9 @@ step counts are therefore from the printed lines only.
 These faults are now kept with the project. ``make bench-faults`` copies the
 RTL, plants each fault behind a plusarg of its own (``tests/faults/plant.py``,
 which stops if an edit no longer matches the RTL exactly once), builds the
-bench on the copy and runs ``cases``: with no fault the run must pass, and
-with each fault it must fail with the line named in ``tb/faults.mk``. The
+bench on the copy and runs the run named with each fault: with no fault every
+such run must pass, and with each fault its run must fail with an ``ERROR``
+line that holds the text named in ``tb/faults.mk``. The
 fault ``stale_issue`` is the round robin from before DR-20, which keeps
 sending scans to a pair with a stale tag. The cases run's watchdog is 200,000
 cycles, so that a faulted run, whose lost steps each wait 1,000 cycles, ends
@@ -1050,6 +1062,57 @@ machine loaded by layout and equivalence runs (tenants 8,479 ms, reset_apb
 7,229 ms, cases 6,245 ms). The 21 steps at which ``stale_issue`` went idle
 again were all single-ring steps, where later traffic can clear the held
 pair.
+
+Since B11 the faults of DR-16 and DR-18 are planted by ``plant.py`` too, so
+every bad input of the tables above is kept with the project. The row 20
+faults need the slice's number, which the copy passes down as a parameter,
+and ``behind_checks`` relaxes the slice's own ``watch_port_free`` assertion in
+the copy, which would otherwise stop the run before the bench's check is
+reached. The range grow case now rotates over the slices. Run B12 is
+``make bench-faults`` and ``make bench``, each with ``THREADS=4``, on the
+bench and fault files of commit ``15d124b``:
+
+=============== ======== =========================================================
+Fault           Run      Result
+=============== ======== =========================================================
+none            apb,     all three pass
+                cases,
+                resync
+stale_clear     cases    lost at 5 of 50 sixteen-queue steps (delays 72 to 80)
+                         and 50 of 50 single-ring steps, 13, 13, 12 and 12 in
+                         slices 0 to 3
+visit_range     cases    35 of 50 and 50 of 50
+mark_alone      cases    38 of 50 and 50 of 50
+stale_issue     cases    ``STATUS.idle`` read 1 after 0 of 100 steps
+invalid_mark    resync   "held queue 10240 watched in an invalid group: 1
+                         refetches and 1 grants before the resync, expected
+                         none", for all four queues
+row20_slice0    resync   "held queue taken by the scan in slice 0: queue 10240
+to row20_slice3          granted 0 times, expected 1", each in its own slice
+row20_every     resync   "neighbour watched in slice 0: queue 10244 granted 0
+                         times, expected 1"
+behind_snoops   apb      "watch write 3 under a snoop stream to its bank took N
+                         = 10 pclk cycles, at most 9 (quiet 9)", and write 5
+behind_checks   apb      "watch write 1 under a snoop stream to its bank took N
+                         = 510 pclk cycles, at most 9 (quiet 9)"
+=============== ======== =========================================================
+
+The stale-tag fault now loses 5 sixteen-queue steps against 8 in B11,
+because those steps are spread over four slices. It still loses every
+single-ring step. The target itself was seen to fail on bad entries of its
+list: a text that the run never prints, a text that only an information line
+holds, and a fault name that plants nothing each gave "NOT CAUGHT", and the
+target exited with an error.
+
+On sign-off's mutated netlist of M14, built with this bench as the mutant
+check builds it, ``+signoff_mutant=31`` fails the cases run at its first
+sixteen-queue step in slice 3 ("range grow at delay 6 in slice 3: queue
+51715 granted 1 times, expected 2"), after which that slice's queues stay
+owed and the run ends on its watchdog. With no mutant the run passes.
+Mutants 0, 21 and 30 still pass the cases run. A copy of the RTL with the
+stale-tag free stuck off at one tag of one slice, tried at each of the 16
+tags in turn and kept outside the repository, failed the cases run every
+time, and on the design stale tags were freed 18 to 24 times at every tag.
 
 Reading of the interface
 ------------------------

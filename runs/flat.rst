@@ -315,6 +315,25 @@ ports' scan-mode budgets, met all 12 sessions:
 
 The clock and target scripts were not run on T11.
 
+F7 and F8: flat runs on T12 and T13
+-----------------------------------
+
+F7 and F8 are ``make flat-timing THREADS=4`` on the layouts of runs T12 and
+T13, which keep a buffer on every port. Both met all 12 sessions. F8, on the
+layout that ships:
+
+::
+
+    ok      flat_timing  func SS setup: worst slack +9.5 ps, TNS 0.0 ps, 0 violating endpoints
+    ok      flat_timing  func SS hold: worst slack +25.0 ps, TNS 0.0 ps, 0 violating endpoints
+    ok      flat_timing  func FF hold: worst slack +9.0 ps, TNS 0.0 ps, 0 violating endpoints
+    ok      flat_timing  shift FF hold: worst slack +9.0 ps, TNS 0.0 ps, 0 violating endpoints
+    flat_timing: passed in all 12 sessions
+
+F7 read +9.5 ps of setup at SS and +8.5 ps of hold at FF. The worst setup path
+is inside a slice in both (``entry_row`` to the bank SRAM's ``wd_in``), so
+the top's changes leave it alone.
+
 What was not checked
 --------------------
 

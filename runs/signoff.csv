@@ -1,19 +1,19 @@
 name,figure,value
 dvu,bench_grants_per_kcycle,999
 dvu,bench_slice_alone_grants_per_kcycle,400
-dvu,cell_area_um2,5748.44
+dvu,cell_area_um2,5880.08
 dvu,core_area_um2,87233.3
 dvu,die_area_um2,87233.3
 dvu,excepted_endpoints,700
 dvu,exceptions,10
-dvu,hold_slack_ns,0.009451
+dvu,hold_slack_ns,0.012527
 dvu,max_delays_ns,10.952
 dvu,period_ns,0.952
 dvu,power_mw,136.805
-dvu,setup_slack_ns,0.062372
-dvu,synth_cells,33661
+dvu,setup_slack_ns,0.027383
+dvu,synth_cells,33537
 dvu,timed_endpoints,55736
-dvu,wire_length_um,398786
+dvu,wire_length_um,484862
 dvu_slice,bench_grants_per_kcycle,999
 dvu_slice,bench_slice_alone_grants_per_kcycle,400
 dvu_slice,cell_area_um2,9088.65

@@ -559,3 +559,55 @@ minutes, its mutant check 2,514 s with survivors 0, 21, 24 and 26. S19's
 bench check noted 44 s for the twelve runs. The working tree stayed clean
 through all the runs, and ``make handoff`` then ran in the same clone (H4,
 ``handoff.rst``).
+
+S21 to S23: the top of DR-20, and a buffer on rst_n
+---------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="-j 10"`` ran in a clean clone of
+commit ``2cb85d1`` (the round robin of DR-20 and the top layout of T11). Its
+layout step found every stage up to date. The slice signed off (S21), but the
+top did not (S22):
+
+::
+
+    PASS  signoff-slice      SIGNOFF PASS dvu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  signoff-top        SIGNOFF FAIL dvu (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  electrical   24 of 25 items passed, 1764 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+    FAIL  record       14 of 17 items passed, 0 s
+            fail cell_area_um2: 5879.6, recorded as 5748.4 (within 115)
+            fail setup_slack_ns: 0.020595, recorded as 0.062372 (within 0.019)
+            fail wire_length_um: 4.8628e+05, recorded as 3.9879e+05 (within 7.98e+03)
+
+The port buffer miss is mended in the layout (T12 and T13,
+``runs/top_route.rst``). The moved figures are those of the re-routed top:
+the stale marks of DR-20 lengthen the wires (``runs/top_route.rst``) and
+take setup margin. Every other check of S22 passed, mutants among them
+(survivors 0, 21, 30 and 31 of the all draw, as in M14). Of the project's
+scripts after the two levels, all passed on T11 but the test listing, whose
+committed file still described release 1.1's netlists:
+
+::
+
+    FAIL  test-listing-check exit 2, test listing: doc/test_listing.txt differs from the final netlists, run make test-listing
+
+``make test-listing`` on T13 rewrote it (46 chains, the longest now 1,308
+flops, against 1,296, since the stale marks joined a top chain).
+
+S23 is ``signoff run signoff/dvu.toml --only
+size,placement,routing,electrical,slack,power --record -j 10`` on T13, in a
+clean clone of commit ``f8552ac``:
+
+::
+
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  electrical   25 of 25 items passed, 337 s
+    PASS  slack        72 of 72 items passed, 338 s
+    PASS  routing      6 of 6 items passed, 471 s
+    figures: synth_cells=33537 die_area_um2=87233 core_area_um2=87233 cell_area_um2=5880.1 wire_length_um=4.8486e+05 power_mw=15.003 period_ns=0.952 setup_slack_ns=0.027383 hold_slack_ns=0.012527
+
+As in S14, no slice run had ended on that build, so the power held the
+top's own cells alone (15.00 mW, against 15.05 mW for them in S9). That row
+of ``runs/signoff.csv`` was put back to its recorded 136.805 mW, which S22
+read again within 2% (136.37 mW). The other rows are as ``--record`` wrote
+them.

@@ -310,6 +310,44 @@ the global routes, the scan modes' budgets for both ports. T11's worst setup
 path is the issue loop from ``u_drr.last_winner`` to ``u_drr.slot_deficit``.
 Neither run has been judged by sign-off.
 
+T12 and T13: a buffer on every port
+-----------------------------------
+
+The whole sign-off of T11 (S22, ``runs/signoff.rst``) failed one item,
+``port_buffers``: ``rst_n`` met logic with no buffer between. Placement had
+left a repair buffer and the D pin of ``u_apb.u_core_pin_sync.stage1`` on
+the port net. The tree stage's port check counts a register as a proper
+load, so it added no buffer, and later timing repair removed the one that
+was there, which put the core reset's bypass gate (``u_core_reset.u_bypass``)
+on the port too. Release 1.1's layout had passed only because repair had
+happened to leave a single inverter on the net.
+
+Commit ``b6744ae`` keeps any buffer found on a port net through repair
+(T12), but sign-off still failed ``rst_n`` on T12, because a scan flop's D
+pin enters the flop's scan multiplexer, which sign-off counts as logic as it
+does SI. Commit ``f8552ac`` counts every pin of a scan flop as logic, so
+``rst_n`` now gets its own port buffer at the tree stage (T13). Both runs were
+``make route THREADS=8`` in a clean clone, from the tree stage on.
+
+======== ===================================== ========= ========= =================================
+Run      Change                                Setup SS  Hold FF   Flat timing, 12 sessions
+======== ===================================== ========= ========= =================================
+T11      reset ports in hold repair            +30.5 ps  +8.3 ps   all met (F6)
+T12      buffers on port nets kept             +35.7 ps  +8.5 ps   all met (F7)
+T13      scan flop pins count as logic         +34.7 ps  +12.1 ps  all met (F8)
+======== ===================================== ========= ========= =================================
+
+In T13 the port net holds only the new cell::
+
+    BUFx2_ASAP7_75t_R rst_n_buffer8492 (.A(rst_n),
+
+The routed wire length of the top is 484,862 um, against 391,474 um for
+release 1.1's layout, while the cell area barely moved (79,997 against
+79,886 um2 by the router's count). The added length came with the stale
+marks of DR-20, whose eligibility compares every visit slot's tenant with
+every scan tag's tenant in each slice, and it was already there in T10 and
+T11. The equivalence proof of T13's ``final.v`` passed.
+
 Not done or not checked
 -----------------------
 
