@@ -1097,6 +1097,9 @@ behind_checks   apb      "watch write 1 under a snoop stream to its bank took N
                          = 510 pclk cycles, at most 9 (quiet 9)"
 =============== ======== =========================================================
 
+All twelve runs of ``make bench`` passed, in 44.5 s in all on a machine
+loaded by sign-off runs (cases 7,207 ms, tenants 7,208 ms).
+
 The stale-tag fault now loses 5 sixteen-queue steps against 8 in B11,
 because those steps are spread over four slices. It still loses every
 single-ring step. The target itself was seen to fail on bad entries of its
@@ -1634,6 +1637,11 @@ interface or the specification states and that the change breaks at the
 ports. Top 0 changes only an order that the interface leaves free, and top
 21 and 24 change only clock power. Top 26 changes timing that the
 interface's figures leave room for, and it is listed under Known misses.
+The round robin of DR-20 changed the top's RTL, and the draw with it (M14):
+top 24 and 26 are no longer drawn, and 30 and 31 are new. Top 31 is caught
+since the range grow case rotates over the slices (B12, and in whole run S25
+and release run S27, whose survivors are 0, 21 and 30). Top 30 is argued
+in the table from the RTL alone.
 Top 3 was in this list until the bursts of the reset_apb run (M12), and top
 2 until the drain bound of the workload run (M13). Grant and
 cycle counts come from our runs on sign-off's mutated netlists, built with
@@ -1689,6 +1697,16 @@ top 26  the DR-11 busy mark misses tag 3 of slice   Only a visit in slot 10 whos
                                                     at 1000 with the mutant, and slice 0 alone
                                                     gives 399 grants in 1,000 cycles against 400
                                                     (M12).
+top 30  one visit slot's slice pick among pairs     Where the pair so named is not eligible, the slot
+        with a scan in flight takes the third slice picks nothing in that cycle. This pick serves
+        after the last one issued for the second,   only a slot with no pair free of scans in flight,
+        when the last one is slice 0 or 2           so the stall ends when a result of its tenant
+                                                    makes a pair fresh and the fresh pick, which is
+                                                    whole, issues. Only the cycle in which a scan is
+                                                    sent changes. This is argued from the RTL alone,
+                                                    with no probe run.
+top 31  the free of a stale tag stuck off for tag 2 Caught since B12 by the range grow case, which
+        of slice 3                                  now reaches every tag of every slice.
 top 91  the top's slice 3 snoop register loads      The slice reads it only with ``snp_valid``,
         every cycle                                 which still follows the pop.
 top 92  slice 3 holds the watch word index in idle  The top holds ``cfg_word`` steady from the
@@ -1772,11 +1790,12 @@ which only the drain bound's arrangement does.
 
 The DR-18 bound is now the interface's access time, and the fault that passed
 in B6 (the watch write's set behind every snoop set only) fails the apb run
-(B10). The range grow of DR-15 still reaches the stale tags at only part of
-its steps. With the stale check alone taken out, queue 51712 was lost at 19
-of the 50 single-ring steps (B10), against two of 100 delays before. At the
-other 31 the last old-range scan had already come back when the mark landed,
-or came after it, and the ports do not show which.
+(B10). The range grow of DR-15 reached the stale tags at only 19 of its 50
+single-ring steps in B10. Since its last ring is timed from the write's
+``pclk`` edge it reaches them at all 50 (B11), and since its steps rotate
+over the slices it reaches them at every tag of every slice (B12). Its
+counts fail only when a sum over the slices is zero, and no bad input was
+tried for a count of one slice alone.
 
 The grant loop is checked at the grant port, not at the slice ports. The
 bench reaches nothing inside ``dut``, because sign-off's bench rules forbid

@@ -36,13 +36,19 @@ Slice S10, make signoff     sign-off     +18.8     0       +7.7    none         
 Top S11, make signoff       sign-off     +62.4     0       +9.5    none         0     cells 33,654    ``signoff.rst``
 Slice S17, make signoff     sign-off     +18.8     0       +7.7    none         0     cells 59,695    ``signoff.rst``
 Top S18, make signoff       sign-off     +49.3     0       +12.1   none         0     cells 33,654    ``signoff.rst``
+Top T13                     routed, GDS  +34.7     0       +12.1   none         0     cells 5,880     ``top_route.rst``
+Flat F8, both levels        flat timing  +9.5      0       +9.0    n/m          n/m   n/m             ``flat.rst``
+Slice S24, make signoff     sign-off     +18.8     0       +7.7    none         0     cells 59,695    ``signoff.rst``
+Top S25, make signoff       sign-off     +27.4     0       +12.5   none         0     cells 33,530    ``signoff.rst``
 =========================== ============ ========= ======= ======= ============ ===== =============== ==============================
 
 S10 and S11 are the whole runs of ``make signoff`` from a clean checkout of
 commit ``f2cf66c``, release 1.0, on the same layout as S8 and S9. S17 and S18
 are those of release 1.1, commit ``e2457c5``, on the slice of S8 and the top
 re-routed for the scan chain 5 budget; the release runs S19 and S20 are in
-``signoff.rst``. The
+``signoff.rst``. S24 and S25 are those of release 1.2, commit ``aee154f``,
+on the slice of S8 and the top of T13, re-routed for DR-20 and the port
+buffer of ``rst_n``; the release runs S26 and S27 are in ``signoff.rst``. The
 release runs S12 and S13 are in ``signoff.rst``. CI rebuilds the slice of whole run S8 and the top of whole run S9, both on
 the RTL of DR-12 to DR-19 and at their RTL-freeze outlines. Sign-off rows give the worst slack over every mode and
 corner as sign-off reads it. The top's placement reads the slice's routed

@@ -93,3 +93,21 @@ the notes on ``apb_paddr[1:0]`` as before:
 The hand-off SDCs of the top budget ``scan_in[5]`` and ``scan_out[5]``
 against ``pclk`` in every mode, as the constraints do. Each Liberty view was
 written in a session of its own corner, from an SDC without driving cells.
+
+H5: from a clean checkout of commit aee154f, release 1.2
+--------------------------------------------------------
+
+H5 ran ``make handoff THREADS=8`` in the clone of the release runs (S24 to
+S27 in ``signoff.rst``), after them, on the layout that those runs judged:
+the slice of S8 and the top of T13. It took 1 minute 15 seconds and wrote
+the 26 files of the manifest. All eight SDCs read back with only the netlist
+and the Liberty (8 PASS lines, 0 FAIL):
+
+::
+
+    handoff manifest: 26 files in build/handoff/manifest.txt
+    PASS    checked dvu_slice dvu_slice_func.sdc: clocks 1, inputs 109, outputs 92
+    PASS    checked dvu dvu_func.sdc: clocks 2, inputs 146, outputs 148
+
+The slice's views are those of H4, since its layout did not change. The
+top's netlist and views are new, with the port buffer on ``rst_n``.

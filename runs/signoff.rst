@@ -611,3 +611,68 @@ top's own cells alone (15.00 mW, against 15.05 mW for them in S9). That row
 of ``runs/signoff.csv`` was put back to its recorded 136.805 mW, which S22
 read again within 2% (136.37 mW). The other rows are as ``--record`` wrote
 them.
+
+S24 to S27 and H5: make signoff and the release runs on commit aee154f
+------------------------------------------------------------------------
+
+The clone of S23 was brought to commit ``aee154f`` (T13, the bench of B12,
+the figures recorded in S23), with a clean working tree. Its layout step
+found every stage of both levels up to date. ``make signoff THREADS=8
+SIGNOFF_ARGS="-j 9"`` ran there, and beside it the slice's release run
+(``-j 6``) from the start and the top's release run (``-j 7``) once the
+whole slice run had ended, each with its own out folder
+(``build/signoff/rel_slice``, ``build/signoff/rel_top``). ``make signoff``
+took 2 hours 20 minutes on the shared machine:
+
+::
+
+    PASS  layout             make route, see build/signoff_steps/layout.log
+    PASS  signoff-slice      SIGNOFF PASS dvu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  signoff-top        SIGNOFF PASS dvu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  flat-timing        flat_timing: passed in all 12 sessions
+    PASS  flat-clock         flat_clock: passed in all 3 sessions
+    PASS  flat-targets       flat_targets: passed in all 1 sessions
+    PASS  check-floorplan    check_floorplan dvu_slice: passed
+    PASS  dft-scan           dft_scan: pass
+    PASS  dft-reset          dft_reset: pass
+    PASS  dft-sram-select    dft_sram_select: pass
+    PASS  dft-bist           dft_bist: pass
+    PASS  test-listing-check test listing: doc/test_listing.txt matches the final netlists
+
+======================= ===================== =====================
+Figure                  S24, slice            S25, top
+======================= ===================== =====================
+setup, hold (worst)     +18.8 ps, +7.7 ps     +27.4 ps, +12.5 ps
+mutants, control        28/30, 18/20          27/30, 17/20
+survivors (all draw)    0, 3                  0, 21, 30
+lines, branches         99.7%, 98.5%          99.7%, 98.8%
+power                   30.34 mW              136.37 mW (4 x 30.34 for the slices)
+IR drop                 0.57%                 1.24%
+clock-pin slew at TT    56.7 ps               28.3 ps
+synthesized cells       59,695                33,537
+record                  16 of 16 items        17 of 17 items
+======================= ===================== =====================
+
+The top's mutant check drew the same 30 as M14, and 31 is now caught,
+while one more was proved equivalent and one set aside. Its worst setup path
+is now the ``grant_ready`` port budget into the grant register. The bench
+checks noted 43 s (S24) and 42 s (S25) for the twelve runs on the loaded
+machine, over the 40 s that the design file gives. The flat scripts gave
+F8's timing again (setup +9.5 ps at SS, hold +9.0 ps at FF), clock insertion
+567.3 ps and skew 62.4 ps at SS, routed utilizations of 66.0% (slice) and
+67.0% (top), 46 chains (the longest 1,308 flops) that shifted clean in 1,508
+shifts, and a BIST run of 5,420 cycles with its planted fault found.
+
+The release runs:
+
+::
+
+    S26  SIGNOFF PASS dvu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    S27  SIGNOFF PASS dvu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both compared the locked limits (lock passed) and gave the figures of S24
+and S25 again, record included (16 of 16 and 17 of 17 items), with the same
+survivors. S27 took 82 minutes beside the whole runs, its mutant check
+4,920 s. S26's bench check noted 45 s. The working tree stayed clean
+through all the runs, and ``make handoff`` then ran in the same clone (H5,
+``handoff.rst``).
