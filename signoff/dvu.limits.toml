@@ -73,3 +73,8 @@ min = 980
 [[goal]]
 figure = "die_area_um2"
 max = 87500
+
+# Static IR drop at the requirement's SRAM power: 4 mW per 256x32 or 256x64 table (estimates)
+[power]
+macro_mw.fakeram7_256x32 = 4.0
+macro_mw.fakeram_256x64 = 4.0

@@ -27,3 +27,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 18300
+
+# Static IR drop at the requirement's SRAM power: 4 mW per 128x64 bank and 7 mW per 256x128 watch bitmap (estimates)
+[power]
+macro_mw.fakeram7_128x64 = 4.0
+macro_mw.fakeram_256x128 = 7.0
