@@ -164,7 +164,8 @@ pending bit. After a queue at
 word ``w`` and bit ``b`` is taken, the cursor moves to bit ``b + 1`` of word
 ``w`` if the word still holds a pending bit above ``b``, and otherwise to bit 0
 of the next word of the range, with wrap-around. A cursor outside the
-tenant's range is treated as ``2*first``, bit 0. When several scans of one
+tenant's range is treated as ``2*first``, bit 0. Every cursor is 0 after
+``rst_n`` and after BIST, and moves only when a scan takes a queue. When several scans of one
 tenant run in one slice at once, a scan moves the cursor only if the cursor
 still holds the value that the scan read, so a later scan's move is never
 overwritten by an earlier one (an overwrite can starve a queue).
@@ -173,7 +174,9 @@ A queue in a tenant's group that lies outside its range (possible only when
 software programs the two tables inconsistently) stays pending and is never
 granted.
 
-Sustained rates, with ``grant_ready`` and ``refetch_ready`` high:
+Sustained rates, with ``grant_ready`` and ``refetch_ready`` high and no APB
+access to a table, counted over 2,000 cycles (16 rounds in the mixed run)
+after 4,000 cycles of warm-up. Each figure is 980 x min(1, ``ENGINES`` / 3).
 
 ========================================================== =====================
 Workload                                                   Grants per 1,000 cycles
@@ -193,11 +196,12 @@ tenant with a quantum that is not 0. For tenant t let P(t) be its pending
 queues, q(t) its quantum and P(t, s) its pending queues in slice s.
 
 * Drain: every pending queue has been refetched and granted within
-  D = 40 + P + R x ceil(n / 16) x (16 + 12 x G) cycles of the last snoop's
-  transfer, where P is the number of pending queues, n the number of pending
-  tenants, R the largest ceil(P(t) / q(t)) (the number of rounds) and G the
-  largest min(q(t), P(t, s)) (the most grants that one visit needs in one
-  slice).
+  D = 40 + max(P, 12 x ceil(P(s) / ``ENGINES``)) + R x ceil(n / 16) x
+  (16 + 12 x G) cycles of the last snoop's transfer, where P is the number of
+  pending queues, P(s) the pending queues of the slice that has the most, n
+  the number of pending tenants, R the largest ceil(P(t) / q(t)) (the number
+  of rounds) and G the largest min(q(t), P(t, s)) (the most grants that one
+  visit needs in one slice).
 * One slice alone: when every pending queue lies in one slice and belongs to
   one of at least 2 x ``ENGINES`` tenants that each have their queues in one
   pending word, the slice gives at least ``ENGINES`` grants in every 12
@@ -260,7 +264,9 @@ Offset         Name                 Access Fields
                                            1 to start, reads 1 until done)
 0x0008         ``STATUS``           RO     bit 0 ``init_done``; bit 1 ``idle``; bit 2
                                            ``resync_busy``; bit 3 ``bist_busy``; bit 4
-                                           ``bist_pass`` (all 22 done and none failed)
+                                           ``bist_pass`` (all 22 done and none failed).
+                                           ``init_done`` reads 0 while BIST and its clear
+                                           run.
 0x000C         ``BASE``             RW     bits 22:0 ``base`` (line address bits 39:17)
 0x0010         ``DROP_WINDOW``      RO     snoops outside the window
 0x0014         ``DROP_GROUP``       RO     snoops to an invalid group
@@ -280,12 +286,13 @@ Offset         Name                 Access Fields
 16r + 4k
 ============== ==================== ====== =================================================
 
+Bits that the table does not name read 0, and writes to them are ignored.
 Counters are 32 bits, start at 0 after ``rst_n`` and wrap. Every other offset
 is unmapped. ``CTRL.enable`` is 0 after reset. It gates only the snoop input: queues
 that are already pending are still scanned and granted while it is 0. Writing ``CTRL`` with bit 1 or
-bit 2 set while that operation runs has no further effect. BIST starts only
-while ``enable`` is 0 and the unit is idle; a start otherwise is ignored and
-``CTRL.bist`` reads 0.
+bit 2 set while that operation runs has no further effect. A write with
+``bist`` 1 and ``enable`` 0 starts BIST when ``CTRL.enable`` already reads 0
+and the unit is idle. A start otherwise is ignored and ``CTRL.bist`` reads 0.
 
 ``STATUS.idle`` reads 1 once initialization is done, no resync or BIST runs,
 and no snoop, scan, open visit, refetch or grant is held inside the unit. It
@@ -314,7 +321,8 @@ A ``TENANT_LO`` write after which the tenant is eligible by its own fields
 (``enable`` 1 and ``quantum`` not 0) marks the tenant pending in all four
 slices when the tenant was not eligible before the write or the write changes
 ``first`` or ``last``. Open visits of the tenant take the written range at
-once. Scans of the tenant that are in flight at the write carry the old
+once. Visits of the tenant that are open at the write run on, with the
+written range, until their deficit is spent. Scans of the tenant that are in flight at the write carry the old
 range, and their results no longer clear a pair of the tenant, so a slice
 with nothing pending in the new range answers a later scan empty. Queues that
 resync made pending while the tenant was disabled are therefore granted once
@@ -344,7 +352,8 @@ reads 1 until the copy is done in every slice.
 
 BIST runs a March C- test on all 22 macros at once and ends within 20,000
 cycles. It holds every functional port idle, and ends with the same clear as a
-reset, so tables, watch and pending bitmaps are 0 afterwards.
+reset, so tables, watch and pending bitmaps are 0 afterwards. Registers and
+counters keep their values through BIST.
 ``BIST_DONE`` and ``BIST_FAIL`` keep their values until the next BIST or
 ``rst_n``.
 
@@ -379,9 +388,11 @@ Reset       Effect
             and not taken at edge 1 or 2 is still offered at the next edge.
             An APB access that starts
             from ``pclk`` edge 4 on, or one that is waiting, ends with
-            ``apb_pslverr``. An access that starts after the pin rises waits
-            until the core has left reset and then completes. Counters and
-            ``BASE`` are cleared.
+            ``apb_pslverr``. An access that is in flight when the pin falls
+            ends normally if the core answered it before its reset, and
+            otherwise with ``apb_pslverr`` and no effect. An access that
+            starts after the pin rises waits until the core has left reset
+            and then completes. Counters and ``BASE`` are cleared.
 ``presetn`` Resets only the APB slave. ``apb_pready`` is low from ``pclk``
             edge 3 until the reset ends and any core access that was in flight
             has finished, and that access's answer is never given to a later
@@ -409,7 +420,8 @@ A pend event and a result for one (tenant,       The result's clear is applied b
 slice) in one cycle                              so the pair stays pending.
 Two snoops to one queue                          One grant.
 APB access during BIST or resync                 Table and watch accesses wait; registers answer.
-APB ``CTRL`` write during resync or BIST         ``enable`` is written; a second start is ignored.
+APB ``CTRL`` write during resync or BIST         ``enable`` is written; a start of either
+                                                 operation is ignored.
 Table write while the unit is enabled            Takes effect for later snoops and visits; order
                                                  against traffic in flight is free.
 A ``WATCH`` write and a snoop to one queue       The snoop's watch check reads the bit either

@@ -320,13 +320,18 @@ is still open waits for it to close, so a round cannot end before its
 slowest visit. Inside a visit a pair gets a second scan only when nothing
 else is eligible (DR-11), so a visit that needs g grants in one slice takes
 up to g loops of at most 12 cycles there. A round of n tenants therefore
-lasts at most ceil(n / 16) x (16 + 12 x G) cycles plus the scans that the
-DRR issues in it, one a cycle, where G is the most grants that one visit
-needs in one slice. With R rounds, P queues and 40 cycles for the last
-loops and the egress, the drain ends within
-D = 40 + P + R x ceil(n / 16) x (16 + 12 x G). The figure is a bound, not an
-estimate. A tenant that is alone is reopened at once, so its drain is far
-shorter (the alone run's 4,096 queues drain in about 4,100 cycles).
+lasts at most ceil(n / 16) x (16 + 12 x G) cycles plus the time its scans
+take, where G is the most grants that one visit needs in one slice. The DRR
+issues one scan a cycle, but a slice completes at most ``ENGINES`` scans in
+each loop of at most 12 cycles, so the P pending queues need at most
+max(P, 12 x ceil(P(s) / ``ENGINES``)) cycles of scans, where P(s) counts
+those of the busiest slice. With R rounds and 40 cycles for the last loops
+and the egress, the drain ends within
+D = 40 + max(P, 12 x ceil(P(s) / ``ENGINES``)) + R x ceil(n / 16) x
+(16 + 12 x G). The figure is a bound, not an estimate. For 115 queues of 15
+tenants in slice 0 at ``ENGINES`` = 4, D is 40 + 348 + 112 = 500 cycles. A
+tenant that is alone is reopened at once, so its drain is far shorter (the
+alone run's 4,096 queues drain in about 4,100 cycles).
 
 One slice alone
 ~~~~~~~~~~~~~~~
@@ -972,12 +977,16 @@ test is not in this release.
 The ``pclk`` and ``clk`` domains meet only at the APB request, acknowledge and
 busy levels and at the data those hold steady. Each crossing is bounded by
 set_max_delay with the clock latency ignored (one ``clk`` period) and has no
-hold check. The reset pins are bounded the same way to their first
-synchronizer stage. Synthesis builds each synchronizer's test bypass as one
-hazard-free gate whose consensus term keeps an arc from the pin live, so the
-functional SDC cuts paths from the reset pins through that gate. A formal
+hold check. In ``func`` and ``bist`` the clocks are asynchronous. In ``shift``
+every flop loads its scan input and no chain crosses between them, and in
+``capture`` the tester pulses the two clocks in different cycles
+(Zealandia-DVU test description, Shift and capture clocking). The reset pins
+are bounded the same way to their first synchronizer stage. Each
+synchronizer's test bypass is placed as an AO22 cell and an inverter (Resets
+and initialization), so with ``test_mode`` at 0 case analysis leaves the pin
+no arc through it, and the SDC has no exception for the bypass. A formal
 proof shows that with ``test_mode`` at 0 the synchronizer's output is its pin
-two clocks late, so only the path to the first stage is real.
+three clocks late, so only the path to the first stage is real.
 
 The two levels drive their clock gates' test enable from different pins. The
 slice's BIST clock gate takes ``test_mode``, so it is open in both ``shift``

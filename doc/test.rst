@@ -168,8 +168,8 @@ one.
 Start, result and reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-BIST starts on a write of ``CTRL`` with ``bist`` (bit 2) set and ``enable``
-(bit 0) clear while the unit is idle. The top sends one start to its two
+A write with ``bist`` 1 and ``enable`` 0 starts BIST when ``CTRL.enable``
+already reads 0 and the unit is idle. The top sends one start to its two
 controllers and, through each slice's port register, to the slice. A slice
 waits until its configuration port is idle and then starts its five
 controllers together. The top waits for all 22 done bits, then clears both

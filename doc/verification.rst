@@ -463,7 +463,8 @@ Check               Run          Bound                                        So
 Burst into one bank reset_apb    from idle, snoops 1 to 37 taken in cycles 1  Snoop input
                                  to 37 and snoop k > 37 by cycle 2k - 36
 Drain               reset_apb,   every listed queue refetched and granted     Scheduling
-                    alone        within D = 40 + P + R x ceil(n / 16) x
+                    alone        within D = 40 + max(P, 12 x ceil(P(s) /
+                                 ``ENGINES``)) + R x ceil(n / 16) x
                                  (16 + 12 x G) cycles
 One slice alone     alone        at least ``ENGINES`` x 1,000 / 12 = 333      Scheduling
                                  grants in a 1,000-cycle window
@@ -487,7 +488,7 @@ is turned on and the 1,024 queues are drained against the drain bound.
 
 Drain (reset_apb and alone runs). The bench lists the queues of a drain before
 they ring and counts each one as pending, which can only make D larger. P, n,
-R and G are computed from that list and from the quanta the bench wrote. The
+P(s), R and G are computed from that list and from the quanta the bench wrote. The
 interface counts from the last snoop's transfer and assumes no APB write, so
 the bench counts from the later of the last snoop transfer and the last APB
 answer. The check is made on 21 drains: the bursts' 1,024 queues of one

@@ -728,13 +728,17 @@ module dvu_tb;
     task automatic timed_drain(string label, output bit met);
         int tenant_count [256];
         int pair_count [1024];
+        int slice_count [4];
         int pending;
+        int busiest;
+        int scans;
         int tenants;
         int rounds;
         int grants;
         int bound;
         longint start;
         pending = timed_queues.size();
+        for (int s = 0; s < 4; s++) slice_count[s] = 0;
         for (int t = 0; t < 256; t++) tenant_count[t] = 0;
         for (int p = 0; p < 1024; p++) pair_count[p] = 0;
         foreach (timed_queues[i]) begin
@@ -742,7 +746,12 @@ module dvu_tb;
             tenant = group_owner[(timed_queues[i] >> 9) & 255];
             tenant_count[tenant]++;
             pair_count[4 * tenant + (timed_queues[i] & 3)]++;
+            slice_count[timed_queues[i] & 3]++;
         end
+        busiest = 0;
+        for (int s = 0; s < 4; s++) if (slice_count[s] > busiest) busiest = slice_count[s];
+        scans = 12 * ((busiest + ENGINES_PER_SLICE - 1) / ENGINES_PER_SLICE);
+        if (pending > scans) scans = pending;
         tenants = 0;
         rounds = 0;
         grants = 0;
@@ -759,7 +768,7 @@ module dvu_tb;
                 end
             end
         end
-        bound = 40 + pending + rounds * ((tenants + 15) / 16) * (16 + 12 * grants);
+        bound = 40 + scans + rounds * ((tenants + 15) / 16) * (16 + 12 * grants);
         start = last_snoop_cycle > last_apb_cycle ? last_snoop_cycle : last_apb_cycle;
         while (timed_left != 0 && cycle - start <= bound) wait_clk(1);
         met = timed_left == 0;

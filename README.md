@@ -73,7 +73,7 @@ top of T13. Its scripts read the utilization routed (slice 66.0%, top
 | Grant loop without contention | at most 12 cycles | 7 to 10 cycles between grants of one word | bench run alone (B3) |
 | Fairness against quanta | within 10% of share | exact over 16 rounds | bench run workload |
 | Burst into one bank from idle (interface, Snoop input) | first 37 snoops taken back to back, the k-th by cycle 2k - 36 | 38 back to back in each of the 16 banks, the 64th in cycle 90 (bound 92) | bench run reset_apb (B9) |
-| Drain once snoops stop (interface, Scheduling) | D = 40 + P + R x ceil(n/16) x (16 + 12G) | every drain within D, for example 180 queues of 4 tenants in 383 cycles against 3,652 | bench runs reset_apb, alone and workload (B9, M13) |
+| Drain once snoops stop (interface, Scheduling) | D = 40 + max(P, 12 x ceil(P(s)/ENGINES)) + R x ceil(n/16) x (16 + 12G) | every drain within D, for example 180 queues of 4 tenants in 383 cycles against 3,652 | bench runs reset_apb, alone and workload (B9, M13) |
 | One slice alone, 16 one-word tenants (interface, Scheduling) | at least 333 grants per 1,000 cycles | 400 in each slice | bench run alone (B9), and sign-off's figure in S24 and S25 |
 | APB access, pclk cycles from setup to ready (interface, APB) | 6 register, 7 table read or group write, 7 or 8 tenant write, 8 watch read, 9 watch write | as stated for every kind, and 9 for a watch write under a snoop stream | bench run apb (B9) |
 | Size | about 280,000 cells | 272,130 cells over both levels as sign-off totals them (4 x 59,650 + 33,530 logic cells); synthesized 59,695 (slice) and 33,537 (top) | whole runs S24 and S25 |
