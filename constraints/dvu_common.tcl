@@ -103,13 +103,14 @@ dvu_port_budget $pclk_outside {scan_in[5] scan_out[5]} [expr {0.25 * $pclk_perio
 # clock bounds the skew between the bits of a held word.
 set crossing_bound $clk_period
 
-# clk to pclk: bound by one clk period, latency left out
+# Both ways: bound by one clk period, latency left out
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# clk to pclk: asynchronous, so no hold check
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# pclk to clk: bound by one clk period, latency left out
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# pclk to clk: asynchronous, so no hold check
+
+# No hold check between the clocks. In func and bist they are asynchronous. In shift every flop
+# loads its scan input and no chain crosses between them. In capture the tester never pulses both
+# clocks in one capture cycle (Zealandia-DVU test description, Shift and capture clocking).
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Reset pins

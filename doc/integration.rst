@@ -171,7 +171,9 @@ Flat skew                           120 ps   34.0 ps (run F3)
 The NIC top should balance its launching and capturing registers to the
 block's mean arrival. The top's Liberty views carry the insertion in every
 arc. ``pclk`` is 200 MHz and asynchronous to ``clk``. In ``shift`` and
-``capture`` both pins take the tester's 10 ns clock.
+``capture`` both pins take the tester's 10 ns clock. In ``capture`` the
+tester must pulse ``clk`` and ``pclk`` in different cycles, never in the same
+one, since the paths between them have no hold check.
 
 Power
 -----

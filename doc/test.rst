@@ -103,7 +103,10 @@ are timed against ``pclk`` and the others against ``clk``. The hand-off SDC
 of every mode gives them so. ``scan_in`` may therefore change up to 2.5 ns after a rising edge,
 and ``scan_out`` is valid from 2.5 ns before the next one. In ``capture``
 (``test_mode`` 1, ``scan_en`` 0) each pulse of a clock loads the functional D
-of every flop on it.
+of every flop on it. The tester pulses ``clk`` and ``pclk`` in different
+capture cycles, never in the same one, because the paths between the two
+clocks have no hold check. A launch on one clock is therefore captured on the
+other at least one 10 ns cycle later.
 
 Memory BIST
 -----------
