@@ -103,14 +103,16 @@ dvu_port_budget $pclk_outside {scan_in[5] scan_out[5]} [expr {0.25 * $pclk_perio
 # clock bounds the skew between the bits of a held word.
 set crossing_bound $clk_period
 
-# Both ways: bound by one clk period, latency left out
+# clk to pclk: bound by one clk period, latency left out
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# pclk to clk: bound by one clk period, latency left out
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # No hold check between the clocks. In func and bist they are asynchronous. In shift every flop
 # loads its scan input and no chain crosses between them. In capture the tester never pulses both
 # clocks in one capture cycle (Zealandia-DVU test description, Shift and capture clocking).
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# pclk to clk: no hold check, for the same reasons
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Reset pins
