@@ -115,6 +115,11 @@ cycles and then until ``busy`` reads low before it answers, because a request
 cut short by the reset can still reach the core and raise ``busy`` late. An
 access that finds the core in reset (a ``pclk`` synchronizer of the core's
 internal reset) ends at once with ``apb_pslverr``, also while it waits.
+That synchronizer lags the pin, so the slave can still raise a request just
+after ``rst_n`` falls. After a short pulse that request can still be high when
+the core leaves reset, although the slave has already answered it with an
+error. The core side therefore leaves reset as it does after an acknowledge,
+and takes no request until it has seen the request low.
 
 ``dvu_regs`` decodes every access in the core domain. Registers answer in the
 next cycle. Table and watch accesses wait while ``init_done`` is low, during

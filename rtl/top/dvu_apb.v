@@ -2,7 +2,8 @@
 // domain. The core side holds busy from taking a request until its acknowledge
 // drops, and the slave raises a new request only when busy reads low. After its
 // own reset the slave also waits for busy to read low, so an access that was in
-// flight in the core finishes there and its answer is thrown away.
+// flight in the core finishes there and its answer is thrown away. After the core's
+// reset the core side takes no request until it has seen the request low.
 module dvu_apb (
     // APB side
     input              pclk,
@@ -213,9 +214,12 @@ module dvu_apb (
         .out (request_seen)
     );
 
+    // Leave reset as after an acknowledge, waiting for the request to read low. A
+    // request raised just before a short reset can still be high when the core leaves
+    // it, and the slave has already answered that access with an error.
     always @(posedge clk) begin
         if (!core_reset_n) begin
-            core_state <= CORE_IDLE;
+            core_state <= CORE_ACK;
             busy <= 1'b0;
             ack <= 1'b0;
             cfg_req <= 1'b0;
