@@ -449,6 +449,72 @@ stream stops after 3,000 cycles, so that a write it holds still ends and is
 judged. Tenant 30 is enabled afterwards, and every queue it holds must be
 granted exactly once.
 
+Order, newcomer, hand-over and short reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four more cases hold scheduling and reset rules that the cases above do not
+reach. Each is in an existing run:
+
+=========== ========== ===============================================================
+Case        Run        What it checks
+=========== ========== ===============================================================
+Order       alone      Tenant 9's 4,096 queues ring again after each refetch from its
+                       enable on, so in every slice its 1,024 queues stay pending.
+                       Once each slice has given 1,536 grants (one and a half
+                       sweeps), every queue must have been granted at least once and
+                       at most ceil(G / 1,024) + 1 times, where G is its slice's
+                       count. The one grant more than the sweeps give covers the scans
+                       in flight at either end (Zealandia-DVU interface, Scheduling).
+Newcomer    cases      Tenant 6 (groups 24 to 31, quantum 31) has 384 queues made
+                       pending by watch writes while ``refetch_ready`` is low, so it
+                       is alone with its visits open and the egress full. Tenant 7
+                       (group 110, quantum 8) then rings one queue, and
+                       ``refetch_ready`` rises 40 cycles later. At most 102 grants of
+                       tenant 6 may come before tenant 7's first: two quanta for the
+                       open visit and the one reopened behind it (Zealandia-DVU
+                       specification, Scheduling in the DRR) and 40 in flight, from 8
+                       egress credits in each slice and 8 entries owed to the grant
+                       FIFO (The grant loop).
+Hand-over   cases      Tenant 8 (groups 10 to 13, quantum 31) has 768 queues pending in
+                       words 23, 26 and 27 of every slice while ``refetch_ready`` is
+                       low. ``TENANT_LO[8]`` = 0x001F1514 then disables it and moves
+                       its range to groups 20 and 21, group 12 goes to tenant 9, and
+                       tenant 9's range becomes group 12. 50 cycles after
+                       ``refetch_ready`` rises, bits 0 to 15 of word 24 are watched
+                       in every slice, and these 64 queues ring again after each
+                       refetch for 1,000 cycles. Open visits take the written range at
+                       once (Zealandia-DVU interface, Registers), so every grant of
+                       group 12 must carry tenant 9, and each of the 64 must be
+                       granted.
+Short reset reset_core A 10 ns ``rst_n``, the interface's minimum, crosses 99
+                       register writes. Its fall moves in steps of 0.35 ns from 4.77
+                       ns before the ``pclk`` edge that samples the setup phase to
+                       29.53 ns after it, just before the edge that ends an
+                       undisturbed write. The writes take turns between ``CTRL`` = 1 and
+                       ``BASE``. Once ``STATUS.init_done`` reads 1 again the written
+                       register must read 0, because the reset clears it and a write that ends with
+                       ``apb_pslverr`` changes nothing (Zealandia-DVU interface, APB
+                       and Resets).
+=========== ========== ===============================================================
+
+Scans in flight at a ``TENANT_LO`` write carry the old range, and with
+``refetch_ready`` low their refetches come out long after the answer. The
+model therefore accepts a tenant's old range for the 40 refetches after the
+answer of a write to it, which is as many as can be in flight.
+
+Run B13, on the RTL of commit ``3e8103d`` before the mends, saw all four
+fail. In the alone run 1,696 of the
+4,096 queues were not granted and 352 were granted more than three times, up
+to 26. The newcomer came after all 384 queues of tenant 6. In the hand-over 88
+grants of group 12 carried tenant 8, and the model failed the 41st refetch
+after the write's answer, which was of tenant 8's old range. In the short
+reset 31 of the 99 writes took effect once the core was initialized, all of
+them had ended with
+``apb_pslverr``, at falls 0.13 to 3.28, 5.03 to 8.53 and 10.28 to 13.43 ns
+after the setup edge. Built with ``ENGINES`` = 1 the order check passes (one
+or two grants a queue), the newcomer again comes after all 384 queues, 56
+grants of group 12 carry tenant 8, and 31 writes take effect.
+
 Interface timing
 ~~~~~~~~~~~~~~~~
 
@@ -1135,11 +1201,9 @@ follows.
   setup phase, or while the write is open, may be checked against either
   value of a bit that the write changes. The interface bounds neither, and
   the runs that make a snoop meet a watch write have no back pressure.
-* The old range of a ``TENANT_LO`` write is accepted only until the write's
-  answer, although scans in flight at the write carry it. The only run that
-  changes a range while a scan of the tenant is in flight (the range grow)
-  grows it, so the old range lies inside the new one, and moves it back only
-  once the tenant has nothing pending in the group it drops.
+* The old range of a ``TENANT_LO`` write is accepted for the 40 refetches
+  after the write's answer, as many as can be in flight, although the
+  interface bounds the scans in flight with the old range by no count.
 * A queue watched in an invalid group waits "until their tenant is next
   scanned in that slice". The bench takes the tenant to be scanned there only
   after a mark of that (tenant, slice) pair, and judges a grant before the
@@ -1839,10 +1903,11 @@ pass:
   slice.
   Every other case makes its groups valid before it writes their watch bits,
   as the interface requires.
-* After a ``TENANT_LO`` write's answer only the new range is accepted. A
-  refetch from a scan that was in flight at the write with the old range
-  would fail the range check when the range shrinks or moves, and no run
-  makes that race.
+* For the 40 refetches after a ``TENANT_LO`` write's answer the model
+  accepts the old range too, so a design that sent a few scans with the old
+  range after the write would pass it. The hand-over case checks the
+  tenant of every grant of the group handed over, which catches such scans
+  there.
 
 DR-11 is held only by the tenants
 run's figure, which a busy mark lost for one visit slot and one engine tag

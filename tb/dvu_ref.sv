@@ -41,11 +41,12 @@ module dvu_ref (
     localparam logic [31:0] ID_VALUE = 32'h4456_0001;
 
     // Error log
+    localparam int PRINTED_ERRORS = 40;
     int errors = 0;
 
     function automatic void fail(string text);
         errors++;
-        if (errors <= 40) begin
+        if (errors <= PRINTED_ERRORS) begin
             $display("ERROR %0.3f ns: %s", $realtime, text);
         end
     endfunction
@@ -130,6 +131,19 @@ module dvu_ref (
             || (tenant_write_open && tenant_write_index == tenant && range_covers(tenant_write_value, queue));
     endfunction
 
+    // Scans in flight at a TENANT_LO write carry the old range. At most
+    // IN_FLIGHT entries lie between a scan's issue and its refetch (8 egress
+    // credits in each slice and 8 owed to the grant FIFO), so a refetch may
+    // still be in the old range for that many refetches after the answer.
+    localparam int IN_FLIGHT = 40;
+    longint      refetch_seq = 0;
+    logic [31:0] tenant_lo_old [256];
+    longint      old_range_until [256];
+
+    function automatic bit old_range_covers(int tenant, int queue);
+        return refetch_seq <= old_range_until[tenant] && range_covers(tenant_lo_old[tenant], queue);
+    endfunction
+
     function automatic bit grantable(int queue);
         int group;
         int tenant;
@@ -184,6 +198,8 @@ module dvu_ref (
             group_table[i] = '0;
             tenant_lo[i] = '0;
             tenant_hi[i] = '0;
+            tenant_lo_old[i] = '0;
+            old_range_until[i] = 0;
         end
         for (int i = 0; i < 4096; i++) watch[i] = '0;
     endfunction
@@ -345,6 +361,7 @@ module dvu_ref (
         queue = addr[16:0];
         tenant = ring_tenant[queue];
         refetch_count++;
+        refetch_seq++;
         if (addr[39:17] != base) begin
             fail($sformatf("refetch_addr %h is outside the window of BASE %h", addr, base));
         end
@@ -352,7 +369,7 @@ module dvu_ref (
             fail($sformatf("refetch of queue %0d, which is not pending (%0d sets, %0d refetched)",
                            queue, rings[queue] + maybe[queue], consumed_min[queue]));
         end else begin
-            if (!tenant_covers(tenant, queue)) begin
+            if (!tenant_covers(tenant, queue) && !old_range_covers(tenant, queue)) begin
                 fail($sformatf("refetch of queue %0d outside the range of enabled tenant %0d", queue, tenant));
             end
             consumed_min[queue]++;
@@ -574,6 +591,10 @@ module dvu_ref (
         if (error || access_saw_reset) return;
 
         if (access_write) begin
+            if (kind == KIND_TENANT_LO) begin
+                tenant_lo_old[index] = tenant_lo[index];
+                old_range_until[index] = refetch_seq + IN_FLIGHT;
+            end
             store(kind, index, access_wdata);
             if (uncertain && uncertain_addr[15:2] == access_addr[15:2]) uncertain = 1'b0;
             return;

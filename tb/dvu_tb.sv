@@ -141,6 +141,12 @@ module dvu_tb;
         u_ref.fail(text);
     endfunction
 
+    // A case's verdict is printed even after the model's own error lines have run out
+    function automatic void fail_verdict(string text);
+        fail(text);
+        if (u_ref.errors > u_ref.PRINTED_ERRORS) $display("ERROR %0.3f ns: %s", $realtime, text);
+    endfunction
+
     // Run control
     string       test_name = "";
     longint      cycle = 0;
@@ -167,6 +173,7 @@ module dvu_tb;
     int unsigned queue_grants [QUEUES];
     int unsigned queue_refetches [QUEUES];
     int unsigned grants_total = 0;
+    int unsigned slice_grants [4];
     int unsigned refetches_total = 0;
     int          grant_log [$];
     logic [39:0] snoop_fifo [$];
@@ -285,6 +292,7 @@ module dvu_tb;
         if (grant_valid && grant_ready && u_ref.core_started) begin
             grants_total++;
             queue_grants[grant_queue]++;
+            slice_grants[grant_queue[1:0]]++;
             grant_log.push_back(grant_queue);
             if (timed_target[grant_queue] != 0 && queue_grants[grant_queue] == timed_target[grant_queue]) begin
                 timed_left--;
@@ -1017,6 +1025,7 @@ module dvu_tb;
         wait_clk(50);
         resnoop = 1'b1;
         set_tenant(tenant, first, first + 7, 16, 1'b1);
+        order_start(first);
 
         // Snoops on two words of slice 0 that the scans keep taking
         for (int b = 0; b < 64; b += 9) begin
@@ -1026,12 +1035,91 @@ module dvu_tb;
         hammer_period = 16;
         hammer_on = 1'b1;
         measure(300, 2000, "alone");
+        order_check(first);
 
         drain(8000);
         check_counters();
         slice_crowd();
         engine_stall_sweep();
         finish_run();
+    endtask
+
+    // Local-index order of the tenant alone. Its 1,024 queues in each slice
+    // stay pending, since each rings again after its refetch, so a slice that
+    // has given 1.5 sweeps of grants (ORDER_GRANTS) has taken every queue once
+    // and none more than twice. One more grant a queue is allowed for the scans
+    // in flight at either end of the window.
+    localparam int ORDER_QUEUES = 1024;
+    localparam int ORDER_GRANTS = 1536;
+    localparam int ORDER_LIMIT = 20000;
+
+    int unsigned order_base [4096];
+    int unsigned order_slice_base [4];
+    longint      order_started;
+
+    function automatic void order_start(int first);
+        for (int i = 0; i < 4096; i++) order_base[i] = queue_grants[first * 512 + i];
+        order_slice_base = slice_grants;
+        order_started = cycle;
+    endfunction
+
+    function automatic int order_slice_count(int slice);
+        return int'(slice_grants[slice] - order_slice_base[slice]);
+    endfunction
+
+    function automatic string order_place(int queue);
+        return $sformatf("queue %0d (slice %0d, word %0d, bit %0d)", queue, queue & 3, (queue >> 8) & 511, (queue >> 2) & 63);
+    endfunction
+
+    task automatic order_check(int first);
+        int least;
+        int fewest;
+        int most;
+        int unserved;
+        int crowded;
+        int given [4];
+        least = 0;
+        while (cycle - order_started < ORDER_LIMIT) begin
+            least = 1 << 30;
+            for (int slice = 0; slice < 4; slice++) if (order_slice_count(slice) < least) least = order_slice_count(slice);
+            if (least >= ORDER_GRANTS) break;
+            wait_clk(10);
+        end
+        for (int slice = 0; slice < 4; slice++) given[slice] = order_slice_count(slice);
+        if (least < ORDER_GRANTS) begin
+            fail($sformatf("alone: local-index order, a slice gave only %0d grants in %0d cycles, %0d needed to judge",
+                           least, ORDER_LIMIT, ORDER_GRANTS));
+        end
+
+        fewest = 1 << 30;
+        most = 0;
+        unserved = 0;
+        crowded = 0;
+        for (int i = 0; i < 4096; i++) begin
+            int queue;
+            int count;
+            int bound;
+            queue = first * 512 + i;
+            count = int'(queue_grants[queue] - order_base[i]);
+            bound = (given[queue & 3] + ORDER_QUEUES - 1) / ORDER_QUEUES + 1;
+            if (count < fewest) fewest = count;
+            if (count > most) most = count;
+            if (count == 0) begin
+                unserved++;
+                if (unserved <= 5) fail($sformatf("alone: local-index order, %s not granted while its slice gave %0d grants to %0d queues",
+                                                  order_place(queue), given[queue & 3], ORDER_QUEUES));
+            end else if (count > bound) begin
+                crowded++;
+                if (crowded <= 5) fail($sformatf("alone: local-index order, %s granted %0d times while its slice gave %0d grants to %0d queues, at most %0d",
+                                                 order_place(queue), count, given[queue & 3], ORDER_QUEUES, bound));
+            end
+        end
+        $display("alone: local-index order over %0d cycles, %0d %0d %0d %0d grants in slices 0 to 3, %0d to %0d grants a queue",
+                 cycle - order_started, given[0], given[1], given[2], given[3], fewest, most);
+        if (unserved != 0 || crowded != 0) begin
+            fail_verdict($sformatf("alone: local-index order, %0d of 4096 queues not granted and %0d granted more often than the sweeps allow",
+                           unserved, crowded));
+        end
     endtask
 
     // One slice alone: CROWD_TENANTS tenants, each with CROWD_BITS queues in
@@ -1605,7 +1693,91 @@ module dvu_tb;
         enable_unit();
         drain(3000);
         check_counters();
+        short_reset_sweep();
         finish_run();
+    endtask
+
+    // The interface's shortest rst_n (10 ns) over one register write at a
+    // time. The fall moves in SHORT_STEP steps from just after the setup phase
+    // is driven to just before the edge that ends an undisturbed write (N = 6),
+    // and the writes take turns between CTRL = 1 and BASE. The reset clears
+    // both and a write that it cut off changes nothing, so each must read 0
+    // once the core is initialized again. Offsets are from the pclk edge that
+    // samples the setup phase, and none falls on a pclk edge.
+    localparam real SHORT_PULSE = 10.0;
+    localparam real SHORT_STEP = 0.35;
+    localparam real SHORT_FIRST = -4.77;
+    localparam int  SHORT_STEPS = 99;
+
+    bit short_pulse_on = 1'b0;
+
+    task automatic short_reset_sweep();
+        int kept;
+        int errors;
+        string kept_at;
+        watchdog_cycles += 60000;
+        resnoop = 1'b0;
+        kept = 0;
+        errors = 0;
+        kept_at = "";
+        for (int step = 0; step < SHORT_STEPS; step++) begin
+            real offset;
+            logic [15:0] addr;
+            logic [31:0] value;
+            logic [31:0] data;
+            bit error;
+            bit read_error;
+            string name;
+            offset = SHORT_FIRST + step * SHORT_STEP;
+            addr = step % 2 ? REG_BASE : REG_CTRL;
+            name = step % 2 ? "BASE" : "CTRL";
+            value = step % 2 ? {9'd0, base_value} : CTRL_ENABLE;
+
+            // The setup phase is driven 0.1 ns after this edge and sampled 4.9 ns later
+            @(posedge pclk);
+            #0.1;
+            apb_phase = $realtime;
+            short_pulse_on = 1'b1;
+            fork
+                begin
+                    #(4.9 + offset);
+                    rst_n = 1'b0;
+                    #(SHORT_PULSE);
+                    rst_n = 1'b1;
+                    short_pulse_on = 1'b0;
+                end
+            join_none
+            apb_access(1'b1, addr, value, data, error);
+            if (error) errors++;
+            wait (!short_pulse_on);
+            forget_tables();
+
+            // Read once the core is initialized, so that a write held through the clear is seen
+            // too. The pclk side sees the core's reset end up to four pclk edges after the pin.
+            repeat (5) @(posedge pclk);
+            wait_init();
+            @(posedge pclk);
+            #0.1;
+            apb_phase = $realtime;
+            apb_access(1'b0, addr, 32'd0, data, read_error);
+            if (read_error) fail($sformatf("short reset: read of %h after the pulse ended with apb_pslverr", addr));
+            if ((data & (step % 2 ? 32'h007f_ffff : 32'h7)) != 32'd0) begin
+                kept++;
+                kept_at = {kept_at, $sformatf(" %0.2f", offset)};
+                if (kept <= 5) begin
+                    string ending;
+                    ending = error ? "with" : "without";
+                    fail($sformatf("short reset: %s write with rst_n low from %0.2f ns after its setup edge for %0.1f ns ended %s apb_pslverr, and %s then read %h, expected 0",
+                                   name, offset, SHORT_PULSE, ending, name, data));
+                end
+            end
+        end
+        $display("reset_core: %0d writes under a %0.1f ns rst_n from %0.2f to %0.2f ns after the setup edge, %0d ended with apb_pslverr, %0d kept their value after the reset",
+                 SHORT_STEPS, SHORT_PULSE, SHORT_FIRST, SHORT_FIRST + (SHORT_STEPS - 1) * SHORT_STEP, errors, kept);
+        if (kept != 0) fail_verdict($sformatf("short reset: %0d of %0d writes cut off by a %0.1f ns rst_n took effect (offsets in ns:%s)", kept, SHORT_STEPS, SHORT_PULSE, kept_at));
+        wait_init();
+        apb_write(REG_BASE, {9'd0, base_value});
+        check_counters();
     endtask
 
     // Run: presetn alone while a table access waits, then with core traffic
@@ -3267,6 +3439,159 @@ module dvu_tb;
         if (stale.sum() == 0) fail("range grow: no old-range scan of tenant 5 came back after the TENANT_LO write's mark could land");
     endtask
 
+    // A newcomer beside a tenant alone. Tenant 6 owns groups 24 to 31 with
+    // quantum 31 and is alone with LONE_ROWS x 128 queues while refetch_ready
+    // is low, so its scans fill the egress and its visits stay open. Tenant 7
+    // then rings one queue of group 110, and 40 cycles later refetch_ready
+    // rises. Tenant 7 must be served after tenant 6's open visit and the one
+    // reopened behind it, so tenant 6 may get two quanta and the refetches in
+    // flight before it (Zealandia-DVU specification, Scheduling in the DRR).
+    localparam int LONE_TENANT = 6;
+    localparam int LONE_GROUP = 24;
+    localparam int LONE_ROWS = 3;
+    localparam int LONE_QUANTUM = 31;
+    localparam int NEWCOMER_TENANT = 7;
+    localparam int NEWCOMER_GROUP = 110;
+
+    // 8 egress credits in each slice and 8 entries owed to the grant FIFO
+    // (Zealandia-DVU specification, The grant loop)
+    localparam int EGRESS_ENTRIES = 40;
+
+    task automatic case_newcomer();
+        int newcomer;
+        int target;
+        int logged;
+        int ahead;
+        int bound;
+        bit found;
+        newcomer = NEWCOMER_GROUP * 512 + (5 << 2) + 2;
+        for (int g = LONE_GROUP; g < LONE_GROUP + 8; g++) set_group(g, LONE_TENANT, 1'b1);
+        set_tenant(LONE_TENANT, LONE_GROUP, LONE_GROUP + 7, LONE_QUANTUM, 1'b1);
+        set_group(NEWCOMER_GROUP, NEWCOMER_TENANT, 1'b1);
+        set_tenant(NEWCOMER_TENANT, NEWCOMER_GROUP, NEWCOMER_GROUP, 8, 1'b1);
+        watch_add(newcomer, 1'b1);
+        watch_flush();
+        drain(500);
+
+        // Backlog: watch word 0 of rows 24 to 26 in every slice
+        refetch_ready_rate = 0;
+        wait_clk(2);
+        for (int slice = 0; slice < 4; slice++) begin
+            for (int row = 0; row < LONE_ROWS; row++) watch_add_word(slice * 1024 + (LONE_GROUP + row) * 4, 32'hffff_ffff);
+        end
+        watch_flush();
+        wait_clk(300);
+
+        target = queue_grants[newcomer] + 1;
+        logged = grant_log.size();
+        snoop_fifo.push_back(line_of(newcomer));
+        wait_clk(40);
+        refetch_ready_rate = 100;
+        wait_granted(newcomer, target, 3000, "newcomer beside a tenant alone");
+
+        ahead = 0;
+        found = 1'b0;
+        for (int i = logged; i < grant_log.size() && !found; i++) begin
+            if (grant_log[i] == newcomer) found = 1'b1;
+            else if (group_owner[(grant_log[i] >> 9) & 255] == LONE_TENANT) ahead++;
+        end
+        bound = 2 * LONE_QUANTUM + EGRESS_ENTRIES;
+        $display("cases: newcomer, tenant %0d granted %0d times before tenant %0d, at most %0d", LONE_TENANT, ahead, NEWCOMER_TENANT, bound);
+        if (found && ahead > bound) begin
+            fail_verdict($sformatf("newcomer: tenant %0d granted %0d times before the first grant of tenant %0d, at most %0d (two quanta of %0d and %0d in flight)",
+                           LONE_TENANT, ahead, NEWCOMER_TENANT, bound, LONE_QUANTUM, EGRESS_ENTRIES));
+        end
+        drain(2000);
+    endtask
+
+    // Hand-over of group 12. Tenant 8 owns groups 10 to 13 and is alone with
+    // 768 queues in words 23, 26 and 27 of every slice while refetch_ready is
+    // low, so its visits stay open. One TENANT_LO write then disables it and
+    // moves its range to groups 20 and 21, group 12 goes to tenant 9, and
+    // tenant 9's range becomes group 12. Open visits take the written range
+    // at once (Zealandia-DVU interface, Registers), so no scan of tenant 8
+    // may reach group 12 after the writes. The 64 queues then watched in
+    // word 24, which lies between tenant 8's old words, ring again after each
+    // refetch for HANDOVER_RING cycles, and every grant of group 12 must
+    // carry tenant 9.
+    localparam int OLD_OWNER = 8;
+    localparam int NEW_OWNER = 9;
+    localparam int HANDOVER_GROUP = 12;
+    localparam int HANDOVER_RING = 1000;
+
+    int          handover_owner = -1;
+    int unsigned handover_foreign = 0;
+    int          handover_first = -1;
+    int          handover_first_tenant = 0;
+
+    always @(posedge clk) begin
+        if (handover_owner >= 0 && grant_valid && grant_ready && grant_queue[16:9] == HANDOVER_GROUP
+            && grant_tenant != handover_owner) begin
+            handover_foreign++;
+            if (handover_first < 0) begin
+                handover_first = grant_queue;
+                handover_first_tenant = grant_tenant;
+            end
+        end
+    end
+
+    function automatic int handover_queue(int index);
+        return (HANDOVER_GROUP * 128 + index / 4) * 4 + index % 4;
+    endfunction
+
+    task automatic case_handover();
+        int missing;
+        for (int g = 10; g < 14; g++) set_group(g, OLD_OWNER, 1'b1);
+        set_tenant(OLD_OWNER, 10, 13, 31, 1'b1);
+        set_group(112, NEW_OWNER, 1'b1);
+        set_tenant(NEW_OWNER, 112, 112, 8, 1'b1);
+        drain(500);
+
+        // Backlog: watch words 2 and 3 of row 11 and all four of row 13
+        refetch_ready_rate = 0;
+        wait_clk(2);
+        for (int slice = 0; slice < 4; slice++) begin
+            for (int word = 2; word < 4; word++) watch_add_word(slice * 1024 + 11 * 4 + word, 32'hffff_ffff);
+            for (int word = 0; word < 4; word++) watch_add_word(slice * 1024 + 13 * 4 + word, 32'hffff_ffff);
+        end
+        watch_flush();
+        wait_clk(200);
+
+        handover_owner = NEW_OWNER;
+        handover_foreign = 0;
+        handover_first = -1;
+        set_tenant(OLD_OWNER, 20, 21, 31, 1'b0);
+        set_group(HANDOVER_GROUP, NEW_OWNER, 1'b1);
+        set_tenant(NEW_OWNER, HANDOVER_GROUP, HANDOVER_GROUP, 8, 1'b1);
+        refetch_ready_rate = 100;
+        wait_clk(50);
+
+        // Bits 0 to 15 of word 24 in every slice
+        for (int i = 0; i < 64; i++) begin
+            watch_add(handover_queue(i), 1'b1);
+            active[handover_queue(i)] = 1'b1;
+        end
+        watch_flush();
+        resnoop = 1'b1;
+        for (int i = 0; i < 64; i++) snoop_fifo.push_back(line_of(handover_queue(i)));
+        wait_clk(HANDOVER_RING);
+        resnoop = 1'b0;
+        for (int i = 0; i < 64; i++) active[handover_queue(i)] = 1'b0;
+        wait_snoops_sent(500);
+        wait_clk(200);
+        handover_owner = -1;
+        missing = 0;
+        for (int i = 0; i < 64; i++) if (queue_grants[handover_queue(i)] == 0) missing++;
+        $display("cases: hand-over of group %0d, %0d grants of its queues with a tenant other than %0d, %0d of 64 queues not granted",
+                 HANDOVER_GROUP, handover_foreign, NEW_OWNER, missing);
+        if (handover_foreign != 0) begin
+            fail_verdict($sformatf("hand-over: %0d grants of group %0d after the writes carried another tenant than %0d, the first of queue %0d with tenant %0d",
+                           handover_foreign, HANDOVER_GROUP, NEW_OWNER, handover_first, handover_first_tenant));
+        end
+        if (missing != 0) fail_verdict($sformatf("hand-over: %0d of the 64 queues watched in group %0d never granted", missing, HANDOVER_GROUP));
+        drain(2000);
+    endtask
+
     // A step that loses its new queue waits 1,000 cycles for it, and the
     // watchdog leaves room for all 100 steps to do so. A fault that also
     // leaves queues owed or STATUS.idle at 0 adds the drain's 1,000 cycles and
@@ -3280,6 +3605,8 @@ module dvu_tb;
         case_empty_scan();
         case_wide_range();
         case_range_grow();
+        case_newcomer();
+        case_handover();
         drain(2000);
         check_counters();
         finish_run();
@@ -3293,6 +3620,7 @@ module dvu_tb;
         end
         clear_grant_records();
         apb_times_clear();
+        for (int slice = 0; slice < 4; slice++) slice_grants[slice] = 0;
         for (int t = 0; t < 256; t++) begin
             group_owner[t] = 0;
             tenant_rung[t] = 0;
