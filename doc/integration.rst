@@ -188,13 +188,15 @@ stiff.
 ============ ============================= ===========================================
 Level        Power (workload run, TT)      Source
 ============ ============================= ===========================================
-Slice        30.4 mW a copy                run S8
-Whole block  136.8 mW                      run S9
+Slice        53.2 mW a copy                run I5
+Whole block  236.1 mW                      run I5
 ============ ============================= ===========================================
 
-The whole block's figure counts each slice copy at the slice's own 30.4 mW,
-so the top's own logic and table SRAMs draw about 15.0 mW. The block's
-first sizing assumed 218 mW (2.5 W/mm2).
+Each SRAM counts with its Liberty power and the requirement's estimate on
+top (4 mW for each bank and table, 7 mW for each watch bitmap). The whole
+block's figure counts each slice copy at the slice's own 53.2 mW, so the
+top's own logic and table SRAMs draw about 23.1 mW. The block's first
+sizing assumed 218 mW (2.5 W/mm2).
 
 The block uses 3% of the supply as static drop inside it, counted from the
 bumps, and the drop in the package and bumps comes on top of that.
@@ -202,8 +204,8 @@ bumps, and the drop in the package and bumps comes on top of that.
 ============ ======== ======= ================================================
 Level        Share    mV      Measured
 ============ ======== ======= ================================================
-Slice        1.0%     7.0     0.57% (4.0 mV), run S8
-Top          2.0%     14.0    1.24% (8.7 mV), run S9
+Slice        1.0%     7.0     0.44% (3.1 mV), run I5
+Top          2.0%     14.0    1.66% (11.6 mV), run I5
 ============ ======== ======= ================================================
 
 The worst node of the top is a slice's supply node, where the check draws

@@ -696,42 +696,44 @@ Power grid
 Level   Grid
 ======= ==================================================================
 Slice   M1 and M2 rails, M5 straps north and south at 5.4 um, M6 straps
-        east and west at 10.8 um. The M6 straps are the slice's supply
-        pins, ten a rail, 0.288 um wide. M5 straps join the macros' M4
-        supply stripes where they cross.
+        east and west at 5.4 um. The M6 straps are the slice's supply
+        pins, twenty a rail, 0.288 um wide. Over each bank, 0.216 um M5
+        straps every 2.16 um join the macro's M4 supply stripes to the
+        pins. Over the watch bitmap the core's M5 straps join its
+        stripes.
 Top     The same rails and M5 and M6 straps in the spine and channels,
         with M7 straps every 10.8 um a rail. Over each slice, M7 straps
         every 2.16 um a rail land on the slice's M6 pins. M8 and M9 carry
         power only, in 2 um straps over the whole die.
 ======= ==================================================================
 
-The banks draw about 16 mW over 1,445 um2 (the requirements' 4 mW for each
-128x64 macro and 7 mW for the 256x128), about four times the slice's
-average. The slice's M5 straps therefore keep their pitch across the bank
-column and join each macro stripe they cross.
+Each bank draws about 5 mW (the requirements' 4 mW for each 128x64 macro
+and its Liberty power) through M4 stripes 16.7 um long. With only the
+core's three 0.12 um M5 straps a rail across it, that current ran up to
+5.4 um along a strap to the next pin, and the slice dropped 1.34%. The
+banks' own straps and the pins at 5.4 um bring it to 0.44%.
 
 Currents
 ~~~~~~~~
 
 The top's grid is sized from the currents that sign-off measured at the
-typical corner (0.70 V), where the static drop is judged. The slice's power
-is that of whole slice run S5, and the rest comes from the power report of
-whole top run S4.
+typical corner (0.70 V), where the static drop is judged, with each SRAM at
+its Liberty power and the requirements' estimate on top. The figures are
+those of power and IR run I5 of both levels.
 
 ========================== ========== ============
 Load                       mW         mA a rail
 ========================== ========== ============
-One slice                  30.0       42.9
-Four slices                120.2      171.7
-Top's logic                11.9       17.0
-Table SRAMs                1.3        1.9
-Die                        133.4      190.5
+One slice                  53.2       76.1
+Four slices                213.0      304.3
+Top's logic                12.8       18.3
+Table SRAMs                10.2       14.6
+Die                        236.1      337.2
 ========================== ========== ============
 
-The first sizing assumed 2.5 W/mm2, which is 218 mW over the die and 1.6
-times what was measured. The drop
-scales with the current, so the grid must be sized again if a slice's power
-rises above about 33 mW (see the budget below).
+The first sizing assumed 2.5 W/mm2, which is 218 mW over the die. The top's
+drop of 1.66% scales with the slices' current, so the grid must be sized
+again if a slice's power rises above about 64 mW.
 
 The drop of the two levels adds, so the 3% limit per rail is split between
 them. The limits are in percent of the supply. At 0.70 V they come to the
@@ -740,8 +742,8 @@ millivolts below.
 ========== ======== ======= =============== ================================
 Level      Share    mV      Current (mA)    Path
 ========== ======== ======= =============== ================================
-Slice      1.0%     7.0     42.9            M6 pins down to the rails
-Top        2.0%     14.0    190.5           bumps down to the slice pins and
+Slice      1.0%     7.0     76.1            M6 pins down to the rails
+Top        2.0%     14.0    337.2           bumps down to the slice pins and
                                             the spine's rails
 ========== ======== ======= =============== ================================
 
@@ -752,8 +754,8 @@ and 6.8 mA a site on average. A slice covers about seven bump cells of a rail.
 
 Note that sign-off draws each slice's current at a single node, joined to
 every pin stripe of the rail where it crosses the slice's centre line (x =
-81.2 um for slices 0 and 1, 287.6 um for slices 2 and 3). The whole 42.9 mA
-of a rail then leaves the top's grid along one north-south line, 4.3 mA on
+81.2 um for slices 0 and 1, 287.6 um for slices 2 and 3). The whole 76.1 mA
+of a rail then leaves the top's grid along one north-south line, 3.8 mA on
 each stripe. The slice's cells draw it over the whole slice, which is far
 easier on the grid. We size for a draw on any north-south line across a
 slice, so that the result does not hang on where the centre line falls
@@ -784,25 +786,25 @@ Budget
 
 The path runs from a bump down M9, across M8, down M7 and along the slice's
 pin stripes to the draw line. The line is worst placed halfway between two
-M7 straps of its rail and halfway between two bump columns. The ten stripes
-of a rail are joined at the draw node, so they act in parallel.
+M7 straps of its rail and halfway between two bump columns. The twenty
+stripes of a rail are joined at the draw node, so they act in parallel.
 
 ================= ============================ ========== ========= ========
 Segment           Design                       ohm        mA        mV
 ================= ============================ ========== ========= ========
-Pin stripes, M6   M7 straps of the rail every  1.43 each  2.15 each 3.1
+Pin stripes, M6   M7 straps of the rail every  1.43 each  1.90 each 2.7
                   2.16 um, 1.08 um at most to  way        way
                   the nearest
-V6                4 x 7 cuts at each crossing  0.29       2.15      0.6
-M7, M8 to pin     M8 straps of the rail every  0.74       2.15      1.6
+V6                4 x 7 cuts at each crossing  0.29       1.90      0.6
+M7, M8 to pin     M8 straps of the rail every  0.74       1.90      1.4
                   6 um, fed from both sides
-V7                18 x 5 cuts at each crossing 0.09       1.2       0.1
-M8 to the columns about 17 straps of the rail  0.20 per   21.5 per  4.3
+V7                18 x 5 cuts at each crossing 0.09       2.1       0.2
+M8 to the columns about 17 straps of the rail  0.20 per   38.1 per  7.6
                   across the pins, 25 um each  side       side
                   way to a bump column
-M9 and bumps      spreading from each site     0.28       10.7      3.0
+M9 and bumps      spreading from each site     0.28       19.0      5.3
                   into the M8 and M9 mesh
-Worst line                                                          12.7
+Worst line                                                          17.8
 ================= ============================ ========== ========= ========
 
 The M8 segment counts the straps over the pins and half as many again above
@@ -810,8 +812,12 @@ and below, since the current fans out north and south as it crosses. The
 spreading term takes each site's feed points as a source 4 um across and
 the mesh as one sheet, at the geometric mean of 1.2 ohm a square across
 (M8) and 0.75 ohm a square along (M9 with the M7 over the slices). About
-four sites feed a slice's line. The worst line comes to 1.8%, and 2% is
-reached at about 47 mA a slice (33 mW).
+four sites feed a slice's line. The worst line comes to 2.5%, over the 2%
+share, which it reaches at about 60 mA a slice (42 mW). The budget is
+pessimistic: sign-off's centre lines read 1.66% at the same current (run
+I5). A slice whose current is drawn on a worse-placed line is not held to
+2% by this grid, and M8 and M9, which carry most of the drop, are already
+at their limits.
 
 Each choice follows from one term of the budget:
 
@@ -830,8 +836,8 @@ Each choice follows from one term of the budget:
 - Via arrays with a 0.078 um cut pitch on V6 and 0.114 um on V7 and V8, as
   the DRC deck's via spacing needs.
 
-Sign-off read 1.23% on VDD and 1.20% on VSS in run I3 (Top power grid runs),
-at the slices' centre lines, and 0.7 to 0.8% at the top's own cells.
+Sign-off read 1.52% on VDD and 1.66% on VSS in run I5 (Top power grid runs),
+at the slices' centre lines.
 
 Routing layers
 --------------

@@ -102,3 +102,57 @@ rail (8.7 mV), DRC, routing, timing and electrical all passing
 (``runs/signoff.rst``). The budget in the specification takes the worst
 place for a slice's draw line, and sign-off judges only the slices' centre
 lines. No run draws a slice's current elsewhere.
+
+SRAM power of the requirement
+-----------------------------
+
+The limits now add the requirement's SRAM power to each macro's Liberty
+power: 4 mW for each bank and table SRAM and 7 mW for each watch bitmap. Runs
+I4 and I5 judge both levels with it (``--only power,ir``, the slice with
+``drc`` too, so that the top reads the slice's own power). I4 is the layout
+of release 1.2 rebuilt by ``make route`` at commit ``a1a0913``, and I5 the
+same with the slice grid of commit ``7b4cde4``.
+
+==== ============================== ========= ========= ========= ===============================
+Run  Level and grid                 Power     VDD       VSS       Worst node
+==== ============================== ========= ========= ========= ===============================
+I4   slice, release 1.2 grid        53.34 mW  1.10%     1.34%     bank 2's macro
+I4   top, release 1.2 grid          236.37 mW 2.18%     2.12%     ``u_slice2`` (VDD),
+                                                                  ``u_slice0`` (VSS)
+I5   slice, bank grids and M6 pins  53.25 mW  0.44%     0.31%     a flop at (43.9, 31.6) (VDD),
+     every 5.4 um                                                 bank 2's macro (VSS)
+I5   top, same slices               236.06 mW 1.52%     1.66%     slice centre lines
+==== ============================== ========= ========= ========= ===============================
+
+The lines of I4::
+
+    FAIL  ir           0 of 2 items passed, 1398 s
+            fail drop/VDD: 1.1023 % (at most 1), 7.72 mV at banks[2].u_bank.u_sram.u_macro (32.552, 69.12)
+            fail drop/VSS: 1.3449 % (at most 1), 9.41 mV at banks[2].u_bank.u_sram.u_macro (32.552, 68.736)
+    FAIL  ir           0 of 2 items passed, 1067 s
+            fail drop/VDD: 2.1771 % (at most 2), 15.2 mV at u_slice2 (287.604, 57.616)
+            fail drop/VSS: 2.1216 % (at most 2), 14.9 mV at u_slice0 (81.216, 52.176)
+
+In the slice the average drop was only 0.66 mV, so the worst lay at the
+banks alone. Each bank draws about 7 mA a rail through its M4 bars, and
+only three 0.12 um M5 straps a rail cross its 16.7 um width. From a bar the
+current ran up to 5.4 um along such a strap (3.9 ohm/um) to the next M6 pin
+of its rail. At the top, the I4 currents put the loss per layer, as I2R
+over the whole rail's current, at 5.7 mV in M6 (the slices' pin stripes,
+which carry each slice's 76 mA to its centre line), 4.6 mV in M8, 1.2 mV in
+M7, 1.2 mV in M9 and the rest in vias. M8 and M9 already have the widest
+straps the deck allows at their densest pitch.
+
+Both causes lie in the slice, so the fix is the slice's alone. Each bank
+macro gets a grid of its own with 0.216 um M5 straps every 2.16 um a rail,
+joined to the rails, the macro's bars and the M6 pins (its halo is 0.54 um
+north and south, so that the core's straps still reach the rail beside the
+macro), and the M6 pins come every 5.4 um a rail instead of 10.8, 20 a rail.
+The top's grid is unchanged. I5 passes both levels:
+
+    PASS  ir           2 of 2 items passed, 1372 s      (slice, 0.438%, 3.07 mV on VDD)
+    PASS  ir           2 of 2 items passed, 1049 s      (top, 1.657%, 11.6 mV)
+
+I5's slice routed with no router violation. Its flow read +4.0 ps of setup
+at SS after the ECO, against +2.9 ps on I4's, so the extra M6 straps took no
+timing. The final layout's own figures are in ``signoff.rst``.
