@@ -49,9 +49,18 @@ with its range, its quantum as deficit and a copy of the tenant's four pending
 bits. A slot is reserved when the read is issued, so a row never lacks a slot.
 A picked tenant whose visit is still open waits in the search register until
 that visit closes, so that no tenant gets a second quantum in one round. Only a
-tenant that is the only one pending is picked again at once, and its next
-visit opens behind the current one, so several visits of one tenant can be
-open at a time only then.
+tenant that is the only one pending is picked again at once, and its next visit
+opens behind the current one while at most one of its visits has deficit left. A
+lone tenant therefore has its current visit and one more ready, which keeps it
+served back to back. A visit of quantum 1 or 2 is spent before a table read
+ends, so a tenant whose slots were filled with such a quantum may have up to
+four visits with deficit left. The search register remembers whether its pick
+was made while the tenant was alone. Such a pick is dropped and the search runs
+again whenever it cannot open, so a tenant that becomes pending is picked next
+and waits behind at most those visits. For example, a newcomer behind a lone
+tenant of quantum 31 waits for the scans already in flight and at most 62 more
+grants of that tenant (8 for a quantum of 1 or 2), unless empty scans refund
+some of its deficit. A pick made among several tenants waits as described above.
 
 Each cycle the oldest visit with an eligible pair issues one scan. A pair is
 eligible when its pending bit is set, its slice has a free engine tag and an
@@ -83,11 +92,13 @@ each slice where it has nothing.
 
 ``dvu_regs`` can mark pairs too: one pair after a watch write that raised a bit,
 and all four of a tenant after a ``TENANT_LO`` write that enabled it or moved
-its range. The second kind also writes the new range into every open slot of
-the tenant and marks each busy tag of the tenant stale, including a tag taken
-in the same cycle. A stale tag is freed only after every fresh tag of its
-tenant, and while a tenant has a stale tag in a slice its results there do not
-clear the pending bit and the pair gets no new scan.
+its range. A ``TENANT_LO`` write that moves the range writes the new range into
+every open slot of the tenant and marks each busy tag of the tenant stale,
+including a tag taken in the same cycle. It does so also when the write leaves
+the tenant disabled or with quantum 0 and marks nothing, because open visits
+keep sending scans until their deficit is spent. A stale tag is freed only after
+every fresh tag of its tenant, and while a tenant has a stale tag in a slice its
+results there do not clear the pending bit and the pair gets no new scan.
 
 Egress
 ------
@@ -132,8 +143,9 @@ GROUP read      one table slot, answer from the read data
 GROUP write     one table slot
 TENANT read     one slot, the half chosen by address bit 2
 TENANT write    read slot, then write slot with the other half as read; a write
-                to ``TENANT_LO`` also updates the tenant's enable flop, and marks
-                its four pairs when it enables the tenant or moves its range
+                to ``TENANT_LO`` also updates the tenant's enable flop, sends a
+                moved range to the open visits, and marks its four pairs when it
+                leaves the tenant eligible and enables it or moves its range
 WATCH read      one ``cfg_valid`` pulse to the slice, answer on its ``cfg_done``
 WATCH write     a group-table slot for the row's tenant, then as a read; on
                 ``cfg_done`` the pair of a valid group is marked if a bit rose

@@ -5,9 +5,9 @@
 // pairs with no scan in flight, and pays one unit of its deficit; an empty result
 // refunds it. A visit closes when its deficit is spent or its tenant has nothing
 // pending, and each slot keeps its own copy of its tenant's pending bits.
-// Configuration marks pairs pending too. A tenant-table mark may move the range, so
-// open visits of the tenant take the new range and the scans it has in flight can
-// no longer clear its pairs.
+// Configuration marks pairs pending too. A tenant-table write may move the range,
+// with or without a mark, so open visits of the tenant take the new range and the
+// scans it has in flight can no longer clear its pairs.
 module dvu_drr #(
     parameter ENGINES = 4,
     parameter EGRESS_DEPTH = 8
@@ -23,7 +23,7 @@ module dvu_drr #(
     input      [7:0]   enable_tenant,
     input              enable_value,
 
-    // Marks from watch and tenant-table writes
+    // Marks and moved ranges from watch and tenant-table writes
     input              mark_valid,
     input      [7:0]   mark_tenant,
     input      [3:0]   mark_slices,
@@ -149,9 +149,10 @@ module dvu_drr #(
     reg signed [6:0] slot_deficit [0:SLOTS-1];
     reg [3:0]        slot_pend [0:SLOTS-1];
     reg [SLOTS-1:0]  older_than [0:SLOTS-1];
+    reg [SLOTS-1:0]  slot_small;
 
     // Scans in flight, one tag per engine of each slice. A tag is stale when its scan
-    // left with the range from before a tenant-table mark.
+    // left with the range from before a tenant-table write moved it.
     reg [ENGINES-1:0] tag_busy [0:3];
     reg [ENGINES-1:0] tag_stale [0:3];
     reg [7:0]         tag_tenant [0:4*ENGINES-1];
@@ -495,8 +496,16 @@ module dvu_drr #(
 
     // A picked tenant whose visit is still open waits in the search register
     // until that visit closes, so that no tenant gets a second quantum in one
-    // round. Only a tenant that is alone is reopened behind its open visit.
-    reg search_open;
+    // round. Only a tenant that is alone is reopened behind its open visit, and
+    // only while at most one of its visits has deficit left. A visit of quantum 1
+    // or 2 is spent faster than a table read, so for such a tenant we allow three.
+    reg             search_open;
+    reg [SLOTS+1:0] search_live;
+    reg [4:0]       search_count;
+    reg             search_small;
+    reg             search_full;
+    reg             search_alone;
+    reg             search_blocked;
 
     always @(*) begin
         search_open = (read_valid && (read_tenant == search_tenant)) || (fill_valid && (fill_tenant == search_tenant));
@@ -507,10 +516,37 @@ module dvu_drr #(
         end
     end
 
+    // Visits of the searched tenant with deficit left, reads and fills included
+    always @(*) begin
+        search_live[SLOTS] = read_valid && (read_tenant == search_tenant);
+        search_live[SLOTS+1] = fill_valid && (fill_tenant == search_tenant);
+        search_small = 1'b0;
+        for (v = 0; v < SLOTS; v = v + 1) begin
+            search_live[v] = slot_valid[v] && deficit_positive[v] && (slot_tenant[v] == search_tenant);
+            if (slot_valid[v] && slot_small[v] && (slot_tenant[v] == search_tenant)) begin
+                search_small = 1'b1;
+            end
+        end
+        search_count = 5'd0;
+        for (v = 0; v < SLOTS + 2; v = v + 1) begin
+            search_count = search_count + {4'd0, search_live[v]};
+        end
+        search_full = (search_count >= (search_small ? 5'd4 : 5'd2));
+        search_blocked = search_open && (several || search_full);
+    end
+
+    // We drop a blocked pick that was made while its tenant was alone, and search
+    // again. Held, it would wait for every visit of the lone tenant to close and
+    // then open one more ahead of a tenant that became pending meanwhile. A pick
+    // made among several tenants is still held, or that tenant would lose its turn.
+    wire search_drop;
+
+    assign search_drop = search_valid && search_blocked && (search_alone || !several);
+
     // A slot is reserved when the table read is issued, so a read never lacks a slot
     assign slots_used = slots_count + {4'd0, read_valid} + {4'd0, fill_valid};
-    assign read_go = search_valid && !table_busy && !hold && (slots_used < 5'd16) && !(search_open && several);
-    assign search_load = !search_valid || read_go;
+    assign read_go = search_valid && !table_busy && !hold && (slots_used < 5'd16) && !search_blocked;
+    assign search_load = !search_valid || read_go || search_drop;
     assign table_read = read_go;
     assign table_addr = search_tenant;
 
@@ -519,6 +555,7 @@ module dvu_drr #(
             pointer <= 8'd255;
             search_valid <= 1'b0;
             search_tenant <= 8'd0;
+            search_alone <= 1'b0;
             read_valid <= 1'b0;
             read_tenant <= 8'd0;
             fill_valid <= 1'b0;
@@ -526,6 +563,7 @@ module dvu_drr #(
         end else begin
             if (search_load) begin
                 search_valid <= pick[8] && !hold;
+                search_alone <= !several;
                 if (pick[8] && !hold) begin
                     search_tenant <= pick[7:0];
                     pointer <= pick[7:0];
@@ -635,6 +673,7 @@ module dvu_drr #(
                 slot_first[v] <= fill_first;
                 slot_last[v] <= fill_last;
                 slot_deficit[v] <= {2'b00, fill_quantum};
+                slot_small[v] <= (fill_quantum < 5'd3);
                 slot_pend[v] <= (fill_pend & ~fill_clear) | fill_set;
                 older_than[v] <= slot_valid;
                 same_tenant[v] <= fill_same;

@@ -260,11 +260,14 @@ module dvu_regs (
     reg        slot_write;
     reg [63:0] slot_wdata;
     reg        tenant_marks;
+    reg        tenant_moves;
     reg        watch_group_valid;
     reg [7:0]  watch_group_tenant;
 
     // A tenant row marks its pairs when the write leaves the tenant eligible and it was
-    // not, or moves its range; the old half comes from the row's read-modify-write
+    // not, or moves its range; the old half comes from the row's read-modify-write.
+    // A moved range goes to the open visits even when the write leaves the tenant
+    // ineligible, since those visits keep scanning until their deficit is spent.
     wire [31:0] tenant_old;
     wire        tenant_old_eligible;
     wire        tenant_new_eligible;
@@ -305,6 +308,7 @@ module dvu_regs (
             enable_tenant <= 8'd0;
             enable_value <= 1'b0;
             tenant_marks <= 1'b0;
+            tenant_moves <= 1'b0;
             watch_group_valid <= 1'b0;
             watch_group_tenant <= 8'd0;
             mark_valid <= 1'b0;
@@ -372,9 +376,9 @@ module dvu_regs (
                             enable_write <= 1'b1;
                             enable_tenant <= cfg_addr[10:3];
                             enable_value <= tenant_new_eligible;
-                            mark_valid <= tenant_marks;
+                            mark_valid <= tenant_marks || tenant_moves;
                             mark_tenant <= cfg_addr[10:3];
-                            mark_slices <= 4'b1111;
+                            mark_slices <= {4{tenant_marks}};
                             mark_range <= 1'b1;
                             mark_first <= cfg_wdata[7:0];
                             mark_last <= cfg_wdata[15:8];
@@ -403,6 +407,7 @@ module dvu_regs (
                         tenant_slot <= 1'b1;
                         slot_write <= 1'b1;
                         tenant_marks <= !cfg_addr[2] && tenant_new_eligible && (!tenant_old_eligible || tenant_range_moved);
+                        tenant_moves <= !cfg_addr[2] && tenant_range_moved;
                         slot_wdata <= cfg_addr[2] ? {cfg_wdata, tenant_rd[31:0]} : {tenant_rd[63:32], cfg_wdata};
                         access_state <= ACCESS_SLOT;
                     end else begin
