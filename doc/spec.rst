@@ -131,7 +131,12 @@ Two rules keep the quanta exact:
 * A tenant picked by the pointer while its visit is still open waits until
   that visit closes, so no tenant gets two quanta in one round. Only a tenant
   that is alone is reopened behind its open visit, and it is then served back
-  to back.
+  to back. It is reopened only while at most one of its visits has deficit
+  left (three for a quantum of 1 or 2, which a table read outlasts), and a
+  pick made while it was alone is dropped and searched again when it cannot
+  open. A tenant that becomes pending meanwhile is therefore picked next, and
+  waits behind the lone tenant's open visit and the one reopened behind it,
+  with the scans in flight.
 * A visit whose deficit is spent stays open while the tenant has a scan out
   and no other visit of the tenant has deficit left. The refund of an empty
   result then lands in it. Without this rule a refund that finds no open
@@ -142,17 +147,18 @@ A result with ``more`` clear clears the pair's pending bit. If a pend event
 for the same pair arrives in the same cycle, the clear is applied first, so
 the pair stays pending.
 
-A tenant-table mark can move the tenant's range, and a scan already in flight
+A tenant-table write can move the tenant's range, and a scan already in flight
 still carries the old one. Its result could then clear the new mark while a
 queue waits in the new range. The DRR therefore marks the engine tags of the
-tenant's scans in flight as stale at the mark, and open visits of the tenant
-take the new range in the same cycle. A result clears its pair only when no
+tenant's scans in flight as stale at every write that moves the range, also
+one that leaves the tenant disabled and marks nothing, and open visits of
+the tenant take the new range in the same cycle. A result clears its pair only when no
 tag of its tenant in that slice is stale. Results carry no tag, so the DRR
 frees a fresh tag of the tenant first. A pair with a stale tag is therefore
 sent no new scan until its stale tags are freed. Otherwise each new scan would
 keep a fresh tag busy, every result would free that one, and the stale tag,
 with the pair, would stay busy for as long as the tenant's scans kept coming
-(DR-20). The stale tags drain within one scan time of the mark, and the pair
+(DR-20). The stale tags drain within one scan time of the write, and the pair
 then gets one scan with the new range, which comes back empty at worst.
 
 Scan engine and bank

@@ -40,6 +40,10 @@ Top T13                     routed, GDS  +34.7     0       +12.1   none         
 Flat F8, both levels        flat timing  +9.5      0       +9.0    n/m          n/m   n/m             ``flat.rst``
 Slice S24, make signoff     sign-off     +18.8     0       +7.7    none         0     cells 59,695    ``signoff.rst``
 Top S25, make signoff       sign-off     +27.4     0       +12.5   none         0     cells 33,530    ``signoff.rst``
+Slice I4, power and IR      IR drop      n/m       n/m     n/m     n/m          n/m   n/m             ``top_ir.rst``
+Top I4, power and IR        IR drop      n/m       n/m     n/m     n/m          n/m   n/m             ``top_ir.rst``
+Slice I5, new grid          IR drop      n/m       n/m     n/m     none         0     n/m             ``top_ir.rst``
+Top I5, power and IR        IR drop      n/m       n/m     n/m     none         0     n/m             ``top_ir.rst``
 =========================== ============ ========= ======= ======= ============ ===== =============== ==============================
 
 S10 and S11 are the whole runs of ``make signoff`` from a clean checkout of
@@ -49,7 +53,10 @@ re-routed for the scan chain 5 budget; the release runs S19 and S20 are in
 ``signoff.rst``. S24 and S25 are those of release 1.2, commit ``aee154f``,
 on the slice of S8 and the top of T13, re-routed for DR-20 and the port
 buffer of ``rst_n``; the release runs S26 and S27 are in ``signoff.rst``. The
-release runs S12 and S13 are in ``signoff.rst``. CI rebuilds the slice of whole run S8 and the top of whole run S9, both on
+release runs S12 and S13 are in ``signoff.rst``. I4 and I5 judge the
+static drop with the SRAMs at the requirement's power: I4 on release 1.2's
+layout rebuilt at commit ``a1a0913`` (slice 1.34%, top 2.18%, both over), I5
+with the slice grid of commit ``7b4cde4`` (slice 0.44%, top 1.66%). CI rebuilds the slice of whole run S8 and the top of whole run S9, both on
 the RTL of DR-12 to DR-19 and at their RTL-freeze outlines. Sign-off rows give the worst slack over every mode and
 corner as sign-off reads it. The top's placement reads the slice's routed
 views, which moved its placed WNS to +61.9 ps (``top_route.rst``). The synthesis estimate of run S5 missed by 6 ps on a drop counter, and

@@ -14,42 +14,45 @@ The top as routed, with its four slices around the central spine, drawn from
 the layout of release 1.2 (run T13, `runs/top_route.rst`). The slice alone,
 unchanged since release 1.0, is in `doc/images/dvu_slice_routed.png`.
 
-**Release 1.2 is commit `aee154f`.** `make signoff` ran from a clean
-checkout of that commit, on a build whose layout stages were up to date for
-its content, and both levels signed off: the slice in whole run S24 and the
-top in whole run S25, both SIGNOFF PASS, and every project script passed.
-With the release bars the slice gave SIGNOFF PASS (S26) and the top
-SIGNOFF PASS (S27). `make handoff` ran from the same checkout (H5). The runs
-are in `runs/signoff.rst` and `runs/handoff.rst`. Release 1.1 (commit
-`e2457c5`, runs S17 to S20 and H4) carries the fault of DR-20 below, and
-release 1.0 (commit `f2cf66c`) signed off the slice only.
+**Release 1.2 is commit `aee154f`**, the last release that signed off:
+`make signoff` from a clean checkout of it gave SIGNOFF PASS for the slice
+(whole run S24) and the top (S25), every project script passed, the
+release bars passed (S26, S27), and `make handoff` ran (H5). The runs are in
+`runs/signoff.rst` and `runs/handoff.rst`.
 
-Since release 1.1:
+**Main has moved on from release 1.2, and no whole sign-off has run on it
+yet.** Release 1.2 has faults at its ports that main mends in part, and it
+does not meet the static IR drop at the SRAM power that the requirements
+fix:
 
-- DR-20: in release 1.1 a tenant whose range grows while one of its scans
-  is in flight can keep a stale scan tag busy for good, because each new
-  scan of the pair takes the fresh tag that the next result frees. The pair
-  then never clears, and `STATUS.idle` stays 0 with no traffic, even after
-  `CTRL.enable` is written 0 (`doc/design_review.rst`). Integrators of
-  release 1.1 should not rely on `STATUS.idle` after a `TENANT_LO` write
-  that moves a range under traffic. The round robin now sends a pair with a
-  stale tag no new scan until its stale tags are freed (specification,
-  DRR), and the top was synthesized and routed again (33,537 cells
-  synthesized).
-- The top's hold repair carries the scan modes' budgets of `rst_n` and
-  `presetn` (the first re-route, T10, missed hold by 61.8 ps from `rst_n` in
-  the scan modes, F5), and every input that meets a scan flop gets its own
-  port buffer: whole run S22 of the re-routed top failed `port_buffers` on
-  `rst_n`, which T13 mends (`runs/top_route.rst`, `runs/signoff.rst`).
-- The range grow case of DR-15 times its last old-range ring from the
-  write's `pclk` edge, so it reaches the stale tags at every single-ring
-  step, and rotates over the slices, so it reaches them at every tag of
-  every slice. After every step `STATUS.idle` must read 1. The top's
-  mutant 31 of the new draw (a stale tag's free stuck off at one tag of
-  slice 3) passed the earlier case and fails this one (B12).
-- `make bench-faults` plants the faults of DR-15, DR-16, DR-18 and DR-20 in
-  a copy of the RTL, twelve in all, and requires each to fail its run
-  (B11, B12 in `doc/verification.rst`).
+- A write that ends with `apb_pslverr` under a short `rst_n` (10 to 12 ns)
+  could still be performed once the core left reset. The core side of the
+  APB slave now leaves reset waiting for the request to drop. Mended on
+  main, with the short-reset case of the reset_core run.
+- A tenant that becomes pending while another is alone waited behind up to
+  16 of the lone tenant's visits. The round robin now reopens a lone tenant
+  only while at most one of its visits has deficit left, and searches again
+  when a pick made while its tenant was alone cannot open. Mended on main,
+  with the newcomer case of the cases run.
+- A `TENANT_LO` write that disabled a tenant left its open visits on the
+  old range, so queues of a group handed over could be granted with the old
+  tenant. Every write that moves the range now reaches the open visits.
+  Mended on main, with the hand-over case of the cases run.
+- **Open:** with one tenant alone and several scans of it in flight in a
+  slice, scans that pass over a word another scan holds take the lowest
+  bits of the next words and drop their cursor moves, so some queues of the
+  tenant are never granted while it stays backlogged and others are granted
+  many times. Main and release 1.2 both have this fault. The order case
+  that shows it is a listed miss (`make bench-order`), kept out of the
+  twelve runs until the scan engines are mended.
+- At the requirement's SRAM power (4 mW a bank and table, 7 mW a watch
+  bitmap, now in the locked limits) release 1.2 drops 1.34% in the slice
+  and 2.18% at the top (run I4), over the 1% and 2% shares. Main's slice
+  grid (denser M5 over the banks and M6 pins every 5.4 um) gives 0.44% and
+  1.66% on release 1.2's RTL (run I5, `runs/top_ir.rst`).
+- The test description now states that the tester never pulses `clk` and
+  `pclk` in one capture cycle, which is the reason for the missing hold
+  check between them in `capture`.
 
 **RTL.** The RTL was frozen at `da7e814` and changed after that only for the
 review cases DR-12 to DR-20 (`doc/design_review.rst`): watch and tenant-table
@@ -58,7 +61,8 @@ register samples a first stage, and the stale marks of the round robin. The outl
 
 ## Targets and results
 
-Each row names the run that made its figure. Release 1.2's `make signoff`
+Each row names the run that made its figure. Unless a row says otherwise,
+the figures are those of release 1.2, commit `aee154f`. Release 1.2's `make signoff`
 (whole runs S24 and S25 and its scripts, `runs/signoff.rst`) read the
 slice's figures of S8 again on the same slice layout, and the top's on the
 top of T13. Its scripts read the utilization routed (slice 66.0%, top
@@ -88,16 +92,17 @@ top of T13. Its scripts read the utilization routed (slice 66.0%, top
 | Scan chains | at most 1,500 flops, slices identical | slice 10, top 46 in all (longest 1,308), every chain shifts clean | test-structure run D3, again in S25's scripts |
 | BIST of 22 macros | within 20,000 cycles | 5,420 cycles on the final netlists | test-structure run D3, again in S25's scripts |
 | No unknown control output after reset | none | none, at the power-on minimum | test-structure run D3 |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.57%, top 1.24% | whole runs S24 and S25 |
+| Static IR drop, SRAMs at the requirement's power | 3% (1% slice, 2% top) | main's slice grid on release 1.2's RTL: slice 0.44%, top 1.66%; release 1.2 itself: slice 1.34%, top 2.18% (fails) | runs I5 and I4 (`runs/top_ir.rst`); release 1.2's whole runs read 0.57% and 1.24% with the SRAMs at Liberty power only |
 | Coverage | 90% of lines and branches | slice 99.7% lines, 98.5% branches; top 99.7%, 98.8% | whole runs S24 and S25 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20; top 27 of 30 and 17 of 20 (survivors 0, 21 and 30) | whole runs S24 and S25, release runs S26 and S27 |
 | Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (whole run S24, release run S26); top PASS (whole run S25, release run S27) | `runs/signoff.rst` |
 
 ## What is closed and what is open
 
-These figures are from release 1.2, commit `aee154f`. Closed: both levels
-are signed off (SIGNOFF PASS in whole runs S24 and S25 and in release runs
-S26 and S27), and `signoff/pending` is empty. That covers the specification
+The sign-off figures are from release 1.2, commit `aee154f`. Closed in
+release 1.2: both levels signed off (SIGNOFF PASS in whole runs S24 and S25
+and in release runs S26 and S27) under the limits of that time, and
+`signoff/pending` is empty. That covers the specification
 and interface (`doc/`), with the burst, drain, one-slice and APB access
 figures derived in the specification; the review table with DR-1 to DR-20;
 two Murphi models of the doorbell protocol and the slice pipeline
@@ -115,6 +120,26 @@ checks (scan shift, reset from X, gate-level BIST, SRAM test selects); the
 hand-off views of release 1.2 (`make handoff`, run H5 in
 `runs/handoff.rst`); the test description (`doc/test.rst`); and the budgets
 (`doc/integration.rst`).
+
+Open on main:
+
+- The scan engines' local-index order for a lone tenant (above), with its
+  case a listed miss.
+- No layout of main's RTL and grid has been signed off. Main needs
+  synthesis and layout of both levels again, equivalence, whole sign-off
+  of both levels under the current limits (which add the SRAM power to the
+  IR check), flat timing and the test-structure checks. The IR figures of
+  main's grid come from run I5 on release 1.2's RTL.
+- The specification's worst-line budget of the top's grid comes to 2.5% at
+  the new slice current, over the 2% share, while sign-off's centre lines
+  read 1.66% (specification, Power grid). A slice current drawn on a
+  worse-placed line is not held to 2%.
+- The short-reset case sweeps `CTRL` and `BASE` writes only, with the
+  10 ns pulse, and the model accepts a tenant's old range for the 40
+  refetches after a range write's answer (`doc/verification.rst`).
+- A `rst_n` pulse far shorter than the interface's 10 ns may now leave an
+  APB access waiting until `presetn`, since the core side waits for a
+  request that the slave never drops.
 
 Open in release 1.2, none of which fails a check:
 
