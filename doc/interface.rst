@@ -168,11 +168,7 @@ tenant's range is treated as ``2*first``, bit 0. Every cursor is 0 after
 ``rst_n`` and after BIST, and moves only when a scan takes a queue. When several scans of one
 tenant run in one slice at once, a scan moves the cursor only if the cursor
 still holds the value that the scan read, so a later scan's move is never
-overwritten by an earlier one (an overwrite can starve a queue). A scan that
-passes over a word that another scan of the tenant holds does not move the
-cursor, and when the held word is the cursor's, the passing scan takes the
-first pending bit at or above the cursor's bit in its own word, otherwise
-the lowest.
+overwritten by an earlier one (an overwrite can starve a queue).
 
 A queue in a tenant's group that lies outside its range (possible only when
 software programs the two tables inconsistently) stays pending and is never

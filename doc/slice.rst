@@ -54,13 +54,10 @@ Cycle Work
 4     Selection. The cursor's chunk from the cursor upward wins, then the later
       chunks, then the chunks from the start of the range. A cursor outside the
       range starts at the first word of the range. The selected word is reserved.
-5     Bank read. The engine waits here while its bank is busy. In the first cycle
-      the engine registers whether its search passed over a word held by another
-      engine.
-6     Read data, with the buffered sets of the row. In the cursor's own word, and
-      in a word selected because the cursor's word was held, the first set bit at
-      or above the cursor's bit is taken, otherwise the lowest set bit. The
-      summary snapshot for ``more`` is taken.
+5     Bank read. The engine waits here while its bank is busy.
+6     Read data, with the buffered sets of the row. In the cursor's own word the
+      first set bit at or above the cursor's bit is taken, otherwise the lowest set
+      bit. The summary snapshot for ``more`` is taken.
 7     Write-back with the bit cleared and the sets that arrived since the read. The
       result register at the slice edge is loaded and the cursor write is issued.
 8     Top: result register. In the slice, the release of the word and a clear of its
@@ -85,25 +82,6 @@ above it. Otherwise it moves to bit 0 of the next word of the range, wrapping fr
 different words. A scan writes the cursor only if the cursor still holds the value
 that the scan read. Each engine watches the cursor writes of its tenant from its
 read on, and a write of another value keeps it from writing.
-
-A scan can also pass over a word that another engine holds, most often the
-cursor's own word while an earlier scan of the tenant takes a bit from it. Such a
-scan does not write the cursor at all. The holder still has bits to take in its
-word, and a cursor moved past that word would leave them until the next lap. If the
-passed word is the cursor's word, the passing scan also starts its bit search at
-the cursor's bit. For example, with every bit of words 480 and 481 set and the
-cursor at bit 10 of word 480, one scan holds word 480 and takes bit 10, and a scan
-started beside it takes bit 10 of word 481. The first moves the cursor to bit 11
-of word 480, and the second leaves it there. If passing scans took the lowest bit
-instead, they would take the low bits of word 481 again in every pass while the
-cursor crosses word 480, and queues that ring again at once would be granted many
-times in one lap.
-
-The engine makes this check in the first cycle of the bank read, off the path of
-the selection. It compares its word, as a distance from the cursor in search
-order, with the words of the range that the other engines held when it searched.
-Those engines still hold the same words then, because an engine selects again no
-sooner than two cycles after the summary releases its word.
 
 Banks and the set buffer
 ------------------------

@@ -176,10 +176,7 @@ takes the lowest set bit. The cursor then moves to the bit after the one
 taken if the word still holds a set bit above it, and otherwise to bit 0 of
 the next word of the range (DR-10). For example, with the cursor at word 0,
 bit 6 and bits 5 and 40 set, the scan takes bit 40 and the cursor moves to
-word 1, bit 0. A scan that passes over a word another scan of the tenant
-holds leaves the cursor to that scan, and when the held word is the
-cursor's, it takes the first set bit at or above the cursor's bit in its own
-word too. The rules are those of Zealandia-DVU interface, Scheduling.
+word 1, bit 0. The rules are those of Zealandia-DVU interface, Scheduling.
 
 A bank makes one macro access a cycle. Write-backs go first, then engine
 reads, then set reads. An engine's read reserves its row until the write-back.

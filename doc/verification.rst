@@ -1835,15 +1835,12 @@ Known misses
 ------------
 
 The local-index order case of the alone run fails on the scan engines as
-they are. In run B13, before the engines' mend, it left 1,696 of 4,096
-queues without a grant and gave one 26. With the mend (a scan that passes
-over a held word leaves the cursor alone and follows the cursor's bit) no
-queue is granted more often than the bound, but 767 are still not granted
-once the slices have given 1.5 sweeps of grants: a passing scan that takes
-from the cursor's bit upward leaves the lower bits of its word to the next
-lap. The case runs only with ``+order`` (``make bench-order``), so that the
-twelve runs pass, and stays a listed miss until the engines keep local-index
-order. Over 16,000 cycles every queue gets 3 or 4 grants.
+they are: concurrent scans of a lone tenant that pass over a word another
+scan holds take the lowest bits of the next words and drop their own
+cursor moves, so some queues are never granted and others many times. The
+case runs only with ``+order`` (``make bench-order``), so that the twelve
+runs pass, and stays a listed miss until the engines keep local-index order.
+In run B13 it left 1,696 of 4,096 queues without a grant.
 
 Apart from that case, no run fails on the RTL that implements the changed
 rules (B3), also with the later review cases (B5), with the invalid group

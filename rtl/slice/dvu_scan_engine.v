@@ -3,9 +3,7 @@
 // reserves that word. It then reads the word through its bank, takes one bit and writes the word
 // back without it. The result carries the queue, the cursor's next value and whether the tenant
 // still has pending words in the slice.
-module dvu_scan_engine #(
-    parameter ENGINES = 4
-) (
+module dvu_scan_engine (
     input          clk,
     input          reset_n,
 
@@ -28,9 +26,6 @@ module dvu_scan_engine #(
     input          select_retry,
     output         hold_valid,
     output [8:0]   hold_word,
-    output         hold_reserved,
-    input  [ENGINES - 1:0]     scan_reserved,
-    input  [ENGINES * 9 - 1:0] scan_word,
 
     output         read_request,
     input          read_grant,
@@ -74,12 +69,10 @@ module dvu_scan_engine #(
     reg        expect_found;
     reg        cursor_inside;
     reg [7:1]  chunk_after_cursor;
-    reg [ENGINES - 1:0] reserved_at_search;
 
     reg        found;
     reg [8:0]  word;
-    reg        start_at_cursor_bit;
-    reg        cursor_owner;
+    reg        in_cursor_word;
 
     reg [63:0] data;
     reg [5:0]  taken_bit;
@@ -203,7 +196,6 @@ module dvu_scan_engine #(
             upper_any <= search_upper_any;
             upper_first <= search_upper_first;
             expect_found <= |candidate;
-            reserved_at_search <= scan_reserved;
         end
     end
 
@@ -247,57 +239,11 @@ module dvu_scan_engine #(
         if (state == SELECT) begin
             found <= select_found;
             word <= select_word;
+            in_cursor_word <= cursor_inside && (select_word == cursor_word);
         end
     end
 
-    // Held words passed over
-    wire [8:0]           start_word;
-    wire [8:0]           pick_distance;
-    wire [ENGINES - 1:0] held_ahead;
-    wire [ENGINES - 1:0] held_at_cursor;
-    reg                  first_read;
-
-    assign start_word = cursor_inside ? cursor_word : {first, 1'b0};
-    assign pick_distance = word - start_word;
-
-    // A scan that passed over a word another scan holds leaves the cursor to the holder. A move
-    // past that word would leave the rest of it for the next lap.
-    genvar other;
-
-    generate
-        for (other = 0; other < ENGINES; other = other + 1) begin : passed
-            wire [8:0] held;
-            wire [8:0] held_distance;
-            wire       held_in_range;
-
-            assign held = scan_word[9 * other +: 9];
-            assign held_distance = held - start_word;
-            assign held_in_range = (held[8:1] >= first) && (held[8:1] <= last);
-            assign held_ahead[other] = reserved_at_search[other] && held_in_range && (held_distance < pick_distance);
-            assign held_at_cursor[other] = reserved_at_search[other] && (held == cursor_word);
-        end
-    endgenerate
-
-    // The check is registered in the first read cycle to keep it off the pick. The other engines
-    // still hold the words that the search saw, because an engine selects again no sooner than
-    // two cycles after its release.
-    always @(posedge clk) begin
-        first_read <= (state == SELECT) && select_found && !select_retry;
-    end
-
-    // Past a held cursor word the bit search starts at the cursor's bit, so that passing scans
-    // do not take the lowest bits of the next word on every pass
-    always @(posedge clk) begin
-        if (state == SELECT) begin
-            start_at_cursor_bit <= cursor_inside && (select_word == cursor_word);
-            cursor_owner <= select_found;
-        end else if (first_read) begin
-            start_at_cursor_bit <= start_at_cursor_bit || (cursor_inside && (|held_at_cursor));
-            cursor_owner <= !(|held_ahead);
-        end
-    end
-
-    // Bit pick: the first bit at or above the cursor's bit where that applies, else the lowest bit
+    // Bit pick: in the cursor's word the first bit at or above the cursor, else the lowest bit
     wire [63:0] from_cursor_bit;
     wire [63:0] upper_bits;
     wire        upper_bit_any;
@@ -305,7 +251,7 @@ module dvu_scan_engine #(
     wire        lowest_bit_any;
     wire [5:0]  lowest_bit;
 
-    assign from_cursor_bit = start_at_cursor_bit ? ({64{1'b1}} << cursor_bit) : {64{1'b1}};
+    assign from_cursor_bit = in_cursor_word ? ({64{1'b1}} << cursor_bit) : {64{1'b1}};
     assign upper_bits = read_data & from_cursor_bit;
 
     dvu_find_first #(
@@ -384,21 +330,12 @@ module dvu_scan_engine #(
     assign result_local = {word, taken_bit};
     assign result_more = others_pending || (writing && (bits_left || write_merged));
     assign result_cursor = bits_above ? {word, taken_bit + 6'd1} : {next_word, 6'd0};
-    assign result_cursor_move = cursor_owner && !cursor_moved;
+    assign result_cursor_move = found && !cursor_moved;
 
     assign hold_valid = (state == READ) || (state == DATA) || writing;
     assign hold_word = word;
     assign read_request = (state == READ);
     assign idle = (state == IDLE);
-
-    // The summary releases the word one cycle after the write-back
-    reg releasing;
-
-    always @(posedge clk) begin
-        releasing <= writing;
-    end
-
-    assign hold_reserved = hold_valid || releasing;
 
     // Sequencing
     always @(posedge clk) begin

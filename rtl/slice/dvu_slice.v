@@ -228,7 +228,6 @@ module dvu_slice #(
     wire [ENGINES - 1:0]   select_retry;
     wire [ENGINES - 1:0]   hold_valid;
     wire [ENGINES * 9 - 1:0] hold_word;
-    wire [ENGINES - 1:0]   hold_reserved;
     wire [ENGINES - 1:0]   write_valid;
 
     assign bank_set_taken = bank_set_valid & bank_set_ready;
@@ -306,9 +305,7 @@ module dvu_slice #(
 
             assign engine_bank = hold_word[9 * engine +: 2];
 
-            dvu_scan_engine #(
-                .ENGINES (ENGINES)
-            ) u_engine (
+            dvu_scan_engine u_engine (
                 .clk           (clk),
                 .reset_n       (slice_reset_n),
                 .start         (request_valid_q && idle_found && (idle_engine == engine)),
@@ -327,9 +324,6 @@ module dvu_slice #(
                 .select_retry  (select_retry[engine]),
                 .hold_valid    (hold_valid[engine]),
                 .hold_word     (hold_word[9 * engine +: 9]),
-                .hold_reserved (hold_reserved[engine]),
-                .scan_reserved (hold_reserved),
-                .scan_word     (hold_word),
                 .read_request  (read_request[engine]),
                 .read_grant    (read_grant[engine]),
                 .read_data     (bank_read_data[engine_bank]),

@@ -38,15 +38,13 @@ fix:
   old range, so queues of a group handed over could be granted with the old
   tenant. Every write that moves the range now reaches the open visits.
   Mended on main, with the hand-over case of the cases run.
-- With one tenant alone and several scans of it in flight in a slice,
-  scans that passed over a word another scan held took the lowest bits of
-  the next words and dropped their cursor moves, so 1,760 of a backlogged
-  tenant's 4,096 queues got no grant in 16,000 cycles. A passing scan now
-  leaves the cursor to the holder and follows the cursor's bit, and every
-  queue gets 3 or 4 grants. **Open:** the order is still not strict. The
-  bench's order case (every queue once within 1.5 sweeps) leaves 767 queues
-  not yet granted, so it stays a listed miss (`make bench-order`), kept out
-  of the twelve runs.
+- **Open:** with one tenant alone and several scans of it in flight in a
+  slice, scans that pass over a word another scan holds take the lowest
+  bits of the next words and drop their cursor moves, so some queues of the
+  tenant are never granted while it stays backlogged and others are granted
+  many times. Main and release 1.2 both have this fault. The order case
+  that shows it is a listed miss (`make bench-order`), kept out of the
+  twelve runs until the scan engines are mended.
 - At the requirement's SRAM power (4 mW a bank and table, 7 mW a watch
   bitmap, now in the locked limits) release 1.2 drops 1.34% in the slice
   and 2.18% at the top (run I4), over the 1% and 2% shares. Main's slice
@@ -125,10 +123,8 @@ hand-off views of release 1.2 (`make handoff`, run H5 in
 
 Open on main:
 
-- Strict local-index order of a lone tenant's concurrent scans (above),
-  with its case a listed miss. Mutants in the engines' new logic that a
-  function run draws survive, since only such an order check would catch
-  them.
+- The scan engines' local-index order for a lone tenant (above), with its
+  case a listed miss.
 - No layout of main's RTL and grid has been signed off. Main needs
   synthesis and layout of both levels again, equivalence, whole sign-off
   of both levels under the current limits (which add the SRAM power to the
