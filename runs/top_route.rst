@@ -378,3 +378,22 @@ Not done or not checked
 - The equivalence of ``final.v`` with the RTL, the gate-level simulation, IR
   drop, and DRC and LVS of the GDS were not run in this work.
 - Run-to-run spread with other seeds was not measured.
+
+T14: the scan engines' mend
+---------------------------
+
+T14 is the top's layout in a clean build of commit ``5798ad2``, which adds a
+mend of the scan engines' cursor to the slice. The slice built and routed.
+The top stopped at its route stage, whose guard allows -15 ps of setup on
+the global routes::
+
+    SS         -25.5     -107.4       38.1        0.0
+    Error: route.tcl, 38 route: setup at SS is -25.486572 ps on the global routes, below -15 ps
+
+The six failing paths all run from ``grant_ready`` to the egress's grant
+register (``u_egress.u_grant.out_data``), through chains of up to nine
+buffers and inverters, and the register's clock arrived 517 ps after the
+root against the 597 ps that the port's budget counts from. The same top RTL
+with the earlier slice (commit ``0632734``) passed its route and flat timing
+in all 12 sessions. The cause was not worked on: the mend was taken back out
+of main (commit ``a5d13e2``) and kept on branch ``engines-mend``.

@@ -44,7 +44,12 @@ fix:
   tenant are never granted while it stays backlogged and others are granted
   many times. Main and release 1.2 both have this fault. The order case
   that shows it is a listed miss (`make bench-order`), kept out of the
-  twelve runs until the scan engines are mended.
+  twelve runs until the scan engines are mended. A mend, on branch
+  `engines-mend` (a scan that passes over a held word leaves the cursor to
+  the holder and follows the cursor's bit), gives every queue of the case 3
+  or 4 grants, still fails the stricter order case with 767 queues not yet
+  granted, and with it the top's route missed setup by 25.5 ps on
+  `grant_ready` (trial T14, `runs/top_route.rst`), so it is not in main.
 - At the requirement's SRAM power (4 mW a bank and table, 7 mW a watch
   bitmap, now in the locked limits) release 1.2 drops 1.34% in the slice
   and 2.18% at the top (run I4), over the 1% and 2% shares. Main's slice
