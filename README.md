@@ -142,6 +142,10 @@ Open on main:
 - The short-reset case sweeps `CTRL` and `BASE` writes only, with the
   10 ns pulse, and the model accepts a tenant's old range for the 40
   refetches after a range write's answer (`doc/verification.rst`).
+- The function check of main's top (CI run of commit `0632734`) catches 26
+  of 30 mutants, exactly the bar: mutant 1 of the draw (the tenant match of
+  a result's clear in the round robin's pending copies, inverted) passed
+  every run, while release 1.2's workload run caught it.
 - A `rst_n` pulse far shorter than the interface's 10 ns may now leave an
   APB access waiting until `presetn`, since the core side waits for a
   request that the slave never drops.
