@@ -25,6 +25,81 @@ $enable_root setLocation [$enable_pin xMin] [expr {[$enable_pin yMax] + 2 * [[$e
 
 # Timing-driven placement from the first spread, then repair
 global_placement -timing_driven -incremental -density $density
+
+# The grant port's output stage goes next to its pins at the east mouth. grant_ready steers every
+# register of the stage and the registers drive the grant pins, but the placer put the stage by
+# the grant FIFO in the spine, so both port paths crossed the channel's whole length. The stage's
+# registers, and the gates that feed only them, move to the pins; the FIFO's data into the stage
+# has a whole cycle. The legalizer then finds each cell the nearest free site.
+proc top_stage_cells {block pattern} {
+    set stage [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            dict set stage [$inst getName] $inst
+        }
+    }
+    # Twice: gates whose outputs reach only cells of the stage join it
+    for {set round 0} {$round < 2} {incr round} {
+        set joining {}
+        foreach name [dict keys $stage] {
+            foreach iterm [[dict get $stage $name] getITerms] {
+                if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} { continue }
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { continue }
+                set driver ""
+                set inside 1
+                foreach other [$net getITerms] {
+                    set other_inst [$other getInst]
+                    if {[$other getIoType] eq "OUTPUT"} {
+                        set driver $other_inst
+                    } elseif {![dict exists $stage [$other_inst getName]]} {
+                        set inside 0
+                    }
+                }
+                if {$driver eq "" || !$inside || [dict exists $stage [$driver getName]]} { continue }
+                set master [$driver getMaster]
+                if {[$master isBlock] || [$master isSequential]} { continue }
+                # Every output of the gate must stay inside the stage too
+                foreach out [$driver getITerms] {
+                    if {[$out getIoType] ne "OUTPUT"} { continue }
+                    set out_net [$out getNet]
+                    if {$out_net eq "NULL" || [llength [$out_net getBTerms]]} { set inside 0; continue }
+                    foreach load [$out_net getITerms] {
+                        if {[$load getIoType] ne "OUTPUT" && ![dict exists $stage [[$load getInst] getName]]} {
+                            set inside 0
+                        }
+                    }
+                }
+                if {$inside} {
+                    lappend joining $driver
+                }
+            }
+        }
+        foreach driver $joining {
+            dict set stage [$driver getName] $driver
+        }
+    }
+    return [dict values $stage]
+}
+
+set grant_stage [top_stage_cells $block {u_egress.u_grant.*}]
+set pins_y 0
+set pins 0
+foreach bterm [$block getBTerms] {
+    if {[string match {grant_*} [$bterm getName]]} {
+        set box [$bterm getBBox]
+        incr pins_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr pins
+    }
+}
+set stage_x [expr {[[$block getDieArea] xMax] - [ord::microns_to_dbu [expr {$::env(MOUTH_LENGTH) / 2.0}]]}]
+set stage_y [expr {$pins_y / $pins}]
+foreach inst $grant_stage {
+    $inst setLocation $stage_x $stage_y
+}
+puts [format "place: %d cells of the grant port's output stage moved to %.1f %.1f" [llength $grant_stage] \
+    [ord::dbu_to_microns $stage_x] [ord::dbu_to_microns $stage_y]]
+detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
