@@ -45,15 +45,18 @@ Cycle Work
 0     Top: DRR pick and request register.
 1     Request input register.
 2     The lowest idle engine takes the request. The cursor of the tenant is read (a
-      cursor write still in flight is taken instead), and the range decodes are
-      registered.
+      cursor write still in flight, or one given in this cycle, is taken instead),
+      and the range decodes are registered.
 3     Search. The candidates are the words that are nonempty, not reserved and in
       the range. Each 64-word chunk gives its lowest candidate, and the cursor's own
       chunk also gives its lowest candidate at or above the cursor's word. The check
-      that the cursor lies in the range is made here as well.
-4     Selection. The cursor's chunk from the cursor upward wins, then the later
-      chunks, then the chunks from the start of the range. A cursor outside the
-      range starts at the first word of the range. The selected word is reserved.
+      that the cursor lies in the range is made here as well, and the engine notes
+      whether the scan's first word is reserved and which engines claim it.
+4     Selection. If the first word is reserved, the engine follows an engine that
+      claims it or searches again (see Followers), and selects nothing. Otherwise
+      the cursor's chunk from the cursor upward wins, then the later chunks, then
+      the chunks from the start of the range. A cursor outside the range starts at
+      the first word of the range. The selected word is reserved.
 5     Bank read. The engine waits here while its bank is busy.
 6     Read data, with the buffered sets of the row. In the cursor's own word the
       first set bit at or above the cursor's bit is taken, otherwise the lowest set
@@ -78,10 +81,43 @@ cycle 5 on with ``res_found`` clear and skips the bank.
 
 The cursor moves to the bit after the one taken if the word still has a set bit
 above it. Otherwise it moves to bit 0 of the next word of the range, wrapping from
-``2*last + 1`` to ``2*first``. Several scans of one tenant can run at once on
-different words. A scan writes the cursor only if the cursor still holds the value
-that the scan read. Each engine watches the cursor writes of its tenant from its
-read on, and a write of another value keeps it from writing.
+``2*last + 1`` to ``2*first``. A scan writes the cursor only if the cursor still
+holds the value that the scan read. Each engine watches the cursor writes of its
+tenant from its read on, and a write of another value keeps it from writing. An
+engine that searches again after cycle 4 takes the cursor as last written.
+
+Followers
+---------
+
+Several scans of one tenant run at once in a slice, but they keep the order of
+local indices. The scan's first word is the cursor's word, or the range's first
+word for a cursor outside the range. A scan never passes over its first word while
+that word is reserved, since the scan that holds it may leave pending bits above
+the cursor in it, and those come first. Instead:
+
+* In cycle 4 the engine follows the last engine of its tenant that claims the word:
+  the holder, or an engine that already follows the holder. An engine that has a
+  follower, or is in its write-back, takes no new one. Of two engines that ask to
+  follow one engine in a cycle, the lower one follows. An engine that finds no
+  engine to follow searches again, and so does a follower whose holder gives up the
+  word.
+* The follower waits for its holder's write-back. If the holder's result cursor
+  stays in the word, the follower takes the word over in that cycle: it picks the
+  first pending bit at or above that cursor from the data being written, which
+  carries the buffered sets, and writes back in the next cycle. The word stays
+  reserved, and the bank has no read to serve in that cycle.
+* If the holder's result cursor leaves the word, the follower searches again from
+  it. It does so too if a read in the cycle before has a write-back due in the
+  bank in the cycle it would write; the word is then released.
+* The engine that searches again takes the cursor as last written, and a
+  follower counts its holder's result cursor as the cursor it read, so it moves
+  the cursor only if no other value is written in between. A request also takes
+  a cursor write of its own cycle.
+
+With the queues of a word all pending, the engines take its bits one a cycle, one
+after another, and with one pending bit a word they take the words one after
+another. So no queue of a tenant is granted twice while another of its pending
+queues waits in the slice, give or take the scans in flight.
 
 Banks and the set buffer
 ------------------------
@@ -191,6 +227,8 @@ Assertion                      Module                 Checks
 ``request_finds_engine``       ``dvu_slice``          A request always finds an idle
                                                       engine.
 ``engine_starts_idle``         ``dvu_scan_engine``    An engine starts only when idle.
+``follower_has_leader``        ``dvu_scan_engine``    A following engine's holder
+                                                      still holds its word.
 ``one_write_back``             ``dvu_bank``           At most one engine writes back
                                                       to a bank in a cycle.
 ``write_backs_apart``          ``dvu_bank``           Engine, set and clear writes never

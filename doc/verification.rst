@@ -458,8 +458,8 @@ reach. Each is in an existing run:
 =========== ========== ===============================================================
 Case        Run        What it checks
 =========== ========== ===============================================================
-Order       alone,     Tenant 9's 4,096 queues ring again after each refetch from its
-            ``+order`` enable on, so in every slice its 1,024 queues stay pending.
+Order       alone      Tenant 9's 4,096 queues ring again after each refetch from its
+                       enable on, so in every slice its 1,024 queues stay pending.
                        Once each slice has given 1,536 grants (one and a half
                        sweeps), every queue must have been granted at least once and
                        at most ceil(G / 1,024) + 1 times, where G is its slice's
@@ -774,10 +774,14 @@ tenant's first word, so one watch word per pair covers them. That word holds
 only these queues (and in slice ``t mod 4`` the tenant's active queue), and
 the grants that its write causes are drained before the sweep. The A queues ring
 at once and again after each of their refetches, at the head of the line, and
-B rings after the pair's first grant. By the cursor rule B is taken after at
-most the four A queues, one scan that read the word before B's set landed and
-one that wrapped to the lowest bit. So A may be granted at most six times
-after B rang, and every B must be granted within 15,000 cycles. A cursor that
+B rings after the pair's first grant. B's snoop takes some cycles from the
+port to its bank, and the scans of a tenant that follow one another in a word
+take one bit a cycle, so until B is pending they may take each A queue once
+more (an A queue rings again only after its refetch, which takes longer than
+the snoop's way in). Once B is pending the cursor rule takes it after at most
+the four A queues, the first of them by wrapping to the lowest bit. So A may
+be granted at most eight times after B rang, and every B must be granted
+within 15,000 cycles. A cursor that
 is stuck, never written back, or written with another tenant's value falls
 back to the start of the range and keeps taking A. Four A queues keep one of
 them pending even when a visit scans the pair once a loop. A single A did not,
@@ -1834,15 +1838,7 @@ DR-16 and DR-18 (runs M10 and M11 of commit ``03fc176``) the slice gave
 Known misses
 ------------
 
-The local-index order case of the alone run fails on the scan engines as
-they are: concurrent scans of a lone tenant that pass over a word another
-scan holds take the lowest bits of the next words and drop their own
-cursor moves, so some queues are never granted and others many times. The
-case runs only with ``+order`` (``make bench-order``), so that the twelve
-runs pass, and stays a listed miss until the engines keep local-index order.
-In run B13 it left 1,696 of 4,096 queues without a grant.
-
-Apart from that case, no run fails on the RTL that implements the changed
+No run fails on the RTL that implements the changed
 rules (B3), also with the later review cases (B5), with the invalid group
 case in every slice (B7) and with the interface timing checks (B9). Every
 figure that the interface states for bursts, drains, one slice alone and APB

@@ -50,12 +50,3 @@ bench: $(BENCH_BIN)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "bench: $$failed runs failed"; exit 1; fi; \
 	echo "bench: all runs passed"
-
-# Local-index order of a lone tenant, a listed miss: it fails on the scan engines as they are
-.PHONY: bench-order
-bench-order: $(BENCH_BIN)
-	@log=$(BENCH_DIR)/alone_order.log; \
-	$(BENCH_BIN) +test=alone +order +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
-	grep -h 'local-index order' $$log | tail -n 3; \
-	last=$$(grep -v '^- ' $$log | tail -n 1); echo "alone +order: $$last"; \
-	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]

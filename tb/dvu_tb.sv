@@ -207,6 +207,7 @@ module dvu_tb;
     // Sweep positions: four A queues from bit sweep_bit_a and B in bits 16 to 31
     // of the pair's first word
     localparam int SWEEP_A_QUEUES = 4;
+    localparam int SWEEP_A_AFTER_B = 2 * SWEEP_A_QUEUES;
 
     function automatic int sweep_bit_a(int tenant, int slice);
         return (tenant + 3 * slice) % 13;
@@ -910,12 +911,15 @@ module dvu_tb;
 
     // Every tenant's cursor in every slice. Four A queues ring first and again
     // after each of their refetches, and B above them rings after the pair's
-    // first grant. By the cursor rule B is taken after at most the four A
-    // queues, plus one scan that read the word before B's set landed and one
-    // that wrapped to the lowest bit, so A may be granted at most six times
-    // after B has rung. A cursor that falls back to the start of the range
-    // keeps taking A, and four A queues keep one pending even when the pair is
-    // scanned once a loop.
+    // first grant. B's snoop takes some cycles from the port to its bank, and
+    // scans of the tenant take one bit a cycle from a word that several of them
+    // follow, so until B is pending they may take each A queue once more: an A
+    // queue rings again only after its refetch, which takes longer than the
+    // snoop's way in. Once B is pending the cursor rule takes it after at most
+    // the four A queues (the first of them by wrapping to the lowest bit). So A
+    // may be granted at most SWEEP_A_AFTER_B = 8 times after B has rung. A
+    // cursor that falls back to the start of the range keeps taking A, and four
+    // A queues keep one pending even when the pair is scanned once a loop.
     task automatic cursor_sweep();
         int starved;
         int worst;
@@ -950,7 +954,7 @@ module dvu_tb;
             if (!sweep_b_granted[p]) begin
                 starved++;
                 if (starved <= 10) fail($sformatf("cursor sweep: B of tenant %0d in slice %0d not granted while A rang", p / 4, p % 4));
-            end else if (sweep_a_after_b[p] > 6) begin
+            end else if (sweep_a_after_b[p] > SWEEP_A_AFTER_B) begin
                 fail($sformatf("cursor sweep: tenant %0d in slice %0d granted A %0d times after B rang", p / 4, p % 4, sweep_a_after_b[p]));
             end
         end
@@ -1036,9 +1040,7 @@ module dvu_tb;
         hammer_on = 1'b1;
         measure(300, 2000, "alone");
 
-        // The order check fails on the scan engines as they are, so it runs only with +order
-        // (verification plan, Known misses)
-        if ($test$plusargs("order")) order_check(first);
+        order_check(first);
 
         drain(8000);
         check_counters();

@@ -26,6 +26,8 @@ module dvu_bank #(
     input  [ENGINES * 64 - 1:0] write_data,
     input  [ENGINES - 1:0]     write_nonzero,
     output [ENGINES - 1:0]     row_buffered,
+    output [63:0]              write_back_data,
+    output                     write_due,
     output                     summary_clear,
     output [6:0]               summary_clear_row,
 
@@ -243,6 +245,11 @@ module dvu_bank #(
 
     // Read data with the buffered sets of its row
     assign read_data = macro_rd | forward_mask;
+
+    // An engine's write-back as written, with the buffered sets that it carries, for the engine
+    // that follows it, and whether a read of the cycle before makes a write due in the next cycle
+    assign write_back_data = engine_write_data | write_hit_mask;
+    assign write_due = read_pending;
 
     // Read and set-write pipeline
     always @(posedge clk) begin

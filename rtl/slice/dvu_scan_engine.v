@@ -2,8 +2,13 @@
 // through the tenant's range with wrap-around for a nonempty word that no other scan holds, and
 // reserves that word. It then reads the word through its bank, takes one bit and writes the word
 // back without it. The result carries the queue, the cursor's next value and whether the tenant
-// still has pending words in the slice.
-module dvu_scan_engine (
+// still has pending words in the slice. A scan whose first word another scan holds does not pass
+// over it. If that scan is of its tenant, it follows it: at the holder's write-back it takes the
+// next bit from the written data, as long as the word still holds a pending bit above the cursor.
+module dvu_scan_engine #(
+    parameter ENGINES = 4,
+    parameter SELF = 0
+) (
     input          clk,
     input          reset_n,
 
@@ -26,6 +31,28 @@ module dvu_scan_engine (
     input          select_retry,
     output         hold_valid,
     output [8:0]   hold_word,
+    output         hold_claim,
+    output [7:0]   hold_tenant,
+    output         hold_stay,
+
+    input  [ENGINES - 1:0]      other_select_valid,
+    input  [ENGINES * 9 - 1:0]  other_select_word,
+    input  [ENGINES - 1:0]      other_claim,
+    input  [ENGINES * 9 - 1:0]  other_word,
+    input  [ENGINES * 8 - 1:0]  other_tenant,
+    input  [ENGINES - 1:0]      other_writing,
+    input  [ENGINES - 1:0]      other_stay,
+    input  [ENGINES * 15 - 1:0] other_cursor,
+    input  [ENGINES - 1:0]      other_cursor_move,
+    input  [ENGINES - 1:0]      followed,
+    output         follow_request,
+    output         follow_valid,
+    output         follow_take,
+    output [2:0]   follow_leader,
+    output [2:0]   request_leader,
+    input          follow_retry,
+    input  [63:0]  forward_data,
+    input          forward_blocked,
 
     output         read_request,
     input          read_grant,
@@ -53,6 +80,7 @@ module dvu_scan_engine (
     localparam [2:0] DATA = 3'd4;
     localparam [2:0] WRITE = 3'd5;
     localparam [2:0] WAIT = 3'd6;
+    localparam [2:0] FOLLOW = 3'd7;
 
     reg [2:0] state;
 
@@ -79,6 +107,34 @@ module dvu_scan_engine (
     reg        bits_left;
     reg        bits_above;
 
+    // Following: the engine followed, and the other engines' flags widened to the engine index
+    reg  [2:0]  leader;
+    wire [7:0]  claim_any;
+    wire [7:0]  writing_any;
+    wire [7:0]  stay_any;
+    wire [7:0]  cursor_move_any;
+    wire [7:0]  followed_any;
+    wire        leader_writes;
+    wire        taking;
+    wire        leader_gone;
+    wire [14:0] leader_cursor;
+    wire        own_write;
+    wire        start_write;
+    wire        search_again;
+    reg  [14:0] latest_cursor;
+
+    assign claim_any = {{(8 - ENGINES){1'b0}}, other_claim};
+    assign writing_any = {{(8 - ENGINES){1'b0}}, other_writing};
+    assign stay_any = {{(8 - ENGINES){1'b0}}, other_stay};
+    assign cursor_move_any = {{(8 - ENGINES){1'b0}}, other_cursor_move};
+    assign followed_any = {{(8 - ENGINES){1'b0}}, followed};
+    assign leader_writes = (state == FOLLOW) && writing_any[leader];
+    assign taking = leader_writes && stay_any[leader] && !forward_blocked;
+    assign leader_gone = (state == FOLLOW) && !claim_any[leader];
+    assign leader_cursor = other_cursor[15 * leader +: 15];
+    assign own_write = cursor_write && (cursor_write_tenant == tenant);
+    assign start_write = cursor_write && (cursor_write_tenant == start_tenant);
+
     // Request and range decodes. The cursor is taken as read; its clamp into the range is
     // applied at selection, to keep the compare out of the cursor read cycle.
     reg [15:1] high_above_first;
@@ -93,8 +149,16 @@ module dvu_scan_engine (
             tenant <= start_tenant;
             first <= start_first;
             last <= start_last;
-            cursor_word <= start_cursor[14:6];
-            cursor_bit <= start_cursor[5:0];
+            cursor_word <= start_write ? cursor_write_value[14:6] : start_cursor[14:6];
+            cursor_bit <= start_write ? cursor_write_value[5:0] : start_cursor[5:0];
+        end else if (search_again) begin
+            cursor_word <= own_write ? cursor_write_value[14:6] : latest_cursor[14:6];
+            cursor_bit <= own_write ? cursor_write_value[5:0] : latest_cursor[5:0];
+        end else if (leader_writes) begin
+            cursor_word <= leader_cursor[14:6];
+            cursor_bit <= leader_cursor[5:0];
+        end
+        if (start) begin
             high_above_first <= {15{1'b1}} << start_first[7:4];
             high_is_first <= 16'd1 << start_first[7:4];
             low_from_first <= {15{1'b1}} << start_first[3:0];
@@ -106,13 +170,28 @@ module dvu_scan_engine (
 
     // Cursor ownership. Another scan of the tenant that writes the cursor after it was read here
     // leaves it moved, unless it wrote back the value read, and then this scan must not move it.
+    // The start takes a cursor write of the same cycle, a scan that searches again takes the
+    // cursor as last written, and a follower takes its holder's result cursor, each as if it had
+    // read the cursor then.
     reg cursor_moved;
 
     always @(posedge clk) begin
-        if (start) begin
-            cursor_moved <= cursor_write && (cursor_write_tenant == start_tenant) && (cursor_write_value != start_cursor);
-        end else if (cursor_write && (cursor_write_tenant == tenant)) begin
+        if (start || search_again) begin
+            cursor_moved <= 1'b0;
+        end else if (leader_writes) begin
+            cursor_moved <= !cursor_move_any[leader] || (own_write && (cursor_write_value != leader_cursor));
+        end else if (own_write) begin
             cursor_moved <= (cursor_write_value != {cursor_word, cursor_bit});
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            latest_cursor <= start_write ? cursor_write_value : start_cursor;
+        end else if (own_write) begin
+            latest_cursor <= cursor_write_value;
+        end else if (leader_writes && cursor_move_any[leader]) begin
+            latest_cursor <= leader_cursor;
         end
     end
 
@@ -187,9 +266,44 @@ module dvu_scan_engine (
         .index (search_upper_first)
     );
 
+    // The scan's first word: the cursor's word, or the range's first word for a cursor outside.
+    // The search notes whether it is reserved or being selected by another engine. Which engines
+    // of the tenant claim it is looked at when the engine follows.
+    wire                 cursor_in_range;
+    wire [8:0]           start_word;
+    wire [ENGINES - 1:0] claim_hit;
+    wire [ENGINES - 1:0] select_hit;
+    wire                 held_now;
+    reg                  first_held;
+
+    assign cursor_in_range = (cursor_word[8:1] >= first) && (cursor_word[8:1] <= last);
+    assign start_word = cursor_in_range ? cursor_word : {first, 1'b0};
+    assign held_now = reserved[start_word];
+
+    genvar other;
+
+    generate
+        for (other = 0; other < ENGINES; other = other + 1) begin : claims
+            if (other == SELF) begin : self
+                assign claim_hit[other] = 1'b0;
+                assign select_hit[other] = 1'b0;
+            end else begin : another
+                assign claim_hit[other] = other_claim[other] && (other_word[9 * other +: 9] == start_word) &&
+                    (other_tenant[8 * other +: 8] == tenant);
+                assign select_hit[other] = other_select_valid[other] && (other_select_word[9 * other +: 9] == start_word);
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (state == SEARCH) begin
-            cursor_inside <= (cursor_word[8:1] >= first) && (cursor_word[8:1] <= last);
+            first_held <= held_now || (|select_hit);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (state == SEARCH) begin
+            cursor_inside <= cursor_in_range;
             chunk_after_cursor <= {7{1'b1}} << cursor_word[8:6];
             chunk_any <= search_any;
             chunk_first <= search_first;
@@ -232,18 +346,59 @@ module dvu_scan_engine (
     assign pick_chunk = from_cursor ? cursor_word[8:6] : ((cursor_inside && later_any) ? later_chunk : earliest_chunk);
     assign pick_offset = from_cursor ? upper_first : chunk_first[6 * pick_chunk +: 6];
     assign select_found = earliest_any;
-    assign select_valid = (state == SELECT) && select_found;
     assign select_word = {pick_chunk, pick_offset};
 
+    // A held first word is never passed over, since its holder may leave pending bits above the
+    // cursor in it, and those come first. The engine follows the last engine of its tenant that
+    // claims the word, unless that one has a follower or is in its write-back. Otherwise it waits
+    // while the word stays reserved and then searches again. Of two engines that ask to follow
+    // one engine in a cycle, the lower follows.
+    wire [7:0] tail_candidates;
+    wire       tail_found;
+    wire [2:0] tail;
+    wire       attach;
+
+    assign tail_candidates = {{(8 - ENGINES){1'b0}}, claim_hit} & ~followed_any;
+
+    dvu_find_first #(
+        .INDEX_BITS (3)
+    ) u_tail (
+        .value (tail_candidates),
+        .found (tail_found),
+        .index (tail)
+    );
+
+    assign follow_request = (state == SELECT) && first_held && tail_found && !writing_any[tail];
+    assign attach = follow_request && !follow_retry;
+    assign follow_valid = (state == FOLLOW);
+    assign follow_take = taking;
+    assign follow_leader = leader;
+    assign request_leader = tail;
+    assign select_valid = (state == SELECT) && select_found && !first_held;
+    assign search_again = ((state == SELECT) && (first_held ? (!attach && !held_now) : (select_found && select_retry))) ||
+        leader_gone;
+
     always @(posedge clk) begin
-        if (state == SELECT) begin
-            found <= select_found;
-            word <= select_word;
-            in_cursor_word <= cursor_inside && (select_word == cursor_word);
+        if (attach) begin
+            leader <= tail;
         end
     end
 
-    // Bit pick: in the cursor's word the first bit at or above the cursor, else the lowest bit
+    // A follower claims its holder's word from the attach, and takes it over with a bit found
+    always @(posedge clk) begin
+        if (state == SELECT) begin
+            found <= select_found;
+            word <= attach ? other_word[9 * tail +: 9] : select_word;
+            in_cursor_word <= cursor_inside && (select_word == cursor_word);
+        end else if (taking) begin
+            found <= 1'b1;
+            in_cursor_word <= 1'b1;
+        end
+    end
+
+    // Bit pick: in the cursor's word the first bit at or above the cursor, else the lowest bit. A
+    // follower picks from its holder's write-back data, at or above the holder's result cursor.
+    wire [63:0] pick_data;
     wire [63:0] from_cursor_bit;
     wire [63:0] upper_bits;
     wire        upper_bit_any;
@@ -251,8 +406,10 @@ module dvu_scan_engine (
     wire        lowest_bit_any;
     wire [5:0]  lowest_bit;
 
-    assign from_cursor_bit = in_cursor_word ? ({64{1'b1}} << cursor_bit) : {64{1'b1}};
-    assign upper_bits = read_data & from_cursor_bit;
+    assign pick_data = (state == FOLLOW) ? forward_data : read_data;
+    assign from_cursor_bit = (state == FOLLOW) ? ({64{1'b1}} << leader_cursor[5:0]) :
+        (in_cursor_word ? ({64{1'b1}} << cursor_bit) : {64{1'b1}});
+    assign upper_bits = pick_data & from_cursor_bit;
 
     dvu_find_first #(
         .INDEX_BITS (6)
@@ -265,7 +422,7 @@ module dvu_scan_engine (
     dvu_find_first #(
         .INDEX_BITS (6)
     ) u_lowest_bit (
-        .value (read_data),
+        .value (pick_data),
         .found (lowest_bit_any),
         .index (lowest_bit)
     );
@@ -285,11 +442,11 @@ module dvu_scan_engine (
     endfunction
 
     always @(posedge clk) begin
-        if (state == DATA) begin
-            data <= read_data;
+        if ((state == DATA) || taking) begin
+            data <= pick_data;
             taken_bit <= upper_bit_any ? upper_bit : lowest_bit;
-            bits_left <= more_than_one(read_data);
-            bits_above <= upper_bit_any ? more_than_one(upper_bits) : more_than_one(read_data);
+            bits_left <= more_than_one(pick_data);
+            bits_above <= upper_bit_any ? more_than_one(upper_bits) : more_than_one(pick_data);
         end
     end
 
@@ -301,7 +458,7 @@ module dvu_scan_engine (
     wire         range_pending;
     reg          others_pending;
 
-    assign holding_data = (state == DATA) || (state == WRITE);
+    assign holding_data = (state == DATA) || (state == WRITE) || taking;
     assign own_word = {511'd0, holding_data} << word;
     assign range_pending = |(summary & word_in_range & ~own_word);
 
@@ -334,6 +491,9 @@ module dvu_scan_engine (
 
     assign hold_valid = (state == READ) || (state == DATA) || writing;
     assign hold_word = word;
+    assign hold_claim = hold_valid || (state == FOLLOW);
+    assign hold_tenant = tenant;
+    assign hold_stay = bits_above;
     assign read_request = (state == READ);
     assign idle = (state == IDLE);
 
@@ -352,7 +512,9 @@ module dvu_scan_engine (
                     state <= SELECT;
                 end
                 SELECT: begin
-                    if (!select_found) begin
+                    if (first_held) begin
+                        state <= attach ? FOLLOW : (held_now ? SELECT : SEARCH);
+                    end else if (!select_found) begin
                         state <= WAIT;
                     end else if (select_retry) begin
                         state <= SEARCH;
@@ -380,6 +542,13 @@ module dvu_scan_engine (
                         state <= IDLE;
                     end
                 end
+                FOLLOW: begin
+                    if (taking) begin
+                        state <= WRITE;
+                    end else if (leader_writes || leader_gone) begin
+                        state <= SEARCH;
+                    end
+                end
                 default: begin
                     state <= IDLE;
                 end
@@ -400,7 +569,7 @@ module dvu_scan_engine (
     always @(posedge clk) begin
         if (checks_armed && reset_n) begin
             engine_starts_idle: assert (!start || (state == IDLE));
-            reserved_word_holds_queue: assert ((state != DATA) || lowest_bit_any);
+            reserved_word_holds_queue: assert (((state != DATA) && !taking) || lowest_bit_any);
             scan_finds_unreserved_word: assert (!(result_ready && result_accept) || result_found || result_more || !expect_found);
         end
     end

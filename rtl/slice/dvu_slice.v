@@ -229,6 +229,7 @@ module dvu_slice #(
     wire [ENGINES - 1:0]   hold_valid;
     wire [ENGINES * 9 - 1:0] hold_word;
     wire [ENGINES - 1:0]   write_valid;
+    wire [ENGINES - 1:0]   release_valid;
 
     assign bank_set_taken = bank_set_valid & bank_set_ready;
 
@@ -244,7 +245,7 @@ module dvu_slice #(
         .empty_row     (bank_empty_row),
         .reserve_valid (select_valid),
         .reserve_word  (select_word),
-        .release_valid (write_valid),
+        .release_valid (release_valid),
         .release_word  (hold_word),
         .summary       (summary),
         .reserved      (reserved)
@@ -296,6 +297,18 @@ module dvu_slice #(
     wire [ENGINES - 1:0]      result_cursor_move;
     wire [63:0]               bank_read_data [0:3];
     wire [ENGINES - 1:0]      bank_row_buffered [0:3];
+    wire [63:0]               bank_write_back [0:3];
+    wire [3:0]                bank_write_due;
+    wire [ENGINES - 1:0]      hold_claim;
+    wire [ENGINES * 8 - 1:0]  hold_tenant;
+    wire [ENGINES - 1:0]      hold_stay;
+    wire [ENGINES - 1:0]      follow_request;
+    wire [ENGINES - 1:0]      follow_valid;
+    wire [ENGINES - 1:0]      follow_take;
+    wire [ENGINES * 3 - 1:0]  follow_leader;
+    wire [ENGINES * 3 - 1:0]  request_leader;
+    wire [ENGINES - 1:0]      follow_retry;
+    wire [ENGINES - 1:0]      followed;
 
     genvar engine;
 
@@ -305,7 +318,10 @@ module dvu_slice #(
 
             assign engine_bank = hold_word[9 * engine +: 2];
 
-            dvu_scan_engine u_engine (
+            dvu_scan_engine #(
+                .ENGINES (ENGINES),
+                .SELF    (engine)
+            ) u_engine (
                 .clk           (clk),
                 .reset_n       (slice_reset_n),
                 .start         (request_valid_q && idle_found && (idle_engine == engine)),
@@ -324,6 +340,27 @@ module dvu_slice #(
                 .select_retry  (select_retry[engine]),
                 .hold_valid    (hold_valid[engine]),
                 .hold_word     (hold_word[9 * engine +: 9]),
+                .hold_claim    (hold_claim[engine]),
+                .hold_tenant   (hold_tenant[8 * engine +: 8]),
+                .hold_stay     (hold_stay[engine]),
+                .other_select_valid (select_valid),
+                .other_select_word  (select_word),
+                .other_claim       (hold_claim),
+                .other_word        (hold_word),
+                .other_tenant      (hold_tenant),
+                .other_writing     (write_valid),
+                .other_stay        (hold_stay),
+                .other_cursor      (result_cursor),
+                .other_cursor_move (result_cursor_move),
+                .followed          (followed),
+                .follow_request    (follow_request[engine]),
+                .follow_valid      (follow_valid[engine]),
+                .follow_take       (follow_take[engine]),
+                .follow_leader     (follow_leader[3 * engine +: 3]),
+                .request_leader    (request_leader[3 * engine +: 3]),
+                .follow_retry      (follow_retry[engine]),
+                .forward_data      (bank_write_back[engine_bank]),
+                .forward_blocked   (bank_write_due[engine_bank]),
                 .read_request  (read_request[engine]),
                 .read_grant    (read_grant[engine]),
                 .read_data     (bank_read_data[engine_bank]),
@@ -363,6 +400,32 @@ module dvu_slice #(
             end
 
             assign select_retry[engine] = |clash;
+        end
+    endgenerate
+
+    // Followers. Of two engines that ask to follow one engine in a cycle, the lower one follows.
+    // A holder whose follower takes the word over at the write-back does not release it.
+    generate
+        for (engine = 0; engine < ENGINES; engine = engine + 1) begin : follow
+            wire [ENGINES - 1:0] follows_here;
+            wire [ENGINES - 1:0] takes_here;
+            wire [ENGINES - 1:0] same_leader;
+
+            for (other = 0; other < ENGINES; other = other + 1) begin : against
+                assign follows_here[other] = follow_valid[other] && (follow_leader[3 * other +: 3] == engine);
+                assign takes_here[other] = follow_take[other] && (follow_leader[3 * other +: 3] == engine);
+
+                if (other < engine) begin : earlier
+                    assign same_leader[other] = follow_request[other] &&
+                        (request_leader[3 * other +: 3] == request_leader[3 * engine +: 3]);
+                end else begin : later
+                    assign same_leader[other] = 1'b0;
+                end
+            end
+
+            assign followed[engine] = |follows_here;
+            assign follow_retry[engine] = |same_leader;
+            assign release_valid[engine] = write_valid[engine] && !(|takes_here);
         end
     endgenerate
 
@@ -421,6 +484,8 @@ module dvu_slice #(
                 .write_data        (write_data),
                 .write_nonzero     (write_nonzero),
                 .row_buffered      (bank_row_buffered[bank]),
+                .write_back_data   (bank_write_back[bank]),
+                .write_due         (bank_write_due[bank]),
                 .summary_clear     (bank_empty[bank]),
                 .summary_clear_row (bank_empty_row[7 * bank +: 7]),
                 .set_valid         (bank_set_valid[bank]),
