@@ -105,7 +105,8 @@ the cursor in it, and those come first. Instead:
   stays in the word, the follower takes the word over in that cycle: it picks the
   first pending bit at or above that cursor from the data being written, which
   carries the buffered sets, and writes back in the next cycle. The word stays
-  reserved, and the bank has no read to serve in that cycle.
+  reserved. A bank with no read data to give in a cycle gives the engine
+  write-back of that cycle on its read data instead.
 * If the holder's result cursor leaves the word, the follower searches again from
   it. It does so too if a read in the cycle before has a write-back due in the
   bank in the cycle it would write; the word is then released.
@@ -227,8 +228,13 @@ Assertion                      Module                 Checks
 ``request_finds_engine``       ``dvu_slice``          A request always finds an idle
                                                       engine.
 ``engine_starts_idle``         ``dvu_scan_engine``    An engine starts only when idle.
-``follower_has_leader``        ``dvu_scan_engine``    A following engine's holder
-                                                      still holds its word.
+``follower_on_leader_word``    ``dvu_scan_engine``    A following engine's holder, while
+                                                      it claims a word, claims the
+                                                      follower's word.
+``busy_words_are_reserved``    ``dvu_scan_engine``    At the search, the first word is
+                                                      reserved exactly when another
+                                                      engine holds it, follows on it
+                                                      or releases it.
 ``one_write_back``             ``dvu_bank``           At most one engine writes back
                                                       to a bank in a cycle.
 ``write_backs_apart``          ``dvu_bank``           Engine, set and clear writes never

@@ -26,7 +26,6 @@ module dvu_bank #(
     input  [ENGINES * 64 - 1:0] write_data,
     input  [ENGINES - 1:0]     write_nonzero,
     output [ENGINES - 1:0]     row_buffered,
-    output [63:0]              write_back_data,
     output                     write_due,
     output                     summary_clear,
     output [6:0]               summary_clear_row,
@@ -243,12 +242,13 @@ module dvu_bank #(
         .rd        (macro_rd)
     );
 
-    // Read data with the buffered sets of its row
-    assign read_data = macro_rd | forward_mask;
+    // Read data with the buffered sets of its row. In a cycle with no read data to give, the
+    // port gives an engine's write-back as written, with the buffered sets that it carries, to
+    // the engine that follows it. The macro's data only passes an AND on the way.
+    assign read_data = (macro_rd & {64{read_pending}}) |
+        (read_pending ? forward_mask : (engine_write_data | write_hit_mask));
 
-    // An engine's write-back as written, with the buffered sets that it carries, for the engine
-    // that follows it, and whether a read of the cycle before makes a write due in the next cycle
-    assign write_back_data = engine_write_data | write_hit_mask;
+    // A read of the cycle before makes a write due in the next cycle
     assign write_due = read_pending;
 
     // Read and set-write pipeline

@@ -32,12 +32,14 @@ module dvu_scan_engine #(
     output         hold_valid,
     output [8:0]   hold_word,
     output         hold_claim,
+    output         hold_busy,
     output [7:0]   hold_tenant,
     output         hold_stay,
 
     input  [ENGINES - 1:0]      other_select_valid,
     input  [ENGINES * 9 - 1:0]  other_select_word,
     input  [ENGINES - 1:0]      other_claim,
+    input  [ENGINES - 1:0]      other_busy,
     input  [ENGINES * 9 - 1:0]  other_word,
     input  [ENGINES * 8 - 1:0]  other_tenant,
     input  [ENGINES - 1:0]      other_writing,
@@ -51,7 +53,6 @@ module dvu_scan_engine #(
     output [2:0]   follow_leader,
     output [2:0]   request_leader,
     input          follow_retry,
-    input  [63:0]  forward_data,
     input          forward_blocked,
 
     output         read_request,
@@ -267,18 +268,21 @@ module dvu_scan_engine #(
     );
 
     // The scan's first word: the cursor's word, or the range's first word for a cursor outside.
-    // The search notes whether it is reserved or being selected by another engine. Which engines
-    // of the tenant claim it is looked at when the engine follows.
+    // The search notes whether it is reserved or being selected by another engine. A word is
+    // reserved exactly while an engine holds it, follows on it or releases it, so the other
+    // engines' words tell. Which engines of the tenant claim it is looked at when the engine
+    // follows.
     wire                 cursor_in_range;
     wire [8:0]           start_word;
     wire [ENGINES - 1:0] claim_hit;
+    wire [ENGINES - 1:0] busy_hit;
     wire [ENGINES - 1:0] select_hit;
     wire                 held_now;
     reg                  first_held;
 
     assign cursor_in_range = (cursor_word[8:1] >= first) && (cursor_word[8:1] <= last);
     assign start_word = cursor_in_range ? cursor_word : {first, 1'b0};
-    assign held_now = reserved[start_word];
+    assign held_now = |busy_hit;
 
     genvar other;
 
@@ -286,10 +290,14 @@ module dvu_scan_engine #(
         for (other = 0; other < ENGINES; other = other + 1) begin : claims
             if (other == SELF) begin : self
                 assign claim_hit[other] = 1'b0;
+                assign busy_hit[other] = 1'b0;
                 assign select_hit[other] = 1'b0;
             end else begin : another
-                assign claim_hit[other] = other_claim[other] && (other_word[9 * other +: 9] == start_word) &&
-                    (other_tenant[8 * other +: 8] == tenant);
+                wire same_word;
+
+                assign same_word = (other_word[9 * other +: 9] == start_word);
+                assign claim_hit[other] = other_claim[other] && same_word && (other_tenant[8 * other +: 8] == tenant);
+                assign busy_hit[other] = other_busy[other] && same_word;
                 assign select_hit[other] = other_select_valid[other] && (other_select_word[9 * other +: 9] == start_word);
             end
         end
@@ -397,7 +405,8 @@ module dvu_scan_engine #(
     end
 
     // Bit pick: in the cursor's word the first bit at or above the cursor, else the lowest bit. A
-    // follower picks from its holder's write-back data, at or above the holder's result cursor.
+    // follower picks at or above its holder's result cursor, from the write-back data that the
+    // bank gives in place of read data in that cycle.
     wire [63:0] pick_data;
     wire [63:0] from_cursor_bit;
     wire [63:0] upper_bits;
@@ -406,9 +415,11 @@ module dvu_scan_engine #(
     wire        lowest_bit_any;
     wire [5:0]  lowest_bit;
 
-    assign pick_data = (state == FOLLOW) ? forward_data : read_data;
-    assign from_cursor_bit = (state == FOLLOW) ? ({64{1'b1}} << leader_cursor[5:0]) :
-        (in_cursor_word ? ({64{1'b1}} << cursor_bit) : {64{1'b1}});
+    assign pick_data = read_data;
+    wire [5:0] pick_from;
+
+    assign pick_from = (state == FOLLOW) ? leader_cursor[5:0] : (in_cursor_word ? cursor_bit : 6'd0);
+    assign from_cursor_bit = {64{1'b1}} << pick_from;
     assign upper_bits = pick_data & from_cursor_bit;
 
     dvu_find_first #(
@@ -492,6 +503,19 @@ module dvu_scan_engine #(
     assign hold_valid = (state == READ) || (state == DATA) || writing;
     assign hold_word = word;
     assign hold_claim = hold_valid || (state == FOLLOW);
+
+    // The summary releases a word in the cycle after its write-back
+    reg releasing;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            releasing <= 1'b0;
+        end else begin
+            releasing <= writing;
+        end
+    end
+
+    assign hold_busy = hold_claim || releasing;
     assign hold_tenant = tenant;
     assign hold_stay = bits_above;
     assign read_request = (state == READ);
@@ -571,6 +595,8 @@ module dvu_scan_engine #(
             engine_starts_idle: assert (!start || (state == IDLE));
             reserved_word_holds_queue: assert (((state != DATA) && !taking) || lowest_bit_any);
             scan_finds_unreserved_word: assert (!(result_ready && result_accept) || result_found || result_more || !expect_found);
+            follower_on_leader_word: assert ((state != FOLLOW) || !claim_any[leader] || (other_word[9 * leader +: 9] == word));
+            busy_words_are_reserved: assert ((state != SEARCH) || (reserved[start_word] == held_now));
         end
     end
 

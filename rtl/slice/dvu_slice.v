@@ -297,9 +297,9 @@ module dvu_slice #(
     wire [ENGINES - 1:0]      result_cursor_move;
     wire [63:0]               bank_read_data [0:3];
     wire [ENGINES - 1:0]      bank_row_buffered [0:3];
-    wire [63:0]               bank_write_back [0:3];
     wire [3:0]                bank_write_due;
     wire [ENGINES - 1:0]      hold_claim;
+    wire [ENGINES - 1:0]      hold_busy;
     wire [ENGINES * 8 - 1:0]  hold_tenant;
     wire [ENGINES - 1:0]      hold_stay;
     wire [ENGINES - 1:0]      follow_request;
@@ -341,11 +341,13 @@ module dvu_slice #(
                 .hold_valid    (hold_valid[engine]),
                 .hold_word     (hold_word[9 * engine +: 9]),
                 .hold_claim    (hold_claim[engine]),
+                .hold_busy     (hold_busy[engine]),
                 .hold_tenant   (hold_tenant[8 * engine +: 8]),
                 .hold_stay     (hold_stay[engine]),
                 .other_select_valid (select_valid),
                 .other_select_word  (select_word),
                 .other_claim       (hold_claim),
+                .other_busy        (hold_busy),
                 .other_word        (hold_word),
                 .other_tenant      (hold_tenant),
                 .other_writing     (write_valid),
@@ -359,7 +361,6 @@ module dvu_slice #(
                 .follow_leader     (follow_leader[3 * engine +: 3]),
                 .request_leader    (request_leader[3 * engine +: 3]),
                 .follow_retry      (follow_retry[engine]),
-                .forward_data      (bank_write_back[engine_bank]),
                 .forward_blocked   (bank_write_due[engine_bank]),
                 .read_request  (read_request[engine]),
                 .read_grant    (read_grant[engine]),
@@ -484,7 +485,6 @@ module dvu_slice #(
                 .write_data        (write_data),
                 .write_nonzero     (write_nonzero),
                 .row_buffered      (bank_row_buffered[bank]),
-                .write_back_data   (bank_write_back[bank]),
                 .write_due         (bank_write_due[bank]),
                 .summary_clear     (bank_empty[bank]),
                 .summary_clear_row (bank_empty_row[7 * bank +: 7]),
