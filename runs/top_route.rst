@@ -397,3 +397,32 @@ root against the 597 ps that the port's budget counts from. The same top RTL
 with the earlier slice (commit ``0632734``) passed its route and flat timing
 in all 12 sessions. The cause was not worked on: the mend was taken back out
 of main (commit ``a5d13e2``) and kept on branch ``engines-mend``.
+
+T15: the grant port's output stage at its pins
+----------------------------------------------
+
+T15 reran the top's placement, tree and route stages of the layout of the
+clean build of commit ``c78e4e0`` (slice views, netlist and floorplan
+unchanged), with ``flow/top/place.tcl`` of commit ``a7e1740``. The placer had
+left the grant port's two-entry output stage (``u_egress.u_grant``) by the
+grant FIFO in the spine, at x = 199 to 204 um and y = 30 to 64 um, about
+225 um from its pins at the east edge (x = 368.7, y = 122 to 124 um), with a
+few registers strung along the channel. ``grant_ready`` steers every one of
+its registers and they drive the grant pins, so both port paths crossed the
+channel. After timing-driven placement the stage's registers and the gates
+that feed only them (135 cells) now move to the pins' mouth and the
+legalizer places them; the FIFO's data into the stage has a whole cycle.
+
+=================================== ============ ============
+Setup at SS (ps)                    c78e4e0      T15
+=================================== ============ ============
+placement, after repair             -27.2        +19.5
+global routes, before repair        -76.1        -77.5
+global routes, after repair         +2.1         +34.2
+routed, extracted                   +19.7        +49.2
+=================================== ============ ============
+
+Hold at FF after routing was +11.9 and +10.7 ps, the flat skew at FF 49.2 ps
+in T15, and the router left no violation. Before the route stage's repair the
+worst paths of T15 end at the stage's registers from the FIFO side, which the
+repair buffers; ``grant_ready`` no longer leads the list.

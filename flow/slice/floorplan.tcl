@@ -58,14 +58,16 @@ puts [format "outline: cells %.1f um2 (scan flops), macros %.1f um2, taps about 
     $cell_area $macro_area [expr {$taps_estimate * $tap_area}]]
 puts [format "outline: sized from the cells, die %.3f x %.3f um" $die_width $die_height]
 
-# The frozen outline wins, as long as the cells still fit it near the planned utilization
+# The frozen outline wins, as long as the cells still fit it within the floorplan check's band
+# around the planned utilization (4 points; scripts/check_floorplan.tcl holds the placed design
+# to 60 to 68%). The die may not grow: its area is a goal of the specification.
 if {[info exists ::env(SLICE_DIE)] && $::env(SLICE_DIE) ne ""} {
     lassign $::env(SLICE_DIE) die_width die_height
     set core_height [expr {$die_height - 2 * $margin_y}]
     set core_width [expr {$die_width - 2 * $margin_x}]
     set frozen_utilization [expr {100.0 * ($cell_area + $macro_area + $taps_estimate * $tap_area) / ($core_width * $core_height)}]
-    if {$frozen_utilization > $::env(CORE_UTILIZATION) + 2.0} {
-        error [format "outline: the frozen die needs %.1f%% utilization, more than 2 points over the plan" $frozen_utilization]
+    if {$frozen_utilization > $::env(CORE_UTILIZATION) + 4.0} {
+        error [format "outline: the frozen die needs %.1f%% utilization, more than 4 points over the plan" $frozen_utilization]
     }
 }
 puts [format "outline: core %.1f um2 needed at %d%%, height root %.2f um, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
