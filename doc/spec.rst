@@ -451,6 +451,14 @@ well under their sign-off ceilings. The slice has 9,716 registers and the top
 6,565 (6,564 flops and the table clock gate). The top's DRR was reworked
 between S3 and S5, which took the top from 39,327 cells to 33,327.
 
+The scan engines' followers (see Scan engine and bank) and the mends of
+release 1.3 moved the counts again. Run S6 of Trial synthesis gives 63,693
+cells for the slice (9,797 registers) and 34,052 for the top, 288,824 in
+all, 3% over the mission's figure, and the planned size from now on is about
+63,700 a slice, 34,100 for the top and 289,000 in all. The slice's cells
+then need 67% utilization of the frozen outline (see Slice outline), whose
+area is a goal of the specification.
+
 Floorplan
 ---------
 

@@ -31,6 +31,10 @@ F1-5 as S3, with ``DVU_ENGINES`` set to 1 to 5       ``synth-engines``
 S4   top with the reworked DRR, slice as S3          ``synth``
 S5   top with the refund fix and the APB slave's     ``synth``
      reset fix, slice as S3
+S6   slice with the scan engines' followers, top     ``synth`` (in ``make route``)
+     with the round robin's, register file's and
+     APB slave's mends of release 1.3 (commit
+     ``341f83a``)
 ==== =============================================== ===========================
 
 Cell counts
@@ -53,6 +57,8 @@ S3   dvu_slice 58,476      9,716     10,403      +2 ps
 S3   dvu       39,327      6,820     6,285       -71 ps     273,231
 S4   dvu       33,510      6,564     5,595       -8 ps      267,414
 S5   dvu       33,327      6,564     5,616       -6 ps      267,231
+S6   dvu_slice 63,693      9,797     10,947      +2 ps
+S6   dvu       34,052      6,704     5,829       0 ps       288,824
 ==== ========= =========== ========= =========== ========== ================
 
 Area includes the SRAMs. S5 is the netlist that CI rebuilds; its estimate
@@ -61,6 +67,13 @@ meets it (top run 5 in ``top_place.rst``, +72 ps)::
 
     Note: [FLOW-040] 33333 cells, 6564 of them registers, area 5616.0; the clock of 952 ps is missed by 6 ps, at clk, by an estimate of the layout
     Note: [FLOW-040] 58481 cells, 9716 of them registers, area 10402.9; the clock of 952 ps is met with 2 ps to spare, by an estimate of the layout
+
+S6 is the netlist of release 1.3. The followers add 5,200 cells to the
+slice (S5's slice, as S3, had 58,476), most of them in the engines' word
+compares and cursor multiplexers, and the slice's area grew by 4%::
+
+    Note: [FLOW-040] 63698 cells, 9797 of them registers, area 10947.0; the clock of 952 ps is met with 2 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+    Note: [FLOW-040] 34058 cells, 6704 of them registers, area 5829.4; the clock of 952 ps is met with 0 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
 
 Scan engines per slice
 ----------------------
