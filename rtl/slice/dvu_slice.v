@@ -388,15 +388,20 @@ module dvu_slice #(
         for (engine = 0; engine < ENGINES; engine = engine + 1) begin : conflicts
             wire [ENGINES - 1:0] clash;
 
+            // A held word is compared as held: an engine that took its word over from the engine
+            // it followed selected nothing, so its selection output is not its word.
             for (other = 0; other < ENGINES; other = other + 1) begin : against
-                wire same_word;
+                wire same_held;
 
-                assign same_word = (select_word[9 * engine +: 9] == (other < engine ? select_word[9 * other +: 9] : hold_word[9 * other +: 9]));
+                assign same_held = (select_word[9 * engine +: 9] == hold_word[9 * other +: 9]);
 
                 if (other < engine) begin : earlier
-                    assign clash[other] = same_word && (select_valid[other] || hold_valid[other]);
+                    wire same_selected;
+
+                    assign same_selected = (select_word[9 * engine +: 9] == select_word[9 * other +: 9]);
+                    assign clash[other] = (same_selected && select_valid[other]) || (same_held && hold_valid[other]);
                 end else begin : later
-                    assign clash[other] = same_word && hold_valid[other];
+                    assign clash[other] = same_held && hold_valid[other];
                 end
             end
 
