@@ -233,8 +233,7 @@ Assertion                      Module                 Checks
                                                       follower's word.
 ``busy_words_are_reserved``    ``dvu_scan_engine``    At the search, the first word is
                                                       reserved exactly when another
-                                                      engine holds it, follows on it
-                                                      or releases it.
+                                                      engine holds it or releases it.
 ``one_write_back``             ``dvu_bank``           At most one engine writes back
                                                       to a bank in a cycle.
 ``write_backs_apart``          ``dvu_bank``           Engine, set and clear writes never

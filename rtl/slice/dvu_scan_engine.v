@@ -269,9 +269,9 @@ module dvu_scan_engine #(
 
     // The scan's first word: the cursor's word, or the range's first word for a cursor outside.
     // The search notes whether it is reserved or being selected by another engine. A word is
-    // reserved exactly while an engine holds it, follows on it or releases it, so the other
-    // engines' words tell. Which engines of the tenant claim it is looked at when the engine
-    // follows.
+    // reserved exactly while an engine holds it or releases it, so the other engines' words tell.
+    // Which engines of the tenant claim it, holding it or following on it, is looked at when the
+    // engine follows. A follower whose holder gave the word up still claims it for a cycle.
     wire                 cursor_in_range;
     wire [8:0]           start_word;
     wire [ENGINES - 1:0] claim_hit;
@@ -515,7 +515,7 @@ module dvu_scan_engine #(
         end
     end
 
-    assign hold_busy = hold_claim || releasing;
+    assign hold_busy = hold_valid || releasing;
     assign hold_tenant = tenant;
     assign hold_stay = bits_above;
     assign read_request = (state == READ);

@@ -20,10 +20,10 @@ unchanged since release 1.0, is in `doc/images/dvu_slice_routed.png`.
 release bars passed (S26, S27), and `make handoff` ran (H5). The runs are in
 `runs/signoff.rst` and `runs/handoff.rst`.
 
-**Main has moved on from release 1.2, and no whole sign-off has run on it
-yet.** Release 1.2 has faults at its ports that main mends in part, and it
-does not meet the static IR drop at the SRAM power that the requirements
-fix:
+**Main has moved on from release 1.2, and its new layout has not yet been
+signed off in a whole run.** Release 1.2 has faults at its ports that main
+mends, and it does not meet the static IR drop at the SRAM power that the
+requirements fix:
 
 - A write that ends with `apb_pslverr` under a short `rst_n` (10 to 12 ns)
   could still be performed once the core left reset. The core side of the
@@ -38,18 +38,17 @@ fix:
   old range, so queues of a group handed over could be granted with the old
   tenant. Every write that moves the range now reaches the open visits.
   Mended on main, with the hand-over case of the cases run.
-- **Open:** with one tenant alone and several scans of it in flight in a
-  slice, scans that pass over a word another scan holds take the lowest
-  bits of the next words and drop their cursor moves, so some queues of the
-  tenant are never granted while it stays backlogged and others are granted
-  many times. Main and release 1.2 both have this fault. The order case
-  that shows it is a listed miss (`make bench-order`), kept out of the
-  twelve runs until the scan engines are mended. A mend, on branch
-  `engines-mend` (a scan that passes over a held word leaves the cursor to
-  the holder and follows the cursor's bit), gives every queue of the case 3
-  or 4 grants, still fails the stricter order case with 767 queues not yet
-  granted, and with it the top's route missed setup by 25.5 ps on
-  `grant_ready` (trial T14, `runs/top_route.rst`), so it is not in main.
+- With one tenant alone and several scans of it in flight in a slice,
+  scans that passed over a word another scan held took the lowest bits of
+  the next words and dropped their cursor moves, so some queues were never
+  granted while the tenant stayed backlogged and others many times. A scan
+  now never passes over its first word while it is reserved: it follows the
+  scan of its tenant that holds it and takes the next bit from that scan's
+  write-back, one a cycle (`doc/slice.rst`, Followers). Mended on main, with
+  the order case of the alone run (every queue 1 or 2 grants over one and a
+  half sweeps). The followers add 5,200 cells to the slice (run S6,
+  `runs/synthesis.rst`), so its cells now need 67% utilization of the
+  frozen outline against the planned 64%.
 - At the requirement's SRAM power (4 mW a bank and table, 7 mW a watch
   bitmap, now in the locked limits) release 1.2 drops 1.34% in the slice
   and 2.18% at the top (run I4), over the 1% and 2% shares. Main's slice
@@ -58,6 +57,10 @@ fix:
 - The test description now states that the tester never pulses `clk` and
   `pclk` in one capture cycle, which is the reason for the missing hold
   check between them in `capture`.
+- The top's placement moves the grant port's output stage to its pins at
+  the east mouth (trial T15, `runs/top_route.rst`), which took the setup
+  slack of `grant_ready` into the stage from +2.1 ps to +34.2 ps after the
+  route stage's repair.
 
 **RTL.** The RTL was frozen at `da7e814` and changed after that only for the
 review cases DR-12 to DR-20 (`doc/design_review.rst`): watch and tenant-table
@@ -128,8 +131,6 @@ hand-off views of release 1.2 (`make handoff`, run H5 in
 
 Open on main:
 
-- The scan engines' local-index order for a lone tenant (above), with its
-  case a listed miss.
 - No layout of main's RTL and grid has been signed off. Main needs
   synthesis and layout of both levels again, equivalence, whole sign-off
   of both levels under the current limits (which add the SRAM power to the
