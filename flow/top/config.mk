@@ -89,7 +89,10 @@ export CLOCK_TOP_TO_SLICE_MEAN = 40
 export CLOCK_SLICE_PIN_SKEW = 30
 
 # Routing
-export GRT_SETUP_SLACK_MARGIN = 10
+# Setup at SS fell by 9 ps from the global routes to extracted wires on the layout of commit
+# 8d4b55c (+5.9 to -3.2 ps, on grant_ready into the grant port's output stage), and the repair
+# stops short of its margin, so it aims at 40 ps (+25.3 on the global routes, +14.6 extracted)
+export GRT_SETUP_SLACK_MARGIN = 40
 # Hold at FF fell by 8.6 ps from the global routes to extracted wires, so the repair on the
 # global routes keeps 15 ps where the clock tree stage keeps 5
 export GRT_HOLD_SLACK_MARGIN = 15
