@@ -515,6 +515,24 @@ after the setup edge. Built with ``ENGINES`` = 1 the order check passes (one
 or two grants a queue), the newcomer again comes after all 384 queues, 56
 grants of group 12 carry tenant 8, and 31 writes take effect.
 
+Run B14, on the RTL of commit ``8d4b55c`` with the scan engines' followers
+(``doc/slice.rst``, Followers), passed all twelve runs with the order case in
+the alone run: every queue got one or two grants while each slice gave 1,538
+or 1,539 grants (one and a half sweeps), the alone rate was 2,000 grants in
+2,000 cycles, one slice alone gave 64 grants in at most 187 cycles (bound
+189, 172 before the followers), and the cursor sweep saw at most 7 grants of
+A after B rang. Grants of one word now come 1 to 7 cycles apart, against 7 to
+10 before. An earlier form of the followers, which counted a follower whose
+holder had given up its word as holding it, failed the new assertion
+``busy_words_are_reserved`` in five runs. Reading the RTL for that failure
+also showed that a selection was compared with a holding engine's selection
+output instead of its word, which could reserve a word that no engine held;
+no run showed that, and it is mended too. Built with ``ENGINES`` = 1, the
+alone run's order case passes on the same RTL (one or two grants a queue),
+and the alone, tenants and workload runs fail their rate and drain checks,
+which count on four engines, as they did on commit ``a7e1740`` before the
+followers (the same errors in tenants and workload); cases and random pass.
+
 Interface timing
 ~~~~~~~~~~~~~~~~
 

@@ -426,3 +426,32 @@ Hold at FF after routing was +11.9 and +10.7 ps, the flat skew at FF 49.2 ps
 in T15, and the router left no violation. Before the route stage's repair the
 worst paths of T15 end at the stage's registers from the FIFO side, which the
 repair buffers; ``grant_ready`` no longer leads the list.
+
+T16 and T17: the route stage's setup margin
+-------------------------------------------
+
+The top's layout of commit ``8d4b55c`` (the slice with the scan engines'
+followers, the top of T15's placement step) ended its route stage with
+setup at SS of +5.9 ps on the global routes after repair and -3.2 ps on
+extracted wires, one path failing, from ``grant_ready`` into the output
+stage's ``out_data[19]``. The stage sat at its pins, but its capture clock
+came at 495.3 ps against the 569.9 ps mean arrival that the port budget
+counts from, and the repair had left a chain of four inverters, a buffer
+and a hold buffer (28.5 ps) on the port's net ahead of the enable's OR2x2,
+which drove 25 loads with a 95 ps slew. The repair on the global routes had
+stopped short of its 10 ps margin.
+
+T16 and T17 reran only the route stage on that design's clock-tree
+database, with the margin at 25 and 40 ps:
+
+======== ============ ================= ================ ============
+Run      Setup margin Global routes,    Extracted, SS    Hold at FF,
+                      after repair, SS                   extracted
+======== ============ ================= ================ ============
+base     10 ps        +5.9              -3.2             +10.8
+T16      25 ps        +13.5             +5.3             +11.1
+T17      40 ps        +25.3             +14.6            +10.4
+======== ============ ================= ================ ============
+
+Neither left a router violation. The flow's margin is now 40 ps
+(``flow/top/config.mk``, commit after ``8d4b55c``).
