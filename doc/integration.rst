@@ -188,8 +188,8 @@ stiff.
 ============ ============================= ===========================================
 Level        Power (workload run, TT)      Source
 ============ ============================= ===========================================
-Slice        53.2 mW a copy                run I5
-Whole block  236.1 mW                      run I5
+Slice        53.6 mW a copy                whole run S28 (53.2 mW in run I5)
+Whole block  236.1 mW                      run I5, with the slice at 53.2 mW
 ============ ============================= ===========================================
 
 Each SRAM counts with its Liberty power and the requirement's estimate on
@@ -204,7 +204,7 @@ bumps, and the drop in the package and bumps comes on top of that.
 ============ ======== ======= ================================================
 Level        Share    mV      Measured
 ============ ======== ======= ================================================
-Slice        1.0%     7.0     0.44% (3.1 mV), run I5
+Slice        1.0%     7.0     0.53% (3.7 mV), whole run S28
 Top          2.0%     14.0    1.66% (11.6 mV), run I5
 ============ ======== ======= ================================================
 

@@ -44,6 +44,12 @@ Slice I4, power and IR      IR drop      n/m       n/m     n/m     n/m          
 Top I4, power and IR        IR drop      n/m       n/m     n/m     n/m          n/m   n/m             ``top_ir.rst``
 Slice I5, new grid          IR drop      n/m       n/m     n/m     none         0     n/m             ``top_ir.rst``
 Top I5, power and IR        IR drop      n/m       n/m     n/m     none         0     n/m             ``top_ir.rst``
+Synthesis S6, slice         synthesis    +2 (est.) 0       n/m     n/m          n/m   10,947          ``synthesis.rst``
+Synthesis S6, top           synthesis    0 (est.)  0       n/m     n/m          n/m   5,829           ``synthesis.rst``
+Top T15                     routed       +49.2     0       +10.7   none         0     n/m             ``top_route.rst``
+Top T16                     routed       +5.3      0       +11.1   none         0     n/m             ``top_route.rst``
+Top T17                     routed       +14.6     0       +10.4   none         0     n/m             ``top_route.rst``
+Slice S28, whole sign-off   sign-off     +31.6     0       +6.1    none         0     cells 63,438    ``signoff.rst``
 =========================== ============ ========= ======= ======= ============ ===== =============== ==============================
 
 S10 and S11 are the whole runs of ``make signoff`` from a clean checkout of
@@ -53,7 +59,9 @@ re-routed for the scan chain 5 budget; the release runs S19 and S20 are in
 ``signoff.rst``. S24 and S25 are those of release 1.2, commit ``aee154f``,
 on the slice of S8 and the top of T13, re-routed for DR-20 and the port
 buffer of ``rst_n``; the release runs S26 and S27 are in ``signoff.rst``. The
-release runs S12 and S13 are in ``signoff.rst``. I4 and I5 judge the
+release runs S12 and S13 are in ``signoff.rst``. S28 is the slice's whole run on the
+layout of release 1.3's RTL (commit ``b96de47``), T15 to T17 the top's
+trials on its way. I4 and I5 judge the
 static drop with the SRAMs at the requirement's power: I4 on release 1.2's
 layout rebuilt at commit ``a1a0913`` (slice 1.34%, top 2.18%, both over), I5
 with the slice grid of commit ``7b4cde4`` (slice 0.44%, top 1.66%). CI rebuilds the slice of whole run S8 and the top of whole run S9, both on

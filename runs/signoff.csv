@@ -16,15 +16,15 @@ dvu,timed_endpoints,55736
 dvu,wire_length_um,484862
 dvu_slice,bench_grants_per_kcycle,999
 dvu_slice,bench_slice_alone_grants_per_kcycle,400
-dvu_slice,cell_area_um2,9088.65
+dvu_slice,cell_area_um2,9587.95
 dvu_slice,core_area_um2,17703.2
 dvu_slice,die_area_um2,18244.4
 dvu_slice,excepted_endpoints,0
 dvu_slice,exceptions,2
-dvu_slice,hold_slack_ns,0.007707
+dvu_slice,hold_slack_ns,0.006116
 dvu_slice,period_ns,0.952
-dvu_slice,power_mw,30.4399
-dvu_slice,setup_slack_ns,0.018819
-dvu_slice,synth_cells,59695
-dvu_slice,timed_endpoints,79828
-dvu_slice,wire_length_um,530758
+dvu_slice,power_mw,53.6151
+dvu_slice,setup_slack_ns,0.031608
+dvu_slice,synth_cells,63438
+dvu_slice,timed_endpoints,80468
+dvu_slice,wire_length_um,487350

@@ -676,3 +676,67 @@ survivors. S27 took 82 minutes beside the whole runs, its mutant check
 4,920 s. S26's bench check noted 45 s. The working tree stayed clean
 through all the runs, and ``make handoff`` then ran in the same clone (H5,
 ``handoff.rst``).
+
+S28 and S29: whole runs on the layout of release 1.3
+----------------------------------------------------
+
+``make route THREADS=8`` built both levels from an empty build folder on the
+RTL of commit ``8d4b55c`` (the scan engines' followers and the mends of
+release 1.3) with the flow of commit ``c649c06`` (the grant port's output
+stage at its pins, and the top's route margin of 40 ps), and ``make
+test-listing`` then gave the listing that commit ``b96de47`` holds. On
+``b96de47`` ``make signoff THREADS=8 SIGNOFF_ARGS="-j 9 --record"`` found the
+layout up to date and ran the slice's whole run (S28). So that the top's
+run could end before the stop, the top's whole run (S29, ``signoff run
+signoff/dvu.toml -j 6 --record --out build/signoff/dvu_s29``) was started
+beside S28 on the same tree, ``make signoff`` was stopped once S28 had
+ended, and the project's scripts ran by their own targets (``make
+flat-timing flat-clock flat-targets check-floorplan dft-scan dft-reset
+dft-sram-select dft-bist test-listing-check``). Both runs wrote their figures
+to ``runs/signoff.csv`` (``--record``), so their record check reads N/A.
+
+::
+
+    S28  SIGNOFF PASS dvu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    S29  stopped before its verdict
+
+======================= ===================== =====================
+Figure                  S28, slice            S29, top
+======================= ===================== =====================
+setup, hold (worst)     +31.6 ps, +6.1 ps     +19.0 ps, +10.7 ps
+mutants, control        28/30, 18/20          not finished
+survivors (all draw)    0, 3, 94, 108         not finished
+lines, branches         100%, 99.0%           not finished
+power                   53.62 mW              passed, figure not kept
+IR drop                 0.53% (3.7 mV)        not finished
+clock-pin slew at TT    57.3 ps               passed (electrical)
+synthesized cells       63,438                34,052 (run S6)
+utilization (sign-off)  70.5% of the core     67.3% of free rows
+======================= ===================== =====================
+
+The slice's new survivors are 94 (``u_cfg.banks_done`` stuck at 1) and 108
+(the follower's adoption of its holder's cursor bit, ``leader_writes``
+inverted as the condition of ``cursor_bit``). Mutant 108 makes an engine
+start its bit search at a stale bit in the cursor's word; the order case
+allows a queue up to three grants in one and a half sweeps, and that slack
+hides it. Neither has a test yet.
+
+The scripts: flat timing passed in all 12 sessions (setup +14.4 ps at SS,
+hold +8.3 ps at FF), the flat clock in all 3 (insertion 551.3 ps and skew
+44.7 ps at SS), the floorplan check at both levels (placed utilization
+67.2% in the slice and 66.7% in the top), the scan shift (10 slice chains
+in 1,180 shifts, 46 top chains in 1,512, the longest 1,312 flops), reset
+from X, the SRAM test selects, the gate-level BIST (5,431 cycles, its planted
+fault found) and the test listing. The flat targets first failed on the
+slice's routed utilization, 69.6% of free rows against the band of 60 to
+68%; with that row in ``signoff/pending`` they read open, every other target
+met.
+
+S29 had passed lock, design, placement, size, structure, equiv, grid, lvs,
+crossings, rtl, routing, parasitics, electrical, slack, corners and power
+when the session's stop ended it (about 90 minutes in, with ``-j 6`` beside
+S28 and the scripts); its bench, coverage, DRC, IR drop, gate-level and
+mutant checks had not ended. Its worst setup, +19.0 ps at SS, is
+``grant_ready`` into the grant port's output stage, and its worst hold,
++10.7 ps at FF, the slice's ``scan_in[5]``. S29's figures did not reach
+``runs/signoff.csv``, which holds the top's figures of release 1.2.

@@ -11,19 +11,26 @@ the slice `dvu_slice`, hardened once and placed four times, with 22 SRAMs.
 <img src="doc/images/dvu_routed.png" width="400" alt="dvu routed">
 
 The top as routed, with its four slices around the central spine, drawn from
-the layout of release 1.2 (run T13, `runs/top_route.rst`). The slice alone,
-unchanged since release 1.0, is in `doc/images/dvu_slice_routed.png`.
+the layout of release 1.3's RTL (`make route` on commit `b96de47`,
+`runs/signoff.rst`). The slice alone is in `doc/images/dvu_slice_routed.png`.
 
-**Release 1.2 is commit `aee154f`**, the last release that signed off:
-`make signoff` from a clean checkout of it gave SIGNOFF PASS for the slice
-(whole run S24) and the top (S25), every project script passed, the
-release bars passed (S26, S27), and `make handoff` ran (H5). The runs are in
-`runs/signoff.rst` and `runs/handoff.rst`.
+**Release 1.2 (`aee154f`) is still the last declared release; main holds
+release 1.3's RTL and layout, which are not yet declared.** `make route`
+from an empty build folder built both levels on commit `b96de47`. The
+slice's whole run on that layout gave SIGNOFF PASS under the current locked
+limits, which add the requirement's SRAM power to the IR check (S28). The
+top's whole run (S29) had passed every check that it had finished when the
+session's stop ended it, timing included (setup +19.0 ps, hold +10.7 ps),
+but not its bench, coverage, IR drop, DRC, gate-level and mutant checks, so the top is not signed off yet. Every project script passed on
+that layout (flat timing in all 12 sessions, the flat clock, the floorplan
+check, the test-structure checks and the test listing), except that the
+flat targets are open on one pending row: the slice's routed utilization
+(`signoff/pending`). `runs/signoff.rst` has the runs. Release 1.2 has the
+port faults below and misses the IR drop at the requirement's SRAM power.
 
-**Main has moved on from release 1.2, and its new layout has not yet been
-signed off in a whole run.** Release 1.2 has faults at its ports that main
-mends, and it does not meet the static IR drop at the SRAM power that the
-requirements fix:
+Release 1.3 mends these faults of release 1.2. Each of the first four has
+a case of the bench that failed on release 1.2's RTL (run B13) and passes
+now (B14, `doc/verification.rst`):
 
 - A write that ends with `apb_pslverr` under a short `rst_n` (10 to 12 ns)
   could still be performed once the core left reset. The core side of the
@@ -47,68 +54,73 @@ requirements fix:
   write-back, one a cycle (`doc/slice.rst`, Followers). Mended on main, with
   the order case of the alone run (every queue 1 or 2 grants over one and a
   half sweeps). The followers add 5,200 cells to the slice (run S6,
-  `runs/synthesis.rst`), so its cells now need 67% utilization of the
-  frozen outline against the planned 64%.
+  `runs/synthesis.rst`), so its cells now fill 70.5% of the frozen
+  outline's core by sign-off's count (S28) against the planned 64%.
 - At the requirement's SRAM power (4 mW a bank and table, 7 mW a watch
   bitmap, now in the locked limits) release 1.2 drops 1.34% in the slice
-  and 2.18% at the top (run I4), over the 1% and 2% shares. Main's slice
-  grid (denser M5 over the banks and M6 pins every 5.4 um) gives 0.44% and
-  1.66% on release 1.2's RTL (run I5, `runs/top_ir.rst`).
+  and 2.18% at the top (run I4), over the 1% and 2% shares. The slice grid
+  of release 1.3 (denser M5 over the banks and M6 pins every 5.4 um) gives
+  0.44% and 1.66% on release 1.2's RTL (run I5, `runs/top_ir.rst`), and
+  0.53% in the slice of release 1.3 (S28); the top's drop on release 1.3
+  is not measured yet.
 - The test description now states that the tester never pulses `clk` and
   `pclk` in one capture cycle, which is the reason for the missing hold
   check between them in `capture`.
 - The top's placement moves the grant port's output stage to its pins at
-  the east mouth (trial T15, `runs/top_route.rst`), which took the setup
-  slack of `grant_ready` into the stage from +2.1 ps to +34.2 ps after the
-  route stage's repair.
+  the east mouth (trial T15, `runs/top_route.rst`), and the repair on the
+  global routes aims at 40 ps of setup (T16, T17): `grant_ready` into that
+  stage had +2.1 ps on release 1.2's route stage and missed by 3.2 ps on the
+  first layout of release 1.3's RTL.
 
 **RTL.** The RTL was frozen at `da7e814` and changed after that only for the
 review cases DR-12 to DR-20 (`doc/design_review.rst`): watch and tenant-table
 writes that mark queues, a third reset-synchronizer stage so that no port
-register samples a first stage, and the stale marks of the round robin. The outlines stay at their RTL-freeze size.
+register samples a first stage, and the stale marks of the round robin; and
+for the five mends of release 1.3 above (the APB slave's core side, the
+round robin's reopening, the range writes, and the scan engines'
+followers). The outlines stay at their RTL-freeze size.
 
 ## Targets and results
 
-Each row names the run that made its figure. Unless a row says otherwise,
-the figures are those of release 1.2, commit `aee154f`. Release 1.2's `make signoff`
-(whole runs S24 and S25 and its scripts, `runs/signoff.rst`) read the
-slice's figures of S8 again on the same slice layout, and the top's on the
-top of T13. Its scripts read the utilization routed (slice 66.0%, top
-67.0%). The interface's figures come from the bench runs named.
+Each row names the run that made its figure. The slice's figures come from
+whole run S28 on the layout of release 1.3's RTL (commit `b96de47`), the
+flat figures from the scripts run on that layout, and the interface's
+figures from the bench runs named. Where S29, the top's whole run, has not
+given a figure, the row says so and gives the flow's own figure or release
+1.2's (S25, `aee154f`).
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +18.8 ps, hold +7.7 ps | whole slice runs S8, S17 and S24 |
-| Core clock, top | same | setup +27.4 ps, hold +12.5 ps (top of T13) | whole top run S25 |
-| Core clock, flat over both levels | same | setup +9.5 ps (SS), hold +9.0 ps (FF), all 12 sessions met | flat run F8 (`runs/flat.rst`), again in S24 and S25's scripts |
-| Sustained grants, 3 runs | at least 980 per 1,000 cycles | 1000, 1000, 999 | bench runs tenants, alone, workload in S9; 999 again in S25 |
-| Grant loop without contention | at most 12 cycles | 7 to 10 cycles between grants of one word | bench run alone (B3) |
+| Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +31.6 ps, hold +6.1 ps | whole slice run S28 |
+| Core clock, top | same | setup +19.0 ps, hold +10.7 ps (its timing checks passed; the run did not finish) | whole top run S29 |
+| Core clock, flat over both levels | same | setup +14.4 ps (SS), hold +8.3 ps (FF), all 12 sessions met | flat timing script on `b96de47` (`runs/signoff.rst`, S28 and S29) |
+| Sustained grants, 3 runs | at least 980 per 1,000 cycles | 999 to 1000 | bench runs tenants, alone, workload in S28 |
+| Grant loop without contention | at most 12 cycles | 1 to 7 cycles between grants of one word | bench run alone (B14) |
 | Fairness against quanta | within 10% of share | exact over 16 rounds | bench run workload |
 | Burst into one bank from idle (interface, Snoop input) | first 37 snoops taken back to back, the k-th by cycle 2k - 36 | 38 back to back in each of the 16 banks, the 64th in cycle 90 (bound 92) | bench run reset_apb (B9) |
 | Drain once snoops stop (interface, Scheduling) | D = 40 + max(P, 12 x ceil(P(s)/ENGINES)) + R x ceil(n/16) x (16 + 12G) | every drain within D, for example 180 queues of 4 tenants in 383 cycles against 3,652 | bench runs reset_apb, alone and workload (B9, M13) |
-| One slice alone, 16 one-word tenants (interface, Scheduling) | at least 333 grants per 1,000 cycles | 400 in each slice | bench run alone (B9), and sign-off's figure in S24 and S25 |
+| One slice alone, 16 one-word tenants (interface, Scheduling) | at least 333 grants per 1,000 cycles | 400 in each slice; one tenant of 64 queues alone in a slice: 64 grants in at most 187 cycles (bound 189) | bench run alone (B14), and sign-off's figure in S28 |
 | APB access, pclk cycles from setup to ready (interface, APB) | 6 register, 7 table read or group write, 7 or 8 tenant write, 8 watch read, 9 watch write | as stated for every kind, and 9 for a watch write under a snoop stream | bench run apb (B9) |
-| Size | about 280,000 cells | 272,130 cells over both levels as sign-off totals them (4 x 59,650 + 33,530 logic cells); synthesized 59,695 (slice) and 33,537 (top) | whole runs S24 and S25 |
+| Size | about 280,000 cells | synthesized 63,438 (slice, S28) and 34,052 (top, S6), 287,804 in all, 3% over; the specification's planned size is corrected to about 289,000 | whole run S28, synthesis run S6 |
 | Die | at most 18,300 um2 slice, 87,500 um2 top; about 1.5:1 | 162.432 x 112.32 um (18,244 um2); 368.82 x 236.52 um (87,233 um2), 1.56:1 | whole runs S8 and S9 |
-| Partition utilization | 64% | slice 64.1%, top 65.4% of free rows, placed; routed 66.0% and 67.0% | flat run F4; routed in S25's scripts |
+| Partition utilization | 64% | slice 67.2% of free rows placed and 69.6% routed (pending: the band is 60 to 68%), 70.5% of the core by sign-off's count; top 66.7% placed, 67.3% routed | floorplan check and flat targets on `b96de47`, whole run S28 |
 | Channels | at most 12 um | 11.88 um | flat run F4 |
 | Routing layers | slices M1 to M6, top to M7 | held | whole runs S8 and S9 |
-| Router DRC, unrouted nets | none | none at either level | whole runs S24 and S25 |
-| Clock insertion, flat | at most 650 ps | 567.3 ps at SS (534.8 ps in F4, before DR-20) | S25's flat clock script |
-| Clock skew, flat | at most 120 ps | 62.4 ps at SS (34.1 ps in F4, before DR-20) | S25's flat clock script |
-| Clock-pin slew at TT | at most 60 ps | slice 56.7 ps, top 28.3 ps | whole runs S24 and S25 |
+| Router DRC, unrouted nets | none | none at either level | whole run S28; the top's route stage and S29's routing check |
+| Clock insertion, flat | at most 650 ps | 551.3 ps at SS | flat clock script on `b96de47` |
+| Clock skew, flat | at most 120 ps | 44.7 ps at SS | flat clock script on `b96de47` |
+| Clock-pin slew at TT | at most 60 ps | slice 57.3 ps (S28); top not measured on release 1.3 (28.3 ps in S25) | whole run S28 |
 | Scan chains | at most 1,500 flops, slices identical | slice 10, top 46 in all (longest 1,308), every chain shifts clean | test-structure run D3, again in S25's scripts |
 | BIST of 22 macros | within 20,000 cycles | 5,420 cycles on the final netlists | test-structure run D3, again in S25's scripts |
 | No unknown control output after reset | none | none, at the power-on minimum | test-structure run D3 |
-| Static IR drop, SRAMs at the requirement's power | 3% (1% slice, 2% top) | main's slice grid on release 1.2's RTL: slice 0.44%, top 1.66%; release 1.2 itself: slice 1.34%, top 2.18% (fails) | runs I5 and I4 (`runs/top_ir.rst`); release 1.2's whole runs read 0.57% and 1.24% with the SRAMs at Liberty power only |
-| Coverage | 90% of lines and branches | slice 99.7% lines, 98.5% branches; top 99.7%, 98.8% | whole runs S24 and S25 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20; top 27 of 30 and 17 of 20 (survivors 0, 21 and 30) | whole runs S24 and S25, release runs S26 and S27 |
-| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (whole run S24, release run S26); top PASS (whole run S25, release run S27) | `runs/signoff.rst` |
+| Static IR drop, SRAMs at the requirement's power | 3% (1% slice, 2% top) | slice 0.53% (S28); top not measured on release 1.3 (1.66% with the same grid on release 1.2's RTL, I5); release 1.2: slice 1.34%, top 2.18% (fails) | whole run S28, runs I5 and I4 (`runs/top_ir.rst`) |
+| Coverage | 90% of lines and branches | slice 100% lines, 99.0% branches (S28); top not measured on release 1.3 (99.7%, 98.8% in S25) | whole run S28 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20 (survivors 0, 3, 94 and 108, S28); top not measured on release 1.3 (26 of 30 at CI on commit `0632734`) | whole run S28 |
+| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (whole run S28); top not finished (S29) | `runs/signoff.rst` |
 
 ## What is closed and what is open
 
-The sign-off figures are from release 1.2, commit `aee154f`. Closed in
-release 1.2: both levels signed off (SIGNOFF PASS in whole runs S24 and S25
+Closed in release 1.2 (commit `aee154f`): both levels signed off (SIGNOFF PASS in whole runs S24 and S25
 and in release runs S26 and S27) under the limits of that time, and
 `signoff/pending` is empty. That covers the specification
 and interface (`doc/`), with the burst, drain, one-slice and APB access
@@ -129,13 +141,29 @@ hand-off views of release 1.2 (`make handoff`, run H5 in
 `runs/handoff.rst`); the test description (`doc/test.rst`); and the budgets
 (`doc/integration.rst`).
 
+Closed on main since release 1.2, on the layout of commit `b96de47`: the
+slice's whole sign-off under the current limits (SIGNOFF PASS, S28, IR drop
+0.53% at the requirement's SRAM power), flat timing in all 12 sessions, the
+flat clock in all 3, and the mends of the five faults above, each with a
+bench case that failed before (B13) and passes now (B14).
+
 Open on main:
 
-- No layout of main's RTL and grid has been signed off. Main needs
-  synthesis and layout of both levels again, equivalence, whole sign-off
-  of both levels under the current limits (which add the SRAM power to the
-  IR check), flat timing and the test-structure checks. The IR figures of
-  main's grid come from run I5 on release 1.2's RTL.
+- The top of release 1.3 is not signed off: its whole run S29 ended at the
+  stop with timing, crossings, LVS, the grid and routing passed and the
+  rest unfinished. The next step is a whole top run on commit `b96de47`'s
+  layout, then the release.
+- The slice's cells fill 70.5% of its core (S28) against the planned 64%,
+  since the followers added 5,200 cells and the outline's area is a goal
+  of the specification (at most 18,300 um2). The floorplan check's band
+  goes to 68% of free rows after placement.
+- Slice mutants 94 (`u_cfg.banks_done` stuck at 1) and 108 (the follower's
+  adoption of its holder's cursor bit inverted) survive S28 with no test
+  that catches them yet; the order case's bound of three grants a queue in
+  one and a half sweeps hides 108. Slice 28 of 30 stays over the bar.
+- The cursor sweep's bound is now eight grants of A after B rang, not six:
+  scans that follow one another take each A queue once more while B's
+  snoop is on its way (`doc/verification.rst`, Cursor sweep).
 - The specification's worst-line budget of the top's grid comes to 2.5% at
   the new slice current, over the 2% share, while sign-off's centre lines
   read 1.66% (specification, Power grid). A slice current drawn on a
@@ -161,7 +189,7 @@ Open in release 1.2, none of which fails a check:
   change only an order the interface leaves free or clock power, the top is
   within the bar (27 of 30 against 26).
 - Release 1.1 (`e2457c5`) carries the fault of DR-20 and should be replaced
-  by release 1.2.
+  by release 1.2, and release 1.2 carries the port faults above.
 
 Weaknesses of the bench, listed in `doc/verification.rst` (Known misses),
 besides those of earlier cases:
