@@ -1936,8 +1936,9 @@ DR-11 is held only by the tenants
 run's figure, which a busy mark lost for one visit slot and one engine tag
 does not move (top mutant 26). With every busy mark taken out, in a scratch copy
 of the round robin that is not kept, the tenants run falls to 250 grants per
-1,000 cycles and fails, so the run holds the rule as a whole. The cursor sweep's bound of six grants of A after B
-was reached at five on the RTL.
+1,000 cycles and fails, so the run holds the rule as a whole. The cursor sweep's bound of eight grants of A after B
+(six before the scan engines' followers) was reached at seven on the RTL of
+run B14, and at five before the followers.
 
 The workload run failed when it was first made backlogged, at 927 grants per
 1,000 cycles with two quantum-1 tenants 12.5% under their share. The cause was in the round robin: the refund of an empty
