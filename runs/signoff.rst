@@ -686,14 +686,14 @@ release 1.3) with the flow of commit ``c649c06`` (the grant port's output
 stage at its pins, and the top's route margin of 40 ps), and ``make
 test-listing`` then gave the listing that commit ``b96de47`` holds. On
 ``b96de47`` ``make signoff THREADS=8 SIGNOFF_ARGS="-j 9 --record"`` found the
-layout up to date and ran the slice's whole run (S28). So that the top's
-run could end before the stop, the top's whole run (S29, ``signoff run
+layout up to date and ran the slice's whole run (S28). To save time, the top's whole run (S29, ``signoff run
 signoff/dvu.toml -j 6 --record --out build/signoff/dvu_s29``) was started
 beside S28 on the same tree, ``make signoff`` was stopped once S28 had
 ended, and the project's scripts ran by their own targets (``make
 flat-timing flat-clock flat-targets check-floorplan dft-scan dft-reset
-dft-sram-select dft-bist test-listing-check``). Both runs wrote their figures
-to ``runs/signoff.csv`` (``--record``), so their record check reads N/A.
+dft-sram-select dft-bist test-listing-check``). S28 wrote its figures to
+``runs/signoff.csv`` (``--record``), so its record check reads N/A; S29
+ended before it could write the top's.
 
 ::
 
@@ -734,7 +734,7 @@ met.
 
 S29 had passed lock, design, placement, size, structure, equiv, grid, lvs,
 crossings, rtl, routing, parasitics, electrical, slack, corners and power
-when the session's stop ended it (about 90 minutes in, with ``-j 6`` beside
+when it was stopped (about 90 minutes in, with ``-j 6`` beside
 S28 and the scripts); its bench, coverage, DRC, IR drop, gate-level and
 mutant checks had not ended. Its worst setup, +19.0 ps at SS, is
 ``grant_ready`` into the grant port's output stage, and its worst hold,

@@ -19,8 +19,8 @@ release 1.3's RTL and layout, which are not yet declared.** `make route`
 from an empty build folder built both levels on commit `b96de47`. The
 slice's whole run on that layout gave SIGNOFF PASS under the current locked
 limits, which add the requirement's SRAM power to the IR check (S28). The
-top's whole run (S29) had passed every check that it had finished when the
-session's stop ended it, timing included (setup +19.0 ps, hold +10.7 ps),
+top's whole run (S29) had passed every check that it had finished when it was
+stopped, timing included (setup +19.0 ps, hold +10.7 ps),
 but not its bench, coverage, IR drop, DRC, gate-level and mutant checks, so the top is not signed off yet. Every project script passed on
 that layout (flat timing in all 12 sessions, the flat clock, the floorplan
 check, the test-structure checks and the test listing), except that the
@@ -149,8 +149,7 @@ bench case that failed before (B13) and passes now (B14).
 
 Open on main:
 
-- The top of release 1.3 is not signed off: its whole run S29 ended at the
-  stop with timing, crossings, LVS, the grid and routing passed and the
+- The top of release 1.3 is not signed off: its whole run S29 was stopped with timing, crossings, LVS, the grid and routing passed and the
   rest unfinished. The next step is a whole top run on commit `b96de47`'s
   layout, then the release.
 - The slice's cells fill 70.5% of its core (S28) against the planned 64%,
