@@ -80,7 +80,8 @@
       "+test=apb",
       "+test=ring",
       "+test=random",
-      "+test=cases"
+      "+test=cases",
+      "+test=slots"
     ]
   },
   "spec": "doc/spec.rst",

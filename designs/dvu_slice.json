@@ -71,7 +71,8 @@
       "+test=apb",
       "+test=ring",
       "+test=random",
-      "+test=cases"
+      "+test=cases",
+      "+test=slots"
     ]
   },
   "spec": "doc/spec.rst",

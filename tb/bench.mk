@@ -20,7 +20,8 @@ BENCH_RUNS := \
     apb:+test=apb \
     ring:+test=ring \
     random:+test=random \
-    cases:+test=cases
+    cases:+test=cases \
+    slots:+test=slots
 
 $(BENCH_BIN): $(BENCH_SOURCES) rtl/dvu_config.vh tb/bench.mk
 	mkdir -p $(BENCH_DIR)

@@ -3597,6 +3597,109 @@ module dvu_tb;
         drain(2000);
     endtask
 
+    // Run: visit slots. The DRR keeps each open visit in one of sixteen slots
+    // and fills the lowest free one. In step k, blocker tenants 0 to k - 1
+    // (tenants SLOT_FIRST and up) each have SLOT_QUEUES watched queues in
+    // slice 0, and tenant SLOT_TENANT (quantum 31) has SLOT_DEEP in each of
+    // slices 1 and 3. With refetch_ready low, a resync makes them all pending
+    // in one cycle and marks every enabled tenant in every slice (Zealandia-DVU
+    // interface, Initialization, resync and BIST), so the DRR opens one visit
+    // for each in round-robin order. A ring of the tenant just before makes it
+    // the last one picked, so over the sixteen steps its visit takes slots 0
+    // to 15. The tenant has more queues in slices 1 and 3 than their refetches
+    // can hold while refetch_ready is low, so its visit stays open. The scans
+    // of slice 2, where no tenant has a queue yet, come back empty, and then a
+    // watch write makes one queue of the tenant in slice 2 pending, which marks
+    // the tenant there again (Registers). The tenant's 25 queues are fewer than
+    // its quantum, so its visit ends only by having nothing left pending. Once
+    // refetch_ready is high every queue is granted once, every visit closes,
+    // and STATUS.idle rises after the drain (Registers).
+    localparam int SLOT_TENANT = 156;
+    localparam int SLOT_BLOCKERS = 16;
+    localparam int SLOT_FIRST = 140;
+    localparam int SLOT_QUEUES = 4;
+    localparam int SLOT_DEEP = 12;
+
+    function automatic int slot_queue(int group, int slice, int index);
+        return ((group * 128 + index) << 2) | slice;
+    endfunction
+
+    function automatic int slot_depth(int slice);
+        return (slice == 1 || slice == 3) ? SLOT_DEEP : 0;
+    endfunction
+
+    // The watch write and each step's resync grant every queue of the tenant
+    // in slices 1 and 3 once, and each step's ring grants its first queue in
+    // slice 1 once more. Its queue in slice 2 is granted once a step.
+    function automatic int slot_grants(int slice, int index);
+        if (slice == 2) return SLOT_BLOCKERS;
+        return SLOT_BLOCKERS + 1 + ((slice == 1 && index == 0) ? SLOT_BLOCKERS : 0);
+    endfunction
+
+    task automatic run_slots();
+        int missing;
+        bit met;
+        int waited;
+        int longest;
+        int steps;
+        watchdog_cycles = 60000;
+        power_on();
+        base_value = 23'd0;
+        apb_write(REG_BASE, 32'd0);
+        enable_unit();
+        for (int t = SLOT_FIRST; t <= SLOT_TENANT; t++) set_group(t, t, 1'b1);
+        set_tenant(SLOT_TENANT, SLOT_TENANT, SLOT_TENANT, 31, 1'b1);
+        for (int slice = 1; slice < 4; slice++) begin
+            for (int i = 0; i < slot_depth(slice); i++) watch_add(slot_queue(SLOT_TENANT, slice, i), 1'b1);
+        end
+        watch_flush();
+        drain(1000);
+
+        longest = 0;
+        steps = 0;
+        for (int k = 0; k < SLOT_BLOCKERS; k++) begin
+            // Blocker k - 1 joins: its watch writes ring its queues once
+            if (k > 0) begin
+                set_tenant(SLOT_FIRST + k - 1, SLOT_FIRST + k - 1, SLOT_FIRST + k - 1, 31, 1'b1);
+                for (int i = 0; i < SLOT_QUEUES; i++) watch_add(slot_queue(SLOT_FIRST + k - 1, 0, i), 1'b1);
+                watch_flush();
+                drain(1000);
+            end
+            // One ring of the tenant makes it the DRR's last pick, so the resync's
+            // round starts at blocker 0 and ends at the tenant, in slot k
+            snoop_fifo.push_back(line_of(slot_queue(SLOT_TENANT, 1, 0)));
+            drain(1000);
+            refetch_ready_rate = 0;
+            wait_clk(2);
+            apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RESYNC);
+            wait_resync_done();
+            wait_clk(60);
+            watch_add(slot_queue(SLOT_TENANT, 2, 0), 1'b1);
+            watch_flush();
+            wait_clk(60);
+            refetch_ready_rate = 100;
+            drain(1000);
+            wait_idle($sformatf("visit slots, %0d blockers", k), 1000, met, waited);
+            watch_add(slot_queue(SLOT_TENANT, 2, 0), 1'b0);
+            watch_flush();
+            if (waited > longest) longest = waited;
+            steps++;
+            if (!met) break;
+        end
+        missing = 0;
+        for (int slice = 1; slice < 4; slice++) begin
+            for (int i = 0; i < (slice == 2 ? 1 : slot_depth(slice)); i++) begin
+                if (queue_grants[slot_queue(SLOT_TENANT, slice, i)] != slot_grants(slice, i)) missing++;
+            end
+        end
+        $display("slots: STATUS.idle within %0d cycles of the drain in %0d of %0d steps, %0d queues of tenant %0d with another number of grants than the watch write, resyncs and rings give",
+                 longest, steps, SLOT_BLOCKERS, missing, SLOT_TENANT);
+        if (missing != 0) fail_verdict($sformatf("visit slots: %0d queues of tenant %0d with another number of grants than the watch write, resyncs and rings give", missing, SLOT_TENANT));
+        drain(1000);
+        check_counters();
+        finish_run();
+    endtask
+
     // A step that loses its new queue waits 1,000 cycles for it, and the
     // watchdog leaves room for all 100 steps to do so. A fault that also
     // leaves queues owed or STATUS.idle at 0 adds the drain's 1,000 cycles and
@@ -3659,6 +3762,7 @@ module dvu_tb;
             "ring": run_ring();
             "random": run_random();
             "cases": run_cases();
+            "slots": run_slots();
             default: begin
                 fail($sformatf("unknown run +test=%s", test_name));
                 finish_run();
