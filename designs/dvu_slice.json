@@ -71,8 +71,7 @@
       "+test=apb",
       "+test=ring",
       "+test=random",
-      "+test=cases",
-      "+test=slots"
+      "+test=cases"
     ]
   },
   "spec": "doc/spec.rst",

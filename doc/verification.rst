@@ -269,12 +269,16 @@ random         ``+test=random``                        16 tenants over 32 groups
                                                        tenant 0 in slice 0. Between phases the
                                                        bench drains, compares the counters and
                                                        changes quanta, enables and watch bits.
-cases          ``+test=cases``                         The three protocol-model counterexamples     models'
-                                                       replayed at the ports, described below, then counter-
-                                                       one queue at a time in every group and slice examples,
-                                                       of a 64-group range, then the range grow     range
-                                                       with an old-range scan in flight (DR-15)     masks,
-                                                       below.                                       DR-15
+cases          ``+test=cases``                         First the visit slots, then the three        visit
+                                                       protocol-model counterexamples replayed at   slots,
+                                                       the ports, one queue at a time in every      models'
+                                                       group and slice of a 64-group range, the     counter-
+                                                       range grow with an old-range scan in flight  examples,
+                                                       (DR-15), and the newcomer and hand-over      range
+                                                       cases, all described below.                  masks,
+                                                                                                    DR-15,
+                                                                                                    newcomer,
+                                                                                                    hand-over
 ============== ======================================= ============================================ ===========
 
 DR-4 (a snoop that lands on a word while a scan holds it) has no port of its
@@ -532,6 +536,43 @@ alone run's order case passes on the same RTL (one or two grants a queue),
 and the alone, tenants and workload runs fail their rate and drain checks,
 which count on four engines, as they did on commit ``a7e1740`` before the
 followers (the same errors in tenants and workload); cases and random pass.
+
+Visit slots
+~~~~~~~~~~~
+
+The round robin keeps each open visit in one of sixteen slots and fills the
+lowest free one, so most runs use only the low slots. The visit slots case,
+first in the cases run, puts one tenant's visit into each slot in turn. In
+step k (0 to 15), blocker tenants 140 to 139 + k each have four queues in
+slice 0, and tenant 156 (quantum 31) has twelve in each of slices 1 and 3.
+One ring of tenant 156 makes it the last tenant picked. With
+``refetch_ready`` low a resync then makes all of them pending in one cycle
+and marks every enabled tenant in every slice, so the round robin opens one
+visit for each in its order and tenant 156's visit takes slot k. Its twelve
+queues in a slice are more than the slice's eight refetch credits, so the
+visit stays open while ``refetch_ready`` is low. The scans of slice 2, where
+no tenant has a queue yet, come back empty, and a watch write then makes one
+queue of tenant 156 in slice 2 pending, which marks the tenant there again.
+Its 25 queues are fewer than its quantum, so the visit can end only by
+having nothing left pending. Once ``refetch_ready`` is high, ``STATUS.idle``
+must read 1 within 1,000 cycles of the drain, and every queue of tenant 156
+must have had exactly the grants that the watch writes, resyncs and rings
+give. The case then disables the seventeen tenants and clears their watch
+bits, so that the later cases' resyncs neither mark nor grant them.
+
+Run B15 passed it: every step was idle within 42 cycles of the drain. It was
+seen to fail on a copy of the RTL with the top's mutant 1 of the current
+draw (visit slot 10 keeps its copy of slice 2's pending bit when a result of
+its own tenant clears that pair, and drops it when another tenant's does):
+at k = 10 the visit kept sending empty scans to slice 2, ``STATUS.idle``
+still read 0 after 1,030 cycles, and the cases run failed. With that change
+in every slot and every slice instead, each of the eleven other runs tried
+(all but the BIST fault run) failed too. A copy with top mutant 30 (slot
+14's slice pick among pairs with scans in flight) passed the visit slots
+case; with that change in every slot, the random run failed its drain and
+the other ten runs tried passed. The copies were kept outside the repository
+and built with this bench as the bench target builds it, with the compiler's
+optimisation off.
 
 Interface timing
 ~~~~~~~~~~~~~~~~

@@ -20,8 +20,7 @@ BENCH_RUNS := \
     apb:+test=apb \
     ring:+test=ring \
     random:+test=random \
-    cases:+test=cases \
-    slots:+test=slots
+    cases:+test=cases
 
 $(BENCH_BIN): $(BENCH_SOURCES) rtl/dvu_config.vh tb/bench.mk
 	mkdir -p $(BENCH_DIR)

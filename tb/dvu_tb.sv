@@ -3597,7 +3597,7 @@ module dvu_tb;
         drain(2000);
     endtask
 
-    // Run: visit slots. The DRR keeps each open visit in one of sixteen slots
+    // Visit slots. The DRR keeps each open visit in one of sixteen slots
     // and fills the lowest free one. In step k, blocker tenants 0 to k - 1
     // (tenants SLOT_FIRST and up) each have SLOT_QUEUES watched queues in
     // slice 0, and tenant SLOT_TENANT (quantum 31) has SLOT_DEEP in each of
@@ -3636,14 +3636,12 @@ module dvu_tb;
         return SLOT_BLOCKERS + 1 + ((slice == 1 && index == 0) ? SLOT_BLOCKERS : 0);
     endfunction
 
-    task automatic run_slots();
+    task automatic case_visit_slots();
         int missing;
         bit met;
         int waited;
         int longest;
         int steps;
-        watchdog_cycles = 60000;
-        power_on();
         base_value = 23'd0;
         apb_write(REG_BASE, 32'd0);
         enable_unit();
@@ -3692,12 +3690,22 @@ module dvu_tb;
                 if (queue_grants[slot_queue(SLOT_TENANT, slice, i)] != slot_grants(slice, i)) missing++;
             end
         end
-        $display("slots: STATUS.idle within %0d cycles of the drain in %0d of %0d steps, %0d queues of tenant %0d with another number of grants than the watch write, resyncs and rings give",
+        $display("cases: visit slots, STATUS.idle within %0d cycles of the drain in %0d of %0d steps, %0d queues of tenant %0d with another number of grants than the watch write, resyncs and rings give",
                  longest, steps, SLOT_BLOCKERS, missing, SLOT_TENANT);
         if (missing != 0) fail_verdict($sformatf("visit slots: %0d queues of tenant %0d with another number of grants than the watch write, resyncs and rings give", missing, SLOT_TENANT));
+
+        // The later cases start from tables and watch bits of their own: these
+        // tenants are disabled and their queues no longer watched, so that the
+        // later resyncs neither mark nor grant them
+        for (int t = SLOT_FIRST; t <= SLOT_TENANT; t++) set_tenant(t, t, t, 31, 1'b0);
+        for (int t = SLOT_FIRST; t < SLOT_FIRST + SLOT_BLOCKERS; t++) begin
+            for (int i = 0; i < SLOT_QUEUES; i++) watch_add(slot_queue(t, 0, i), 1'b0);
+        end
+        for (int slice = 1; slice < 4; slice++) begin
+            for (int i = 0; i < slot_depth(slice); i++) watch_add(slot_queue(SLOT_TENANT, slice, i), 1'b0);
+        end
+        watch_flush();
         drain(1000);
-        check_counters();
-        finish_run();
     endtask
 
     // A step that loses its new queue waits 1,000 cycles for it, and the
@@ -3708,6 +3716,7 @@ module dvu_tb;
     task automatic run_cases();
         watchdog_cycles = 200000;
         power_on();
+        case_visit_slots();
         case_grant_before_refetch();
         case_cursor_overwrite();
         case_empty_scan();
@@ -3762,7 +3771,6 @@ module dvu_tb;
             "ring": run_ring();
             "random": run_random();
             "cases": run_cases();
-            "slots": run_slots();
             default: begin
                 fail($sformatf("unknown run +test=%s", test_name));
                 finish_run();
