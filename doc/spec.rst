@@ -720,8 +720,10 @@ Slice   M1 and M2 rails, M5 straps north and south at 5.4 um, M6 straps
         east and west at 5.4 um. The M6 straps are the slice's supply
         pins, twenty a rail, 0.288 um wide. Over each bank, 0.216 um M5
         straps every 2.16 um join the macro's M4 supply stripes to the
-        pins. Over the watch bitmap the core's M5 straps join its
-        stripes.
+        pins, each through one row of 0.216 um V4 cuts on a 72 nm M4
+        plate inside the stripe (a plate of the stripe's 96 nm, an even
+        multiple of M4's minimum width, breaks rule M4.W.3). Over the
+        watch bitmap the core's M5 straps join its stripes.
 Top     The same rails and M5 and M6 straps in the spine and channels,
         with M7 straps every 10.8 um a rail. Over each slice, M7 straps
         every 2.16 um a rail land on the slice's M6 pins. M8 and M9 carry
