@@ -1760,16 +1760,16 @@ Every mutant that the list of the draw names as caught by the workload run
 (28) is still caught there. All twelve runs pass on the mutated netlist with
 no mutant.
 
-These survivors remain. For each we could not find a behaviour that the
-interface or the specification states and that the change breaks at the
-ports. Top 0 changes only an order that the interface leaves free, and top
-21 and 24 change only clock power. Top 26 changes timing that the
-interface's figures leave room for, and it is listed under Known misses.
-The round robin of DR-20 changed the top's RTL, and the draw with it (M14):
-top 24 and 26 are no longer drawn, and 30 and 31 are new. Top 31 is caught
-since the range grow case rotates over the slices (B12, and in whole run S25
-and release run S27, whose survivors are 0, 21 and 30). Top 30 is argued
-in the table from the RTL alone.
+These survivors remain in the draw of the current RTL (function run M16 on
+commit ``064d58f``): top 0, 21, 24
+and 30, with 26 of 30 caught, and 91, 92 and 104 of the control draw, with 17
+of 20. For each we could not find a behaviour that the interface or the
+specification states and that the change breaks at the ports. Top 0 changes
+only an order that the interface leaves free, top 21 and 24 change only
+clock power, and top 30 only the cycle in which a scan is sent (a copy of
+the RTL with it passed the visit slots case, Visit slots). Top 1 of this
+draw (visit slot 10's copy of slice 2's pending bit) passed every run of the
+bench before the visit slots case, which catches it since B15.
 Top 3 was in this list until the bursts of the reset_apb run (M12), and top
 2 until the drain bound of the workload run (M13). Grant and
 cycle counts come from our runs on sign-off's mutated netlists, built with
@@ -1789,6 +1789,12 @@ top 0   slice 1's configuration counts as idle one  The top starts a resync or B
                                                     ``WATCH`` write and a snoop to one queue, under
                                                     Where requests meet), and the model accepts
                                                     both outcomes.
+top 1   visit slot 10 keeps its copy of slice 2's   Caught since B15 by the visit slots case of the
+        pending bit when its own tenant's result    cases run: the visit in slot 10 sends empty scans
+        clears the pair, and drops it when another  to slice 2 for as long as it has deficit, and with
+        tenant's does                               fewer queues than its quantum it never closes.
+                                                    Before that case no run put a visit with nothing
+                                                    else pending into slot 10.
 top 2   engine 3 of slice 3 treats engine 0's last  Caught since M13 by the drain bound of the
         selection as live                           workload run. Engine 3 retries until engine 0
                                                     selects again, so the alone run's grant gaps
@@ -1907,13 +1913,14 @@ Of the top's survivors that change only timing, mutant 3 is now caught by
 the bursts of the reset_apb run (M12) and mutant 2 by the drain bound of the
 workload run (M13). The drain bound reaches mutant 2's state only at some
 alignments of its enables, so it sweeps two start edges for set 0, and a
-change of the run before it can move the state out of the sweep. Mutant 26
-still passes every run, and so do 0, 21 and 24 for the reasons in the
-Mutants table. Mutant 26 (the DR-11 busy mark misses tag 3 of slice 0 for
-visit slot 10) gave 399 grants in the 1,000-cycle window of slice 0 alone,
-against 400 without it and the bound of 333. Its extra scan comes back empty
-and costs one engine loop, which the interface's rate leaves room for, and
-the bound is kept at the interface's figure. The engine stall sweep of the
+change of the run before it can move the state out of the sweep. In the
+current draw mutant 30 changes only timing and passes every run, and so do
+0, 21 and 24 for the reasons in the Mutants table. Mutant 26 of an earlier
+draw (the DR-11 busy mark misses tag 3 of slice 0 for visit slot 10) gave
+399 grants in the 1,000-cycle window of slice 0 alone, against 400 without
+it and the bound of 333. Its extra scan comes back empty and costs one
+engine loop, which the interface's rate leaves room for, and the bound is
+kept at the interface's figure. The engine stall sweep of the
 alone run (tenant 60 in one word of slice 3) never reached mutant 2's state,
 which only the drain bound's arrangement does.
 

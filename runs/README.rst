@@ -50,6 +50,12 @@ Top T15                     routed       +49.2     0       +10.7   none         
 Top T16                     routed       +5.3      0       +11.1   none         0     n/m             ``top_route.rst``
 Top T17                     routed       +14.6     0       +10.4   none         0     n/m             ``top_route.rst``
 Slice S28, whole sign-off   sign-off     +31.6     0       +6.1    none         0     cells 63,438    ``signoff.rst``
+Slice S30, make signoff     sign-off     +31.6     0       +6.1    none         0     cells 63,438    ``signoff.rst``
+Top S31, make signoff       sign-off     n/m       n/m     n/m     none         fails cells 34,052    ``signoff.rst``
+Mutants M16, top            function     n/m       n/m     n/m     n/m          n/m   n/m             ``signoff.rst``
+Slice S32, make signoff     sign-off     +18.4     0       +6.7    none         0     cells 63,438    ``signoff.rst``
+Top S33, make signoff       sign-off     +84.8     0       +3.9    none         0     cells 34,052    ``signoff.rst``
+Flat F9, both levels        flat timing  +12.8     0       +10.3   n/m          n/m   n/m             ``flat.rst``
 =========================== ============ ========= ======= ======= ============ ===== =============== ==============================
 
 S10 and S11 are the whole runs of ``make signoff`` from a clean checkout of
@@ -61,11 +67,15 @@ on the slice of S8 and the top of T13, re-routed for DR-20 and the port
 buffer of ``rst_n``; the release runs S26 and S27 are in ``signoff.rst``. The
 release runs S12 and S13 are in ``signoff.rst``. S28 is the slice's whole run on the
 layout of release 1.3's RTL (commit ``b96de47``), T15 to T17 the top's
-trials on its way. I4 and I5 judge the
+trials on its way. S30 and S31 are the whole runs of ``make signoff`` on
+that layout at commit ``0c9ad90``, whose top run failed DRC on the slices'
+bank bar vias (M4.W.3) and was stopped. S32 and S33 are those of release
+1.3, commit ``064d58f``, on the layout rebuilt with the new bar vias, and F9
+is the flat scripts' run in the same ``make signoff``; M16 is the top's
+function check on that tree. I4 and I5 judge the
 static drop with the SRAMs at the requirement's power: I4 on release 1.2's
 layout rebuilt at commit ``a1a0913`` (slice 1.34%, top 2.18%, both over), I5
-with the slice grid of commit ``7b4cde4`` (slice 0.44%, top 1.66%). CI rebuilds the slice of whole run S8 and the top of whole run S9, both on
-the RTL of DR-12 to DR-19 and at their RTL-freeze outlines. Sign-off rows give the worst slack over every mode and
+with the slice grid of commit ``7b4cde4`` (slice 0.44%, top 1.66%). CI rebuilds the layout of S32 and S33, at the RTL-freeze outlines. Sign-off rows give the worst slack over every mode and
 corner as sign-off reads it. The top's placement reads the slice's routed
 views, which moved its placed WNS to +61.9 ps (``top_route.rst``). The synthesis estimate of run S5 missed by 6 ps on a drop counter, and
 placement with repair met it with 72 ps in hand.

@@ -740,3 +740,92 @@ mutant checks had not ended. Its worst setup, +19.0 ps at SS, is
 ``grant_ready`` into the grant port's output stage, and its worst hold,
 +10.7 ps at FF, the slice's ``scan_in[5]``. S29's figures did not reach
 ``runs/signoff.csv``, which holds the top's figures of release 1.2.
+
+S30 to S33: the mutant of the visit slots and the bank bar vias
+---------------------------------------------------------------
+
+CI's function check of commit ``c14d3e0`` failed the top's mutant bar: 25 of
+30 caught, with mutant 1 of the draw (visit slot 10 keeps its copy of slice
+2's pending bit when its own tenant's result clears the pair) passing every
+run. The visit slots case (``doc/verification.rst``, Visit slots) catches it
+since bench run B15. It first stood as a thirteenth bench run (commit
+``55969ad``), which sign-off's design check refuses (``bench/runs: 13 runs
+(at most 12)``), and is now the first case of the cases run (commit
+``0c9ad90``).
+
+On a clean clone of ``0c9ad90``, with the layout of commit ``b96de47``
+unchanged (every stage up to date), ``make signoff THREADS=8
+SIGNOFF_ARGS="-j 14 --record"`` ran the slice's whole run S30 (SIGNOFF
+PASS, 28 passed, the figures of S28 again) and then the top's, S31. S31's
+DRC check failed on rule M4.W.3 in the slices:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 2271 s
+            fail rule/M4.W.3: 1652 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (31.25, 221.06) in dvu, (31.46, 221.06) in dvu, (33.46, 221.06) in dvu and 1649 more; stock blocks have none
+            note: the deck ran on 178 of the die's 888 windows; --seed draws others
+
+Every marker is the M4 plate of a via from a bank macro's M4 supply bar up
+to the 216 nm M5 straps of the slice grid of release 1.3: the kit's wide
+power via rule makes the plate the bar's full 96 nm, four times M4's
+minimum width. The slice's own runs (S28, S30) check 41 of its 204 windows
+and drew none of these vias; the top's draw of 178 windows over the four
+copies found them. S31 was stopped during its mutant check. Commit
+``fc70130`` replaces the 1,680 vias after the grid is built with vias of
+one row of the same cuts on a 72 nm plate inside the bar, and ``make route
+THREADS=8`` rebuilt the slice from its floorplan and the top after it
+(pictures in commit ``064d58f``; the test listing is unchanged).
+
+M16 is ``signoff run signoff/dvu.toml --only
+lock,design,bench,coverage,mutants -j 6`` on ``fc70130``'s tree beside the
+layout step: the top's mutants 26 of 30 (survivors 0, 21, 24 and 30) and
+17 of 20 (91, 92 and 104), every bench run passing.
+
+On a clean clone of ``064d58f`` ``make signoff THREADS=8 SIGNOFF_ARGS="-j 9
+--record"`` found the layout up to date and ran S32 and S33:
+
+::
+
+    PASS  layout             make route, see build/signoff_steps/layout.log
+    PASS  signoff-slice      SIGNOFF PASS dvu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  signoff-top        SIGNOFF PASS dvu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make signoff`` was stopped once S33 had ended, and the project's scripts
+ran by their own targets in the same clone (``make flat-timing flat-clock
+flat-targets check-floorplan dft-scan dft-reset dft-sram-select dft-bist
+test-listing-check THREADS=4``, run F9), part of it beside S33. Both whole
+runs wrote their figures to ``runs/signoff.csv`` (``--record``), so their
+record checks read N/A.
+
+======================= ===================== =====================
+Figure                  S32, slice            S33, top
+======================= ===================== =====================
+setup, hold (worst)     +18.4 ps, +6.7 ps     +84.8 ps, +3.9 ps
+mutants, control        28/30, 18/20          26/30, 17/20
+survivors (all draw)    0, 3                  0, 21, 24, 30
+lines, branches         100%, 99.0%           100%, 99.2%
+power                   53.60 mW              237.57 mW (4 x 53.60 for the slices)
+IR drop                 0.43% (3.0 mV)        1.67% (11.7 mV)
+clock-pin slew at TT    59.0 ps               32.0 ps
+DRC windows             41 of 204             178 of 888, no marker outside the stock rules
+synthesized cells       63,438                34,052
+utilization (sign-off)  70.1% of the core     91.7% of the core
+run time, -j 9          56 minutes            72 minutes
+======================= ===================== =====================
+
+S32's control survivors are 94 and 108, as in S28. The flow's own clock
+report of the rebuilt top puts the slice pins at 280.8 to 302.6 ps at SS,
+over the top's share of 300 ps by 2.6 ps, with a spread of 21.8 ps against
+2.1 ps on the layout of ``b96de47``; the top's sinks stay 15.6 ps from the
+slices' mean (budget 40 ps).
+
+F9: flat timing passed in all 12 sessions (setup +12.8 ps at SS, hold +10.3
+ps at FF), the flat clock in all 3 (insertion 581.2 ps and skew 75.5 ps at
+SS, against 650 and 120 ps), the floorplan check at both
+levels (placed utilization 66.9% in the slice and 67.0% in the top), the
+scan shift (10 slice chains in 1,180 shifts, 46 top chains in 1,512, the
+longest 1,312 flops), reset from X, the SRAM test selects, the gate-level
+BIST (5,431 cycles, and its planted fault found) and the test listing all
+passed. The flat targets read open on the slice's routed utilization, 69.1%
+of free rows against the band of 60 to 68% (``signoff/pending``); every other
+target met (the top routed at 67.3%).
