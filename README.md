@@ -80,7 +80,7 @@ now (B14, `doc/verification.rst`):
 review cases DR-12 to DR-20 (`doc/design_review.rst`): watch and tenant-table
 writes that mark queues, a third reset-synchronizer stage so that no port
 register samples a first stage, and the stale marks of the round robin; and
-for the five mends of release 1.3 above (the APB slave's core side, the
+for the four RTL mends of release 1.3 above (the APB slave's core side, the
 round robin's reopening, the range writes, and the scan engines'
 followers). The outlines stay at their RTL-freeze size.
 
