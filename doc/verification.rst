@@ -756,10 +756,9 @@ quantum 1 must keep at least two rung, and the heavy tenants 17 and more.
 Drain bound
 ~~~~~~~~~~~
 
-The interface bounds the drain (Zealandia-DVU interface, Scheduling): once
-snoops stop, with ``refetch_ready`` and ``grant_ready`` high and no APB write,
-every pending queue of an enabled tenant is refetched and granted within
-D = 40 + P + R x ceil(n / 16) x (16 + 12 x G) cycles. The specification
+Once snoops stop, with ``refetch_ready`` and ``grant_ready`` high and no APB
+write, every pending queue of an enabled tenant is refetched and granted
+within the bound D of Zealandia-DVU interface, Scheduling. The specification
 derives it (Burst, drain and access times, Drain). After its own drain the
 workload run checks it on a layout that ends in a rare state of slice 3,
 where engine 3 makes the last scans of the slice on the word that engine 0
