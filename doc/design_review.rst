@@ -31,7 +31,7 @@ run B5.
        the cursor's bit, and otherwise the lowest set bit, so a scan that
        selects a word always returns a queue.
      - Bench run ``test=ring``. The slice assertion that no scan returns
-       empty while its range holds an unreserved nonempty word.
+       empty while its range holds a nonempty word.
    * - DR-2
      - 64 or more tenants with one pending queue each, quantum 4, 4 engines.
        With four open visits only four scans are ever in flight, which gives

@@ -47,16 +47,16 @@ Cycle Work
 2     The lowest idle engine takes the request. The cursor of the tenant is read (a
       cursor write still in flight, or one given in this cycle, is taken instead),
       and the range decodes are registered.
-3     Search. The candidates are the words that are nonempty, not reserved and in
-      the range. Each 64-word chunk gives its lowest candidate, and the cursor's own
-      chunk also gives its lowest candidate at or above the cursor's word. The check
-      that the cursor lies in the range is made here as well, and the engine notes
-      whether the scan's first word is reserved and which engines claim it.
-4     Selection. If the first word is reserved, the engine follows an engine that
-      claims it or searches again (see Followers), and selects nothing. Otherwise
-      the cursor's chunk from the cursor upward wins, then the later chunks, then
-      the chunks from the start of the range. A cursor outside the range starts at
-      the first word of the range. The selected word is reserved.
+3     Search. The candidates are the words that are nonempty and in the range,
+      held or not. Each 64-word chunk gives its lowest candidate, and the cursor's
+      own chunk also gives its lowest candidate at or above the cursor's word. The
+      check that the cursor lies in the range is made here as well.
+4     Selection. The cursor's chunk from the cursor upward wins, then the later
+      chunks, then the chunks from the start of the range. A cursor outside the
+      range starts at the first word of the range. If another engine holds the
+      word, or held it in cycle 3, the engine follows an engine that claims it or
+      searches again (see Followers), and selects nothing. Otherwise the selected
+      word is reserved.
 5     Bank read. The engine waits here while its bank is busy.
 6     Read data, with the buffered sets of the row. In the cursor's own word the
       first set bit at or above the cursor's bit is taken, otherwise the lowest set
@@ -73,11 +73,9 @@ seven cycles, and the loop closes after ten without bank contention. A result le
 in cycle 7 only if no lower engine offers one in the same cycle. A waiting engine
 offers its result again in every following cycle.
 
-An engine repeats cycles 3 and 4 when its selection collides. It retries when the
-selected word equals a word that another engine holds, or the word that a lower
-engine selects in the same cycle. Because of this check, a search may run on a
-reserved mask that is a cycle old. A scan that finds no candidate returns from
-cycle 5 on with ``res_found`` clear and skips the bank.
+An engine repeats cycles 3 and 4 when a lower engine selects the same word in the
+same cycle. A scan that finds no candidate returns from cycle 5 on with
+``res_found`` clear and skips the bank.
 
 The cursor moves to the bit after the one taken if the word still has a set bit
 above it. Otherwise it moves to bit 0 of the next word of the range, wrapping from
@@ -90,10 +88,13 @@ Followers
 ---------
 
 Several scans of one tenant run at once in a slice, but they keep the order of
-local indices. The scan's first word is the cursor's word, or the range's first
-word for a cursor outside the range. A scan never passes over its first word while
-that word is reserved, since the scan that holds it may leave pending bits above
-the cursor in it, and those come first. Instead:
+local indices. A scan takes the first nonempty word from the cursor on and never
+passes over a word that another scan holds, since that scan may leave pending
+bits above the cursor in it, and those come first. This holds wherever the word
+lies, so with the cursor on an empty word the scans that start after the first
+one stop at the word it took. An empty write-back clears the summary bit a cycle
+late, so a word whose holder was busy in the search cycle also counts as held,
+and the engine searches again instead of reading it. For a held word:
 
 * In cycle 4 the engine follows the last engine of its tenant that claims the word:
   the holder, or an engine that already follows the holder. An engine that has a
@@ -219,10 +220,10 @@ Assertion                      Module                 Checks
                                                       the summary bit equals "word
                                                       nonzero", counting buffered sets
                                                       (DR-4).
-``scan_finds_unreserved_word`` ``dvu_scan_engine``    No result has ``found`` and
+``scan_finds_pending_word``    ``dvu_scan_engine``    No result has ``found`` and
                                                       ``more`` clear while its search
-                                                      saw an unreserved nonempty word
-                                                      in the range (DR-1).
+                                                      saw a nonempty word in the
+                                                      range (DR-1).
 ``reserved_word_holds_queue``  ``dvu_scan_engine``    A reserved word read by its
                                                       engine is never empty.
 ``request_finds_engine``       ``dvu_slice``          A request always finds an idle
@@ -231,9 +232,10 @@ Assertion                      Module                 Checks
 ``follower_on_leader_word``    ``dvu_scan_engine``    A following engine's holder, while
                                                       it claims a word, claims the
                                                       follower's word.
-``busy_words_are_reserved``    ``dvu_scan_engine``    At the search, the first word is
-                                                      reserved exactly when another
-                                                      engine holds it or releases it.
+``busy_words_are_reserved``    ``dvu_scan_engine``    At the selection, the selected
+                                                      word is reserved exactly when
+                                                      another engine holds it or
+                                                      releases it.
 ``one_write_back``             ``dvu_bank``           At most one engine writes back
                                                       to a bank in a cycle.
 ``write_backs_apart``          ``dvu_bank``           Engine, set and clear writes never

@@ -164,18 +164,20 @@ then gets one scan with the new range, which comes back empty at worst.
 Scan engine and bank
 ~~~~~~~~~~~~~~~~~~~~
 
-A scan searches the summary for the first nonempty, unreserved word from the
-cursor's word upward through the tenant's range, with wrap-around. It reserves
-that word in the slice's 512-bit reserved-word mask. The selection stage also
-compares against the word reserved in the cycle before, which the search has
-not seen yet. No two scans ever hold one word, so no queue is granted twice.
-A scan never passes over its first word (the cursor's word) while another scan
-holds it. If that scan is of its tenant, the new scan follows it: at the
-holder's write-back, if the holder's result cursor is still in the word, the
-follower takes the next pending bit from the data being written and writes
-back in the next cycle, and otherwise it searches again from that cursor. The
-scans of a tenant in a slice therefore take its queues in local-index order,
-one a cycle from a word whose queues are all pending.
+A scan searches the summary for the first nonempty word from the cursor's
+word upward through the tenant's range, with wrap-around. If no other scan
+holds that word, the scan reserves it in the slice's 512-bit reserved-word
+mask, and of two scans that select one word in a cycle the lower engine's
+wins. No two scans ever hold one word, so no queue is granted twice. A scan
+never passes over a word that another scan holds, wherever that word lies
+between the cursor and the next word the scan could take. If that scan is of
+its tenant, the new scan follows it: at the holder's write-back, if the
+holder's result cursor is still in the word, the follower takes the next
+pending bit from the data being written and writes back in the next cycle,
+and otherwise it searches again from that cursor. A word held by a scan of
+another tenant is waited for. The scans of a tenant in a slice therefore take
+its queues in local-index order, one a cycle from a word whose queues are all
+pending.
 
 In the cursor's own word the scan takes the first set bit at or above the
 cursor's bit, and otherwise the lowest set bit (DR-1). In any other word it

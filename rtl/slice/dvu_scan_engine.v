@@ -1,10 +1,10 @@
 // Scan engine. It takes one scan request, searches the summary from the tenant's cursor upward
-// through the tenant's range with wrap-around for a nonempty word that no other scan holds, and
-// reserves that word. It then reads the word through its bank, takes one bit and writes the word
-// back without it. The result carries the queue, the cursor's next value and whether the tenant
-// still has pending words in the slice. A scan whose first word another scan holds does not pass
-// over it. If that scan is of its tenant, it follows it: at the holder's write-back it takes the
-// next bit from the written data, as long as the word still holds a pending bit above the cursor.
+// through the tenant's range with wrap-around for the first nonempty word, and reserves that word.
+// It then reads the word through its bank, takes one bit and writes the word back without it. The
+// result carries the queue, the cursor's next value and whether the tenant still has pending words
+// in the slice. A scan never passes over a word that another scan holds. If that scan is of its
+// tenant, it follows it: at the holder's write-back it takes the next bit from the written data, as
+// long as the word still holds a pending bit above the cursor. Otherwise it searches again.
 module dvu_scan_engine #(
     parameter ENGINES = 4,
     parameter SELF = 0
@@ -36,8 +36,6 @@ module dvu_scan_engine #(
     output [7:0]   hold_tenant,
     output         hold_stay,
 
-    input  [ENGINES - 1:0]      other_select_valid,
-    input  [ENGINES * 9 - 1:0]  other_select_word,
     input  [ENGINES - 1:0]      other_claim,
     input  [ENGINES - 1:0]      other_busy,
     input  [ENGINES * 9 - 1:0]  other_word,
@@ -229,12 +227,13 @@ module dvu_scan_engine #(
         end
     endgenerate
 
-    // Summary search, per 64-word chunk
+    // Summary search, per 64-word chunk. Held words stay candidates, so that the search stops at
+    // the first nonempty word whoever holds it.
     wire [511:0] candidate;
     wire [7:0]   search_any;
     wire [47:0]  search_first;
 
-    assign candidate = summary & ~reserved & word_in_range;
+    assign candidate = summary & word_in_range;
 
     genvar chunk;
 
@@ -267,47 +266,9 @@ module dvu_scan_engine #(
         .index (search_upper_first)
     );
 
-    // The scan's first word: the cursor's word, or the range's first word for a cursor outside.
-    // The search notes whether it is reserved or being selected by another engine. A word is
-    // reserved exactly while an engine holds it or releases it, so the other engines' words tell.
-    // Which engines of the tenant claim it, holding it or following on it, is looked at when the
-    // engine follows. A follower whose holder gave the word up still claims it for a cycle.
-    wire                 cursor_in_range;
-    wire [8:0]           start_word;
-    wire [ENGINES - 1:0] claim_hit;
-    wire [ENGINES - 1:0] busy_hit;
-    wire [ENGINES - 1:0] select_hit;
-    wire                 held_now;
-    reg                  first_held;
+    wire cursor_in_range;
 
     assign cursor_in_range = (cursor_word[8:1] >= first) && (cursor_word[8:1] <= last);
-    assign start_word = cursor_in_range ? cursor_word : {first, 1'b0};
-    assign held_now = |busy_hit;
-
-    genvar other;
-
-    generate
-        for (other = 0; other < ENGINES; other = other + 1) begin : claims
-            if (other == SELF) begin : self
-                assign claim_hit[other] = 1'b0;
-                assign busy_hit[other] = 1'b0;
-                assign select_hit[other] = 1'b0;
-            end else begin : another
-                wire same_word;
-
-                assign same_word = (other_word[9 * other +: 9] == start_word);
-                assign claim_hit[other] = other_claim[other] && same_word && (other_tenant[8 * other +: 8] == tenant);
-                assign busy_hit[other] = other_busy[other] && same_word;
-                assign select_hit[other] = other_select_valid[other] && (other_select_word[9 * other +: 9] == start_word);
-            end
-        end
-    endgenerate
-
-    always @(posedge clk) begin
-        if (state == SEARCH) begin
-            first_held <= held_now || (|select_hit);
-        end
-    end
 
     always @(posedge clk) begin
         if (state == SEARCH) begin
@@ -356,11 +317,49 @@ module dvu_scan_engine #(
     assign select_found = earliest_any;
     assign select_word = {pick_chunk, pick_offset};
 
-    // A held first word is never passed over, since its holder may leave pending bits above the
-    // cursor in it, and those come first. The engine follows the last engine of its tenant that
-    // claims the word, unless that one has a follower or is in its write-back. Otherwise it waits
-    // while the word stays reserved and then searches again. Of two engines that ask to follow
-    // one engine in a cycle, the lower follows.
+    // Holders of the selected word. An empty write-back clears the summary one cycle late, so a
+    // word whose holder was busy in the cycle before counts as held too, and the engine searches
+    // again instead of reading a word that may be empty. Which engines of the tenant claim it,
+    // holding it or following on it, is looked at when the engine follows. A follower whose
+    // holder gave the word up still claims it for a cycle.
+    reg  [ENGINES - 1:0] busy_before;
+    wire [ENGINES - 1:0] claim_hit;
+    wire [ENGINES - 1:0] busy_hit;
+    wire [ENGINES - 1:0] held_hit;
+    wire                 held_now;
+    wire                 first_held;
+
+    always @(posedge clk) begin
+        busy_before <= other_busy;
+    end
+
+    genvar other;
+
+    generate
+        for (other = 0; other < ENGINES; other = other + 1) begin : claims
+            if (other == SELF) begin : self
+                assign claim_hit[other] = 1'b0;
+                assign busy_hit[other] = 1'b0;
+                assign held_hit[other] = 1'b0;
+            end else begin : another
+                wire same_word;
+
+                assign same_word = (other_word[9 * other +: 9] == select_word);
+                assign claim_hit[other] = other_claim[other] && same_word && (other_tenant[8 * other +: 8] == tenant);
+                assign busy_hit[other] = other_busy[other] && same_word;
+                assign held_hit[other] = (other_busy[other] || busy_before[other]) && same_word;
+            end
+        end
+    endgenerate
+
+    assign held_now = select_found && (|busy_hit);
+    assign first_held = select_found && (|held_hit);
+
+    // A held word is never passed over, since its holder may leave pending bits above the cursor
+    // in it, and those come first. The engine follows the last engine of its tenant that claims
+    // the word, unless that one has a follower or is in its write-back. Otherwise it waits while
+    // the word stays held and then searches again. Of two engines that ask to follow one engine
+    // in a cycle, the lower follows.
     wire [7:0] tail_candidates;
     wire       tail_found;
     wire [2:0] tail;
@@ -594,9 +593,9 @@ module dvu_scan_engine #(
         if (checks_armed && reset_n) begin
             engine_starts_idle: assert (!start || (state == IDLE));
             reserved_word_holds_queue: assert (((state != DATA) && !taking) || lowest_bit_any);
-            scan_finds_unreserved_word: assert (!(result_ready && result_accept) || result_found || result_more || !expect_found);
+            scan_finds_pending_word: assert (!(result_ready && result_accept) || result_found || result_more || !expect_found);
             follower_on_leader_word: assert ((state != FOLLOW) || !claim_any[leader] || (other_word[9 * leader +: 9] == word));
-            busy_words_are_reserved: assert ((state != SEARCH) || (reserved[start_word] == held_now));
+            busy_words_are_reserved: assert ((state != SELECT) || (reserved[select_word] == held_now));
         end
     end
 

@@ -344,8 +344,6 @@ module dvu_slice #(
                 .hold_busy     (hold_busy[engine]),
                 .hold_tenant   (hold_tenant[8 * engine +: 8]),
                 .hold_stay     (hold_stay[engine]),
-                .other_select_valid (select_valid),
-                .other_select_word  (select_word),
                 .other_claim       (hold_claim),
                 .other_busy        (hold_busy),
                 .other_word        (hold_word),
@@ -381,27 +379,19 @@ module dvu_slice #(
         end
     endgenerate
 
-    // Word conflicts: a selection that matches a held word or an earlier engine's selection retries
+    // Word conflicts: a selection retries when a lower engine selects the same word in the same
+    // cycle. An engine selects no word that another engine holds, so held words need no compare.
     genvar other;
 
     generate
         for (engine = 0; engine < ENGINES; engine = engine + 1) begin : conflicts
             wire [ENGINES - 1:0] clash;
 
-            // A held word is compared as held: an engine that took its word over from the engine
-            // it followed selected nothing, so its selection output is not its word.
             for (other = 0; other < ENGINES; other = other + 1) begin : against
-                wire same_held;
-
-                assign same_held = (select_word[9 * engine +: 9] == hold_word[9 * other +: 9]);
-
                 if (other < engine) begin : earlier
-                    wire same_selected;
-
-                    assign same_selected = (select_word[9 * engine +: 9] == select_word[9 * other +: 9]);
-                    assign clash[other] = (same_selected && select_valid[other]) || (same_held && hold_valid[other]);
+                    assign clash[other] = select_valid[other] && (select_word[9 * engine +: 9] == select_word[9 * other +: 9]);
                 end else begin : later
-                    assign clash[other] = same_held && hold_valid[other];
+                    assign clash[other] = 1'b0;
                 end
             end
 
