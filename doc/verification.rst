@@ -456,7 +456,7 @@ granted exactly once.
 Order, newcomer, hand-over and short reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four more cases hold scheduling and reset rules that the cases above do not
+Five more cases hold scheduling and reset rules that the cases above do not
 reach. Each is in an existing run:
 
 =========== ========== ===============================================================
@@ -469,6 +469,17 @@ Order       alone      Tenant 9's 4,096 queues ring again after each refetch fro
                        at most ceil(G / 1,024) + 1 times, where G is its slice's
                        count. The one grant more than the sweeps give covers the scans
                        in flight at either end (Zealandia-DVU interface, Scheduling).
+Empty words alone      Tenant 9 is then disabled, and only bits 0 to 15 of the first
+                       word of each of its groups ring, 128 queues in each slice, so
+                       every pending word follows an empty one. Once the tenant is
+                       enabled they ring again after each refetch. When each slice has
+                       given them 448 grants (three and a half sweeps), every queue
+                       must have been granted at least once and at most
+                       ceil(G / 128) + 1 times, where G is its slice's count. Scans
+                       that start while the cursor rests on an empty word must still
+                       take the next word's queues in local-index order
+                       (Zealandia-DVU interface, Scheduling, and specification, Scan
+                       engine and bank).
 Newcomer    cases      Tenant 6 (groups 24 to 31, quantum 31) has 384 queues made
                        pending by watch writes while ``refetch_ready`` is low, so it
                        is alone with its visits open and the egress full. Tenant 7
@@ -536,6 +547,18 @@ alone run's order case passes on the same RTL (one or two grants a queue),
 and the alone, tenants and workload runs fail their rate and drain checks,
 which count on four engines, as they did on commit ``a7e1740`` before the
 followers (the same errors in tenants and workload); cases and random pass.
+
+Run B16 saw the empty words case fail on the RTL of commit ``659142e``, where
+a scan looked for a held word only at the cursor's word: all 32 bit-0 queues
+were granted 6 to 8 times against the bound of 5, and bit 0 of a word had
+6.75 grants on average against 3.28 for the other bits. On the RTL of commit
+``a9076bb``, whose scans never pass over a held word, every queue got 3 or 4
+grants (3.50 on average for bit 0 and for the other bits), the order case
+gave one or two grants a queue, grants of one word came 1 to 7 cycles apart,
+one slice alone gave 64 grants in at most 187 cycles, the cursor sweep saw
+at most 7 grants of A after B rang, and all twelve runs passed with the
+assertions on. Built with ``ENGINES`` = 1, the empty words case passes on
+both RTLs (3 or 4 grants a queue), since no two scans of a slice run at once.
 
 Visit slots
 ~~~~~~~~~~~
@@ -1993,6 +2016,12 @@ scan (one to a slice where the tenant had nothing, as every resync makes)
 was dropped when its visit had already closed on a spent deficit, so each
 such scan cost a light tenant its turn in the round. A spent visit now stays
 open while its tenant has a scan out, and the run passes unchanged.
+
+The empty words case allows every queue one grant more than its sweeps
+give. A fault that lets a scan pass over a held word but takes the same queue
+early less than about once in three and a half sweeps would therefore pass.
+The case also tries only pending words with exactly one empty word between
+them.
 
 Two replays were not seen to fail on the fault they target, and are listed
 here as weaknesses of the bench.

@@ -173,7 +173,6 @@ module dvu_tb;
     int unsigned queue_grants [QUEUES];
     int unsigned queue_refetches [QUEUES];
     int unsigned grants_total = 0;
-    int unsigned slice_grants [4];
     int unsigned refetches_total = 0;
     int          grant_log [$];
     logic [39:0] snoop_fifo [$];
@@ -293,7 +292,6 @@ module dvu_tb;
         if (grant_valid && grant_ready && u_ref.core_started) begin
             grants_total++;
             queue_grants[grant_queue]++;
-            slice_grants[grant_queue[1:0]]++;
             grant_log.push_back(grant_queue);
             if (timed_target[grant_queue] != 0 && queue_grants[grant_queue] == timed_target[grant_queue]) begin
                 timed_left--;
@@ -1040,10 +1038,11 @@ module dvu_tb;
         hammer_on = 1'b1;
         measure(300, 2000, "alone");
 
-        order_check(first);
+        order_check(first, "local-index order", ORDER_QUEUES, ORDER_GRANTS);
 
         drain(8000);
         check_counters();
+        empty_word_order(tenant, first);
         slice_crowd();
         engine_stall_sweep();
         finish_run();
@@ -1059,72 +1058,143 @@ module dvu_tb;
     localparam int ORDER_LIMIT = 20000;
 
     int unsigned order_base [4096];
-    int unsigned order_slice_base [4];
     longint      order_started;
 
     function automatic void order_start(int first);
         for (int i = 0; i < 4096; i++) order_base[i] = queue_grants[first * 512 + i];
-        order_slice_base = slice_grants;
         order_started = cycle;
     endfunction
 
-    function automatic int order_slice_count(int slice);
-        return int'(slice_grants[slice] - order_slice_base[slice]);
+    // Grants to the queues under judgement, so that queues left pending by
+    // an earlier case do not count toward a sweep
+    function automatic int order_slice_count(int first, int slice);
+        int count;
+        count = 0;
+        for (int i = slice; i < 4096; i += 4) begin
+            if (active[first * 512 + i]) count += int'(queue_grants[first * 512 + i] - order_base[i]);
+        end
+        return count;
     endfunction
 
     function automatic string order_place(int queue);
         return $sformatf("queue %0d (slice %0d, word %0d, bit %0d)", queue, queue & 3, (queue >> 8) & 511, (queue >> 2) & 63);
     endfunction
 
-    task automatic order_check(int first);
+    // Only the queues marked active are judged
+    task automatic order_check(int first, string label, int queues, int grants);
         int least;
         int fewest;
         int most;
+        int judged;
         int unserved;
         int crowded;
+        int worst;
+        int worst_bound;
         int given [4];
+        int first_bits;
+        int first_sum;
+        int other_bits;
+        int other_sum;
         least = 0;
         while (cycle - order_started < ORDER_LIMIT) begin
             least = 1 << 30;
-            for (int slice = 0; slice < 4; slice++) if (order_slice_count(slice) < least) least = order_slice_count(slice);
-            if (least >= ORDER_GRANTS) break;
+            for (int slice = 0; slice < 4; slice++) if (order_slice_count(first, slice) < least) least = order_slice_count(first, slice);
+            if (least >= grants) break;
             wait_clk(10);
         end
-        for (int slice = 0; slice < 4; slice++) given[slice] = order_slice_count(slice);
-        if (least < ORDER_GRANTS) begin
-            fail($sformatf("alone: local-index order, a slice gave only %0d grants in %0d cycles, %0d needed to judge",
-                           least, ORDER_LIMIT, ORDER_GRANTS));
+        for (int slice = 0; slice < 4; slice++) given[slice] = order_slice_count(first, slice);
+        if (least < grants) begin
+            fail($sformatf("alone: %s, a slice gave only %0d grants in %0d cycles, %0d needed to judge",
+                           label, least, ORDER_LIMIT, grants));
         end
 
         fewest = 1 << 30;
         most = 0;
+        judged = 0;
         unserved = 0;
         crowded = 0;
+        worst = 0;
+        worst_bound = 0;
+        first_bits = 0;
+        first_sum = 0;
+        other_bits = 0;
+        other_sum = 0;
         for (int i = 0; i < 4096; i++) begin
             int queue;
             int count;
             int bound;
             queue = first * 512 + i;
+            if (!active[queue]) continue;
+            judged++;
             count = int'(queue_grants[queue] - order_base[i]);
-            bound = (given[queue & 3] + ORDER_QUEUES - 1) / ORDER_QUEUES + 1;
+            bound = (given[queue & 3] + queues - 1) / queues + 1;
+            if (((queue >> 2) & 63) == 0) begin
+                first_bits++;
+                first_sum += count;
+            end else begin
+                other_bits++;
+                other_sum += count;
+            end
             if (count < fewest) fewest = count;
             if (count > most) most = count;
             if (count == 0) begin
                 unserved++;
-                if (unserved <= 5) fail($sformatf("alone: local-index order, %s not granted while its slice gave %0d grants to %0d queues",
-                                                  order_place(queue), given[queue & 3], ORDER_QUEUES));
+                if (unserved <= 5) fail($sformatf("alone: %s, %s not granted while its slice gave %0d grants to %0d queues",
+                                                  label, order_place(queue), given[queue & 3], queues));
             end else if (count > bound) begin
                 crowded++;
-                if (crowded <= 5) fail($sformatf("alone: local-index order, %s granted %0d times while its slice gave %0d grants to %0d queues, at most %0d",
-                                                 order_place(queue), count, given[queue & 3], ORDER_QUEUES, bound));
+                if (count - bound > worst - worst_bound) begin
+                    worst = count;
+                    worst_bound = bound;
+                end
+                if (crowded <= 5) fail($sformatf("alone: %s, %s granted %0d times while its slice gave %0d grants to %0d queues, at most %0d",
+                                                 label, order_place(queue), count, given[queue & 3], queues, bound));
             end
         end
-        $display("alone: local-index order over %0d cycles, %0d %0d %0d %0d grants in slices 0 to 3, %0d to %0d grants a queue",
-                 cycle - order_started, given[0], given[1], given[2], given[3], fewest, most);
+        $display("alone: %s over %0d cycles, %0d %0d %0d %0d grants in slices 0 to 3, %0d to %0d grants a queue",
+                 label, cycle - order_started, given[0], given[1], given[2], given[3], fewest, most);
+        $display("alone: %s, bit 0 of a word %0.2f grants on average, the other bits %0.2f",
+                 label, real'(first_sum) / first_bits, real'(other_sum) / other_bits);
         if (unserved != 0 || crowded != 0) begin
-            fail_verdict($sformatf("alone: local-index order, %0d of 4096 queues not granted and %0d granted more often than the sweeps allow",
-                           unserved, crowded));
+            fail_verdict($sformatf("alone: %s, %0d of %0d queues not granted and %0d granted more often than the sweeps allow (up to %0d, bound %0d)",
+                                   label, unserved, judged, crowded, worst, worst_bound));
         end
+    endtask
+
+    // Order with empty words. Bits 0 to EMPTY_WORD_BITS - 1 of the first word of
+    // each of tenant 9's groups ring, so every pending word follows an empty one
+    // and the cursor rests on the empty word after a word's last bit. Scans
+    // that start there while another scan holds the next word must still take
+    // the queues in local-index order, so the order case's bound holds over
+    // three and a half sweeps.
+    localparam int EMPTY_WORD_BITS = 16;
+    localparam int EMPTY_WORD_QUEUES = 8 * EMPTY_WORD_BITS;
+    localparam int EMPTY_WORD_GRANTS = 7 * EMPTY_WORD_QUEUES / 2;
+
+    function automatic int empty_word_queue(int first, int slice, int group, int bit_index);
+        return (first + group) * 512 + (bit_index << 2) + slice;
+    endfunction
+
+    task automatic empty_word_order(int tenant, int first);
+        set_tenant(tenant, first, first + 7, 16, 1'b0);
+        for (int i = 0; i < 4096; i++) active[first * 512 + i] = 1'b0;
+        for (int bit_index = 0; bit_index < EMPTY_WORD_BITS; bit_index++) begin
+            for (int slice = 0; slice < 4; slice++) begin
+                for (int group = 0; group < 8; group++) begin
+                    active[empty_word_queue(first, slice, group, bit_index)] = 1'b1;
+                    snoop_fifo.push_back(line_of(empty_word_queue(first, slice, group, bit_index)));
+                end
+            end
+        end
+        wait_snoops_sent(4000);
+        wait_clk(50);
+
+        resnoop = 1'b1;
+        set_tenant(tenant, first, first + 7, 16, 1'b1);
+        order_start(first);
+        order_check(first, "empty words", EMPTY_WORD_QUEUES, EMPTY_WORD_GRANTS);
+        drain(8000);
+        check_counters();
     endtask
 
     // One slice alone: CROWD_TENANTS tenants, each with CROWD_BITS queues in
@@ -3737,7 +3807,6 @@ module dvu_tb;
         end
         clear_grant_records();
         apb_times_clear();
-        for (int slice = 0; slice < 4; slice++) slice_grants[slice] = 0;
         for (int t = 0; t < 256; t++) begin
             group_owner[t] = 0;
             tenant_rung[t] = 0;
