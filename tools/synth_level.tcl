@@ -91,13 +91,7 @@ set_design_rules -same_polarity
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $sdc
 
-# The slice is built at the highest effort, which also builds at the lower ones and keeps the
-# best: 10,652 um2 against 10,713 at the default, for its utilization. The top keeps the default.
-if {$top eq "dvu_slice"} {
-    synthesize -effort max -stages $out_dir/stages
-} else {
-    synthesize -stages $out_dir/stages
-}
+synthesize -stages $out_dir/stages
 
 # Results
 write_netlist -flat -paths $out_dir/$top.v
