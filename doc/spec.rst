@@ -454,12 +454,12 @@ well under their sign-off ceilings. The slice has 9,716 registers and the top
 between S3 and S5, which took the top from 39,327 cells to 33,327.
 
 The scan engines' followers (see Scan engine and bank) and the mends of
-release 1.3 moved the counts again. Run S6 of Trial synthesis gives 63,693
-cells for the slice (9,797 registers) and 34,052 for the top, 288,824 in
-all, 3% over the mission's figure, and the planned size from now on is about
-63,700 a slice, 34,100 for the top and 289,000 in all. The slice's cells
-then need 67% utilization of the frozen outline (see Slice outline), whose
-area is a goal of the specification.
+release 1.3 moved the counts again. Run S7 of Trial synthesis gives 61,554
+cells for the slice (9,805 registers) and 34,052 for the top, 280,268 in
+all, within 0.1% of the mission's figure, and the planned size from now on
+is about 61,600 a slice, 34,100 for the top and 280,300 in all. The slice's
+cells then need 65.7% utilization of the frozen outline (see Slice outline),
+whose area is a goal of the specification.
 
 Floorplan
 ---------

@@ -35,6 +35,8 @@ S6   slice with the scan engines' followers, top     ``synth`` (in ``make route`
      with the round robin's, register file's and
      APB slave's mends of release 1.3 (commit
      ``341f83a``)
+S7   slice whose scans never pass over a held word,  ``synth`` (in ``make route``)
+     top as S6 (commit ``4d636a6``)
 ==== =============================================== ===========================
 
 Cell counts
@@ -59,6 +61,8 @@ S4   dvu       33,510      6,564     5,595       -8 ps      267,414
 S5   dvu       33,327      6,564     5,616       -6 ps      267,231
 S6   dvu_slice 63,693      9,797     10,947      +2 ps
 S6   dvu       34,052      6,704     5,829       0 ps       288,824
+S7   dvu_slice 61,554      9,805     10,713      +1 ps
+S7   dvu       34,052      6,704     5,829       0 ps       280,268
 ==== ========= =========== ========= =========== ========== ================
 
 Area includes the SRAMs. S5 is the netlist that CI rebuilds; its estimate
@@ -73,6 +77,20 @@ slice (S5's slice, as S3, had 58,476), most of them in the engines' word
 compares and cursor multiplexers, and the slice's area grew by 4%::
 
     Note: [FLOW-040] 63698 cells, 9797 of them registers, area 10947.0; the clock of 952 ps is met with 2 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+    Note: [FLOW-040] 34058 cells, 6704 of them registers, area 5829.4; the clock of 952 ps is met with 0 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+
+S7 is the netlist of release 1.4. Its scan engines keep held words among the
+search's candidates and check the selected word against the other engines'
+words, and the slice's compare of a selection with the held words is gone.
+The slice has 1,900 cells and 217 um2 less than the RTL of release 1.3 as
+it was signed off (63,443 cells and 10,930 um2). The highest effort of
+synthesis gave 60,125 cells and 10,652 um2 on the same RTL, but its netlist
+splits the BIST select of two SRAM address pins over two cells, which the
+SRAM select check refuses (commit ``6c413a4``, reverted in ``4d636a6``), so
+the slice stays at the default effort. The top's RTL and counts are those
+of S6::
+
+    Note: [FLOW-040] 61559 cells, 9805 of them registers, area 10713.0; the clock of 952 ps is met with 1 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
     Note: [FLOW-040] 34058 cells, 6704 of them registers, area 5829.4; the clock of 952 ps is met with 0 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
 
 Scan engines per slice
