@@ -78,7 +78,11 @@ export CTS_GATE_BUFFER_OFFSET = 2.0
 export CTS_GATE_REACH = 40
 export CTS_GATE_TRIALS = 6
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
-export CTS_SETUP_SLACK_MARGIN = 20
+# The tree stage's setup repair aims at no margin. It started 9.4 ps short on grant_ready into
+# the grant port's output stage on the layout of commit 7c7b6ac, and a repair that ends short of
+# its aim is taken back whole, with the 1.4% of cell area that it saves. The repair on the global
+# routes keeps its own margin (below).
+export CTS_SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 
 # Clock budget, flat from the clk pin, in ps at SS
