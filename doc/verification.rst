@@ -1782,11 +1782,30 @@ Every mutant that the list of the draw names as caught by the workload run
 (28) is still caught there. All twelve runs pass on the mutated netlist with
 no mutant.
 
-These survivors remain in the draw of the current RTL (function run M16 on
-commit ``064d58f``): top 0, 21, 24
-and 30, with 26 of 30 caught, and 91, 92 and 104 of the control draw, with 17
-of 20. For each we could not find a behaviour that the interface or the
-specification states and that the change breaks at the ports. Top 0 changes
+The slice's draw changed with the scan engines' search of release 1.4.
+Function run M17 (before the empty words case) and whole run S34 (with it)
+both catch 28 of 30 and 18 of 20, with survivors 3 and 29 of the all draw
+and 94 and 98 of the control draw. Slice 3 is the survivor 3 of the table
+below, and slice 94 (the slice configuration leaves BIST without waiting
+for the banks) acts as survivor 95 of an earlier draw did, since the bank
+controllers finish first. Slice 29 makes engine 0 count one 8-bit group of
+its word as holding a pending bit when it looks for bits above the one it
+takes, so after a word's last such bit its result cursor can stay in the
+word, and a scan that follows it then takes a lower bit of that word ahead
+of later words. Slice 98 stops bank 3's set buffer entry 0 from leaving
+when an engine read forwards it, so it leaves at the engine's write-back
+instead. Neither has a run that shows it at the ports, and neither is
+argued to be harmless. They are listed misses (Known misses).
+
+These survivors remain in the top's draw of the current RTL (whole run S35
+on commit ``afeeedd``): top 0, 21 and 30, with 26 of 30 caught, and 91, 92
+and 103 of the control draw, with 17 of 20. Sign-off sets top 24 aside and
+proves top 28 equivalent. For each of these we could not find a behaviour
+that the interface or the specification states and that the change breaks
+at the ports. Top 3 of this draw is new with the slice's RTL of release
+1.4: engine 3 of slice 3 leaves group 71 out of a range that ends in
+groups 71 to 79, so its scans pass over that group's words. It survives
+with no test (Known misses). Top 0 changes
 only an order that the interface leaves free, top 21 and 24 change only
 clock power, and top 30 only the cycle in which a scan is sent (a copy of
 the RTL with it passed the visit slots case, Visit slots). Top 1 of this
@@ -1945,6 +1964,15 @@ engine loop, which the interface's rate leaves room for, and the bound is
 kept at the interface's figure. The engine stall sweep of the
 alone run (tenant 60 in one word of slice 3) never reached mutant 2's state,
 which only the drain bound's arrangement does.
+
+Slice mutants 29 (engine 0's cursor can stay in a word after its last bit
+above the cursor, so a follower takes a lower bit of the word early) and
+98 (bank 3's set buffer entry 0 leaves at the write-back instead of at the
+forwarding read) pass every run (S34), and so does top mutant 3 (engine 3
+of slice 3 passes over group 71 in a range that ends in groups 71 to 79,
+S35). The empty words case and the order case allow each queue one grant
+more than the sweeps give, which may be what lets slice mutant 29 pass
+them. No run has checked that, nor why no run shows top mutant 3.
 
 The DR-18 bound is now the interface's access time, and the fault that passed
 in B6 (the watch write's set behind every snoop set only) fails the apb run

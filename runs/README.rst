@@ -56,6 +56,13 @@ Mutants M16, top            function     n/m       n/m     n/m     n/m          
 Slice S32, make signoff     sign-off     +18.4     0       +6.7    none         0     cells 63,438    ``signoff.rst``
 Top S33, make signoff       sign-off     +84.8     0       +3.9    none         0     cells 34,052    ``signoff.rst``
 Flat F9, both levels        flat timing  +12.8     0       +10.3   n/m          n/m   n/m             ``flat.rst``
+Synthesis S7, slice         synthesis    +1 (est.) 0       n/m     n/m          n/m   10,713          ``synthesis.rst``
+Top T18                     routed       +35.0     0       +11.5   none         0     util. 68.3%     ``top_route.rst``
+Top T19                     routed       +30.0     0       +11.6   none         0     util. 67.1%     ``top_route.rst``
+Mutants M17, slice          function     n/m       n/m     n/m     n/m          n/m   n/m             ``signoff.rst``
+Slice S34, make signoff     sign-off     +33.3     0       +3.9    none         0     cells 61,554    ``signoff.rst``
+Top S35, make signoff       sign-off     +28.9     0       +10.7   none         0     cells 34,052    ``signoff.rst``
+Flat F10, both levels       flat timing  +23.8     0       +5.9    n/m          n/m   n/m             ``signoff.rst``
 =========================== ============ ========= ======= ======= ============ ===== =============== ==============================
 
 S10 and S11 are the whole runs of ``make signoff`` from a clean checkout of

@@ -111,3 +111,20 @@ and the Liberty (8 PASS lines, 0 FAIL):
 
 The slice's views are those of H4, since its layout did not change. The
 top's netlist and views are new, with the port buffer on ``rst_n``.
+
+H6: from a clean checkout of commit afeeedd, release 1.4
+--------------------------------------------------------
+
+H6 ran ``make handoff THREADS=2`` in the clone of the whole runs S34 and
+S35 (``signoff.rst``), beside S34, on the layout that those runs judged:
+the slice of release 1.4 and the top of T19. It took 1 minute 17 seconds
+and wrote the 26 files of the manifest. All eight SDCs read back with only
+the netlist and the Liberty (8 PASS lines, 0 FAIL). The top's func and
+bist SDCs also note that nothing reads ``apb_paddr[1:0]``, the byte offset
+that sign-off's configuration allows (``[[allow]]``)::
+
+    handoff manifest: 26 files in build/handoff/manifest.txt
+    PASS    checked dvu_slice dvu_slice_func.sdc: clocks 1, inputs 109, outputs 92
+    PASS    checked dvu dvu_func.sdc: clocks 2, inputs 146, outputs 148
+
+Both levels' netlists and views are new.

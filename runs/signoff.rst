@@ -829,3 +829,78 @@ BIST (5,431 cycles, and its planted fault found) and the test listing all
 passed. The flat targets read open on the slice's routed utilization, 69.1%
 of free rows against the band of 60 to 68% (``signoff/pending``); every other
 target met (the top routed at 67.3%).
+
+S34 and S35: release 1.4
+------------------------
+
+Release 1.4 changes the scan engines' search (commit ``a9076bb``), adds the
+empty words case to the bench (``a06ed19``), and lays out both levels
+again. A first layout synthesized the slice at the highest effort
+(``6c413a4``). Its slice routed at 66.8% of free rows, but the SRAM select
+check found two address pins (``addr_in[6]`` of bank 1 and of the
+configuration macro) behind two test-select cells, an AO21 and an OA331
+that both select on the BIST controller's ``active`` flop::
+
+    sram select: FAIL 2 pins have a path with more than one test-select cell (report build/dft/select/dvu_slice.txt)
+
+The default effort's netlist has one select cell on every path, before and
+after layout, and the slice stays at it (``4d636a6``). That layout routed
+the slice at 67.1% and the top at 68.3% of free rows, over the band, with
+the tree stage's repair taken back (T18, ``runs/top_route.rst``). From
+``5525859`` the tree stage's repair aims at no margin, and the top routes at
+67.1% (T19). Function run M17 (``signoff run signoff/dvu_slice.toml --only
+lock,design,bench,coverage,mutants -j 3`` on ``a9076bb``, before the empty
+words case) drew the slice's new mutants: 28 of 30 (survivors 3 and 29) and 18 of 20
+(survivors 94 and 98).
+
+On a clean clone of ``afeeedd``, with the layout up to date from ``make
+route``, ``make signoff THREADS=8 SIGNOFF_ARGS="-j 14 --record"`` ran
+S34 and S35:
+
+::
+
+    PASS  layout             make route, see build/signoff_steps/layout.log
+    PASS  signoff-slice      SIGNOFF PASS dvu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  signoff-top        SIGNOFF PASS dvu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  flat-timing        flat_timing: passed in all 12 sessions
+    PASS  flat-clock         flat_clock: passed in all 3 sessions
+    PASS  flat-targets       flat_targets: passed in all 1 sessions
+
+The project's scripts ran by their own targets in the same clone beside
+S34 (run F10, ``make flat-timing flat-clock check-floorplan dft-scan
+dft-reset dft-sram-select dft-bist test-listing-check flat-targets
+THREADS=3``), then ``make equivalence`` and ``make early``. ``make
+signoff`` was stopped once its flat steps had passed, since the rest of its
+steps had passed by their own targets on the same layout. Both whole runs
+wrote their figures to ``runs/signoff.csv`` (``--record``).
+
+The empty words case caught none of the slice's survivors. The top's draw
+changed with the slice's RTL: top 3 (engine 3 of slice 3 leaves group 71
+out of a range that ends in groups 71 to 79) is new and has no test, top
+24 is set aside and top 28 proved equivalent by sign-off.
+
+======================= ===================== =====================
+Figure                  S34, slice            S35, top
+======================= ===================== =====================
+setup, hold (worst)     +33.3 ps, +3.9 ps     +28.9 ps, +10.7 ps
+mutants, control        28/30, 18/20          26/30, 17/20
+survivors (all draw)    3, 29                 0, 3, 21, 30
+survivors (control)     94, 98                91, 92, 103
+lines, branches         100%, 99.0%           100%, 99.2%
+power                   53.6 mW               237.4 mW
+IR drop                 0.47% (3.3 mV)        1.67% (11.7 mV)
+clock-pin slew at TT    56.2 ps               32.6 ps
+synthesized cells       61,554                34,052
+utilization (sign-off)  68.6% of the core     91.7% of the core
+run time, -j 14         39 minutes            50 minutes
+======================= ===================== =====================
+
+F10: flat timing passed in all 12 sessions (setup +23.8 ps at SS, hold +5.9
+ps at FF), the flat clock in all 3 (insertion 577.2 ps and skew 73.4 ps at
+SS), the floorplan check at both levels (placed utilization 65.2% in the
+slice and 66.7% in the top), the scan shift (10 slice chains in 1,181
+shifts, 46 top chains in 1,512, the longest 1,312 flops), reset from X, the
+SRAM test selects, the gate-level BIST (5,431 cycles, and its planted fault
+found), the test listing and the flat targets (routed utilization 67.1% at
+both levels) all passed. The equivalence proofs of both levels' synthesis
+and final netlists passed on the same layout.

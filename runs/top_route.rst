@@ -455,3 +455,42 @@ T17      40 ps        +25.3             +14.6            +10.4
 
 Neither left a router violation. The flow's margin is now 40 ps
 (``flow/top/config.mk``, commit after ``8d4b55c``).
+
+T18 to T21: the tree stage's repair and the top's utilization
+-------------------------------------------------------------
+
+The layout of commit ``4d636a6`` (T18, the slice of release 1.4 and an
+unchanged top RTL) routed the top at 68.3% of its free rows (6,080 um2 of
+cells and taps in 8,905 um2), over the floorplan band of 60 to 68%, where
+release 1.3's top had 67.3%. The flat targets failed on it. Its tree
+stage started 9.4 ps short at SS on ``grant_ready`` into the grant port's
+``spare_valid``, against +20.0 ps on release 1.3's layout. The setup repair
+aimed at 20 ps, fell to -45 ps in its sizing steps and did not recover, so
+the whole repair was taken back, including the 1.8% of area that it
+saved::
+
+    [INFO RSZ-9930] The repair is taken back (WNS -12.870, TNS -92.2, area -1.8%): timed in full, it ended worse than it began.
+
+The route stage's repair then met timing (+35.0 ps), but on release 1.3's
+cell area plus the buffers that the tree stage had not removed. T19 to
+T21 reran the top from its floorplan on T18's slice. T19 aims the tree
+stage's repair at no margin. T20 keeps the margin and lets the repair
+settings give setup slack beyond the target for area from the tree stage
+on, and T21 does both.
+
+===== =============================== =========== ============ ========== ================
+Run   Change                          Routed      Setup at SS  Hold at FF Slice clock pins
+                                      utilization (flow)       (flow)     at SS, latest
+===== =============================== =========== ============ ========== ================
+T18   none (``4d636a6``)              68.3%       +35.0        +11.5      283.6 ps
+T19   tree repair aims at 0 ps        67.1%       +30.0        +11.6      302.6 ps
+T20   slack given for area            67.9%       +27.7        +12.7      282.3 ps
+T21   both                            67.0%       -20.9        +9.5       284.2 ps
+===== =============================== =========== ============ ========== ================
+
+T19's tree stage finished its repair (1,496 buffers removed, 1,259
+inserted, 2,506 cells down-sized) and is the flow from commit ``5525859``.
+Its tree reaches the slice pins at 281.2 to 302.6 ps, over the top's share
+of 300 ps by 2.6 ps as in release 1.3, where T18's reached them at 280.8 to
+283.6 ps. T20 and T21 ran at 4 and 8 threads on copies of T18's build and
+are not kept. T19 gave the same layout at 4 and 8 threads.

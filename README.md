@@ -11,153 +11,137 @@ the slice `dvu_slice`, hardened once and placed four times, with 22 SRAMs.
 <img src="doc/images/dvu_routed.png" width="400" alt="dvu routed">
 
 The top as routed, with its four slices around the central spine, drawn from
-the layout of release 1.3 (`make route` on commit `fc70130`, pictures in
-commit `064d58f`, `runs/signoff.rst`). The slice alone is in
+the layout of release 1.4 (`make route` on commit `5525859`, pictures in
+commits `9d88783` and `afeeedd`, `runs/signoff.rst`). The slice alone is in
 `doc/images/dvu_slice_routed.png`.
 
-**Release 1.3 is commit `064d58f`.** Both levels of
-its layout gave SIGNOFF PASS in whole runs on that commit under the current
-locked limits, which add the requirement's SRAM power to the IR check: the
-slice in S32 and the top in S33, both from `make signoff` on a clean clone
+**Release 1.4 is commit `afeeedd`.** Both levels of its layout gave SIGNOFF
+PASS in whole runs on that commit under the current locked limits: the
+slice in S34 and the top in S35, both from `make signoff` on a clean clone
 of that commit, and every project script passed on that layout, run by its
-own target in the same clone (F9, `runs/signoff.rst`), except that the flat
-targets read open on one row of `signoff/pending`. No release run
-(`signoff run --release`) was made for release 1.3. `signoff/pending` holds
-one row of the project's own, the slice's routed utilization, which the
-flat targets read as open; sign-off has no pending item. Release 1.2
-(`aee154f`) has the port faults below and misses the IR drop at the
-requirement's SRAM power, and should be replaced by release 1.3.
+own target in the same clone (F10, `runs/signoff.rst`). `signoff/pending`
+is empty. `make handoff` wrote the hand-off views from that layout (H6,
+`runs/handoff.rst`). No release run (`signoff run --release`) was made for
+release 1.4. Release 1.3 (`064d58f`) has the scan
+fault below and a slice over its utilization band, and should be replaced
+by release 1.4.
 
-Release 1.3 mends these faults of release 1.2. Each of the first four has
-a case of the bench that failed on release 1.2's RTL (run B13) and passes
-now (B14, `doc/verification.rst`):
+Release 1.4 changes two things of release 1.3:
 
-- A write that ends with `apb_pslverr` under a short `rst_n` (10 to 12 ns)
-  could still be performed once the core left reset. The core side of the
-  APB slave now leaves reset waiting for the request to drop. Tested by the
-  short-reset case of the reset_core run.
-- A tenant that becomes pending while another is alone waited behind up to
-  16 of the lone tenant's visits. The round robin now reopens a lone tenant
-  only while at most one of its visits has deficit left, and searches again
-  when a pick made while its tenant was alone cannot open. Tested by the
-  newcomer case of the cases run.
-- A `TENANT_LO` write that disabled a tenant left its open visits on the
-  old range, so queues of a group handed over could be granted with the old
-  tenant. Every write that moves the range now reaches the open visits.
-  Tested by the hand-over case of the cases run.
-- With one tenant alone and several scans of it in flight in a slice,
-  scans that passed over a word another scan held took the lowest bits of
-  the next words and dropped their cursor moves, so some queues were never
-  granted while the tenant stayed backlogged and others many times. A scan
-  now never passes over its first word while it is reserved: it follows the
-  scan of its tenant that holds it and takes the next bit from that scan's
-  write-back, one a cycle (`doc/slice.rst`, Followers). Tested by the order
-  case of the alone run (every queue 1 or 2 grants over one and a half
-  sweeps). The followers add 5,200 cells to the slice (run S6,
-  `runs/synthesis.rst`), so its cells now fill 70.1% of the frozen
-  outline's core by sign-off's count (S32) against the planned 64%.
-- At the requirement's SRAM power (4 mW a bank and table, 7 mW a watch
-  bitmap, now in the locked limits) release 1.2 drops 1.34% in the slice
-  and 2.18% at the top (run I4), over the 1% and 2% shares. Release 1.3's
-  slice grid (denser M5 over the banks and M6 pins every 5.4 um) gives
-  0.43% in the slice (S32) and 1.67% at the top (S33).
-- The test description now states that the tester never pulses `clk` and
-  `pclk` in one capture cycle, which is the reason for the missing hold
-  check between them in `capture`.
-- The top's placement moves the grant port's output stage to its pins at
-  the east mouth (trial T15, `runs/top_route.rst`), and the repair on the
-  global routes aims at 40 ps of setup (T16, T17).
-- The vias from the banks' M4 supply bars to the slice grid's M5 straps
-  now have one row of cuts on a 72 nm M4 plate: the kit's rule gave them the
-  bar's 96 nm, an even multiple of M4's minimum width (rule M4.W.3), which
-  the top's DRC windows found in S31.
-- The cases run now puts a visit into each of the round robin's sixteen
-  slots and checks that it closes once its tenant has nothing left pending
-  (Visit slots in `doc/verification.rst`), which catches the top's mutant
-  1 of the current draw.
+- With several scans of one tenant in flight in a slice and the cursor on
+  an empty word, the scans started after the first passed over the word it
+  held and took the first queue of later words, which were then granted
+  about three times a sweep. A scan now stops at the first nonempty word
+  from the cursor on, held or not, and follows or waits for the scan that
+  holds it (`doc/slice.rst`, Followers). Tested by the empty words case of
+  the alone run, which failed on release 1.3's RTL (6 to 8 grants to each
+  first queue of a word against a bound of 5, run B16) and passes now (3
+  or 4 grants a queue).
+- The mend takes the slice from 63,443 to 61,554 synthesized cells (run S7
+  of `runs/synthesis.rst`). The slice now places at 65.2% and routes
+  at 67.1% of its free rows, inside the floorplan band of 60 to 68%, in its
+  frozen outline. The top's tree stage now keeps the area that its repair
+  saves (`runs/top_route.rst`, T18 and T19), so the top routes at 67.1%.
+
+Release 1.3 mended five faults of release 1.2 at the ports (the APB slave's
+core side under a short reset, the round robin's reopening of a lone
+tenant, range writes that disable a tenant, the order of a tenant's queues
+in a slice, and the IR drop at the requirement's SRAM power), the DRC of
+the bank bar vias, and added the visit slots case (`runs/signoff.rst`, S30
+to S33).
 
 **RTL.** The RTL was frozen at `da7e814` and changed after that only for the
 review cases DR-12 to DR-20 (`doc/design_review.rst`): watch and tenant-table
 writes that mark queues, a third reset-synchronizer stage so that no port
-register samples a first stage, and the stale marks of the round robin; and
-for the four RTL mends of release 1.3 above (the APB slave's core side, the
-round robin's reopening, the range writes, and the scan engines'
-followers). The outlines stay at their RTL-freeze size.
+register samples a first stage, and the stale marks of the round robin; for
+the four RTL mends of release 1.3 (the APB slave's core side, the round
+robin's reopening, the range writes, and the scan engines' followers); and
+for release 1.4's search, which stops at held words. The outlines stay at
+their RTL-freeze size.
 
 ## Targets and results
 
 Each row names the run that made its figure. The slice's figures come from
-whole run S32 and the top's from whole run S33, both on the layout of
-release 1.3 (commit `064d58f`), the flat figures from the project's scripts
-on that layout (F9), and the interface's figures from the bench runs named.
+whole run S34 and the top's from whole run S35, both on the layout of
+release 1.4 (commit `afeeedd`), the flat figures from the project's scripts
+on that layout (F10), and the interface's figures from the bench runs named.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +18.4 ps, hold +6.7 ps | whole slice run S32 |
-| Core clock, top | same | setup +84.8 ps, hold +3.9 ps | whole top run S33 |
-| Core clock, flat over both levels | same | setup +12.8 ps (SS), hold +10.3 ps (FF), all 12 sessions met | flat timing script, F9 |
-| Sustained grants, 3 runs | at least 980 per 1,000 cycles | 999 to 1000 | bench runs tenants, alone, workload in S32 and S33 |
-| Grant loop without contention | at most 12 cycles | 1 to 7 cycles between grants of one word | bench run alone (B14) |
+| Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +33.3 ps, hold +3.9 ps | whole slice run S34 |
+| Core clock, top | same | setup +28.9 ps, hold +10.7 ps | whole top run S35 |
+| Core clock, flat over both levels | same | setup +23.8 ps (SS), hold +5.9 ps (FF), all 12 sessions met | flat timing script, F10 |
+| Sustained grants, 3 runs | at least 980 per 1,000 cycles | 999 to 1000 | bench runs tenants, alone, workload in S34 and S35 |
+| Grant loop without contention | at most 12 cycles | 1 to 7 cycles between grants of one word | bench run alone (B16) |
 | Fairness against quanta | within 10% of share | exact over 16 rounds | bench run workload |
 | Burst into one bank from idle (interface, Snoop input) | first 37 snoops taken back to back, the k-th by cycle 2k - 36 | 38 back to back in each of the 16 banks, the 64th in cycle 90 (bound 92) | bench run reset_apb (B9) |
 | Drain once snoops stop (interface, Scheduling) | D = 40 + max(P, 12 x ceil(P(s)/ENGINES)) + R x ceil(n/16) x (16 + 12G) | every drain within D, for example 180 queues of 4 tenants in 383 cycles against 3,652 | bench runs reset_apb, alone and workload (B9, M13) |
-| One slice alone, 16 one-word tenants (interface, Scheduling) | at least 333 grants per 1,000 cycles | 400 in each slice; one tenant of 64 queues alone in a slice: 64 grants in at most 187 cycles (bound 189) | bench run alone (B14), and sign-off's figure in S32 and S33 |
+| One slice alone, 16 one-word tenants (interface, Scheduling) | at least 333 grants per 1,000 cycles | 400 in each slice; one tenant of 64 queues alone in a slice: 64 grants in at most 187 cycles (bound 189) | bench run alone (B16), and sign-off's figure in S34 and S35 |
 | APB access, pclk cycles from setup to ready (interface, APB) | 6 register, 7 table read or group write, 7 or 8 tenant write, 8 watch read, 9 watch write | as stated for every kind, and 9 for a watch write under a snoop stream | bench run apb (B9) |
-| Size | about 280,000 cells | synthesized 63,438 (slice, S32) and 34,052 (top, S33), 287,804 in all; the specification's planned size is corrected to about 289,000 | whole runs S32 and S33 |
-| Die | at most 18,300 um2 slice, 87,500 um2 top; about 1.5:1 | 162.432 x 112.32 um (18,244 um2); 368.82 x 236.52 um (87,233 um2), 1.56:1 | whole runs S32 and S33 |
-| Partition utilization | 64% | slice 66.9% of free rows placed and 69.1% routed (pending: the band is 60 to 68%), 70.1% of the core by sign-off's count; top 67.0% placed, 67.3% routed | floorplan check and flat targets (F9), whole run S32 |
+| Size | about 280,000 cells | synthesized 61,554 (slice) and 34,052 (top), 280,268 in all; the specification's planned size follows at about 280,300 | synthesis run S7, whole runs S34 and S35 |
+| Die | at most 18,300 um2 slice, 87,500 um2 top; about 1.5:1 | 162.432 x 112.32 um (18,244 um2); 368.82 x 236.52 um (87,233 um2), 1.56:1 | whole runs S34 and S35 |
+| Partition utilization | 64% | slice 65.2% of free rows placed and 67.1% routed (band 60 to 68%), 68.6% of the core by sign-off's count; top 66.7% placed, 67.1% routed | floorplan check and flat targets (F10), whole run S34 |
 | Channels | at most 12 um | 11.88 um | flat run F4 (the outlines are unchanged) |
-| Routing layers | slices M1 to M6, top to M7 | held | whole runs S32 and S33 |
-| Router DRC, unrouted nets | none | none at either level | whole runs S32 and S33 |
-| Clock insertion, flat | at most 650 ps | 581.2 ps at SS | flat clock script, F9 |
-| Clock skew, flat | at most 120 ps | 75.5 ps at SS | flat clock script, F9 |
-| Clock-pin slew at TT | at most 60 ps | slice 59.0 ps (S32), top 32.0 ps (S33) | whole runs S32 and S33 |
-| Scan chains | at most 1,500 flops, slices identical | slice 10, top 46 in all (longest 1,312), every chain shifts clean | test-structure scripts on `064d58f` (F9) |
-| BIST of 22 macros | within 20,000 cycles | 5,431 cycles on the final netlists | test-structure scripts on `064d58f` (F9) |
-| No unknown control output after reset | none | none, at the power-on minimum | test-structure scripts on `064d58f` (F9) |
-| Static IR drop, SRAMs at the requirement's power | 3% (1% slice, 2% top) | slice 0.43% (S32), top 1.67% (S33); release 1.2: slice 1.34%, top 2.18% (fails) | whole runs S32 and S33, run I4 (`runs/top_ir.rst`) |
-| Coverage | 90% of lines and branches | slice 100% lines, 99.0% branches (S32); top 100% lines, 99.2% branches (S33) | whole runs S32 and S33 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20 (survivors 0, 3, 94 and 108, S32); top 26 of 30 and 17 of 20 (survivors 0, 21, 24 and 30) (S33) | whole runs S32 and S33 |
-| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S32), top PASS (S33) | `runs/signoff.rst` |
+| Routing layers | slices M1 to M6, top to M7 | held | whole runs S34 and S35 |
+| Router DRC, unrouted nets | none | none at either level | whole runs S34 and S35 |
+| Clock insertion, flat | at most 650 ps | 577.2 ps at SS | flat clock script, F10 |
+| Clock skew, flat | at most 120 ps | 73.4 ps at SS | flat clock script, F10 |
+| Clock-pin slew at TT | at most 60 ps | slice 56.2 ps (S34), top 32.6 ps (S35) | whole runs S34 and S35 |
+| Scan chains | at most 1,500 flops, slices identical | slice 10 (980 or 981 flops), top 46 in all (longest 1,312), every chain shifts clean | test-structure scripts on `afeeedd` (F10) |
+| BIST of 22 macros | within 20,000 cycles | 5,431 cycles on the final netlists | test-structure scripts on `afeeedd` (F10) |
+| No unknown control output after reset | none | none, at the power-on minimum | test-structure scripts on `afeeedd` (F10) |
+| Static IR drop, SRAMs at the requirement's power | 3% (1% slice, 2% top) | slice 0.47% (S34), top 1.67% (S35) | whole runs S34 and S35 |
+| Coverage | 90% of lines and branches | slice 100% lines, 99.0% branches (S34); top 100% lines, 99.2% branches (S35) | whole runs S34 and S35 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20 (survivors 3, 29, 94 and 98); top 26 of 30 and 17 of 20 (survivors 0, 3, 21 and 30) | whole runs S34 and S35 |
+| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S34), top PASS (S35) | `runs/signoff.rst` |
 
 ## What is closed and what is open
 
-Closed in release 1.3 (commit `064d58f`): both levels signed off (SIGNOFF
-PASS in whole runs S32 and S33) under the current locked limits, with the
-static IR drop at the requirement's SRAM power; the mends of the five faults
-above, each with a bench case that failed before (B13) and passes now (B14);
-the DRC of the bank bar vias; flat timing and clock arrivals across both
-levels in every mode and corner, the floorplan targets but one (below), the
-test-structure checks (scan shift, reset from X, gate-level BIST, SRAM test
-selects) and the test listing, all from the project's scripts on that
-layout (F9). That covers the specification and interface (`doc/`), with
-the burst, drain, one-slice and APB access figures derived in the
-specification; the review table with DR-1 to DR-20; two Murphi models of the
-doorbell protocol and the slice pipeline (`make model`); the RTL; the
-self-checking testbench with twelve runs that pass on the RTL and check each
-interface figure in every slice, bank and engine; twelve planted faults of
-the review cases, each caught (`make bench-faults`, B12); the constraints of
-both levels in all four modes; synthesis, placement, clock trees, routing and
-GDS of both levels; equivalence of both levels' last netlists with their RTL;
-the crossings, timing, electrical limits, DRC and LVS of both levels; both
-levels' mutants; the test description (`doc/test.rst`); and the budgets
-(`doc/integration.rst`).
+Closed in release 1.4 (commit `afeeedd`): both levels signed off (SIGNOFF
+PASS in whole runs S34 and S35) under the current locked limits; the scan
+engines' search, with the empty words case that failed before (B16) and
+passes now; the slice's utilization inside the floorplan band after
+placement and after routing; flat timing and clock arrivals across both
+levels in every mode and corner, the floorplan targets, the test-structure
+checks (scan shift, reset from X, gate-level BIST, SRAM test selects) and
+the test listing, all from the project's scripts on that layout (F10);
+equivalence of both levels' final netlists with their synthesis and RTL;
+and the hand-off views of both levels (H6).
+That covers the specification and interface (`doc/`), with the burst,
+drain, one-slice and APB access figures derived in the specification; the
+review table with DR-1 to DR-20; two Murphi models of the doorbell protocol
+and the slice pipeline (`make model`); the RTL; the self-checking testbench
+with twelve runs that pass on the RTL and check each interface figure in
+every slice, bank and engine; twelve planted faults of the review cases,
+each caught (`make bench-faults`, B12); the constraints of both levels in
+all four modes; synthesis, placement, clock trees, routing and GDS of both
+levels; the crossings, timing, electrical limits, DRC and LVS of both
+levels; both levels' mutants; the test description (`doc/test.rst`); and
+the budgets (`doc/integration.rst`).
 
 Open:
 
-- The slice's cells fill 70.1% of its core (S32) against the planned 64%,
-  and 69.1% of its free rows after routing against the floorplan band of 60
-  to 68% (`signoff/pending`), since the followers added 5,200 cells and the
-  outline's area is a goal of the specification (at most 18,300 um2).
-- The hand-off views (`make handoff`) were last written for release 1.2
-  (run H5); release 1.3's were not written.
-- No release run (`signoff run --release`) was made for release 1.3.
-- Slice mutants 94 (`u_cfg.banks_done` stuck at 1) and 108 (the follower's
-  adoption of its holder's cursor bit inverted) survive with no test that
-  catches them; the order case's bound of three grants a queue in one and a
-  half sweeps hides 108. The top's survivors 0, 21, 24 and 30 change only
-  an order that the interface leaves free, clock power, or the cycle in
-  which a scan is sent (`doc/verification.rst`, Mutants).
+- No release run (`signoff run --release`) was made for release 1.4.
+- The top's clock reaches the slice pins at up to 302.6 ps at SS, over its
+  share of 300 ps, and the four pins spread by 21.4 ps (budget 30 ps), as
+  in release 1.3; the flat insertion (577.2 ps) and skew (73.4 ps)
+  stay within their limits (F10). The top's flow prints the share as FAIL
+  in its clock report and goes on, since the flat clock script is the
+  check that gates (`doc/integration.rst`, Clock). The layout before the
+  top's tree-stage change met the share (283.6 ps, T18) but not the
+  utilization band.
+- Slice mutants 29 (engine 0's cursor can stay in a word after its last
+  bit above the cursor) and 98 (a set buffer entry of bank 3 leaves at the
+  write-back instead of at the forwarding read), and top mutant 3 (engine 3
+  of slice 3 leaves group 71 out of a range that ends in groups 71 to 79),
+  survive with no test that catches them. Slice 3 and 94 and the top's 0,
+  21 and 30 change only an order that the interface leaves free, clock
+  power, the cycle in which a scan is sent, or a BIST exit that the banks
+  reach first (`doc/verification.rst`, Mutants). Both bars are met (S34,
+  S35).
+- The empty words case allows each queue one grant more than its sweeps
+  give and tries only pending words with one empty word between them; on
+  the mended RTL its margin is one grant (4 against 5).
 - The DRC check runs the deck on a fifth of each level's windows, so a
   fault of the slice's layout can pass the slice's own run and show only in
   the top's draw over its four copies, as the bar vias did in S31.
@@ -174,14 +158,7 @@ Open:
 - A `rst_n` pulse far shorter than the interface's 10 ns may leave an APB
   access waiting until `presetn`, since the core side waits for a request
   that the slave never drops.
-- The clock-pin slew of the slice at TT is 59.0 ps against 60 ps (S32),
-  and the top's hold slack is +3.9 ps (S33).
-- The top's clock reaches the slice pins at up to 302.6 ps at SS, over its
-  share of 300 ps, and the four pins spread by 21.8 ps (budget 30 ps), up
-  from 2.1 ps before the slice was rebuilt; the flat insertion (581.2 ps)
-  and skew (75.5 ps) stay within their limits (F9). The top's flow prints
-  the share as FAIL in its clock report and goes on, since the flat clock
-  script is the check that gates (`doc/integration.rst`, Clock).
+- Thin margins: slice hold +3.9 ps (S34) and flat hold +5.9 ps at FF (F10).
 
 Weaknesses of the bench, listed in `doc/verification.rst` (Known misses),
 besides those of earlier cases:
@@ -209,12 +186,12 @@ and the project's own checks (`make check`: floorplan and routing checks,
 flat timing and targets, the test-structure checks, the formal proof of the
 reset bypass, and a selftest of each on planted bad inputs). A whole sign-off
 run of a level is `signoff run signoff/dvu_slice.toml` and then
-`signoff run signoff/dvu.toml`, 56 and 72 minutes with `-j 9` beside other
-work (S32 and S33). `make signoff` rebuilds both levels and runs both whole
+`signoff run signoff/dvu.toml`, 39 and 50 minutes with `-j 14` beside the
+project's scripts (S34 and S35). `make signoff` rebuilds both levels and runs both whole
 sign-offs and every project script, with one summary line a step (88
 minutes with `THREADS=8 SIGNOFF_ARGS="-j 14"` on a built layout for release
-1.1), and `make route THREADS=8` took about 15 minutes to rebuild both
-levels from the slice's floorplan for release 1.3, and
+1.1), and `make route THREADS=8` took about 12 minutes to rebuild both
+levels from synthesis for release 1.4, and
 `make handoff` writes the hand-off views; both stay outside CI. `make model` runs the protocol models
 (outside CI, it needs the Debian package rumur).
 
