@@ -425,9 +425,12 @@ granted.
 After each step's drain, and once at the end of the case, ``STATUS`` is polled
 and ``idle`` must read 1 within 300 cycles of the first poll (DR-20). The
 heaviest step leaves 17 queues of tenant 5 pending in its slice, drained in one
-round at quantum 31, so the drain figure of Zealandia-DVU interface,
-Scheduling, is D = 40 + 17 + 16 + 12 x 17 = 277 cycles. The poll starts only
-after the step's own drain and allows that time again, rounded up.
+round at quantum 31, so the drain bound D of Zealandia-DVU interface,
+Scheduling, is 40 + max(17, 12 x 5) + 16 + 12 x 17 = 320 cycles at
+``ENGINES`` = 4 (464 at ``ENGINES`` = 1). That drain is not in the poll: the
+step's own drain waits up to 1,000 cycles for every pending queue to be granted
+and fails otherwise, and the poll starts after it, so its 300 cycles are for
+the scans still in flight to return and the visits to close.
 
 For DR-16 the interface lets a queue watched in an invalid group wait until
 its tenant is next scanned in that slice. Nothing else marks tenant 20

@@ -3339,10 +3339,10 @@ module dvu_tb;
     localparam int GROW_OLD_QUEUE = GROW_GROUP * 512;
     localparam int GROW_NEW_QUEUE = (GROW_GROUP + 1) * 512;
 
-    // The heaviest step leaves 17 queues of tenant 5 pending in its slice, one
-    // round at quantum 31, so the drain figure (Zealandia-DVU interface,
-    // Scheduling) is 40 + 17 + 16 + 12 x 17 = 277 cycles. The poll starts
-    // after the step's drain and allows that much again, rounded up.
+    // The poll starts after the step's drain, which fails unless every
+    // pending queue has been granted (D of Zealandia-DVU interface,
+    // Scheduling, is 320 cycles for the heaviest step at ENGINES = 4), so its
+    // cycles are for the scans in flight to return and the visits to close.
     localparam int GROW_IDLE = 300;
 
     function automatic int grow_old_queue(int index, int slice);
