@@ -12,7 +12,10 @@ The bench
 
 ``tb/dvu_tb.sv`` holds the clocks, the port drivers, the runs and the end-of-run
 checks. ``tb/dvu_ref.sv`` is the reference model, instantiated beside ``dut``
-and fed the same port signals. The run is chosen with ``+test=NAME``.
+and fed the same port signals. The run is chosen with ``+test=NAME``. The
+bench is built with the simulator's assertions on, so every assertion of the
+RTL (Doorbell slice, Checks) is evaluated in every run, and the first one that
+fails stops the run.
 
 ``clk`` takes its period from ``+period_ns``. ``pclk`` runs at 5 ns and starts
 1.37 ns into the run, so its edges drift against ``clk`` for the whole run.
@@ -145,11 +148,14 @@ tenants        ``+test=tenants``                       256 tenants, one group an
                                                        Then the cursor sweep and the set buffer
                                                        flood below.
 alone          ``+test=alone``                         The grant loop below for tenants 10 to 13,   DR-3, DR-4,
-                                                       each alone with one word in its own slice.   grant loop,
-                                                       Then tenant 9 alone with groups 16 to 23,    snoop rate
-                                                       all 4,096 queues watched while the tenant is one slice
-                                                       off and rung at one snoop a cycle, which the alone,
-                                                       port must take without ever dropping         drain
+                                                       each alone with one word in its own slice,   grant loop,
+                                                       and tenant 5 alone with one queue in each of snoop rate
+                                                       16 words of every slice, held to the         one slice
+                                                       sustained rate (one queue a word, below).    alone,
+                                                       Then tenant 9 alone with groups 16 to 23,    drain,
+                                                       all 4,096 queues watched while the tenant is one queue
+                                                       off and rung at one snoop a cycle, which the a word
+                                                       port must take without ever dropping
                                                        ``snoop_ready`` (snoop rate, below). The
                                                        tenant is then enabled and kept pending. Two
                                                        words of slice 0 are hammered with extra
@@ -274,11 +280,12 @@ cases          ``+test=cases``                         First the visit slots, th
                                                        the ports, one queue at a time in every      models'
                                                        group and slice of a 64-group range, the     counter-
                                                        range grow with an old-range scan in flight  examples,
-                                                       (DR-15), and the newcomer and hand-over      range
-                                                       cases, all described below.                  masks,
-                                                                                                    DR-15,
+                                                       (DR-15), the newcomer and hand-over cases,   range
+                                                       and the empty scans beside word 511, all     masks,
+                                                       described below.                             DR-15,
                                                                                                     newcomer,
-                                                                                                    hand-over
+                                                                                                    hand-over,
+                                                                                                    empty scans
 ============== ======================================= ============================================ ===========
 
 DR-4 (a snoop that lands on a word while a scan holds it) has no port of its
@@ -598,6 +605,63 @@ in every slot and every slice instead, each of the eleven other runs tried
 case; with that change in every slot, the random run failed its drain and
 the other ten runs tried passed. The copies were kept outside the repository
 and built with this bench as the bench target builds it, with the compiler's
+optimisation off.
+
+Empty scans and one queue a word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two cases hold the scan engines where several of them work in one slice. A
+scan that finds nothing is legal and common, and it may search while another
+engine holds word 511, which is the index that a find-first tree gives for an
+empty input. A tenant whose queues lie one to a word must still get the
+sustained rate, since the pending word bounds only a tenant whose queues
+share one word.
+
+================ ========== ===============================================================
+Case             Run        What it checks
+================ ========== ===============================================================
+Empty scans      cases      Tenant 7 (group 255, quantum 31) keeps all 64 queues of word
+                            511 pending in every slice, each ringing again after its
+                            refetch. Tenant 8 (groups 20 and 21, quantum 8) has nothing
+                            pending, and ``TENANT_LO[8]`` is written with ``enable`` 1
+                            and then 0, 16 times each, 4 cycles after each answer. Each
+                            enable marks tenant 8 in all four slices, and its scans come
+                            back empty (Zealandia-DVU interface, Registers). No assertion
+                            may fail, tenant 8 must get no grant, and each of tenant 7's
+                            256 queues must be granted while the writes go on.
+One queue a word alone      Tenant 5 (groups 216 to 223, quantum 25) is alone, with one
+                            queue in each of words 432 to 447 of every slice (bit
+                            (7w + 19s) mod 64 of word 432 + w in slice s), each ringing
+                            again after its refetch. Over 2,000 cycles from 300 cycles
+                            after the last of its 64 watch writes it must get 980 x
+                            min(1, ``ENGINES`` / 3) grants per 1,000 cycles, which is 980
+                            at ``ENGINES`` = 4. That is the sustained rate of
+                            Zealandia-DVU interface, Scheduling, which the specification
+                            derives from engines that are each busy one loop a scan (The
+                            grant loop). No two of the queues share a word.
+================ ========== ===============================================================
+
+The empty scans case needs only 64 grants of tenant 7 in each slice during
+the writes (about 1,600 cycles) to grant every queue once. A tenant whose
+queues lie in one word gets one grant per loop of at most 12 cycles
+(Zealandia-DVU interface, Scheduling), so the bound leaves room for the loops
+that tenant 8's empty scans take. The one queue a word case prints its window
+but no ``FIGURE`` line, since sign-off keeps the last value of a figure that a
+run prints twice and the alone run's figure is tenant 9's.
+
+On the RTL of commit ``72ff56e`` both fail. The first enable write stops the
+cases run with "Assertion failed in
+dvu_tb.dut.u_slice1.engines[2].u_engine.busy_words_are_reserved". With the run
+let past its errors (``+verilator+error+limit+100000``), 14 of the 16 enable
+writes failed the assertion 33 times in all, in every slice, while tenant 8
+got no grant and tenant 7 got 376 to 379 grants in each slice, so the case's
+own checks passed. The one queue a word window gave 1,562 grants in 2,000
+cycles ("781 grants per 1,000 cycles, at least 980 required"). Built with
+``ENGINES`` = 2 the window gave 1,142 grants against the bound of 653, and the
+assertion failed too. Built with ``ENGINES`` = 1 both cases pass, with 800
+grants in the window against 326 and 138 grants of tenant 7 in each slice, as
+they should, because no two scans of a slice run at once. These builds were
+kept outside the repository and built with this bench, with the compiler's
 optimisation off.
 
 Interface timing
@@ -2013,6 +2077,18 @@ tenant's result landing in the cycle a scan starts. The nearest is mutant 3,
 which a cursor check like the ring run's, with a second tenant sharing slice
 0's first engine, should show. All twelve run slots are in use, so such a
 check has to go into an existing run.
+
+The empty scans case fails only through the assertion. Its checks at the ports
+passed on the RTL that fails the assertion, so with assertions off it shows
+nothing there. Sign-off's bench check builds the bench without the simulator's
+assertions, so sign-off judges the case by those port checks alone. It reaches
+an empty search beside a held word 511 only with the timing of its 16 enable
+writes, and no other word or tenant. The one queue a word case holds the rate,
+not the way the engines reach it. Its warm-up is 300 cycles after the watch
+writes, which themselves take about 3,000 cycles with grants running, not the
+interface's 4,000 cycles. Built with ``ENGINES`` = 1 the one queue a word case
+passes, but the alone run as a whole still fails on its other rate checks and
+its 100,000-cycle watchdog, as it did without the case.
 
 The model is loose in three places, each listed because a fault there would
 pass:

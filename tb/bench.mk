@@ -24,7 +24,7 @@ BENCH_RUNS := \
 
 $(BENCH_BIN): $(BENCH_SOURCES) rtl/dvu_config.vh tb/bench.mk
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	    --timescale 1ns/1ps -Irtl --top-module dvu_tb -Mdir $(BENCH_DIR)/obj -o dvu_tb \
 	    $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }

@@ -820,8 +820,9 @@ module dvu_tb;
         $finish;
     endtask
 
-    // Throughput window
-    task automatic measure(int warmup, int length, string label);
+    // Throughput window. Only the runs' main windows print the figure, since
+    // sign-off keeps the last value of a figure that a run prints twice.
+    task automatic measure(int warmup, int length, string label, int least = MIN_GRANTS_PER_KCYCLE, bit print_figure = 1'b1);
         int unsigned figure;
         wait_clk(warmup);
         for (int t = 0; t < 256; t++) tenant_grants[t] = 0;
@@ -832,8 +833,8 @@ module dvu_tb;
         window_open = 1'b0;
         figure = (window_grants * 1000) / length;
         $display("%s: %0d grants in %0d cycles, snoop waiting on snoop_ready in %0d", label, window_grants, length, window_snoop_stalls);
-        $display("FIGURE grants_per_kcycle %0d", figure);
-        if (figure < MIN_GRANTS_PER_KCYCLE) fail($sformatf("%s: %0d grants per 1,000 cycles, at least %0d required", label, figure, MIN_GRANTS_PER_KCYCLE));
+        if (print_figure) $display("FIGURE grants_per_kcycle %0d", figure);
+        if (figure < least) fail($sformatf("%s: %0d grants per 1,000 cycles, at least %0d required", label, figure, least));
     endtask
 
     // Throughput and shares over a fixed number of grants, which for the
@@ -1002,6 +1003,7 @@ module dvu_tb;
         watch_flush();
         enable_unit();
         alone_loop();
+        alone_spread_rate();
 
         // Ring every queue while the tenant is off, then let it go. Sixteen
         // snoops in a row go to one slice, with the word and so the bank
@@ -1444,6 +1446,41 @@ module dvu_tb;
         end
         $display("alone: %0d grants of one tenant alone in one slice in at most %0d cycles", SLICE_QUEUES, slowest);
         drain(1000);
+    endtask
+
+    // Tenant 5 alone with one queue in each of words 432 to 447 of every
+    // slice, each ringing again after its refetch. Every word holds a single
+    // queue, so a scan often meets the word that the scan before it holds, and
+    // the engines must still complete one scan a loop each. The sustained rate
+    // of 980 x min(1, ENGINES / 3) grants per 1,000 cycles applies.
+    localparam int SPREAD_TENANT = 5;
+    localparam int SPREAD_GROUP = 216;
+    localparam int SPREAD_GROUPS = 8;
+    localparam int SPREAD_QUANTUM = 25;
+    localparam int SPREAD_LEAST = ENGINES_PER_SLICE >= 3 ? MIN_GRANTS_PER_KCYCLE : MIN_GRANTS_PER_KCYCLE * ENGINES_PER_SLICE / 3;
+
+    // The bit moves from word to word and slice to slice
+    function automatic int spread_queue(int word, int slice);
+        return ((2 * SPREAD_GROUP + word) * 64 + (7 * word + 19 * slice) % 64) * 4 + slice;
+    endfunction
+
+    task automatic alone_spread_rate();
+        for (int g = SPREAD_GROUP; g < SPREAD_GROUP + SPREAD_GROUPS; g++) set_group(g, SPREAD_TENANT, 1'b1);
+        set_tenant(SPREAD_TENANT, SPREAD_GROUP, SPREAD_GROUP + SPREAD_GROUPS - 1, SPREAD_QUANTUM, 1'b1);
+        for (int slice = 0; slice < 4; slice++) begin
+            for (int word = 0; word < 2 * SPREAD_GROUPS; word++) begin
+                watch_add(spread_queue(word, slice), 1'b1);
+                active[spread_queue(word, slice)] = 1'b1;
+            end
+        end
+        resnoop = 1'b1;
+        watch_flush();
+        measure(300, 2000, "alone: one queue in each of 16 words", SPREAD_LEAST, 1'b0);
+        drain(1000);
+        for (int slice = 0; slice < 4; slice++) begin
+            for (int word = 0; word < 2 * SPREAD_GROUPS; word++) active[spread_queue(word, slice)] = 1'b0;
+        end
+        set_tenant(SPREAD_TENANT, SPREAD_GROUP, SPREAD_GROUP + SPREAD_GROUPS - 1, SPREAD_QUANTUM, 1'b0);
     endtask
 
     function automatic int slice_group(int tenant);
@@ -3667,6 +3704,82 @@ module dvu_tb;
         drain(2000);
     endtask
 
+    // Empty scans beside word 511. Tenant 7 keeps all 64 queues of word 511
+    // pending in every slice, so its scans hold that word almost all the time.
+    // Tenant 8 has nothing pending and is enabled and disabled again, and each
+    // enable sends it scans that find nothing. A find-first tree gives all
+    // ones, word 511, for an empty input, so these searches end on the held
+    // word and the slice's assertions must still hold.
+    localparam int LAST_WORD_TENANT = 7;
+    localparam int LAST_WORD_GROUP = 255;
+    localparam int EMPTY_TENANT = 8;
+    localparam int EMPTY_FIRST = 20;
+    localparam int EMPTY_TOGGLES = 16;
+
+    function automatic int last_word_queue(int slice, int bit_index);
+        return ((LAST_WORD_GROUP * 128 + 64 + bit_index) << 2) + slice;
+    endfunction
+
+    task automatic case_empty_beside_last_word();
+        int earlier [256];
+        int given [4];
+        int missing;
+        int first_missing;
+        longint started;
+        set_group(LAST_WORD_GROUP, LAST_WORD_TENANT, 1'b1);
+        set_tenant(LAST_WORD_TENANT, LAST_WORD_GROUP, LAST_WORD_GROUP, 31, 1'b1);
+        set_group(EMPTY_FIRST, EMPTY_TENANT, 1'b1);
+        set_group(EMPTY_FIRST + 1, EMPTY_TENANT, 1'b1);
+        set_tenant(EMPTY_TENANT, EMPTY_FIRST, EMPTY_FIRST + 1, 8, 1'b0);
+        for (int i = 0; i < 256; i++) active[last_word_queue(i % 4, i / 4)] = 1'b1;
+        resnoop = 1'b1;
+        for (int slice = 0; slice < 4; slice++) begin
+            watch_add_word(slice * 1024 + LAST_WORD_GROUP * 4 + 2, 32'hffff_ffff);
+            watch_add_word(slice * 1024 + LAST_WORD_GROUP * 4 + 3, 32'hffff_ffff);
+        end
+        watch_flush();
+        wait_clk(200);
+
+        // Grants of both tenants while the writes go on
+        for (int i = 0; i < 256; i++) earlier[i] = queue_grants[last_word_queue(i % 4, i / 4)];
+        for (int t = 0; t < 256; t++) tenant_grants[t] = 0;
+        window_grants = 0;
+        window_open = 1'b1;
+        started = cycle;
+        for (int i = 0; i < EMPTY_TOGGLES; i++) begin
+            set_tenant(EMPTY_TENANT, EMPTY_FIRST, EMPTY_FIRST + 1, 8, 1'b1);
+            wait_clk(4);
+            set_tenant(EMPTY_TENANT, EMPTY_FIRST, EMPTY_FIRST + 1, 8, 1'b0);
+            wait_clk(4);
+        end
+        window_open = 1'b0;
+
+        given = '{default: 0};
+        missing = 0;
+        first_missing = -1;
+        for (int i = 0; i < 256; i++) begin
+            int count;
+            count = int'(queue_grants[last_word_queue(i % 4, i / 4)]) - earlier[i];
+            given[i % 4] += count;
+            if (count == 0) begin
+                missing++;
+                if (first_missing < 0) first_missing = last_word_queue(i % 4, i / 4);
+            end
+        end
+        $display("cases: empty scans beside word 511, %0d writes in %0d cycles, tenant %0d granted %0d %0d %0d %0d times in slices 0 to 3, tenant %0d %0d times",
+                 2 * EMPTY_TOGGLES, cycle - started, LAST_WORD_TENANT, given[0], given[1], given[2], given[3], EMPTY_TENANT, tenant_grants[EMPTY_TENANT]);
+        if (tenant_grants[EMPTY_TENANT] != 0) begin
+            fail_verdict($sformatf("empty scans beside word 511: tenant %0d, which has no pending queue, granted %0d times",
+                                   EMPTY_TENANT, tenant_grants[EMPTY_TENANT]));
+        end
+        if (missing != 0) begin
+            fail_verdict($sformatf("empty scans beside word 511: %0d of the 256 queues of tenant %0d not granted in %0d cycles, the first %s",
+                                   missing, LAST_WORD_TENANT, cycle - started, order_place(first_missing)));
+        end
+        for (int i = 0; i < 256; i++) active[last_word_queue(i % 4, i / 4)] = 1'b0;
+        drain(2000);
+    endtask
+
     // Visit slots. The DRR keeps each open visit in one of sixteen slots
     // and fills the lowest free one. In step k, blocker tenants 0 to k - 1
     // (tenants SLOT_FIRST and up) each have SLOT_QUEUES watched queues in
@@ -3794,6 +3907,7 @@ module dvu_tb;
         case_range_grow();
         case_newcomer();
         case_handover();
+        case_empty_beside_last_word();
         drain(2000);
         check_counters();
         finish_run();
