@@ -108,9 +108,13 @@ and the engine searches again instead of reading it. For a held word:
   carries the buffered sets, and writes back in the next cycle. The word stays
   reserved. A bank with no read data to give in a cycle gives the engine
   write-back of that cycle on its read data instead.
-* If the holder's result cursor leaves the word, the follower searches again from
-  it. It does so too if a read in the cycle before has a write-back due in the
-  bank in the cycle it would write; the word is then released.
+* While it waits, the follower searches the summary from the word after its
+  holder's, wrapping by its own range, as in cycle 3. If the holder's result
+  cursor moves to bit 0 of that word, the follower selects in the cycle after
+  the write-back from that search (cycle 4). If the cursor leaves the word for
+  any other place (the holder's range differs), the follower searches again from
+  it. It also searches again if a read in the cycle before has a write-back due
+  in the bank in the cycle it would write; the word is then released.
 * The engine that searches again takes the cursor as last written, and a
   follower counts its holder's result cursor as the cursor it read, so it moves
   the cursor only if no other value is written in between. A request also takes
@@ -118,7 +122,8 @@ and the engine searches again instead of reading it. For a held word:
 
 With the queues of a word all pending, the engines take its bits one a cycle, one
 after another, and with one pending bit a word they take the words one after
-another. So no queue of a tenant is granted twice while another of its pending
+another, one every four cycles (a lone tenant gets one grant a cycle from four
+slices). So no queue of a tenant is granted twice while another of its pending
 queues waits in the slice, give or take the scans in flight.
 
 Banks and the set buffer
@@ -232,7 +237,7 @@ Assertion                      Module                 Checks
 ``follower_on_leader_word``    ``dvu_scan_engine``    A following engine's holder, while
                                                       it claims a word, claims the
                                                       follower's word.
-``busy_words_are_reserved``    ``dvu_scan_engine``    At the selection, the selected
+``busy_words_are_reserved``    ``dvu_scan_engine``    At the selection of a word, the
                                                       word is reserved exactly when
                                                       another engine holds it or
                                                       releases it.

@@ -173,8 +173,10 @@ never passes over a word that another scan holds, wherever that word lies
 between the cursor and the next word the scan could take. If that scan is of
 its tenant, the new scan follows it: at the holder's write-back, if the
 holder's result cursor is still in the word, the follower takes the next
-pending bit from the data being written and writes back in the next cycle,
-and otherwise it searches again from that cursor. A word held by a scan of
+pending bit from the data being written and writes back in the next cycle.
+Otherwise it selects in the next cycle from a search that it ran while
+following, from the word after the holder's, or searches again from the
+holder's cursor if that lies elsewhere. A word held by a scan of
 another tenant is waited for. The scans of a tenant in a slice therefore take
 its queues in local-index order, one a cycle from a word whose queues are all
 pending.

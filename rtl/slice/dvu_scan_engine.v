@@ -4,7 +4,8 @@
 // result carries the queue, the cursor's next value and whether the tenant still has pending words
 // in the slice. A scan never passes over a word that another scan holds. If that scan is of its
 // tenant, it follows it: at the holder's write-back it takes the next bit from the written data, as
-// long as the word still holds a pending bit above the cursor. Otherwise it searches again.
+// long as the word still holds a pending bit above the cursor. Otherwise it goes on from the word
+// after, which it has searched while following, and selects in the cycle after the write-back.
 module dvu_scan_engine #(
     parameter ENGINES = 4,
     parameter SELF = 0
@@ -35,6 +36,7 @@ module dvu_scan_engine #(
     output         hold_busy,
     output [7:0]   hold_tenant,
     output         hold_stay,
+    output [8:0]   hold_next,
 
     input  [ENGINES - 1:0]      other_claim,
     input  [ENGINES - 1:0]      other_busy,
@@ -43,6 +45,7 @@ module dvu_scan_engine #(
     input  [ENGINES - 1:0]      other_writing,
     input  [ENGINES - 1:0]      other_stay,
     input  [ENGINES * 15 - 1:0] other_cursor,
+    input  [ENGINES * 9 - 1:0]  other_next,
     input  [ENGINES - 1:0]      other_cursor_move,
     input  [ENGINES - 1:0]      followed,
     output         follow_request,
@@ -120,6 +123,8 @@ module dvu_scan_engine #(
     wire        own_write;
     wire        start_write;
     wire        search_again;
+    wire        attach;
+    wire [8:0]  select_next;
     reg  [14:0] latest_cursor;
 
     assign claim_any = {{(8 - ENGINES){1'b0}}, other_claim};
@@ -156,6 +161,8 @@ module dvu_scan_engine #(
         end else if (leader_writes) begin
             cursor_word <= leader_cursor[14:6];
             cursor_bit <= leader_cursor[5:0];
+        end else if (attach) begin
+            cursor_word <= select_next;
         end
         if (start) begin
             high_above_first <= {15{1'b1}} << start_first[7:4];
@@ -271,7 +278,7 @@ module dvu_scan_engine #(
     assign cursor_in_range = (cursor_word[8:1] >= first) && (cursor_word[8:1] <= last);
 
     always @(posedge clk) begin
-        if (state == SEARCH) begin
+        if ((state == SEARCH) || (state == FOLLOW)) begin
             cursor_inside <= cursor_in_range;
             chunk_after_cursor <= {7{1'b1}} << cursor_word[8:6];
             chunk_any <= search_any;
@@ -316,6 +323,7 @@ module dvu_scan_engine #(
     assign pick_offset = from_cursor ? upper_first : chunk_first[6 * pick_chunk +: 6];
     assign select_found = earliest_any;
     assign select_word = {pick_chunk, pick_offset};
+    assign select_next = (select_word == {last, 1'b1}) ? {first, 1'b0} : select_word + 9'd1;
 
     // Holders of the selected word. An empty write-back clears the summary one cycle late, so a
     // word whose holder was busy in the cycle before counts as held too, and the engine searches
@@ -363,7 +371,6 @@ module dvu_scan_engine #(
     wire [7:0] tail_candidates;
     wire       tail_found;
     wire [2:0] tail;
-    wire       attach;
 
     assign tail_candidates = {{(8 - ENGINES){1'b0}}, claim_hit} & ~followed_any;
 
@@ -385,11 +392,21 @@ module dvu_scan_engine #(
     assign search_again = ((state == SELECT) && (first_held ? (!attach && !held_now) : (select_found && select_retry))) ||
         leader_gone;
 
+    // While it follows, the engine searches from the word after its holder's by its own range. If
+    // the holder leaves no pending bit above the cursor and its result cursor is that word, the
+    // engine selects in the next cycle. Otherwise it searches again from the holder's cursor.
+    reg next_match;
+
     always @(posedge clk) begin
         if (attach) begin
             leader <= tail;
+            next_match <= (other_next[9 * tail +: 9] == select_next);
         end
     end
+
+    wire search_on;
+
+    assign search_on = leader_writes && !stay_any[leader] && next_match;
 
     // A follower claims its holder's word from the attach, and takes it over with a bit found
     always @(posedge clk) begin
@@ -517,6 +534,7 @@ module dvu_scan_engine #(
     assign hold_busy = hold_valid || releasing;
     assign hold_tenant = tenant;
     assign hold_stay = bits_above;
+    assign hold_next = next_word;
     assign read_request = (state == READ);
     assign idle = (state == IDLE);
 
@@ -568,6 +586,8 @@ module dvu_scan_engine #(
                 FOLLOW: begin
                     if (taking) begin
                         state <= WRITE;
+                    end else if (search_on) begin
+                        state <= SELECT;
                     end else if (leader_writes || leader_gone) begin
                         state <= SEARCH;
                     end
@@ -595,7 +615,7 @@ module dvu_scan_engine #(
             reserved_word_holds_queue: assert (((state != DATA) && !taking) || lowest_bit_any);
             scan_finds_pending_word: assert (!(result_ready && result_accept) || result_found || result_more || !expect_found);
             follower_on_leader_word: assert ((state != FOLLOW) || !claim_any[leader] || (other_word[9 * leader +: 9] == word));
-            busy_words_are_reserved: assert ((state != SELECT) || (reserved[select_word] == held_now));
+            busy_words_are_reserved: assert ((state != SELECT) || !select_found || (reserved[select_word] == held_now));
         end
     end
 

@@ -302,6 +302,7 @@ module dvu_slice #(
     wire [ENGINES - 1:0]      hold_busy;
     wire [ENGINES * 8 - 1:0]  hold_tenant;
     wire [ENGINES - 1:0]      hold_stay;
+    wire [ENGINES * 9 - 1:0]  hold_next;
     wire [ENGINES - 1:0]      follow_request;
     wire [ENGINES - 1:0]      follow_valid;
     wire [ENGINES - 1:0]      follow_take;
@@ -344,6 +345,7 @@ module dvu_slice #(
                 .hold_busy     (hold_busy[engine]),
                 .hold_tenant   (hold_tenant[8 * engine +: 8]),
                 .hold_stay     (hold_stay[engine]),
+                .hold_next     (hold_next[9 * engine +: 9]),
                 .other_claim       (hold_claim),
                 .other_busy        (hold_busy),
                 .other_word        (hold_word),
@@ -351,6 +353,7 @@ module dvu_slice #(
                 .other_writing     (write_valid),
                 .other_stay        (hold_stay),
                 .other_cursor      (result_cursor),
+                .other_next        (hold_next),
                 .other_cursor_move (result_cursor_move),
                 .followed          (followed),
                 .follow_request    (follow_request[engine]),
