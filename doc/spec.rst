@@ -455,13 +455,13 @@ well under their sign-off ceilings. The slice has 9,716 registers and the top
 6,565 (6,564 flops and the table clock gate). The top's DRR was reworked
 between S3 and S5, which took the top from 39,327 cells to 33,327.
 
-The scan engines' followers (see Scan engine and bank) and the mends of
-release 1.3 moved the counts again. Run S7 of Trial synthesis gives 61,554
-cells for the slice (9,805 registers) and 34,052 for the top, 280,268 in
-all, within 0.1% of the mission's figure, and the planned size from now on
-is about 61,600 a slice, 34,100 for the top and 280,300 in all. The slice's
-cells then need 65.7% utilization of the frozen outline (see Slice outline),
-whose area is a goal of the specification.
+The scan engines' followers (see Scan engine and bank) moved the counts
+again. Run S8 of Trial synthesis gives 61,135 cells for the slice (9,809
+registers) and 34,052 for the top, 278,592 in all, within 0.5% of the
+mission's figure, and the planned size from now on is about 61,100 a slice,
+34,100 for the top and 278,600 in all. The slice's cells then need 65.6%
+utilization of the frozen outline (see Slice outline), whose area is a goal
+of the specification.
 
 Floorplan
 ---------

@@ -37,6 +37,8 @@ S6   slice with the scan engines' followers, top     ``synth`` (in ``make route`
      ``341f83a``)
 S7   slice whose scans never pass over a held word,  ``synth`` (in ``make route``)
      top as S6 (commit ``4d636a6``)
+S8   slice whose followers search while they wait,   ``synth`` (in ``make route``)
+     top as S6 (commit ``437398e``)
 ==== =============================================== ===========================
 
 Cell counts
@@ -63,6 +65,8 @@ S6   dvu_slice 63,693      9,797     10,947      +2 ps
 S6   dvu       34,052      6,704     5,829       0 ps       288,824
 S7   dvu_slice 61,554      9,805     10,713      +1 ps
 S7   dvu       34,052      6,704     5,829       0 ps       280,268
+S8   dvu_slice 61,135      9,809     10,698      +1 ps
+S8   dvu       34,052      6,704     5,829       0 ps       278,592
 ==== ========= =========== ========= =========== ========== ================
 
 Area includes the SRAMs. S5 is the netlist that CI rebuilds; its estimate
@@ -92,6 +96,14 @@ of S6::
 
     Note: [FLOW-040] 61559 cells, 9805 of them registers, area 10713.0; the clock of 952 ps is met with 1 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
     Note: [FLOW-040] 34058 cells, 6704 of them registers, area 5829.4; the clock of 952 ps is met with 0 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+
+S8 is the netlist of release 1.5. A follower now searches from the word
+after its holder's while it waits, and each engine shows the others the word
+after its own, which adds four registers a slice. The slice still comes out
+419 cells and 15 um2 smaller than S7. The top's RTL and counts are those of
+S6::
+
+    Note: [FLOW-040] 61140 cells, 9809 of them registers, area 10698.3; the clock of 952 ps is met with 1 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
 
 Scan engines per slice
 ----------------------
