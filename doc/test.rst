@@ -165,8 +165,9 @@ cell: it usually gates the functional leg with the inverse of ``active`` and
 ORs in the BIST leg further on. The SRAM test-select check
 (``make dft-sram-select``) traces every path to and from every macro pin of
 the final netlists and counts the cells where a test control takes the path
-away. In run D1 each of the slice's 814 pins and the top's 212 had exactly
-one.
+away. Pins of one cell that carry one net, directly or through buffers that
+layout added, toggle together. In run D1 each of the slice's 814 pins and the
+top's 212 had exactly one.
 
 Start, result and reset
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -175,6 +175,21 @@ class Design:
         cell, pins = self.module.instances[name]
         return {pin: net for pin, net in pins.items() if self.directions[cell][pin] == "INPUT"}
 
+    def origin(self, net):
+        """The net that a chain of buffers repeats."""
+        seen = set()
+        while net in self.driver and net not in seen:
+            seen.add(net)
+            name, out_pin = self.driver[net]
+            cell, pins = self.module.instances[name]
+            if self.is_boundary(cell):
+                break
+            inputs = [pin for pin, d in self.directions[cell].items() if d == "INPUT"]
+            if len(inputs) != 1 or self.table(cell, out_pin)[1] != (0, 1):
+                break
+            net = pins[inputs[0]]
+        return net
+
     def table(self, cell, out_pin):
         """Input pins in order and the truth table of one output, as a tuple indexed by the input bits."""
         key = (cell, out_pin)
@@ -263,7 +278,8 @@ def passes(rows, order, values, path_pins):
     """Whether the output can follow the path, given the other inputs' values (None for unknown).
 
     Every pin on the path net toggles together, because synthesis ties some
-    complex cells' inputs to one net.
+    complex cells' inputs to one net. Layout may feed those pins through
+    separate buffers, so pins count as one net when their buffers repeat it.
     """
     toggled = [order.index(pin) for pin in path_pins]
     unknown = [k for k, value in enumerate(values) if value is None and k not in toggled]
@@ -339,7 +355,7 @@ def main():
             return select_cache[key]
         cell, pins = module.instances[name]
         order, rows = design.table(cell, out_pin)
-        path_pins = [p for p in order if pins[p] == pins[pin]]
+        path_pins = [p for p in order if design.origin(pins[p]) == design.origin(pins[pin])]
         base = tuple(functional.net_value(pins[p]) for p in order)
         found = None
         for source, mode in modes.items():
@@ -355,7 +371,7 @@ def main():
     def functional_arc(name, out_pin, pin):
         cell, pins = module.instances[name]
         order, rows = design.table(cell, out_pin)
-        path_pins = [p for p in order if pins[p] == pins[pin]]
+        path_pins = [p for p in order if design.origin(pins[p]) == design.origin(pins[pin])]
         return passes(rows, order, tuple(functional.net_value(pins[p]) for p in order), path_pins)
 
     def scan_select(name):
