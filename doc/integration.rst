@@ -8,8 +8,8 @@ them. Ports and registers are defined in Zealandia-DVU interface, sizes and
 budgets in Zealandia-DVU specification, and the scan chains and memory BIST in
 Zealandia-DVU test description.
 
-Both levels are routed to GDS. In release 1.4 the slice passed its whole
-sign-off run S34 and the top its whole run S35. Figures below name the run
+Both levels are routed to GDS. In release 1.5 the slice passed its whole
+sign-off run S36 and the top its whole run S37. Figures below name the run
 that measured them.
 
 Views
@@ -120,8 +120,8 @@ their synchronizers, bounded by one ``clk`` period. In ``shift`` and
 ``capture`` the synchronizers are bypassed and the tester drives both resets
 on their clocks with a quarter of the 10 ns period. What is left inside is
 the period less the budget and the 30 ps setup uncertainty. The block meets
-every one of these budgets in every mode and corner, with setup +28.9 ps, hold +10.7 ps at
-worst in run S35.
+every one of these budgets in every mode and corner, with setup +19.5 ps, hold +7.6 ps at
+worst in run S37.
 
 Inside the block, each slice port is registered on both sides of the edge,
 so a crossing is one register-to-register path shared by the top and the
@@ -156,16 +156,15 @@ late.
 =================================== ======== ================================================
 Share                               Budget   Measured
 =================================== ======== ================================================
-Top, ``clk`` pin to the slice pins  300 ps   302.6 ps latest, 281.2 ps earliest, over the
-                                             budget by 2.6 ps (top's routed clock report,
-                                             layout of release 1.4)
-Spread of the four slice pins       30 ps    21.4 ps (same report)
-Slice, clock pin to its sinks       300 ps   236.7 ps (sign-off's clock latency, run S34)
-Skew inside a slice                 50 ps    36.6 ps (sign-off, run S34)
-Top's sinks against the slices'     40 ps    17.6 ps (top's routed clock report, layout of
-mean                                         release 1.4)
-Flat insertion                      650 ps   577.2 ps (run F10)
-Flat skew                           120 ps   73.4 ps (run F10)
+Top, ``clk`` pin to the slice pins  300 ps   282.9 ps latest, 282.2 ps earliest (top's
+                                             routed clock report, layout of release 1.5)
+Spread of the four slice pins       30 ps    0.7 ps (same report)
+Slice, clock pin to its sinks       300 ps   233.8 ps (sign-off's clock latency, run S36)
+Skew inside a slice                 50 ps    31.5 ps (sign-off, run S36)
+Top's sinks against the slices'     40 ps    20.3 ps (top's routed clock report, layout of
+mean                                         release 1.5)
+Flat insertion                      650 ps   536.1 ps (run F11)
+Flat skew                           120 ps   34.5 ps (run F11)
 =================================== ======== ================================================
 
 The NIC top should balance its launching and capturing registers to the
@@ -188,14 +187,14 @@ stiff.
 ============ ============================= ===========================================
 Level        Power (workload run, TT)      Source
 ============ ============================= ===========================================
-Slice        53.6 mW a copy                whole run S34
-Whole block  237.4 mW                      whole run S35, with the slice at 53.6 mW
+Slice        53.5 mW a copy                whole run S36
+Whole block  237.2 mW                      whole run S37, with the slice at 53.5 mW
 ============ ============================= ===========================================
 
 Each SRAM counts with its Liberty power and the requirement's estimate on
 top (4 mW for each bank and table, 7 mW for each watch bitmap). The whole
-block's figure counts each slice copy at the slice's own 53.6 mW, so the
-top's own logic and table SRAMs draw about 23.1 mW. The block's first
+block's figure counts each slice copy at the slice's own 53.5 mW, so the
+top's own logic and table SRAMs draw about 23.3 mW. The block's first
 sizing assumed 218 mW (2.5 W/mm2).
 
 The block uses 3% of the supply as static drop inside it, counted from the
@@ -204,8 +203,8 @@ bumps, and the drop in the package and bumps comes on top of that.
 ============ ======== ======= ================================================
 Level        Share    mV      Measured
 ============ ======== ======= ================================================
-Slice        1.0%     7.0     0.47% (3.3 mV), whole run S34
-Top          2.0%     14.0    1.67% (11.7 mV), whole run S35
+Slice        1.0%     7.0     0.81% (5.7 mV), whole run S36
+Top          2.0%     14.0    1.66% (11.7 mV), whole run S37
 ============ ======== ======= ================================================
 
 The worst node of the top is a slice's supply node, where the check draws

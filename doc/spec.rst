@@ -760,9 +760,9 @@ Die                        236.1      337.2
 
 The first sizing assumed 2.5 W/mm2, which is 218 mW over the die. The top's
 drop of 1.66% scales with the slices' current, so the grid must be sized
-again if a slice's power rises above about 64 mW. The slice of release 1.4
-draws 53.6 mW (whole run S34), and its own drop is 0.47%. The top of
-release 1.4 drops 1.67% (whole run S35) with the whole block at 237.4 mW.
+again if a slice's power rises above about 64 mW. The slice of release 1.5
+draws 53.5 mW (whole run S36), and its own drop is 0.81%. The top of
+release 1.5 drops 1.66% (whole run S37) with the whole block at 237.2 mW.
 
 The drop of the two levels adds, so the 3% limit per rail is split between
 them. The limits are in percent of the supply. At 0.70 V they come to the

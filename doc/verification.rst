@@ -649,7 +649,7 @@ that tenant 8's empty scans take. The one queue a word case prints its window
 but no ``FIGURE`` line, since sign-off keeps the last value of a figure that a
 run prints twice and the alone run's figure is tenant 9's.
 
-On the RTL of commit ``72ff56e`` both fail. The first enable write stops the
+Run B17 saw both fail on the RTL of commit ``72ff56e``. The first enable write stops the
 cases run with "Assertion failed in
 dvu_tb.dut.u_slice1.engines[2].u_engine.busy_words_are_reserved". With the run
 let past its errors (``+verilator+error+limit+100000``), 14 of the 16 enable
@@ -663,6 +663,24 @@ grants in the window against 326 and 138 grants of tenant 7 in each slice, as
 they should, because no two scans of a slice run at once. These builds were
 kept outside the repository and built with this bench, with the compiler's
 optimisation off.
+
+Run B18 passed all twelve runs with ``make bench`` on the RTL of commit
+``845c0e7``, whose followers search from the word after their holder's while
+they wait and select in the cycle after its write-back. The one queue a word
+window gave 2,000 grants in 2,000 cycles, and in the empty scans case tenant
+7 got 376 to 379 grants in each slice and tenant 8 none. The other figures
+held: grants of one word 1 to 7 cycles apart, one slice alone 64 grants in
+at most 173 cycles (bound 189), 400 grants per 1,000 cycles in each slice
+with 16 one-word tenants, the alone window 1,998 of 2,000, the local-index
+order one or two grants a queue, the empty words case 3 or 4, and the cursor
+sweep at most 7 grants of A after B rang. In the same run, with the same
+bench and the compiler's optimisation off, the RTL of release 1.4 (commit
+``afeeedd``) failed both cases as in B17 (781 grants per 1,000 cycles, and
+the assertion in slice 1). Built with ``ENGINES`` = 3 the window gives 869
+grants per 1,000 cycles and at ``ENGINES`` = 2 it gives 571, against bounds
+of 980 and 653, and the RTL of release 1.3 (commit ``064d58f``) gives 761 and
+618 there, so the case fails at those engine counts with either RTL (Known
+misses).
 
 Interface timing
 ~~~~~~~~~~~~~~~~
@@ -1862,10 +1880,14 @@ word, and a scan that follows it then takes a lower bit of that word ahead
 of later words. Slice 98 stops bank 3's set buffer entry 0 from leaving
 when an engine read forwards it, so it leaves at the engine's write-back
 instead. Neither has a run that shows it at the ports, and neither is
-argued to be harmless. They are listed misses (Known misses).
+argued to be harmless. They are listed misses (Known misses). Whole run S36
+(release 1.5, commit ``170315c``), whose followers select in the cycle after
+their holder's write-back, keeps that draw and catches 28 of 30 and 19 of
+20: the random run now catches slice 98, and slices 3, 29 and 94 survive.
 
-These survivors remain in the top's draw of the current RTL (whole run S35
-on commit ``afeeedd``): top 0, 21 and 30, with 26 of 30 caught, and 91, 92
+These survivors remain in the top's draw of the current RTL (whole runs S35
+on commit ``afeeedd`` and S37 on commit ``170315c``, with the same draw and
+verdicts): top 0, 21 and 30, with 26 of 30 caught, and 91, 92
 and 103 of the control draw, with 17 of 20. Sign-off sets top 24 aside and
 proves top 28 equivalent. For each of these we could not find a behaviour
 that the interface or the specification states and that the change breaks
@@ -2032,12 +2054,14 @@ kept at the interface's figure. The engine stall sweep of the
 alone run (tenant 60 in one word of slice 3) never reached mutant 2's state,
 which only the drain bound's arrangement does.
 
-Slice mutants 29 (engine 0's cursor can stay in a word after its last bit
-above the cursor, so a follower takes a lower bit of the word early) and
-98 (bank 3's set buffer entry 0 leaves at the write-back instead of at the
-forwarding read) pass every run (S34), and so does top mutant 3 (engine 3
-of slice 3 passes over group 71 in a range that ends in groups 71 to 79,
-S35). The empty words case and the order case allow each queue one grant
+Slice mutant 29 (engine 0's cursor can stay in a word after its last bit
+above the cursor, so a follower takes a lower bit of the word early) passes
+every run (S34, S36), and so does top mutant 3 (engine 3 of slice 3 passes
+over group 71 in a range that ends in groups 71 to 79, S35, S37). Slice
+mutant 98 (bank 3's set buffer entry 0 leaves at the write-back instead of
+at the forwarding read) passed every run in S34 and fails the random run in
+S36, on the RTL whose followers select a cycle earlier. No case is aimed at
+it, so a later change of timing can hide it again. The empty words case and the order case allow each queue one grant
 more than the sweeps give, which may be what lets slice mutant 29 pass
 them. No run has checked that, nor why no run shows top mutant 3.
 
@@ -2078,7 +2102,13 @@ which a cursor check like the ring run's, with a second tenant sharing slice
 0's first engine, should show. All twelve run slots are in use, so such a
 check has to go into an existing run.
 
-The empty scans case fails only through the assertion. Its checks at the ports
+Built with ``ENGINES`` = 2 or 3 the one queue a word case fails (B18): a
+tenant whose queues lie one to a word gets 571 or 869 grants per 1,000 cycles
+against 980 x min(1, ``ENGINES`` / 3). Its scans in a slice follow one another
+and each follower reads only after its holder's write-back, so a slice gives
+at most one grant every four cycles, and with fewer than four engines the
+engines' own loops add to that. At ``ENGINES`` = 4, the configuration that is
+built, the four slices give the full rate. The empty scans case fails only through the assertion. Its checks at the ports
 passed on the RTL that fails the assertion, so with assertions off it shows
 nothing there. Sign-off's bench check builds the bench without the simulator's
 assertions, so sign-off judges the case by those port checks alone. It reaches

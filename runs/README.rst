@@ -63,6 +63,10 @@ Mutants M17, slice          function     n/m       n/m     n/m     n/m          
 Slice S34, make signoff     sign-off     +33.3     0       +3.9    none         0     cells 61,554    ``signoff.rst``
 Top S35, make signoff       sign-off     +28.9     0       +10.7   none         0     cells 34,052    ``signoff.rst``
 Flat F10, both levels       flat timing  +23.8     0       +5.9    n/m          n/m   n/m             ``signoff.rst``
+Synthesis S8, slice         synthesis    +1 (est.) 0       n/m     n/m          n/m   10,698          ``synthesis.rst``
+Slice S36, make signoff     sign-off     +15.7     0       +8.4    none         0     cells 61,135    ``signoff.rst``
+Top S37, make signoff       sign-off     +19.5     0       +7.6    none         0     cells 34,052    ``signoff.rst``
+Flat F11, both levels       flat timing  +1.4      0       +6.7    n/m          n/m   n/m             ``signoff.rst``
 =========================== ============ ========= ======= ======= ============ ===== =============== ==============================
 
 S10 and S11 are the whole runs of ``make signoff`` from a clean checkout of
@@ -82,7 +86,7 @@ is the flat scripts' run in the same ``make signoff``; M16 is the top's
 function check on that tree. I4 and I5 judge the
 static drop with the SRAMs at the requirement's power: I4 on release 1.2's
 layout rebuilt at commit ``a1a0913`` (slice 1.34%, top 2.18%, both over), I5
-with the slice grid of commit ``7b4cde4`` (slice 0.44%, top 1.66%). CI rebuilds the layout of S32 and S33, at the RTL-freeze outlines. Sign-off rows give the worst slack over every mode and
+with the slice grid of commit ``7b4cde4`` (slice 0.44%, top 1.66%). S34 and S35 are those of release 1.4, commit ``afeeedd``, with F10. S36 and S37 are those of release 1.5, commit ``170315c``, and F11 the project's scripts on that layout in the same clone. CI rebuilds the layout of S36 and S37, at the RTL-freeze outlines. Sign-off rows give the worst slack over every mode and
 corner as sign-off reads it. The top's placement reads the slice's routed
 views, which moved its placed WNS to +61.9 ps (``top_route.rst``). The synthesis estimate of run S5 missed by 6 ps on a drop counter, and
 placement with repair met it with 72 ps in hand.
@@ -100,6 +104,6 @@ Other records:
   levels.
 - ``dft.rst``: the at-speed BIST runs on the final netlists (D2). Run D1 of
   the test-structure checks is in Verification, Test-structure checks.
-- ``handoff.rst``: the hand-off views of both levels (H1 to H3).
+- ``handoff.rst``: the hand-off views of both levels (H1 to H7).
 - The testbench's runs and figures are in ``doc/verification.rst``, and the
   protocol models' runs in ``doc/models.rst``.

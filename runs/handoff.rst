@@ -128,3 +128,18 @@ that sign-off's configuration allows (``[[allow]]``)::
     PASS    checked dvu dvu_func.sdc: clocks 2, inputs 146, outputs 148
 
 Both levels' netlists and views are new.
+
+H7: from a clean checkout of commit 170315c, release 1.5
+--------------------------------------------------------
+
+H7 ran ``make handoff THREADS=8`` in the clone of the whole runs S36 and
+S37 (``signoff.rst``), after them, on the layout that those runs judged. It
+wrote the 26 files of the manifest, and all eight SDCs read back with only
+the netlist and the Liberty (8 PASS lines, 0 FAIL), with the same notes on
+``apb_paddr[1:0]`` as H6::
+
+    handoff manifest: 26 files in build/handoff/manifest.txt
+    PASS    checked dvu_slice dvu_slice_func.sdc: clocks 1, inputs 109, outputs 92
+    PASS    checked dvu dvu_func.sdc: clocks 2, inputs 146, outputs 148
+
+Both levels' netlists and views are new.

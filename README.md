@@ -11,44 +11,54 @@ the slice `dvu_slice`, hardened once and placed four times, with 22 SRAMs.
 <img src="doc/images/dvu_routed.png" width="400" alt="dvu routed">
 
 The top as routed, with its four slices around the central spine, drawn from
-the layout of release 1.4 (`make route` on commit `5525859`, pictures in
-commits `9d88783` and `afeeedd`, `runs/signoff.rst`). The slice alone is in
+the layout of release 1.5 (`make route` on commit `845c0e7`, pictures in
+commit `ff1987b`, `runs/signoff.rst`). The slice alone is in
 `doc/images/dvu_slice_routed.png`.
 
-**Release 1.4 is commit `afeeedd`.** Both levels of its layout gave SIGNOFF
+**Release 1.5 is commit `170315c`.** Both levels of its layout gave SIGNOFF
 PASS in whole runs on that commit under the current locked limits: the
-slice in S34 and the top in S35, both from `make signoff` on a clean clone
-of that commit, and every project script passed on that layout, run by its
-own target in the same clone (F10, `runs/signoff.rst`). `signoff/pending`
-is empty. `make handoff` wrote the hand-off views from that layout (H6,
-`runs/handoff.rst`). No release run (`signoff run --release`) was made for
-release 1.4. Release 1.3 (`064d58f`) has the scan
-fault below and a slice over its utilization band, and should be replaced
-by release 1.4.
+slice in S36 and the top in S37, both from `make signoff` on a clean clone,
+which also passed every project script on that layout (F11,
+`runs/signoff.rst`). `signoff/pending` is empty. `make handoff` wrote the
+hand-off views from that layout (H7, `runs/handoff.rst`). No release run
+(`signoff run --release`) was made for release 1.5. Release 1.4
+(`afeeedd`) has the two scan engine faults below and should be replaced by
+release 1.5.
 
-Release 1.4 changes two things of release 1.3:
+Release 1.5 mends two faults of release 1.4's scan engines and lays out
+both levels again:
 
-- With several scans of one tenant in flight in a slice and the cursor on
-  an empty word, the scans started after the first passed over the word it
-  held and took the first queue of later words, which were then granted
-  about three times a sweep. A scan now stops at the first nonempty word
-  from the cursor on, held or not, and follows or waits for the scan that
-  holds it (`doc/slice.rst`, Followers). Tested by the empty words case of
-  the alone run, which failed on release 1.3's RTL (6 to 8 grants to each
-  first queue of a word against a bound of 5, run B16) and passes now (3
-  or 4 grants a queue).
-- The mend takes the slice from 63,443 to 61,554 synthesized cells (run S7
-  of `runs/synthesis.rst`). The slice now places at 65.2% and routes
-  at 67.1% of its free rows, inside the floorplan band of 60 to 68%, in its
-  frozen outline. The top's tree stage now keeps the area that its repair
-  saves (`runs/top_route.rst`, T18 and T19), so the top routes at 67.1%.
+- The held-word check `busy_words_are_reserved` failed on legal input: a
+  scan that found nothing compared the reserved mask at the index an empty
+  search gives (word 511), so the check fired whenever another engine held
+  word 511. It now applies only when a word is selected; no other check
+  reads a value outside the cycles in which it is meaningful. Tested by the
+  empty scans case of the cases run, which stops on the assertion on release
+  1.4's RTL (runs B17 and B18); the bench is now built with the simulator's
+  assertions on in every run.
+- A lone tenant whose pending queues lie one to a word got 762 grants per
+  1,000 cycles, because a follower whose holder left the word searched again
+  only after the holder's write-back. A follower now searches from the word
+  after its holder's while it waits and selects in the cycle after the
+  write-back (`doc/slice.rst`, Followers). Tested by the one queue a word
+  case of the alone run: 781 per 1,000 cycles on release 1.4's RTL, 1,000
+  now (B18).
+- The slice synthesizes to 61,135 cells (run S8 of `runs/synthesis.rst`),
+  places at 65.6% and routes at 67.6% of its free rows, and the top routes
+  at 67.9%, inside the floorplan band of 60 to 68%. The top's clock now
+  reaches the slice pins within its 300 ps share (282.9 ps, spread 0.7 ps).
+- The SRAM select check counted a cell whose two inputs layout fed from one
+  net through separate buffers as a second test select. From `170315c`
+  pins whose buffers repeat one net toggle together, and the planted faults
+  still fail (`runs/signoff.rst`).
+- The flow's ECO steps (the slice's clock slew ECO, which resized two leaf
+  buffers, the slice's bank bar vias and the top's repair hook) all act on
+  this layout, so no ECO script or metal patch is left outside the build.
 
-Release 1.3 mended five faults of release 1.2 at the ports (the APB slave's
-core side under a short reset, the round robin's reopening of a lone
-tenant, range writes that disable a tenant, the order of a tenant's queues
-in a slice, and the IR drop at the requirement's SRAM power), the DRC of
-the bank bar vias, and added the visit slots case (`runs/signoff.rst`, S30
-to S33).
+Release 1.4 mended the order of a tenant's scans when the cursor lies on an
+empty word (the empty words case, B16), and release 1.3 five faults of
+release 1.2 at the ports, the DRC of the bank bar vias and the IR drop at
+the requirement's SRAM power (`runs/signoff.rst`, S30 to S35).
 
 **RTL.** The RTL was frozen at `da7e814` and changed after that only for the
 review cases DR-12 to DR-20 (`doc/design_review.rst`): watch and tenant-table
@@ -56,57 +66,60 @@ writes that mark queues, a third reset-synchronizer stage so that no port
 register samples a first stage, and the stale marks of the round robin; for
 the four RTL mends of release 1.3 (the APB slave's core side, the round
 robin's reopening, the range writes, and the scan engines' followers); and
-for release 1.4's search, which stops at held words. The outlines stay at
-their RTL-freeze size.
+for release 1.4's search, which stops at held words; and for release 1.5's
+followers and held-word check. The outlines stay at their RTL-freeze size.
 
 ## Targets and results
 
 Each row names the run that made its figure. The slice's figures come from
-whole run S34 and the top's from whole run S35, both on the layout of
-release 1.4 (commit `afeeedd`), the flat figures from the project's scripts
-on that layout (F10), and the interface's figures from the bench runs named.
+whole run S36 and the top's from whole run S37, both on the layout of
+release 1.5 (commit `170315c`), the flat figures from the project's scripts
+on that layout (F11), and the interface's figures from the bench runs named.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +33.3 ps, hold +3.9 ps | whole slice run S34 |
-| Core clock, top | same | setup +28.9 ps, hold +10.7 ps | whole top run S35 |
-| Core clock, flat over both levels | same | setup +23.8 ps (SS), hold +5.9 ps (FF), all 12 sessions met | flat timing script, F10 |
-| Sustained grants, 3 runs | at least 980 per 1,000 cycles | 999 to 1000 | bench runs tenants, alone, workload in S34 and S35 |
-| Grant loop without contention | at most 12 cycles | 1 to 7 cycles between grants of one word | bench run alone (B16) |
+| Core clock, slice | 952 ps (1.05 GHz), setup and hold in every mode and corner | setup +15.7 ps, hold +8.4 ps | whole slice run S36 |
+| Core clock, top | same | setup +19.5 ps, hold +7.6 ps | whole top run S37 |
+| Core clock, flat over both levels | same | setup +1.4 ps (SS), hold +6.7 ps (FF), all 12 sessions met | flat timing script, F11 |
+| Sustained grants, 3 runs | at least 980 per 1,000 cycles | 999 to 1000; a lone tenant with one queue a word 1,000 | bench runs tenants, alone, workload in S36 and S37; B18 |
+| Grant loop without contention | at most 12 cycles | 1 to 7 cycles between grants of one word | bench run alone (B18) |
 | Fairness against quanta | within 10% of share | exact over 16 rounds | bench run workload |
 | Burst into one bank from idle (interface, Snoop input) | first 37 snoops taken back to back, the k-th by cycle 2k - 36 | 38 back to back in each of the 16 banks, the 64th in cycle 90 (bound 92) | bench run reset_apb (B9) |
 | Drain once snoops stop (interface, Scheduling) | D = 40 + max(P, 12 x ceil(P(s)/ENGINES)) + R x ceil(n/16) x (16 + 12G) | every drain within D, for example 180 queues of 4 tenants in 383 cycles against 3,652 | bench runs reset_apb, alone and workload (B9, M13) |
-| One slice alone, 16 one-word tenants (interface, Scheduling) | at least 333 grants per 1,000 cycles | 400 in each slice; one tenant of 64 queues alone in a slice: 64 grants in at most 187 cycles (bound 189) | bench run alone (B16), and sign-off's figure in S34 and S35 |
+| One slice alone, 16 one-word tenants (interface, Scheduling) | at least 333 grants per 1,000 cycles | 400 in each slice; one tenant of 64 queues alone in a slice: 64 grants in at most 173 cycles (bound 189) | bench run alone (B18), and sign-off's figure in S36 and S37 |
 | APB access, pclk cycles from setup to ready (interface, APB) | 6 register, 7 table read or group write, 7 or 8 tenant write, 8 watch read, 9 watch write | as stated for every kind, and 9 for a watch write under a snoop stream | bench run apb (B9) |
-| Size | about 280,000 cells | synthesized 61,554 (slice) and 34,052 (top), 280,268 in all; the specification's planned size follows at about 280,300 | synthesis run S7, whole runs S34 and S35 |
-| Die | at most 18,300 um2 slice, 87,500 um2 top; about 1.5:1 | 162.432 x 112.32 um (18,244 um2); 368.82 x 236.52 um (87,233 um2), 1.56:1 | whole runs S34 and S35 |
-| Partition utilization | 64% | slice 65.2% of free rows placed and 67.1% routed (band 60 to 68%), 68.6% of the core by sign-off's count; top 66.7% placed, 67.1% routed | floorplan check and flat targets (F10), whole run S34 |
+| Size | about 280,000 cells | synthesized 61,135 (slice) and 34,052 (top), 278,592 in all; the specification's planned size follows at about 278,600 | synthesis run S8, whole runs S36 and S37 |
+| Die | at most 18,300 um2 slice, 87,500 um2 top; about 1.5:1 | 162.432 x 112.32 um (18,244 um2); 368.82 x 236.52 um (87,233 um2), 1.56:1 | whole runs S36 and S37 |
+| Partition utilization | 64% | slice 65.6% of free rows placed and 67.6% routed (band 60 to 68%), 68.9% of the core by sign-off's count; top 66.8% placed, 67.9% routed | floorplan check and flat targets (F11), whole run S36 |
 | Channels | at most 12 um | 11.88 um | flat run F4 (the outlines are unchanged) |
-| Routing layers | slices M1 to M6, top to M7 | held | whole runs S34 and S35 |
-| Router DRC, unrouted nets | none | none at either level | whole runs S34 and S35 |
-| Clock insertion, flat | at most 650 ps | 577.2 ps at SS | flat clock script, F10 |
-| Clock skew, flat | at most 120 ps | 73.4 ps at SS | flat clock script, F10 |
-| Clock-pin slew at TT | at most 60 ps | slice 56.2 ps (S34), top 32.6 ps (S35) | whole runs S34 and S35 |
-| Scan chains | at most 1,500 flops, slices identical | slice 10 (980 or 981 flops), top 46 in all (longest 1,312), every chain shifts clean | test-structure scripts on `afeeedd` (F10) |
-| BIST of 22 macros | within 20,000 cycles | 5,431 cycles on the final netlists | test-structure scripts on `afeeedd` (F10) |
-| No unknown control output after reset | none | none, at the power-on minimum | test-structure scripts on `afeeedd` (F10) |
-| Static IR drop, SRAMs at the requirement's power | 3% (1% slice, 2% top) | slice 0.47% (S34), top 1.67% (S35) | whole runs S34 and S35 |
-| Coverage | 90% of lines and branches | slice 100% lines, 99.0% branches (S34); top 100% lines, 99.2% branches (S35) | whole runs S34 and S35 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 18 of 20 (survivors 3, 29, 94 and 98); top 26 of 30 and 17 of 20 (survivors 0, 3, 21 and 30) | whole runs S34 and S35 |
-| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S34), top PASS (S35) | `runs/signoff.rst` |
+| Routing layers | slices M1 to M6, top to M7 | held | whole runs S36 and S37 |
+| Router DRC, unrouted nets | none | none at either level | whole runs S36 and S37 |
+| Clock insertion, flat | at most 650 ps | 536.1 ps at SS | flat clock script, F11 |
+| Clock skew, flat | at most 120 ps | 34.5 ps at SS | flat clock script, F11 |
+| Clock-pin slew at TT | at most 60 ps | slice 56.2 ps (S36), top 29.8 ps (S37) | whole runs S36 and S37 |
+| Scan chains | at most 1,500 flops, slices identical | slice 10 (980 or 981 flops), top 46 in all (longest 1,312), every chain shifts clean | test-structure scripts on `170315c` (F11) |
+| BIST of 22 macros | within 20,000 cycles | 5,431 cycles on the final netlists | test-structure scripts on `170315c` (F11) |
+| No unknown control output after reset | none | none, at the power-on minimum | test-structure scripts on `170315c` (F11) |
+| Static IR drop, SRAMs at the requirement's power | 3% (1% slice, 2% top) | slice 0.81% (S36), top 1.66% (S37) | whole runs S36 and S37 |
+| Coverage | 90% of lines and branches | slice 100% lines, 99.0% branches (S36); top 100% lines, 99.2% branches (S37) | whole runs S36 and S37 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 19 of 20 (survivors 3, 29 and 94); top 26 of 30 and 17 of 20 (survivors 0, 3, 21 and 30) | whole runs S36 and S37 |
+| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S36), top PASS (S37) | `runs/signoff.rst` |
 
 ## What is closed and what is open
 
-Closed in release 1.4 (commit `afeeedd`): both levels signed off (SIGNOFF
-PASS in whole runs S34 and S35) under the current locked limits; the scan
-engines' search, with the empty words case that failed before (B16) and
-passes now; the slice's utilization inside the floorplan band after
-placement and after routing; flat timing and clock arrivals across both
-levels in every mode and corner, the floorplan targets, the test-structure
-checks (scan shift, reset from X, gate-level BIST, SRAM test selects) and
-the test listing, all from the project's scripts on that layout (F10);
-equivalence of both levels' final netlists with their synthesis and RTL;
-and the hand-off views of both levels (H6).
+Closed in release 1.5 (commit `170315c`): both levels signed off (SIGNOFF
+PASS in whole runs S36 and S37) under the current locked limits; the
+scan engines' held-word check on empty scans and the rate of a lone tenant
+with one queue a word, each with a case that failed before (B17, B18) and
+passes now; the scan engines' search of release 1.4 with its empty words
+case (B16); the slice's and the top's utilization inside the floorplan
+band after placement and after routing; the top's clock share at the slice
+pins; flat timing and clock arrivals across both levels in every mode and
+corner, the floorplan targets, the test-structure checks (scan shift, reset
+from X, gate-level BIST, SRAM test selects) and the test listing, all from
+the project's scripts on that layout (F11); equivalence of both levels'
+final netlists with their synthesis and RTL (CI, `make equivalence`); and
+the hand-off views of both levels (H7).
 That covers the specification and interface (`doc/`), with the burst,
 drain, one-slice and APB access figures derived in the specification; the
 review table with DR-1 to DR-20; two Murphi models of the doorbell protocol
@@ -121,24 +134,29 @@ the budgets (`doc/integration.rst`).
 
 Open:
 
-- No release run (`signoff run --release`) was made for release 1.4.
-- The top's clock reaches the slice pins at up to 302.6 ps at SS, over its
-  share of 300 ps, and the four pins spread by 21.4 ps (budget 30 ps), as
-  in release 1.3; the flat insertion (577.2 ps) and skew (73.4 ps)
-  stay within their limits (F10). The top's flow prints the share as FAIL
-  in its clock report and goes on, since the flat clock script is the
-  check that gates (`doc/integration.rst`, Clock). The layout before the
-  top's tree-stage change met the share (283.6 ps, T18) but not the
-  utilization band.
-- Slice mutants 29 (engine 0's cursor can stay in a word after its last
-  bit above the cursor) and 98 (a set buffer entry of bank 3 leaves at the
-  write-back instead of at the forwarding read), and top mutant 3 (engine 3
-  of slice 3 leaves group 71 out of a range that ends in groups 71 to 79),
-  survive with no test that catches them. Slice 3 and 94 and the top's 0,
-  21 and 30 change only an order that the interface leaves free, clock
-  power, the cycle in which a scan is sent, or a BIST exit that the banks
-  reach first (`doc/verification.rst`, Mutants). Both bars are met (S34,
-  S35).
+- No release run (`signoff run --release`) was made for release 1.5.
+- Built with `ENGINES` = 2 or 3, a lone tenant with one queue a word gets
+  571 or 869 grants per 1,000 cycles against 980 x min(1, `ENGINES` / 3),
+  so the alone run fails there (B18); release 1.3's RTL gave 618 and 761.
+  A slice gives at most one grant every four cycles to such a tenant,
+  since each follower reads only after its holder's write-back. At
+  `ENGINES` = 4, the configuration that is built, the four slices give
+  1,000.
+- Slice mutant 29 (engine 0's cursor can stay in a word after its last
+  bit above the cursor) and top mutant 3 (engine 3 of slice 3 leaves group
+  71 out of a range that ends in groups 71 to 79) survive with no test that
+  catches them. Slice mutant 98 (a set buffer entry of bank 3 leaves at the
+  write-back instead of at the forwarding read) is caught by the random run
+  since S36, by no case aimed at it. Slice 3 and 94 and the top's 0, 21 and
+  30 change only an order that the interface leaves free, clock power, the
+  cycle in which a scan is sent, or a BIST exit that the banks reach first
+  (`doc/verification.rst`, Mutants). Both bars are met (S36, S37).
+- The empty scans case fails only through the assertion, which sign-off's
+  bench build leaves out, so sign-off judges that case by its port checks
+  alone; it reaches an empty search beside a held word 511 only with the
+  timing of its 16 enable writes. The one queue a word case opens its
+  window 300 cycles after the watch writes, not after the interface's
+  4,000 cycles of warm-up.
 - The empty words case allows each queue one grant more than its sweeps
   give and tries only pending words with one empty word between them; on
   the mended RTL its margin is one grant (4 against 5).
@@ -158,7 +176,10 @@ Open:
 - A `rst_n` pulse far shorter than the interface's 10 ns may leave an APB
   access waiting until `presetn`, since the core side waits for a request
   that the slave never drops.
-- Thin margins: slice hold +3.9 ps (S34) and flat hold +5.9 ps at FF (F10).
+- Thin margins: flat setup +1.4 ps at SS (F11), on bank 1's `entry_row` to
+  the macro's `addr_in[5]` in every slice, whose macro timing is a typical
+  view only; flat hold +6.7 ps at FF (F11); slice IR drop 0.81% of its 1%
+  share (S36).
 
 Weaknesses of the bench, listed in `doc/verification.rst` (Known misses),
 besides those of earlier cases:
@@ -187,7 +208,8 @@ flat timing and targets, the test-structure checks, the formal proof of the
 reset bypass, and a selftest of each on planted bad inputs). A whole sign-off
 run of a level is `signoff run signoff/dvu_slice.toml` and then
 `signoff run signoff/dvu.toml`, 39 and 50 minutes with `-j 14` beside the
-project's scripts (S34 and S35). `make signoff` rebuilds both levels and runs both whole
+project's scripts (S34 and S35), 53 and 48 minutes for S36 and S37 inside
+`make signoff`. `make signoff` rebuilds both levels and runs both whole
 sign-offs and every project script, with one summary line a step (88
 minutes with `THREADS=8 SIGNOFF_ARGS="-j 14"` on a built layout for release
 1.1), and `make route THREADS=8` took about 12 minutes to rebuild both
