@@ -118,7 +118,8 @@ pins; flat timing and clock arrivals across both levels in every mode and
 corner, the floorplan targets, the test-structure checks (scan shift, reset
 from X, gate-level BIST, SRAM test selects) and the test listing, all from
 the project's scripts on that layout (F11); equivalence of both levels'
-final netlists with their synthesis and RTL (CI, `make equivalence`); and
+final netlists with their synthesis and RTL (a clean `.ci/run` of
+`170315c`, `runs/signoff.rst`); and
 the hand-off views of both levels (H7).
 That covers the specification and interface (`doc/`), with the burst,
 drain, one-slice and APB access figures derived in the specification; the
