@@ -20,8 +20,10 @@ PASS in whole runs on that commit under the current locked limits: the
 slice in S36 and the top in S37, both from `make signoff` on a clean clone,
 which also passed every project script on that layout (F11,
 `runs/signoff.rst`). `signoff/pending` is empty. `make handoff` wrote the
-hand-off views from that layout (H7, `runs/handoff.rst`). No release run
-(`signoff run --release`) was made for release 1.5. Release 1.4
+hand-off views from that layout (H7, `runs/handoff.rst`). The release
+runs (`signoff run --release`) passed on commit `cc29652`, which adds only
+documents and the records of S36 and S37 to `170315c`: S38 for the slice
+and S40 for the top (`runs/signoff.rst`). Release 1.4
 (`afeeedd`) has the two scan engine faults below and should be replaced by
 release 1.5.
 
@@ -103,12 +105,13 @@ on that layout (F11), and the interface's figures from the bench runs named.
 | Static IR drop, SRAMs at the requirement's power | 3% (1% slice, 2% top) | slice 0.81% (S36), top 1.66% (S37) | whole runs S36 and S37 |
 | Coverage | 90% of lines and branches | slice 100% lines, 99.0% branches (S36); top 100% lines, 99.2% branches (S37) | whole runs S36 and S37 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 19 of 20 (survivors 3, 29 and 94); top 26 of 30 and 17 of 20 (survivors 0, 3, 21 and 30) | whole runs S36 and S37 |
-| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S36), top PASS (S37) | `runs/signoff.rst` |
+| Sign-off, every mode and corner | SIGNOFF PASS | slice PASS (S36), top PASS (S37); release bars: slice PASS (S38), top PASS (S40) on `cc29652` | `runs/signoff.rst` |
 
 ## What is closed and what is open
 
 Closed in release 1.5 (commit `170315c`): both levels signed off (SIGNOFF
-PASS in whole runs S36 and S37) under the current locked limits; the
+PASS in whole runs S36 and S37, and under the release bars in S38 and
+S40 on commit `cc29652`) under the current locked limits; the
 scan engines' held-word check on empty scans and the rate of a lone tenant
 with one queue a word, each with a case that failed before (B17, B18) and
 passes now; the scan engines' search of release 1.4 with its empty words
@@ -135,7 +138,6 @@ the budgets (`doc/integration.rst`).
 
 Open:
 
-- No release run (`signoff run --release`) was made for release 1.5.
 - Built with `ENGINES` = 2 or 3, a lone tenant with one queue a word gets
   571 or 869 grants per 1,000 cycles against 980 x min(1, `ENGINES` / 3),
   so the alone run fails there (B18); release 1.3's RTL gave 618 and 761.
